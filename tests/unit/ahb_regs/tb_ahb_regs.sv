@@ -1,0 +1,401 @@
+`timescale 1ns / 1ps
+
+module tb_ahb_regs;
+  import milbank_rx_pkg::*;
+
+  logic        scan_mode = 1'b0;
+  logic        rst_link_n;
+  logic        rst_ref_n;
+  logic        link_datapath_rst_n;
+  logic        hclk = 1'b0;
+  logic        ahb_hresetn;
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = '0;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic        irq;
+  logic [1:0]  rate_mode;
+  logic        return_full_toggle;
+  logic [3:0]  lane_enable;
+  logic [9:0]  fail_threshold;
+  logic [9:0]  fallback_frames;
+  logic [15:0] lock_timeout;
+  logic [15:0] cdr_gain;
+  logic        frame_lock = 1'b1;
+  logic        full_rate = 1'b1;
+  logic        switching = 1'b0;
+  logic [3:0]  lane_lock = 4'hA;
+  logic [7:0]  control_state = 8'h35;
+  logic [15:0] retrain_count_gray = 16'h0003;
+  logic [15:0] fallback_count_gray = 16'h0001;
+  logic        overflow_toggle = 1'b0;
+  logic        uncorrectable_toggle = 1'b0;
+  logic        crc_fail_toggle = 1'b0;
+  logic        retrain_toggle = 1'b0;
+  logic        fallback_toggle = 1'b0;
+  logic        lock_lost_toggle = 1'b0;
+  logic        link_clk = 1'b0;
+  logic [9:0]  window_count = 10'd17;
+  logic [9:0]  window_fill = 10'd512;
+  logic [8:0]  history_pointer = 9'd301;
+  logic        history_wrapped = 1'b1;
+  logic [31:0] corrected_count = 32'h0001_2345;
+  logic [31:0] uncorrectable_count = 32'h0000_0042;
+  logic [31:0] crc_fail_count = 32'h0000_0007;
+  logic [31:0] dropped_count = 32'h0000_0099;
+  logic [15:0] freq_word = 16'hFF80;
+  logic        history_read_start;
+  logic [8:0]  history_read_row;
+  logic        history_read_valid = 1'b0;
+  logic [31:0] history_read_data = '0;
+
+  logic link_running = 1'b1;
+  int   history_delay = 3;
+
+  always #10 hclk = !hclk;
+  always #6.349 link_clk = link_running ? !link_clk : link_clk;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  ahb_regs dut (.*);
+
+  function automatic logic [31:0] history_value(input logic [8:0] row);
+    return {7'h2B, row, 16'hC0DE ^ {7'd0, row}};
+  endfunction
+
+  // history port stand-in, with the deframer's latency; the datapath reset drops a read
+  logic       history_busy = 1'b0;
+  logic [8:0] history_row;
+  int         history_wait;
+
+  always @(posedge link_clk or negedge link_datapath_rst_n) begin
+    if (!link_datapath_rst_n) begin
+      history_busy <= 1'b0;
+      history_read_valid <= 1'b0;
+    end else begin
+      history_read_valid <= 1'b0;
+      if (history_read_start) begin
+        history_busy <= 1'b1;
+        history_row <= history_read_row;
+        history_wait <= history_delay - 1;
+      end else if (history_busy && history_wait > 1) begin
+        history_wait <= history_wait - 1;
+      end else if (history_busy) begin
+        history_busy <= 1'b0;
+        history_read_valid <= 1'b1;
+        history_read_data <= history_value(history_row);
+      end
+    end
+  end
+
+  int errors;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("FAIL %0t: %s", $time, message);
+  endtask
+
+  // single transfer, the bus idle before and after
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [2:0] size, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output logic resp, output int waits);
+    bit error_first;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    waits = 0;
+    error_first = 1'b0;
+    forever begin
+      @(posedge hclk);
+      if (ahb_hreadyout) begin
+        break;
+      end
+      if (ahb_hresp) begin
+        if (error_first) begin
+          fail("error response longer than two cycles");
+        end
+        error_first = 1'b1;
+      end else if (error_first) begin
+        fail("error response dropped");
+      end
+      waits++;
+    end
+    if (ahb_hresp && !error_first) begin
+      fail("error response in one cycle");
+    end
+    rdata = ahb_hrdata;
+    resp = ahb_hresp;
+  endtask
+
+  task automatic read_expect(input string label, input logic [11:0] address, input logic [31:0] expected,
+                             input int max_waits = 0);
+    logic [31:0] value;
+    logic resp;
+    int waits;
+    transfer(1'b0, address, 3'b010, '0, value, resp, waits);
+    if (resp || value !== expected || waits > max_waits) begin
+      fail($sformatf("%s: read %h gave %h resp %b after %0d waits, expected %h", label, address, value, resp, waits,
+                     expected));
+    end
+  endtask
+
+  task automatic read_error(input string label, input logic [11:0] address, input logic [2:0] size = 3'b010);
+    logic [31:0] value;
+    logic resp;
+    int waits;
+    transfer(1'b0, address, size, '0, value, resp, waits);
+    if (!resp) begin
+      fail($sformatf("%s: read %h gave OKAY %h", label, address, value));
+    end
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] value;
+    logic resp;
+    int waits;
+    transfer(1'b1, address, 3'b010, data, value, resp, waits);
+    if (resp !== expect_error || waits > (expect_error ? 1 : 0)) begin
+      fail($sformatf("write %h gave resp %b after %0d waits", address, resp, waits));
+    end
+  endtask
+
+  // write then read of the same register in the next cycle
+  task automatic write_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] expected);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    @(negedge hclk);
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp || ahb_hrdata !== expected) begin
+      fail($sformatf("write then read %h gave %h, expected %h", address, ahb_hrdata, expected));
+    end
+  endtask
+
+  task automatic check_link_counters(input string label);
+    read_expect({label, " fail count"}, ADDR_FAIL_COUNT, {6'd0, window_fill, 6'd0, window_count}, 20);
+    read_expect({label, " pointer"}, ADDR_HISTORY_PTR, {history_wrapped, 22'd0, history_pointer}, 20);
+    read_expect({label, " corrected"}, ADDR_CORRECTED, corrected_count, 20);
+    read_expect({label, " uncorrectable"}, ADDR_UNCORRECTABLE, uncorrectable_count, 20);
+    read_expect({label, " crc fails"}, ADDR_CRC_FAILS, crc_fail_count, 20);
+    read_expect({label, " dropped"}, ADDR_DROPPED, dropped_count, 20);
+    read_expect({label, " frequency"}, ADDR_FREQ_WORD, {16'd0, freq_word}, 20);
+    for (int row = 0; row < 512; row += 73) begin
+      read_expect({label, " history"}, ADDR_HISTORY + 12'(row * 4), history_value(9'(row)), 20);
+    end
+  endtask
+
+  task automatic wait_link_ready();
+    for (int i = 0; i < 100 && !dut.tags_agree; i++) begin
+      @(posedge hclk);
+    end
+  endtask
+
+  // outputs never unknown after reset
+  always @(posedge hclk) begin
+    if (ahb_hresetn === 1'b1 && $isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata, irq})) begin
+      fail("unknown bus output");
+    end
+  end
+
+  initial begin
+    logic [31:0] value;
+    logic resp;
+    int waits;
+
+    #1;
+    rst_link_n = 1'b0;
+    rst_ref_n = 1'b0;
+    link_datapath_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    rst_link_n = 1'b1;
+    rst_ref_n = 1'b1;
+    link_datapath_rst_n = 1'b1;
+
+    // host reset ends, a transfer in the very next cycle
+    @(posedge hclk);
+    #1 ahb_hresetn = 1'b1;
+    read_expect("first cycle", ADDR_ID, ID_VALUE);
+    read_error("link read before the handshake is up", ADDR_CORRECTED);
+
+    // reset values
+    read_expect("ctrl reset", ADDR_CTRL, 32'h0000_0F00);
+    read_expect("threshold reset", ADDR_FAIL_THRESHOLD, 32'd16);
+    read_expect("fallback reset", ADDR_FALLBACK_FRAMES, 32'd64);
+    read_expect("timeout reset", ADDR_LOCK_TIMEOUT, 32'd1024);
+    read_expect("gain reset", ADDR_CDR_GAIN, {16'd0, CDR_GAIN_RESET});
+    read_expect("status", ADDR_STATUS, {16'd0, 8'h35, 4'hA, 1'b0, 1'b0, 1'b1, 1'b1});
+    read_expect("retrains", ADDR_RETRAINS, {16'd1, 16'd2});
+
+    // writes and read-back
+    write(ADDR_CTRL, 32'h0000_0512);
+    read_expect("ctrl", ADDR_CTRL, 32'h0000_0502);
+    if (rate_mode !== 2'd2 || lane_enable !== 4'h5 || return_full_toggle !== 1'b1) begin
+      fail("ctrl outputs");
+    end
+    write(ADDR_FAIL_THRESHOLD, 32'hFFFF_F123);
+    write(ADDR_FALLBACK_FRAMES, 32'h0000_0033);
+    write(ADDR_LOCK_TIMEOUT, 32'h0001_0400);
+    write(ADDR_CDR_GAIN, 32'h0000_4321);
+    @(negedge hclk);
+    if (fail_threshold !== 10'h123 || fallback_frames !== 10'h33 || lock_timeout !== 16'h0400 || cdr_gain !== 16'h4321) begin
+      fail("configuration outputs");
+    end
+    write_read(ADDR_IRQ_ENABLE, 32'h0000_003F, 32'h0000_003F);
+    write_read(ADDR_CTRL, 32'h0000_0F01, 32'h0000_0F01);
+
+    // errors
+    read_error("byte read", ADDR_ID, 3'b000);
+    read_error("unaligned", ADDR_CTRL + 12'd2);
+    read_error("unmapped", 12'h030);
+    read_error("unmapped high", 12'h7FC);
+    write(ADDR_ID, 32'h1, 1'b1);
+    write(ADDR_CORRECTED, 32'h1, 1'b1);
+    write(ADDR_HISTORY, 32'h1, 1'b1);
+
+    // interrupts from toggles
+    @(negedge link_clk);
+    crc_fail_toggle = 1'b1;
+    overflow_toggle = 1'b1;
+    @(negedge hclk);
+    retrain_toggle = 1'b1;
+    repeat (6) @(posedge hclk);
+    read_expect("irq status", ADDR_IRQ_STATUS, 32'h0000_0023);
+    if (!irq) begin
+      fail("irq low");
+    end
+    write(ADDR_IRQ_STATUS, 32'h0000_0021);
+    read_expect("irq cleared", ADDR_IRQ_STATUS, 32'h0000_0002);
+    write(ADDR_IRQ_ENABLE, 32'h0000_0001);
+    repeat (2) @(posedge hclk);
+    if (irq) begin
+      fail("irq with the pending bit masked");
+    end
+    write(ADDR_IRQ_STATUS, 32'h0000_003F);
+    write(ADDR_IRQ_ENABLE, 32'h0000_003F);
+
+    // link reads
+    wait_link_ready();
+    check_link_counters("running");
+
+    // link datapath reset: error at once, readable again after it ends
+    @(negedge link_clk);
+    link_datapath_rst_n = 1'b0;
+    read_error("link read in link reset", ADDR_CORRECTED);
+    read_expect("local read in link reset", ADDR_ID, ID_VALUE);
+    @(negedge link_clk);
+    link_datapath_rst_n = 1'b1;
+    read_error("link read just after link reset", ADDR_DROPPED);
+    wait_link_ready();
+    check_link_counters("after link reset");
+
+    // link reset during a pending history read
+    history_delay = 40;
+    fork
+      read_error("history read cut by link reset", ADDR_HISTORY + 12'h010);
+      begin
+        repeat (10) @(posedge hclk);
+        #3 link_datapath_rst_n = 1'b0;
+        repeat (5) @(posedge hclk);
+        #3 link_datapath_rst_n = 1'b1;
+      end
+    join
+    history_delay = 3;
+    wait_link_ready();
+    check_link_counters("after a cut read");
+
+    // no answer while the link clock is stopped, then a late answer is not taken
+    link_running = 1'b0;
+    transfer(1'b0, ADDR_HISTORY + 12'h020, 3'b010, '0, value, resp, waits);
+    if (!resp || waits < 63 || waits > 66) begin
+      fail($sformatf("time-out: resp %b after %0d waits", resp, waits));
+    end
+    read_error("read while the old request is open", ADDR_CORRECTED);
+    link_running = 1'b1;
+    wait_link_ready();
+    read_expect("first read after a late answer", ADDR_HISTORY + 12'h024, history_value(9'd9), 20);
+    check_link_counters("after time-out");
+
+    // host reset alone during a history read, a history read in the first cycle after
+    history_delay = 5;
+    fork
+      begin
+        @(negedge hclk);
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = ADDR_HISTORY + 12'h100;
+        @(negedge hclk);
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        repeat (5) @(posedge hclk);
+        #1 ahb_hresetn = 1'b0;
+        repeat (3) @(posedge hclk);
+        #1 ahb_hresetn = 1'b1;
+      end
+    join
+    history_delay = 3;
+    read_error("history read in the first cycle after host reset", ADDR_HISTORY + 12'h104);
+    wait_link_ready();
+    read_expect("history after host reset", ADDR_HISTORY + 12'h108, history_value(9'h42), 20);
+    read_expect("ctrl after host reset", ADDR_CTRL, 32'h0000_0F00);
+    read_expect("no irq after host reset", ADDR_IRQ_STATUS, 32'h0);
+    check_link_counters("after host reset");
+
+    // link port reset alone: no spurious interrupt
+    write(ADDR_IRQ_STATUS, 32'h0000_003F);
+    @(negedge link_clk);
+    rst_link_n = 1'b0;
+    link_datapath_rst_n = 1'b0;
+    crc_fail_toggle = 1'b0;
+    overflow_toggle = 1'b0;
+    repeat (5) @(posedge hclk);
+    rst_link_n = 1'b1;
+    link_datapath_rst_n = 1'b1;
+    repeat (10) @(posedge hclk);
+    read_expect("no irq after link reset", ADDR_IRQ_STATUS, 32'h0);
+
+    // reference reset alone
+    rst_ref_n = 1'b0;
+    retrain_toggle = 1'b0;
+    retrain_count_gray = 16'h0;
+    fallback_count_gray = 16'h0;
+    read_expect("retrains in reference reset", ADDR_RETRAINS, 32'h0);
+    rst_ref_n = 1'b1;
+    repeat (10) @(posedge hclk);
+    read_expect("no irq after reference reset", ADDR_IRQ_STATUS, 32'h0);
+    @(negedge hclk);
+    lock_lost_toggle = 1'b1;
+    repeat (6) @(posedge hclk);
+    read_expect("lock lost", ADDR_IRQ_STATUS, 32'h0000_0008);
+    wait_link_ready();
+    check_link_counters("end");
+
+    if (errors == 0) begin
+      $display("PASS tb_ahb_regs");
+    end else begin
+      $display("FAIL tb_ahb_regs");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,11 @@
+#!/bin/sh
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=$root/build/front/lane_descrambler
+mkdir -p "$build"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lane_descrambler \
+  --Mdir "$build/obj" -o tb_lane_descrambler \
+  "$root/rtl/lane_descrambler.sv" \
+  "$here/tb_lane_descrambler.sv" > "$build/build.log" 2>&1
+"$build/obj/tb_lane_descrambler"

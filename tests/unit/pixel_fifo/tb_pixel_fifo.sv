@@ -1,0 +1,212 @@
+`timescale 1ns / 1ps
+
+module tb_pixel_fifo #(
+  parameter int DEPTH = 12
+);
+
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        link_rst_n;
+  logic        pix_rst_n;
+  logic        wr_clk = 1'b0;
+  logic        wr_port_rst_n;
+  logic        wr_valid = 1'b0;
+  logic [95:0] wr_data = '0;
+  logic        wr_sof = 1'b0;
+  logic [31:0] dropped_count;
+  logic        overflow_toggle;
+  logic        rd_clk = 1'b0;
+  logic        pix_valid;
+  logic [95:0] pix_data;
+  logic        pix_sof;
+  logic        pix_ready = 1'b0;
+
+  realtime rd_half = 6.6665;
+
+  always #6.349 wr_clk = !wr_clk;
+
+  initial begin
+    #3.1;
+    forever begin
+      #(rd_half) rd_clk = !rd_clk;
+    end
+  end
+
+  pixel_fifo #(
+    .DEPTH (DEPTH)
+  ) dut (.*);
+
+  function automatic logic [95:0] payload(input int id);
+    logic [31:0] hash;
+    hash = id * 32'h9E37_79B9;
+    return {hash ^ 32'h5A5A_A5A5, ~hash, 32'(id)};
+  endfunction
+
+  int errors;
+  int accepted [$];
+  int offered;
+  int delivered;
+  int dropped;
+  int lost;
+  int overflow_events;
+  real write_rate = 0.9;
+  int  ready_percent = 90;
+  bit  writing = 1'b0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors < 20) begin
+      $display("FAIL %0t: %s", $time, message);
+    end
+  endtask
+
+  // writer
+  always @(negedge wr_clk) begin
+    wr_valid <= writing && ($urandom_range(0, 999) < int'(write_rate * 1000.0));
+    wr_data <= payload(offered);
+    wr_sof <= offered[0];
+  end
+
+  // classify every offered beat at the write edge
+  always @(posedge wr_clk) begin
+    if (wr_valid) begin
+      if (!dut.wr_rst_n) begin
+        lost++;
+      end else if (dut.full) begin
+        dropped++;
+      end else begin
+        accepted.push_back(offered);
+      end
+      offered++;
+    end
+  end
+
+  // a reset of either side empties the fifo
+  always @(negedge dut.fifo_arst_n) begin
+    lost += accepted.size();
+    accepted.delete();
+  end
+
+  // reader
+  always @(negedge rd_clk) begin
+    pix_ready <= $urandom_range(0, 99) < ready_percent;
+  end
+
+  always @(posedge rd_clk) begin
+    if (pix_valid && pix_ready && dut.rd_rst_n) begin
+      if (accepted.size() == 0) begin
+        fail($sformatf("beat %0d invented", pix_data[31:0]));
+      end else begin
+        int expected;
+        expected = accepted.pop_front();
+        if (pix_data !== payload(expected) || pix_sof !== expected[0]) begin
+          fail($sformatf("beat %0d delivered, %0d expected", pix_data[31:0], expected));
+        end
+      end
+      delivered++;
+    end
+    if (!dut.rd_rst_n && pix_valid) begin
+      fail("pix_valid in reset");
+    end
+  end
+
+  logic overflow_previous = 1'b0;
+
+  always @(posedge wr_clk) begin
+    overflow_previous <= overflow_toggle;
+    if (wr_port_rst_n && overflow_toggle !== overflow_previous) begin
+      overflow_events++;
+    end
+  end
+
+  task automatic drain_and_check(input string label);
+    writing = 1'b0;
+    ready_percent = 100;
+    repeat (4 * DEPTH + 20) @(posedge rd_clk);
+    if (accepted.size() != 0) begin
+      fail($sformatf("%s: %0d beats never delivered", label, accepted.size()));
+    end
+    if (int'(dropped_count) != dropped || overflow_events != dropped) begin
+      fail($sformatf("%s: drop count %0d events %0d expected %0d", label, dropped_count, overflow_events, dropped));
+    end
+    if (pix_valid) begin
+      fail($sformatf("%s: pix_valid with an empty fifo", label));
+    end
+  endtask
+
+  task automatic traffic(input int cycles, input real rate, input int ready);
+    write_rate = rate;
+    ready_percent = ready;
+    writing = 1'b1;
+    repeat (cycles) @(posedge wr_clk);
+  endtask
+
+  // resets fall after time zero, so that four-state simulation sees their edge
+  initial begin
+    #1;
+    wr_port_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    pix_rst_n = 1'b0;
+    repeat (5) @(posedge wr_clk);
+    wr_port_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    pix_rst_n = 1'b1;
+    repeat (5) @(posedge wr_clk);
+
+    // long run over many wraps, random stalls
+    traffic(30000, 0.93, 92);
+    drain_and_check("long run");
+
+    // stalls long enough to overflow
+    traffic(8000, 0.93, 60);
+    drain_and_check("overflow run");
+
+    // faster and slower read clock
+    rd_half = 5.0;
+    traffic(8000, 0.95, 85);
+    drain_and_check("fast pclk");
+    rd_half = 9.0;
+    traffic(8000, 0.7, 90);
+    drain_and_check("slow pclk");
+    rd_half = 6.6665;
+
+    // each reset alone in mid-traffic, with the reader stalled
+    for (int round = 0; round < 12; round++) begin
+      traffic(300 + round * 37, 0.93, 70);
+      ready_percent = 0;
+      repeat (DEPTH + 3) @(posedge wr_clk);
+      #(0.37 * round);
+      if (round % 3 == 0) begin
+        link_rst_n = 1'b0;
+      end else if (round % 3 == 1) begin
+        pix_rst_n = 1'b0;
+      end else begin
+        link_rst_n = 1'b0;
+        #7.0;
+        pix_rst_n = 1'b0;
+      end
+      repeat (2 + round % 4) @(posedge wr_clk);
+      #(1.3 * round);
+      link_rst_n = 1'b1;
+      pix_rst_n = 1'b1;
+
+      // write and read from the first cycle after the reset
+      ready_percent = 100;
+      traffic(400, 0.93, 95);
+      drain_and_check($sformatf("reset round %0d", round));
+    end
+
+    $display("pixel_fifo depth %0d: offered %0d delivered %0d dropped %0d lost in reset %0d, %0d errors",
+             DEPTH, offered, delivered, dropped, lost, errors);
+    if (delivered < 40000) begin
+      fail("too little traffic");
+    end
+    if (errors == 0) begin
+      $display("PASS tb_pixel_fifo");
+    end else begin
+      $display("FAIL tb_pixel_fifo");
+    end
+    $finish;
+  end
+
+endmodule
