@@ -27,33 +27,104 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_hs", "period_ns": 12.698, "target_ns": 12.698},
-    {"port": "clk_ls", "period_ns": 19.753, "target_ns": 19.753},
-    {"port": "clk_ref", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "pclk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 50.0}
+    {
+      "port": "clk_hs",
+      "period_ns": 12.698,
+      "target_ns": 12.698
+    },
+    {
+      "port": "clk_ls",
+      "period_ns": 19.753,
+      "target_ns": 19.753
+    },
+    {
+      "port": "clk_ref",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_link_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_link_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ref_n", "active": "low", "sync": false},
-    {"port": "ahb_hresetn", "active": "low", "sync": false},
-    {"port": "pix_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ref_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "milbank_rx_tb",
-    "files": ["tb/milbank_rx_tb_pkg.sv", "tb/milbank_rx_tb.sv"],
+    "files": [
+      "tb/milbank_rx_tb_pkg.sv",
+      "tb/milbank_rx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=errors",
+      "+test=history",
+      "+test=fallback",
+      "+test=switch",
+      "+test=clockstop",
+      "+test=resets",
+      "+test=stalls",
+      "+test=cdr",
+      "+test=skew",
+      "+test=nolock"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/milbank_rx.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/milbank_rx_full.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": 15},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/milbank_rx_full.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": 15
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

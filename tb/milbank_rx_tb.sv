@@ -1,0 +1,1569 @@
+`timescale 1ns / 1ps
+
+module milbank_rx_tb;
+  import milbank_rx_tb_pkg::*;
+
+  // run settings
+  string test;
+  int unsigned seed;
+  real hs_period;
+  real ls_period;
+  real ref_period;
+  real hclk_period;
+  real pclk_period;
+  bit setup_done = 0;
+  int errors = 0;
+  int fifo_allowance;
+
+  // ports
+  logic clk_hs;
+  logic clk_ls;
+  logic rst_link_n;
+  logic [127:0] phy_rx_data;
+  logic [3:0] phy_rx_early;
+  logic [3:0] phy_rx_late;
+  logic [27:0] phy_pi_code;
+  logic [15:0] phy_freq_word;
+  logic phy_rate_sel;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+  logic hclk;
+  logic ahb_hresetn;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic irq;
+  logic clk_ref;
+  logic rst_ref_n;
+  logic pclk;
+  logic pix_rst_n;
+  logic [95:0] pix_data;
+  logic pix_valid;
+  logic pix_ready;
+  logic pix_sof;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  milbank_rx dut (
+    .clk_hs(clk_hs),
+    .clk_ls(clk_ls),
+    .rst_link_n(rst_link_n),
+    .phy_rx_data(phy_rx_data),
+    .phy_rx_early(phy_rx_early),
+    .phy_rx_late(phy_rx_late),
+    .phy_pi_code(phy_pi_code),
+    .phy_freq_word(phy_freq_word),
+    .phy_rate_sel(phy_rate_sel),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .hclk(hclk),
+    .ahb_hresetn(ahb_hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .irq(irq),
+    .clk_ref(clk_ref),
+    .rst_ref_n(rst_ref_n),
+    .pclk(pclk),
+    .pix_rst_n(pix_rst_n),
+    .pix_data(pix_data),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_sof(pix_sof)
+  );
+
+  // register addresses
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] FAIL_THRESHOLD = 12'h014;
+  localparam logic [11:0] FALLBACK_FRAMES = 12'h018;
+  localparam logic [11:0] LOCK_TIMEOUT = 12'h01C;
+  localparam logic [11:0] CDR_GAIN = 12'h020;
+  localparam logic [11:0] FAIL_COUNT = 12'h040;
+  localparam logic [11:0] HISTORY_PTR = 12'h044;
+  localparam logic [11:0] CORRECTED = 12'h048;
+  localparam logic [11:0] UNCORRECTABLE = 12'h04C;
+  localparam logic [11:0] CRC_FAILS = 12'h050;
+  localparam logic [11:0] DROPPED = 12'h054;
+  localparam logic [11:0] FREQ_WORD = 12'h058;
+  localparam logic [11:0] RETRAINS = 12'h05C;
+  localparam logic [11:0] HISTORY = 12'h800;
+
+  // checks
+  task automatic fail(int line, string message);
+    errors++;
+    $display("CHECK FAILED tb/milbank_rx_tb.sv:%0d at %0.1f ns: %s", line, $realtime, message);
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // model cases
+  localparam int MAX_VECTORS = 64;
+  logic [127:0] rs_file[2048];
+  logic [31:0] link_file[4096];
+  logic [99:0] beat_file[1024];
+  logic [7:0] allowance_file[4];
+  int vector_count;
+  int vector_frame[MAX_VECTORS];
+  int vector_block[MAX_VECTORS];
+  int vector_symbols[MAX_VECTORS];
+  bit vector_fail[MAX_VECTORS];
+  logic [127:0] vector_code[MAX_VECTORS][15];
+  logic [127:0] vector_pattern[MAX_VECTORS][15];
+
+  task automatic load_cases();
+    int base;
+    $readmemh("tests/cases/rs_vectors.hex", rs_file);
+    $readmemh("tests/cases/link_frames.hex", link_file);
+    $readmemh("tests/cases/link_beats.hex", beat_file);
+    $readmemh("tests/cases/fifo_allowance.hex", allowance_file);
+    fifo_allowance = int'(allowance_file[0]);
+    void'($value$plusargs("allowance=%d", fifo_allowance));
+    vector_count = 0;
+    base = 1;
+    while (vector_count < MAX_VECTORS && vector_count < int'(rs_file[0])) begin
+      for (int w = 0; w < 15; w++) begin
+        vector_code[vector_count][w] = rs_file[base + w];
+        vector_pattern[vector_count][w] = rs_file[base + 15 + w];
+      end
+      vector_symbols[vector_count] = int'(rs_file[base + 30][7:0]);
+      vector_fail[vector_count] = rs_file[base + 30][8];
+      vector_block[vector_count] = int'(rs_file[base + 30][23:16]);
+      vector_frame[vector_count] = int'(rs_file[base + 30][31:24]);
+      vector_count++;
+      base += 31;
+    end
+    if (vector_count < 30) fail(`__LINE__, $sformatf("only %0d rs vectors read", vector_count));
+    if (fifo_allowance < 2 || fifo_allowance > 16) fail(`__LINE__, "fifo allowance not read");
+  endtask
+
+  // transmitter frame
+  bit sparse = 0;
+  bit crc_inject = 0;
+  int unsigned crc_from = 0;
+  int unsigned crc_to = 0;
+  int marker_miss[4] = '{0, 0, 0, 0};
+  int error_base = -1;
+  bit periodic_errors = 0;
+  logic [127:0] frame_data[240];
+  logic [31:0] frame_record;
+  logic [31:0] frame_record_mask;
+  logic [15:0] frame_unc;
+  logic [31:0] record_expected[1024];
+  logic [31:0] record_mask[1024];
+  logic [15:0] unc_blocks[1024];
+  int unsigned frame_made[1024];
+  bit frame_bad_crc[1024];
+
+  function automatic void build_frame(int unsigned frame, bit sparse_words, bit bad_crc, int offset);
+    logic [127:0] message[224];
+    logic [127:0] view[224];
+    byte unsigned bytes[224];
+    byte unsigned parity[16];
+    logic [31:0] crc;
+    int corrected;
+    int valid;
+    int lines;
+    bit unc;
+    for (int w = 0; w < 223; w++) message[w] = pixel_word(frame, w, sparse_words);
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 3568; i++) crc = crc_update(crc, message[i>>4][8*(i&15)+:8]);
+    message[223] = {96'h0, ~crc ^ (bad_crc ? 32'h1 : 32'h0)};
+
+    // reed-solomon blocks
+    for (int i = 0; i < 3584; i++) begin
+      bytes[i%224] = message[i>>4][8*(i&15)+:8];
+      if (i % 224 == 223) begin
+        rs_parity(bytes, parity);
+        for (int j = 0; j < 16; j++) frame_data[15*(i/224)+14][8*j+:8] = parity[j];
+      end
+    end
+    for (int w = 0; w < 224; w++) frame_data[15*(w/14)+w%14] = message[w];
+
+    // injected symbol errors
+    corrected = 0;
+    frame_unc = '0;
+    if (offset >= 0) begin
+      for (int v = 0; v < vector_count; v++) begin
+        if (vector_frame[v] == offset) begin
+          for (int w = 0; w < 15; w++) frame_data[15*vector_block[v]+w] ^= vector_pattern[v][w];
+          if (vector_fail[v]) frame_unc[vector_block[v]] = 1'b1;
+          else corrected += vector_symbols[v];
+        end
+      end
+    end
+
+    // words as the decoder delivers them, uncorrectable blocks passed as received
+    for (int w = 0; w < 224; w++) view[w] = frame_unc[w/14] ? frame_data[15*(w/14)+w%14] : message[w];
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 3568; i++) crc = crc_update(crc, view[i>>4][8*(i&15)+:8]);
+    valid = 0;
+    lines = 0;
+    for (int w = 0; w < 223; w++) begin
+      valid += int'(view[w][96]);
+      lines += int'(view[w][96] && view[w][98]);
+    end
+    unc = frame_unc != 0;
+    frame_record = {~crc != view[223][31:0], unc, 8'(corrected), 8'(valid), 6'(lines > 63 ? 63 : lines), view[0][111:104]};
+    frame_record_mask = unc ? 32'hC03F_FFFF : 32'hFFFF_FFFF;
+  endfunction
+
+  // own transmitter against the model's words, records and beats
+  task automatic check_model_cases();
+    int index;
+    logic [31:0] word;
+    logic [127:0] expected;
+    index = 1;
+    for (int f = 100; f < 103; f++)
+      for (int w = 0; w < 223; w++) begin
+        expected = pixel_word(f, w, 1);
+        if (expected[96]) begin
+          if (beat_file[index] !== {expected[97], expected[95:0]}) begin
+            fail(`__LINE__, $sformatf("beat %0d of frame %0d differs from the model", w, f));
+            f = 103;
+            break;
+          end
+          index++;
+        end
+      end
+    if (index != int'(beat_file[0]) + 1) fail(`__LINE__, "beat count differs from the model");
+    for (int v = 0; v < vector_count; v++) begin
+      byte unsigned bytes[224];
+      byte unsigned parity[16];
+      for (int i = 0; i < 224; i++) bytes[i] = vector_code[v][i/16][8*(i%16)+:8];
+      rs_parity(bytes, parity);
+      for (int j = 0; j < 16; j++)
+        if (parity[j] != vector_code[v][14][8*j+:8]) begin
+          fail(`__LINE__, $sformatf("rs vector %0d parity byte %0d differs from the model", v, j));
+          break;
+        end
+    end
+    index = 0;
+    for (int f = 0; f < 3; f++) begin
+      build_frame(100 + f, 1, f == 1, f == 2 ? 1 : -1);
+      if (frame_record != link_file[3*964+f])
+        fail(`__LINE__, $sformatf("record of frame %0d %h, model %h", 100 + f, frame_record, link_file[3*964+f]));
+      for (int lane = 0; lane < 4; lane++)
+        for (int k = 0; k < 241; k++) begin
+          word = (k == 0) ? MARKER : (frame_data[k-1][32*lane+:32] ^ key_words[lane][k-1]);
+          if (word != link_file[index]) begin
+            fail(`__LINE__, $sformatf("frame %0d lane %0d word %0d differs from the model", 100 + f, lane, k));
+            k = 241;
+            lane = 4;
+          end
+          index++;
+        end
+    end
+  endtask
+
+  // clocks, edges placed at absolute times so that rounding does not accumulate
+  bit hs_run = 1;
+  bit ls_run = 1;
+  real start_phase[5];
+
+  initial begin
+    real edge_time;
+    clk_hs = 0;
+    wait (setup_done);
+    edge_time = $realtime + start_phase[0];
+    forever begin
+      edge_time += hs_period / 2.0;
+      #(edge_time - $realtime);
+      if (hs_run || clk_hs) clk_hs = ~clk_hs;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    clk_ls = 0;
+    wait (setup_done);
+    edge_time = $realtime + start_phase[1];
+    forever begin
+      edge_time += ls_period / 2.0;
+      #(edge_time - $realtime);
+      if (ls_run || clk_ls) clk_ls = ~clk_ls;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    clk_ref = 0;
+    wait (setup_done);
+    edge_time = $realtime + start_phase[2];
+    forever begin
+      edge_time += ref_period / 2.0;
+      #(edge_time - $realtime);
+      clk_ref = ~clk_ref;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    hclk = 0;
+    wait (setup_done);
+    edge_time = $realtime + start_phase[3];
+    forever begin
+      edge_time += hclk_period / 2.0;
+      #(edge_time - $realtime);
+      hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    pclk = 0;
+    wait (setup_done);
+    edge_time = $realtime + start_phase[4];
+    forever begin
+      edge_time += pclk_period / 2.0;
+      #(edge_time - $realtime);
+      pclk = ~pclk;
+    end
+  end
+
+  // phy lanes with skew and bit offset, cdr votes against a spread transmitter
+  int unsigned tx_word = 0;
+  int unsigned tx_frame = 0;
+  logic [31:0] lane_history[4][256];
+  logic [31:0] lane_previous[4] = '{0, 0, 0, 0};
+  int skew[4];
+  int bit_offset[4];
+  int unsigned noise_until[4];
+  bit noise_all = 0;
+  real slip = 0.0;
+  real lane_phase[4];
+  int pi_unwrapped[4] = '{0, 0, 0, 0};
+  logic [6:0] pi_last[4] = '{0, 0, 0, 0};
+  real phase_error[4];
+  bit cdr_check = 0;
+  bit debug_cdr = 0;
+  real cdr_reference[4];
+  real cdr_worst = 0.0;
+
+  function automatic real spread_now();
+    real cycle;
+    cycle = $realtime / 31746.0;
+    cycle = cycle - $floor(cycle);
+    return 0.005 * (cycle < 0.5 ? 2.0 * cycle : 2.0 - 2.0 * cycle);
+  endfunction
+
+  task automatic phy_step();
+    int position;
+    logic [31:0] word;
+    logic [63:0] pair;
+    logic [127:0] data;
+    logic [3:0] early;
+    logic [3:0] late;
+    real wrapped;
+    int delta;
+    position = tx_word % 241;
+    if (position == 0) begin
+      int offset;
+      bit bad_crc;
+      tx_frame = tx_word / 241;
+      offset = -1;
+      if (error_base >= 0 && tx_frame >= error_base && tx_frame < error_base + 16) offset = tx_frame - error_base;
+      if (periodic_errors && tx_frame % 8 == 3) offset = 0;
+      bad_crc = crc_inject || (tx_frame >= crc_from && tx_frame < crc_to);
+      build_frame(tx_frame, sparse, bad_crc, offset);
+      record_expected[tx_frame%1024] = frame_record;
+      record_mask[tx_frame%1024] = frame_record_mask;
+      unc_blocks[tx_frame%1024] = frame_unc;
+      frame_made[tx_frame%1024] = tx_frame;
+      frame_bad_crc[tx_frame%1024] = bad_crc;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      word = (position == 0) ? MARKER : (frame_data[position-1][32*lane+:32] ^ key_words[lane][position-1]);
+      if (position == 0 && marker_miss[lane] > 0) begin
+        word = word ^ 32'h0001_0000;
+        marker_miss[lane]--;
+      end
+      lane_history[lane][tx_word%256] = word;
+      if (noise_all || tx_word < noise_until[lane] || tx_word < skew[lane]) word = $urandom;
+      else word = lane_history[lane][(tx_word-skew[lane])%256];
+      pair = {word, lane_previous[lane]} >> (32 - bit_offset[lane]);
+      lane_previous[lane] = word;
+      data[32*lane+:32] = pair[31:0];
+    end
+    tx_word++;
+
+    // cdr phase in unit intervals, negative means sampling early
+    slip += 32.0 * (0.5e-6 * real'($signed(phy_freq_word)) - spread_now());
+    for (int lane = 0; lane < 4; lane++) begin
+      delta = int'(phy_pi_code[7*lane+:7]) - int'(pi_last[lane]);
+      if (delta > 63) delta -= 128;
+      if (delta < -64) delta += 128;
+      pi_last[lane] = phy_pi_code[7*lane+:7];
+      pi_unwrapped[lane] += delta;
+      phase_error[lane] = slip + real'(pi_unwrapped[lane]) / 128.0 + lane_phase[lane];
+      wrapped = phase_error[lane] - $floor(phase_error[lane] + 0.5) + (real'($urandom_range(60, 0)) - 30.0) * 0.001;
+      early[lane] = wrapped < 0.0;
+      late[lane] = wrapped > 0.0;
+      if (cdr_check) begin
+        real distance;
+        distance = phase_error[lane] - cdr_reference[lane];
+        if (distance < 0) distance = -distance;
+        if (distance > cdr_worst) cdr_worst = distance;
+      end
+    end
+    if (debug_cdr && tx_word % 500 == 0)
+      $display("cdr %0.1f ns spread %0.5f freq %0d codes %0d %0d error %0.3f %0.3f", $realtime, spread_now(),
+               $signed(phy_freq_word), phy_pi_code[6:0], phy_pi_code[13:7], phase_error[0], phase_error[1]);
+    phy_rx_data <= #2.0 data;
+    phy_rx_early <= #2.0 early;
+    phy_rx_late <= #2.0 late;
+  endtask
+
+  event phy_edge;
+  always @(posedge clk_hs) if (setup_done && phy_rate_sel === 1'b1) ->phy_edge;
+  always @(posedge clk_ls) if (setup_done && phy_rate_sel !== 1'b1) ->phy_edge;
+  initial forever begin
+    @(phy_edge);
+    phy_step();
+  end
+
+  task automatic cdr_start();
+    for (int lane = 0; lane < 4; lane++) cdr_reference[lane] = $floor(phase_error[lane] + 0.5);
+    cdr_worst = 0.0;
+    cdr_check = 1;
+  endtask
+
+  // pixel sink and scoreboard
+  bit held_valid = 0;
+  logic [96:0] held_beat;
+  int reset_recent = 0;
+  bit hold_check = 0;
+  int ready_percent = 100;
+  int stall_left = 0;
+  bit have_last = 0;
+  logic [39:0] last_key;
+  int gap_credit = 0;
+  bit gaps_ok = 0;
+  int unsigned beats = 0;
+  int unsigned lost = 0;
+  int unsigned gap_events = 0;
+  int link_low_cycles = 0;
+  bit measure = 0;
+  int block_cycles = 0;
+  int unsigned block_frame = 0;
+  int block_index;
+  real block_time = 0.0;
+
+  function automatic logic [39:0] next_key(logic [39:0] key);
+    int unsigned frame;
+    int word;
+    frame = key[39:8];
+    word = int'(key[7:0]) + 1;
+    while (word < 223 && !beat_valid(frame, word, sparse)) word++;
+    if (word >= 223) return {frame + 1, 8'd0};
+    return {frame, 8'(word)};
+  endfunction
+
+  function automatic int beats_between(logic [39:0] from, logic [39:0] to);
+    int count;
+    logic [39:0] key;
+    count = 0;
+    key = next_key(from);
+    while (key < to && count < 100000) begin
+      if (key[39:8] + 2 < to[39:8] && key[7:0] == 0) begin
+        for (int w = 0; w < 223; w++) count += int'(beat_valid(key[39:8], w, sparse));
+        key = {key[39:8] + 1, 8'd0};
+      end else begin
+        count++;
+        key = next_key(key);
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic check_beat(logic [95:0] data, logic sof);
+    int unsigned frame;
+    int word;
+    logic [127:0] expected;
+    logic [39:0] key;
+    real now;
+    frame = data[31:0];
+    word = int'(data[39:32]);
+    key = {frame, 8'(word)};
+    if (frame_made[frame%1024] !== frame || frame > tx_frame || word > 222 || !beat_valid(frame, word, sparse)) begin
+      fail(`__LINE__, $sformatf("invented beat %h", data));
+      return;
+    end
+    expected = pixel_word(frame, word, sparse);
+    if (!unc_blocks[frame%1024][word/14] && data !== expected[95:0])
+      fail(`__LINE__, $sformatf("beat frame %0d word %0d data %h, expected %h", frame, word, data, expected[95:0]));
+    if (sof !== expected[97]) fail(`__LINE__, $sformatf("beat frame %0d word %0d pix_sof %b", frame, word, sof));
+    if (have_last && key <= last_key)
+      fail(`__LINE__, $sformatf("beat frame %0d word %0d replayed or out of order after frame %0d word %0d", frame, word,
+                                last_key[39:8], last_key[7:0]));
+    else if (have_last && key != next_key(last_key)) begin
+      lost += beats_between(last_key, key);
+      gap_events++;
+      if (gap_credit > 0) gap_credit--;
+      else if (!gaps_ok)
+        fail(`__LINE__, $sformatf("beats lost before frame %0d word %0d (last frame %0d word %0d)", frame, word,
+                                  last_key[39:8], last_key[7:0]));
+    end
+    have_last = 1;
+    last_key = key;
+    beats++;
+
+    // first beats of consecutive blocks
+    now = $realtime;
+    if (word % 14 == 0) begin
+      if (measure && frame == block_frame && word / 14 == block_index + 1) begin
+        int cycles;
+        cycles = $rtoi((now - block_time) / hs_period + 0.5);
+        if (cycles > block_cycles) block_cycles = cycles;
+      end
+      block_frame = frame;
+      block_index = word / 14;
+      block_time = now;
+    end else if (word / 14 != block_index) block_index = -10;
+  endtask
+
+  always @(negedge pclk) begin
+    if (setup_done && $realtime > 50.0) begin
+      bit ready;
+      if (stall_left > 0) begin
+        ready = 0;
+        stall_left--;
+      end else ready = $urandom_range(99, 0) < ready_percent;
+      pix_ready = ready;
+      link_low_cycles = rst_link_n ? 0 : link_low_cycles + 1;
+      if (scan_out !== 12'h000) fail(`__LINE__, $sformatf("scan_out %h outside scan mode", scan_out));
+      if (pix_valid === 1'b1 && (!pix_rst_n || link_low_cycles > 4))
+        fail(`__LINE__, $sformatf("pix_valid high while the fifo is in reset (pix_rst_n %b, rst_link_n low for %0d cycles)", pix_rst_n, link_low_cycles));
+      if (pix_valid === 1'b1 && ready && pix_rst_n) check_beat(pix_data, pix_sof);
+
+      // a waiting beat holds until taken
+      reset_recent = (!rst_link_n || !pix_rst_n) ? 8 : (reset_recent > 0 ? reset_recent - 1 : 0);
+      if (held_valid && reset_recent == 0 && (!gaps_ok || hold_check) &&
+          (pix_valid !== 1'b1 || {pix_sof, pix_data} !== held_beat))
+        fail(`__LINE__, "pixel beat changed or withdrawn while pix_ready was low");
+      held_valid = pix_valid === 1'b1 && !ready;
+      held_beat = {pix_sof, pix_data};
+    end
+  end
+
+  // ahb master
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, input bit immediate, output logic [31:0] rdata,
+                            output bit error, output bit aborted);
+    int waits;
+    bit first_error;
+    aborted = 0;
+    error = 0;
+    rdata = '0;
+    if (!immediate) @(negedge hclk);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1 && ahb_hresetn) begin
+      @(negedge hclk);
+      waits++;
+      if (waits > 200) begin
+        fail(`__LINE__, "ahb bus never ready");
+        break;
+      end
+    end
+    @(negedge hclk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    first_error = 0;
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1) begin
+      if (!ahb_hresetn) begin
+        aborted = 1;
+        return;
+      end
+      if (ahb_hresp === 1'b1) first_error = 1;
+      @(negedge hclk);
+      waits++;
+      if (waits > 300) begin
+        fail(`__LINE__, $sformatf("ahb access to %h has no answer", address));
+        aborted = 1;
+        return;
+      end
+    end
+    if (!ahb_hresetn) begin
+      aborted = 1;
+      return;
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    answer_waits = waits;
+    if (error && !first_error) fail(`__LINE__, $sformatf("ahb error to %h without its first cycle", address));
+  endtask
+
+  // one process drives the bus, so that callers stay small
+  bit bus_request = 0;
+  bit request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [2:0] request_size;
+  bit request_immediate;
+  logic [31:0] answer_data;
+  bit answer_error;
+  bit answer_aborted;
+  int answer_waits;
+
+  initial begin
+    forever begin
+      wait (bus_request);
+      ahb_access(request_write, request_address, request_data, request_size, request_immediate, answer_data,
+                 answer_error, answer_aborted);
+      bus_request = 0;
+    end
+  end
+
+  task automatic bus(input bit write, input logic [11:0] address, input logic [31:0] wdata, input logic [2:0] size,
+                     input bit immediate, output logic [31:0] rdata, output bit error, output bit aborted);
+    request_write = write;
+    request_address = address;
+    request_data = wdata;
+    request_size = size;
+    request_immediate = immediate;
+    bus_request = 1;
+    wait (!bus_request);
+    rdata = answer_data;
+    error = answer_error;
+    aborted = answer_aborted;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    bit aborted;
+    bus(0, address, 0, 3'b010, 0, data, error, aborted);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    bit aborted;
+    logic [31:0] unused;
+    bus(1, address, data, 3'b010, 0, unused, error, aborted);
+  endtask
+
+  // link reads may answer error while the link domain is in reset
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    for (int tries = 0; tries < 400; tries++) begin
+      ahb_read(address, data, error);
+      if (!error) return;
+      repeat (20) @(negedge hclk);
+    end
+    fail(`__LINE__, $sformatf("register %h gives only errors", address));
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    ahb_write(address, data, error);
+    if (error) fail(`__LINE__, $sformatf("write of %h to %h answered error", data, address));
+  endtask
+
+  task automatic expect_reg(input int line, input logic [11:0] address, input logic [31:0] mask,
+                            input logic [31:0] value);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (value & mask))
+      fail(line, $sformatf("register %h reads %h, expected %h under mask %h", address, data, value, mask));
+  endtask
+
+  task automatic expect_error(input int line, input bit write, input logic [11:0] address, input logic [2:0] size);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bus(write, address, 32'h0, size, 0, data, error, aborted);
+    if (!error) fail(line, $sformatf("access to %h size %0d answered okay, expected error", address, size));
+  endtask
+
+  // waits
+  task automatic wait_frames(int count);
+    int unsigned target;
+    target = tx_frame + count;
+    wait (tx_frame >= target);
+  endtask
+
+  task automatic wait_lock(input int line, input real limit_us);
+    logic [31:0] status;
+    real start;
+    start = $realtime;
+    forever begin
+      read_reg(STATUS, status);
+      if (status[0]) return;
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail(line, $sformatf("no frame lock within %0.1f us", limit_us));
+        return;
+      end
+      repeat (10) @(negedge hclk);
+    end
+  endtask
+
+  task automatic wait_beats(input int line, input int count);
+    int unsigned target;
+    real start;
+    target = beats + count;
+    start = $realtime;
+    while (beats < target) begin
+      @(negedge hclk);
+      if ($realtime - start > 100000.0) begin
+        fail(line, "pixel beats stopped");
+        return;
+      end
+    end
+  endtask
+
+  // history records against the transmitted frames
+  function automatic int unsigned frame_of_sequence(logic [7:0] sequence_number);
+    int unsigned frame;
+    frame = tx_frame;
+    while (frame[7:0] != sequence_number && frame > 0) frame--;
+    return frame;
+  endfunction
+
+  task automatic check_record(input int line, input logic [31:0] record);
+    int unsigned frame;
+    frame = frame_of_sequence(record[7:0]);
+    if (frame_made[frame%1024] !== frame) fail(line, $sformatf("record %h of no transmitted frame", record));
+    else if ((record & record_mask[frame%1024]) !== (record_expected[frame%1024] & record_mask[frame%1024]))
+      fail(line, $sformatf("record %h of frame %0d, expected %h", record, frame, record_expected[frame%1024]));
+  endtask
+
+  task automatic check_history(input int line, input int rows, input bit contiguous);
+    logic [31:0] pointer;
+    logic [31:0] record;
+    logic [7:0] newer;
+    read_reg(HISTORY_PTR, pointer);
+    if (!pointer[31] && rows > int'(pointer[8:0])) rows = int'(pointer[8:0]);
+    for (int i = 1; i <= rows; i++) begin
+      read_reg(HISTORY + 12'(((int'(pointer[8:0]) - i) & 511) * 4), record);
+      check_record(line, record);
+      if (contiguous && i > 1 && record[7:0] != newer - 8'd1)
+        fail(line, $sformatf("history row %0d holds sequence %0d after %0d", (int'(pointer[8:0]) - i) & 511,
+                             record[7:0], newer));
+      newer = record[7:0];
+    end
+  endtask
+
+  // resets
+  task automatic power_up();
+    // a falling edge on every reset, so that registers starting at random values see it
+    rst_link_n = 1;
+    rst_ref_n = 1;
+    ahb_hresetn = 1;
+    pix_rst_n = 1;
+    #1;
+    rst_link_n = 0;
+    rst_ref_n = 0;
+    ahb_hresetn = 0;
+    pix_rst_n = 0;
+    #(200.0 + $urandom_range(100, 0));
+    fork
+      begin
+        #($urandom_range(100, 0));
+        rst_ref_n = 1;
+      end
+      begin
+        #($urandom_range(100, 0));
+        @(negedge hclk);
+        ahb_hresetn = 1;
+      end
+      begin
+        #($urandom_range(100, 0));
+        @(negedge pclk);
+        pix_rst_n = 1;
+      end
+      begin
+        #($urandom_range(100, 0));
+        rst_link_n = 1;
+      end
+    join
+  endtask
+
+  task automatic start_link(input int line);
+    power_up();
+    wait_lock(line, 200.0);
+    wait_beats(line, 50);
+  endtask
+
+  task automatic relink_with(input int line);
+    @(negedge hclk);
+    rst_link_n = 0;
+    #(500.0);
+    have_last = 0;
+    rst_link_n = 1;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    logic [31:0] value;
+    sparse = 0;
+    ready_percent = 100;
+    start_link(`__LINE__);
+    wait_frames(2);
+    measure = 1;
+    wait_frames(24);
+    measure = 0;
+    $display("FIGURE block_cycles %0d", block_cycles);
+    if (block_cycles > 15 || block_cycles < 15)
+      fail(`__LINE__, $sformatf("block_cycles %0d, the requirement is 15", block_cycles));
+    if (beats < 20 * 223) fail(`__LINE__, $sformatf("only %0d beats in the workload", beats));
+    check_history(`__LINE__, 16, 1);
+    expect_reg(`__LINE__, DROPPED, '1, 0);
+    expect_reg(`__LINE__, CRC_FAILS, '1, 0);
+    expect_reg(`__LINE__, CORRECTED, '1, 0);
+    expect_reg(`__LINE__, UNCORRECTABLE, '1, 0);
+    expect_reg(`__LINE__, RETRAINS, '1, 0);
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] value;
+    int symbols;
+    int unc;
+    int bad;
+    sparse = 0;
+    ready_percent = 100;
+    start_link(`__LINE__);
+    write_reg(IRQ_ENABLE, 32'h3F);
+    error_base = int'(tx_frame) + 2;
+    measure = 1;
+    wait_frames(12);
+    wait_beats(`__LINE__, 3 * 223);
+    measure = 0;
+    $display("block_cycles with errors %0d", block_cycles);
+    if (block_cycles > 15) fail(`__LINE__, $sformatf("block_cycles %0d with errors", block_cycles));
+    symbols = 0;
+    unc = 0;
+    for (int v = 0; v < vector_count; v++) begin
+      if (vector_fail[v]) unc++;
+      else symbols += vector_symbols[v];
+    end
+    bad = 0;
+    for (int f = 0; f < 8; f++) bad += int'(record_expected[(error_base+f)%1024][31]);
+    check_history(`__LINE__, 14, 1);
+    expect_reg(`__LINE__, CORRECTED, '1, symbols);
+    expect_reg(`__LINE__, UNCORRECTABLE, '1, unc);
+    expect_reg(`__LINE__, CRC_FAILS, '1, bad);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h30, 32'h30);
+    if (irq !== 1'b1) fail(`__LINE__, "irq low after uncorrectable blocks");
+    write_reg(IRQ_STATUS, 32'h3F);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h3F, 0);
+    if (irq !== 1'b0) fail(`__LINE__, "irq high after clearing");
+    expect_reg(`__LINE__, RETRAINS, '1, 0);
+
+  endtask
+
+  task automatic run_history();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    real start;
+    sparse = 1;
+    ready_percent = 100;
+    start_link(`__LINE__);
+    wait_frames(3);
+
+    // reads of the row being replaced at a frame boundary, swept across the update
+    begin
+      logic [31:0] pointer;
+      logic [31:0] previous;
+      int change_position;
+      read_reg(HISTORY_PTR, pointer);
+      do begin
+        previous = pointer;
+        read_reg(HISTORY_PTR, pointer);
+      end while (pointer == previous);
+      change_position = int'(tx_word % 241);
+      for (int boundary = 0; boundary < 40; boundary++) begin
+        logic [31:0] first;
+        logic [31:0] record;
+        bit changed;
+        int frame_before;
+        read_reg(HISTORY_PTR, pointer);
+        read_reg(HISTORY + 12'(pointer[8:0] * 4), first);
+        wait (int'(tx_word % 241) == (change_position + 241 - 40 + boundary) % 241);
+        changed = 0;
+        frame_before = int'(tx_frame);
+        while (!changed && int'(tx_frame) < frame_before + 3) begin
+          read_reg(HISTORY + 12'(pointer[8:0] * 4), record);
+          if (record !== first) begin
+            changed = 1;
+            check_record(`__LINE__, record);
+            repeat (2) begin
+              logic [31:0] again;
+              read_reg(HISTORY + 12'(pointer[8:0] * 4), again);
+              if (again !== record)
+                fail(`__LINE__, $sformatf("history row %0d read %h after %h", pointer[8:0], again, record));
+            end
+          end
+        end
+        if (!changed) fail(`__LINE__, $sformatf("history row %0d never updated", pointer[8:0]));
+      end
+    end
+
+    // a history read while the link is held in reset
+    @(negedge hclk);
+    gaps_ok = 1;
+    rst_link_n = 0;
+    repeat (3) @(negedge hclk);
+    start = $realtime;
+    bus(0, HISTORY + 12'h10, 0, 3'b010, 0, data, error, aborted);
+    if (!error) fail(`__LINE__, "history read answered okay during rst_link_n");
+    if ($realtime - start > 70.0 * hclk_period) fail(`__LINE__, "history read during rst_link_n took over 70 hclk cycles");
+    rst_link_n = 1;
+    wait_lock(`__LINE__, 100.0);
+    wait_beats(`__LINE__, 300);
+    check_history(`__LINE__, 2, 1);
+  endtask
+
+  task automatic run_fallback();
+    logic [31:0] value;
+    logic [31:0] retrains;
+    real start;
+    sparse = 1;
+    ready_percent = 100;
+    start_link(`__LINE__);
+    wait (tx_frame >= 530);
+    expect_reg(`__LINE__, RETRAINS, '1, 0);
+    expect_reg(`__LINE__, FAIL_COUNT, 32'h03FF_03FF, {6'd0, 10'd512, 6'd0, 10'd0});
+    expect_reg(`__LINE__, HISTORY_PTR, 32'h8000_0000, 32'h8000_0000);
+    expect_reg(`__LINE__, CRC_FAILS, '1, 0);
+    check_history(`__LINE__, 8, 1);
+    write_reg(IRQ_STATUS, 32'h3F);
+    write_reg(IRQ_ENABLE, 32'h06);
+
+    // failures up to the threshold take no action, one more retrains at full rate
+    gaps_ok = 1;
+    crc_from = tx_frame + 2;
+    crc_to = crc_from + 16;
+    wait (tx_frame >= crc_to + 3);
+    expect_reg(`__LINE__, FAIL_COUNT, 32'h03FF_03FF, {6'd0, 10'd512, 6'd0, 10'd16});
+    expect_reg(`__LINE__, RETRAINS, '1, 0);
+    crc_from = tx_frame + 1;
+    crc_to = crc_from + 1;
+    start = $realtime;
+    do begin
+      read_reg(RETRAINS, retrains);
+      if ($realtime - start > 50000.0) begin
+        fail(`__LINE__, "no retrain after crc failures past the threshold");
+        break;
+      end
+    end while (retrains[15:0] == 0);
+    if (tx_frame < crc_from) fail(`__LINE__, "retrain before the failure past the threshold");
+    if (phy_rate_sel !== 1'b1) fail(`__LINE__, "rate changed at the first retrain");
+    if (retrains[31:16] != 0) fail(`__LINE__, "fallback at the first crc threshold");
+    wait_lock(`__LINE__, 100.0);
+
+    // failures again soon after the retrain fall back
+    crc_inject = 1;
+    start = $realtime;
+    while (phy_rate_sel === 1'b1) begin
+      @(negedge hclk);
+      if ($realtime - start > 300000.0) begin
+        fail(`__LINE__, "no fallback after crc failures following a retrain");
+        break;
+      end
+    end
+    crc_inject = 0;
+    wait_lock(`__LINE__, 100.0);
+    read_reg(RETRAINS, retrains);
+    if (retrains[31:16] != 1) fail(`__LINE__, $sformatf("fallbacks %0d after the fallback", retrains[31:16]));
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h06, 32'h06);
+    read_reg(CRC_FAILS, value);
+    if (value < 34) fail(`__LINE__, $sformatf("crc failures %0d, at least 34 expected", value));
+
+    // ten failures age out of the window, with no further action
+    wait_beats(`__LINE__, 10);
+    write_reg(IRQ_STATUS, 32'h3F);
+    crc_from = tx_frame + 2;
+    crc_to = crc_from + 10;
+    wait (tx_frame >= crc_to + 3);
+    gaps_ok = 0;
+    expect_reg(`__LINE__, FAIL_COUNT, 32'h0000_03FF, 10);
+    while (tx_frame < crc_to + 600) begin
+      wait_frames(50);
+      if (phy_rate_sel !== 1'b0) fail(`__LINE__, "rate changed after the fallback");
+    end
+    expect_reg(`__LINE__, RETRAINS, '1, retrains);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h0E, 0);
+    expect_reg(`__LINE__, FAIL_COUNT, 32'h03FF_03FF, {6'd0, 10'd512, 6'd0, 10'd0});
+    check_history(`__LINE__, 8, 1);
+  endtask
+
+  // rate switch with its lock time in clk_ref cycles
+  real lock_worst = 0.0;
+  task automatic switch_rate(input int line, input bit full, input bit return_request);
+    logic [31:0] status;
+    real start;
+    real cycles;
+    logic signed [15:0] word_before;
+    word_before = phy_freq_word;
+    if (return_request) write_reg(CTRL, 32'h0F10);
+    else write_reg(CTRL, full ? 32'h0F01 : 32'h0F02);
+    start = $realtime;
+    while (phy_rate_sel !== full) begin
+      @(negedge hclk);
+      if ($realtime - start > 16000.0) begin
+        fail(line, "phy_rate_sel did not follow the rate request");
+        return;
+      end
+    end
+    if ((word_before > 2000 || word_before < -2000) && $signed(phy_freq_word) < 500 && $signed(phy_freq_word) > -500)
+      fail(line, $sformatf("frequency word %0d cleared by the switch from %0d", $signed(phy_freq_word), word_before));
+    repeat (20) @(negedge hclk);
+    forever begin
+      read_reg(STATUS, status);
+      if (status[0] && status[1] == full) break;
+      if ($realtime - start > 40000.0) break;
+    end
+    cycles = ($realtime - start) / ref_period;
+    if (cycles > lock_worst) lock_worst = cycles;
+    if (cycles > 400.0) fail(line, $sformatf("frame lock %0.0f clk_ref cycles after the switch request", cycles));
+  endtask
+
+  task automatic run_switch();
+    sparse = 1;
+    ready_percent = 100;
+    start_link(`__LINE__);
+    gaps_ok = 1;
+    ready_percent = 80;
+    lock_worst = 0;
+    for (int i = 0; i < 16; i++) begin
+      switch_rate(`__LINE__, i % 2 == 1, 0);
+      wait_beats(`__LINE__, 300);
+      wait_frames(1);
+    end
+    $display("rate switch lock at most %0.0f clk_ref cycles", lock_worst);
+    expect_reg(`__LINE__, RETRAINS, '1, 0);
+    ready_percent = 100;
+    wait_beats(`__LINE__, 50);
+    gaps_ok = 0;
+    gap_credit = 0;
+    wait_frames(3);
+    check_history(`__LINE__, 2, 1);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    real start;
+    sparse = 1;
+    ready_percent = 100;
+    periodic_errors = 1;
+    start_link(`__LINE__);
+    gaps_ok = 1;
+    hold_check = 1;
+    ready_percent = 70;
+    wait_frames(8);
+    read_reg(CORRECTED, value);
+    if (value == 0) fail(`__LINE__, "no corrected symbols before the resets");
+
+    // register map
+    expect_reg(`__LINE__, ID, '1, 32'h4D52_0100);
+    if (answer_waits != 0) fail(`__LINE__, $sformatf("ID read took %0d wait states", answer_waits));
+    expect_reg(`__LINE__, STATUS, 32'h0F, 32'h03);
+    if (answer_waits != 0) fail(`__LINE__, $sformatf("STATUS read took %0d wait states", answer_waits));
+    expect_reg(`__LINE__, CTRL, 32'h0F13, 32'h0F00);
+    expect_reg(`__LINE__, FAIL_THRESHOLD, '1, 16);
+    expect_reg(`__LINE__, FALLBACK_FRAMES, '1, 64);
+    expect_reg(`__LINE__, LOCK_TIMEOUT, '1, 1024);
+    expect_reg(`__LINE__, IRQ_ENABLE, '1, 0);
+    write_reg(IRQ_ENABLE, 32'h2A);
+    expect_reg(`__LINE__, IRQ_ENABLE, '1, 32'h2A);
+    write_reg(IRQ_ENABLE, 32'h0);
+    write_reg(CTRL, 32'h0F13);
+    expect_reg(`__LINE__, CTRL, 32'h0F13, 32'h0F03);
+    write_reg(CTRL, 32'h0F00);
+    expect_error(`__LINE__, 0, 12'h024, 3'b010);
+    expect_error(`__LINE__, 0, 12'h7FC, 3'b010);
+    expect_error(`__LINE__, 1, ID, 3'b010);
+    expect_error(`__LINE__, 1, CORRECTED, 3'b010);
+    expect_error(`__LINE__, 0, ID, 3'b000);
+    expect_error(`__LINE__, 0, CTRL, 3'b001);
+    expect_error(`__LINE__, 0, CTRL + 12'h1, 3'b010);
+    expect_error(`__LINE__, 1, HISTORY + 12'h20, 3'b010);
+    expect_error(`__LINE__, 1, 12'h060, 3'b010);
+
+    // link port reset, with the pixel side stalled
+    ready_percent = 0;
+    repeat (10) @(negedge pclk);
+    @(negedge hclk);
+    rst_link_n = 0;
+    start = $realtime;
+    bus(0, FAIL_COUNT, 0, 3'b010, 0, data, error, aborted);
+    if (!error) fail(`__LINE__, "link read answered okay during rst_link_n");
+    bus(0, CORRECTED, 0, 3'b010, 0, data, error, aborted);
+    if (!error || answer_waits > 1) fail(`__LINE__, $sformatf("link read in link reset: error %b after %0d wait states", error, answer_waits));
+    if (phy_pi_code !== 0 || phy_freq_word !== 0)
+      fail(`__LINE__, $sformatf("cdr codes %h and frequency word %h during rst_link_n", phy_pi_code, phy_freq_word));
+    if ($realtime - start > 70.0 * hclk_period) fail(`__LINE__, "link read during rst_link_n took over 70 hclk cycles");
+    expect_reg(`__LINE__, STATUS, 32'h05, 32'h04);
+
+    // static settings change only while the link is held in reset
+    write_reg(FAIL_THRESHOLD, 32'hFFFF_FE5A);
+    expect_reg(`__LINE__, FAIL_THRESHOLD, '1, 32'h25A);
+    write_reg(FAIL_THRESHOLD, 16);
+    write_reg(FALLBACK_FRAMES, 32'h1A5);
+    expect_reg(`__LINE__, FALLBACK_FRAMES, '1, 32'h1A5);
+    write_reg(FALLBACK_FRAMES, 64);
+    write_reg(LOCK_TIMEOUT, 32'h5A5A);
+    expect_reg(`__LINE__, LOCK_TIMEOUT, '1, 32'h5A5A);
+    write_reg(LOCK_TIMEOUT, 1024);
+    read_reg(CDR_GAIN, value);
+    write_reg(CDR_GAIN, value ^ 32'hA5A5);
+    expect_reg(`__LINE__, CDR_GAIN, 32'hFFFF, value ^ 32'hA5A5);
+    write_reg(CDR_GAIN, value);
+    repeat (20) @(negedge hclk);
+    ready_percent = 70;
+    rst_link_n = 1;
+    bus(0, CORRECTED, 0, 3'b010, 1, data, error, aborted);
+    if (!error && data !== 0) fail(`__LINE__, $sformatf("corrected count %0d right after rst_link_n", data));
+    bus(0, HISTORY_PTR, 0, 3'b010, 0, data, error, aborted);
+    if (!error && data !== 0) fail(`__LINE__, $sformatf("history pointer %h right after rst_link_n", data));
+    wait_lock(`__LINE__, 100.0);
+    wait_beats(`__LINE__, 300);
+
+    // reference reset, which may hold the link datapath in reset
+    hold_check = 0;
+    ready_percent = 0;
+    repeat (5) @(negedge pclk);
+    @(negedge hclk);
+    rst_ref_n = 0;
+    repeat (10) @(negedge hclk);
+    ready_percent = 70;
+    rst_ref_n = 1;
+    bus(0, RETRAINS, 0, 3'b010, 1, data, error, aborted);
+    if (!error && data !== 0) fail(`__LINE__, $sformatf("retrains %h right after rst_ref_n", data));
+    wait_lock(`__LINE__, 100.0);
+    wait_beats(`__LINE__, 300);
+    if (phy_rate_sel !== 1'b1) fail(`__LINE__, "not at full rate after rst_ref_n");
+    hold_check = 1;
+
+    // bus reset during a history read, then a history read in its first cycle
+    begin
+      logic [31:0] pointer;
+      logic [31:0] row_one;
+      logic [31:0] row_two;
+      read_reg(HISTORY_PTR, pointer);
+      read_reg(HISTORY + 12'(((pointer[8:0] - 2) & 511) * 4), row_one);
+      read_reg(HISTORY + 12'(((pointer[8:0] - 3) & 511) * 4), row_two);
+      fork
+        bus(0, HISTORY + 12'(((pointer[8:0] - 2) & 511) * 4), 0, 3'b010, 0, data, error, aborted);
+        begin
+          repeat (3) @(negedge hclk);
+          ahb_hresetn = 0;
+        end
+      join
+      ahb_hsel = 0;
+      ahb_htrans = 0;
+      repeat (4) @(negedge hclk);
+      ahb_hresetn = 1;
+      bus(0, HISTORY + 12'(((pointer[8:0] - 3) & 511) * 4), 0, 3'b010, 1, data, error, aborted);
+      if (!error && data !== row_two)
+        fail(`__LINE__, $sformatf("history read after ahb_hresetn gave %h, row holds %h", data, row_two));
+      for (int k = 0; k < 4; k++) begin
+        ahb_read(HISTORY + 12'(((pointer[8:0] - 3 + k % 2) & 511) * 4), data, error);
+        if (!error && data !== (k % 2 ? row_one : row_two))
+          fail(`__LINE__, $sformatf("history read %0d after ahb_hresetn gave %h", k, data));
+      end
+      expect_reg(`__LINE__, HISTORY + 12'(((pointer[8:0] - 2) & 511) * 4), '1, row_one);
+      expect_reg(`__LINE__, IRQ_ENABLE, '1, 0);
+    end
+
+    // bus reset then a register write in its first cycle
+    @(negedge hclk);
+    ahb_hresetn = 0;
+    repeat (3) @(negedge hclk);
+    ahb_hresetn = 1;
+    bus(1, IRQ_ENABLE, 32'h11, 3'b010, 1, data, error, aborted);
+    if (error) fail(`__LINE__, "register write in the first cycle after ahb_hresetn answered error");
+    @(negedge hclk);
+    expect_reg(`__LINE__, IRQ_ENABLE, '1, 32'h11);
+    write_reg(IRQ_ENABLE, 0);
+
+    // pixel reset with beats waiting
+    ready_percent = 0;
+    repeat (30) @(negedge pclk);
+    #1.0;
+    pix_rst_n = 0;
+    repeat (5) @(negedge pclk);
+    ready_percent = 100;
+    pix_rst_n = 1;
+    @(negedge pclk);
+    if (pix_valid !== 1'b0) fail(`__LINE__, "pix_valid high in the first cycle after pix_rst_n");
+    ready_percent = 70;
+    wait_beats(`__LINE__, 300);
+
+    // link port reset while the low rate is selected
+    hold_check = 0;
+    switch_rate(`__LINE__, 0, 0);
+    wait_beats(`__LINE__, 100);
+    @(negedge hclk);
+    rst_link_n = 0;
+    repeat (30) @(negedge hclk);
+    rst_link_n = 1;
+    wait_lock(`__LINE__, 100.0);
+    ready_percent = 100;
+    wait_beats(`__LINE__, 300);
+    gaps_ok = 0;
+    wait_beats(`__LINE__, 500);
+    if (phy_rate_sel !== 1'b0) fail(`__LINE__, "rate changed by rst_link_n");
+  endtask
+
+  task automatic run_stalls();
+    logic [31:0] value;
+    sparse = 0;
+    ready_percent = 100;
+    start_link(`__LINE__);
+    write_reg(IRQ_ENABLE, 32'h01);
+    wait_frames(1);
+
+    // stalls at the allowance
+    for (int i = 0; i < 12; i++) begin
+      #(300.0 + $urandom_range(1000, 0) * 0.013);
+      @(negedge pclk);
+      stall_left = fifo_allowance;
+      #(7000.0);
+    end
+    expect_reg(`__LINE__, DROPPED, '1, 0);
+    if (lost != 0) fail(`__LINE__, $sformatf("%0d beats lost at stalls of %0d cycles", lost, fifo_allowance));
+    if (irq !== 1'b0) fail(`__LINE__, "irq raised with no overflow");
+
+    // one cycle past, then two
+    gaps_ok = 1;
+    for (int i = 0; i < 12; i++) begin
+      #(300.0 + $urandom_range(1000, 0) * 0.013);
+      @(negedge pclk);
+      stall_left = fifo_allowance + 1;
+      #(7000.0);
+    end
+    $display("stalls of %0d cycles lost %0d beats", fifo_allowance + 1, lost);
+    for (int i = 0; i < 6; i++) begin
+      int lost_before;
+      lost_before = int'(lost);
+      #(300.0 + $urandom_range(1000, 0) * 0.013);
+      @(negedge pclk);
+      stall_left = fifo_allowance + 2;
+      #(7000.0);
+      if (int'(lost) == lost_before) fail(`__LINE__, $sformatf("stall of %0d cycles dropped nothing", fifo_allowance + 2));
+    end
+    expect_reg(`__LINE__, DROPPED, '1, lost);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h01, 32'h01);
+    if (irq !== 1'b1) fail(`__LINE__, "irq low after an overflow");
+    write_reg(IRQ_STATUS, 32'h01);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h01, 0);
+    repeat (4) @(negedge hclk);
+    if (irq !== 1'b0) fail(`__LINE__, "irq high after clearing the overflow");
+    check_history(`__LINE__, 4, 1);
+  endtask
+
+  task automatic run_cdr();
+    logic [31:0] gains;
+    sparse = 1;
+    ready_percent = 100;
+    start_link(`__LINE__);
+    if ($value$plusargs("cdr_gain=%h", gains)) write_reg(CDR_GAIN, gains);
+    read_reg(CDR_GAIN, gains);
+    $display("cdr gains %h", gains[15:0]);
+    #(30000.0);
+    cdr_start();
+    #(130000.0);
+    cdr_check = 0;
+    $display("cdr phase error at full rate at most %0.3f UI", cdr_worst);
+    if (cdr_worst >= 0.5) fail(`__LINE__, $sformatf("cdr lost the eye at full rate, %0.3f UI", cdr_worst));
+    begin
+      logic [31:0] value;
+      read_reg(FREQ_WORD, value);
+      if ($signed(value[15:0]) <= 0) fail(`__LINE__, $sformatf("frequency word %0d under down-spread", $signed(value[15:0])));
+    end
+    gaps_ok = 1;
+    switch_rate(`__LINE__, 0, 0);
+    #(30000.0);
+    cdr_start();
+    #(130000.0);
+    cdr_check = 0;
+    $display("cdr phase error at low rate at most %0.3f UI", cdr_worst);
+    if (cdr_worst >= 0.5) fail(`__LINE__, $sformatf("cdr lost the eye at low rate, %0.3f UI", cdr_worst));
+    begin
+      logic [31:0] value;
+      logic signed [15:0] port_word;
+      logic [6:0] code;
+      logic [6:0] lane_zero;
+      bit moved;
+      port_word = phy_freq_word;
+      read_reg(FREQ_WORD, value);
+      if ($signed(value[15:0]) - port_word > 256 || port_word - $signed(value[15:0]) > 256)
+        fail(`__LINE__, $sformatf("FREQ_WORD %0d against phy_freq_word %0d", $signed(value[15:0]), port_word));
+
+      // a disabled lane holds its code
+      write_reg(CTRL, 32'h0702);
+      repeat (10) @(negedge hclk);
+      code = phy_pi_code[27:21];
+      lane_zero = phy_pi_code[6:0];
+      moved = 0;
+      repeat (500) begin
+        @(negedge hclk);
+        if (phy_pi_code[27:21] != code) fail(`__LINE__, "disabled lane 3 moved its interpolator code");
+        if (phy_pi_code[6:0] != lane_zero) moved = 1;
+      end
+      if (!moved) fail(`__LINE__, "lane 0 code stood still");
+      write_reg(CTRL, 32'h0F02);
+    end
+    expect_reg(`__LINE__, RETRAINS, '1, 0);
+  endtask
+
+  task automatic run_skew();
+    logic [31:0] status;
+    sparse = 1;
+    ready_percent = 100;
+    periodic_errors = 1;
+    start_link(`__LINE__);
+    for (int last = 0; last < 5; last++) begin
+      @(negedge hclk);
+      rst_link_n = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        skew[lane] = $urandom_range(40, 0);
+        bit_offset[lane] = $urandom_range(31, 0);
+      end
+      if (last < 4) skew[last] = 100 + $urandom_range(15, 0);
+      #(400.0);
+      if (last == 4) noise_until[2] = tx_word + 241 + 30;
+      gap_credit = 1;
+      rst_link_n = 1;
+      wait_lock(`__LINE__, 100.0);
+      read_reg(STATUS, status);
+      if (status[7:4] != 4'hF) fail(`__LINE__, $sformatf("lane lock %b with frame lock", status[7:4]));
+      wait_beats(`__LINE__, 600);
+      if (gap_credit != 0 && have_last == 0) fail(`__LINE__, "no beats after relock");
+    end
+    check_history(`__LINE__, 3, 1);
+    expect_reg(`__LINE__, UNCORRECTABLE, '1, 0);
+
+    // three missed markers keep the lane locked, four lose it
+    write_reg(IRQ_STATUS, 32'h3F);
+    marker_miss[1] = 3;
+    wait_frames(5);
+    wait_beats(`__LINE__, 300);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h08, 32'h00);
+    expect_reg(`__LINE__, STATUS, 32'h01, 32'h01);
+    gap_credit = 1;
+    marker_miss[3] = 4;
+    wait_frames(5);
+    wait_lock(`__LINE__, 100.0);
+    wait_beats(`__LINE__, 600);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h08, 32'h08);
+    expect_reg(`__LINE__, RETRAINS, '1, 0);
+    if (gap_credit != 0) fail(`__LINE__, "no beats lost after four missed markers");
+  endtask
+
+  task automatic run_clockstop();
+    sparse = 1;
+    ready_percent = 100;
+    start_link(`__LINE__);
+    gaps_ok = 1;
+    for (int round = 0; round < 2; round++) begin
+      fork
+        begin
+          wait (phy_rate_sel === 1'b0);
+          #($urandom_range(40, 0) * 1.0);
+          hs_run = 0;
+        end
+        switch_rate(`__LINE__, 0, 0);
+      join
+      wait_beats(`__LINE__, 300);
+      fork
+        begin
+          wait (phy_rate_sel === 1'b1);
+          #($urandom_range(40, 0) * 1.0);
+          ls_run = 0;
+          #(50.0);
+          hs_run = 1;
+        end
+        switch_rate(`__LINE__, 1, 0);
+      join
+      wait_beats(`__LINE__, 300);
+      ls_run = 1;
+    end
+    $display("switches with the deselected clock stopped locked within %0.0f clk_ref cycles", lock_worst);
+    expect_reg(`__LINE__, RETRAINS, '1, 0);
+    expect_reg(`__LINE__, STATUS, 32'h0F, 32'h03);
+    gaps_ok = 0;
+    gap_credit = 0;
+    wait_beats(`__LINE__, 600);
+  endtask
+
+  task automatic run_nolock();
+    logic [31:0] value;
+    real released;
+    real now;
+    sparse = 1;
+    ready_percent = 100;
+    noise_all = 1;
+    gaps_ok = 1;
+    power_up();
+    released = $realtime;
+    write_reg(IRQ_ENABLE, 32'h06);
+
+    // the lock timer retrains, then falls back
+    do begin
+      read_reg(RETRAINS, value);
+      repeat (20) @(negedge hclk);
+    end while (value[15:0] == 0 && $realtime - released < 100000.0);
+    now = ($realtime - released) / ref_period;
+    if (value[15:0] != 1 || now < 1000.0 || now > 1200.0)
+      fail(`__LINE__, $sformatf("first retrain %h at %0.0f clk_ref cycles", value, now));
+    if (phy_rate_sel !== 1'b1) fail(`__LINE__, "rate changed at the first lock time-out");
+    while (phy_rate_sel === 1'b1 && $realtime - released < 200000.0) @(negedge hclk);
+    now = ($realtime - released) / ref_period;
+    if (now < 1900.0 || now > 2600.0) fail(`__LINE__, $sformatf("fallback at %0.0f clk_ref cycles", now));
+    expect_reg(`__LINE__, RETRAINS, 32'hFFFF_0000, 32'h0001_0000);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h06, 32'h06);
+    if (irq !== 1'b1) fail(`__LINE__, "irq low after fallback");
+
+    // at the low rate the time-out retrains again
+    read_reg(RETRAINS, value);
+    begin
+      logic [31:0] later;
+      released = $realtime;
+      do begin
+        read_reg(RETRAINS, later);
+        repeat (20) @(negedge hclk);
+      end while (later[15:0] == value[15:0] && $realtime - released < 100000.0);
+      if (later[15:0] == value[15:0]) fail(`__LINE__, "no retrain at the low rate without lock");
+      if (later[31:16] != 1) fail(`__LINE__, "fallback counted again at the low rate");
+    end
+    expect_reg(`__LINE__, STATUS, 32'h0A, 32'h00);
+    if (phy_rate_sel !== 1'b0) fail(`__LINE__, "left the low rate without lock");
+
+    // lock at the low rate, then a requested return to full rate
+    noise_all = 0;
+    wait_lock(`__LINE__, 150.0);
+    wait_beats(`__LINE__, 300);
+    switch_rate(`__LINE__, 1, 1);
+    wait_beats(`__LINE__, 300);
+    expect_reg(`__LINE__, STATUS, 32'h0B, 32'h03);
+    $display("return to full rate locked after %0.0f clk_ref cycles", lock_worst);
+  endtask
+
+  // watchdog
+  real limit_us;
+  initial begin
+    wait (setup_done);
+    #(limit_us * 1000.0);
+    fail(`__LINE__, $sformatf("watchdog at %0.0f us", limit_us));
+    finish_bench();
+  end
+
+  initial begin
+    real period;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    foreach (test[i]) seed = seed * 31 + int'(test[i]);
+    void'($urandom(seed));
+    hs_period = 12.698;
+    if ($value$plusargs("period_ns=%f", period)) hs_period = period;
+    ls_period = 19.753;
+    ref_period = 40.0;
+    hclk_period = 20.0;
+    pclk_period = (test == "workload" || test == "errors") ? hs_period * 15.0 / 14.0 : 13.333;
+    start_phase[0] = $urandom_range(1000, 0) * hs_period / 1000.0;
+    start_phase[1] = $urandom_range(1000, 0) * ls_period / 1000.0;
+    start_phase[2] = $urandom_range(1000, 0) * ref_period / 1000.0;
+    start_phase[3] = $urandom_range(1000, 0) * hclk_period / 1000.0;
+    start_phase[4] = $urandom_range(1000, 0) * pclk_period / 1000.0;
+    scan_clk = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    ahb_hsel = 0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = '0;
+    pix_ready = 0;
+    phy_rx_data = '0;
+    phy_rx_early = '0;
+    phy_rx_late = '0;
+    rst_link_n = 1;
+    rst_ref_n = 1;
+    ahb_hresetn = 1;
+    pix_rst_n = 1;
+    error_base = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      skew[lane] = $urandom_range(30, 0);
+      bit_offset[lane] = $urandom_range(31, 0);
+      lane_phase[lane] = real'($urandom_range(1000, 0)) / 1000.0 - 0.5;
+      noise_until[lane] = 0;
+    end
+    for (int i = 0; i < 1024; i++) frame_made[i] = 32'hFFFF_FFFF;
+    block_index = -10;
+    tables_init();
+    load_cases();
+    check_model_cases();
+    case (test)
+      "workload": limit_us = 300.0;
+      "fallback": limit_us = 6500.0;
+      "cdr": limit_us = 600.0;
+      "nolock": limit_us = 400.0;
+      default: limit_us = 900.0;
+    endcase
+    debug_cdr = $test$plusargs("debug_cdr");
+
+    // a falling edge on every reset, whatever the start state
+    #1.0;
+    rst_link_n = 0;
+    rst_ref_n = 0;
+    ahb_hresetn = 0;
+    pix_rst_n = 0;
+    setup_done = 1;
+    case (test)
+      "workload": run_workload();
+      "errors": run_errors();
+      "history": run_history();
+      "fallback": run_fallback();
+      "switch": run_switch();
+      "clockstop": run_clockstop();
+      "resets": run_resets();
+      "stalls": run_stalls();
+      "cdr": run_cdr();
+      "skew": run_skew();
+      "nolock": run_nolock();
+      default: fail(`__LINE__, {"unknown test ", test});
+    endcase
+    $display("run %s: %0d beats, %0d lost in %0d gaps, %0.1f us", test, beats, lost, gap_events, $realtime / 1000.0);
+    finish_bench();
+  end
+
+endmodule
