@@ -1,6 +1,7 @@
 module lane_cdr #(
+  parameter bit                 FREQ_STEER = 1'b0,
   parameter logic signed [21:0] INTEGRAL_MIN = -22'sd65536,
-  parameter logic signed [21:0] INTEGRAL_MAX = 22'sd524287
+  parameter logic signed [21:0] INTEGRAL_MAX = 22'sd786431
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,17 +43,31 @@ module lane_cdr #(
   assign kp = locked ? gains[11:8] : gains[3:0];
   assign ki = locked ? gains[15:12] : gains[7:4];
 
+  // port registers for the votes
+  logic early_q;
+  logic late_q;
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_q <= 1'b0;
+      late_q <= 1'b0;
+    end else begin
+      early_q <= early;
+      late_q <= late;
+    end
+  end
+
   // candidates for each vote
-  // Both directions are summed ahead of the vote, so the early and late ports only steer a
-  // final select and the loop reacts in the cycle they arrive.
+  // The steering lane's integral acts through the PHY's frequency alone. Adding it to the
+  // phase as well would split the offset between the two paths and keep every code turning.
   assign phase_step = 17'd1 << kp;
-  assign phase_base = phase + {integral[21], integral[21:6]};
+  assign phase_base = FREQ_STEER ? phase : phase + {integral[21], integral[21:6]};
   assign phase_up = phase_base + phase_step;
   assign phase_down = phase_base - phase_step;
 
   // integral bounds
   // The bounds cover a down-spread transmitter with crystal tolerance (frequency word -1024 to
-  // 8191). A loop that misses pull-in drifts away from the true frequency, and retrains keep the
+  // 12287). A loop that misses pull-in drifts away from the true frequency, and retrains keep the
   // integral, so a wider range could leave a lane unable to lock until rst_link_n.
   assign integral_step = 23'sd1 <<< ki;
   assign integral_up_wide = 23'(integral) + integral_step;
@@ -67,10 +82,10 @@ module lane_cdr #(
       phase <= '0;
       integral <= '0;
     end else begin
-      if (early && !late) begin
+      if (early_q && !late_q) begin
         phase <= phase_up;
         integral <= integral_up;
-      end else if (late && !early) begin
+      end else if (late_q && !early_q) begin
         phase <= phase_down;
         integral <= integral_down;
       end else begin

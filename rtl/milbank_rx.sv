@@ -201,7 +201,9 @@ module milbank_rx
       .out_locked (lane_locked[n])
     );
 
-    lane_cdr u_cdr (
+    lane_cdr #(
+      .FREQ_STEER (n == 0)
+    ) u_cdr (
       .clk       (clk_link),
       .rst_n     (link_port_rst_n),
       .scan_en   (scan_en),

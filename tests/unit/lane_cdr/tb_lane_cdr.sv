@@ -1,7 +1,7 @@
 module tb_lane_cdr;
 
-  // default gains: kp_acq 13, ki_acq 12, kp_trk 10, ki_trk 11
-  localparam logic [15:0] GAINS = 16'hBACD;
+  // default gains: kp_acq 12, ki_acq 12, kp_trk 10, ki_trk 11
+  localparam logic [15:0] GAINS = 16'hBACC;
   localparam real SPREAD = 0.005;
   localparam real SPREAD_RATE = 31.5e3;
   localparam real FREQ_UNIT = 0.5e-6;
@@ -19,7 +19,9 @@ module tb_lane_cdr;
   logic [63:0] freq_word;
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
-    lane_cdr dut (
+    lane_cdr #(
+      .FREQ_STEER (n == 0)
+    ) dut (
       .clk       (clk),
       .rst_n     (rst_n),
       .scan_en   (1'b0),
@@ -164,7 +166,7 @@ module tb_lane_cdr;
         errors++;
       end
     end
-    expected_word = tx_offset / (FREQ_UNIT + 1.0 / (32.0 * 131072.0));
+    expected_word = tx_offset / FREQ_UNIT;
     $display("%s: worst phase error %.3f %.3f %.3f %.3f UI, offset %.4f%%, freq_word %0d (loop estimate %.0f)",
              what, worst[0], worst[1], worst[2], worst[3], tx_offset * 100.0, $signed(freq_word[15:0]), expected_word);
     if ($itor($signed(freq_word[15:0])) > expected_word + 1500.0 || $itor($signed(freq_word[15:0])) < expected_word - 1500.0) begin
@@ -240,7 +242,7 @@ module tb_lane_cdr;
     force late = 4'h0;
     repeat (600) @(posedge clk);
     #1;
-    if ($signed(freq_word[15:0]) != 8191) begin
+    if ($signed(freq_word[15:0]) != 12287) begin
       $display("FAIL bounds: frequency word %0d after early votes", $signed(freq_word[15:0]));
       errors++;
     end
