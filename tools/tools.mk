@@ -1,0 +1,81 @@
+# synthesis: gatesyn, by tools/synth.tcl
+define run_synth
+SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_MAIN) \
+  MACRO_LIBS="$(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)" \
+  MACRO_LEFS="$(SRAMS:%=$(KIT)/sky130_sram_macros/lef/%.lef)" \
+  gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 \
+  || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth/synth.log
+endef
+
+# layout steps: laypnr, one session a script of flow/, each logged in logs/
+define run_layout
+laypnr -threads $(THREADS) -exit flow/$(1).tcl \
+  > $(BUILD)/logs/$(or $(2),$(1)).log 2>&1 \
+  || { tail -30 $(BUILD)/logs/$(or $(2),$(1)).log; exit 1; }
+endef
+
+# floorplan and scan check on a placed database: laypnr
+define run_check
+laypnr -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+  > $(1) 2>&1 || { tail -30 $(1); exit 1; }
+endef
+
+# layout picture: OpenROAD's own image writer, since laypnr draws none, at a size where it
+# still draws the cells, then scaled down
+define run_picture
+PICTURE_DEF=$(BUILD)/place.def PICTURE=$(BUILD)/reports/layout_large.png QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+  || { tail -30 $(BUILD)/logs/picture.log; exit 1; }
+convert $(BUILD)/reports/layout_large.png -resize 900x -colors 32 PNG8:$(1)
+rm $(BUILD)/reports/layout_large.png
+endef
+
+# equivalence of the placed netlist with the source: gatesyn writes the reference, eqcheck
+# proves it, in the real folder with its inputs one folder below, and with scan held off
+EQ_CLOCKS := clk_hs, clk_ls, clk_ref, hclk, pclk, scan_clk
+define run_equivalence
+rm -rf $(BUILD)/eq && mkdir -p $(BUILD)/eq/in
+cp $(LIB_SLOW) $(MACRO_LIBS) $(BUILD)/eq/in/
+cp -r $(BUILD)/synth/stages $(BUILD)/eq/in/stages
+gatesyn ref --top $(DESIGN) --lib $(LIB_SLOW) $(MACRO_LIBS:%=--lib %) --remove-port scan_out \
+  --findings $(BUILD)/eq/in/ref.found -o $(BUILD)/eq/in/ref.v $(RTL_FILES) > $(BUILD)/eq/ref.log 2>&1 \
+  || { tail -30 $(BUILD)/eq/ref.log; exit 1; }
+EQ_DIR=$(BUILD)/eq laypnr -exit tools/eq_netlist.tcl > $(BUILD)/eq/netlist.log 2>&1 \
+  || { tail -30 $(BUILD)/eq/netlist.log; exit 1; }
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(DESIGN)'" \
+  "verilog_design2_top: '$(DESIGN)'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(addprefix in/,$(notdir $(LIB_SLOW) $(MACRO_LIBS))))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(EQ_CLOCKS)]" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "ignored_cells: [sky130_fd_sc_hd__tapvpwrvgnd_1]" \
+  "hints: ['in/stages']" \
+  "budget_wall_s: 3600" \
+  "threads: $(THREADS)" \
+  "report_json: report.json" \
+  > $(BUILD)/eq/job.yaml
+cd $$(realpath $(BUILD)/eq) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+tail -3 $(BUILD)/eq/eqcheck.log
+endef
+
+# a layout report that may fail without ending the recipe: laypnr
+define run_layout_report
+laypnr -threads $(THREADS) -exit flow/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1
+endef
+
+# routed layout picture: OpenROAD, as above
+define run_routed_picture
+PICTURE_DEF=$(1) PICTURE=$(BUILD)/reports/final_large.png QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -exit flow/picture_routed.tcl > $(BUILD)/logs/picture_routed.log 2>&1 \
+  || { tail -30 $(BUILD)/logs/picture_routed.log; exit 1; }
+convert $(BUILD)/reports/final_large.png -resize 900x -colors 32 PNG8:$(2)
+rm $(BUILD)/reports/final_large.png
+endef
