@@ -1,0 +1,29 @@
+# signoff, and the flow once the tree is built, set this to 1 before reading
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+set constraints [file dirname [info script]]
+
+# every register shifts on scan_clk
+create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 0.60 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# test clock and shift path on
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# while shifting, scan_en holds both source gates open and the mux passes scan_clk, so
+# the gates' enables, which shift on scan_clk, are never sampled by clk_hs or clk_ls.
+set_case_analysis 0 [get_pins {u_clock_mux.u_gate_hs.u_cell/GATE u_clock_mux.u_gate_ls.u_cell/GATE}]
+
+# environment
+set control_driver sky130_fd_sc_hd__buf_2
+source $constraints/environment.sdc
+
+# ports
+source /opt/signoff/sdc.tcl
+source $constraints/ports_shift.sdc
