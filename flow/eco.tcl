@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] fences.tcl]
+read_db $::env(RESULTS)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_MAIN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set reports $::env(RESULTS)/reports
+set hold_margin $::env(HOLD_MARGIN)
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# timing on the routed wires
+extract_parasitics -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repairs on the routed design: only new and resized cells move, and only the nets that
+# they touch are routed again.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+puts "eco: [join_far_corner] new cells joined the far-corner fence"
+detailed_placement
+global_route -end_incremental
+
+# long nets routed again can break antenna rules anew
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+detailed_placement
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+  -verbose 1
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement -verbose
+check_supplies
+
+extract_parasitics -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+write_db $::env(RESULTS)/eco.odb
+write_def $::env(RESULTS)/eco.def
