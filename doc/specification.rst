@@ -1,0 +1,741 @@
+Milbank-RX specification
+========================
+
+Milbank-RX is the receiver of the cockpit timing controller's four-lane display link. It recovers
+the phase of each lane, aligns, descrambles and deskews the lanes, corrects each RS(240,224) block,
+checks the CRC-32 of each link frame and hands four pixels a beat to the timing generator. It is
+one flat sky130hd block, top module ``milbank_rx``, with nine SRAMs and a planned 40,000 instances.
+One layout must close full rate, fallback and scan shift at 78.75 MHz (ss, 1.60 V, 100 C).
+
+The PHY delivers four lanes of 32-bit words on one word clock, clk_hs at 78.75 MHz (2.52 Gb/s a
+lane) or clk_ls at 50.625 MHz (1.62 Gb/s a lane, for long harnesses), together with an early and a
+late vote per lane and word. A glitch-free mux at the entry corner makes clk_link from the two, and
+everything from the lane front ends to the write side of the pixel FIFO runs on it. Link control
+runs on clk_ref, the registers on hclk and the pixel output on pclk. The decoder takes one RS block
+every 15 cycles in either mode, so at full rate 14 beats leave every 15 cycles, which is
+73.5 M beats/s against the 75 M beats/s that pclk can drain.
+
+Data formats
+------------
+
+Lane words and markers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Lane n carries bits 32n+31:32n of each 128-bit PHY word, and bit 0 of a lane word is sent first.
+The PHY may deliver the stream at any fixed bit offset, which the aligner removes. Once per link
+frame every lane sends the alignment marker 32'h1ACF_FC1D without scrambling, followed by 240 data
+words. A lane frame is therefore 241 words long, which takes 3.060 us at full rate and 4.760 us at
+fallback. The data words of the four lanes at the same position form one 128-bit data word, and
+the 240 data words of a frame form 16 RS blocks.
+
+Scrambler
+~~~~~~~~~
+
+Each lane has an additive scrambler with the polynomial x^23 + x^18 + 1, restarted after every
+marker. Its keystream starts with the 23 bits of the lane's seed, c[i] = seed_n[i] for i < 23, and
+continues as c[i] = c[i-23] xor c[i-18]. Lane n uses seed_n = 23'h7FFFF0 + n. Bit j of data word k
+after the marker is sent as data xor c[32k + j], so one frame uses 7,680 keystream bits.
+
+Reed-Solomon code
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Definition
+   * - field
+     - GF(2^8) with p(x) = x^8 + x^4 + x^3 + x^2 + 1 (0x11D), alpha = 0x02
+   * - code
+     - RS(255,239) shortened by 15 symbols to RS(240,224), corrects up to 8 symbols a block
+   * - generator
+     - g(x) = product of (x - alpha^i) for i = 0 to 15
+   * - generator coefficients
+     - from x^16 down to x^0: 01 3B 0D 68 BD 44 D1 1E 08 A3 41 29 E5 62 32 24 3B
+   * - block
+     - 15 consecutive data words of a frame, 14 message words followed by one parity word
+   * - byte order
+     - byte j of a word is bits 8j+7:8j, and block byte B[16w + j] is byte j of block word w
+   * - codeword
+     - c(x) = sum of B[i] x^(239-i), so B[0] is the highest coefficient and B[224] to B[239]
+       are the parity
+   * - encoding
+     - parity = m(x) x^16 mod g(x)
+   * - syndromes
+     - S_j = c(alpha^j) for j = 0 to 15
+   * - locators
+     - an error at byte i has X = alpha^(239-i), and the search tests X^-1 = alpha^(i+16)
+
+Frame layout
+~~~~~~~~~~~~
+
+The 14 message words of each block, in order, make the frame's 224 frame words, with frame word
+f = 14b + w for block b and message word w. Frame words 0 to 222 each carry one pixel beat and a
+tag. Frame word 223 carries the CRC-32 in bits 31:0 and zeros above. The transmitter clears the
+valid bit of any word that it has no pixels for, so a frame holds at most 223 beats.
+
+=========  ==========================================================
+Bits       Field of frame words 0 to 222
+=========  ==========================================================
+95:0       four 24-bit pixels, pixel p in bits 24p+23:24p
+96         beat valid
+97         frame start, the video start of frame that drives pix_sof
+98         line start
+103:99     zero
+111:104    link frame sequence number, equal in every word of a frame
+127:112    zero
+=========  ==========================================================
+
+The CRC is IEEE 802.3 CRC-32 (polynomial 0x04C11DB7 reflected, initial value 0xFFFFFFFF, final
+XOR 0xFFFFFFFF) over the 3,568 bytes of frame words 0 to 222 in order, byte 0 of word 0 first. It
+equals Python's ``zlib.crc32`` of those bytes. The check runs on the corrected words, and a frame
+fails when the CRC in word 223 differs from the computed one.
+
+Frame record
+~~~~~~~~~~~~
+
+The deframer writes one 32-bit record a frame into the history SRAM.
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+31         CRC failure
+30         a block of the frame was uncorrectable
+29:22      symbols corrected in the frame's correctable blocks (0 to 128)
+21:14      valid beats (0 to 223)
+13:8       line starts, saturating at 63
+7:0        frame sequence number from the tag of frame word 0
+=========  ==========================================================
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 54 14
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells (estimate)
+   * - ``rx_clock_mux``
+     - clk_hs, clk_ls
+     - glitch-free switch that makes clk_link, scan clock select
+     - 60
+   * - ``lane_aligner`` x4
+     - clk_link
+     - marker search at all 32 bit offsets, barrel shift, lock on two markers one frame apart
+     - 1,600 each
+   * - ``lane_descrambler`` x4
+     - clk_link
+     - additive descrambler, 32 bits a cycle, restarted at each marker
+     - 150 each
+   * - ``lane_cdr`` x4
+     - clk_link
+     - second-order loop on the votes, 7-bit interpolator code, two gain sets, lane 0 also
+       drives the frequency word
+     - 400 each
+   * - ``deskew``
+     - clk_link
+     - four 256x32 SRAMs, lane write pointers, common read
+     - 600
+   * - ``rs_syndrome``
+     - clk_link
+     - 16 syndromes, 16 bytes a cycle
+     - 6,300
+   * - ``rs_kes`` x2
+     - clk_link
+     - reformulated inversionless Berlekamp-Massey, 16 iterations at one a cycle, alternate
+       blocks
+     - 8,800 each
+   * - ``rs_chien_forney``
+     - clk_link
+     - Chien search over 16 positions a cycle, 16 Forney dividers
+     - 13,000
+   * - ``rs_block_buffer``
+     - clk_link
+     - four 256x32 SRAMs holding one 128-bit word a row, correction XOR
+     - 600
+   * - ``deframer``
+     - clk_link
+     - beats, CRC-32, frame records in the 512x32 history SRAM, failure window, counters
+     - 2,500
+   * - ``pixel_fifo``
+     - clk_link, pclk
+     - asynchronous FIFO of 97-bit entries, one-bit-change pointer code
+     - 2,500
+   * - ``link_ctrl``
+     - clk_ref
+     - lock timer, retrain, fallback and rate-switch sequence
+     - 500
+   * - ``ahb_regs``
+     - hclk
+     - AHB-Lite slave, registers, link reads through a tagged handshake, interrupt
+     - 1,800
+
+The decoder figures come from counting the XOR gates of its constant and general multipliers, less
+about 30% for sharing, and add up to about 51,000 cells. The requirements plan about 40,000
+instances, so the pixel FIFO depth (8 to 16) is chosen at trial synthesis to come nearest that
+figure. No function is cut and nothing is padded.
+
+Lane front end
+--------------
+
+The aligner keeps the previous raw word, and for an offset o the aligned word is bits o+31:o of the
+64-bit window {raw, previous}. In SEARCH it looks at all 32 offsets for a word equal to the marker
+and takes the lowest offset that matches. In VERIFY it expects the marker exactly 241 words later
+at the same offset, and goes to LOCKED when it is there or back to SEARCH when it is not. In LOCKED
+a flywheel marks every 241st word as the marker slot, and a slot that does not hold the exact
+marker is a miss. Four misses in a row return the lane to SEARCH, which takes 12.2 us at full rate
+and 19.0 us at fallback. The descrambler adds one register stage and passes the marker and lock
+flags along.
+
+Clock and data recovery
+-----------------------
+
+Each lane has a second-order bang-bang loop that runs once a word. The vote is v = early - late,
+and v = 0 when both or neither are set. Early means that the sampling point lies ahead of the eye
+centre, so the code must increase. The loop state is a signed 22-bit integral I and a 17-bit phase
+P that wraps.
+
+.. code-block:: text
+
+   I  <= I + (v << ki)                     saturating at -2^21 and 2^21 - 1
+   P  <= P + (v << kp) + (I >>> 6)         modulo 2^17
+   pi_code   = P[16:10]
+   freq_word = I[21:6]
+
+The PHY's interpolator spans one UI in 128 codes, so one code is 1/128 UI and one LSB of P is
+2^-17 UI. The frequency word of lane 0 drives phy_freq_word. The PHY scales it by 0.5 ppm per LSB,
+and a positive word lowers the PHY's frequency. The acquisition gains (kp_acq, ki_acq) apply while
+the lane's aligner is not locked and the tracking gains (kp_trk, ki_trk) once it is. The hold input
+freezes P and I while the link datapath is in reset, and lane_enable stops a lane's loop through
+its clock gate. Only rst_link_n clears P and I, so the PHY never restarts away from the
+transmitter's frequency after a retrain or a rate switch.
+
+Gains
+~~~~~
+
+=========  =====  ==========================================
+Field      Value  Effect
+=========  =====  ==========================================
+kp_acq     11     2 codes (1/64 UI) a vote
+ki_acq     11     32 LSB (16 ppm) of frequency word a vote
+kp_trk     10     1 code a vote
+ki_trk     11     as ki_acq
+=========  =====  ==========================================
+
+These are the reset values of CDR_GAIN (0x0000BABB). The integral gain is set by the spread slope at
+fallback, which applies in both states, so only the proportional step falls after lock. The values
+follow from four conditions.
+
+Range. The transmitter's down-spread of 0.5% is 5,000 ppm, or 10,000 LSB of frequency word. The
+integral then holds 640,000, well inside its 22 bits, and the frequency word saturates at
+32,767 LSB (1.6%).
+
+Tracking. A 31.5 kHz triangle sweeps 0.5% in half a period (15.87 us), which is 315 ppm/us or
+630 LSB/us. The frequency word must therefore move 8.0 LSB a word at full rate and 12.4 LSB a word
+at fallback, that is 512 and 796 LSB of I a word. With all votes of one sign the integral moves
+2^ki a word. The loop must follow the slope with the votes near balance, so 2^ki must exceed twice
+the need. This gives ki >= 11 at fallback (2,048 against 1,592), and ki = 11 leaves a factor of 4.0
+at full rate and 2.6 at fallback.
+
+Stability. One LSB of frequency word changes the phase slope by 0.5 ppm of 32 UI a word, which is
+2.1 LSB of P a word. One vote at ki = 11 thus adds 67 LSB of P a word to the slope. The loop delay D
+from a vote at the port to the new code at the sampler is one word in the block and at most four
+in the PHY, so D <= 5. Over that delay a vote's integral step moves the phase by D x 67 = 335 LSB
+of P, which must stay well below the proportional step. kp = 10 (1,024) gives a ratio of 3.1 and
+kp = 11 (2,048) a ratio of 6.1. The tracking step is the smaller one because the phase dither
+grows with it, to a few codes at D = 5.
+
+Acquisition. After a switch or a retrain the phase error can be up to 0.5 UI, which is 64 codes or
+32 votes at kp_acq. About 95% of words carry a vote, so this takes about 34 words, 0.43 us at full
+rate and 0.67 us at fallback. The frequency is held, but the spread moves on while the loop is
+frozen for the switch (about 0.64 us), by at most 200 ppm or 400 LSB, which ki_acq recovers in 13
+votes. The lock budget allows 1.5 us for both.
+
+Capture range. A steady offset of df slips 32 x df UI a word. The loop captures an offset whose
+slip is within about twice the proportional step, so kp_acq = 11 captures offsets up to about 0.1%
+(0.032 UI a word). After a switch or a retrain the held integral keeps the loop inside that range.
+After rst_link_n the integral starts at zero, and the first lock needs the transmitter within about
+0.1% of the nominal rate.
+
+Lane 0's integral reaches both its own phase and the PHY's frequency. At a steady offset the two
+paths share it, and the frequency word settles at 0.68 of the offset, 6,770 LSB at the full spread.
+The remainder, one LSB of P a word per LSB of frequency word, is carried as a steady rotation of the
+interpolator codes of all four lanes, about 0.05 UI a word at the full spread. The range and slope
+above are taken from the full spread and bound this case.
+
+Deskew
+------
+
+Each lane writes every data word into its own 256x32 SRAM (port 0) and records the address of its
+first data word after its latest marker (base_n). The common read starts only when all four lanes
+are locked and their latest markers arrived within 120 words of each other. Otherwise it waits for
+the next markers. This keeps a lane that locked one frame later than the others from being read
+against the wrong frame, because the latest markers of the lanes then lie more than 120 words
+apart.
+
+Once started, the read takes frame word k of every lane from address base_n + k on port 1, for
+k = 0 to 239, and leaves out_valid low for one cycle in place of the marker slot, so it keeps pace
+with the writes. It continues frame after frame. Frame lock means that this read is running. A lane
+that loses lock stops the read, frame lock falls and the search starts again. The read pointer
+trails the earliest lane by at most 120 words plus a few cycles, so it never meets a write pointer
+in the 256 rows.
+
+Reed-Solomon decoder
+--------------------
+
+The syndrome stage takes one 128-bit word a cycle and updates each syndrome as
+S_j <= S_j alpha^(16j) + sum over b of B[16w+b] alpha^(j(15-b)). The register feeds back through one
+constant multiplier and an XOR, so the recurrence closes in one cycle. The two solvers take
+alternate blocks. Each runs the reformulated inversionless Berlekamp-Massey algorithm, one iteration
+a cycle for 16 cycles, and has 30 cycles for a block that needs 18. It hands over the error locator
+Lambda (degree 8 or less) and evaluator Omega (degree 7 or less), scaled by a common constant that
+cancels below.
+
+In cycle w of a block the Chien search evaluates Lambda and Omega at x = alpha^(i+16) for the 16
+positions i = 16w to 16w+15. Where Lambda(x) = 0, the error value is e = Omega(x) / Lambda_odd(x),
+where Lambda_odd holds the odd-degree terms of Lambda. This is Forney's formula for a first
+syndrome root of alpha^0. The search also counts roots, and a block whose root count differs from
+the degree of Lambda, or whose degree exceeds 8, is uncorrectable. Such a block passes unchanged,
+with out_block_fail set and no symbols counted as corrected. The parity word is searched like the
+others, although only message words leave the decoder.
+
+There are 16 Forney dividers, one for each position of a cycle. Each word's error values are
+therefore ready a fixed number of cycles after the search reaches the word, whatever the number of
+errors in it, and no queue is needed. The hardest pattern is eight errors at the end of one block
+followed by eight in the first word of the next. With eight errors in the parity word of block k
+(cycle 14 of its search) and eight in word 0 of block k+1 (the next cycle), each word uses eight of
+its own cycle's dividers, and both are corrected in order. Fewer dividers would need a queue and
+still fail this pattern. With two dividers and a queue of four service cycles, eight values from
+the last message word of block k (cycle 0) take cycles 0 to 3 and eight from word 0 of block k+1
+(cycle 2) take cycles 4 to 7, while that word leaves after cycle 5, so four values miss the XOR.
+
+The block buffer holds every deskewed word from its arrival until its correction, one 128-bit word
+a row in four 256x32 SRAMs. A block's first word is written 14 cycles before its last and read
+before L+36, so the read pointer trails the write pointer by at most 50 of the 256 rows. The read
+data is registered at once, XORed with the error values and registered again.
+
+==============================================================  =================
+Step of one block, from its last deskewed word at cycle L       Cycle
+==============================================================  =================
+last word enters the syndrome stage                             L
+syndromes final and registered                                  L+2
+solver loaded, 16 iterations                                    L+3 to L+18
+locator and evaluator handed to the Chien search                L+19
+first 16 error values ready, after four pipeline stages         L+23
+buffer read, XOR, first corrected word registered               |first corrected|
+limit from the requirements                                     L+36
+==============================================================  =================
+
+.. |first corrected| replace:: L+25
+
+The spare cycles below the limit pay for registers on the long wires between the macro rows. The
+throughput figure is the bench line ``FIGURE block_cycles N``, the largest number of clk_link
+cycles between the first words of two consecutive corrected blocks of one frame in the workload
+run, and it must be 15.
+
+Deframer and failure window
+---------------------------
+
+The deframer takes the corrected message words. Each of frame words 0 to 222 whose valid bit is set
+goes to the pixel FIFO as a beat, with pix_sof taken from the frame-start bit. Beats leave as they
+are corrected, so a frame that later fails its CRC has already been delivered, and a frame cut
+short by a loss of frame lock leaves no record. The CRC runs over 128 bits a cycle and is compared
+at frame word 223.
+
+At the end of each frame the deframer reads the history row that it is about to overwrite and
+writes the new record into it in the next cycle, both on port 0. A history read from AHB is served
+in the first cycle in which the deframer does not use port 0, and never between the read and the
+write of one row. The write pointer advances with every record and wraps at 512. Only rst_link_n
+clears it, so the ring continues across retrains and switches.
+
+The failure window counts the CRC failures among the last 512 records. Each record adds its failure
+bit. It subtracts the failure bit of the row it overwrites only once 512 records have been written
+since the window restarted (the fill counter, saturating at 512), because rows written before the
+restart, or never written after power-up, are not part of the window. The window restarts empty,
+with count and fill at zero, at every link datapath reset, that is at rst_link_n, every retrain and
+every rate switch. After each record whose count exceeds FAIL_THRESHOLD the deframer sends an exceed
+event to link_ctrl, marked early when the record is among the first FALLBACK_FRAMES after the
+restart. The window spans 1.57 ms at full rate and 2.44 ms at fallback.
+
+Pixel FIFO
+----------
+
+The FIFO has |fifo depth| entries of 97 bits (pix_sof and 96 data bits), written on clk_link and
+read on pclk. Its pointers run through 2 x DEPTH states taken from the middle of the reflected Gray
+sequence of the next power of two (states 4 to 27 of 32 for 12 entries), so one bit changes at
+every step, the wrap included. Each pointer is registered and crosses through two flip-flops, and a
+one-beat output register drives pix_data, pix_valid and pix_sof. When a beat arrives at a full
+FIFO it is dropped, DROPPED counts it and the overflow interrupt is raised.
+
+The FIFO is reset as one unit. The link datapath reset and pix_rst_n each reach both pointer sets
+through a synchronizer, and pix_valid stays low until both sides are out of reset. Beats that arrive
+while the write side is held in reset are discarded and not counted.
+
+Seen from the write side, an entry stays occupied from its write until the freed read pointer has
+crossed back, which takes up to three pclk and three clk_link cycles (78 ns). At full rate up to
+six entries are therefore occupied with pix_ready high. During a stall of pix_ready the decoder
+keeps writing 14 beats every 15 cycles, about 0.98 beats a pclk cycle at 75 MHz and up to 1.05 in
+a run of beats. A FIFO of DEPTH entries absorbs any single stall of DEPTH - 6 pclk cycles with no
+drop, at every phase of the two clocks and every position in the block. While every data word
+carries a valid beat, a stall of DEPTH - 4 cycles or more always drops at least one beat for depths
+up to 12, and one of DEPTH - 3 cycles above that. The excess drains at 75 - 73.5 = 1.5 M beats/s,
+so the FIFO takes (DEPTH - 6) / 1.5 us to recover before the full allowance is available again.
+At fallback the write rate is 47.25 M beats/s and the allowance is about twice as long.
+
+=======  ============================  ========================  ==============
+Depth    Stall absorbed (pclk cycles)  Stall that always drops   Recovery (us)
+=======  ============================  ========================  ==============
+8        2                             4                         1.3
+10       4                             6                         2.7
+12       6                             8                         4.0
+14       8                             11                        5.3
+16       10                            13                        6.7
+=======  ============================  ========================  ==============
+
+The depth is |fifo depth|, with a stall allowance of |stall allowance| pclk cycles. The
+long-term rate of valid beats must stay below the pclk rate, which the transmitter ensures by
+clearing the valid bit of spare words.
+
+.. |fifo depth| replace:: 8
+.. |stall allowance| replace:: 2
+
+Link control
+------------
+
+``link_ctrl`` runs on clk_ref and sees frame lock, the link resets, the mux enables, the exceed
+events and the software controls through synchronizers. It starts one action at a time from its RUN
+state and returns there when the action ends.
+
+=====  ==============  ====================================================================
+Code   State           Action
+=====  ==============  ====================================================================
+0      RUN             lock timer, decisions
+1      RETRAIN_ENTER   request the datapath reset and wait until it is seen
+2      RETRAIN_HOLD    hold the reset for 16 clk_ref cycles
+3      SWITCH_ENTER    request the datapath reset and wait until it is seen
+4      SWITCH_SELECT   drive phy_rate_sel to the new rate
+5      SWITCH_WAIT     move the mux select, wait for the old enable low and the new one high
+6      RELEASE         release the datapath reset and wait until it is seen
+=====  ==============  ====================================================================
+
+Lock timer and loss of lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In RUN the lock timer counts clk_ref cycles whenever frame lock is absent and the link port is out
+of reset, after power-up as well. It clears when frame lock is present and when an action starts
+or ends. It expires when it reaches LOCK_TIMEOUT, which must exceed the 400 cycles that a switch
+may take to lock. The default of 1024 cycles (41 us) leaves a factor of 2.5. A link
+that never finds two markers, or that loses a lane in traffic after four missed markers, therefore
+always reaches an expiry. A fall of frame lock in RUN raises the lock-lost event.
+
+Decisions
+~~~~~~~~~
+
+In RUN, with the link port out of reset, link_ctrl starts the first action that applies, in this
+order.
+
+#. A forced rate (CTRL.rate_mode 1 or 2) that differs from the current rate starts a switch to it.
+#. In automatic mode at the low rate, a pending return request starts a switch to full rate.
+#. An early exceed event at full rate in automatic mode, after a retrain since the last switch,
+   starts a fallback.
+#. Any other exceed event starts a retrain at the current rate.
+#. A lock-timer expiry at full rate in automatic mode, when lock has not returned since a retrain
+   that an expiry caused, starts a fallback.
+#. Any other lock-timer expiry starts a retrain at the current rate.
+
+A fallback is a switch to the low rate. At the low rate failures only ever retrain. After a
+fallback the link stays at the low rate until software requests a return or forces full rate.
+
+Retrain
+~~~~~~~
+
+A retrain requests the link datapath reset, waits until it is seen on clk_ref, holds it for 16
+clk_ref cycles and releases it. The request reaches the datapath through a two-stage synchronizer
+and a register on clk_link, so the reset is asserted and released on clk_link edges. While it is
+requested the CDR loops are frozen and the deframer makes no SRAM access, so no integrator and no
+history row can be caught by an asynchronous edge.
+
+Rate switch
+~~~~~~~~~~~
+
+#. Request the datapath reset. The CDR loops freeze, the deframer finishes its SRAM access, and the
+   reset is asserted on a clk_link edge.
+#. When the reset is seen on clk_ref, drive phy_rate_sel to the new rate.
+#. One cycle later move the mux select. The old side's enable falls on its third clock edge, and
+   the new side's enable rises once its own select and the old enable's fall have crossed into it.
+#. If the old enable is not seen low within 64 clk_ref cycles, pulse its asynchronous clear while
+   the link is still in reset.
+#. When the old enable is seen low and the new one high, release the datapath reset.
+
+Both word clocks must run whatever phy_rate_sel says. The clear recovers a source that stopped in
+its low phase. A source that stops high holds its clock gate open and clk_link high, and no clear
+can release it.
+
+=======================================================  ================
+Lock after a switch to the low rate                      clk_ref cycles
+=======================================================  ================
+request until the datapath reset is seen                 5
+phy_rate_sel, then mux select                            2
+old enable low and new enable high, seen on clk_ref      5
+release seen on clk_link and back on clk_ref             4
+CDR phase and frequency acquisition                      38
+two markers one frame apart (2 x 4.760 us)               238
+deskew start with lane skew up to 16 words               8
+frame lock seen on clk_ref                               3
+total                                                    303
+limit                                                    400
+=======================================================  ================
+
+The margin is 97 cycles (3.9 us). With the largest lane skew that the deskew accepts (120 words)
+the total is 355 cycles. A switch to full rate is shorter, because its frames last 3.060 us.
+
+Software control
+~~~~~~~~~~~~~~~~
+
+CTRL.rate_mode reaches clk_ref as a level, taken once two samples agree. A change during an action
+is acted on when the action ends. CTRL.return_full crosses as a toggle. It sets a pending request,
+which a switch or fallback start clears and which RUN drops when the link is at full rate or not in
+automatic mode. A request that arrives during a fallback is therefore acted on as soon as the
+fallback ends.
+
+Resets
+------
+
+Every reset is active low and asserted asynchronously. Except for ahb_hresetn, each is released
+through a two-stage synchronizer in its own domain. ahb_hresetn is used directly by the bus side,
+because AHB-Lite releases it on an hclk edge and a transfer may follow in the next cycle, so its
+release is timed as an AHB input. In scan mode every internal asynchronous reset comes straight
+from its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset alone
+     - Effect
+   * - rst_link_n
+     - Clears every clk_link register, the mux enables (so clk_link stops), the CDR integrators
+       and phases (phy_pi_code and phy_freq_word go to zero), the link counters, the history write
+       pointer and the failure window, and resets the pixel FIFO as a unit. link_ctrl keeps its
+       rate and its lock timer rests at zero. After release the mux enables the selected side, the
+       datapath follows link_ctrl's release request and the link locks again from zero frequency.
+   * - rst_ref_n
+     - Returns link_ctrl to its reset state, which requests the datapath reset, drives
+       phy_rate_sel high and selects clk_hs at once. The request and the mux select cross into
+       clk_link through synchronizers of equal length, so the datapath reset is asserted no later
+       than one clk_link cycle after the last edge of the old clock, and the CDR can take at most
+       one vote at the new rate before it is held. The sequence then completes as a switch to full
+       rate and the link locks again. CDR state, link counters and history are kept. RETRAINS
+       clears.
+   * - ahb_hresetn
+     - Returns every AHB register to its reset value, so the configuration seen by the link and
+       link_ctrl changes at once. Clears IRQ_STATUS, IRQ_ENABLE and irq. Clears both ends of the
+       link-read handshake and abandons a pending link read. The link keeps running.
+   * - pix_rst_n
+     - Resets the pixel FIFO as a unit. pix_valid stays low until both sides are out of reset,
+       and beats that arrive meanwhile are discarded without being counted. The link, its records
+       and DROPPED are unaffected. Output resumes with the next beat written, which can lie in the
+       middle of a frame.
+
+No port accepts a transfer while the logic behind it is in reset. The PHY inputs are ignored
+while the datapath is held in reset, pix_valid is low while the FIFO is, and the bus side takes no
+transfer while ahb_hresetn is low. A link read answers ERROR while the link is in reset, and a
+reset of the sending domain raises no interrupt and counts no event.
+
+Clocks and modes
+----------------
+
+=========  ==================================  ===========  ===============================================
+Clock      Source                              Period (ns)  Logic
+=========  ==================================  ===========  ===============================================
+clk_hs     port clk_hs                         12.698       select synchronizers and gate in the mux
+clk_ls     port clk_ls                         19.753       select synchronizers and gate in the mux
+clk_link   mux output, from clk_hs or clk_ls   its master   lanes, CDR, deskew, decoder, deframer, FIFO write side
+clk_ref    port clk_ref                        40           ``link_ctrl``
+hclk       port hclk                           20           ``ahb_regs``
+pclk       port pclk                           13.333       FIFO read side, pixel output
+scan_clk   port scan_clk                       50           every register in shift mode
+=========  ==================================  ===========  ===============================================
+
+clk_link is a generated clock whose master is clk_hs in full mode and clk_ls in fallback.
+
+=========  ================================================  ======  ======
+Mode       Case analysis                                     Setup   Hold
+=========  ================================================  ======  ======
+full       scan_mode 0, scan_en 0, mux on clk_hs             0.38    0.05
+fallback   scan_mode 0, scan_en 0, mux on clk_ls             0.60    0.05
+shift      scan_mode 1, scan_en 1, every domain on scan_clk  0.60    0.05
+=========  ================================================  ======  ======
+
+The last two columns are the setup and hold uncertainties in ns.
+
+The requirements give no setup uncertainty for shift, so the larger rate-mode figure applies. Every
+mode is timed at ss_100C_1v60 with maximum RC and at ff_n40C_1v95 with minimum RC, with 5% derates
+on cells and nets and 10% on the SRAMs, whose only view is typical. tt_025C_1v80 serves power, IR
+drop and clock slew.
+
+The five functional sources are asynchronous to each other. Every crossing has a synchronizer, a
+one-bit-change pointer or a handshake, and its path carries set_max_delay -ignore_clock_latency with
+set_false_path -hold. No clock groups are used, because they would remove the bound.
+phy_rate_sel is a static level launched on clk_ref and is bounded by set_max_delay alone.
+
+The glitch-free mux synchronizes the select into each side with two flip-flops. A side's enable
+rises only after the other side's enable has been seen low in its own domain, and both reset low.
+Each source is gated by a latch-based clock gate (sky130_fd_sc_hd__sdlclkp), and the gated clocks
+are combined and the scan clock selected with inverting cells (nor2_2, then mux2i_2) whose rising
+and falling delays match within 30 ps. An OR gate or a plain mux2 would stretch the high phase by up
+to 0.5 ns at ss and break the 6.3 ns limit on every cycle at full rate. hclk, pclk and clk_ref each
+have a static scan mux at their pins. Clock gates stop the idle solver, the FIFO entries and the CDR
+of a disabled lane, and their test enable is scan_en.
+
+Scan
+----
+
+Every register is on a chain, and there are 12 chains (scan_in and scan_out, 12 bits each). Each
+clock domain gets at least one chain and the rest are shared out by flop count, so clk_link holds
+most of them. Chains stay within one clock domain and never end on the first stage of a
+synchronizer. In scan mode every reset synchronizer passes its port straight through, so shifting
+never resets a register, and the mux's own synchronizers shift on scan_clk through a local scan
+mux. The clears of the mux enables are blocked in scan mode. The RTL ties scan_out to zero, and the
+chains are stitched in the layout after a first placement.
+
+Floorplan
+---------
+
+The outline is 1.6:1 with the long side east-west, at 45% utilization counting macros and cells.
+The nine SRAMs take 1.810 mm2 (eight 479.78 by 397.5 um and one 683.1 by 416.54 um), and about
+51,000 cells at about 12 um2 each take 0.6 mm2. The core is then (1.810 + 0.6) / 0.45 = 5.36 mm2,
+and with margins of 10 um the die is about 2,950 by 1,850 um. The floorplan recomputes it from the
+trial synthesis, and it is frozen at RTL freeze. Signals route on met1 to met4, and the grid uses
+met4 and met5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Region, from the south-west corner
+     - Contents
+   * - entry corner, x 0 to 600 um on the south edge
+     - PHY pins, the clock mux at x 550 beside clk_hs and clk_ls, PHY port registers and their
+       delay cells
+   * - lane band, 420 um from the core's south edge
+     - four lane front ends and CDR loops, lane n below deskew SRAM n
+   * - deskew row
+     - four 256x32 SRAMs at a column pitch of 539.78 um (60 um channels), write port towards the
+       lane band
+   * - decoder channel, 260 um
+     - deskew read registers, syndrome stage, both solvers
+   * - buffer row
+     - four 256x32 SRAMs in the deskew columns, write port towards the decoder channel
+   * - north band, at least 200 um
+     - Chien search, Forney, correction, deframer in its western part, AHB slave and link_ctrl in
+       its eastern part
+   * - east of the deskew row
+     - 512x32 history SRAM (port 0 only), at the column pitch or flush with the core edge
+   * - east edge
+     - pixel pins above the history SRAM, FIFO read side
+
+Lane n, deskew SRAM n and buffer SRAM n share a column, so the 32-bit flows stay local and only the
+decoder gathers the whole word. SRAM rows are set so that each macro's top edge lies 0.8 um above a
+multiple of 6.9 um, which the router handles cleanly. The macros carry 10 um halos, and the
+channels between neighbours get soft placement blockages.
+
+No clk_link sink may lie more than 3.0 mm (Manhattan) from the mux output. The 256x32 macros have
+clk0 at a lower corner and clk1 at the opposite upper corner, and the 512x32 macro has clk0 low on
+its west edge and clk1 at its north-east corner. Its unused port 1 is still clocked. Each SRAM takes
+whichever of R0 and its mirror about the y axis (MY) brings its farther clock pin nearer the mux.
+With the mux at x 550 this puts column 0 in R0 and columns 1 to 3 and the history SRAM in MY.
+
+=====================================  =======  =======  =======
+Farthest clock pin from the mux (um)   R0       MY       Chosen
+=====================================  =======  =======  =======
+history SRAM                           3,112    2,766    2,766
+buffer SRAM, column 3                  3,010    2,613    2,613
+buffer SRAM, column 2                  2,470    2,073    2,073
+deskew SRAM, column 3                  2,347    1,951    1,951
+=====================================  =======  =======  =======
+
+The history SRAM is the farthest sink, 234 um inside the limit. The 3.0 mm line crosses the east
+edge at y 614 um and the north edge at x 1,720 um, so the north-east corner beyond it holds only
+hclk, pclk and clk_ref logic, and the FIFO entries (clocked by clk_link) lie west of that line.
+The first placement reports the distance of every clk_link sink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Edge
+     - Span
+     - Ports
+   * - south
+     - x 0 to 555 um
+     - rst_link_n, phy_rx_data, phy_rx_early, phy_rx_late, phy_pi_code, phy_freq_word,
+       phy_rate_sel, scan_clk (183 pins at about 3 um)
+   * - south
+     - x 560 to 600 um
+     - clk_hs, clk_ls
+   * - south
+     - x 605 to 700 um
+     - scan_mode, scan_en, scan_in, scan_out
+   * - north
+     - east half
+     - hclk, ahb_*, irq, clk_ref, rst_ref_n
+   * - east
+     - above the history SRAM
+     - pclk, pix_*
+
+Clock tree
+----------
+
+The clk_link tree reaches every sink, SRAM clock pins included, within 3.5 ns of the clk_hs or
+clk_ls pin at ss, with at most 0.6 ns of skew. Both rate modes use the same tree after the mux.
+
+=========================================================  ==================
+clk_link insertion at ss, with the 5% late derate          Budget
+=========================================================  ==================
+pin to mux output (gate, inverting combine, scan select)   0.8 ns
+trunk of clkinv_16 on double-width met4, 0.36 ns a mm      1.1 ns for 3.0 mm
+branches, clock gates and leaf levels                      1.15 ns
+margin                                                     0.45 ns
+total                                                      3.5 ns
+=========================================================  ==================
+
+The trunk places one clkinv_16 every 0.75 mm, in pairs so that the polarity is kept. Each stage
+drives 0.75 mm of double-width met4 (about 0.13 pF) and the next inverter (0.04 pF). At ss that load
+gives 0.23 to 0.25 ns a stage, or 0.33 ns a mm, and about 0.35 ns a mm with the derate, while the
+wire's own RC adds under 5 ps. A trunk of clkbuf_16 runs at about 0.6 ns a mm and would put the farthest
+sink at 3.7 to 3.9 ns.
+
+Lane inputs arrive 2.0 ns after the PHY clock edge at the earliest, while the port registers are
+clocked about 3.2 ns after it. Their hold is met by delay cells on the 136 input bits of about
+1.2 ns at ss (3.2 ns less 2.0 ns, plus 0.05 ns of uncertainty, less the flop's small negative hold
+time). The cells are sized from the measured insertion. They leave about 7.5 ns of setup slack on
+these inputs at full rate, and at ff the faster tree needs none of their delay. An early branch
+for the port registers was rejected, because it moves the same hold miss one stage inwards.
+
+SRAM reads leave half a cycle after the falling edge and rest on the kit's typical view with a 10%
+derate. Their slack is an estimate, and each SRAM's read data is registered with no logic in front
+of the register.
+
+Power grid
+----------
+
+There is one supply, VDD at 1.8 V, and VSS. Cells use met1 rails. Vertical met4 straps of 3.2 um at
+a pitch of 180 um stop at the SRAM halos, and horizontal met5 straps of 3.2 um at 180 um cross the
+SRAMs and join their met4 rings. The block's supply pins are the met5 shapes at the west and east
+ends of each met5 strap, where the chip's ring joins them.
+
+The static drop limit is 3% of 1.8 V, 54 mV, on each of VDD and VSS at the typical corner, with
+each SRAM counted at 3 mW. The block draws about 80 mW (27 mW in the SRAMs and 53 mW of logic), or
+44 mA, which is 14.8 mW/mm2 on average. A met5 strap of 3.2 um across 2,950 um has
+R = 0.0285 x 2,950 / 3.2 = 26 ohm. Fed at both ends and loaded evenly it drops I R / 8 at its middle.
+A strap serving an even 180 um band carries 4.3 mA and drops 14 mV. The decoder channel holds
+about half the logic in a tenth of the area, up to three times the mean density. A strap through it
+then drops 39 mV, and about 20 mV with the channel's met1 rails, which run east-west in parallel
+with about the same conductance (33 rails of 0.48 um in a band). The met4 straps and met1 rails
+between straps add under 1 mV. The worst estimate leaves 15 mV of the 54 mV. These figures are
+estimates, because the SRAM power is a fixed figure and their view is typical only.
