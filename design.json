@@ -5,6 +5,7 @@
     "rtl/rs_gf_pkg.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/event_toggle.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_scan_mux.sv",
     "rtl/sram_256x32.sv",

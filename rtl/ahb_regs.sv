@@ -239,7 +239,6 @@ module ahb_regs
   always_ff @(posedge hclk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       rate_mode <= RATE_AUTO;
-      return_full_toggle <= 1'b0;
       lane_enable <= LANE_ENABLE_RESET;
       irq_status <= '0;
       irq_enable <= '0;
@@ -258,11 +257,20 @@ module ahb_regs
       lock_timeout <= lock_timeout_next;
       cdr_gain <= cdr_gain_next;
       irq <= |(irq_status_next & irq_enable_next);
-      if (return_write) begin
-        return_full_toggle <= !return_full_toggle;
-      end
     end
   end
+
+  // return request to clk_ref
+  // Writes in consecutive cycles would move a plain toggle twice inside one clk_ref sample, so
+  // it moves at most once every five hclk cycles, two clk_ref periods and the 10 ns bound.
+  event_toggle #(
+    .HOLD_CYCLES (5)
+  ) u_return_event (
+    .clk    (hclk),
+    .rst_n  (host_rst_n),
+    .pulse  (return_write),
+    .toggle (return_full_toggle)
+  );
 
   // status levels
   logic       frame_lock_seen;

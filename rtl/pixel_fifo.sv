@@ -152,17 +152,28 @@ module pixel_fifo #(
   end
 
   // drops at a full fifo
+  logic drop;
+
+  assign drop = wr_valid && full;
+
   always_ff @(posedge wr_clk or negedge wr_port_rst_n) begin
     if (!wr_port_rst_n) begin
       dropped_count <= '0;
-      overflow_toggle <= 1'b0;
-    end else if (wr_valid && full) begin
-      overflow_toggle <= !overflow_toggle;
-      if (dropped_count != '1) begin
-        dropped_count <= dropped_count + 32'd1;
-      end
+    end else if (drop && dropped_count != '1) begin
+      dropped_count <= dropped_count + 32'd1;
     end
   end
+
+  // drops can come on consecutive cycles. The toggle is therefore held for four cycles (50.8 ns at
+  // clk_hs), which covers two hclk periods plus the 10 ns bound on the crossing path.
+  event_toggle #(
+    .HOLD_CYCLES (4)
+  ) u_overflow_event (
+    .clk    (wr_clk),
+    .rst_n  (wr_port_rst_n),
+    .pulse  (drop),
+    .toggle (overflow_toggle)
+  );
 
   // read side
   for (genvar b = 0; b < PTR_BITS; b++) begin : g_wr_sync

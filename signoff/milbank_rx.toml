@@ -125,7 +125,7 @@ reason = "pixel fifo pointers, one bit changing at each step and at the wrap"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_deskew.frame_lock", "datapath_run", "u_regs.rate_mode", "u_regs.return_full_toggle",
+from = ["u_deskew.frame_lock", "datapath_run", "u_regs.rate_mode", "u_regs.u_return_event.toggle",
         "u_deframer.exceed_toggle", "u_deframer.exceed_early_toggle"]
 modes = ["full", "fallback"]
 reason = "frame lock, datapath state, rate mode and event toggles into clk_ref; the two rate mode bits are taken once two samples agree"
@@ -136,7 +136,7 @@ from = ["u_regs.link_alive", "u_regs.answer_tag", "u_deskew.lane_lock", "u_link_
         "u_link_ctrl.switching", "u_link_ctrl.state", "u_link_ctrl.return_pending", "u_link_ctrl.retrained",
         "u_link_ctrl.lock_retry", "u_link_ctrl.clearing", "u_link_ctrl.retrain_count_gray",
         "u_link_ctrl.fallback_count_gray", "u_link_ctrl.retrain_toggle", "u_link_ctrl.fallback_toggle",
-        "u_link_ctrl.lock_lost_toggle", "u_pixel_fifo.overflow_toggle", "u_deframer.uncorrectable_toggle",
+        "u_link_ctrl.lock_lost_toggle", "u_pixel_fifo.u_overflow_event.toggle", "u_deframer.uncorrectable_toggle",
         "u_deframer.crc_fail_toggle"]
 modes = ["full", "fallback"]
 reason = "status levels, Gray counts and event toggles into hclk; the state bits are shown once two samples agree"

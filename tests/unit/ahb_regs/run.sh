@@ -7,5 +7,5 @@ mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_ahb_regs \
   --Mdir "$build/obj" -o tb_ahb_regs \
   "$root/rtl/milbank_rx_pkg.sv" "$root/rtl/sync_bit.sv" "$root/rtl/reset_sync.sv" \
-  "$root/rtl/ahb_regs.sv" "$here/tb_ahb_regs.sv" > "$build/build.log" 2>&1
+  "$root/rtl/event_toggle.sv" "$root/rtl/ahb_regs.sv" "$here/tb_ahb_regs.sv" > "$build/build.log" 2>&1
 "$build/obj/tb_ahb_regs"

@@ -8,6 +8,6 @@ for depth in 12 8 9 16; do
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert --top-module tb_pixel_fifo \
     -GDEPTH=$depth --Mdir "$build/obj" -o tb_pixel_fifo \
     "$root/tests/unit/common/cell_models.sv" "$root/rtl/sync_bit.sv" "$root/rtl/reset_sync.sv" \
-    "$root/rtl/clock_gate.sv" "$root/rtl/pixel_fifo.sv" "$here/tb_pixel_fifo.sv" > "$build/build.log" 2>&1
+    "$root/rtl/clock_gate.sv" "$root/rtl/event_toggle.sv" "$root/rtl/pixel_fifo.sv" "$here/tb_pixel_fifo.sv" > "$build/build.log" 2>&1
   "$build/obj/tb_pixel_fifo" +verilator+seed+$depth
 done

@@ -110,13 +110,37 @@ module tb_pixel_fifo #(
     end
   end
 
+  // overflow toggle: every drop moves it at that edge or within the next three,
+  // moves lie four cycles apart at least, and no move comes without a drop
+  int   write_edge;
+  int   last_move = -100;
+  int   waiting_drop = -1;
   logic overflow_previous = 1'b0;
 
   always @(posedge wr_clk) begin
-    overflow_previous <= overflow_toggle;
+    write_edge++;
+    if (wr_valid && dut.full && waiting_drop < 0) begin
+      waiting_drop = write_edge;
+    end
+  end
+
+  always @(negedge wr_clk) begin
     if (wr_port_rst_n && overflow_toggle !== overflow_previous) begin
       overflow_events++;
+      if (write_edge - last_move < 4) begin
+        fail($sformatf("overflow toggle moved %0d cycles after the last move", write_edge - last_move));
+      end
+      if (waiting_drop < 0) begin
+        fail("overflow toggle moved with no drop");
+      end
+      last_move = write_edge;
+      waiting_drop = -1;
     end
+    if (waiting_drop >= 0 && write_edge - waiting_drop >= 3) begin
+      fail("drop left unsignalled");
+      waiting_drop = -1;
+    end
+    overflow_previous = overflow_toggle;
   end
 
   task automatic drain_and_check(input string label);
@@ -126,8 +150,8 @@ module tb_pixel_fifo #(
     if (accepted.size() != 0) begin
       fail($sformatf("%s: %0d beats never delivered", label, accepted.size()));
     end
-    if (int'(dropped_count) != dropped || overflow_events != dropped) begin
-      fail($sformatf("%s: drop count %0d events %0d expected %0d", label, dropped_count, overflow_events, dropped));
+    if (int'(dropped_count) != dropped || overflow_events > dropped || (dropped > 0 && overflow_events == 0)) begin
+      fail($sformatf("%s: drop count %0d toggle moves %0d drops %0d", label, dropped_count, overflow_events, dropped));
     end
     if (pix_valid) begin
       fail($sformatf("%s: pix_valid with an empty fifo", label));
