@@ -4,11 +4,12 @@ Milbank-RX design review
 The plan was checked twice against the requirements before design work, by working concrete cases
 through it and recomputing its budgets from the kit's Liberty and LEF. Findings R1 to R14 come from
 the first check and S1 to S6 from the second. Every finding held for the plan, and the plan and the
-specification were corrected as listed.
+specification were corrected as listed. The bench runs are those of the top-level testbench
+(+test=NAME), which sign-off also repeats on the netlists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 33 32 22
+   :widths: 5 8 30 29 28
 
    * - ID
      - Severity
@@ -23,50 +24,58 @@ specification were corrected as listed.
      - A fill counter lets the window subtract only once 512 records follow its restart, which
        happens at rst_link_n, every retrain and every switch. An early exceed after a retrain falls
        back.
-     - +test=fallback, four-state reset simulation
+     - +test=fallback (530 clean frames with no action, failures past the threshold, retrain,
+       fallback, then 600 clean frames with no action). The four-state run is not yet covered.
    * - R2
      - high
      - An OR combine and a mux2 scan select fall 0.2 to 0.27 ns slower than they rise, so clk_link's
        low phase at ss was 5.6 to 5.85 ns on every full-rate cycle. Enables that followed the select
        alone could overlap in a switch.
-     - Inverting combine and scan select (nor2_2, mux2i_2) matched within 30 ps. A side's enable
+     - Inverting combine and scan select (nor2_2, mux2i_1) matched within 30 ps. A side's enable
        rises only after the other is seen low, and both reset low.
-     - switch test at ss, ff and zero delay, +test=resets with rst_link_n while clk_ls is selected
+     - +test=switch (16 switches under traffic), +test=resets (rst_link_n while clk_ls is
+       selected). Measuring every clk_link phase on the netlist with delays at ss and ff is not yet
+       covered.
    * - R3
      - high
      - A switch or rst_link_n reset only the FIFO's write pointer, so the read side replayed old
        beats. A 12-entry Gray pointer over 24 states changed three bits at its wrap.
      - The FIFO resets as one unit. Its pointers take 2 x DEPTH states from the middle of the
        reflected Gray sequence, so one bit changes at every step.
-     - +test=resets, +test=workload with the pointer-step assertion
+     - +test=resets (each reset alone in traffic with pix_ready low, no beat replayed or
+       invented), +test=workload (many pointer wraps), and the one-bit-step assertion in
+       ``pixel_fifo`` in every run
    * - R4
      - high
      - phy_rate_sel, launched on clk_ref, was budgeted against the PHY clock edge. The timer paired
        unrelated edges, missed by 9 to 12 ns, and synthesis relaxed a whole clock.
      - A static level bounded by set_max_delay with its reason, with no output delay against
        clk_hs or clk_ls.
-     - early sign-off
+     - early sign-off in CI, placed timing of the full and fallback modes (make place)
    * - R5
      - high
      - With a 0.6 ns mux and a clkbuf trunk at 0.6 ns a mm, the ss Liberty put the farthest
        clk_link sink at 3.7 to 3.9 ns with derate, over 3.5 ns.
      - A clkinv_16 trunk at 0.36 ns a mm and a budget of 0.8 + 1.1 + 1.15 ns with 0.45 ns margin.
        Lane-input hold cells are sized from the measured tree.
-     - insertion and skew script
+     - clock insertion report of make cts and make route, each rate mode at ss and ff, every
+       clk_link sink
    * - R6
      - medium
      - After ahb_hresetn alone the bus side sampled the link side's old acknowledge, so the first
        history read returned the previous row with OKAY and later ones ran one behind.
      - A request tag echoed in the acknowledge, and only a matching answer is taken. S4 widens the
        reset rule.
-     - +test=resets, +test=history
+     - +test=resets (ahb_hresetn during a history read, then reads from the first cycle after it),
+       +test=history (a read during rst_link_n). The 64-cycle time-out is not yet covered.
    * - R7
      - medium
      - With the mux in the PHY strip the history SRAM's clock pin lay 3.4 mm away in R0. The
        512x32 macro is 416.5 um tall and did not fit a 400 um row.
-     - Mux at x 550. Each SRAM takes the orientation nearer the mux, which mirrors columns 1 to 3
-       and the history SRAM. Row heights come from the LEF and halos.
-     - placement report
+     - Mux region at x 500 to 620. Each SRAM takes the orientation nearer the mux, which mirrors
+       columns 1 to 3 and the history SRAM. Row heights come from the LEF and halos.
+     - clock distance report of the first placement (make place), CI floorplan check of
+       orientations and positions
    * - R8
      - medium
      - Two low-rate markers take 9.5 us of the 16 us after a switch. A datapath reset that cleared
@@ -74,68 +83,71 @@ specification were corrected as listed.
        time.
      - The integrators and the frequency word are held through switches and retrains, and only
        rst_link_n clears them. The acquisition gains are derived in the specification.
-     - switch test under down-spread, +test=switch, +test=cdr
+     - +test=switch (lock time of each switch under down-spread, frequency word kept), +test=cdr
+       (tracking at both rates), tests/unit/lane_cdr
    * - R9
      - medium
      - Reset synchronizers and link_ctrl's reset register are chain flops that drive asynchronous
        resets, so shifting reset other chain flops. The mux's synchronizers had no scan clock.
      - In scan mode every internal reset comes from its port, and the mux's flops shift on scan_clk
        through a local scan mux.
-     - scan shift simulation
+     - not yet covered (the scan shift simulation)
    * - R10
      - medium
      - A history read on port 1 of the row written on port 0 in the same cycle gives undefined data
        in the SRAM model.
      - The history SRAM uses port 0 alone, the deframer's read and write come first, and the
        interface states which record a colliding read returns.
-     - +test=history
+     - +test=history (reads swept across the frame end)
    * - R11
      - low
      - The decoder estimates were low, 51,000 cells in total against 41,000, although the die still
        held at about 46%.
-     - Estimates raised. The trial synthesis sets the FIFO depth and, if needed, the planned size.
-     - early sign-off cell count
+     - Estimates raised. The trial synthesis (51,535 cells) set the FIFO depth to 8 and the planned
+       size to about 52,000 cells.
+     - trial synthesis, counts per module in the specification
    * - R12
      - low
      - Chien search and Forney keep 15 cycles a block only with eight or more dividers or a queue,
        since two lanes with 32-bit bursts put eight errors in one word.
      - 16 dividers, one for each position of a cycle, and no queue.
-     - +test=errors
+     - +test=errors (eight errors in one word of every block of a frame, at the block rate)
    * - R13
      - low
      - Twelve entries absorb a stall of about 7 pclk cycles and need about 3 us to recover, eight
        entries only 2 cycles, while the plan said "short stalls".
-     - The specification states the allowance for each depth, DEPTH - 6 cycles, so 12 entries
-       absorb 6 cycles and a stall of 8 always drops.
-     - +test=stalls
+     - The specification states the allowance for each depth, DEPTH - 6 cycles, so the 8 entries
+       absorb 2 cycles and a stall of 4 always drops.
+     - +test=stalls (stalls of 2 cycles with no drop, stalls of 4 that drop, DROPPED and irq)
    * - R14
      - low
      - SRAM read data arrive after the falling edge, the only view is typical at 25 C, and the 100 C
        view of a sibling macro disagrees badly with it.
      - Read data are registered at once, and their slack is marked as an estimate with a 10% derate.
-     - early sign-off
+     - sign-off timing at ss and ff with the 10% SRAM derate
    * - S1
      - high
      - Lane 3 arrives 5 words early and locks one frame later than lanes 0 to 2. The read started
        with lane 3 a frame ahead, every block mixed two frames, and the CRC count forced a retrain
        on a good link.
      - The common read starts only when the latest markers of all four lanes lie within 120 words.
-     - +test=skew with each lane the last to lock
+     - +test=skew (each lane in turn the last, 100 to 115 words late, and one lane in noise for a
+       frame)
    * - S2
      - high
      - With two dividers behind a fixed-delay queue, eight errors in the last word of one block and
        eight in the first word of the next overran the queue, and four values missed the XOR.
        Errors in the parity word made it worse.
-     - 16 dividers and no queue, so every word is corrected at a fixed delay. The latency stays
-       within L+36.
-     - +test=errors with that pattern back to back
+     - 16 dividers and no queue, so every word is corrected at a fixed delay, the first at L+24.
+     - +test=errors (eight errors in a parity word, then eight in word 0 of the next block)
    * - S3
      - high
      - A link that never found two markers wrote no records, so neither retrain nor fallback
        started and the display stayed dark. A lane dropping lock in traffic did the same.
      - The lock timer runs whenever frame lock is absent, after reset too, and its expiry retrains
        and then falls back. Four missed markers end a lane's lock.
-     - +test=nolock
+     - +test=nolock (no markers from power-up), +test=skew (three missed markers keep lock, four
+       lose it)
    * - S4
      - medium
      - With both tags at 1, rst_link_n cleared the acknowledge, and the next read found the tags
@@ -143,18 +155,19 @@ specification were corrected as listed.
        flight let the next request take the old answer.
      - Either domain's reset clears both ends of the handshake. A request is issued only when both
        ends are seen out of reset, and link reads get ERROR until then.
-     - +test=resets, +test=history
+     - +test=resets (link reads from the first cycle after rst_link_n and after ahb_hresetn)
    * - S5
      - high
      - A PHY that stopped clk_hs on phy_rate_sel left the clk_hs enable high, so clk_ls never took
        over and the link reset was never released. An LC-PLL failure blocked fallback the same way.
      - Both word clocks must run whatever phy_rate_sel says. link_ctrl clears an old enable not
        seen low within 64 clk_ref cycles, which recovers a clock that stopped low.
-     - +test=clockstop, switch test
+     - +test=clockstop (the deselected clock stops low in four switches)
    * - S6
      - medium
      - A retrain's reset, asserted at random phase to clk_link, could leave integrator bits half
        updated and change the history SRAM's address inside its setup window.
      - The loops freeze and SRAM accesses finish first, the datapath reset is asserted on a
        clk_link edge, and only then do phy_rate_sel and the mux move.
-     - +test=switch, +test=cdr, +test=history, switch test
+     - +test=switch (frequency word kept, history rows after 16 switches), +test=fallback (history
+       rows after retrains and a fallback)

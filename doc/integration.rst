@@ -1,7 +1,7 @@
 Milbank-RX integration notes
 ============================
 
-Milbank-RX is a flat sky130hd hard block of about 2,950 by 1,850 um (the final outline is in the
+Milbank-RX is a flat sky130hd hard block of 2,859.36 by 1,787.04 um (the final outline is in the
 LEF). It uses every metal layer from met1 to met5, so the chip routes around it and not across it.
 Its ports and registers are specified in the interface document, and its behaviour, sequences and
 budgets in the specification.
@@ -30,11 +30,12 @@ PHY requirements
   while the link datapath is held in reset, at least one clk_ref cycle before the clock mux moves.
 * The interpolator code spans one UI in 128 codes, and a larger code samples later. The frequency
   word is signed, at 0.5 ppm per LSB, and a positive word lowers the PHY's frequency.
-* The CDR gains assume at most five words of loop delay from a vote to the new code at the
-  sampler. The block takes one, so the PHY's share must stay within four.
-* After rst_link_n the loop starts from zero frequency and captures offsets up to about 0.1%. The
-  transmitter should start its down-spread only once STATUS.frame_lock is first seen, or start
-  within that range of the nominal rate.
+* The CDR gains assume at most six words of loop delay from a vote to the new code at the
+  sampler. The block takes two, so the PHY's share must stay within four.
+* The frequency word is bounded to -1,024 to 12,287 (-512 to +6,144 ppm), so the transmitter's
+  down-spread and the crystal error of both ends together must stay within that range.
+* After rst_link_n the loop starts from zero frequency and pulls in from anywhere in the 0.5%
+  down-spread. From the deepest point the unit bench locks in about 1,145 words (14.5 us).
 
 Clocks and resets
 -----------------
@@ -61,7 +62,8 @@ Each clock domain has its own reset, and each can be asserted alone at any time.
      - any time, synchronized inside
    * - ahb_hresetn
      - hclk
-     - on an hclk edge, as AHB-Lite requires, because the bus side uses it directly
+     - on an hclk edge, as AHB-Lite requires, because the bus side uses it directly. Its release
+       is timed as an AHB input (45% of hclk).
    * - pix_rst_n
      - pclk
      - any time, synchronized inside

@@ -13,8 +13,8 @@ Ports
 PHY budgets count from the edge of clk_hs or clk_ls at its pin, because the PHY abuts the clock
 corner and the insertion delay is part of the problem. AHB and pixel budgets count from the mean
 clock arrival at the registers. Every output comes straight from a register. Inputs are driven by
-sky130_fd_sc_hd__buf_2 (clocks, resets and test controls by buf_4), and every output drives 15 fF.
-In shift mode every port has 30% of scan_clk (15 ns) each way.
+sky130_fd_sc_hd__buf_2 (clocks, rst_link_n, rst_ref_n and test controls by buf_4), and every output
+drives 15 fF. In shift mode every port has 30% of scan_clk (15 ns) each way.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,8 @@ In shift mode every port has 30% of scan_clk (15 ns) each way.
      - 1
      - in
      - hclk
-     - asserted asynchronously, release timed as an AHB input
+     - asserted asynchronously, released on an hclk edge and timed as an AHB input (9.0 ns), with
+       recovery and removal checks
    * - ahb_hsel, ahb_htrans, ahb_hwrite, ahb_hready
      - 1, 2, 1, 1
      - in
@@ -150,8 +151,8 @@ Each lane's interpolator code spans one UI in 128 codes, and a larger code moves
 later. phy_freq_word is signed and the PHY applies it at 0.5 ppm per LSB, a positive word lowering
 its frequency. phy_rate_sel is 1 for full rate (clk_hs) and 0 for the low rate (clk_ls). It changes
 only while the link datapath is held in reset, and the PHY must keep both word clocks running
-whatever it says. A vote changes the lane's code at the next clock edge, so the block's part of
-the CDR loop delay is one word.
+whatever it says. A vote enters a port register at the next clock edge and changes the lane's
+code at the edge after, so the block's part of the CDR loop delay is two words.
 
 Pixel port
 ~~~~~~~~~~
@@ -200,8 +201,8 @@ fallback. It can take up to two cycles longer when the deframer is writing a rec
 The link handshake runs when both its ends are out of reset and the synchronized request and answer
 tags agree. A reset of either domain (ahb_hresetn, or the link's port or datapath reset) clears both
 ends, and a request is issued only when both ends are seen out of reset again. After ahb_hresetn
-the local registers answer in the first cycle, and link reads answer ERROR for about six hclk
-cycles until the handshake runs.
+the local registers answer in the first cycle, and link reads answer ERROR for about 10 hclk
+cycles at full rate and 14 at fallback until the handshake runs.
 
 Registers
 ---------
@@ -262,7 +263,7 @@ registers are read through the handshake, and their values are taken in one clk_
    * - 0x020
      - CDR_GAIN
      - RW
-     - 0x0000BABB
+     - 0x0000BACC
      - [3:0] kp_acq, [7:4] ki_acq, [11:8] kp_trk, [15:12] ki_trk
    * - 0x040
      - FAIL_COUNT
@@ -313,15 +314,16 @@ registers are read through the handshake, and their values are taken in one clk_
 CORRECTED, UNCORRECTABLE, CRC_FAILS and DROPPED are 32-bit counters that saturate. Only rst_link_n
 clears them, HISTORY_PTR and FREQ_WORD, so they survive retrains and switches. FAIL_COUNT restarts
 at zero with the failure window, at rst_link_n, every retrain and every switch. RETRAINS counts on
-clk_ref, and only rst_ref_n clears it. The history SRAM is not cleared,
-so software reads the rows below HISTORY_PTR, or all 512 once bit 31 is set.
+clk_ref, and only rst_ref_n clears it. The history SRAM is not cleared, so software reads the rows
+below HISTORY_PTR, or all 512 once bit 31 is set.
 
 rate_mode 0 is automatic, 1 forces full rate, 2 forces the low rate and 3 acts as 0. It reads back
 as written. A write of 1 to return_full requests a return to full rate after a fallback, and has an
 effect only in automatic mode at the low rate. A lane whose lane_enable bit is 0 stops its CDR
-loop and holds its codes. FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT,
-CDR_GAIN and lane_enable reach the link and link_ctrl as static values without synchronization, so
-they are meant to be written while the link is held in reset or before traffic starts.
+loop and holds its codes. Each lane_enable bit is synchronized into clk_link, so it can be written
+at any time. FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN reach the link and
+link_ctrl as static values without synchronization, so they are meant to be written while the link
+is held in reset or before traffic starts.
 
 The STATUS bits are synchronized copies, two or three hclk cycles late. full_rate is the level of
 phy_rate_sel. link_in_reset is high while the link end of the handshake is not running. switching is
@@ -420,7 +422,7 @@ Requests that meet
    * - exceed event and lock-timer expiry in the same clk_ref cycle
      - One action starts, chosen by the order in the specification (Link control). The other cause
        is dropped.
-   * - configuration register written while the link runs
+   * - FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT or CDR_GAIN written while the link runs
      - For one clk_link or clk_ref cycle the value in use can mix old and new bits. The order is
        otherwise free.
    * - AHB transfer in the first cycle after ahb_hresetn rises

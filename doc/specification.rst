@@ -4,7 +4,7 @@ Milbank-RX specification
 Milbank-RX is the receiver of the cockpit timing controller's four-lane display link. It recovers
 the phase of each lane, aligns, descrambles and deskews the lanes, corrects each RS(240,224) block,
 checks the CRC-32 of each link frame and hands four pixels a beat to the timing generator. It is
-one flat sky130hd block, top module ``milbank_rx``, with nine SRAMs and a planned 40,000 instances.
+one flat sky130hd block, top module ``milbank_rx``, with nine SRAMs and about 52,000 cells.
 One layout must close full rate, fallback and scan shift at 78.75 MHz (ss, 1.60 V, 100 C).
 
 The PHY delivers four lanes of 32-bit words on one word clock, clk_hs at 78.75 MHz (2.52 Gb/s a
@@ -113,71 +113,80 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 54 14
+   :widths: 22 14 64
 
    * - Unit
      - Clock
      - Function
-     - Cells (estimate)
    * - ``rx_clock_mux``
      - clk_hs, clk_ls
      - glitch-free switch that makes clk_link, scan clock select
-     - 60
    * - ``lane_aligner`` x4
      - clk_link
      - marker search at all 32 bit offsets, barrel shift, lock on two markers one frame apart
-     - 1,600 each
    * - ``lane_descrambler`` x4
      - clk_link
      - additive descrambler, 32 bits a cycle, restarted at each marker
-     - 150 each
    * - ``lane_cdr`` x4
      - clk_link
-     - second-order loop on the votes, 7-bit interpolator code, two gain sets, lane 0 also
-       drives the frequency word
-     - 400 each
+     - second-order loop on the registered votes, 7-bit interpolator code, two gain sets, lane 0
+       also drives the frequency word
    * - ``deskew``
      - clk_link
      - four 256x32 SRAMs, lane write pointers, common read
-     - 600
    * - ``rs_syndrome``
      - clk_link
      - 16 syndromes, 16 bytes a cycle
-     - 6,300
    * - ``rs_kes`` x2
      - clk_link
      - reformulated inversionless Berlekamp-Massey, 16 iterations at one a cycle, alternate
        blocks
-     - 8,800 each
    * - ``rs_chien_forney``
      - clk_link
      - Chien search over 16 positions a cycle, 16 Forney dividers
-     - 13,000
    * - ``rs_block_buffer``
      - clk_link
      - four 256x32 SRAMs holding one 128-bit word a row, correction XOR
-     - 600
    * - ``deframer``
      - clk_link
      - beats, CRC-32, frame records in the 512x32 history SRAM, failure window, counters
-     - 2,500
    * - ``pixel_fifo``
      - clk_link, pclk
-     - asynchronous FIFO of 97-bit entries, one-bit-change pointer code
-     - 2,500
+     - asynchronous FIFO of 8 entries of 97 bits, one-bit-change pointer code
    * - ``link_ctrl``
      - clk_ref
      - lock timer, retrain, fallback and rate-switch sequence
-     - 500
    * - ``ahb_regs``
      - hclk
      - AHB-Lite slave, registers, link reads through a tagged handshake, interrupt
-     - 1,800
 
-The decoder figures come from counting the XOR gates of its constant and general multipliers, less
-about 30% for sharing, and add up to about 51,000 cells. The requirements plan about 40,000
-instances, so the pixel FIFO depth (8 to 16) is chosen at trial synthesis to come nearest that
-figure. No function is cut and nothing is padded.
+Size
+~~~~
+
+The requirements plan about 40,000 instances, and the pixel FIFO depth (8 to 16) was to be chosen
+at trial synthesis to come nearest that figure. The trial synthesis counted 51,535 cells, 6,016 of
+them registers, with a FIFO of 12 entries. No depth brings the count near 40,000 and the nearest
+is the smallest, so the FIFO has 8 entries, and the planned size is corrected to about 52,000
+cells. No function is cut and nothing is padded. The first estimates below counted the XOR gates
+of the decoder's constant and general multipliers, less about 30% for sharing.
+
+==========================================  ==============  ===============
+Part                                        First estimate  Trial synthesis
+==========================================  ==============  ===============
+clock mux                                   60              about 26
+one lane (aligner, descrambler and CDR)     2,150           1,659 to 1,700
+deskew logic                                600             697
+syndromes                                   6,300           5,064
+solvers                                     8,800 each      8,378 and 8,272
+Chien search and Forney                     13,000          14,402
+block buffer logic                          600             542
+decoder in all                              37,500          36,903
+deframer                                    2,500           2,994
+pixel FIFO, 12 entries                      2,500           2,502
+``link_ctrl``                               500             559
+``ahb_regs``                                1,800           1,096
+total                                                       51,535
+==========================================  ==============  ===============
 
 Lane front end
 --------------
@@ -194,25 +203,36 @@ flags along.
 Clock and data recovery
 -----------------------
 
-Each lane has a second-order bang-bang loop that runs once a word. The vote is v = early - late,
-and v = 0 when both or neither are set. Early means that the sampling point lies ahead of the eye
-centre, so the code must increase. The loop state is a signed 22-bit integral I and a 17-bit phase
-P that wraps.
+Each lane has a second-order bang-bang loop that runs once a word. The early and late votes enter
+port registers, and the registered vote is v = early - late, with v = 0 when both or neither are
+set. Early means that the sampling point lies ahead of the eye centre, so the code must increase.
+The loop state is a signed 22-bit integral I and a 17-bit phase P that wraps.
 
 .. code-block:: text
 
-   I  <= I + (v << ki)                     saturating at -2^21 and 2^21 - 1
-   P  <= P + (v << kp) + (I >>> 6)         modulo 2^17
+   I  <= I + (v << ki)                     bounded to -65,536 and 786,431
+   P  <= P + (v << kp) + (I >>> 6)         lanes 1 to 3, modulo 2^17
+   P  <= P + (v << kp)                     lane 0, modulo 2^17
    pi_code   = P[16:10]
    freq_word = I[21:6]
 
 The PHY's interpolator spans one UI in 128 codes, so one code is 1/128 UI and one LSB of P is
-2^-17 UI. The frequency word of lane 0 drives phy_freq_word. The PHY scales it by 0.5 ppm per LSB,
-and a positive word lowers the PHY's frequency. The acquisition gains (kp_acq, ki_acq) apply while
-the lane's aligner is not locked and the tracking gains (kp_trk, ki_trk) once it is. The hold input
-freezes P and I while the link datapath is in reset, and lane_enable stops a lane's loop through
-its clock gate. Only rst_link_n clears P and I, so the PHY never restarts away from the
-transmitter's frequency after a retrain or a rate switch.
+2^-17 UI. The PHY applies phy_freq_word at 0.5 ppm per LSB, and a positive word lowers its
+frequency. One LSB of frequency word thus moves the sampling phase by 0.5 ppm of 32 UI a word,
+which is 2.1 LSB of P a word.
+
+Lane 0 (parameter FREQ_STEER = 1) drives phy_freq_word, and its integral acts only through that
+word and is not added to its own phase. The frequency word therefore follows the whole offset
+between transmitter and PHY, and at a steady offset the interpolator codes stay still. Lanes 1 to 3
+run at the frequency that lane 0 sets and keep their integral in their phase path, where it
+carries the small residual between their lane and lane 0. Their frequency words are not used.
+
+The acquisition gains (kp_acq, ki_acq) apply while the lane's aligner is not locked and the
+tracking gains (kp_trk, ki_trk) once it is. The hold input freezes P, I and the vote registers
+while the link datapath is in reset, and a lane whose lane_enable bit is 0 stops its loop through
+its clock gate. lane_enable reaches clk_link through a two-stage synchronizer. Only rst_link_n
+clears P and I, so the PHY never restarts away from the transmitter's frequency after a retrain or
+a rate switch.
 
 Gains
 ~~~~~
@@ -220,52 +240,65 @@ Gains
 =========  =====  ==========================================
 Field      Value  Effect
 =========  =====  ==========================================
-kp_acq     11     2 codes (1/64 UI) a vote
-ki_acq     11     32 LSB (16 ppm) of frequency word a vote
+kp_acq     12     4 codes (1/32 UI) a vote
+ki_acq     12     64 LSB (32 ppm) of frequency word a vote
 kp_trk     10     1 code a vote
-ki_trk     11     as ki_acq
+ki_trk     11     32 LSB (16 ppm) of frequency word a vote
 =========  =====  ==========================================
 
-These are the reset values of CDR_GAIN (0x0000BABB). The integral gain is set by the spread slope at
-fallback, which applies in both states, so only the proportional step falls after lock. The values
-follow from four conditions.
+These are the reset values of CDR_GAIN (0x0000BACC). The values follow from five conditions.
 
 Range. The transmitter's down-spread of 0.5% is 5,000 ppm, or 10,000 LSB of frequency word. The
-integral then holds 640,000, well inside its 22 bits, and the frequency word saturates at
-32,767 LSB (1.6%).
+integral is bounded so that the frequency word stays within -1,024 and 12,287 (-512 and
+6,144 ppm), which covers the spread with about 0.05% of crystal error below it and 0.11% above. A
+loop that misses pull-in drifts away from the true frequency, and retrains keep the integral, so a
+wider range could leave a lane unable to lock until rst_link_n.
 
 Tracking. A 31.5 kHz triangle sweeps 0.5% in half a period (15.87 us), which is 315 ppm/us or
 630 LSB/us. The frequency word must therefore move 8.0 LSB a word at full rate and 12.4 LSB a word
 at fallback, that is 512 and 796 LSB of I a word. With all votes of one sign the integral moves
-2^ki a word. The loop must follow the slope with the votes near balance, so 2^ki must exceed twice
-the need. This gives ki >= 11 at fallback (2,048 against 1,592), and ki = 11 leaves a factor of 4.0
-at full rate and 2.6 at fallback.
+2^ki a word, and the loop follows the slope with the votes near balance only if 2^ki exceeds twice
+the need. This gives ki >= 11 at fallback (2,048 against 1,592), and ki_trk = 11 leaves a factor of
+4.0 at full rate and 2.6 at fallback. ki_acq = 12 doubles both, so the frequency is pulled in
+faster before lock.
 
-Stability. One LSB of frequency word changes the phase slope by 0.5 ppm of 32 UI a word, which is
-2.1 LSB of P a word. One vote at ki = 11 thus adds 67 LSB of P a word to the slope. The loop delay D
-from a vote at the port to the new code at the sampler is one word in the block and at most four
-in the PHY, so D <= 5. Over that delay a vote's integral step moves the phase by D x 67 = 335 LSB
-of P, which must stay well below the proportional step. kp = 10 (1,024) gives a ratio of 3.1 and
-kp = 11 (2,048) a ratio of 6.1. The tracking step is the smaller one because the phase dither
-grows with it, to a few codes at D = 5.
+Stability. The loop delay D from a vote at the port to the new code at the sampler is two words in
+the block (the port register and the loop register) and at most four in the PHY, so D <= 6. One
+vote changes lane 0's phase slope by 2^(ki-6) x 2.1 LSB of P a word, which is 67 at ki = 11 and
+134 at ki = 12, and over D words it moves the phase by 402 and 805 LSB of P. This must stay below
+the proportional step, which kp_trk = 10 (1,024) exceeds 2.5 times and kp_acq = 12 (4,096)
+5.1 times. In lanes 1 to 3 a vote changes the phase slope by 2^(ki-6) LSB of P a word, half of
+lane 0's figure.
 
-Acquisition. After a switch or a retrain the phase error can be up to 0.5 UI, which is 64 codes or
-32 votes at kp_acq. About 95% of words carry a vote, so this takes about 34 words, 0.43 us at full
-rate and 0.67 us at fallback. The frequency is held, but the spread moves on while the loop is
-frozen for the switch (about 0.64 us), by at most 200 ppm or 400 LSB, which ki_acq recovers in 13
-votes. The lock budget allows 1.5 us for both.
+Dither. After each crossing of the eye centre the phase runs on for D words before the votes turn,
+so the proportional path dithers by about D steps, 6 codes (0.05 UI) at kp_trk and 24 codes
+(0.19 UI) at kp_acq. The port register doubles the block's share of D, from one word to two, and
+with it the block's share of the dither, so kp_acq is one step lower than it would be without the
+register. At 13 the dither would reach 0.38 UI.
 
-Capture range. A steady offset of df slips 32 x df UI a word. The loop captures an offset whose
-slip is within about twice the proportional step, so kp_acq = 11 captures offsets up to about 0.1%
-(0.032 UI a word). After a switch or a retrain the held integral keeps the loop inside that range.
-After rst_link_n the integral starts at zero, and the first lock needs the transmitter within about
-0.1% of the nominal rate.
+Acquisition. After a switch or a retrain the phase error can be up to 0.5 UI, which is 16 votes at
+kp_acq. With a vote on about nine words in ten this takes about 18 words plus the loop delay,
+0.30 us at full rate and 0.47 us at fallback. The frequency is held, but the spread moves on while
+the loop is frozen for the switch (about 0.64 us), by at most 200 ppm or 400 LSB, which ki_acq
+recovers in 7 votes. The lock budget allows 1.5 us for both.
 
-Lane 0's integral reaches both its own phase and the PHY's frequency. At a steady offset the two
-paths share it, and the frequency word settles at 0.68 of the offset, 6,770 LSB at the full spread.
-The remainder, one LSB of P a word per LSB of frequency word, is carried as a steady rotation of the
-interpolator codes of all four lanes, about 0.05 UI a word at the full spread. The range and slope
-above are taken from the full spread and bound this case.
+Capture. A steady offset df slips 32 x df UI a word, and the proportional path alone holds a slip
+of one step a vote, about 0.1% at kp_acq. The integral pulls the loop in from beyond that. After
+rst_link_n the integral starts at zero and the loop pulls in from anywhere in the spread, well
+within the lock timer (Link control).
+
+=================================================  ====================
+Unit bench (tests/unit/lane_cdr), four lanes       Result
+=================================================  ====================
+lock from 0.5 UI of phase error                    about 250 words
+lock from a steady offset of 0.2%                  about 540 words
+lock from power-up at the 0.5% end of the spread   about 1,145 words
+tracking error over the spread at full rate        at most 0.13 UI
+tracking error over the spread at low rate         at most 0.21 UI
+=================================================  ====================
+
+The bench counts a lane as locked after 241 words in a row within 0.3 UI, the frame that its
+aligner needs, so the first figure is mostly that frame. 1,145 words take 14.5 us at full rate.
 
 Deskew
 ------
@@ -287,55 +320,69 @@ in the 256 rows.
 Reed-Solomon decoder
 --------------------
 
+The decoder counts blocks from each frame start, and drops a partial block that comes before one.
 The syndrome stage takes one 128-bit word a cycle and updates each syndrome as
 S_j <= S_j alpha^(16j) + sum over b of B[16w+b] alpha^(j(15-b)). The register feeds back through one
 constant multiplier and an XOR, so the recurrence closes in one cycle. The two solvers take
 alternate blocks. Each runs the reformulated inversionless Berlekamp-Massey algorithm, one iteration
 a cycle for 16 cycles, and has 30 cycles for a block that needs 18. It hands over the error locator
-Lambda (degree 8 or less) and evaluator Omega (degree 7 or less), scaled by a common constant that
-cancels below.
+Lambda (degree 8 or less) and the algorithm's high-order evaluator Omega (degree 7 or less), scaled
+by a common constant that cancels below.
 
 In cycle w of a block the Chien search evaluates Lambda and Omega at x = alpha^(i+16) for the 16
-positions i = 16w to 16w+15. Where Lambda(x) = 0, the error value is e = Omega(x) / Lambda_odd(x),
-where Lambda_odd holds the odd-degree terms of Lambda. This is Forney's formula for a first
-syndrome root of alpha^0. The search also counts roots, and a block whose root count differs from
-the degree of Lambda, or whose degree exceeds 8, is uncorrectable. Such a block passes unchanged,
-with out_block_fail set and no symbols counted as corrected. The parity word is searched like the
-others, although only message words leave the decoder.
+positions i = 16w to 16w+15. Where Lambda(x) = 0, the error value is
+e = x^16 Omega(x) / Lambda_odd(x), where Lambda_odd holds the odd-degree terms of Lambda
+(x Lambda'(x)). This is Forney's formula for this evaluator and a first syndrome root of alpha^0.
+The parity word is searched like the others, although only message words leave the decoder.
 
-There are 16 Forney dividers, one for each position of a cycle. Each word's error values are
-therefore ready a fixed number of cycles after the search reaches the word, whatever the number of
-errors in it, and no queue is needed. The hardest pattern is eight errors at the end of one block
-followed by eight in the first word of the next. With eight errors in the parity word of block k
-(cycle 14 of its search) and eight in word 0 of block k+1 (the next cycle), each word uses eight of
-its own cycle's dividers, and both are corrected in order. Fewer dividers would need a queue and
-still fail this pattern. With two dividers and a queue of four service cycles, eight values from
-the last message word of block k (cycle 0) take cycles 0 to 3 and eight from word 0 of block k+1
-(cycle 2) take cycles 4 to 7, while that word leaves after cycle 5, so four values miss the XOR.
+The search also counts roots, and a block whose root count differs from the degree of Lambda, or
+whose degree exceeds 8, is uncorrectable. This is known only once the parity word has been
+searched, when the block's earlier words have already left. The words of an uncorrectable block
+therefore carry whatever corrections were found for them, and their data are not guaranteed.
+out_block_fail is set with the block's last message word, no symbols are counted as corrected, and
+bit 30 of the frame record marks the frame.
+
+There are 16 Forney dividers, one for each position of a cycle, each an inversion table followed by
+a multiplier. Each word's error values are therefore ready a fixed number of cycles after the
+search reaches the word, whatever the number of errors in it, and no queue is needed. The hardest
+pattern is eight errors at the end of one block followed by eight in the first word of the next.
+With eight errors in the parity word of block k (cycle 14 of its search) and eight in word 0 of
+block k+1 (the next cycle), each word uses eight of its own cycle's dividers, and both are
+corrected in order. Fewer dividers would need a queue and still fail this pattern. With two
+dividers and a queue of four service cycles, eight values from the last message word of block k
+(cycle 0) take cycles 0 to 3 and eight from word 0 of block k+1 (cycle 2) take cycles 4 to 7,
+while that word leaves after cycle 5, so four values miss the XOR.
 
 The block buffer holds every deskewed word from its arrival until its correction, one 128-bit word
-a row in four 256x32 SRAMs. A block's first word is written 14 cycles before its last and read
-before L+36, so the read pointer trails the write pointer by at most 50 of the 256 rows. The read
-data is registered at once, XORed with the error values and registered again.
+a row in four 256x32 SRAMs. Each block takes the next of 16 slots of 16 rows (row 16 x slot +
+word), so a slot is written again 16 blocks (240 cycles) later, long after its block has left at
+L+37. The search issues each buffer read two cycles ahead of the word's error values, the read
+data are registered at once, and their XOR with the error values goes into the output register.
 
 ==============================================================  =================
 Step of one block, from its last deskewed word at cycle L       Cycle
 ==============================================================  =================
-last word enters the syndrome stage                             L
+last word at the decoder input                                  L
+input register                                                  L+1
 syndromes final and registered                                  L+2
-solver loaded, 16 iterations                                    L+3 to L+18
-locator and evaluator handed to the Chien search                L+19
-first 16 error values ready, after four pipeline stages         L+23
-buffer read, XOR, first corrected word registered               |first corrected|
+solver loaded                                                   L+3
+16 iterations                                                   L+3 to L+18
+solver done, locator and evaluator loaded into the search       L+19
+search of word 0                                                L+20
+roots and Forney terms registered, buffer read issued           L+21
+Forney inversion registered                                     L+22
+error values and buffer word registered                         L+23
+first corrected word registered                                 |first corrected|
 limit from the requirements                                     L+36
 ==============================================================  =================
 
-.. |first corrected| replace:: L+25
+.. |first corrected| replace:: L+24
 
-The spare cycles below the limit pay for registers on the long wires between the macro rows. The
-throughput figure is the bench line ``FIGURE block_cycles N``, the largest number of clk_link
-cycles between the first words of two consecutive corrected blocks of one frame in the workload
-run, and it must be 15.
+The unit bench (tests/unit/rs_decoder) measures L+24 on every block. The twelve spare cycles below
+the limit are left for registers on the long wires between the macro rows. The throughput figure
+is the bench line ``FIGURE block_cycles N``, the largest number of clk_link cycles between the
+first words of two consecutive corrected blocks of one frame in the workload run, and it must be
+15.
 
 Deframer and failure window
 ---------------------------
@@ -366,10 +413,11 @@ Pixel FIFO
 
 The FIFO has |fifo depth| entries of 97 bits (pix_sof and 96 data bits), written on clk_link and
 read on pclk. Its pointers run through 2 x DEPTH states taken from the middle of the reflected Gray
-sequence of the next power of two (states 4 to 27 of 32 for 12 entries), so one bit changes at
-every step, the wrap included. Each pointer is registered and crosses through two flip-flops, and a
-one-beat output register drives pix_data, pix_valid and pix_sof. When a beat arrives at a full
-FIFO it is dropped, DROPPED counts it and the overflow interrupt is raised.
+sequence of the next power of two (the whole 4-bit sequence for 8 entries, states 4 to 27 of 32 for
+12), so one bit changes at every step, the wrap included. Each pointer is registered and crosses
+through two flip-flops, and a one-beat output register drives pix_data, pix_valid and pix_sof. When
+a beat arrives at a full FIFO it is dropped, DROPPED counts it and the overflow interrupt is
+raised.
 
 The FIFO is reset as one unit. The link datapath reset and pix_rst_n each reach both pointer sets
 through a synchronizer, and pix_valid stays low until both sides are out of reset. Beats that arrive
@@ -459,6 +507,11 @@ and a register on clk_link, so the reset is asserted and released on clk_link ed
 requested the CDR loops are frozen and the deframer makes no SRAM access, so no integrator and no
 history row can be caught by an asynchronous edge.
 
+The wait for the reset to be seen lasts at least four clk_ref cycles, because the acknowledge
+synchronizer reads as reset for its first cycles after rst_ref_n. It lasts at most 64, after which
+the action goes on, because a link clock that has stopped never acknowledges. A rate switch waits
+in the same way.
+
 Rate switch
 ~~~~~~~~~~~
 
@@ -505,11 +558,13 @@ fallback ends.
 Resets
 ------
 
-Every reset is active low and asserted asynchronously. Except for ahb_hresetn, each is released
-through a two-stage synchronizer in its own domain. ahb_hresetn is used directly by the bus side,
-because AHB-Lite releases it on an hclk edge and a transfer may follow in the next cycle, so its
-release is timed as an AHB input. In scan mode every internal asynchronous reset comes straight
-from its port.
+Every reset is active low and asserted asynchronously. rst_link_n, rst_ref_n and pix_rst_n are
+released through a two-stage synchronizer in each domain that they reach. ahb_hresetn is used
+directly by the bus side, because AHB releases HRESETn on an hclk edge and a transfer may start in
+the next cycle. Its release is therefore timed as an AHB input, with recovery and removal checks
+on the registers that it resets. The link end of the read handshake and the event synchronizers
+that it clears take it through reset synchronizers of their own. In scan mode every internal
+asynchronous reset comes straight from its port.
 
 .. list-table::
    :header-rows: 1
@@ -532,9 +587,10 @@ from its port.
        rate and the link locks again. CDR state, link counters and history are kept. RETRAINS
        clears.
    * - ahb_hresetn
-     - Returns every AHB register to its reset value, so the configuration seen by the link and
-       link_ctrl changes at once. Clears IRQ_STATUS, IRQ_ENABLE and irq. Clears both ends of the
-       link-read handshake and abandons a pending link read. The link keeps running.
+     - Returns every AHB register to its reset value, which the link and link_ctrl see at once,
+       or after their synchronizers for CTRL.rate_mode and lane_enable. Clears IRQ_STATUS,
+       IRQ_ENABLE and irq. Clears both ends of the link-read handshake and abandons a pending link
+       read. The link keeps running.
    * - pix_rst_n
      - Resets the pixel FIFO as a unit. pix_valid stays low until both sides are out of reset,
        and beats that arrive meanwhile are discarded without being counted. The link, its records
@@ -586,11 +642,12 @@ phy_rate_sel is a static level launched on clk_ref and is bounded by set_max_del
 The glitch-free mux synchronizes the select into each side with two flip-flops. A side's enable
 rises only after the other side's enable has been seen low in its own domain, and both reset low.
 Each source is gated by a latch-based clock gate (sky130_fd_sc_hd__sdlclkp), and the gated clocks
-are combined and the scan clock selected with inverting cells (nor2_2, then mux2i_2) whose rising
-and falling delays match within 30 ps. An OR gate or a plain mux2 would stretch the high phase by up
-to 0.5 ns at ss and break the 6.3 ns limit on every cycle at full rate. hclk, pclk and clk_ref each
-have a static scan mux at their pins. Clock gates stop the idle solver, the FIFO entries and the CDR
-of a disabled lane, and their test enable is scan_en.
+are combined by a nor2_2 and selected against the inverted scan clock by a mux2i_1, so that rising
+and falling edges of clk_link match within 30 ps at ss and ff. A clkbuf_16 at the mux output drives
+the tree. An OR gate or a plain mux2 would stretch the high phase by up to 0.5 ns at ss and break
+the 6.3 ns limit on every cycle at full rate. hclk, pclk and clk_ref each have a static scan mux at
+their pins. Clock gates stop the idle solver, the FIFO entries and the CDR of a disabled or held
+lane, and their test enable is scan_en.
 
 Scan
 ----
@@ -606,63 +663,77 @@ chains are stitched in the layout after a first placement.
 Floorplan
 ---------
 
-The outline is 1.6:1 with the long side east-west, at 45% utilization counting macros and cells.
-The nine SRAMs take 1.810 mm2 (eight 479.78 by 397.5 um and one 683.1 by 416.54 um), and about
-51,000 cells at about 12 um2 each take 0.6 mm2. The core is then (1.810 + 0.6) / 0.45 = 5.36 mm2,
-and with margins of 10 um the die is about 2,950 by 1,850 um. The floorplan recomputes it from the
-trial synthesis, and it is frozen at RTL freeze. Signals route on met1 to met4, and the grid uses
-met4 and met5.
+The outline is 1.6:1 with the long side east-west, at 45% utilization of the core counting macros
+and cells, and the floorplan script takes both areas from the synthesized netlist. At trial
+synthesis the cells took 0.441 mm2 and the nine SRAMs 1.810 mm2 (eight 479.78 by 397.5 um and one
+683.1 by 416.54 um), so the core is (1.810 + 0.441) / 0.45 = 5.00 mm2. With margins of 22 sites
+(10.12 um) east and west and four rows (10.88 um) north and south, rounded to whole rows and sites,
+the die is 2,859.36 by 1,787.04 um. It is frozen at RTL freeze. Signals route on met1 to met4, and
+the grid uses met4 and met5.
+
+The core holds two SRAM rows and three bands of logic. The bands share the 930 um that the rows and
+their halos leave, in proportion to the cell area of the logic that each holds. A first plan with a
+fixed 420 um lane band left that band nearly empty while the channels overflowed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 30 70
 
-   * - Region, from the south-west corner
+   * - Region, in um from the die's south-west corner
      - Contents
-   * - entry corner, x 0 to 600 um on the south edge
-     - PHY pins, the clock mux at x 550 beside clk_hs and clk_ls, PHY port registers and their
-       delay cells
-   * - lane band, 420 um from the core's south edge
-     - four lane front ends and CDR loops, lane n below deskew SRAM n
-   * - deskew row
-     - four 256x32 SRAMs at a column pitch of 539.78 um (60 um channels), write port towards the
-       lane band
-   * - decoder channel, 260 um
-     - deskew read registers, syndrome stage, both solvers
-   * - buffer row
+   * - clock mux region, x 500 to 620, 60 um high at the core's south edge
+     - ``rx_clock_mux``, beside the clk_hs and clk_ls pins
+   * - lane band, 148 um at the core's south edge
+     - lane front ends and CDR loops (lane n below deskew SRAM n), deskew logic, PHY port
+       registers and their delay cells (70,155 um2 of cells with the mux)
+   * - deskew row, y 169.10
+     - four 256x32 SRAMs at x 10.12 + 539.78n (60 um channels), write port towards the lane band
+   * - decoder channel, 349 um
+     - deskew read registers, syndromes, both solvers (165,802 um2)
+   * - buffer row, y 941.90
      - four 256x32 SRAMs in the deskew columns, write port towards the decoder channel
-   * - north band, at least 200 um
-     - Chien search, Forney, correction, deframer in its western part, AHB slave and link_ctrl in
-       its eastern part
-   * - east of the deskew row
-     - 512x32 history SRAM (port 0 only), at the column pitch or flush with the core edge
-   * - east edge
-     - pixel pins above the history SRAM, FIFO read side
+   * - north band, 427 um
+     - Chien search, Forney, correction, deframer, pixel FIFO, AHB slave and link_ctrl
+       (205,452 um2)
+   * - history SRAM, x 2,166.14, y 170.76
+     - 512x32 SRAM (port 0 only), east of the deskew row and flush with the east core edge
+   * - far corner, beyond 2.95 mm of clock path from the mux region
+     - hclk, pclk and clk_ref logic only, in an exclusive fence
 
 Lane n, deskew SRAM n and buffer SRAM n share a column, so the 32-bit flows stay local and only the
 decoder gathers the whole word. SRAM rows are set so that each macro's top edge lies 0.8 um above a
-multiple of 6.9 um, which the router handles cleanly. The macros carry 10 um halos, and the
-channels between neighbours get soft placement blockages.
+multiple of 6.9 um, which the router handles cleanly. At the column pitch the history SRAM would
+overhang the core by 3 um, so it sits flush with the east core edge and leaves a 57 um channel to
+deskew SRAM 3. The macros carry 10 um halos, and the channels between neighbours get soft placement
+blockages.
 
 No clk_link sink may lie more than 3.0 mm (Manhattan) from the mux output. The 256x32 macros have
 clk0 at a lower corner and clk1 at the opposite upper corner, and the 512x32 macro has clk0 low on
 its west edge and clk1 at its north-east corner. Its unused port 1 is still clocked. Each SRAM takes
-whichever of R0 and its mirror about the y axis (MY) brings its farther clock pin nearer the mux.
-With the mux at x 550 this puts column 0 in R0 and columns 1 to 3 and the history SRAM in MY.
+whichever of R0 and its mirror about the y axis (MY) brings its farther clock pin nearer the mux,
+which puts column 0 in R0 and columns 1 to 3 and the history SRAM in MY.
 
-=====================================  =======  =======  =======
-Farthest clock pin from the mux (um)   R0       MY       Chosen
-=====================================  =======  =======  =======
-history SRAM                           3,112    2,766    2,766
-buffer SRAM, column 3                  3,010    2,613    2,613
-buffer SRAM, column 2                  2,470    2,073    2,073
-deskew SRAM, column 3                  2,347    1,951    1,951
-=====================================  =======  =======  =======
+The exclusive fence covers the core beyond a Manhattan distance of 2.95 mm from the south-west
+corner of the mux region, above any macro there. Its edge crosses the east core edge at y 612 um
+and the north core edge at x 1,685 um. It holds the cells that serve only hclk, pclk and clk_ref
+registers, and buffers added later for those cells alone join it. Every clk_link cell therefore
+lies within 2.95 mm of the whole mux region.
 
-The history SRAM is the farthest sink, 234 um inside the limit. The 3.0 mm line crosses the east
-edge at y 614 um and the north edge at x 1,720 um, so the north-east corner beyond it holds only
-hclk, pclk and clk_ref logic, and the FIFO entries (clocked by clk_link) lie west of that line.
-The first placement reports the distance of every clk_link sink.
+The first placement ran on the trial netlist, with the 12-entry FIFO. It reached 49.8% utilization,
+and the farthest clk_link sink, a pixel FIFO entry, lies 2,789 um from the mux output.
+
+=========================  =========  ===========  ===========  ===========
+Column                     x (um)     Orientation  Deskew SRAM  Buffer SRAM
+=========================  =========  ===========  ===========  ===========
+0                          10.12      R0           666          1,439
+1                          549.90     MY           523          1,296
+2                          1,089.68   MY           1,034        1,807
+3                          1,629.46   MY           1,574        2,347
+history SRAM               2,166.14   MY           2,386
+=========================  =========  ===========  ===========  ===========
+
+The last two columns give the farther clock pin's distance from the mux output in um at the first
+placement. The history SRAM's clk0 is the farthest SRAM clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -682,10 +753,10 @@ The first placement reports the distance of every clk_link sink.
      - x 605 to 700 um
      - scan_mode, scan_en, scan_in, scan_out
    * - north
-     - east half
+     - east half, to 20 um from the corner
      - hclk, ahb_*, irq, clk_ref, rst_ref_n
    * - east
-     - above the history SRAM
+     - from 20 um above the history SRAM
      - pclk, pix_*
 
 Clock tree
@@ -707,8 +778,8 @@ total                                                      3.5 ns
 The trunk places one clkinv_16 every 0.75 mm, in pairs so that the polarity is kept. Each stage
 drives 0.75 mm of double-width met4 (about 0.13 pF) and the next inverter (0.04 pF). At ss that load
 gives 0.23 to 0.25 ns a stage, or 0.33 ns a mm, and about 0.35 ns a mm with the derate, while the
-wire's own RC adds under 5 ps. A trunk of clkbuf_16 runs at about 0.6 ns a mm and would put the farthest
-sink at 3.7 to 3.9 ns.
+wire's own RC adds under 5 ps. A trunk of clkbuf_16 runs at about 0.6 ns a mm and would put the
+farthest sink at 3.7 to 3.9 ns.
 
 Lane inputs arrive 2.0 ns after the PHY clock edge at the earliest, while the port registers are
 clocked about 3.2 ns after it. Their hold is met by delay cells on the 136 input bits of about
@@ -731,11 +802,12 @@ ends of each met5 strap, where the chip's ring joins them.
 
 The static drop limit is 3% of 1.8 V, 54 mV, on each of VDD and VSS at the typical corner, with
 each SRAM counted at 3 mW. The block draws about 80 mW (27 mW in the SRAMs and 53 mW of logic), or
-44 mA, which is 14.8 mW/mm2 on average. A met5 strap of 3.2 um across 2,950 um has
-R = 0.0285 x 2,950 / 3.2 = 26 ohm. Fed at both ends and loaded evenly it drops I R / 8 at its middle.
-A strap serving an even 180 um band carries 4.3 mA and drops 14 mV. The decoder channel holds
-about half the logic in a tenth of the area, up to three times the mean density. A strap through it
-then drops 39 mV, and about 20 mV with the channel's met1 rails, which run east-west in parallel
-with about the same conductance (33 rails of 0.48 um in a band). The met4 straps and met1 rails
-between straps add under 1 mV. The worst estimate leaves 15 mV of the 54 mV. These figures are
-estimates, because the SRAM power is a fixed figure and their view is typical only.
+44 mA, which is 15.7 mW/mm2 on average. A met5 strap of 3.2 um across 2,859 um has
+R = 0.0285 x 2,859 / 3.2 = 25 ohm. Fed at both ends and loaded evenly it drops I R / 8 at its middle.
+A strap serving an even 180 um band carries 4.5 mA and drops 14 mV. The decoder channel holds 38%
+of the cells in a fifth of the core height, and because its logic switches every cycle it is taken
+at up to three times the mean density. A strap through it then drops 43 mV, and about 22 mV with
+the channel's met1 rails, which run east-west in parallel with about the same conductance (33 rails
+of 0.48 um in a band). The met4 straps and met1 rails between straps add under 1 mV. The worst
+estimate leaves 11 mV of the 54 mV. These figures are estimates, because the SRAM power is a fixed
+figure and their view is typical only.
