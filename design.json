@@ -55,7 +55,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -104,7 +104,8 @@
       "+test=stalls",
       "+test=cdr",
       "+test=skew",
-      "+test=nolock"
+      "+test=nolock",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,6 +54,10 @@ module milbank_rx_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
+  // every domain runs on scan_clk in scan mode, the bus too
+  logic bus_clk;
+  assign bus_clk = scan_mode ? scan_clk : hclk;
+
   milbank_rx dut (
     .clk_hs(clk_hs),
     .clk_ls(clk_ls),
@@ -286,6 +290,8 @@ module milbank_rx_tb;
   // clocks, edges placed at absolute times so that rounding does not accumulate
   bit hs_run = 1;
   bit ls_run = 1;
+  bit others_run = 1;
+  real scan_period = 0.0;
   real start_phase[5];
 
   initial begin
@@ -320,7 +326,7 @@ module milbank_rx_tb;
     forever begin
       edge_time += ref_period / 2.0;
       #(edge_time - $realtime);
-      clk_ref = ~clk_ref;
+      if (others_run || clk_ref) clk_ref = ~clk_ref;
     end
   end
 
@@ -332,7 +338,7 @@ module milbank_rx_tb;
     forever begin
       edge_time += hclk_period / 2.0;
       #(edge_time - $realtime);
-      hclk = ~hclk;
+      if (others_run || hclk) hclk = ~hclk;
     end
   end
 
@@ -344,7 +350,20 @@ module milbank_rx_tb;
     forever begin
       edge_time += pclk_period / 2.0;
       #(edge_time - $realtime);
-      pclk = ~pclk;
+      if (others_run || pclk) pclk = ~pclk;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    wait (setup_done);
+    if (scan_period > 0.0) begin
+      edge_time = $realtime;
+      forever begin
+        edge_time += scan_period / 2.0;
+        #(edge_time - $realtime);
+        scan_clk = ~scan_clk;
+      end
     end
   end
 
@@ -363,6 +382,10 @@ module milbank_rx_tb;
   logic [6:0] pi_last[4] = '{0, 0, 0, 0};
   real phase_error[4];
   bit cdr_check = 0;
+  bit [3:0] cdr_lanes = 4'hF;
+  logic signed [15:0] freq_last;
+  bit freq_known = 0;
+  bit freq_steps_checked = 1;
   bit debug_cdr = 0;
   real cdr_reference[4];
   real cdr_worst = 0.0;
@@ -426,13 +449,22 @@ module milbank_rx_tb;
       wrapped = phase_error[lane] - $floor(phase_error[lane] + 0.5) + (real'($urandom_range(60, 0)) - 30.0) * 0.001;
       early[lane] = wrapped < 0.0;
       late[lane] = wrapped > 0.0;
-      if (cdr_check) begin
+      if (cdr_check && cdr_lanes[lane]) begin
         real distance;
         distance = phase_error[lane] - cdr_reference[lane];
         if (distance < 0) distance = -distance;
         if (distance > cdr_worst) cdr_worst = distance;
       end
     end
+
+    // a vote moves the frequency word by 2^(ki-6) LSB at most, and only rst_link_n clears it
+    if (freq_steps_checked && freq_known && rst_link_n === 1'b1) begin
+      delta = int'($signed(phy_freq_word)) - int'(freq_last);
+      if (delta > 130 || delta < -130)
+        fail(`__LINE__, $sformatf("frequency word jumped from %0d to %0d", freq_last, $signed(phy_freq_word)));
+    end
+    freq_last = phy_freq_word;
+    freq_known = rst_link_n === 1'b1;
     if (debug_cdr && tx_word % 500 == 0)
       $display("cdr %0.1f ns spread %0.5f freq %0d codes %0d %0d error %0.3f %0.3f", $realtime, spread_now(),
                $signed(phy_freq_word), phy_pi_code[6:0], phy_pi_code[13:7], phase_error[0], phase_error[1]);
@@ -470,6 +502,7 @@ module milbank_rx_tb;
   int unsigned lost = 0;
   int unsigned gap_events = 0;
   int link_low_cycles = 0;
+  int beat_leads[$];
   bit measure = 0;
   int block_cycles = 0;
   int unsigned block_frame = 0;
@@ -535,6 +568,10 @@ module milbank_rx_tb;
     last_key = key;
     beats++;
 
+    // words to the crc word's decoder slot (block 15, word 13), from the transmitter's position
+    if (word >= 112 && beat_leads.size() < 1000)
+      beat_leads.push_back((int'(tx_word % 241) + 238 - (15 * (word / 14) + word % 14)) % 241);
+
     // first beats of consecutive blocks
     now = $realtime;
     if (word % 14 == 0) begin
@@ -582,7 +619,7 @@ module milbank_rx_tb;
     aborted = 0;
     error = 0;
     rdata = '0;
-    if (!immediate) @(negedge hclk);
+    if (!immediate) @(negedge bus_clk);
     ahb_hsel = 1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
@@ -590,14 +627,14 @@ module milbank_rx_tb;
     ahb_hsize = size;
     waits = 0;
     while (ahb_hreadyout !== 1'b1 && ahb_hresetn) begin
-      @(negedge hclk);
+      @(negedge bus_clk);
       waits++;
       if (waits > 200) begin
         fail(`__LINE__, "ahb bus never ready");
         break;
       end
     end
-    @(negedge hclk);
+    @(negedge bus_clk);
     ahb_hsel = 0;
     ahb_htrans = 2'b00;
     ahb_hwdata = wdata;
@@ -609,7 +646,7 @@ module milbank_rx_tb;
         return;
       end
       if (ahb_hresp === 1'b1) first_error = 1;
-      @(negedge hclk);
+      @(negedge bus_clk);
       waits++;
       if (waits > 300) begin
         fail(`__LINE__, $sformatf("ahb access to %h has no answer", address));
@@ -679,7 +716,7 @@ module milbank_rx_tb;
     for (int tries = 0; tries < 400; tries++) begin
       ahb_read(address, data, error);
       if (!error) return;
-      repeat (20) @(negedge hclk);
+      repeat (20) @(negedge bus_clk);
     end
     fail(`__LINE__, $sformatf("register %h gives only errors", address));
   endtask
@@ -724,7 +761,7 @@ module milbank_rx_tb;
         fail(line, $sformatf("no frame lock within %0.1f us", limit_us));
         return;
       end
-      repeat (10) @(negedge hclk);
+      repeat (10) @(negedge bus_clk);
     end
   endtask
 
@@ -734,7 +771,7 @@ module milbank_rx_tb;
     target = beats + count;
     start = $realtime;
     while (beats < target) begin
-      @(negedge hclk);
+      @(negedge bus_clk);
       if ($realtime - start > 100000.0) begin
         fail(line, "pixel beats stopped");
         return;
@@ -794,7 +831,7 @@ module milbank_rx_tb;
       end
       begin
         #($urandom_range(100, 0));
-        @(negedge hclk);
+        @(negedge bus_clk);
         ahb_hresetn = 1;
       end
       begin
@@ -816,7 +853,7 @@ module milbank_rx_tb;
   endtask
 
   task automatic relink_with(input int line);
-    @(negedge hclk);
+    @(negedge bus_clk);
     rst_link_n = 0;
     #(500.0);
     have_last = 0;
@@ -930,11 +967,47 @@ module milbank_rx_tb;
       end
     end
 
-    // a history read while the link is held in reset
-    @(negedge hclk);
+    // rst_ref_n aimed so that the datapath reset falls on each cycle around a record's write;
+    // no row is written without its frame
     gaps_ok = 1;
+    begin
+      int slot;
+      int nearest;
+      logic [31:0] old_pointer;
+      logic [31:0] new_pointer;
+      beat_leads.delete();
+      wait_frames(2);
+      nearest = 0;
+      foreach (beat_leads[i]) begin
+        int distance;
+        distance = (beat_leads[i] - beat_leads[0] + 361) % 241 - 120;
+        if (distance < nearest) nearest = distance;
+      end
+      slot = (beat_leads[0] + nearest + 241) % 241;
+      for (int shift = -8; shift <= -2; shift++) begin
+        read_reg(HISTORY_PTR, old_pointer);
+        do begin
+          @(phy_edge);
+          #1.0;
+        end while (int'(tx_word % 241) != (slot + shift + 241) % 241);
+        rst_ref_n = 0;
+        repeat (8) @(negedge bus_clk);
+        rst_ref_n = 1;
+        wait_lock(`__LINE__, 30.0);
+        read_reg(HISTORY_PTR, new_pointer);
+        if (((new_pointer[8:0] - old_pointer[8:0]) & 511) > 1)
+          fail(`__LINE__, $sformatf("history pointer %0d to %0d across rst_ref_n", old_pointer[8:0], new_pointer[8:0]));
+        for (int row = int'(old_pointer[8:0]) - 2; row != int'(new_pointer[8:0]); row = (row + 1) & 511) begin
+          read_reg(HISTORY + 12'((row & 511) * 4), data);
+          check_record(`__LINE__, data);
+        end
+      end
+    end
+
+    // a history read while the link is held in reset
+    @(negedge bus_clk);
     rst_link_n = 0;
-    repeat (3) @(negedge hclk);
+    repeat (3) @(negedge bus_clk);
     start = $realtime;
     bus(0, HISTORY + 12'h10, 0, 3'b010, 0, data, error, aborted);
     if (!error) fail(`__LINE__, "history read answered okay during rst_link_n");
@@ -948,6 +1021,9 @@ module milbank_rx_tb;
   task automatic run_fallback();
     logic [31:0] value;
     logic [31:0] retrains;
+    logic [31:0] pointer;
+    logic [31:0] rows[4];
+    logic signed [15:0] word_before;
     real start;
     sparse = 1;
     ready_percent = 100;
@@ -968,6 +1044,9 @@ module milbank_rx_tb;
     wait (tx_frame >= crc_to + 3);
     expect_reg(`__LINE__, FAIL_COUNT, 32'h03FF_03FF, {6'd0, 10'd512, 6'd0, 10'd16});
     expect_reg(`__LINE__, RETRAINS, '1, 0);
+    read_reg(HISTORY_PTR, pointer);
+    for (int k = 0; k < 4; k++) read_reg(HISTORY + 12'(((pointer[8:0] - 1 - k) & 511) * 4), rows[k]);
+    word_before = phy_freq_word;
     crc_from = tx_frame + 1;
     crc_to = crc_from + 1;
     start = $realtime;
@@ -981,13 +1060,31 @@ module milbank_rx_tb;
     if (tx_frame < crc_from) fail(`__LINE__, "retrain before the failure past the threshold");
     if (phy_rate_sel !== 1'b1) fail(`__LINE__, "rate changed at the first retrain");
     if (retrains[31:16] != 0) fail(`__LINE__, "fallback at the first crc threshold");
+    begin
+      real spread_word;
+      spread_word = 2.0e6 * spread_now();
+      $display("frequency word %0d before the retrain, %0d after, spread %0.0f", word_before, $signed(phy_freq_word),
+               spread_word);
+      if (real'($signed(phy_freq_word)) < spread_word - 2000.0 || real'($signed(phy_freq_word)) > spread_word + 2000.0)
+        fail(`__LINE__, $sformatf("frequency word %0d after the retrain, the spread needs %0.0f", $signed(phy_freq_word),
+                                  spread_word));
+    end
     wait_lock(`__LINE__, 100.0);
+
+    // the retrain kept the rows written before it
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] record;
+      read_reg(HISTORY + 12'(((pointer[8:0] - 1 - k) & 511) * 4), record);
+      if (record !== rows[k])
+        fail(`__LINE__, $sformatf("history row %0d %h after the retrain, %h before", (pointer[8:0] - 1 - k) & 511, record,
+                                  rows[k]));
+    end
 
     // failures again soon after the retrain fall back
     crc_inject = 1;
     start = $realtime;
     while (phy_rate_sel === 1'b1) begin
-      @(negedge hclk);
+      @(negedge bus_clk);
       if ($realtime - start > 300000.0) begin
         fail(`__LINE__, "no fallback after crc failures following a retrain");
         break;
@@ -1031,7 +1128,7 @@ module milbank_rx_tb;
     else write_reg(CTRL, full ? 32'h0F01 : 32'h0F02);
     start = $realtime;
     while (phy_rate_sel !== full) begin
-      @(negedge hclk);
+      @(negedge bus_clk);
       if ($realtime - start > 16000.0) begin
         fail(line, "phy_rate_sel did not follow the rate request");
         return;
@@ -1039,7 +1136,7 @@ module milbank_rx_tb;
     end
     if ((word_before > 2000 || word_before < -2000) && $signed(phy_freq_word) < 500 && $signed(phy_freq_word) > -500)
       fail(line, $sformatf("frequency word %0d cleared by the switch from %0d", $signed(phy_freq_word), word_before));
-    repeat (20) @(negedge hclk);
+    repeat (20) @(negedge bus_clk);
     forever begin
       read_reg(STATUS, status);
       if (status[0] && status[1] == full) break;
@@ -1115,10 +1212,52 @@ module milbank_rx_tb;
     expect_error(`__LINE__, 1, HISTORY + 12'h20, 3'b010);
     expect_error(`__LINE__, 1, 12'h060, 3'b010);
 
+    // rst_link_n pulses with the request tags at 1 and at 0, each followed at once by a history
+    // read of another row, which must answer error or its own row
+    begin
+      logic [31:0] pointer;
+      logic [31:0] rows[2];
+      logic [11:0] addresses[2];
+      int answered;
+      read_reg(HISTORY_PTR, pointer);
+      for (int k = 0; k < 2; k++) begin
+        addresses[k] = HISTORY + 12'(((int'(pointer[8:0]) - 2 - k) & 511) * 4);
+        read_reg(addresses[k], rows[k]);
+      end
+      if (rows[0] === rows[1]) fail(`__LINE__, "history rows alike, the tag check would prove nothing");
+      answered = 0;
+      for (int round = 0; round < 3; round++) begin
+        @(negedge bus_clk);
+        rst_link_n = 0;
+        repeat (5) @(negedge bus_clk);
+        rst_link_n = 1;
+        if (round > 0) begin
+          bus(0, addresses[1], 0, 3'b010, 1, data, error, aborted);
+          if (!error && data !== rows[1])
+            fail(`__LINE__, $sformatf("history read after rst_link_n with %0d tag changes gave %h, row holds %h", answered,
+                                      data, rows[1]));
+        end
+        answered = 0;
+        if (round == 2) break;
+
+        // an odd count of answered link reads before the second pulse, an even one before the third
+        read_reg(addresses[1], data);
+        if (data !== rows[1]) fail(`__LINE__, $sformatf("first history read after rst_link_n gave %h", data));
+        answered = 1;
+        while (answered < 2 || answered % 2 != (round == 0 ? 1 : 0)) begin
+          read_reg(addresses[0], data);
+          if (data !== rows[0]) fail(`__LINE__, $sformatf("history read gave %h, row holds %h", data, rows[0]));
+          answered++;
+        end
+      end
+      read_reg(addresses[1], data);
+      if (data !== rows[1]) fail(`__LINE__, $sformatf("history read after the rst_link_n pulses gave %h", data));
+    end
+
     // link port reset, with the pixel side stalled
     ready_percent = 0;
     repeat (10) @(negedge pclk);
-    @(negedge hclk);
+    @(negedge bus_clk);
     rst_link_n = 0;
     start = $realtime;
     bus(0, FAIL_COUNT, 0, 3'b010, 0, data, error, aborted);
@@ -1133,7 +1272,7 @@ module milbank_rx_tb;
     // static settings change only while the link is held in reset
     write_reg(FAIL_THRESHOLD, 32'hFFFF_FE5A);
     expect_reg(`__LINE__, FAIL_THRESHOLD, '1, 32'h25A);
-    write_reg(FAIL_THRESHOLD, 16);
+    write_reg(FAIL_THRESHOLD, 0);
     write_reg(FALLBACK_FRAMES, 32'h1A5);
     expect_reg(`__LINE__, FALLBACK_FRAMES, '1, 32'h1A5);
     write_reg(FALLBACK_FRAMES, 64);
@@ -1144,7 +1283,7 @@ module milbank_rx_tb;
     write_reg(CDR_GAIN, value ^ 32'hA5A5);
     expect_reg(`__LINE__, CDR_GAIN, 32'hFFFF, value ^ 32'hA5A5);
     write_reg(CDR_GAIN, value);
-    repeat (20) @(negedge hclk);
+    repeat (20) @(negedge bus_clk);
     ready_percent = 70;
     rst_link_n = 1;
     bus(0, CORRECTED, 0, 3'b010, 1, data, error, aborted);
@@ -1154,17 +1293,43 @@ module milbank_rx_tb;
     wait_lock(`__LINE__, 100.0);
     wait_beats(`__LINE__, 300);
 
+    // no retrain since the last switch, so a failure past a zero threshold retrains at full rate;
+    // the retrain resets the fifo, which may withdraw a waiting beat
+    expect_reg(`__LINE__, STATUS, 32'h2002, 32'h0002);
+    hold_check = 0;
+    crc_from = tx_frame + 1;
+    crc_to = crc_from + 1;
+    start = $realtime;
+    do begin
+      read_reg(RETRAINS, value);
+      if ($realtime - start > 30000.0) begin
+        fail(`__LINE__, "no retrain after a crc failure past a zero threshold");
+        break;
+      end
+    end while (value[15:0] == 0);
+    write_reg(FAIL_THRESHOLD, 16);
+    if (value !== 32'h0000_0001) fail(`__LINE__, $sformatf("retrains %h after an exceed with no retrain before", value));
+    if (phy_rate_sel !== 1'b1) fail(`__LINE__, "fell back at an exceed with no retrain since the last switch");
+    wait_lock(`__LINE__, 100.0);
+    expect_reg(`__LINE__, STATUS, 32'h2002, 32'h2002);
+    wait_beats(`__LINE__, 300);
+    hold_check = 1;
+
     // reference reset, which may hold the link datapath in reset
     hold_check = 0;
     ready_percent = 0;
     repeat (5) @(negedge pclk);
-    @(negedge hclk);
+    @(negedge bus_clk);
     rst_ref_n = 0;
-    repeat (10) @(negedge hclk);
+    repeat (10) @(negedge bus_clk);
+    expect_reg(`__LINE__, STATUS, 32'hFF0A, 32'h030A);
     ready_percent = 70;
     rst_ref_n = 1;
     bus(0, RETRAINS, 0, 3'b010, 1, data, error, aborted);
-    if (!error && data !== 0) fail(`__LINE__, $sformatf("retrains %h right after rst_ref_n", data));
+    if (error || data !== 0) fail(`__LINE__, $sformatf("retrains %h error %b right after rst_ref_n", data, error));
+    bus(0, STATUS, 0, 3'b010, 0, data, error, aborted);
+    if (error || (data & 32'hFF0A) !== 32'h030A)
+      fail(`__LINE__, $sformatf("status %h right after rst_ref_n, a switch to full rate expected", data));
     wait_lock(`__LINE__, 100.0);
     wait_beats(`__LINE__, 300);
     if (phy_rate_sel !== 1'b1) fail(`__LINE__, "not at full rate after rst_ref_n");
@@ -1181,17 +1346,20 @@ module milbank_rx_tb;
       fork
         bus(0, HISTORY + 12'(((pointer[8:0] - 2) & 511) * 4), 0, 3'b010, 0, data, error, aborted);
         begin
-          repeat (3) @(negedge hclk);
+          repeat (3) @(negedge bus_clk);
           ahb_hresetn = 0;
         end
       join
       ahb_hsel = 0;
       ahb_htrans = 0;
-      repeat (4) @(negedge hclk);
+      repeat (4) @(negedge bus_clk);
       ahb_hresetn = 1;
       bus(0, HISTORY + 12'(((pointer[8:0] - 3) & 511) * 4), 0, 3'b010, 1, data, error, aborted);
       if (!error && data !== row_two)
         fail(`__LINE__, $sformatf("history read after ahb_hresetn gave %h, row holds %h", data, row_two));
+      read_reg(HISTORY + 12'(((pointer[8:0] - 3) & 511) * 4), data);
+      if (data !== row_two)
+        fail(`__LINE__, $sformatf("first answered history read after ahb_hresetn gave %h, row holds %h", data, row_two));
       for (int k = 0; k < 4; k++) begin
         ahb_read(HISTORY + 12'(((pointer[8:0] - 3 + k % 2) & 511) * 4), data, error);
         if (!error && data !== (k % 2 ? row_one : row_two))
@@ -1202,13 +1370,13 @@ module milbank_rx_tb;
     end
 
     // bus reset then a register write in its first cycle
-    @(negedge hclk);
+    @(negedge bus_clk);
     ahb_hresetn = 0;
-    repeat (3) @(negedge hclk);
+    repeat (3) @(negedge bus_clk);
     ahb_hresetn = 1;
     bus(1, IRQ_ENABLE, 32'h11, 3'b010, 1, data, error, aborted);
     if (error) fail(`__LINE__, "register write in the first cycle after ahb_hresetn answered error");
-    @(negedge hclk);
+    @(negedge bus_clk);
     expect_reg(`__LINE__, IRQ_ENABLE, '1, 32'h11);
     write_reg(IRQ_ENABLE, 0);
 
@@ -1225,13 +1393,31 @@ module milbank_rx_tb;
     ready_percent = 70;
     wait_beats(`__LINE__, 300);
 
-    // link port reset while the low rate is selected
+    // reference reset in the middle of a switch to the low rate
     hold_check = 0;
+    write_reg(CTRL, 32'h0F02);
+    start = $realtime;
+    while (phy_rate_sel !== 1'b0 && $realtime - start < 16000.0) @(negedge bus_clk);
+    if (phy_rate_sel !== 1'b0) fail(`__LINE__, "no switch to the low rate");
+    rst_ref_n = 0;
+    #1.0;
+    if (phy_rate_sel !== 1'b1) fail(`__LINE__, "phy_rate_sel low during rst_ref_n");
+    write_reg(CTRL, 32'h0F00);
+    repeat (6) @(negedge bus_clk);
+    expect_reg(`__LINE__, STATUS, 32'hFF0A, 32'h030A);
+    rst_ref_n = 1;
+    bus(0, STATUS, 0, 3'b010, 1, data, error, aborted);
+    if (error || (data & 32'hFF0A) !== 32'h030A)
+      fail(`__LINE__, $sformatf("status %h right after rst_ref_n in a switch", data));
+    wait_lock(`__LINE__, 100.0);
+    if (phy_rate_sel !== 1'b1) fail(`__LINE__, "not at full rate after rst_ref_n in a switch");
+
+    // link port reset while the low rate is selected
     switch_rate(`__LINE__, 0, 0);
     wait_beats(`__LINE__, 100);
-    @(negedge hclk);
+    @(negedge bus_clk);
     rst_link_n = 0;
-    repeat (30) @(negedge hclk);
+    repeat (30) @(negedge bus_clk);
     rst_link_n = 1;
     wait_lock(`__LINE__, 100.0);
     ready_percent = 100;
@@ -1283,7 +1469,7 @@ module milbank_rx_tb;
     if (irq !== 1'b1) fail(`__LINE__, "irq low after an overflow");
     write_reg(IRQ_STATUS, 32'h01);
     expect_reg(`__LINE__, IRQ_STATUS, 32'h01, 0);
-    repeat (4) @(negedge hclk);
+    repeat (4) @(negedge bus_clk);
     if (irq !== 1'b0) fail(`__LINE__, "irq high after clearing the overflow");
     check_history(`__LINE__, 4, 1);
   endtask
@@ -1293,7 +1479,10 @@ module milbank_rx_tb;
     sparse = 1;
     ready_percent = 100;
     start_link(`__LINE__);
-    if ($value$plusargs("cdr_gain=%h", gains)) write_reg(CDR_GAIN, gains);
+    if ($value$plusargs("cdr_gain=%h", gains)) begin
+      freq_steps_checked = 0;
+      write_reg(CDR_GAIN, gains);
+    end
     read_reg(CDR_GAIN, gains);
     $display("cdr gains %h", gains[15:0]);
     #(30000.0);
@@ -1306,6 +1495,29 @@ module milbank_rx_tb;
       logic [31:0] value;
       read_reg(FREQ_WORD, value);
       if ($signed(value[15:0]) <= 0) fail(`__LINE__, $sformatf("frequency word %0d under down-spread", $signed(value[15:0])));
+    end
+
+    // lane 0 disabled, so phy_freq_word stands while the spread rises from its minimum, and lanes 1
+    // to 3 follow through their own integrals; 6 us keeps the need within their integral's range
+    begin
+      logic [15:0] held;
+      real rise;
+      rise = 31746.0 * ($floor($realtime / 31746.0) + 1.0) + 1500.0;
+      #(rise - $realtime);
+      write_reg(CTRL, 32'h0E00);
+      repeat (4) @(negedge bus_clk);
+      held = phy_freq_word;
+      cdr_lanes = 4'hE;
+      cdr_start();
+      #(6000.0);
+      cdr_check = 0;
+      $display("cdr phase error of lanes 1 to 3 with lane 0 disabled at most %0.3f UI", cdr_worst);
+      if (cdr_worst >= 0.5)
+        fail(`__LINE__, $sformatf("lanes 1 to 3 lost the eye with lane 0 disabled, %0.3f UI", cdr_worst));
+      if (phy_freq_word !== held) fail(`__LINE__, "frequency word moved with lane 0 disabled");
+      cdr_lanes = 4'hF;
+      write_reg(CTRL, 32'h0F00);
+      #(5000.0);
     end
     gaps_ok = 1;
     switch_rate(`__LINE__, 0, 0);
@@ -1328,12 +1540,12 @@ module milbank_rx_tb;
 
       // a disabled lane holds its code
       write_reg(CTRL, 32'h0702);
-      repeat (10) @(negedge hclk);
+      repeat (10) @(negedge bus_clk);
       code = phy_pi_code[27:21];
       lane_zero = phy_pi_code[6:0];
       moved = 0;
       repeat (500) begin
-        @(negedge hclk);
+        @(negedge bus_clk);
         if (phy_pi_code[27:21] != code) fail(`__LINE__, "disabled lane 3 moved its interpolator code");
         if (phy_pi_code[6:0] != lane_zero) moved = 1;
       end
@@ -1350,15 +1562,41 @@ module milbank_rx_tb;
     periodic_errors = 1;
     start_link(`__LINE__);
     for (int last = 0; last < 5; last++) begin
-      @(negedge hclk);
+      @(negedge bus_clk);
       rst_link_n = 0;
       for (int lane = 0; lane < 4; lane++) begin
         skew[lane] = $urandom_range(40, 0);
         bit_offset[lane] = $urandom_range(31, 0);
       end
-      if (last < 4) skew[last] = 100 + $urandom_range(15, 0);
       #(400.0);
       if (last == 4) noise_until[2] = tx_word + 241 + 30;
+
+      // one lane trails the earliest by 120 words (the largest skew accepted), 116, 113 to 119, or
+      // 100 to 115, and the earliest locks a frame after the others, whose markers are then too old
+      if (last < 4) begin
+        int earliest;
+        earliest = (last + 1) % 4;
+        for (int lane = 0; lane < 4; lane++)
+          if (lane != last && skew[lane] < skew[earliest]) earliest = lane;
+        case (last)
+          0: skew[last] = skew[earliest] + 120;
+          1: skew[last] = skew[earliest] + 116;
+          2: skew[last] = skew[earliest] + 113 + $urandom_range(6, 0);
+          default: skew[last] = skew[earliest] + 100 + $urandom_range(15, 0);
+        endcase
+        noise_until[earliest] = tx_word + 2 * 241;
+
+        // the other two lanes share the skew of one of those, so their markers agree with either
+        if (last == 1 || last == 2) begin
+          bit late;
+          late = 0;
+          for (int lane = 0; lane < 4; lane++)
+            if (lane != last && lane != earliest) begin
+              skew[lane] = late ? skew[last] : skew[earliest];
+              late = 1;
+            end
+        end
+      end
       gap_credit = 1;
       rst_link_n = 1;
       wait_lock(`__LINE__, 100.0);
@@ -1385,6 +1623,20 @@ module milbank_rx_tb;
     expect_reg(`__LINE__, IRQ_STATUS, 32'h08, 32'h08);
     expect_reg(`__LINE__, RETRAINS, '1, 0);
     if (gap_credit != 0) fail(`__LINE__, "no beats lost after four missed markers");
+
+    // every lane locks at every bit offset, each relock through rst_ref_n
+    gaps_ok = 1;
+    for (int step = 0; step < 32; step++) begin
+      @(negedge bus_clk);
+      rst_ref_n = 0;
+      for (int lane = 0; lane < 4; lane++) bit_offset[lane] = (step + 8 * lane) % 32;
+      repeat (8) @(negedge bus_clk);
+      rst_ref_n = 1;
+      wait_lock(`__LINE__, 30.0);
+      read_reg(STATUS, status);
+      if (status[7:4] != 4'hF) fail(`__LINE__, $sformatf("lane lock %b at bit offset step %0d", status[7:4], step));
+      wait_beats(`__LINE__, 20);
+    end
   endtask
 
   task automatic run_clockstop();
@@ -1438,13 +1690,13 @@ module milbank_rx_tb;
     // the lock timer retrains, then falls back
     do begin
       read_reg(RETRAINS, value);
-      repeat (20) @(negedge hclk);
+      repeat (20) @(negedge bus_clk);
     end while (value[15:0] == 0 && $realtime - released < 100000.0);
     now = ($realtime - released) / ref_period;
     if (value[15:0] != 1 || now < 1000.0 || now > 1200.0)
       fail(`__LINE__, $sformatf("first retrain %h at %0.0f clk_ref cycles", value, now));
     if (phy_rate_sel !== 1'b1) fail(`__LINE__, "rate changed at the first lock time-out");
-    while (phy_rate_sel === 1'b1 && $realtime - released < 200000.0) @(negedge hclk);
+    while (phy_rate_sel === 1'b1 && $realtime - released < 200000.0) @(negedge bus_clk);
     now = ($realtime - released) / ref_period;
     if (now < 1900.0 || now > 2600.0) fail(`__LINE__, $sformatf("fallback at %0.0f clk_ref cycles", now));
     expect_reg(`__LINE__, RETRAINS, 32'hFFFF_0000, 32'h0001_0000);
@@ -1458,7 +1710,7 @@ module milbank_rx_tb;
       released = $realtime;
       do begin
         read_reg(RETRAINS, later);
-        repeat (20) @(negedge hclk);
+        repeat (20) @(negedge bus_clk);
       end while (later[15:0] == value[15:0] && $realtime - released < 100000.0);
       if (later[15:0] == value[15:0]) fail(`__LINE__, "no retrain at the low rate without lock");
       if (later[31:16] != 1) fail(`__LINE__, "fallback counted again at the low rate");
@@ -1474,6 +1726,56 @@ module milbank_rx_tb;
     wait_beats(`__LINE__, 300);
     expect_reg(`__LINE__, STATUS, 32'h0B, 32'h03);
     $display("return to full rate locked after %0.0f clk_ref cycles", lock_worst);
+  endtask
+
+  task automatic run_capture();
+    logic [31:0] status;
+    bit failed;
+
+    // resets reach the registers straight from their ports, so they are released between scan_clk edges
+    repeat (4) @(negedge scan_clk);
+    rst_ref_n = 1;
+    ahb_hresetn = 1;
+    pix_rst_n = 1;
+    rst_link_n = 1;
+    fork
+      begin
+        failed = 0;
+        forever begin
+          @(negedge scan_clk);
+          if (!failed && (scan_out !== 12'h000 || pix_valid !== 1'b0)) begin
+            fail(`__LINE__, $sformatf("scan_out %h pix_valid %b in capture", scan_out, pix_valid));
+            failed = 1;
+          end
+        end
+      end
+    join_none
+
+    // registers on scan_clk
+    expect_reg(`__LINE__, ID, '1, 32'h4D52_0100);
+    if (answer_waits != 0) fail(`__LINE__, $sformatf("ID read took %0d wait states", answer_waits));
+    write_reg(IRQ_ENABLE, 32'h15);
+    expect_reg(`__LINE__, IRQ_ENABLE, '1, 32'h15);
+
+    // the power-up switch to full rate, then a switch each way, with both mux sides on scan_clk
+    for (int step = 0; step < 3; step++) begin
+      bit full;
+      full = step != 1;
+      if (step == 1) write_reg(CTRL, 32'h0F02);
+      if (step == 2) write_reg(CTRL, 32'h0F01);
+      repeat (2) @(negedge bus_clk);
+      for (int tries = 0; tries < 40; tries++) begin
+        read_reg(STATUS, status);
+        if ((status & 32'hFF0E) == {30'd0, full, 1'b0}) break;
+        repeat (5) @(negedge bus_clk);
+      end
+      if ((status & 32'hFF0E) != {30'd0, full, 1'b0} || phy_rate_sel !== full)
+        fail(`__LINE__, $sformatf("status %h phy_rate_sel %b, switch %0d to %s rate not done", status, phy_rate_sel, step,
+                                  full ? "full" : "low"));
+    end
+    expect_reg(`__LINE__, HISTORY_PTR, '1, 0);
+    expect_reg(`__LINE__, FREQ_WORD, '1, 0);
+    expect_reg(`__LINE__, RETRAINS, '1, 0);
   endtask
 
   // watchdog
@@ -1541,6 +1843,15 @@ module milbank_rx_tb;
     endcase
     debug_cdr = $test$plusargs("debug_cdr");
 
+    // scan capture: every domain on scan_clk, the functional clocks stopped
+    if (test == "capture") begin
+      scan_mode = 1;
+      scan_period = 50.0;
+      hs_run = 0;
+      ls_run = 0;
+      others_run = 0;
+    end
+
     // a falling edge on every reset, whatever the start state
     #1.0;
     rst_link_n = 0;
@@ -1560,6 +1871,7 @@ module milbank_rx_tb;
       "cdr": run_cdr();
       "skew": run_skew();
       "nolock": run_nolock();
+      "capture": run_capture();
       default: fail(`__LINE__, {"unknown test ", test});
     endcase
     $display("run %s: %0d beats, %0d lost in %0d gaps, %0.1f us", test, beats, lost, gap_events, $realtime / 1000.0);
