@@ -36,7 +36,8 @@ module deframer
   input  logic         history_read_start,
   input  logic [8:0]   history_read_row,
   output logic         history_read_valid,
-  output logic [31:0]  history_read_data
+  output logic [31:0]  history_read_data,
+  output logic         record_busy
 );
 
   // crc over one word as xor masks: state bit i takes the masked state and data bits
@@ -242,6 +243,9 @@ module deframer
   logic        capture_host;
   logic [31:0] read_data;
   logic        old_valid;
+
+  // a datapath reset waits until the record's read and write are in the SRAM's registers
+  assign record_busy = frame_end || write_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -113,12 +113,15 @@ module milbank_rx
     .q     (release_seen)
   );
 
-  // the datapath reset follows the controller's request on clk_link edges only
+  // the datapath reset follows the controller's request on clk_link edges only, and never
+  // between a frame record's read and write
+  logic record_busy;
+
   always_ff @(posedge clk_link or negedge link_port_rst_n) begin
     if (!link_port_rst_n) begin
       datapath_run <= 1'b0;
     end else begin
-      datapath_run <= release_seen;
+      datapath_run <= release_seen || (datapath_run && record_busy);
     end
   end
 
@@ -315,7 +318,8 @@ module milbank_rx
     .history_read_start   (history_read_start),
     .history_read_row     (history_read_row),
     .history_read_valid   (history_read_valid),
-    .history_read_data    (history_read_data)
+    .history_read_data    (history_read_data),
+    .record_busy          (record_busy)
   );
 
   // pixel fifo

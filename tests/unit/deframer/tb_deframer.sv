@@ -35,6 +35,7 @@ module tb_deframer;
   logic [8:0]   history_read_row = '0;
   logic         history_read_valid;
   logic [31:0]  history_read_data;
+  logic         record_busy;
 
   always #6.349 clk = !clk;
 
