@@ -79,3 +79,23 @@ PICTURE_DEF=$(1) PICTURE=$(BUILD)/reports/final_large.png QT_QPA_PLATFORM=offscr
 convert $(BUILD)/reports/final_large.png -resize 900x -colors 32 PNG8:$(2)
 rm $(BUILD)/reports/final_large.png
 endef
+
+# checks of a routed layout: laypnr for the chain trace, the SDF and the utilization, with
+# the macro views of that layout
+define run_layout_check
+MACRO_LEFS="$(LAYOUT_LEFS)" MACRO_LIBS="$(LAYOUT_LIBS)" timeout $(CHECK_TIME_LIMIT) \
+  laypnr -threads 4 -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# simulation: poppy, in four states, with a time limit; a run passes on exit 0 and its own
+# closing PASS line
+run_sim = timeout $(CHECK_TIME_LIMIT) poppy sim --top $(1) --seed $(SIM_SEED) --threads 4 $(4) > $(2) 2>&1 && grep -q '^$(3) PASS' $(2)
+
+# delays of one corner's SDF: late values at ss, early at ff. Timing checks report to a file
+# and leave the registers as they are, because every synchroniser's first stage trips them.
+sdf_value_ss := max
+sdf_value_ff := min
+sim_sdf_options = -sdf $(sdf_value_$(1)):$(2)=$(3) -sdf_mtm $(sdf_value_$(1)) +no_notifier -tchk_report $(4)
+
+# every cell and wire of the SDF found and applied, as the simulator's summary line says
+sim_sdf_applied = grep -q '(0 not found, 0 CELLTYPE mismatch)' $(1) && grep -q ' 0 unresolved)' $(1) && grep -q 'parse errors 0;' $(1)
