@@ -22,6 +22,7 @@ MODES := full fallback shift
 SDC_DIR ?= constraints
 SDC_FILES := $(sort $(wildcard $(SDC_DIR)/*.sdc))
 SDC_MAIN := $(SDC_DIR)/$(DESIGN)_full.sdc
+SDC_SHIFT := $(SDC_DIR)/$(DESIGN)_shift.sdc
 SDC_HELPER_DIR := /opt/signoff
 
 NETLIST := $(BUILD)/synth/$(DESIGN).v
@@ -29,7 +30,8 @@ STAMPS := $(BUILD)/stamps
 
 export DESIGN_TOP := $(DESIGN)
 export RESULTS := $(BUILD)
-export NETLIST TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MACRO_LEFS MACRO_LIBS PLATFORM_DIR SDC_MAIN SDC_HELPER_DIR THREADS
+export NETLIST TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MACRO_LEFS MACRO_LIBS PLATFORM_DIR SDC_MAIN SDC_SHIFT \
+  SDC_HELPER_DIR THREADS
 export TMPDIR := /tmp
 
 comma := ,
@@ -78,7 +80,7 @@ $(NETLIST): $(STAMPS)/synth
 
 # floorplan, grid and scan flops
 $(STAMPS)/floorplan: $(NETLIST) $(MACRO_LEFS) $(MACRO_LIBS) flow/views.tcl flow/domains.tcl \
-  flow/checks.tcl flow/floorplan.tcl tools/tools.mk FORCE
+  flow/checks.tcl flow/floorplan.tcl flow/keep_clock_mux.tcl tools/tools.mk FORCE
 	$(call stamp)
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(BUILD)/logs
@@ -240,6 +242,33 @@ $(eval $(call stage_reports,cts))
 $(eval $(call stage_reports,route))
 $(eval $(call stage_reports,eco))
 
+# clk_link high and low phases at the mux output, in each rate mode at ss and ff, on a database
+# with its clock tree, placed or routed (make clock-duty DUTY_STAGE=cts). Before the tree the
+# mux drives every sink at once, so a placement alone gives no figure.
+PHASE_LIMIT := 6.3
+MATCH_LIMIT := 0.030
+DUTY_STAGE ?= final
+.PHONY: clock-duty
+clock-duty: $(BUILD)/reports/$(DUTY_STAGE)_clock_duty.rpt
+
+define clock_duty
+$$(STAMPS)/$(1)_clock_duty: $$(BUILD)/$(1).odb $$(SDC_FILES) flow/corners.tcl flow/report_clock_duty.tcl \
+  tools/tools.mk FORCE
+	$$(call stamp,$$(PHASE_LIMIT) $$(MATCH_LIMIT))
+$$(BUILD)/reports/$(1)_clock_duty.rpt: $$(STAMPS)/$(1)_clock_duty
+	@mkdir -p $$(BUILD)/logs $$(BUILD)/reports
+	@missed=0; for mode in $$(RATE_MODES); do for corner in $$(CORNERS); do \
+	  DUTY_DB=$$(BUILD)/$(1).odb MODE=$$$$mode CORNERS=$$$$corner SDC_MODE=$$(SDC_DIR)/$$(DESIGN)_$$$$mode.sdc \
+	    PHASE_LIMIT=$$(PHASE_LIMIT) MATCH_LIMIT=$$(MATCH_LIMIT) \
+	    REPORT=$$(BUILD)/reports/$(1)_clock_duty_$$$${mode}_$$$$corner.rpt \
+	    $$(call run_layout_report,report_clock_duty,$(1)_clock_duty_$$$${mode}_$$$$corner) || missed=1; \
+	  head -1 $$(BUILD)/reports/$(1)_clock_duty_$$$${mode}_$$$$corner.rpt; \
+	done; done; \
+	cat $$(RATE_MODES:%=$$(BUILD)/reports/$(1)_clock_duty_%_*.rpt) > $$@.new; \
+	if [ $$$$missed = 0 ]; then mv $$@.new $$@; else rm $$@.new; exit 1; fi
+endef
+$(foreach stage,cts route eco final,$(eval $(call clock_duty,$(stage))))
+
 # equivalence of the last netlist of the flow with the source
 equivalence: $(BUILD)/eq/pass
 $(STAMPS)/equivalence: $(BUILD)/place.odb $(RTL_FILES) tools/eq_netlist.tcl tools/tools.mk FORCE
@@ -252,6 +281,97 @@ $(BUILD)/eq/pass: $(STAMPS)/equivalence
 # sign-off and floorplan targets, with a closing count of passed and failed steps
 ci:
 	scripts/ci.sh
+
+# checks of a routed layout that sign-off does not make: scan shift, four-state reset, rate
+# switch and utilization (LAYOUT and CHECKS name another layout and output folder)
+LAYOUT ?= $(BUILD)
+CHECKS ?= $(BUILD)/checks
+LAYOUT_LEFS := $(SRAMS:%=$(LAYOUT)/views/%.lef)
+LAYOUT_LIBS := $(SRAMS:%=$(LAYOUT)/views/%_TT_1p8V_25C.lib)
+CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+SRAM_MODELS := $(sort $(wildcard rtl/models/*.v))
+SCAN_CHAINS := 12
+SIM_SEED ?= 1
+CHECK_TIME_LIMIT := 900
+
+.PHONY: scan-sim xsim xsim-rtl xsim-netlist switch-test utilization
+
+# random patterns through every chain in shift mode, with the chain lengths traced in the netlist
+SCAN_FILES := $(CELL_DEFINES) +incdir+$(CHECKS)/scan $(CELL_MODELS) $(SRAM_MODELS) $(LAYOUT)/final.v \
+  tests/scan/scan_shift_tb.sv
+scan-sim: $(LAYOUT)/final.v $(LAYOUT_LEFS) scripts/trace_scan_chains.tcl tests/scan/scan_shift_tb.sv
+	@mkdir -p $(CHECKS)/scan
+	SCAN_NETLIST=$(LAYOUT)/final.v SCAN_CHAINS=$(SCAN_CHAINS) CHAIN_FILE=$(CHECKS)/scan/chains.svh \
+	  $(call run_layout_check,scripts/trace_scan_chains.tcl,$(CHECKS)/scan/trace.log)
+	@grep '^trace:' $(CHECKS)/scan/trace.log
+	$(call run_sim,scan_shift_tb,$(CHECKS)/scan/shift.log,SCAN,$(SCAN_FILES)) \
+	  || { tail -30 $(CHECKS)/scan/shift.log; exit 1; }
+	@grep -E '^(chain|reset|SCAN)' $(CHECKS)/scan/shift.log
+
+# every reset from an unknown start, then each alone, on the source and on the routed netlist
+XSIM_RTL_FILES := $(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/xsim/xsim_tb.sv
+XSIM_NETLIST_FILES := $(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(LAYOUT)/final.v tests/xsim/xsim_tb.sv
+xsim: xsim-rtl xsim-netlist
+xsim-rtl: $(RTL_FILES) tests/xsim/xsim_tb.sv
+	@mkdir -p $(CHECKS)/xsim
+	$(call run_sim,xsim_tb,$(CHECKS)/xsim/rtl.log,XSIM,$(XSIM_RTL_FILES)) \
+	  || { grep -v warning $(CHECKS)/xsim/rtl.log | tail -30; exit 1; }
+	@grep -E '^(after|at the|[0-9]+ samples|XSIM)' $(CHECKS)/xsim/rtl.log
+xsim-netlist: $(LAYOUT)/final.v tests/xsim/xsim_tb.sv
+	@mkdir -p $(CHECKS)/xsim
+	$(call run_sim,xsim_tb,$(CHECKS)/xsim/netlist.log,XSIM,$(XSIM_NETLIST_FILES)) \
+	  || { grep -v warning $(CHECKS)/xsim/netlist.log | tail -30; exit 1; }
+	@grep -E '^(after|at the|[0-9]+ samples|XSIM)' $(CHECKS)/xsim/netlist.log
+
+# rate switches under traffic on the routed netlist, with zero delay and with each corner's
+# SDF, into one report of every run
+$(CHECKS)/switch/final_%.sdf: $(LAYOUT)/final.odb $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(SDC_FILES) \
+  flow/corners.tcl flow/write_sdf.tcl
+	@mkdir -p $(CHECKS)/switch
+	CORNERS=$* SDF_DB=$(LAYOUT)/final.odb SDF_FILE=$@ \
+	  $(call run_layout_check,flow/write_sdf.tcl,$(CHECKS)/switch/sdf_$*.log)
+
+SWITCH_FILES := $(CELL_MODELS) $(SRAM_MODELS) $(LAYOUT)/final.v tb/milbank_rx_tb_pkg.sv tests/switch/switch_tb.sv
+switch_options_zero := $(CELL_DEFINES)
+switch_options_ss := -DUNIT_DELAY= \
+  $(call sim_sdf_options,ss,switch_tb.dut,$(CHECKS)/switch/final_ss.sdf,$(CHECKS)/switch/timing_checks_ss.tsv)
+switch_options_ff := -DUNIT_DELAY= \
+  $(call sim_sdf_options,ff,switch_tb.dut,$(CHECKS)/switch/final_ff.sdf,$(CHECKS)/switch/timing_checks_ff.tsv)
+switch_title_zero := Zero delay
+switch_title_ss := SDF at ss
+switch_title_ff := SDF at ff
+SWITCH_REPORT := $(CHECKS)/switch_test.rst
+
+switch-test: $(SWITCH_FILES) $(CORNERS:%=$(CHECKS)/switch/final_%.sdf)
+	@mkdir -p $(CHECKS)/switch
+	@rm -f $(SWITCH_REPORT) $(SWITCH_REPORT).body
+	@failed=""; \
+	$(foreach run,zero $(CORNERS),echo "switch test, $(run)"; \
+	  $(call run_sim,switch_tb,$(CHECKS)/switch/$(run).log,SWITCH,$(switch_options_$(run)) $(SWITCH_FILES)) \
+	    || failed="$$failed $(run)"; \
+	  $(if $(filter-out zero,$(run)),$(call sim_sdf_applied,$(CHECKS)/switch/$(run).log) \
+	    || failed="$$failed $(run)-sdf";) \
+	  { echo; echo "$(switch_title_$(run))"; echo "$(switch_title_$(run))" | tr -c '\n' '-'; echo; \
+	    sed -n 's/^switch: \{0,1\}//p' $(CHECKS)/switch/$(run).log; \
+	    $(if $(filter-out zero,$(run)),echo "timing check violations: $$(tail -n +2 \
+	      $(CHECKS)/switch/timing_checks_$(run).tsv | wc -l)$(comma) in timing_checks_$(run).tsv";) \
+	  } >> $(SWITCH_REPORT).body;) \
+	{ echo "Rate switch test"; echo "================"; echo; \
+	  echo "Netlist $(LAYOUT)/final.v, seed $(SIM_SEED). The limits are 6.3 ns for every phase and"; \
+	  echo "400 clk_ref cycles from a switch request to frame lock."; \
+	  cat $(SWITCH_REPORT).body; echo; echo "Failed runs:$${failed:- none}"; } > $(SWITCH_REPORT); \
+	rm -f $(SWITCH_REPORT).body; \
+	cat $(SWITCH_REPORT); \
+	[ -z "$$failed" ]
+
+# cells, taps and macros over the core of the final layout
+utilization: $(LAYOUT)/final.def $(LAYOUT_LEFS) scripts/report_utilization.tcl
+	@mkdir -p $(CHECKS)
+	UTILIZATION_DEF=$(LAYOUT)/final.def UTILIZATION_REPORT=$(CHECKS)/utilization.rpt \
+	  UTILIZATION_START=0.45 UTILIZATION_LIMIT=0.60 PLAN_CELL_AREA=0.600 PLAN_MACRO_AREA=1.810 \
+	  $(call run_layout_check,scripts/report_utilization.tcl,$(CHECKS)/utilization.log)
+	@cat $(CHECKS)/utilization.rpt
 
 clean:
 	rm -rf $(BUILD)

@@ -9,7 +9,7 @@ create_clock -name pclk -period 13.333 [get_ports pclk]
 
 # clk_link leaves the mux with the selected word clock. It is combinational, so its
 # latency is traced through the source gate and never through the gate's enable register.
-set link_clock_pin u_clock_mux.u_root/X
+set link_clock_pin u_clock_mux.u_root/Y
 create_generated_clock -name clk_link -source [get_ports $link_master] -master_clock $link_master \
     -divide_by 1 -combinational [get_pins $link_clock_pin]
 

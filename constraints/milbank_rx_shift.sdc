@@ -18,7 +18,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # while shifting, scan_en holds both source gates open and the mux passes scan_clk, so
 # the gates' enables, which shift on scan_clk, are never sampled by clk_hs or clk_ls.
-set_case_analysis 0 [get_pins {u_clock_mux.u_gate_hs.u_cell/GATE u_clock_mux.u_gate_ls.u_cell/GATE}]
+set_case_analysis 0 [get_pins {u_clock_mux.u_gate_hs/GATE u_clock_mux.u_gate_ls/GATE}]
 
 # environment
 set control_driver sky130_fd_sc_hd__buf_2

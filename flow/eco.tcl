@@ -15,8 +15,11 @@ set reports $::env(RESULTS)/reports
 set hold_margin $::env(HOLD_MARGIN)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# timing on the routed wires
+# timing on the routed wires, which the timer sees only through a SPEF file
+set spef $::env(RESULTS)/eco_routed.spef
 extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -26,7 +29,15 @@ report_tns
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup
+
+# hclk, pclk and clk_ref keep their periods at the low rate, where their setup uncertainty
+# is 0.22 ns larger than in the full mode timed here, so repair keeps that much in hand
+repair_timing -setup -setup_margin 0.22
+repair_timing -hold -hold_margin $hold_margin
+
+# shift mode holds on its own arrivals, as at the tree; its constraints replace the full
+# ones from here on
+read_sdc -mode shift $::env(SDC_SHIFT)
 repair_timing -hold -hold_margin $hold_margin
 puts "eco: [join_far_corner] new cells joined the far-corner fence"
 detailed_placement
@@ -43,6 +54,10 @@ check_placement -verbose
 check_supplies
 
 extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
+file delete $spef
+puts "eco: shift mode"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

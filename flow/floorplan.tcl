@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] domains.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_TOP)
+source [file join [file dirname [info script]] keep_clock_mux.tcl]
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -188,10 +189,14 @@ puts [format "floorplan: lane band %.0f um, decoder channel %.0f um for %.0f, %.
 set deskew_y [row_bottom [expr {$core_lly + $lane_band + $halo}] $sram_height]
 set buffer_y [row_bottom [expr {$deskew_y + $sram_height + $decoder_channel + 2.0 * $halo}] $sram_height]
 
-# lane n, deskew sram n and buffer sram n share column n
+# Lane n, deskew sram n and buffer sram n share column n. Every wire from the solvers to
+# the north band crosses the buffer row through its channels, which overflowed at 60 um,
+# so that row's channels are twice as wide and its columns step east.
+set buffer_gap [expr {2.0 * $column_gap}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set x [expr {$core_llx + $lane * ($sram_width + $column_gap)}]
   place_sram [lindex $deskew_srams $lane] $x $deskew_y
+  set x [expr {$core_llx + $lane * ($sram_width + $buffer_gap)}]
   place_sram [lindex $buffer_srams $lane] $x $buffer_y
 }
 

@@ -4,14 +4,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_MODE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# placed stages by estimate, routed ones extracted
+# placed stages by estimate, routed ones extracted; the timer sees extracted wires only
+# once they pass through a SPEF file
 set stage $::env(STAGE)
 if {$stage eq "cts"} {
   set wires "wires estimated from placement"
   estimate_parasitics -placement
 } else {
   set wires "wires extracted"
+  set spef $::env(RESULTS)/reports/${stage}_timing_$::env(MODE)_$::env(CORNERS).spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 }
 
 set mode $::env(MODE)

@@ -30,7 +30,10 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup
+
+# hclk, pclk and clk_ref keep their periods at the low rate, where their setup uncertainty
+# is 0.22 ns larger than in the full mode timed here, so repair keeps that much in hand
+repair_timing -setup -setup_margin 0.22
 repair_timing -hold -hold_margin $hold_margin
 puts "route: [join_far_corner] new cells joined the far-corner fence"
 detailed_placement

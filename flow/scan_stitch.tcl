@@ -132,9 +132,25 @@ proc port_net {name} {
   return $net
 }
 
-# the scan output port leaves its tie cell for the last flop of its chain
-proc drive_port {name net} {
+# The scan output port leaves its tie cell for a gate that passes the chain's last flop
+# only in scan mode, because some chains end on flops without a reset and the port must not
+# follow them in functional mode.
+set and_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set core [$block getCoreArea]
+proc drive_port {name chain tail} {
   set bterm [$::block findBTerm $name]
+  set gate [odb::dbInst_create $::block $::and_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect [port_net scan_mode]
+  [$gate findITerm B] connect $tail
+  set net [odb::dbNet_create $::block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $net
+  set pin [$bterm getBBox]
+  set master [$gate getMaster]
+  set x [expr {max([$::core xMin], min([$::core xMax] - [$master getWidth], [$pin xMin]))}]
+  set y [expr {max([$::core yMin], min([$::core yMax] - [$master getHeight], [$pin yMin]))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
@@ -189,7 +205,7 @@ foreach domain [lsort [dict keys $domains]] {
       [$flop findITerm SCD] connect $previous
       set previous [net_of [$flop findITerm Q] "[$flop getName]_scan_q"]
     }
-    drive_port "scan_out\[$chain\]" $previous
+    drive_port "scan_out\[$chain\]" $chain $previous
     puts $report [format "chain %2d  %-28s %5d flops  %s .. %s" $chain $domain [llength $members] \
       [[lindex $members 0] getName] [[lindex $members end] getName]]
     incr chain

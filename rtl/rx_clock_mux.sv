@@ -28,6 +28,7 @@ module rx_clock_mux (
   logic combined_n;
   logic scan_clk_n;
   logic mux_out;
+  logic clk_link_n;
 
   // control flops shift on scan_clk in scan mode
   clock_scan_mux u_scan_mux_hs (
@@ -101,45 +102,53 @@ module rx_clock_mux (
   assign ls_enabled = enable_ls;
 
   // source gates
-  clock_gate u_gate_hs (
-    .clk         (clk_hs),
-    .enable      (enable_hs),
-    .test_enable (scan_en),
-    .gclk        (gated_hs)
+  // These are kit cells rather than the clock_gate wrapper, because their size sets the duty
+  // of clk_link. sdlclkp_1 on the combine's slower input matches sdlclkp_2 on the other.
+  sky130_fd_sc_hd__sdlclkp_1 u_gate_hs (
+    .CLK  (clk_hs),
+    .GATE (enable_hs),
+    .SCE  (scan_en),
+    .GCLK (gated_hs)
   );
 
-  clock_gate u_gate_ls (
-    .clk         (clk_ls),
-    .enable      (enable_ls),
-    .test_enable (scan_en),
-    .gclk        (gated_ls)
+  sky130_fd_sc_hd__sdlclkp_2 u_gate_ls (
+    .CLK  (clk_ls),
+    .GATE (enable_ls),
+    .SCE  (scan_en),
+    .GCLK (gated_ls)
   );
 
-  // inverting combine and scan select
-  // The sizes are chosen from the Liberty tables so that, with the gate, rising and falling
-  // edges of clk_link match within 30 ps at ss and ff; the root buffer fixes the mux load.
-  // Do not resize these cells.
+  // inverting combine, scan select and root
+  // Four inverting stages, each slow on its rising edge, so that the slow edges fall
+  // alternately on the rising and the falling edge of clk_link. With these sizes the high
+  // phase from either word clock keeps within 30 ps of half the period at ss, tt and ff.
+  // The layout keeps every cell here as it is.
   sky130_fd_sc_hd__nor2_2 u_combine (
     .A (gated_hs),
     .B (gated_ls),
     .Y (combined_n)
   );
 
-  sky130_fd_sc_hd__clkinv_1 u_scan_invert (
+  sky130_fd_sc_hd__clkinv_2 u_scan_invert (
     .A (scan_clk),
     .Y (scan_clk_n)
   );
 
-  sky130_fd_sc_hd__mux2i_1 u_scan_select (
+  sky130_fd_sc_hd__mux2i_4 u_scan_select (
     .A0 (combined_n),
     .A1 (scan_clk_n),
     .S  (scan_mode),
     .Y  (mux_out)
   );
 
-  sky130_fd_sc_hd__clkbuf_16 u_root (
+  sky130_fd_sc_hd__clkinv_2 u_root_drive (
     .A (mux_out),
-    .X (clk_link)
+    .Y (clk_link_n)
+  );
+
+  sky130_fd_sc_hd__clkinv_8 u_root (
+    .A (clk_link_n),
+    .Y (clk_link)
   );
 
 endmodule

@@ -1,0 +1,31 @@
+# The source gates, combine, scan select and root of the clock mux are sized so that rising
+# and falling edges of clk_link match. No repair may resize, remove or buffer them, nor the
+# nets that join them.
+set mux_cell_names {
+  u_clock_mux.u_gate_hs u_clock_mux.u_gate_ls u_clock_mux.u_combine u_clock_mux.u_scan_invert
+  u_clock_mux.u_scan_select u_clock_mux.u_root_drive u_clock_mux.u_root
+}
+set mux_cells [get_cells $mux_cell_names]
+if {[llength $mux_cells] != [llength $mux_cell_names]} {
+  error "keep_clock_mux: [llength $mux_cells] of [llength $mux_cell_names] clock mux cells found"
+}
+set_dont_touch $mux_cells
+
+# nets from one kept cell to others only; clk_link itself stays free for the tree
+set kept_nets 0
+foreach cell $mux_cells {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -of_objects $pin]
+    set inside [expr {[llength [get_ports -quiet -of_objects $net]] == 0}]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[lsearch -exact $mux_cell_names [get_full_name [get_cells -of_objects $load]]] < 0} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      set_dont_touch $net
+      incr kept_nets
+    }
+  }
+}
+puts "keep_clock_mux: [llength $mux_cells] cells and $kept_nets nets kept"
