@@ -37,7 +37,7 @@ export TMPDIR := /tmp
 comma := ,
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route finish gds views eco check-floorplan equivalence ci clean FORCE
+.PHONY: all synth floorplan place cts route finish gds views eco check-floorplan equivalence ci signoff clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -281,6 +281,11 @@ $(BUILD)/eq/pass: $(STAMPS)/equivalence
 # sign-off and floorplan targets, with a closing count of passed and failed steps
 ci:
 	scripts/ci.sh
+
+# the whole sign-off from this checkout: layout to GDS and views, the sign-off command, and
+# the project's own checks of the final layout
+signoff:
+	scripts/signoff.sh
 
 # checks of a routed layout that sign-off does not make: scan shift, four-state reset, rate
 # switch and utilization (LAYOUT and CHECKS name another layout and output folder)

@@ -24,7 +24,7 @@ step() {
 }
 
 function_checks() {
-  signoff run signoff/milbank_rx.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci_function
+  signoff run signoff/milbank_rx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 }
 
 early_checks() {
