@@ -24,42 +24,47 @@ specification were corrected as listed. The bench runs are those of the top-leve
      - A fill counter lets the window subtract only once 512 records follow its restart, which
        happens at rst_link_n, every retrain and every switch. An early exceed after a retrain falls
        back.
-     - +test=fallback (530 clean frames with no action, failures past the threshold, retrain,
-       fallback, then 600 clean frames with no action). The four-state run is not yet covered.
+     - +test=fallback (530 clean frames with no action, failures up to the threshold with no
+       action, one more and a retrain, failures again and a fallback, then 600 clean frames with
+       no action), make xsim (FAIL_COUNT never unknown after any reset, four states, RTL and
+       netlist)
    * - R2
      - high
      - An OR combine and a mux2 scan select fall 0.2 to 0.27 ns slower than they rise, so clk_link's
        low phase at ss was 5.6 to 5.85 ns on every full-rate cycle. Enables that followed the select
        alone could overlap in a switch.
-     - Inverting combine and scan select (nor2_2, mux2i_1) matched within 30 ps. A side's enable
+     - Four inverting stages (two gate sizes, nor2_2, mux2i_4, clkinv_2 and clkinv_8) matched
+       within 30 ps and kept from repair in the layout. A side's enable
        rises only after the other is seen low, and both reset low.
-     - +test=switch (16 switches under traffic), +test=resets (rst_link_n while clk_ls is
-       selected). Measuring every clk_link phase on the netlist with delays at ss and ff is not yet
-       covered.
+     - make switch-test (eight switches each way under traffic on the final netlist with SDF at
+       ss and ff and with zero delay, every clk_link phase measured, rst_link_n while clk_ls is
+       selected), flow/report_clock_duty.tcl (make clock-duty, high and low phase at the mux
+       output by STA in each rate mode at ss and ff), +test=switch, +test=resets
    * - R3
      - high
      - A switch or rst_link_n reset only the FIFO's write pointer, so the read side replayed old
        beats. A 12-entry Gray pointer over 24 states changed three bits at its wrap.
      - The FIFO resets as one unit. Its pointers take 2 x DEPTH states from the middle of the
        reflected Gray sequence, so one bit changes at every step.
-     - +test=resets (each reset alone in traffic with pix_ready low, no beat replayed or
-       invented), +test=workload (many pointer wraps), and the one-bit-step assertion in
-       ``pixel_fifo`` in every run
+     - +test=resets (rst_link_n, rst_ref_n and pix_rst_n each alone in traffic with pix_ready
+       low, no beat replayed or invented), +test=workload (over 300 pointer wraps), and the
+       one-bit-step assertion in ``pixel_fifo`` in every run
    * - R4
      - high
      - phy_rate_sel, launched on clk_ref, was budgeted against the PHY clock edge. The timer paired
        unrelated edges, missed by 9 to 12 ns, and synthesis relaxed a whole clock.
      - A static level bounded by set_max_delay with its reason, with no output delay against
        clk_hs or clk_ls.
-     - early sign-off in CI, placed timing of the full and fallback modes (make place)
+     - ``signoff run --early`` on the placed DEF in CI, placed timing of the full and fallback
+       modes (make place)
    * - R5
      - high
      - With a 0.6 ns mux and a clkbuf trunk at 0.6 ns a mm, the ss Liberty put the farthest
        clk_link sink at 3.7 to 3.9 ns with derate, over 3.5 ns.
      - A clkinv_16 trunk at 0.36 ns a mm and a budget of 0.8 + 1.1 + 1.15 ns with 0.45 ns margin.
        Lane-input hold cells are sized from the measured tree.
-     - clock insertion report of make cts and make route, each rate mode at ss and ff, every
-       clk_link sink
+     - flow/report_clock_insertion.tcl after make cts, make route and make eco (insertion and
+       skew of every clk_link sink, SRAM clock pins included, each rate mode at ss and ff)
    * - R6
      - medium
      - After ahb_hresetn alone the bus side sampled the link side's old acknowledge, so the first
@@ -67,15 +72,17 @@ specification were corrected as listed. The bench runs are those of the top-leve
      - A request tag echoed in the acknowledge, and only a matching answer is taken. S4 widens the
        reset rule.
      - +test=resets (ahb_hresetn during a history read, then reads from the first cycle after it),
-       +test=history (a read during rst_link_n). The 64-cycle time-out is not yet covered.
+       +test=history (a history read during rst_link_n answers ERROR within 70 hclk cycles). A read
+       that runs into the 64-cycle time-out is not yet covered.
    * - R7
      - medium
      - With the mux in the PHY strip the history SRAM's clock pin lay 3.4 mm away in R0. The
        512x32 macro is 416.5 um tall and did not fit a 400 um row.
      - Mux region at x 500 to 620. Each SRAM takes the orientation nearer the mux, which mirrors
        columns 1 to 3 and the history SRAM. Row heights come from the LEF and halos.
-     - clock distance report of the first placement (make place), CI floorplan check of
-       orientations and positions
+     - flow/report_clock_distance.tcl in make place (every clk_link sink within 3.0 mm of the
+       mux output, SRAM clock pins included), make check-floorplan in CI (orientations and
+       positions)
    * - R8
      - medium
      - Two low-rate markers take 9.5 us of the 16 us after a switch. A datapath reset that cleared
@@ -83,15 +90,18 @@ specification were corrected as listed. The bench runs are those of the top-leve
        time.
      - The integrators and the frequency word are held through switches and retrains, and only
        rst_link_n clears them. The acquisition gains are derived in the specification.
-     - +test=switch (lock time of each switch under down-spread, frequency word kept), +test=cdr
-       (tracking at both rates), tests/unit/lane_cdr
+     - make switch-test (lock time of each of 16 switches on the final netlist with the word
+       clocks under 0.5% down-spread), +test=switch (lock time of 16 switches, frequency word
+       kept), +test=cdr (tracking at both rates), tests/unit/lane_cdr
    * - R9
      - medium
      - Reset synchronizers and link_ctrl's reset register are chain flops that drive asynchronous
        resets, so shifting reset other chain flops. The mux's synchronizers had no scan clock.
      - In scan mode every internal reset comes from its port, and the mux's flops shift on scan_clk
        through a local scan mux.
-     - not yet covered (the scan shift simulation)
+     - make scan-sim (random patterns through all 12 chains of the final netlist in shift mode,
+       no reset pin of a chain flop falling), +test=capture (every domain on scan_clk with the
+       resets from their ports, a switch each way)
    * - R10
      - medium
      - A history read on port 1 of the row written on port 0 in the same cycle gives undefined data
@@ -116,9 +126,11 @@ specification were corrected as listed. The bench runs are those of the top-leve
      - low
      - Twelve entries absorb a stall of about 7 pclk cycles and need about 3 us to recover, eight
        entries only 2 cycles, while the plan said "short stalls".
-     - The specification states the allowance for each depth, DEPTH - 6 cycles, so the 8 entries
-       absorb 2 cycles and a stall of 4 always drops.
-     - +test=stalls (stalls of 2 cycles with no drop, stalls of 4 that drop, DROPPED and irq)
+     - The specification states, from the model's sweep of every clock phase and frame position,
+       that DEPTH - 6 cycles are absorbed and DEPTH - 2 always drop, so the 8 entries absorb 2
+       cycles and a stall of 6 always drops.
+     - +test=stalls (40 stalls of 2 cycles with no drop, stalls of 3 to 5 cycles with every drop
+       counted, 8 stalls of 6 cycles that each drop with DROPPED exact and irq raised)
    * - R14
      - low
      - SRAM read data arrive after the falling edge, the only view is typical at 25 C, and the 100 C
@@ -131,8 +143,8 @@ specification were corrected as listed. The bench runs are those of the top-leve
        with lane 3 a frame ahead, every block mixed two frames, and the CRC count forced a retrain
        on a good link.
      - The common read starts only when the latest markers of all four lanes lie within 120 words.
-     - +test=skew (each lane in turn the last, 100 to 115 words late, and one lane in noise for a
-       frame)
+     - +test=skew (each lane in turn the last, 120, 116, 113 to 119 and 100 to 115 words behind
+       the earliest, which locks a frame after the others, then one lane in noise for a frame)
    * - S2
      - high
      - With two dividers behind a fixed-delay queue, eight errors in the last word of one block and
@@ -155,7 +167,8 @@ specification were corrected as listed. The bench runs are those of the top-leve
        flight let the next request take the old answer.
      - Either domain's reset clears both ends of the handshake. A request is issued only when both
        ends are seen out of reset, and link reads get ERROR until then.
-     - +test=resets (link reads from the first cycle after rst_link_n and after ahb_hresetn)
+     - +test=resets (link reads from the first cycle after rst_link_n with the request tags at 1
+       and at 0, and after ahb_hresetn)
    * - S5
      - high
      - A PHY that stopped clk_hs on phy_rate_sel left the clk_hs enable high, so clk_ls never took
@@ -170,4 +183,5 @@ specification were corrected as listed. The bench runs are those of the top-leve
      - The loops freeze and SRAM accesses finish first, the datapath reset is asserted on a
        clk_link edge, and only then do phy_rate_sel and the mux move.
      - +test=switch (frequency word kept, history rows after 16 switches), +test=fallback (history
-       rows after retrains and a fallback)
+       rows after retrains and a fallback), +test=history (rst_ref_n aimed at every cycle around a
+       record's write, every frame counted in CRC_FAILS keeps its record)

@@ -394,10 +394,12 @@ short by a loss of frame lock leaves no record. The CRC runs over 128 bits a cyc
 at frame word 223.
 
 At the end of each frame the deframer reads the history row that it is about to overwrite and
-writes the new record into it in the next cycle, both on port 0. A history read from AHB is served
-in the first cycle in which the deframer does not use port 0, and never between the read and the
-write of one row. The write pointer advances with every record and wraps at 512. Only rst_link_n
-clears it, so the ring continues across retrains and switches.
+writes the new record into it in the next cycle, both on port 0. A datapath reset waits until that
+write is in the SRAM, so a frame whose CRC word reached the deframer before the reset always
+keeps its record. A history read from AHB is served in the first cycle in which the deframer does
+not use port 0, and never between the read and the write of one row. The write pointer advances
+with every record and wraps at 512. Only rst_link_n clears it, so the ring continues across
+retrains and switches.
 
 The failure window counts the CRC failures among the last 512 records. Each record adds its failure
 bit. It subtracts the failure bit of the row it overwrites only once 512 records have been written
@@ -426,30 +428,39 @@ while the write side is held in reset are discarded and not counted.
 Seen from the write side, an entry stays occupied from its write until the freed read pointer has
 crossed back, which takes up to three pclk and three clk_link cycles (78 ns). At full rate up to
 six entries are therefore occupied with pix_ready high. During a stall of pix_ready the decoder
-keeps writing 14 beats every 15 cycles, about 0.98 beats a pclk cycle at 75 MHz and up to 1.05 in
-a run of beats. A FIFO of DEPTH entries absorbs any single stall of DEPTH - 6 pclk cycles with no
-drop, at every phase of the two clocks and every position in the block. While every data word
-carries a valid beat, a stall of DEPTH - 4 cycles or more always drops at least one beat for depths
-up to 12, and one of DEPTH - 3 cycles above that. The excess drains at 75 - 73.5 = 1.5 M beats/s,
-so the FIFO takes (DEPTH - 6) / 1.5 us to recover before the full allowance is available again.
-At fallback the write rate is 47.25 M beats/s and the allowance is about twice as long.
+keeps writing 14 beats every 15 cycles. The parity slot of each block leaves one write cycle free,
+and at the end of a frame the CRC word, the last parity slot and the marker slot leave three in a
+row, so a stall costs least there. Each frame word whose valid bit is clear frees one more.
+
+The reference model (``fifo_allowance`` in model/milbank_rx.py) runs both pointers and their
+synchronizers edge by edge at full rate with pclk at 75 MHz, and starts a single stall at every
+position in the frame at clock phases about 0.05 ns apart. A FIFO of DEPTH entries absorbs every
+stall of DEPTH - 6 pclk cycles, and while every frame word carries a valid beat, every stall of
+DEPTH - 2 cycles drops at least one beat. After a stall of the allowance the FIFO is back in the
+state that it would have had without the stall within the recovery time below. At fallback
+(47.25 M beats/s) the 8 entries absorb 6 cycles, and a stall of 13 always drops.
 
 =======  ============================  ========================  ==============
 Depth    Stall absorbed (pclk cycles)  Stall that always drops   Recovery (us)
 =======  ============================  ========================  ==============
-8        2                             4                         1.3
-10       4                             6                         2.7
-12       6                             8                         4.0
-14       8                             11                        5.3
-16       10                            13                        6.7
+8        2                             6                         1.7
+9        3                             7                         2.3
+10       4                             8                         3.3
+11       5                             9                         3.3
+12       6                             10                        3.3
+13       7                             11                        3.7
+14       8                             12                        4.3
+15       9                             13                        4.9
+16       10                            14                        5.7
 =======  ============================  ========================  ==============
 
-The depth is |fifo depth|, with a stall allowance of |stall allowance| pclk cycles. The
-long-term rate of valid beats must stay below the pclk rate, which the transmitter ensures by
-clearing the valid bit of spare words.
+The depth is |fifo depth|, so a stall of |stall allowance| pclk cycles is absorbed and one of
+|stall drop| always drops. The long-term rate of valid beats must stay below the pclk rate, which
+the transmitter ensures by clearing the valid bit of spare words.
 
 .. |fifo depth| replace:: 8
 .. |stall allowance| replace:: 2
+.. |stall drop| replace:: 6
 
 Link control
 ------------
@@ -504,8 +515,8 @@ Retrain
 A retrain requests the link datapath reset, waits until it is seen on clk_ref, holds it for 16
 clk_ref cycles and releases it. The request reaches the datapath through a two-stage synchronizer
 and a register on clk_link, so the reset is asserted and released on clk_link edges. While it is
-requested the CDR loops are frozen and the deframer makes no SRAM access, so no integrator and no
-history row can be caught by an asynchronous edge.
+requested the CDR loops are frozen, and the reset waits for a frame record's read and write to
+reach the SRAM, so no integrator and no history row can be caught by an asynchronous edge.
 
 The wait for the reset to be seen lasts at least four clk_ref cycles, because the acknowledge
 synchronizer reads as reset for its first cycles after rst_ref_n. It lasts at most 64, after which
@@ -639,12 +650,22 @@ one-bit-change pointer or a handshake, and its path carries set_max_delay -ignor
 set_false_path -hold. No clock groups are used, because they would remove the bound.
 phy_rate_sel is a static level launched on clk_ref and is bounded by set_max_delay alone.
 
+The FIFO overflow toggle moves at most once every four clk_link cycles and the CTRL.return_full
+toggle at most once every five hclk cycles, longer than two periods of the receiving clock plus the
+10 ns bound, so the receiving synchronizer samples every level, and a burst of drops sets
+IRQ_STATUS bit 0 at least once within three clk_link and four hclk cycles of its first drop (a
+burst of writes sets the return request within four hclk and four clk_ref cycles).
+
 The glitch-free mux synchronizes the select into each side with two flip-flops. A side's enable
 rises only after the other side's enable has been seen low in its own domain, and both reset low.
-Each source is gated by a latch-based clock gate (sky130_fd_sc_hd__sdlclkp), and the gated clocks
-are combined by a nor2_2 and selected against the inverted scan clock by a mux2i_1, so that rising
-and falling edges of clk_link match within 30 ps at ss and ff. A clkbuf_16 at the mux output drives
-the tree. An OR gate or a plain mux2 would stretch the high phase by up to 0.5 ns at ss and break
+Each source is gated by a latch-based clock gate (sdlclkp_1 on clk_hs, sdlclkp_2 on clk_ls), and
+the gated clocks are combined by a nor2_2, selected against the inverted scan clock by a mux2i_4
+and driven into the tree by a clkinv_2 and a clkinv_8. The path has four inverting stages, so the
+slow rising output of each stage falls alternately on the rising and the falling edge of clk_link,
+and the two gate sizes cancel the difference between the nor2's inputs. From the Liberty tables,
+rising and falling edges at the mux output differ by -19 to +20 ps over ss, tt and ff, pin slews of
+0.05 to 0.15 ns and loads of 0.04 to 0.17 pF. These seven cells and the nets between them are kept
+from any resizing or buffering in the layout. An OR gate or a plain mux2 would stretch the high phase by up to 0.5 ns at ss and break
 the 6.3 ns limit on every cycle at full rate. hclk, pclk and clk_ref each have a static scan mux at
 their pins. Clock gates stop the idle solver, the FIFO entries and the CDR of a disabled or held
 lane, and their test enable is scan_en.
@@ -657,7 +678,10 @@ clock domain gets at least one chain and the rest are shared out by flop count, 
 most of them. Chains stay within one clock domain and never end on the first stage of a
 synchronizer. In scan mode every reset synchronizer passes its port straight through, so shifting
 never resets a register, and the mux's own synchronizers shift on scan_clk through a local scan
-mux. The clears of the mux enables are blocked in scan mode. The RTL ties scan_out to zero, and the
+mux. The clears of the mux enables are blocked in scan mode. In capture mode (scan_mode 1,
+scan_en 0) every domain, both sides of the clock mux included, runs on scan_clk, every internal
+reset comes from its port and the clock gates follow their functional enables, so one scan_clk
+edge loads every register with its functional next state. The RTL ties scan_out to zero, and the
 chains are stitched in the layout after a first placement.
 
 Floorplan

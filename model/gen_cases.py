@@ -119,12 +119,13 @@ def fifo_depth():
 
 
 def write_fifo_allowance():
-    allowance, results = m.fifo_allowance(depth=fifo_depth())
+    allowance, always, recovery, results = m.fifo_allowance(depth=fifo_depth())
+    settle = max(results[s][2] for s in range(allowance, always + 1))
     with open(os.path.join(CASES, "fifo_allowance.hex"), "w") as f:
         f.write(HEADER)
-        f.write("%02x\n" % allowance)
-        f.write("%02x\n" % results[allowance + 1][1])
-        f.write("%02x\n" % results[allowance + 2][0])
+        f.write("%04x // longest stall in pclk cycles that never drops\n" % allowance)
+        f.write("%04x // shortest stall that always drops\n" % always)
+        f.write("%04x // ns for the fifo to settle after a stall of up to that length\n" % int(settle + 0.999))
 
 
 if __name__ == "__main__":

@@ -422,60 +422,116 @@ class FailureWindow:
 
 # pixel fifo allowance
 
-def fifo_stall_drops(stall, depth=12, link_ns=12.698, pixel_ns=13.333, phase=0.0, start_ns=3000.0,
-                     beat_offset=0):
-    """drops for one pix_ready stall of 'stall' pclk cycles; 2-flop pointer synchronisers, registered output"""
-    wptr = 0
-    rptr = 0
-    wptr_sync = [0, 0]
-    rptr_sync = [0, 0]
+def fifo_write_slots(valid=None):
+    """beats written into the fifo in the 241 link cycles of a frame, marker slot first"""
+    slots = [False]
+    for k in range(FRAME_WORDS):
+        block, word = divmod(k, BLOCK_WORDS)
+        frame_word = 14 * block + word
+        beat = word < BLOCK_WORDS - 1 and frame_word < BEAT_WORDS
+        slots.append(beat and (valid is None or bool(valid(frame_word))))
+    return slots
+
+
+def fifo_baseline(depth, link_ns, pixel_ns, edges, slots, phase=0.37):
+    """fifo state before every pclk edge with pix_ready high: pointers w, r, their two-stage
+    copies (rs0, rs1 on clk_link, ws0, ws1 on pclk), output valid, link edges taken"""
+    w = r = rs0 = rs1 = ws0 = ws1 = 0
     out_valid = False
-    drops = 0
-    link_edge = 0
-    pixel_edge = 0
-    pixel_time = phase
-    link_time = 0.0
-    stall_first = None
-    end_ns = start_ns + (stall + 60) * pixel_ns
-    while min(link_time, pixel_time) < end_ns:
-        if link_time <= pixel_time:
-            beat = (link_edge + beat_offset) % 15 != 14
-            full = (wptr - rptr_sync[1]) % (2 * depth) >= depth
-            rptr_sync = [rptr, rptr_sync[0]]
-            if beat:
-                if full:
-                    drops += 1
-                else:
-                    wptr = (wptr + 1) % (2 * depth)
-            link_edge += 1
-            link_time = link_edge * link_ns
+    link = 0
+    states = []
+    for edge in range(edges):
+        pixel_time = phase + edge * pixel_ns
+        while link * link_ns < pixel_time:
+            full = w - rs1 >= depth
+            rs1, rs0 = rs0, r
+            if slots[link % LANE_FRAME] and not full:
+                w += 1
+            link += 1
+        states.append((w, r, rs0, rs1, ws0, ws1, out_valid, link))
+        empty = r == ws1
+        ws1, ws0 = ws0, w
+        if not empty:
+            out_valid = True
+            r += 1
         else:
-            if stall_first is None and pixel_time >= start_ns:
-                stall_first = pixel_edge
-            ready = not (stall_first is not None and stall_first <= pixel_edge < stall_first + stall)
-            empty = rptr == wptr_sync[1]
-            wptr_sync = [wptr, wptr_sync[0]]
-            if (not out_valid or ready) and not empty:
-                out_valid = True
-                rptr = (rptr + 1) % (2 * depth)
-            elif ready:
-                out_valid = False
-            pixel_edge += 1
-            pixel_time = phase + pixel_edge * pixel_ns
-    return drops
+            out_valid = False
+    return states
 
 
-def fifo_allowance(depth=12, link_ns=12.698, pixel_ns=13.333, trials=60):
-    """largest stall with no drop at any phase, and whether one cycle more always drops"""
+def fifo_stall_drops(stall, depth=8, link_ns=12.698, pixel_ns=13.333, step_ns=0.05, valid=None,
+                     phase=0.37, warm=400):
+    """beats dropped by one pix_ready stall of 'stall' pclk cycles, and the pclk cycles after it
+    until the fifo is back in the state it would have had without it, for stalls starting at
+    every pclk edge of a run that passes every frame position at phase steps of about step_ns"""
+    import numpy as np
+
+    written = fifo_write_slots(valid)
+    slots = np.array(written)
+    starts = int(LANE_FRAME * link_ns / step_ns) + 1
+    tail = 4000
+    states = fifo_baseline(depth, link_ns, pixel_ns, warm + starts + stall + tail, written, phase)
+    table = np.array([s[:6] + (int(s[6]), s[7]) for s in states], dtype=np.int64)
+    relative = np.stack([table[:, 0] - table[:, 1], table[:, 0] - table[:, 2], table[:, 0] - table[:, 3],
+                         table[:, 4] - table[:, 1], table[:, 5] - table[:, 1], table[:, 6]], axis=1)
+
+    first = np.arange(warm, warm + starts)
+    lane = np.arange(starts)
+    w, r, rs0, rs1, ws0, ws1, out_valid, link = [table[first, k].copy() for k in range(8)]
+    out_valid = out_valid.astype(bool)
+    edge = first.copy()
+    drops = np.zeros(starts, dtype=np.int64)
+    lane_drops = np.zeros(starts, dtype=np.int64)
+    recovery = np.full(starts, -1, dtype=np.int64)
+    while lane.size:
+        for _ in range(32):
+            is_link = link * link_ns < phase + edge * pixel_ns
+            is_pixel = ~is_link
+
+            # write side
+            full = w - rs1 >= depth
+            beat = is_link & slots[link % LANE_FRAME]
+            drops += beat & full
+            w = w + (beat & ~full)
+            rs1 = np.where(is_link, rs0, rs1)
+            rs0 = np.where(is_link, r, rs0)
+            link = link + is_link
+
+            # read side
+            ready = (edge < first) | (edge >= first + stall)
+            empty = r == ws1
+            ws1 = np.where(is_pixel, ws0, ws1)
+            ws0 = np.where(is_pixel, w, ws0)
+            pop = is_pixel & ~empty & (~out_valid | ready)
+            out_valid = np.where(pop, True, np.where(is_pixel & ready, False, out_valid))
+            r = r + pop
+            edge = edge + is_pixel
+
+        # a lane whose state matches the run without a stall stays matched
+        if edge.max() >= len(states) - 1:
+            raise RuntimeError("fifo did not recover within %d pclk cycles" % tail)
+        own = np.stack([w - r, w - rs0, w - rs1, ws0 - r, ws1 - r, out_valid.astype(np.int64)], axis=1)
+        due = link * link_ns >= phase + edge * pixel_ns
+        done = due & (edge >= first + stall) & (own == relative[edge]).all(axis=1) & (link == table[edge, 7])
+        recovery[lane[done]] = edge[done] - first[done] - stall
+        lane_drops[lane[done]] = drops[done]
+        keep = ~done
+        lane, first, edge, link, drops = lane[keep], first[keep], edge[keep], link[keep], drops[keep]
+        w, r, rs0, rs1, ws0, ws1, out_valid = w[keep], r[keep], rs0[keep], rs1[keep], ws0[keep], ws1[keep], out_valid[keep]
+    return lane_drops, recovery
+
+
+def fifo_allowance(depth=8, link_ns=12.698, pixel_ns=13.333, step_ns=0.05, valid=None):
+    """longest single stall that never drops, shortest that always drops, and the worst recovery
+    in ns after a stall of the allowance, over every frame position and clock phase"""
     results = {}
-    for stall in range(1, 2 * depth):
-        worst = 0
-        best = None
-        for trial in range(trials):
-            phase = (trial * 0.6180339) % 1.0 * pixel_ns
-            drops = fifo_stall_drops(stall, depth, link_ns, pixel_ns, phase, 3000.0 + trial * 3.7, trial % 15)
-            worst = max(worst, drops)
-            best = drops if best is None else min(best, drops)
-        results[stall] = (best, worst)
-    allowance = max(s for s, (best, worst) in results.items() if worst == 0)
-    return allowance, results
+    stall = 0
+    always = None
+    while always is None:
+        stall += 1
+        drops, recovery = fifo_stall_drops(stall, depth, link_ns, pixel_ns, step_ns, valid)
+        results[stall] = (int(drops.min()), int(drops.max()), int(recovery.max()) * pixel_ns)
+        if drops.min() > 0:
+            always = stall
+    allowance = min(s for s, (low, high, time) in results.items() if high > 0) - 1
+    return allowance, always, results[allowance][2] if allowance else 0.0, results

@@ -129,9 +129,11 @@ def check_window():
 
 
 def check_fifo():
-    allowance, results = m.fifo_allowance(trials=20)
-    assert 5 <= allowance <= 8
-    assert results[allowance + 2][0] > 0
+    allowance, always, recovery, results = m.fifo_allowance(depth=8)
+    assert 0 < allowance < always and recovery > 0
+    lows = [results[s][0] for s in sorted(results)]
+    highs = [results[s][1] for s in sorted(results)]
+    assert lows == sorted(lows) and highs == sorted(highs)
 
 
 if __name__ == "__main__":

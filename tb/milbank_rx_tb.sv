@@ -14,6 +14,8 @@ module milbank_rx_tb;
   bit setup_done = 0;
   int errors = 0;
   int fifo_allowance;
+  int fifo_always_drop;
+  real fifo_settle;
 
   // ports
   logic clk_hs;
@@ -133,7 +135,7 @@ module milbank_rx_tb;
   logic [127:0] rs_file[2048];
   logic [31:0] link_file[4096];
   logic [99:0] beat_file[1024];
-  logic [7:0] allowance_file[4];
+  logic [15:0] allowance_file[4];
   int vector_count;
   int vector_frame[MAX_VECTORS];
   int vector_block[MAX_VECTORS];
@@ -149,6 +151,8 @@ module milbank_rx_tb;
     $readmemh("tests/cases/link_beats.hex", beat_file);
     $readmemh("tests/cases/fifo_allowance.hex", allowance_file);
     fifo_allowance = int'(allowance_file[0]);
+    fifo_always_drop = int'(allowance_file[1]);
+    fifo_settle = real'(allowance_file[2]);
     void'($value$plusargs("allowance=%d", fifo_allowance));
     vector_count = 0;
     base = 1;
@@ -165,7 +169,9 @@ module milbank_rx_tb;
       base += 31;
     end
     if (vector_count < 30) fail(`__LINE__, $sformatf("only %0d rs vectors read", vector_count));
-    if (fifo_allowance < 2 || fifo_allowance > 16) fail(`__LINE__, "fifo allowance not read");
+    if ($isunknown({allowance_file[0], allowance_file[1], allowance_file[2]}) || fifo_always_drop <= fifo_allowance ||
+        fifo_always_drop > 20)
+      fail(`__LINE__, "fifo allowance not read");
   endtask
 
   // transmitter frame
@@ -919,6 +925,16 @@ module milbank_rx_tb;
 
   endtask
 
+  // counters read half a frame away from the frame end at the deframer
+  task automatic read_quiet_counts(input int slot, output logic [31:0] fails, output logic [31:0] rows);
+    do begin
+      @(phy_edge);
+      #1.0;
+    end while (int'(tx_word % 241) != (slot + 120) % 241);
+    read_reg(CRC_FAILS, fails);
+    read_reg(HISTORY_PTR, rows);
+  endtask
+
   task automatic run_history();
     logic [31:0] data;
     bit error;
@@ -967,14 +983,23 @@ module milbank_rx_tb;
       end
     end
 
-    // rst_ref_n aimed so that the datapath reset falls on each cycle around a record's write;
-    // no row is written without its frame
+    // rst_ref_n aimed so that the datapath reset falls on each cycle around a record's write.
+    // every frame fails its crc here, and CRC_FAILS counts a frame only once its crc word is in
+    // the deframer, so each count must come with its record and no row goes without its frame
     gaps_ok = 1;
+    write_reg(FAIL_THRESHOLD, 32'h3FF);
+    crc_inject = 1;
     begin
       int slot;
       int nearest;
+      int kept;
+      int dropped;
       logic [31:0] old_pointer;
       logic [31:0] new_pointer;
+      logic [31:0] fails_before;
+      logic [31:0] fails_after;
+      logic [31:0] rows_before;
+      logic [31:0] rows_after;
       beat_leads.delete();
       wait_frames(2);
       nearest = 0;
@@ -984,7 +1009,10 @@ module milbank_rx_tb;
         if (distance < nearest) nearest = distance;
       end
       slot = (beat_leads[0] + nearest + 241) % 241;
+      kept = 0;
+      dropped = 0;
       for (int shift = -8; shift <= -2; shift++) begin
+        read_quiet_counts(slot, fails_before, rows_before);
         read_reg(HISTORY_PTR, old_pointer);
         do begin
           @(phy_edge);
@@ -997,12 +1025,22 @@ module milbank_rx_tb;
         read_reg(HISTORY_PTR, new_pointer);
         if (((new_pointer[8:0] - old_pointer[8:0]) & 511) > 1)
           fail(`__LINE__, $sformatf("history pointer %0d to %0d across rst_ref_n", old_pointer[8:0], new_pointer[8:0]));
+        if (new_pointer[8:0] == old_pointer[8:0]) dropped++;
+        else kept++;
         for (int row = int'(old_pointer[8:0]) - 2; row != int'(new_pointer[8:0]); row = (row + 1) & 511) begin
           read_reg(HISTORY + 12'((row & 511) * 4), data);
           check_record(`__LINE__, data);
         end
+        read_quiet_counts(slot, fails_after, rows_after);
+        if (((rows_after[8:0] - rows_before[8:0]) & 511) != fails_after - fails_before)
+          fail(`__LINE__, $sformatf("%0d records for %0d crc failures across rst_ref_n aimed %0d words before the crc word",
+                                    (rows_after[8:0] - rows_before[8:0]) & 511, fails_after - fails_before, -shift));
       end
+      $display("aimed resets: %0d kept the frame in flight, %0d cut it", kept, dropped);
+      if (kept == 0 || dropped == 0) fail(`__LINE__, "the aimed resets did not straddle a frame end");
     end
+    crc_inject = 0;
+    write_reg(FAIL_THRESHOLD, 16);
 
     // a history read while the link is held in reset
     @(negedge bus_clk);
@@ -1427,6 +1465,14 @@ module milbank_rx_tb;
     if (phy_rate_sel !== 1'b0) fail(`__LINE__, "rate changed by rst_link_n");
   endtask
 
+  // one stall anywhere in the frame, the fifo settled before and after
+  task automatic stall_once(input int cycles);
+    #(fifo_settle + 500.0 + $urandom_range(3100, 0) + $urandom_range(1000, 0) * 0.013);
+    @(negedge pclk);
+    stall_left = cycles;
+    #(fifo_settle + 500.0);
+  endtask
+
   task automatic run_stalls();
     logic [31:0] value;
     sparse = 0;
@@ -1435,42 +1481,36 @@ module milbank_rx_tb;
     write_reg(IRQ_ENABLE, 32'h01);
     wait_frames(1);
 
-    // stalls at the allowance
-    for (int i = 0; i < 12; i++) begin
-      #(300.0 + $urandom_range(1000, 0) * 0.013);
-      @(negedge pclk);
-      stall_left = fifo_allowance;
-      #(7000.0);
-    end
+    // stalls at the allowance never drop
+    for (int i = 0; i < 40; i++) stall_once(fifo_allowance);
     expect_reg(`__LINE__, DROPPED, '1, 0);
     if (lost != 0) fail(`__LINE__, $sformatf("%0d beats lost at stalls of %0d cycles", lost, fifo_allowance));
     if (irq !== 1'b0) fail(`__LINE__, "irq raised with no overflow");
 
-    // one cycle past, then two
+    // longer stalls may drop, and every drop is counted
     gaps_ok = 1;
-    for (int i = 0; i < 12; i++) begin
-      #(300.0 + $urandom_range(1000, 0) * 0.013);
-      @(negedge pclk);
-      stall_left = fifo_allowance + 1;
-      #(7000.0);
-    end
-    $display("stalls of %0d cycles lost %0d beats", fifo_allowance + 1, lost);
-    for (int i = 0; i < 6; i++) begin
-      int lost_before;
-      lost_before = int'(lost);
-      #(300.0 + $urandom_range(1000, 0) * 0.013);
-      @(negedge pclk);
-      stall_left = fifo_allowance + 2;
-      #(7000.0);
-      if (int'(lost) == lost_before) fail(`__LINE__, $sformatf("stall of %0d cycles dropped nothing", fifo_allowance + 2));
-    end
+    for (int cycles = fifo_allowance + 1; cycles < fifo_always_drop; cycles++)
+      for (int i = 0; i < 4; i++) stall_once(cycles);
+    $display("stalls of %0d to %0d cycles lost %0d beats", fifo_allowance + 1, fifo_always_drop - 1, lost);
     expect_reg(`__LINE__, DROPPED, '1, lost);
-    expect_reg(`__LINE__, IRQ_STATUS, 32'h01, 32'h01);
-    if (irq !== 1'b1) fail(`__LINE__, "irq low after an overflow");
+
+    // every stall of the shortest always-dropping length drops, counts and interrupts
     write_reg(IRQ_STATUS, 32'h01);
-    expect_reg(`__LINE__, IRQ_STATUS, 32'h01, 0);
     repeat (4) @(negedge bus_clk);
     if (irq !== 1'b0) fail(`__LINE__, "irq high after clearing the overflow");
+    for (int i = 0; i < 8; i++) begin
+      int lost_before;
+      lost_before = int'(lost);
+      stall_once(fifo_always_drop);
+      if (int'(lost) == lost_before) fail(`__LINE__, $sformatf("stall of %0d cycles dropped nothing", fifo_always_drop));
+      expect_reg(`__LINE__, DROPPED, '1, lost);
+      expect_reg(`__LINE__, IRQ_STATUS, 32'h01, 32'h01);
+      if (irq !== 1'b1) fail(`__LINE__, "irq low after an overflow");
+      write_reg(IRQ_STATUS, 32'h01);
+      expect_reg(`__LINE__, IRQ_STATUS, 32'h01, 0);
+      repeat (4) @(negedge bus_clk);
+      if (irq !== 1'b0) fail(`__LINE__, "irq high after clearing the overflow");
+    end
     check_history(`__LINE__, 4, 1);
   endtask
 
