@@ -162,7 +162,7 @@ export CTS_MAX_SKEW HOLD_MARGIN
 cts: $(BUILD)/cts.odb $(LAYOUT_CORNERS:%=$(BUILD)/reports/cts_timing_%.rpt) $(BUILD)/reports/cts_insertion.rpt
 
 $(STAMPS)/cts: $(BUILD)/place.odb $(SDC_FILES) flow/corners.tcl flow/checks.tcl flow/fences.tcl \
-  flow/domains.tcl flow/cts.tcl tools/tools.mk FORCE
+  flow/domains.tcl flow/clock_trunk.tcl flow/cts.tcl tools/tools.mk FORCE
 	$(call stamp,$(CORNERS) $(CTS_MAX_SKEW) $(HOLD_MARGIN))
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	@mkdir -p $(BUILD)/logs

@@ -32,6 +32,5 @@ source $constraints/ports_phy.sdc
 source $constraints/ports_ahb.sdc
 source $constraints/ports_pixel.sdc
 source $constraints/ports_reset.sdc
-source $constraints/ports_scan.sdc
 
 source $constraints/crossings.sdc

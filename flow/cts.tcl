@@ -13,15 +13,62 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set block [ord::get_db_block]
 
-# One tree for each clock, from its source, so that the branches behind the clock gates are
-# balanced against the free ones. A hand-built inverter trunk with the gates copied to its
-# taps reached 5.2 ns of clk_link insertion and 1.8 ns of skew at ss on extracted wires.
-set leaf_skew $::env(CTS_MAX_SKEW)
-clock_tree_synthesis -max_skew $leaf_skew -apply_ndr root_only
+# clk_link trunk from the mux to its taps, clock gates copied into the taps' regions
+source [file join [file dirname [info script]] clock_trunk.tcl]
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+scan_clock_trunk
 
-# timing with the tree
+# Every other clock reaches its registers through a scan clock mux, and its tree starts at
+# that mux. Built from the sources instead, the tree would take in and buffer the trunk.
+set leaf_skew $::env(CTS_MAX_SKEW)
+set scan_mux_nets {}
+foreach inst [$block getInsts] {
+  if {[string match *_mux.u_cell [$inst getName]]} {
+    lappend scan_mux_nets [[$inst findITerm X] getNet]
+  }
+}
+clock_tree_synthesis -clk_nets [lmap net $scan_mux_nets {$net getName}] -max_skew $leaf_skew \
+  -apply_ndr root_only
+
+# Gated branches first, then each tap's leaf tree, which then knows the time behind the
+# gates that hang on the tap net.
+set gated_nets {}
+foreach tap $taps {
+  foreach gate [dict get $tap gates] {
+    lappend gated_nets [[[[$gate getInst] findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -max_skew $leaf_skew -apply_ndr none
 set ::clock_tree_built 1
 read_sdc $::env(SDC_MAIN)
+move_fast_gates
+clock_tree_synthesis -clk_nets [lmap tap $taps {[dict get $tap net] getName}] -max_skew $leaf_skew \
+  -apply_ndr none
+read_sdc $::env(SDC_MAIN)
+
+# near taps slowed by their own chains, then the trunk kept as built
+balance_taps 5
+report_chains
+set trunk_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_link_trunk|clk_link_hub|scan_clk_trunk)_} [$inst getName]]} {
+    lappend trunk_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $trunk_cells]
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+foreach net [$block getNets] {
+  if {[regexp {^(clk_link_trunk|clk_link_hub|scan_clk_trunk)_} [$net getName]] ||
+      [string match clk_link_tap_*_gates [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers met3-met4 [get_nets [$net getName]]
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+write_tap_report $reports/cts_taps.rpt
+
+# timing with the tree
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

@@ -39,6 +39,9 @@ repair_timing -hold -hold_margin $hold_margin
 # ones from here on
 read_sdc -mode shift $::env(SDC_SHIFT)
 repair_timing -hold -hold_margin $hold_margin
+
+# hold cells on long nets can leave slow edges behind them
+repair_design -slew_margin 10 -cap_margin 10
 puts "eco: [join_far_corner] new cells joined the far-corner fence"
 detailed_placement
 global_route -end_incremental

@@ -19,13 +19,40 @@ global_placement -timing_driven -density 0.55
 # analysis in this mode but still need their trees
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# An input that enters inside the far-corner fence keeps its port buffer there, even where
+# it also feeds cells outside, or legalizing moves the buffer out and leaves the port to
+# drive the whole way (pix_rst_n).
+set block [ord::get_db_block]
+set far_group [$block findGroup far_corner]
+set far_boxes [[$far_group getRegion] getBoundaries]
+set edge [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set inside 0
+  foreach box $far_boxes {
+    if {$x >= [$box xMin] - $edge && $x <= [$box xMax] + $edge && $y >= [$box yMin] - $edge &&
+        $y <= [$box yMax] + $edge} {
+      set inside 1
+    }
+  }
+  if {$inside && [llength [[$bterm getNet] getITerms]] == 1} {
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    if {[$buffer getGroup] eq "NULL"} {
+      $far_group addInst $buffer
+    }
+  }
+}
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 repair_design -case_ports -slew_margin 20 -cap_margin 20
 
 # new buffers that serve only far-corner cells join its fence, or legalizing would push them out
-set block [ord::get_db_block]
-set far_group [$block findGroup far_corner]
 for {set pass 0} {$pass < 4} {incr pass} {
   set joined 0
   foreach inst [$block getInsts] {

@@ -25,7 +25,7 @@ step() {
 }
 
 step layout make finish views
-step signoff signoff run signoff/milbank_rx.toml -j 12 --out build/signoff/milbank_rx
+step signoff signoff run signoff/milbank_rx.toml -j 12 --out build/signoff/milbank_rx ${SIGNOFF_FLAGS:-}
 step insertion make eco
 step duty make clock-duty
 step scan make scan-sim
