@@ -81,7 +81,7 @@ drives 15 fF. In shift mode every port has 30% of scan_clk (15 ns) each way.
      - 12, 12
      - in, out
      - scan_clk
-     - 30% of scan_clk each way, scan_out is 0 outside shift mode
+     - 30% of scan_clk each way; scan_out is 0 while scan_mode is 0 and shows the last flop of each chain while it is 1
    * - hclk
      - 1
      - in

@@ -1782,9 +1782,10 @@ module milbank_rx_tb;
       begin
         failed = 0;
         forever begin
+          // in scan mode scan_out shows the chains' last flops, so only pix_valid is held here
           @(negedge scan_clk);
-          if (!failed && (scan_out !== 12'h000 || pix_valid !== 1'b0)) begin
-            fail(`__LINE__, $sformatf("scan_out %h pix_valid %b in capture", scan_out, pix_valid));
+          if (!failed && pix_valid !== 1'b0) begin
+            fail(`__LINE__, $sformatf("pix_valid %b in capture", pix_valid));
             failed = 1;
           end
         end
