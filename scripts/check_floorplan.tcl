@@ -199,7 +199,9 @@ proc next_on_chain {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD" && [scan_flop $inst]} {
       lappend found [list flop $inst]
-    } elseif {[$iterm isInputSignal] && ![scan_flop $inst] && [single_input $inst]} {
+    } elseif {[$iterm isInputSignal] && ![scan_flop $inst]
+              && ([single_input $inst] || [string match scan_out_gate_* [$inst getName]])} {
+      # buffers, and the gate that opens scan_out in scan mode
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[next_on_chain [$out getNet]]
