@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow. Setup is at ss in the full mode; hold is the worst of all
+modes and corners; overflow is global route's; DRC is the router's checker, and the kit's
+deck where a sign-off run made it; utilization is over the core.
+
+=========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
+Run                        Commit        Stage reached   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Util.  Record
+=========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
+trial synthesis            4adaac6       synthesis       -          -          -          -         -      -      trial_synthesis.rst
+first placement            4adaac6       placement       -0.813     -5.46      0.041      2,219     -      49.8%  place_1.rst
+vote port registers        4952183       placement       +0.384     0          0.049      2,359     -      49.9%  place_1.rst
+first route                7e4693b [1]   ECO             +0.31      0          -6.06      2,579     0      49.8%  first_route.rst
+first whole sign-off       dc206d1       sign-off        +0.228     0          +0.167     1,924     0      49.8%  signoff_1.rst
+designed clock trunk       405676b [2]   ECO             +1.175     0          +0.087     1,677     0      49.8%  clock_trunk.rst
+second whole sign-off      afac9e7       sign-off        +1.576     0          +0.171     1,677     0      49.7%  signoff_2.rst
+=========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
+
+[1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
+and -1.51 ns shift hold. The RTL is that of the commit named; the flow was the working copy
+that became commit 8b2f492.
+
+[2] The working copy that became that commit, before the ECO stage's second slew repair, in
+its own build folder.
