@@ -23,8 +23,16 @@ step() {
   fi
 }
 
+# The RTL reader inside the sign-off run was seen to stop once with a heap error
+# ("malloc(): unaligned tcache chunk detected") on RTL that it read cleanly in 18 other
+# runs. Only that message, in the reader's own log, earns one more whole run; any other
+# failure, and a second crash, fail the step.
 function_checks() {
-  signoff run signoff/milbank_rx.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+  local out=build/signoff/ci_function
+  signoff run signoff/milbank_rx.toml -j 8 --only lock,design,bench,coverage,mutants --out $out && return 0
+  grep -qs 'malloc(): unaligned tcache chunk detected' $out/mutants/read_slang.log $out/coverage/*.log || return 1
+  echo "the RTL reader crashed with a heap error; the function checks run once more"
+  signoff run signoff/milbank_rx.toml -j 8 --only lock,design,bench,coverage,mutants --out $out
 }
 
 early_checks() {

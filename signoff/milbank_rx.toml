@@ -20,6 +20,31 @@ model = ["rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [power]
 mode = "full"
 workload = "test=workload"
+# the chip's ring joins the grid only at the west and east ends of each met5 strap
+sources.VDD = [
+  ["met5", 0.8, 145.88], ["met5", 2849.8, 145.88],
+  ["met5", 0.8, 325.88], ["met5", 2849.8, 325.88],
+  ["met5", 0.8, 505.88], ["met5", 2849.8, 505.88],
+  ["met5", 0.8, 685.88], ["met5", 2849.8, 685.88],
+  ["met5", 0.8, 865.88], ["met5", 2849.8, 865.88],
+  ["met5", 0.8, 1045.88], ["met5", 2849.8, 1045.88],
+  ["met5", 0.8, 1225.88], ["met5", 2849.8, 1225.88],
+  ["met5", 0.8, 1405.88], ["met5", 2849.8, 1405.88],
+  ["met5", 0.8, 1585.88], ["met5", 2849.8, 1585.88],
+  ["met5", 0.8, 1765.88], ["met5", 2849.8, 1765.88],
+]
+sources.VSS = [
+  ["met5", 0.8, 55.88], ["met5", 2849.8, 55.88],
+  ["met5", 0.8, 235.88], ["met5", 2849.8, 235.88],
+  ["met5", 0.8, 415.88], ["met5", 2849.8, 415.88],
+  ["met5", 0.8, 595.88], ["met5", 2849.8, 595.88],
+  ["met5", 0.8, 775.88], ["met5", 2849.8, 775.88],
+  ["met5", 0.8, 955.88], ["met5", 2849.8, 955.88],
+  ["met5", 0.8, 1135.88], ["met5", 2849.8, 1135.88],
+  ["met5", 0.8, 1315.88], ["met5", 2849.8, 1315.88],
+  ["met5", 0.8, 1495.88], ["met5", 2849.8, 1495.88],
+  ["met5", 0.8, 1675.88], ["met5", 2849.8, 1675.88],
+]
 
 # modes
 
