@@ -47,3 +47,21 @@ phase 6.332 ns at ss, rise and fall at most 25 ps apart), the scan shift simulat
 four-state run pass, and the rate-switch test passes with zero delay and with SDF at ss and
 ff (shortest phase 6.312 ns, worst lock 254 clk_ref cycles, ``switch_test_afac9e7.rst``).
 The verdict lines of the run are in ``signoff_2_report.txt``.
+
+IR drop, fed at the strap ends
+------------------------------
+
+The ir check of this run fed each rail over its 30 met5 pin shapes, and the grid's pins cover
+the whole length of each met5 strap, so the supply entered everywhere along the straps and
+read only 2.4 mV. The plan feeds the grid only at the west and east end of each strap, where
+the chip's ring joins it. With those 20 points a rail given as ``[power] sources`` (commit
+34de7de), ``signoff run --only power,ir`` on the same layout gave::
+
+    PASS  ir           2 of 2 items passed, 587 s
+            note: static, with ideal supplies: VDD at the 20 points of power.sources; VSS at the 20 points of power.sources
+
+    ir_drop_mv 17.64, ir_drop_pct 0.98, power_mw 107.37
+
+against the limit of 54 mV (3%). The pin shapes along the straps remain to be cut back to
+their ends in the grid script.
+

@@ -29,7 +29,7 @@ documents.
 | Hold at ss and ff, all three modes | slack >= 0 with 0.05 ns uncertainty | +0.171 ns (ff), +0.577 ns (ss, shift) | sign-off slack | met |
 | clk_link insertion, pin to sinks, mux included | <= 3.5 ns in each rate mode | 3.335 ns full, 3.351 ns fallback (ss) | `make eco`, insertion report | met |
 | clk_link skew over registers and SRAM clock pins | <= 0.6 ns | 0.488 ns (ss), 0.256 ns (ff) | `make eco`, insertion report | met |
-| Static IR drop per rail, SRAMs at 3 mW | <= 3% (54 mV) | 2.4 mV (0.13%) on VDD and VSS | sign-off ir | met |
+| Static IR drop per rail, SRAMs at 3 mW, fed at the met5 strap ends | <= 3% (54 mV) | 17.6 mV (0.98%) at 107.4 mW | sign-off ir, on the same layout, commit 34de7de's sources | met |
 | clk_link phases at the mux output, 8 switches each way under traffic | none under 6.3 ns | shortest 6.312 ns (SDF at ss), 6.329 ns (ff), 6.349 ns (zero delay) | `make switch-test`, [runs/switch_test_afac9e7.rst](runs/switch_test_afac9e7.rst) | met |
 | Frame lock after each of 16 switches | <= 400 clk_ref cycles | at most 254 cycles | `make switch-test` | met |
 | Rise and fall at the mux output (STA) | within 30 ps | at most 25 ps | `make clock-duty` | met |
@@ -66,6 +66,8 @@ Open work:
   other port registers. A measured delay chain on that scan clock branch mends it (port skew
   1.02 ns at ss in a trial layout), but in that trial the ECO stage rebuffered pix_rst_n badly
   and broke its setup, so the chain is not in the flow yet.
+- The met5 straps are block pins over their whole length as well as at their ends; the IR
+  check is fed at the ends, but the pin shapes should be cut back to the ends.
 - Global route still ends with about 1,700 tracks of overflow at the syndrome XOR cluster,
   which detailed routing clears.
 - The SRAMs have a typical view only: their paths are timed with a 10% derate and their power
