@@ -19,8 +19,8 @@ south-west corner.
 
 Figures from the second whole sign-off run, `make signoff` on a clean checkout of commit
 afac9e7 ([runs/signoff_2.rst](runs/signoff_2.rst)), unless another run is named. The flow has
-not changed since that commit; later commits touch only the CI's floorplan check and the
-documents.
+not changed since that commit; later commits touch the CI scripts, the documents and the
+IR check's feed points, whose figure comes from a run of its own on the same layout.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
