@@ -70,6 +70,10 @@ Open work:
   check is fed at the ends, but the pin shapes should be cut back to the ends.
 - Global route still ends with about 1,700 tracks of overflow at the syndrome XOR cluster,
   which detailed routing clears.
+- A word clock that stops while high keeps its clock gate's latch open, so clearing its
+  enable cannot free clk_link; the integration notes require both word clocks to run.
+- The sign-off run's RTL reader stopped once in CI with a heap error on RTL it had read
+  cleanly before; `scripts/ci.sh` runs the function checks once more on exactly that message.
 - The SRAMs have a typical view only: their paths are timed with a 10% derate and their power
   and IR drop are estimates.
 
