@@ -11,7 +11,18 @@ proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# outline from the synthesized area
+# outline frozen at RTL freeze, derived in the specification
+set die_width 2850.62
+set die_height 1781.60
+set site_width 0.46
+set row_height 2.72
+set margin_x [expr {22 * $site_width}]
+set margin_y [expr {4 * $row_height}]
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$die_width - $margin_x}]
+set core_ury [expr {$die_height - $margin_y}]
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,27 +34,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-set utilization 0.45
-set aspect 1.6
-set site_width 0.46
-set row_height 2.72
-set margin_x [expr {22 * $site_width}]
-set margin_y [expr {4 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# die width is aspect times its height, and the core is the die less its margins
-set b [expr {2.0 * $margin_x + 2.0 * $aspect * $margin_y}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-set die_width [expr {ceil($aspect * $die_height / $site_width) * $site_width}]
-set core_llx $margin_x
-set core_lly $margin_y
-set core_urx [expr {$die_width - $margin_x}]
-set core_ury [expr {$die_height - $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+puts [format "floorplan: die %.2f x %.2f um, cells %.0f um2 and macros %.0f um2 fill %.1f%% of the core" \
+  $die_width $die_height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
