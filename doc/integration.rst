@@ -1,7 +1,7 @@
 Milbank-RX integration notes
 ============================
 
-Milbank-RX is a flat sky130hd hard block of 2,859.36 by 1,787.04 um (the final outline is in the
+Milbank-RX is a flat sky130hd hard block of 2,850.62 by 1,781.60 um (the final outline is in the
 LEF). It uses every metal layer from met1 to met5, so the chip routes around it and not across it.
 Its ports and registers are specified in the interface document, and its behaviour, sequences and
 budgets in the specification.

@@ -688,14 +688,15 @@ Floorplan
 ---------
 
 The outline is 1.6:1 with the long side east-west, at 45% utilization of the core counting macros
-and cells, and the floorplan script takes both areas from the synthesized netlist. At trial
-synthesis the cells took 0.441 mm2 and the nine SRAMs 1.810 mm2 (eight 479.78 by 397.5 um and one
-683.1 by 416.54 um), so the core is (1.810 + 0.441) / 0.45 = 5.00 mm2. With margins of 22 sites
-(10.12 um) east and west and four rows (10.88 um) north and south, rounded to whole rows and sites,
-the die is 2,859.36 by 1,787.04 um. It is frozen at RTL freeze. Signals route on met1 to met4, and
+and cells. At RTL freeze the netlist's cells took 0.429 mm2 and the nine SRAMs 1.810 mm2 (eight
+479.78 by 397.5 um and one 683.1 by 416.54 um), so the core is (1.810 + 0.429) / 0.45 = 4.975 mm2.
+With margins of 22 sites (10.12 um) east and west and four rows (10.88 um) north and south, rounded
+up to whole rows and sites, the die is 2,850.62 by 1,781.60 um, or 5,078,660 um2, which the locked
+limits hold to at most 5,080,000 um2. These numbers are frozen in the floorplan script, which only
+reports the fill of the core (44.9% at RTL freeze). Signals route on met1 to met4, and
 the grid uses met4 and met5.
 
-The core holds two SRAM rows and three bands of logic. The bands share the 930 um that the rows and
+The core holds two SRAM rows and three bands of logic. The bands share the 925 um that the rows and
 their halos leave, in proportion to the cell area of the logic that each holds. A first plan with a
 fixed 420 um lane band left that band nearly empty while the channels overflowed.
 
@@ -707,19 +708,19 @@ fixed 420 um lane band left that band nearly empty while the channels overflowed
      - Contents
    * - clock mux region, x 500 to 620, 60 um high at the core's south edge
      - ``rx_clock_mux``, beside the clk_hs and clk_ls pins
-   * - lane band, 148 um at the core's south edge
+   * - lane band, 151 um at the core's south edge
      - lane front ends and CDR loops (lane n below deskew SRAM n), deskew logic, PHY port
-       registers and their delay cells (70,155 um2 of cells with the mux)
-   * - deskew row, y 169.10
+       registers and their delay cells (69,842 um2 of cells with the mux)
+   * - deskew row, y 176.00
      - four 256x32 SRAMs at x 10.12 + 539.78n (60 um channels), write port towards the lane band
-   * - decoder channel, 349 um
-     - deskew read registers, syndromes, both solvers (165,802 um2)
-   * - buffer row, y 941.90
+   * - decoder channel, 355 um
+     - deskew read registers, syndromes, both solvers (164,538 um2)
+   * - buffer row, y 948.80
      - four 256x32 SRAMs in the deskew columns, write port towards the decoder channel
-   * - north band, 427 um
+   * - north band, 414 um
      - Chien search, Forney, correction, deframer, pixel FIFO, AHB slave and link_ctrl
-       (205,452 um2)
-   * - history SRAM, x 2,166.14, y 170.76
+       (194,236 um2)
+   * - history SRAM, x 2,157.40, y 177.66
      - 512x32 SRAM (port 0 only), east of the deskew row and flush with the east core edge
    * - far corner, beyond 2.95 mm of clock path from the mux region
      - hclk, pclk and clk_ref logic only, in an exclusive fence
@@ -727,7 +728,7 @@ fixed 420 um lane band left that band nearly empty while the channels overflowed
 Lane n, deskew SRAM n and buffer SRAM n share a column, so the 32-bit flows stay local and only the
 decoder gathers the whole word. SRAM rows are set so that each macro's top edge lies 0.8 um above a
 multiple of 6.9 um, which the router handles cleanly. At the column pitch the history SRAM would
-overhang the core by 3 um, so it sits flush with the east core edge and leaves a 57 um channel to
+overhang the core by 12 um, so it sits flush with the east core edge and leaves a 48 um channel to
 deskew SRAM 3. The macros carry 10 um halos, and the channels between neighbours get soft placement
 blockages.
 
@@ -826,8 +827,8 @@ ends of each met5 strap, where the chip's ring joins them.
 
 The static drop limit is 3% of 1.8 V, 54 mV, on each of VDD and VSS at the typical corner, with
 each SRAM counted at 3 mW. The block draws about 80 mW (27 mW in the SRAMs and 53 mW of logic), or
-44 mA, which is 15.7 mW/mm2 on average. A met5 strap of 3.2 um across 2,859 um has
-R = 0.0285 x 2,859 / 3.2 = 25 ohm. Fed at both ends and loaded evenly it drops I R / 8 at its middle.
+44 mA, which is 15.7 mW/mm2 on average. A met5 strap of 3.2 um across 2,851 um has
+R = 0.0285 x 2,851 / 3.2 = 25 ohm. Fed at both ends and loaded evenly it drops I R / 8 at its middle.
 A strap serving an even 180 um band carries 4.5 mA and drops 14 mV. The decoder channel holds 38%
 of the cells in a fifth of the core height, and because its logic switches every cycle it is taken
 at up to three times the mean density. A strap through it then drops 43 mV, and about 22 mV with

@@ -10,7 +10,7 @@ sky130hd block (top `milbank_rx`) closed in two link-rate modes (full, 78.75 MHz
 
 ![routed layout](runs/layout.png)
 
-The routed layout (2,859 x 1,787 um): deskew SRAMs in the lower row above the lane band, the
+The routed layout (2,851 x 1,782 um): deskew SRAMs in the lower row above the lane band, the
 block buffer SRAMs in the upper row, the history SRAM at the east end of the lower row, the
 decoder between the rows and in the north band, and the PHY with the clock mux at the
 south-west corner.
