@@ -277,6 +277,17 @@ $(BUILD)/eq/pass: $(STAMPS)/equivalence
 	$(run_equivalence)
 	@touch $@
 
+# unit benches, each built and run by its own run.sh, which ends non-zero on any failed check
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*/run.sh))
+.PHONY: unit
+unit:
+	@mkdir -p build/unit
+	@for bench in $(UNIT_BENCHES); do \
+	  name=$$(basename $$(dirname $$bench)); \
+	  if sh $$bench > build/unit/$$name.log 2>&1; then echo "unit $$name: pass"; \
+	  else echo "unit $$name: FAIL"; tail -20 build/unit/$$name.log; exit 1; fi; \
+	done
+
 # continuous integration: function checks, flow through placement, equivalence, early
 # sign-off and floorplan targets, with a closing count of passed and failed steps
 ci:

@@ -185,3 +185,49 @@ specification were corrected as listed. The bench runs are those of the top-leve
      - +test=switch (frequency word kept, history rows after 16 switches), +test=fallback (history
        rows after retrains and a fallback), +test=history (rst_ref_n aimed at every cycle around a
        record's write, every frame counted in CRC_FAILS keeps its record)
+
+Mutant survivors
+----------------
+
+Sign-off counts only the top-level runs. The mutants that those runs left are listed below with the
+test that catches each one now. Where no top-level run can catch a mutant, the last column gives the
+reason. Such a mutant is caught only by a unit bench under tests/unit, which is run by its own
+run.sh, and sign-off still counts it as a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Mutant
+     - Caught by
+     - Note
+   * - the synchronizer stage of bit 12 of the fallback count in ``ahb_regs`` without its reset
+     - +test=capture (the power-up reset is applied with every clock stopped, and RETRAINS is read
+       at the first scan_clk edge), tests/unit/ahb_regs (RETRAINS read in the first cycle after
+       ahb_hresetn with 4,096 fallbacks counted)
+     - A clock edge during the reset would flush such a register. The capture run keeps every clock
+       stopped until the resets end, so a register that the reset misses keeps its power-up value
+       (all ones in the mutant runs).
+   * - ``write_next`` in the deframer without its reset
+     - +test=capture (HISTORY_PTR reads 0 after the same power-up), tests/unit/deframer (a reset
+       pulse between a record's read and its write drops the write)
+     - In functional mode rst_link_n stops clk_link and the datapath stays in reset for many
+       cycles after it, so only the capture run, whose datapath reset is rst_link_n itself, shows it.
+   * - bit 12 of the Gray fallback count (an earlier draw)
+     - tests/unit/link_ctrl (counts started at 65,535 retrains and 4,095 fallbacks),
+       tests/unit/ahb_regs (every Gray bit of both counts, and counts across bits 12 and 15)
+     - It needs 4,096 fallbacks, which take far longer than a bench run.
+   * - the hold counter of the FIFO overflow toggle counting down from zero
+     - tests/unit/event_toggle (the first event of a burst sets its bit within three hclk cycles)
+     - The toggle moves up to three clk_link cycles late, which stays within the bound of three
+       clk_link and four hclk cycles in the specification (Clocks and modes), and the pins do not
+       show when a beat was dropped.
+   * - the deskew age of a lane counting on from 255
+     - tests/unit/deskew (a lane that relocks between markers)
+     - A lane's lock rises together with its marker, and the flywheel marks every 241st word while
+       it stays locked, so the age of a locked lane never reaches 255.
+   * - ``response == ERROR_SECOND`` held true in the link request of ``ahb_regs``
+     - none, equivalent
+     - The change matters only for a transfer taken in the first error cycle or while a link read
+       waits. Both are this slave's own data phase with ahb_hreadyout low, and AHB-Lite then drives
+       ahb_hready low, so no transfer can be taken.

@@ -40,6 +40,7 @@ early_checks() {
 }
 
 step function function_checks
+step unit make unit
 step place make place
 step equivalence make equivalence
 step early early_checks

@@ -298,6 +298,7 @@ module milbank_rx_tb;
   bit ls_run = 1;
   bit others_run = 1;
   real scan_period = 0.0;
+  bit scan_run = 0;
   real start_phase[5];
 
   initial begin
@@ -362,7 +363,7 @@ module milbank_rx_tb;
 
   initial begin
     real edge_time;
-    wait (setup_done);
+    wait (setup_done && scan_run);
     if (scan_period > 0.0) begin
       edge_time = $realtime;
       forever begin
@@ -514,6 +515,7 @@ module milbank_rx_tb;
   int unsigned block_frame = 0;
   int block_index;
   real block_time = 0.0;
+  real frame_time = 0.0;
 
   function automatic logic [39:0] next_key(logic [39:0] key);
     int unsigned frame;
@@ -579,16 +581,26 @@ module milbank_rx_tb;
       beat_leads.push_back((int'(tx_word % 241) + 238 - (15 * (word / 14) + word % 14)) % 241);
 
     // first beats of consecutive blocks
+    // pclk samples each beat up to one period late, so the figure is taken over the 15 steps of a
+    // frame, and a single step may exceed 15 cycles by that much
     now = $realtime;
     if (word % 14 == 0) begin
-      if (measure && frame == block_frame && word / 14 == block_index + 1) begin
-        int cycles;
-        cycles = $rtoi((now - block_time) / hs_period + 0.5);
-        if (cycles > block_cycles) block_cycles = cycles;
+      if (word == 0) frame_time = now;
+      else if (frame == block_frame && word / 14 == block_index + 1) begin
+        if (measure && now - block_time > 15.0 * hs_period + pclk_period + 0.5)
+          fail(`__LINE__, $sformatf("block %0d of frame %0d began %0.1f ns after the one before", word / 14, frame,
+                                    now - block_time));
+        if (measure && word / 14 == 15) begin
+          int cycles;
+          cycles = $rtoi((now - frame_time) / (15.0 * hs_period) + 0.5);
+          if (cycles > block_cycles) block_cycles = cycles;
+        end
+      end else block_index = -10;
+      if (word == 0 || block_index >= 0) begin
+        block_frame = frame;
+        block_index = word / 14;
+        block_time = now;
       end
-      block_frame = frame;
-      block_index = word / 14;
-      block_time = now;
     end else if (word / 14 != block_index) block_index = -10;
   endtask
 
@@ -1770,14 +1782,22 @@ module milbank_rx_tb;
 
   task automatic run_capture();
     logic [31:0] status;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
     bit failed;
 
-    // resets reach the registers straight from their ports, so they are released between scan_clk edges
-    repeat (4) @(negedge scan_clk);
+    // scan_clk starts only after the resets end, so registers keep their power-up values unless
+    // the reset itself clears them, and the first scan_clk edge serves a RETRAINS read
+    #(100.0);
     rst_ref_n = 1;
     ahb_hresetn = 1;
     pix_rst_n = 1;
     rst_link_n = 1;
+    #(10.0);
+    scan_run = 1;
+    bus(0, RETRAINS, 0, 3'b010, 1, data, error, aborted);
+    if (error || data !== 0) fail(`__LINE__, $sformatf("RETRAINS %h error %b at the first scan_clk edge", data, error));
     fork
       begin
         failed = 0;
@@ -1839,7 +1859,7 @@ module milbank_rx_tb;
     ls_period = 19.753;
     ref_period = 40.0;
     hclk_period = 20.0;
-    pclk_period = (test == "workload" || test == "errors") ? hs_period * 15.0 / 14.0 : 13.333;
+    pclk_period = 13.333;
     start_phase[0] = $urandom_range(1000, 0) * hs_period / 1000.0;
     start_phase[1] = $urandom_range(1000, 0) * ls_period / 1000.0;
     start_phase[2] = $urandom_range(1000, 0) * ref_period / 1000.0;

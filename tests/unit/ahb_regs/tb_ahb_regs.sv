@@ -210,10 +210,56 @@ module tb_ahb_regs;
     end
   endtask
 
+  localparam logic [15:0] COUNT_STEPS [8] = '{16'h0FFE, 16'h0FFF, 16'h1000, 16'h1001, 16'h7FFF, 16'h8000, 16'hFFFF,
+                                               16'h0000};
+
+  function automatic logic [15:0] gray(input logic [15:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [15:0] binary(input logic [15:0] code);
+    logic [15:0] value;
+    value[15] = code[15];
+    for (int i = 14; i >= 0; i--) begin
+      value[i] = value[i+1] ^ code[i];
+    end
+    return value;
+  endfunction
+
+  // a RETRAINS field reads its reset value or the count, never a mix of the two
+  task automatic read_counts(input string label, input logic [15:0] retrains, input logic [15:0] fallbacks,
+                             input bit reset_allowed);
+    logic [31:0] value;
+    logic resp;
+    int waits;
+    transfer(1'b0, ADDR_RETRAINS, 3'b010, '0, value, resp, waits);
+    if (resp || waits != 0) begin
+      fail($sformatf("%s: RETRAINS resp %b after %0d waits", label, resp, waits));
+    end
+    if (!(value[15:0] === retrains || (reset_allowed && value[15:0] === 16'd0))
+        || !(value[31:16] === fallbacks || (reset_allowed && value[31:16] === 16'd0))) begin
+      fail($sformatf("%s: RETRAINS %h, counts %h %h", label, value, fallbacks, retrains));
+    end
+  endtask
+
   // outputs never unknown after reset
   always @(posedge hclk) begin
     if (ahb_hresetn === 1'b1 && $isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata, irq})) begin
       fail("unknown bus output");
+    end
+  end
+
+  // time limit, and no end before the verdict
+  bit finished = 1'b0;
+
+  initial begin
+    #100us;
+    $fatal(1, "FAIL tb_ahb_regs: no end after 100 us");
+  end
+
+  final begin
+    if (!finished) begin
+      $fatal(1, "FAIL tb_ahb_regs: run ended before the verdict");
     end
   end
 
@@ -390,10 +436,38 @@ module tb_ahb_regs;
     wait_link_ready();
     check_link_counters("end");
 
+    // every bit of both Gray counts, then counts across bit 12 and the top bit
+    for (int i = 0; i < 16; i++) begin
+      retrain_count_gray = 16'(1) << (15 - i);
+      fallback_count_gray = 16'(1) << i;
+      repeat (4) @(posedge hclk);
+      read_counts($sformatf("gray bit %0d", i), binary(retrain_count_gray),
+                  binary(fallback_count_gray), 1'b0);
+    end
+    foreach (COUNT_STEPS[i]) begin
+      retrain_count_gray = gray(~COUNT_STEPS[i]);
+      fallback_count_gray = gray(COUNT_STEPS[i]);
+      repeat (4) @(posedge hclk);
+      read_counts($sformatf("count %h", COUNT_STEPS[i]), ~COUNT_STEPS[i], COUNT_STEPS[i], 1'b0);
+    end
+
+    // host reset alone with 4,096 fallbacks counted, RETRAINS read in its first cycle
+    retrain_count_gray = gray(16'h1ABC);
+    fallback_count_gray = gray(16'h1000);
+    repeat (4) @(posedge hclk);
+    @(negedge hclk);
+    ahb_hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #1 ahb_hresetn = 1'b1;
+    read_counts("first cycle after host reset", 16'h1ABC, 16'h1000, 1'b1);
+    repeat (4) @(posedge hclk);
+    read_counts("after host reset", 16'h1ABC, 16'h1000, 1'b0);
+
+    finished = 1'b1;
     if (errors == 0) begin
       $display("PASS tb_ahb_regs");
     end else begin
-      $display("FAIL tb_ahb_regs");
+      $fatal(1, "FAIL tb_ahb_regs");
     end
     $finish;
   end

@@ -117,6 +117,15 @@ module tb_deframer;
     end
   end
 
+  function automatic void require_file(input string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0) begin
+      $fatal(1, "FAIL tb_deframer: cannot read %s", name);
+    end
+    $fclose(handle);
+  endfunction
+
   task automatic restart_model();
     model_count = 0;
     model_fill = 0;
@@ -269,12 +278,28 @@ module tb_deframer;
     end
   endtask
 
+  // time limit, and no end before the verdict
+  bit finished = 1'b0;
+
+  initial begin
+    #12ms;
+    $fatal(1, "FAIL tb_deframer: no end after 12 ms");
+  end
+
+  final begin
+    if (!finished) begin
+      $fatal(1, "FAIL tb_deframer: run ended before the verdict");
+    end
+  end
+
   initial begin
     string path;
     int saved_pointer;
     if (!$value$plusargs("data=%s", path)) begin
       path = ".";
     end
+    require_file({path, "/frames.hex"});
+    require_file({path, "/stats.hex"});
     $readmemh({path, "/frames.hex"}, frame_data);
     $readmemh({path, "/stats.hex"}, frame_stats);
     restart_model();
@@ -351,14 +376,46 @@ module tb_deframer;
     send_frame(7, 1'b0, 7, 1'b0);
     settle_and_check("after a reset in mid-frame");
 
+    // a reset pulse inside the cycle between a record's read and its write drops the write
+    saved_pointer = model_pointer;
+    fork
+      send_frame(8, 1'b0, 8, 1'b0, 1'b1);
+      begin
+        while (!(dut.crc_valid && dut.crc_last)) begin
+          @(negedge clk);
+        end
+        @(negedge clk);
+        if (!record_busy) begin
+          fail("record write not pending in the cycle after the crc word");
+        end
+        #1 rst_n = 1'b0;
+        #1;
+        if (record_busy !== 1'b0) begin
+          fail("record write still pending in reset");
+        end
+        #1 rst_n = 1'b1;
+      end
+    join
+    model_pointer = saved_pointer;
+    records_known[model_pointer] = 1'b0;
+    restart_model();
+    repeat (4) @(negedge clk);
+    if (int'(history_pointer) != model_pointer) begin
+      fail($sformatf("pointer %0d after a reset in the record write, %0d expected", history_pointer, model_pointer));
+    end
+    send_frame(9, 1'b0, 9, 1'b0);
+    settle_and_check("after a reset in the record write");
+    check_history(model_pointer + 511, 1);
+
     if (crc_checked < 1000) begin
       fail($sformatf("only %0d crc words checked", crc_checked));
     end
     $display("deframer: %0d frames checked against zlib, %0d errors", crc_checked, errors);
+    finished = 1'b1;
     if (errors == 0) begin
       $display("PASS tb_deframer");
     end else begin
-      $display("FAIL tb_deframer");
+      $fatal(1, "FAIL tb_deframer");
     end
     $finish;
   end

@@ -160,6 +160,20 @@ module tb_deskew;
     end
   endtask
 
+  // time limit, and no end before the verdict
+  bit finished = 1'b0;
+
+  initial begin
+    #1us;
+    $fatal(1, "FAIL deskew: no end after 1 us");
+  end
+
+  final begin
+    if (!finished) begin
+      $fatal(1, "FAIL deskew: run ended before the verdict");
+    end
+  end
+
   initial begin
     int lost;
 
@@ -198,7 +212,34 @@ module tb_deskew;
       $display("relock after loss: %0d frames out", frames_out - lost);
     end
 
+    // lane 1 relocks 20 words before the other markers and 80 before its own, so its age
+    // shows no marker yet and the read waits for lane 1's marker
+    run_case("before a relock between markers", 0, 60, 0, 0, 1, 1, 1, 1, 2);
+    drop[1] = 1'b1;
+    repeat (300) @(posedge clk);
+    while (now % 241 != 221) begin
+      @(negedge clk);
+    end
+    drop[1] = 1'b0;
+    lost = frames_out;
+    while (now % 241 != 30) begin
+      @(posedge clk);
+      if (frame_lock) begin
+        $display("FAIL: frame lock at %0d, before the marker of the relocked lane", now);
+        errors++;
+        break;
+      end
+    end
+    repeat (241 * 5) @(posedge clk);
+    if (frames_out - lost < 3) begin
+      $display("FAIL: %0d frames after a relock between markers", frames_out - lost);
+      errors++;
+    end else begin
+      $display("relock between markers: %0d frames out", frames_out - lost);
+    end
+
     $display("%0d words and %0d frames checked", words_out, frames_out);
+    finished = 1'b1;
     if (errors == 0) begin
       $display("PASS deskew");
     end else begin

@@ -2,6 +2,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+. "$root/tests/unit/common/run_bench.sh"
 for hold in 4 2; do
   build=$root/build/evt/event_toggle_$hold
   mkdir -p "$build"
@@ -15,6 +16,7 @@ done
 for case in "4 12.698" "4 19.753" "4 40.0" "2 40.0"; do
   set -- $case
   for seed in 1 2 3; do
-    "$root/build/evt/event_toggle_$1/obj/tb_event_toggle" +source_ns=$2 +verilator+seed+$seed
+    run_bench "$root/build/evt/run.log" "$root/build/evt/event_toggle_$1/obj/tb_event_toggle" +source_ns=$2 \
+      +verilator+seed+$seed
   done
 done

@@ -306,6 +306,20 @@ module tb_event_toggle #(
     ahb_hresetn = 1'b1;
   endtask
 
+  // time limit, and no end before the verdict
+  bit finished = 1'b0;
+
+  initial begin
+    #8ms;
+    $fatal(1, "FAIL tb_event_toggle: no end after 8 ms");
+  end
+
+  final begin
+    if (!finished) begin
+      $fatal(1, "FAIL tb_event_toggle: run ended before the verdict");
+    end
+  end
+
   initial begin
     #1;
     source_rst_n = 1'b0;
@@ -364,6 +378,9 @@ module tb_event_toggle #(
     if (seen != moves) begin
       fail($sformatf("%0d moves, %0d seen by the host", moves, seen));
     end
+    if (seen == 0 || bursts == 0) begin
+      fail("no event reached the host");
+    end
     $display("event_toggle hold %0d at %0.3f ns: %0d pulses, %0d moves, %0d seen, %0d timed bursts", HOLD_CYCLES,
              source_period, pulses, moves, seen, bursts);
     $display("latency to the bits: single event %0.1f ns, first of a burst %0.1f ns, move %0.1f ns, any event %0.1f ns",
@@ -376,10 +393,11 @@ module tb_event_toggle #(
     if (event_latency > 3.0 * HCLK_PERIOD + real'(HOLD_CYCLES - 1) * source_period + 0.01) begin
       fail("an event later than its bound");
     end
+    finished = 1'b1;
     if (errors == 0) begin
       $display("PASS tb_event_toggle");
     end else begin
-      $display("FAIL tb_event_toggle");
+      $fatal(1, "FAIL tb_event_toggle");
     end
     $finish;
   end

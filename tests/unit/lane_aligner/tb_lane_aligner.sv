@@ -132,6 +132,20 @@ module tb_lane_aligner;
 
   int offsets [6] = '{0, 1, 7, 16, 31, 19};
 
+  // time limit, and no end before the verdict
+  bit finished = 1'b0;
+
+  initial begin
+    #600ns;
+    $fatal(1, "FAIL lane_aligner: no end after 600 ns");
+  end
+
+  final begin
+    if (!finished) begin
+      $fatal(1, "FAIL lane_aligner: run ended before the verdict");
+    end
+  end
+
   initial begin
     int checked_start;
     int lost_at;
@@ -194,6 +208,7 @@ module tb_lane_aligner;
       errors++;
     end
     $display("markers %0d, data words checked %0d", markers_seen, data_checked);
+    finished = 1'b1;
     if (errors == 0) begin
       $display("PASS lane_aligner");
     end else begin

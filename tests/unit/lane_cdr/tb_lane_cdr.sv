@@ -175,6 +175,20 @@ module tb_lane_cdr;
     end
   endtask
 
+  // time limit, and no end before the verdict
+  bit finished = 1'b0;
+
+  initial begin
+    #750us;
+    $fatal(1, "FAIL lane_cdr: no end after 750 us");
+  end
+
+  final begin
+    if (!finished) begin
+      $fatal(1, "FAIL lane_cdr: run ended before the verdict");
+    end
+  end
+
   initial begin
     logic [6:0] codes_held [4];
     logic [15:0] freq_held;
@@ -265,6 +279,7 @@ module tb_lane_cdr;
       errors++;
     end
 
+    finished = 1'b1;
     if (errors == 0) begin
       $display("PASS lane_cdr");
     end else begin

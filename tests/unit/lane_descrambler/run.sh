@@ -2,10 +2,11 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+. "$root/tests/unit/common/run_bench.sh"
 build=$root/build/front/lane_descrambler
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lane_descrambler \
   --Mdir "$build/obj" -o tb_lane_descrambler \
   "$root/rtl/lane_descrambler.sv" \
   "$here/tb_lane_descrambler.sv" > "$build/build.log" 2>&1
-"$build/obj/tb_lane_descrambler"
+run_bench "$build/run.log" "$build/obj/tb_lane_descrambler"

@@ -69,6 +69,20 @@ module tb_lane_descrambler;
     end
   end
 
+  // time limit, and no end before the verdict
+  bit finished = 1'b0;
+
+  initial begin
+    #60ns;
+    $fatal(1, "FAIL lane_descrambler: no end after 60 ns");
+  end
+
+  final begin
+    if (!finished) begin
+      $fatal(1, "FAIL lane_descrambler: run ended before the verdict");
+    end
+  end
+
   initial begin
     build_keystream();
     repeat (3) @(posedge clk);
@@ -110,6 +124,7 @@ module tb_lane_descrambler;
       $display("FAIL: %0d words checked", checked);
       errors++;
     end
+    finished = 1'b1;
     if (errors == 0) begin
       $display("PASS lane_descrambler: %0d words of 4 lanes", checked);
     end else begin

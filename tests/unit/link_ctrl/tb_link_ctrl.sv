@@ -245,6 +245,20 @@ module tb_link_ctrl;
     end
   end
 
+  // time limit, and no end before the verdict
+  bit finished = 1'b0;
+
+  initial begin
+    #1.3ms;
+    $fatal(1, "FAIL tb_link_ctrl: no end after 1.3 ms");
+  end
+
+  final begin
+    if (!finished) begin
+      $fatal(1, "FAIL tb_link_ctrl: run ended before the verdict");
+    end
+  end
+
   // resets fall after time zero, so that four-state simulation sees their edge
   initial begin
     #1;
@@ -365,10 +379,30 @@ module tb_link_ctrl;
       fail("return request after a host reset");
     end
 
+    // counts started at 65,535 retrains and 4,095 fallbacks: a time-out fallback wraps one and
+    // carries the other into bit 12
+    @(negedge clk_ref);
+    force dut.retrain_count = 16'hFFFF;
+    force dut.retrain_count_gray = 16'h8000;
+    force dut.fallback_count = 16'h0FFF;
+    force dut.fallback_count_gray = 16'h0800;
+    @(negedge clk_ref);
+    release dut.retrain_count;
+    release dut.retrain_count_gray;
+    release dut.fallback_count;
+    release dut.fallback_count_gray;
+    good_full = 1'b0;
+    expect_lock("fallback at the top bits", 1'b0, 2000);
+    if (retrain_count_gray !== 16'h0000 || fallback_count_gray !== 16'h1800) begin
+      fail($sformatf("gray counts %h %h after the fallback from 65,535 and 4,095, 0000 1800 expected",
+                     retrain_count_gray, fallback_count_gray));
+    end
+
+    finished = 1'b1;
     if (errors == 0) begin
       $display("PASS tb_link_ctrl");
     end else begin
-      $display("FAIL tb_link_ctrl");
+      $fatal(1, "FAIL tb_link_ctrl");
     end
     $finish;
   end

@@ -2,6 +2,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+. "$root/tests/unit/common/run_bench.sh"
 for depth in 12 8 9 16; do
   build=$root/build/ctrl/pixel_fifo_$depth
   mkdir -p "$build"
@@ -9,5 +10,5 @@ for depth in 12 8 9 16; do
     -GDEPTH=$depth --Mdir "$build/obj" -o tb_pixel_fifo \
     "$root/tests/unit/common/cell_models.sv" "$root/rtl/sync_bit.sv" "$root/rtl/reset_sync.sv" \
     "$root/rtl/clock_gate.sv" "$root/rtl/event_toggle.sv" "$root/rtl/pixel_fifo.sv" "$here/tb_pixel_fifo.sv" > "$build/build.log" 2>&1
-  "$build/obj/tb_pixel_fifo" +verilator+seed+$depth
+  run_bench "$build/run.log" "$build/obj/tb_pixel_fifo" +verilator+seed+$depth
 done

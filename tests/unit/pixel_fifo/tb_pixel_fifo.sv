@@ -165,6 +165,20 @@ module tb_pixel_fifo #(
     repeat (cycles) @(posedge wr_clk);
   endtask
 
+  // time limit, and no end before the verdict
+  bit finished = 1'b0;
+
+  initial begin
+    #3.5ms;
+    $fatal(1, "FAIL tb_pixel_fifo: no end after 3.5 ms");
+  end
+
+  final begin
+    if (!finished) begin
+      $fatal(1, "FAIL tb_pixel_fifo: run ended before the verdict");
+    end
+  end
+
   // resets fall after time zero, so that four-state simulation sees their edge
   initial begin
     #1;
@@ -225,10 +239,11 @@ module tb_pixel_fifo #(
     if (delivered < 40000) begin
       fail("too little traffic");
     end
+    finished = 1'b1;
     if (errors == 0) begin
       $display("PASS tb_pixel_fifo");
     end else begin
-      $display("FAIL tb_pixel_fifo");
+      $fatal(1, "FAIL tb_pixel_fifo: %0d errors", errors);
     end
     $finish;
   end

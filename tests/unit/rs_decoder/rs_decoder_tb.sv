@@ -369,11 +369,19 @@ module rs_decoder_tb;
     logic [127:0] info;
     int line;
     int block;
+    int handle;
     for (int i = 0; i < VECTOR_LINES; i++) begin
       vectors[i] = '0;
     end
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $fatal(1, "FAIL rs_decoder_tb: cannot read %s", path);
+    end
+    $fclose(handle);
     $readmemh(path, vectors);
-    line = 0;
+
+    // the first line holds the block count
+    line = 1;
     block = 0;
     while (vectors[line + 30][32]) begin
       for (int w = 0; w < 15; w++) begin
@@ -399,12 +407,29 @@ module rs_decoder_tb;
       send_idle(1);
       frame_number++;
     end
-    $display("reference vectors: %0d blocks", line / 31);
+    $display("reference vectors: %0d blocks", (line - 1) / 31);
+    if (line == 1 || (line - 1) / 31 != int'(vectors[0])) begin
+      report_error($sformatf("%0d blocks read from %s, %0d listed", (line - 1) / 31, path, vectors[0]));
+    end
   endtask
 
   int kinds [16];
   int seed;
   string vector_path;
+
+  // time limit, and no end before the verdict
+  bit finished = 1'b0;
+
+  initial begin
+    #300us;
+    $fatal(1, "FAIL rs_decoder_tb: no end after 300 us");
+  end
+
+  final begin
+    if (!finished) begin
+      $fatal(1, "FAIL rs_decoder_tb: run ended before the verdict");
+    end
+  end
 
   initial begin
     seed = 1;
@@ -504,11 +529,11 @@ module rs_decoder_tb;
     if (latency_max > LATENCY_LIMIT || interval_max != 15 || blocks_checked < 300) begin
       report_error("latency, block rate or block count out of range");
     end
+    finished = 1'b1;
     if (failures == 0) begin
       $display("PASS");
     end else begin
-      $display("FAIL: %0d errors", failures);
-      $error("rs_decoder bench failed");
+      $fatal(1, "FAIL rs_decoder_tb: %0d errors", failures);
     end
     $finish;
   end

@@ -1,6 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+. "$root/tests/unit/common/run_bench.sh"
 here=$root/tests/unit/rs_decoder
 build=$root/build/rs/unit
 mkdir -p "$build"
@@ -20,4 +21,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$here/sdlclkp_model.v" \
   "$here/rs_decoder_tb.sv"
 
-"$build/rs_decoder_tb" +vectors="$root/tests/cases/rs_vectors.hex" "$@"
+run_bench "$build/run.log" "$build/rs_decoder_tb" +vectors="$root/tests/cases/rs_vectors.hex" "$@"

@@ -2,6 +2,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+. "$root/tests/unit/common/run_bench.sh"
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 build=$root/build/front/rx_clock_mux
 mkdir -p "$build"
@@ -11,5 +12,5 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -D
   "$root/rtl/sync_bit.sv" "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" \
   "$here/tb_rx_clock_mux.sv" > "$build/build.log" 2>&1
 for seed in 1 2 3 4 5 6 7 8; do
-  "$build/obj/tb_rx_clock_mux" +verilator+seed+$seed
+  run_bench "$build/run.log" "$build/obj/tb_rx_clock_mux" +verilator+seed+$seed
 done

@@ -128,6 +128,20 @@ module tb_rx_clock_mux;
     end
   endtask
 
+  // time limit, and no end before the verdict
+  bit finished = 1'b0;
+
+  initial begin
+    #50us;
+    $fatal(1, "FAIL rx_clock_mux: no end after 50 us");
+  end
+
+  final begin
+    if (!finished) begin
+      $fatal(1, "FAIL rx_clock_mux: run ended before the verdict");
+    end
+  end
+
   initial begin
     int switches;
     #($urandom_range(1, 50) * 1ns);
@@ -197,6 +211,11 @@ module tb_rx_clock_mux;
 
     $display("%0d switches, %0d phases measured, shortest high %.3f ns, shortest low %.3f ns",
              switches, phases, shortest_high, shortest_low);
+    if (phases == 0) begin
+      $display("FAIL: no clk_link phase measured");
+      errors++;
+    end
+    finished = 1'b1;
     if (errors == 0) begin
       $display("PASS rx_clock_mux");
     end else begin
