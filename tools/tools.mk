@@ -31,18 +31,20 @@ convert $(BUILD)/reports/layout_large.png -resize 900x -colors 32 PNG8:$(1)
 rm $(BUILD)/reports/layout_large.png
 endef
 
-# equivalence of the placed netlist with the source: gatesyn writes the reference, eqcheck
-# proves it, in the real folder with its inputs one folder below, and with scan held off
+# equivalence of a stage's netlist (placed or final) with the source: gatesyn writes the
+# reference, eqcheck proves it, in the real folder with its inputs one folder below, and with
+# scan held off. Every compare point must be proved: eqcheck ends with 0 only then, and its
+# report must show as many points compared as there are, with no difference.
 EQ_CLOCKS := clk_hs, clk_ls, clk_ref, hclk, pclk, scan_clk
 define run_equivalence
-rm -rf $(BUILD)/eq && mkdir -p $(BUILD)/eq/in
-cp $(LIB_SLOW) $(MACRO_LIBS) $(BUILD)/eq/in/
-cp -r $(BUILD)/synth/stages $(BUILD)/eq/in/stages
+rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+cp $(LIB_SLOW) $(MACRO_LIBS) $(EQ_DIR)/in/
+cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 gatesyn ref --top $(DESIGN) --lib $(LIB_SLOW) $(MACRO_LIBS:%=--lib %) --remove-port scan_out \
-  --findings $(BUILD)/eq/in/ref.found -o $(BUILD)/eq/in/ref.v $(RTL_FILES) > $(BUILD)/eq/ref.log 2>&1 \
-  || { tail -30 $(BUILD)/eq/ref.log; exit 1; }
-EQ_DIR=$(BUILD)/eq laypnr -exit tools/eq_netlist.tcl > $(BUILD)/eq/netlist.log 2>&1 \
-  || { tail -30 $(BUILD)/eq/netlist.log; exit 1; }
+  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+  || { tail -30 $(EQ_DIR)/ref.log; exit 1; }
+EQ_DB=$(BUILD)/$(1).odb EQ_DIR=$(EQ_DIR) laypnr -exit tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
+  || { tail -30 $(EQ_DIR)/netlist.log; exit 1; }
 printf '%s\n' \
   "input_paths:" \
   "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -61,9 +63,13 @@ printf '%s\n' \
   "budget_wall_s: 3600" \
   "threads: $(THREADS)" \
   "report_json: report.json" \
-  > $(BUILD)/eq/job.yaml
-cd $$(realpath $(BUILD)/eq) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
-tail -3 $(BUILD)/eq/eqcheck.log
+  > $(EQ_DIR)/job.yaml
+cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+python3 -c "import json, sys; r = json.load(open(sys.argv[1])); c = r['comparison']; \
+  ok = r['verdict'] == 'EQUIVALENT' and c['compare_points_compared'] == c['compare_points_comparable'] > 0 \
+  and c['differences_found'] == 0; print('equivalence: %s, %d of %d compare points proved' % \
+  (r['verdict'], c['compare_points_compared'], c['compare_points_comparable'])); sys.exit(0 if ok else 1)" \
+  $(EQ_DIR)/report.json
 endef
 
 # a layout report that may fail without ending the recipe: laypnr
