@@ -7,9 +7,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set station_cell sky130_fd_sc_hd__clkinv_16
 set gate_driver sky130_fd_sc_hd__clkinv_16
 set slower_heads {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
-set trunk_segment 1050.0
-set taps_per_band {lane 3 channel 3 north 2}
-set direct_heads 2
+set trunk_segment 1400.0
+set taps_per_band {lane 3 channel 4 north 2}
+set direct_heads 0
 set hub_count 2
 
 proc microns {value} {
@@ -217,9 +217,14 @@ dict for {gate_name loads} $gate_groups {
         set inst [odb::dbInst_create $block [$gate getMaster] ${gate_name}_copy$copy]
         incr copy
         incr gate_copies
+        # a copy's test enable joins its gate's leaf of the kept scan_en tree
         foreach iterm [$gate getITerms] {
-          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
-            [$inst findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          set input [$iterm getNet]
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && $input ne "NULL"} {
+            set kept [$input isDoNotTouch]
+            $input setDoNotTouch 0
+            [$inst findITerm [[$iterm getMTerm] getName]] connect $input
+            $input setDoNotTouch $kept
           }
         }
         set net [clock_net [$inst getName]_gclk]
@@ -373,7 +378,11 @@ proc station {name x y input output masters} {
       set net [clock_net ${name}_${index}_out]
     }
     [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $net
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
     set input $net
     lappend cells $inst
   }
@@ -550,6 +559,7 @@ proc move_fast_gates {} {
 # taps in one round, and every round rebuilds their chains and times them again.
 set slowest_chain 24
 set balance_tolerance 0.05
+set tap_slew_limit 0.45
 proc balance_taps {rounds} {
   estimate_parasitics -placement
   set arrivals [tap_arrivals]
@@ -578,6 +588,11 @@ proc balance_taps {rounds} {
     }
     estimate_parasitics -placement
     set arrivals [tap_arrivals]
+
+    # Slower heads load the hubs less, so the taps that are not slowed come earlier with
+    # every round, and the target follows the latest of them.
+    set target [tcl::mathfunc::max {*}[lmap tap $::taps {expr {[dict get $tap slowdown] == 0 ?
+      [lindex [dict get $arrivals [dict get $tap name]] 2] : 0.0}}]]
     foreach tap $::taps {
       set name [dict get $tap name]
       lassign [dict get $range $name] low high
@@ -590,7 +605,8 @@ proc balance_taps {rounds} {
     }
     set latest [tcl::mathfunc::max {*}[lmap {name row} $arrivals {lindex $row 2}]]
     set earliest [tcl::mathfunc::min {*}[lmap {name row} $arrivals {lindex $row 1}]]
-    puts [format "clock trunk: balance round %d, registers from %.3f to %.3f ns" $round $earliest $latest]
+    puts [format "clock trunk: balance round %d, registers from %.3f to %.3f ns, target %.3f ns" $round \
+      $earliest $latest $target]
   }
 
   # a chain that ends up past the latest by more than the tolerance goes one step back
@@ -617,7 +633,9 @@ proc balance_taps {rounds} {
   }
 
   # Where a tap's gated registers come last, a smaller tap driver holds back its free ones,
-  # as far as the tap's latest register stays where it was.
+  # as far as the tap's latest register stays where it was. Its edges must also keep inside
+  # tap_slew_limit by this estimate: a tap net whose clkinv_8 read 0.476 ns here read 0.503 ns
+  # at sign-off, over the 0.5 ns limit.
   set before $arrivals
   foreach master [lrange $::slower_heads 1 end] {
     foreach tap $::taps {
@@ -636,7 +654,12 @@ proc balance_taps {rounds} {
       lassign $trial driver previous
       lassign [dict get $before $name] all first last
       lassign [dict get $arrivals $name] trial_all trial_first trial_last
-      if {$trial_last > $last + $::balance_tolerance / 2.0 || $trial_first <= $first} {
+      set slew 0.0
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$driver getName]/Y]]] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      if {$trial_last > $last + $::balance_tolerance / 2.0 || $trial_first <= $first ||
+          $slew > $::tap_slew_limit} {
         $driver swapMaster [[ord::get_db] findMaster $previous]
         dict set ::tap_drivers $name $previous
       }

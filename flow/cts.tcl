@@ -9,7 +9,7 @@ set_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file join [file dirname [info script]] padding.tcl]
 
 set block [ord::get_db_block]
 
@@ -146,6 +146,44 @@ repair_timing -setup
 # their arrivals differ from clk_link's by up to 2 ns. The shift constraints replace the
 # full ones from here on.
 read_sdc -mode shift $::env(SDC_SHIFT)
+
+# The mux's own scan muxes take scan_clk near its port, so their ten flops would shift
+# 2 to 3 ns at ss before the mean of the registers behind the clk_link tree, and fail the
+# port skew. A chain of delay cells ahead of both muxes' scan inputs brings them to the
+# mean, coarse cells first. The steps are each cell's delay there at ss.
+proc local_scan_gap {} {
+  set gaps [dict create]
+  dict for {corner pins} [::clock_arrival::sinks scan_clk] {
+    set all [dict values $pins]
+    set local {}
+    dict for {pin time} $pins {
+      if {[string match u_clock_mux.* [get_full_name $pin]]} {
+        lappend local $time
+      }
+    }
+    dict set gaps $corner [format %.3f [expr {[tcl::mathop::+ {*}$all] / [llength $all] -
+      [tcl::mathop::+ {*}$local] / [llength $local]}]]
+  }
+  return $gaps
+}
+set local_scan_pins {u_clock_mux.u_scan_mux_hs.u_cell/A1 u_clock_mux.u_scan_mux_ls.u_cell/A1}
+set scan_delays 0
+puts "cts: local scan muxes behind the mean by [local_scan_gap] ns"
+foreach {cell step} {sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 sky130_fd_sc_hd__clkbuf_1 0.15} {
+  while {[dict get [local_scan_gap] ss] > $step / 2.0 && $scan_delays < 8} {
+    insert_buffer -load_pins $local_scan_pins -buffer_cell $cell -buffer_name scan_clk_delay_$scan_delays \
+      -net_name scan_clk_delayed_$scan_delays
+    incr scan_delays
+    estimate_parasitics -placement
+  }
+}
+set scan_delay_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] scan_clk_delay_*]
+set_dont_touch [get_cells $scan_delay_cells]
+foreach name $scan_delay_cells {
+  set_dont_touch [get_nets -of_objects [get_pins $name/X]]
+}
+puts "cts: $scan_delays delay cells ahead of the local scan muxes, behind by [local_scan_gap] ns"
+
 repair_timing -hold -hold_margin $hold_margin
 
 # legal again, far-corner cells inside their fence

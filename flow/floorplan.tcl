@@ -270,7 +270,8 @@ proc fed_domains {inst} {
 }
 proc far_cell {inst} {
   set domains [fed_domains $inst]
-  if {[llength $domains] == 0 || [string match u_clock_mux.* [$inst getName]]} {
+  if {[llength $domains] == 0 || [string match u_clock_mux.* [$inst getName]] ||
+      [[$inst getMaster] isSequential]} {
     return 0
   }
   foreach domain $domains {
@@ -282,7 +283,9 @@ proc far_cell {inst} {
 }
 
 # The far corner lies beyond the clk_link reach from the mux region, so a fence keeps the
-# hclk, pclk and clk_ref logic there and every other cell out of it.
+# hclk, pclk and clk_ref logic there and every other cell out of it. Their registers stay
+# free, because a layout that fenced them as well had 0.1 ns more clk_link insertion at ss
+# (3.657 against 3.558 ns).
 set reach 2950.0
 set far_line [expr {$mux_left + $core_lly + $reach}]
 set step 20.0
@@ -313,7 +316,7 @@ foreach inst [$block getInsts] {
     incr far_cells
   }
 }
-puts "floorplan: $far_cells hclk, pclk and clk_ref cells fenced into the far corner"
+puts "floorplan: $far_cells hclk, pclk and clk_ref logic cells fenced into the far corner"
 
 # rows cut around each sram with a halo, taps in what remains
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \

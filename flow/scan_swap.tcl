@@ -9,7 +9,9 @@ if {$scan_enable eq "NULL"} {
   error "scan_swap: port scan_en has no net"
 }
 
-# every flip-flop becomes its scan twin (dfrtp_1 to sdfrtp_1, edfxtp_1 to sedfxtp_1) under the same name
+# Every flip-flop becomes its scan twin (dfrtp_1 to sdfrtp_1, edfxtp_1 to sedfxtp_1) under the
+# same name and in the same placement group, so that the mux's synchronizers stay in the
+# clock mux region.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -30,8 +32,12 @@ foreach inst [$block getInsts] {
     }
   }
   [$twin findITerm SCE] connect $scan_enable
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   $twin rename $name
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
   incr swapped
 }
 puts "scan_swap: $swapped flip-flops swapped"
