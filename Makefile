@@ -105,11 +105,13 @@ $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch
 	@mkdir -p $(BUILD)/logs
 	$(call run_layout,scan_stitch)
 
-$(STAMPS)/place: $(BUILD)/scan_stitch.odb $(SDC_FILES) flow/checks.tcl flow/place.tcl tools/tools.mk FORCE
+$(STAMPS)/place: $(BUILD)/scan_stitch.odb $(SDC_FILES) flow/checks.tcl flow/fences.tcl flow/padding.tcl \
+  flow/scan_tree.tcl flow/place.tcl tools/tools.mk FORCE
 	$(call stamp)
 $(BUILD)/place.odb: $(STAMPS)/place
 	@mkdir -p $(BUILD)/logs
 	$(call run_layout,place)
+	@grep '^scan_tree:' $(BUILD)/logs/place.log
 
 # reports on the placed design
 $(STAMPS)/timing_%: $(BUILD)/place.odb $(SDC_FILES) flow/report_timing.tcl tools/tools.mk FORCE
@@ -162,7 +164,7 @@ export CTS_MAX_SKEW HOLD_MARGIN
 cts: $(BUILD)/cts.odb $(LAYOUT_CORNERS:%=$(BUILD)/reports/cts_timing_%.rpt) $(BUILD)/reports/cts_insertion.rpt
 
 $(STAMPS)/cts: $(BUILD)/place.odb $(SDC_FILES) flow/corners.tcl flow/checks.tcl flow/fences.tcl \
-  flow/domains.tcl flow/clock_trunk.tcl flow/cts.tcl tools/tools.mk FORCE
+  flow/padding.tcl flow/domains.tcl flow/clock_trunk.tcl flow/cts.tcl tools/tools.mk FORCE
 	$(call stamp,$(CORNERS) $(CTS_MAX_SKEW) $(HOLD_MARGIN))
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	@mkdir -p $(BUILD)/logs
@@ -175,14 +177,14 @@ finish: $(BUILD)/final.gds $(BUILD)/reports/final.png
 gds: finish
 
 $(STAMPS)/route: $(BUILD)/cts.odb $(SDC_FILES) flow/corners.tcl flow/checks.tcl flow/fences.tcl \
-  flow/route.tcl tools/tools.mk FORCE
+  flow/padding.tcl flow/route.tcl tools/tools.mk FORCE
 	$(call stamp,$(CORNERS) $(HOLD_MARGIN))
 $(BUILD)/route.odb: $(STAMPS)/route
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	CORNERS="$(CORNERS)" $(call run_layout,route)
 
 $(STAMPS)/eco: $(BUILD)/route.odb $(SDC_FILES) flow/corners.tcl flow/checks.tcl flow/fences.tcl \
-  flow/eco.tcl tools/tools.mk FORCE
+  flow/padding.tcl flow/eco.tcl tools/tools.mk FORCE
 	$(call stamp,$(CORNERS) $(HOLD_MARGIN))
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -269,12 +271,15 @@ $$(BUILD)/reports/$(1)_clock_duty.rpt: $$(STAMPS)/$(1)_clock_duty
 endef
 $(foreach stage,cts route eco final,$(eval $(call clock_duty,$(stage))))
 
-# equivalence of the last netlist of the flow with the source
-equivalence: $(BUILD)/eq/pass
-$(STAMPS)/equivalence: $(BUILD)/place.odb $(RTL_FILES) tools/eq_netlist.tcl tools/tools.mk FORCE
+# equivalence of a stage's netlist with the source, the placed one by default (make
+# equivalence EQ_STAGE=final for the routed one)
+EQ_STAGE ?= place
+EQ_DIR = $(BUILD)/eq_$(EQ_STAGE)
+equivalence: $(BUILD)/eq_$(EQ_STAGE)/pass
+$(STAMPS)/equivalence_%: $(BUILD)/%.odb $(RTL_FILES) tools/eq_netlist.tcl tools/tools.mk FORCE
 	$(call stamp)
-$(BUILD)/eq/pass: $(STAMPS)/equivalence
-	$(run_equivalence)
+$(BUILD)/eq_%/pass: $(STAMPS)/equivalence_%
+	$(call run_equivalence,$*)
 	@touch $@
 
 # unit benches, each built and run by its own run.sh, which ends non-zero on any failed check

@@ -10,7 +10,7 @@ set_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file join [file dirname [info script]] padding.tcl]
 set reports $::env(RESULTS)/reports
 set hold_margin $::env(HOLD_MARGIN)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -59,7 +59,60 @@ check_supplies
 extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
+
+# Limits on the extracted wires, with the test controls free so that their trees count as
+# sign-off counts them. What is left gets one more repair on these wires, and its nets are
+# routed again.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+proc limit_violations {} {
+  set file $::reports/eco_limits.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set channel [open $file]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+set violations [limit_violations]
+puts "eco: $violations slew, load and fanout violations on the extracted wires"
+if {$violations > 0} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_(en|mode)_(tree|chain|port_buffer)} [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^scan_(en|mode)(_|$)} [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  puts "eco: [join_far_corner] new cells joined the far-corner fence"
+  detailed_placement
+  global_route -end_incremental
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_placement
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    -verbose 1
+  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+  global_connect
+  check_placement -verbose
+  check_supplies
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+  set violations [limit_violations]
+  puts "eco: $violations slew, load and fanout violations after the last repair"
+}
 file delete $spef
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
 puts "eco: shift mode"
 report_worst_slack -max
 report_worst_slack -min

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] fences.tcl]
 read_db $::env(RESULTS)/scan_stitch.odb
 read_sdc $::env(SDC_MAIN)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -9,14 +10,43 @@ set_dont_use {
   sky130_fd_sc_hd__lpflow_*
 }
 
-# conb_1 beside o21ai_0 or and3_1 breaks npc.2, so it keeps one site free on each side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file join [file dirname [info script]] padding.tcl]
+set block [ord::get_db_block]
 
-# global placement from the stitched design, timed on the main mode
+# Global placement from the stitched design, timed on the main mode. Its own repair would
+# buffer scan_en and scan_mode for fanout alone, so their nets are kept whole until their
+# trees are built on the new places.
+set test_nets [list [[$block findBTerm scan_en] getNet] [[$block findBTerm scan_mode] getNet]]
+foreach net $test_nets {
+  $net setDoNotTouch 1
+}
 global_placement -timing_driven -density 0.55
+foreach net $test_nets {
+  $net setDoNotTouch 0
+}
 
-# buffers at the ports, then slew, load and fanout; scan_en and scan_mode are held by case
-# analysis in this mode but still need their trees
+# trees for scan_en and scan_mode on these places
+source [file join [file dirname [info script]] scan_tree.tcl]
+
+# Placement pulls the scan port buffers towards their chains, which left a scan_out buffer
+# driving 1.7 mm of wire to its pin, so they go back beside their pins and stay there.
+set core [$block getCoreArea]
+set scan_port_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_(in|out)_buffer_} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]] > 0} {
+      set pin [[lindex [$net getBTerms] 0] getBBox]
+    }
+  }
+  $inst setLocation [expr {max([$core xMin], min([$core xMax] - 5000, [$pin xMin]))}] [$core yMin]
+  lappend scan_port_buffers $inst
+}
+
+# buffers at the ports, then slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
@@ -50,44 +80,14 @@ foreach bterm [$block getBTerms] {
 }
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
-repair_design -case_ports -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 
-# new buffers that serve only far-corner cells join its fence, or legalizing would push them out
-for {set pass 0} {$pass < 4} {incr pass} {
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-      continue
-    }
-    set neighbours 0
-    set inside 1
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set cell [$other getInst]
-        if {$cell ne $inst} {
-          incr neighbours
-          if {[$cell getGroup] ne $far_group} {
-            set inside 0
-          }
-        }
-      }
-    }
-    if {$inside && $neighbours > 0} {
-      $far_group addInst $inst
-      incr joined
-    }
-  }
-  if {$joined == 0} {
-    break
-  }
-}
-
+puts "place: [join_far_corner] new cells joined the far-corner fence"
 detailed_placement
 improve_placement
+foreach inst $scan_port_buffers {
+  $inst setPlacementStatus LOCKED
+}
 check_placement -verbose
 check_macros
 
@@ -101,3 +101,4 @@ report_tns
 write_db $::env(RESULTS)/place.odb
 write_def $::env(RESULTS)/place.def
 write_verilog $::env(RESULTS)/place.v
+check_scan_trees

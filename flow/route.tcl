@@ -10,7 +10,7 @@ set_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file join [file dirname [info script]] padding.tcl]
 set reports $::env(RESULTS)/reports
 set hold_margin $::env(HOLD_MARGIN)
 

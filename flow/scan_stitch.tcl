@@ -223,5 +223,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Port buffers for the chains' inputs and outputs, kept as built. The inputs are constant
+# outside shift and the outputs follow a gate that scan_mode shuts, so placement's
+# buffer_ports leaves both out.
+set port_buffer sky130_fd_sc_hd__buf_2
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 5000, [$pin xMin])) / double($dbu)}]
+  set y [expr {max([$core yMin], min([$core yMax] - 5000, [$pin yMin])) / double($dbu)}]
+  set buffer [insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $port_buffer \
+    -location [list $x $y] -buffer_name scan_${direction}_buffer_$chain -net_name scan_${direction}_buffered_$chain]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+}
+
 global_connect
 write_db $::env(RESULTS)/scan_stitch.odb

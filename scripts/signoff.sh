@@ -28,6 +28,7 @@ step layout make finish views
 step signoff signoff run signoff/milbank_rx.toml -j 12 --out build/signoff/milbank_rx ${SIGNOFF_FLAGS:-}
 step insertion make eco
 step duty make clock-duty
+step equivalence make equivalence EQ_STAGE=final
 step scan make scan-sim
 step xsim make xsim
 step switch make switch-test
