@@ -50,6 +50,18 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
+# Clock inputs get no port buffer there. hclk, pclk and clk_ref cross 0.4 to 0.5 mm to their
+# scan muxes, and repair leaves clock nets alone, so with antenna diodes added the hclk wire
+# read 0.513 ns at its mux at sign-off. Each gets a clkbuf_8 beside its pin.
+foreach port {hclk pclk clk_ref} {
+  set pin [[$block findBTerm $port] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 10000, [$pin xMin])) / 1000.0}]
+  set y [expr {max([$core yMin], min([$core yMax] - 5000, [$pin yMin])) / 1000.0}]
+  set buffer [insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+    -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_buffered]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+}
+
 # An input that enters inside the far-corner fence keeps its port buffer there, even where
 # it also feeds cells outside, or legalizing moves the buffer out and leaves the port to
 # drive the whole way (pix_rst_n).

@@ -14,7 +14,7 @@ set level_loads {12 6 6}
 set repeater_cell sky130_fd_sc_hd__buf_16
 set head_cell sky130_fd_sc_hd__buf_4
 set repeater_distance 400.0
-set slew_goal 0.45
+set slew_goal 0.5
 
 proc pin_xy {iterm} {
   set box [[$iterm getInst] getBBox]
