@@ -62,8 +62,10 @@ read_spef $spef
 
 # Limits on the extracted wires, with the test controls free so that their trees count as
 # sign-off counts them. What is left gets one more repair on these wires, and its nets are
-# routed again.
+# routed again. This extraction read edges on long nets up to a third faster than sign-off's
+# at ss (0.418 against 0.559 ns, 0.420 against 0.513 ns), so they are held to 0.36 ns here.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set_max_transition 0.36 [current_design]
 proc limit_violations {} {
   set file $::reports/eco_limits.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
@@ -94,6 +96,38 @@ if {$violations > 0} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
+
+  # Repair left weak gates on short nets too slow (an o21ai_0 read 0.515 ns at sign-off), so
+  # the driver of every net still over the limit goes up a size, clock cells and kept cells
+  # apart.
+  limit_violations
+  set channel [open $reports/eco_limits.rpt]
+  set resized {}
+  foreach line [split [read $channel] "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $line 0]]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$net eq "" || [llength $driver] != 1} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [string match *clk* $master] || [$inst getName] in $resized ||
+        ![regexp {^(sky130_fd_sc_hd__\w+)_([0-9]+)$} $master -> base size]} {
+      continue
+    }
+    foreach larger {2 4 8} {
+      if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
+        replace_cell [get_cells [$inst getName]] ${base}_$larger
+        lappend resized [$inst getName]
+        break
+      }
+    }
+  }
+  close $channel
+  puts "eco: [llength $resized] drivers of nets still over the limit sized up"
   puts "eco: [join_far_corner] new cells joined the far-corner fence"
   detailed_placement
   global_route -end_incremental
