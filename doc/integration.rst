@@ -13,7 +13,8 @@ The PHY abuts the south-west corner. All PHY signals, rst_link_n and scan_clk us
 from x 0 to 555 um, clk_hs and clk_ls enter at x 560 to 600 um beside the clock mux, and the other
 test ports follow at x 605 to 700 um. AHB, hclk, irq, clk_ref and rst_ref_n use the east half of
 the north edge. pclk and the pixel ports use the east edge above the history SRAM. Pins lie on met2
-(north and south) and met3 (east).
+(north and south) and met3 (east). Every input and output pin meets a buffer first, the word clocks
+a clkbuf_8 each and scan_en and scan_mode a buf_16 at the root of their trees.
 
 The PHY's outputs are timed against its own word clock at the block's pin, and the block's budgets
 already include the clk_link insertion delay. The PHY therefore sees the block's pins as registers

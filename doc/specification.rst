@@ -537,7 +537,9 @@ Rate switch
 
 Both word clocks must run whatever phy_rate_sel says. The clear recovers a source that stopped in
 its low phase. A source that stops high holds its clock gate open and clk_link high, and no clear
-can release it.
+can release it. Shutting that side without passing the latch would need a gate behind each latch,
+on both sides so that the edges stay matched, and that stage would not fit the 0.07 to 0.13 ns
+left of the insertion budget, so the integration notes rule such a clock out instead.
 
 =======================================================  ================
 Lock after a switch to the low rate                      clk_ref cycles
@@ -658,13 +660,17 @@ burst of writes sets the return request within four hclk and four clk_ref cycles
 
 The glitch-free mux synchronizes the select into each side with two flip-flops. A side's enable
 rises only after the other side's enable has been seen low in its own domain, and both reset low.
+Each word clock enters through a clkbuf_8 port buffer, which the layout adds as part of the mux.
+Of the buffers tried on a routed mux, clkbuf_8 kept the rising and falling edges at the mux
+output within 7 ps of each other at ss and 15 ps at ff, where clkbuf_4 left 18 ps, clkbuf_2 29
+ps, buf_4 31 ps and clkbuf_1 65 ps.
 Each source is gated by a latch-based clock gate (sdlclkp_1 on clk_hs, sdlclkp_2 on clk_ls), and
 the gated clocks are combined by a nor2_2, selected against the inverted scan clock by a mux2i_4
 and driven into the tree by a clkinv_2 and a clkinv_8. The path has four inverting stages, so the
 slow rising output of each stage falls alternately on the rising and the falling edge of clk_link,
 and the two gate sizes cancel the difference between the nor2's inputs. From the Liberty tables,
 rising and falling edges at the mux output differ by -19 to +20 ps over ss, tt and ff, pin slews of
-0.05 to 0.15 ns and loads of 0.04 to 0.17 pF. These seven cells and the nets between them are kept
+0.05 to 0.15 ns and loads of 0.04 to 0.17 pF. These nine cells and the nets between them are kept
 from any resizing or buffering in the layout. An OR gate or a plain mux2 would stretch the high phase by up to 0.5 ns at ss and break
 the 6.3 ns limit on every cycle at full rate. hclk, pclk and clk_ref each have a static scan mux at
 their pins. Clock gates stop the idle solver, the FIFO entries and the CDR of a disabled or held
@@ -682,7 +688,17 @@ mux. The clears of the mux enables are blocked in scan mode. In capture mode (sc
 scan_en 0) every domain, both sides of the clock mux included, runs on scan_clk, every internal
 reset comes from its port and the clock gates follow their functional enables, so one scan_clk
 edge loads every register with its functional next state. The RTL ties scan_out to zero, and the
-chains are stitched in the layout after a first placement.
+chains are stitched in the layout after a first placement. Each scan_in and scan_out pin gets a
+buf_2 port buffer in the stitch step.
+
+scan_en and scan_mode are constant in every timed mode, so the layout's repair would buffer their
+nets for fanout alone and leave their edges slow. Each gets a tree of its own from its south-edge
+pin, built after global placement from the places of its loads and kept from repair. The loads in
+each 100 um tile share a buf_8 (at most 12 loads), those buffers in each 200 um tile a buf_12 and
+those in each 400 um tile a buf_16 (at most 6 each), and a chain of buf_16 repeaters every 400 um
+runs from the port buffer to each 400 um buffer. A tile with a single load passes it on to the next
+level. The flow times the trees in shift mode with both controls free and stops if an edge on them
+is slower than the 0.5 ns limit at ss by the placement's estimate.
 
 Floorplan
 ---------
@@ -732,6 +748,15 @@ overhang the core by 12 um, so it sits flush with the east core edge and leaves 
 deskew SRAM 3. The macros carry 10 um halos, and the channels between neighbours get soft placement
 blockages.
 
+The syndrome's XOR network, the 9,300 cells in front of its 128 sum registers, sits in the decoder
+channel between deskew SRAMs 1 and 2, where the four lanes' read data meet. Placed at the design's
+density it spread over about 0.09 mm2 and its nets over 490 mm (half-perimeter), or about 5.5 um of
+wire for each um2. Met1 to met4 offer about 5.3 um of track for each um2 after the global router's
+layer adjustments (0.45, 0.35, 0.1 and 0.1), so global routing overflowed there. Every cell of that
+network keeps two free sites on each side, which roughly doubles the area it spreads over. Its wire
+then needs about three quarters of the tracks there, while the rest of the channel, at about 16%
+cell density, has room for it.
+
 No clk_link sink may lie more than 3.0 mm (Manhattan) from the mux output. The 256x32 macros have
 clk0 at a lower corner and clk1 at the opposite upper corner, and the 512x32 macro has clk0 low on
 its west edge and clk1 at its north-east corner. Its unused port 1 is still clocked. Each SRAM takes
@@ -740,9 +765,11 @@ which puts column 0 in R0 and columns 1 to 3 and the history SRAM in MY.
 
 The exclusive fence covers the core beyond a Manhattan distance of 2.95 mm from the south-west
 corner of the mux region, above any macro there. Its edge crosses the east core edge at y 612 um
-and the north core edge at x 1,685 um. It holds the cells that serve only hclk, pclk and clk_ref
-registers, and buffers added later for those cells alone join it. Every clk_link cell therefore
-lies within 2.95 mm of the whole mux region.
+and the north core edge at x 1,685 um. It holds the logic that serves only hclk, pclk and clk_ref
+registers, and buffers added later for that logic alone join it, as does any cell that a later
+repair puts inside it. The registers themselves are placed freely, because a layout that fenced
+them as well had 0.1 ns more clk_link insertion. Every clk_link cell therefore lies within 2.95 mm
+of the whole mux region.
 
 The first placement ran on the trial netlist, with the 12-entry FIFO. It reached 49.8% utilization,
 and the farthest clk_link sink, a pixel FIFO entry, lies 2,789 um from the mux output.
@@ -790,21 +817,34 @@ Clock tree
 The clk_link tree reaches every sink, SRAM clock pins included, within 3.5 ns of the clk_hs or
 clk_ls pin at ss, with at most 0.6 ns of skew. Both rate modes use the same tree after the mux.
 
-=========================================================  ==================
-clk_link insertion at ss, with the 5% late derate          Budget
-=========================================================  ==================
-pin to mux output (gate, inverting combine, scan select)   0.8 ns
-trunk of clkinv_16 on double-width met4, 0.36 ns a mm      1.1 ns for 3.0 mm
-branches, clock gates and leaf levels                      1.15 ns
-margin                                                     0.45 ns
-total                                                      3.5 ns
-=========================================================  ==================
+The root inverter of the mux drives two hub inverters beside it, and each hub drives the heads of
+about half the taps' chains. There are three taps in the lane band, four in the decoder channel,
+two in the north band, and one beside each SRAM clock pin that lies more than 800 um from its
+cluster's tap. A chain is a clkinv_16 head at the hub and a clkinv_16 station at least every
+1.4 mm along the band and up the nearest channel between SRAMs, as many as keep the polarity, the
+last at the tap. Below each tap the tree builder balances the tap's registers, and a separate
+clkinv_16 beside the tap drives the copies of the clock gates there. Taps whose latest register
+comes early are slowed by a smaller head and two more stations a step, until they come as close to
+the latest tap that is not slowed as the steps allow.
 
-The trunk places one clkinv_16 every 0.75 mm, in pairs so that the polarity is kept. Each stage
-drives 0.75 mm of double-width met4 (about 0.13 pF) and the next inverter (0.04 pF). At ss that load
-gives 0.23 to 0.25 ns a stage, or 0.33 ns a mm, and about 0.35 ns a mm with the derate, while the
-wire's own RC adds under 5 ps. A trunk of clkbuf_16 runs at about 0.6 ns a mm and would put the
-farthest sink at 3.7 to 3.9 ns.
+The latest registers of the taps that are not slowed are those behind clock gates under the far
+taps, and every other tap is slowed to within a step of them. In the fifth whole run the latest
+of those, a pixel FIFO entry under the north band's east tap, was reached as follows (full mode,
+ss, with the 5% late derate). The slowed taps ended up to 0.05 ns later, at 3.420 ns (3.479 ns
+at fallback).
+
+=========================================================  ==========
+Part of the clk_link path                                  Time (ns)
+=========================================================  ==========
+pin through the port buffer and the mux to its root        1.30
+hub, head, first station, gate driver at the tap           1.27
+clock gate and the tree behind it                          0.80
+total                                                      3.37
+=========================================================  ==========
+
+With three channel taps (trial t9 of the closure trials) the east channel tap had 732 registers
+and a tree of four levels and 1.07 ns, and insertion reached 3.56 ns. The port buffers cost about
+0.2 ns of the budget.
 
 Lane inputs arrive 2.0 ns after the PHY clock edge at the earliest, while the port registers are
 clocked about 3.2 ns after it. Their hold is met by delay cells on the 136 input bits of about
