@@ -15,6 +15,12 @@ first route                7e4693b [1]   ECO             +0.31      0          -
 first whole sign-off       dc206d1       sign-off        +0.228     0          +0.167     1,924     0      49.8%  signoff_1.rst
 designed clock trunk       405676b [2]   ECO             +1.175     0          +0.087     1,677     0      49.8%  clock_trunk.rst
 second whole sign-off      afac9e7       sign-off        +1.576     0          +0.171     1,677     0      49.7%  signoff_2.rst
+outline frozen             d7ae7a6       ECO             +1.474     0          +0.087     1,677     -      -      closure_trials.rst
+syndrome padding (t2)      [3]           ECO             +0.940     0          +0.173     62        0      -      closure_trials.rst
+four channel taps (t12)    [3]           ECO             +0.800     0          +0.119     672       0      -      closure_trials.rst
+third whole sign-off       99f2539       sign-off [4]    +0.800     0          +0.119     672       -      -      signoff_3.rst
+fourth whole sign-off      d621e81       sign-off [4]    +0.934     0          +0.176     556       -      -      signoff_3.rst
+fifth whole sign-off       119d84e       sign-off        +0.969     0          +0.153     556       0      50.1%  signoff_5.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -23,3 +29,8 @@ that became commit 8b2f492.
 
 [2] The working copy that became that commit, before the ECO stage's second slew repair, in
 its own build folder.
+
+[3] The working copy of the closure trials, in a build folder of its own.
+
+[4] Stopped during DRC after electrical had failed; WNS and hold are the flow's ECO reports of the
+same layout.

@@ -1,15 +1,15 @@
 name,figure,value
 milbank_rx,bench_block_cycles,15
-milbank_rx,cell_area_um2,616774
+milbank_rx,cell_area_um2,633120
 milbank_rx,core_area_um2,4.98102e+06
 milbank_rx,die_area_um2,5.07866e+06
 milbank_rx,excepted_endpoints,2102
 milbank_rx,exceptions,42
-milbank_rx,hold_slack_ns,0.170732
+milbank_rx,hold_slack_ns,0.153378
 milbank_rx,max_delays_ns,30
 milbank_rx,period_ns,12.698
-milbank_rx,power_mw,107.372
-milbank_rx,setup_slack_ns,1.40335
+milbank_rx,power_mw,107.811
+milbank_rx,setup_slack_ns,0.968604
 milbank_rx,synth_cells,50514
-milbank_rx,timed_endpoints,46003
-milbank_rx,wire_length_um,3.73874e+06
+milbank_rx,timed_endpoints,46009
+milbank_rx,wire_length_um,3.54595e+06

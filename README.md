@@ -17,61 +17,81 @@ south-west corner.
 
 ## Targets and results
 
-Figures from the second whole sign-off run, `make signoff` on a clean checkout of commit
-afac9e7 ([runs/signoff_2.rst](runs/signoff_2.rst)), unless another run is named. The flow has
-not changed since that commit; later commits touch the CI scripts, the documents and the
-IR check's feed points, whose figure comes from a run of its own on the same layout.
+Figures from the fifth whole sign-off run, `make signoff` on a clean clone of commit 119d84e
+([runs/signoff_5.rst](runs/signoff_5.rst)), unless another run is named.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at ss, 5% OCV, full rate | slack >= 0 with 0.38 ns uncertainty | +1.576 ns | sign-off slack | met |
-| Setup at ss, 5% OCV, fallback | slack >= 0 with 0.60 ns uncertainty | +1.403 ns | sign-off slack | met |
-| Hold at ss and ff, all three modes | slack >= 0 with 0.05 ns uncertainty | +0.171 ns (ff), +0.577 ns (ss, shift) | sign-off slack | met |
-| clk_link insertion, pin to sinks, mux included | <= 3.5 ns in each rate mode | 3.335 ns full, 3.351 ns fallback (ss) | `make eco`, insertion report | met |
-| clk_link skew over registers and SRAM clock pins | <= 0.6 ns | 0.488 ns (ss), 0.256 ns (ff) | `make eco`, insertion report | met |
-| Static IR drop per rail, SRAMs at 3 mW, fed at the met5 strap ends | <= 3% (54 mV) | 17.6 mV (0.98%) at 107.4 mW | sign-off ir, on the same layout, commit 34de7de's sources | met |
-| clk_link phases at the mux output, 8 switches each way under traffic | none under 6.3 ns | shortest 6.312 ns (SDF at ss), 6.329 ns (ff), 6.349 ns (zero delay) | `make switch-test`, [runs/switch_test_afac9e7.rst](runs/switch_test_afac9e7.rst) | met |
+| Setup at ss, 5% OCV, full rate | slack >= 0 with 0.38 ns uncertainty | +0.969 ns | sign-off slack | met |
+| Setup at ss, 5% OCV, fallback | slack >= 0 with 0.60 ns uncertainty | +2.414 ns | sign-off slack | met |
+| Hold at ss and ff, all three modes | slack >= 0 with 0.05 ns uncertainty | +0.153 ns (fallback, ss), +0.174 ns (ff) | sign-off slack | met |
+| clk_link insertion, pin to sinks, mux and port buffer included | <= 3.5 ns in each rate mode | 3.420 ns full, 3.479 ns fallback (ss) | `make eco`, insertion report | met |
+| clk_link skew over registers and SRAM clock pins | <= 0.6 ns | 0.458 ns (ss), 0.217 ns (ff) | `make eco`, insertion report | met |
+| Port-register clock skew, every mode | 1.5 ns | 0.210 ns worst (shift mode: 1.98 ns in the second run) | sign-off clocks | met |
+| Static IR drop per rail, SRAMs at 3 mW, fed at the met5 strap ends | <= 3% (54 mV) | 16.9 mV (0.94%) at 107.8 mW | sign-off ir | met |
+| clk_link phases at the mux output, 8 switches each way under traffic | none under 6.3 ns | shortest 6.345 ns (SDF at ss), 6.346 ns (ff), 6.349 ns (zero delay) | `make switch-test` | met |
 | Frame lock after each of 16 switches | <= 400 clk_ref cycles | at most 254 cycles | `make switch-test` | met |
-| Rise and fall at the mux output (STA) | within 30 ps | at most 25 ps | `make clock-duty` | met |
-| Throughput | one block per 15 cycles | FIGURE block_cycles 15 | bench, workload run | met |
+| Rise and fall at the mux output (STA) | within 30 ps | at most 19 ps (ff), 8 ps (ss); shortest phase 6.330 ns | `make clock-duty` | met |
+| Slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.5 ns; a buffer at every port | all 28 items pass | sign-off electrical | met |
+| Throughput | one block per 15 cycles | FIGURE block_cycles 15 (pclk at 13.333 ns) | bench, workload run | met |
 | Decoder latency, last deskewed word to first corrected byte | <= 36 cycles | 24 cycles | RS unit bench | met |
-| Instances | about 40,000 planned | 50,514 synthesized, 73,410 placed with repair and tree cells | sign-off size, placement | planned size corrected to about 52,000 |
+| Outline | die area <= 5,080,000 um2 | 2,850.62 x 1,781.60 um, 5,078,660 um2 | floorplan script, sign-off goals | met |
+| Instances | about 40,000 planned | 50,514 synthesized, 74,085 in the final layout | sign-off size | planned size corrected to about 52,000 |
 | Pixel FIFO depth | 8 to 16 | 8 (stall allowance 2 pclk cycles) | trial synthesis | met |
-| Utilization | 45% at the floorplan | 44.9% at the floorplan, 49.7% routed | floorplan log, sign-off placement | met |
-| Slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | 892 pins over 0.5 ns at ss | sign-off electrical | open |
-| A buffer at each switching port | every port | 8 ports without | sign-off electrical | open |
-| Port-register clock skew, shift mode | 1.5 ns | 1.98 ns at ss | sign-off clocks | open |
+| Utilization | 45% at the floorplan | 44.9% at the floorplan, 50.1% routed | floorplan log, `make utilization` | met |
 | DRC, LVS, antennas, routing | no violation | 0, pass, 0, 0 | sign-off drc, lvs, antenna, routing | met |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.2% and 97.4%; 93.3% and 85% | sign-off coverage, mutants | met |
+| Equivalence, placed and final netlists | every compare point proved | placed: 741 of 741 points proved; final: no proof (eqcheck inconclusive) | `make equivalence`, `make equivalence EQ_STAGE=final` | open |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.2% and 97.4%; 96.7% and 90% | sign-off coverage, mutants | met |
+| Global route before detailed routing | no overflow (flow rule) | 556 tracks (62 in one trial) | route log | open |
 
 ## Status
 
-The design is **not signed off**. The second whole run gave `SIGNOFF FAIL` with 27 checks
-passed and two failed (clocks and electrical); the three open items stand in
-[signoff/pending](signoff/pending) with their figures and causes. Setup, hold, clock insertion
-and skew, duty, IR drop, DRC, LVS, equivalence, crossings, gate-level simulation and the
-rate-switch test are closed.
+The design is **not signed off**. The fifth whole run (`make signoff` on a clean clone of
+commit 119d84e, [runs/signoff_5.rst](runs/signoff_5.rst)) passed every one of the 28 checks of
+the sign-off command that judge the design, DRC and LVS included, and failed only `record`,
+because runs/signoff.csv still held the second run's figures. The sign-off command, run again on the same layout with `--record`,
+wrote the new figures and gave `SIGNOFF PASS` (28 checks passed,
+[runs/signoff_5_record.txt](runs/signoff_5_record.txt)); a new whole run is needed for one
+`make signoff` to pass. Of the project's own
+checks, insertion and skew, duty, scan shift through all 12 chains, the four-state run, the
+rate-switch test and utilization passed. Equivalence of the routed netlist ended inconclusive
+(eqcheck found no relation between the registers), which counts as a failure; it stands in
+[signoff/pending](signoff/pending). The placed netlist is proved, and sign-off's own
+equivalence and RTL checks pass on the routed one.
 
 RTL freeze: the RTL as of commit 8b2f492. Any later RTL change needs a reason from a report,
-a review or a failing test, written in its commit.
+a review or a failing test, written in its commit; none has been made since.
 
 Open work:
 
-- scan_en needs a buffer tree (the flow's constraints hold it by case analysis during repair),
-  and the remaining slow nets after the ECO need a final repair that sign-off's extraction
-  agrees with.
-- Port buffers at clk_hs and clk_ls (with the mux's rise and fall matched again), at scan_in[0]
-  and scan_in[1], and after the scan_out gates.
-- In shift mode the clock mux's ten select-synchronizer flops get scan_clk 2 ns before the
-  other port registers. A measured delay chain on that scan clock branch mends it (port skew
-  1.02 ns at ss in a trial layout), but in that trial the ECO stage rebuffered pix_rst_n badly
-  and broke its setup, so the chain is not in the flow yet.
+- Equivalence of the routed netlist: eqcheck ended inconclusive twice (with and without the
+  resets named). The placed netlist is proved (741 of 741 compare points); the routed one
+  differs by the clock trees, the hold cells and the ECO's repairs. Sign-off's own equivalence
+  and RTL checks pass on it.
+- Global route ends with 556 tracks of overflow, which detailed routing clears. Padding the
+  syndrome's XOR network took it from 2,585 to 62 in one trial; the later trees for the test
+  controls, the fourth channel tap and the clock trunk's double-width wires brought new spots
+  at the scan ports' hub on the south edge and in the 48 um channel between deskew SRAM 3 and
+  the history SRAM ([runs/closure_trials.rst](runs/closure_trials.rst)).
+- The flow's own extraction reads edges on long nets up to a third faster than sign-off's at
+  ss, so the ECO's last round holds edges to 0.36 ns instead of 0.5 ns. A layout can still
+  pass the flow and fail sign-off's electrical check; only sign-off decides.
+- clk_link insertion at fallback has 21 ps in hand. A placement change moves it by up to
+  0.2 ns, as the trials showed.
+- A word clock that stops while high keeps its clock gate's latch open, so clearing its
+  enable cannot free clk_link. A gate behind each latch would not fit the insertion budget,
+  and the integration notes require both word clocks to run.
 - The met5 straps are block pins over their whole length as well as at their ends; the IR
   check is fed at the ends, but the pin shapes should be cut back to the ends.
-- Global route still ends with about 1,700 tracks of overflow at the syndrome XOR cluster,
-  which detailed routing clears.
-- A word clock that stops while high keeps its clock gate's latch open, so clearing its
-  enable cannot free clk_link; the integration notes require both word clocks to run.
+- Three mutant survivors are caught only by unit benches or not at all: the overflow
+  toggle's hold counter (its delay stays within the specified bound), the deskew age from 255
+  (unreachable while a lane is locked) and the AHB error term (equivalent under AHB-Lite).
+  The reasons are in [doc/design_review.rst](doc/design_review.rst).
+- Unit bench weaknesses: the RS bench checks only the fail flag of uncorrectable blocks; the
+  AHB, CDR and link-control benches print no count of checked items; the CDR bench checks
+  the frequency word within 1,500 LSB against its own PHY model; the clock mux bench checks
+  scan mode on four scan_clk edges; the aligner and deskew benches take the expected frame
+  and word numbers from the received data.
 - The sign-off run's RTL reader stopped once in CI with a heap error on RTL it had read
   cleanly before; `scripts/ci.sh` runs the function checks once more on exactly that message.
 - The SRAMs have a typical view only: their paths are timed with a 10% derate and their power
@@ -81,9 +101,11 @@ Open work:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI run (`.ci/run` calls it): function checks with coverage and mutants, the flow through placement, equivalence, early sign-off, floorplan and scan targets |
+| `make ci` | the CI run (`.ci/run` calls it): function checks with coverage and mutants, the unit benches, the flow through placement, equivalence, early sign-off, floorplan and scan targets |
 | `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make views` | the layout stages into `build/flow`, each from the last saved database |
 | `make signoff` | the layout to GDS and views, `signoff run signoff/milbank_rx.toml`, and the project's own checks (`scripts/signoff.sh`) |
+| `make unit` | every unit bench under `tests/unit` |
+| `make equivalence`, `make equivalence EQ_STAGE=final` | equivalence of the placed or the routed netlist with the RTL |
 | `make scan-sim`, `make xsim`, `make switch-test`, `make clock-duty`, `make utilization` | the own checks of a routed layout |
 | `python3 model/gen_cases.py` | rewrites the generated test inputs in `tests/cases/` from the reference model |
 
