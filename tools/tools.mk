@@ -34,7 +34,10 @@ endef
 # equivalence of a stage's netlist (placed or final) with the source: gatesyn writes the
 # reference, eqcheck proves it, in the real folder with its inputs one folder below, and with
 # scan held off. Every compare point must be proved: eqcheck ends with 0 only then, and its
-# report must show as many points compared as there are, with no difference.
+# report must show as many points compared as there are, with no difference. Registers are
+# paired one to one by name (the strict claim). The clock trunk copies clock gates, one for
+# each channel tap, onto the same enable; cloned_gates lets a copy stand for its original,
+# assuming that the copies' latches power up alike.
 EQ_CLOCKS := clk_hs, clk_ls, clk_ref, hclk, pclk, scan_clk
 define run_equivalence
 rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
@@ -53,6 +56,8 @@ printf '%s\n' \
   "verilog_design2_top: '$(DESIGN)'" \
   "liberty_files: [$(subst $(eval) ,$(comma) ,$(addprefix in/,$(notdir $(LIB_SLOW) $(MACRO_LIBS))))]" \
   "mode: replace" \
+  "registers: paired" \
+  "cloned_gates: allow" \
   "golden_x: free" \
   "coarse_cells: true" \
   "clock: [$(EQ_CLOCKS)]" \
