@@ -110,3 +110,21 @@ sim_sdf_options = -sdf $(sdf_value_$(1)):$(2)=$(3) -sdf_mtm $(sdf_value_$(1)) +n
 
 # every cell and wire of the SDF found and applied, as the simulator's summary line says
 sim_sdf_applied = grep -q '(0 not found, 0 CELLTYPE mismatch)' $(1) && grep -q ' 0 unresolved)' $(1) && grep -q 'parse errors 0;' $(1)
+
+# hand-off SPEF: OpenROAD's extractor on the final DEF, the extractor that sign-off uses.
+# laypnr's own extraction, on the same rules and layout, read 5.5% more capacitance than
+# sign-off's (fifth whole run, 119d84e: 683 pF against 642 pF over all nets, setup at ss in
+# full mode 0.794 ns against 0.969 ns), so its SPEF would not give sign-off's slacks.
+define run_spef
+openroad -no_init -no_splash -threads 1 -exit flow/write_spef.tcl > $(BUILD)/logs/$(1).log 2>&1 \
+  || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+# read-back of the hand-off netlist, SPEF and SDC in a fresh session: OpenSTA, the timer
+# under sign-off. laypnr's timer times a set_max_delay to an asynchronous reset pin on the
+# asserting edge too, as an extra path endpoint, which sign-off's does not (fifth whole run,
+# fallback at ss: 1.624 ns on rst_link_n to u_clock_mux.enable_ls against sign-off's 2.414 ns
+# recovery path), so only OpenSTA's read-back can be held to sign-off's figures.
+define run_readback
+sta -no_init -no_splash -exit scripts/read_handoff.tcl > $(1) 2>&1 || { tail -30 $(1); exit 1; }
+endef
