@@ -192,8 +192,8 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 
 $(STAMPS)/final: $(BUILD)/eco.odb flow/views.tcl flow/checks.tcl flow/finish.tcl tools/tools.mk FORCE
 	$(call stamp)
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/handoff/$(DESIGN).lef &: $(STAMPS)/final
-	@mkdir -p $(BUILD)/logs $(BUILD)/handoff
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/final
+	@mkdir -p $(BUILD)/logs
 	$(call run_layout,finish)
 
 # gds: the routed DEF with the kit's cells and the sram layouts
@@ -207,11 +207,85 @@ $(BUILD)/reports/final.png: $(BUILD)/final.def flow/picture_routed.tcl
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(call run_routed_picture,$<,$@)
 
-# hand-off views: the abstract, and a timing model for each corner from a session of its own
-views: $(BUILD)/handoff/$(DESIGN).lef $(CORNERS:%=$(BUILD)/handoff/$(DESIGN)_%.lib)
-$(BUILD)/handoff/$(DESIGN)_%.lib: $(BUILD)/final.odb $(SDC_FILES) flow/corners.tcl flow/write_views.tcl
-	@mkdir -p $(BUILD)/logs $(BUILD)/handoff
-	CORNERS=$* $(call run_layout,write_views,views_$*)
+# hand-off views of the final layout into build/handoff, named by mode and corner where
+# they apply: GDS, the logical and the physical netlist, the LEF abstract, SPEF for each
+# extraction corner of sign-off, stand-alone SDC for each mode and corner, Liberty models
+# of both rate modes at ss and ff, the rate-switch report, and a read-back of the netlist,
+# SPEF and SDC in fresh sessions whose worst slacks must match the sign-off run's
+HANDOFF := build/handoff
+LIB_TYP := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export LIB_TYP
+HANDOFF_CORNERS := ss ff tt
+corner_name_ss := ss_100C_1v60
+corner_name_ff := ff_n40C_1v95
+corner_name_tt := tt_025C_1v80
+rc_rules_ss := max
+rc_rules_ff := min
+rc_rules_tt := nom
+LIB_MODES := full fallback
+LIB_CORNERS := ss ff
+SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
+KIT_SRAM_LIBS := $(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
+HO := $(HANDOFF)/$(DESIGN)
+HANDOFF_SDCS := $(foreach m,$(MODES),$(foreach c,$(HANDOFF_CORNERS),$(HO)_$(m)_$(corner_name_$(c)).sdc))
+HANDOFF_LIBS := $(foreach m,$(LIB_MODES),$(foreach c,$(LIB_CORNERS),$(HO)_$(m)_$(corner_name_$(c)).lib))
+HANDOFF_SPEFS := $(foreach c,$(HANDOFF_CORNERS),$(HO)_$(corner_name_$(c)).spef)
+HANDOFF_READBACK := $(foreach m,$(MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/readback/$(m)_$(c).rpt))
+
+views: $(HO).gds $(HO).v $(HO)_physical.v $(HO).lef $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) \
+  $(HO)_switch_test.rst $(HANDOFF)/readback.rpt
+	@ls -l $(HANDOFF)
+
+$(HO).gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HO).v $(HO)_physical.v $(HO).lef &: $(BUILD)/final.odb flow/write_abstract.tcl
+	@mkdir -p $(BUILD)/logs $(HANDOFF)
+	HANDOFF=$(HANDOFF) $(call run_layout,write_abstract,handoff_abstract)
+
+$(HANDOFF)/readback.rpt: $(HANDOFF_READBACK) $(SIGNOFF_REPORT) scripts/compare_handoff.py
+	python3 scripts/compare_handoff.py --signoff $(SIGNOFF_REPORT) --tolerance 0.010 \
+	  $(HANDOFF_READBACK) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+$(HO)_switch_test.rst: $(BUILD)/final.v
+	@mkdir -p $(HANDOFF)
+	test -f $(SWITCH_REPORT) && [ $(SWITCH_REPORT) -nt $(LAYOUT)/final.v ] || $(MAKE) switch-test
+	cp $(SWITCH_REPORT) $@
+
+define handoff_corner
+$$(HO)_$$(corner_name_$(1)).spef: $$(BUILD)/final.def flow/write_spef.tcl
+	@mkdir -p $$(BUILD)/logs $$(HANDOFF)
+	RC_RULES=$$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$$(rc_rules_$(1)).calibre \
+	  SPEF_OUT=$$@ $$(call run_spef,handoff_spef_$(1))
+endef
+$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(c))))
+
+define handoff_mode_corner
+$$(HO)_$(1)_$$(corner_name_$(2)).sdc: $$(BUILD)/final.odb $$(HO)_$$(corner_name_$(2)).spef $$(SDC_FILES) \
+  flow/corners.tcl flow/write_handoff.tcl
+	VIEW=sdc MODE=$(1) CORNERS=$(2) SDC_MODE=$$(SDC_DIR)/$$(DESIGN)_$(1).sdc \
+	  SPEF_IN=$$(HO)_$$(corner_name_$(2)).spef VIEW_OUT=$$@ \
+	  $$(call run_layout,write_handoff,handoff_sdc_$(1)_$(2))
+$$(HO)_$(1)_$$(corner_name_$(2)).lib: $$(BUILD)/final.odb $$(HO)_$$(corner_name_$(2)).spef $$(SDC_FILES) \
+  flow/corners.tcl flow/write_handoff.tcl
+	VIEW=lib MODE=$(1) CORNERS=$(2) SDC_MODE=$$(SDC_DIR)/$$(DESIGN)_$(1).sdc \
+	  SPEF_IN=$$(HO)_$$(corner_name_$(2)).spef VIEW_OUT=$$@ \
+	  $$(call run_layout,write_handoff,handoff_lib_$(1)_$(2))
+$$(HANDOFF)/readback/$(1)_$(2).rpt: $$(HO).v $$(HO)_$$(corner_name_$(2)).spef $$(HO)_$(1)_$$(corner_name_$(2)).sdc \
+  scripts/read_handoff.tcl
+	@mkdir -p $$(HANDOFF)/readback
+	READBACK_LIBS="$$(corner_lib_$(2)) $$(KIT_SRAM_LIBS)" READBACK_NETLIST=$$(HO).v \
+	  READBACK_SPEF=$$(HO)_$$(corner_name_$(2)).spef READBACK_SDC=$$(HO)_$(1)_$$(corner_name_$(2)).sdc \
+	  READBACK_MODE=$(1) READBACK_CORNER=$$(corner_name_$(2)) READBACK_REPORT=$$@ \
+	  $$(call run_readback,$$(HANDOFF)/readback/$(1)_$(2).log)
+endef
+corner_lib_ss := $(LIB_SLOW)
+corner_lib_ff := $(LIB_FAST)
+corner_lib_tt := $(LIB_TYP)
+$(foreach m,$(MODES),$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_mode_corner,$(m),$(c)))))
 
 # timing of a stage in one session for each mode and corner, as sign-off reads it
 define stage_reports

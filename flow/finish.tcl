@@ -11,4 +11,3 @@ check_supplies
 write_db $::env(RESULTS)/final.odb
 write_def $::env(RESULTS)/final.def
 write_verilog $::env(RESULTS)/final.v
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/handoff/$::env(DESIGN_TOP).lef

@@ -1,6 +1,8 @@
 #!/bin/bash
-# the whole sign-off: layout to GDS and views, the sign-off command on the final layout, and
-# the project's own checks that it does not make; each step's log is in build/signoff_steps/
+# the whole sign-off: layout to GDS, the sign-off command on the final layout (SIGNOFF_FLAGS
+# adds --release or --record), the project's own checks that it does not make, and the
+# hand-off views with their read-back against this run's sign-off figures; each step's log
+# is in build/signoff_steps/
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_steps
@@ -24,7 +26,7 @@ step() {
   fi
 }
 
-step layout make finish views
+step layout make finish
 step signoff signoff run signoff/milbank_rx.toml -j 12 --out build/signoff/milbank_rx ${SIGNOFF_FLAGS:-}
 step insertion make eco
 step duty make clock-duty
@@ -33,6 +35,7 @@ step scan make scan-sim
 step xsim make xsim
 step switch make switch-test
 step utilization make utilization
+step views make views
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
