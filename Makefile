@@ -255,6 +255,15 @@ $(HO)_switch_test.rst: $(BUILD)/final.v
 	test -f $(SWITCH_REPORT) && [ $(SWITCH_REPORT) -nt $(LAYOUT)/final.v ] || $(MAKE) switch-test
 	cp $(SWITCH_REPORT) $@
 
+# the tables of the integration notes, from the hand-off views and the sign-off run of this
+# checkout (RUN names that run in the generated file's header)
+.PHONY: integration-tables
+integration-tables: views
+	python3 scripts/integration_tables.py --handoff $(HANDOFF) --signoff $(SIGNOFF_REPORT) \
+	  --reports $(BUILD)/reports --chains $(BUILD)/scan_chains.rpt \
+	  --run "$(or $(RUN),the sign-off run of commit $$(git rev-parse --short HEAD))" \
+	  --out doc/integration_tables.rst
+
 define handoff_corner
 $$(HO)_$$(corner_name_$(1)).spef: $$(BUILD)/final.def flow/write_spef.tcl
 	@mkdir -p $$(BUILD)/logs $$(HANDOFF)
