@@ -21,6 +21,7 @@ four channel taps (t12)    [3]           ECO             +0.800     0          +
 third whole sign-off       99f2539       sign-off [4]    +0.800     0          +0.119     672       -      -      signoff_3.rst
 fourth whole sign-off      d621e81       sign-off [4]    +0.934     0          +0.176     556       -      -      signoff_3.rst
 fifth whole sign-off       119d84e       sign-off        +0.969     0          +0.153     556       0      50.1%  signoff_5.rst
+release 1.0                4f5df10       views [5]       +0.969     0          +0.153     556       0      50.1%  release_1.0.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -34,3 +35,6 @@ its own build folder.
 
 [4] Stopped during DRC after electrical had failed; WNS and hold are the flow's ECO reports of the
 same layout.
+
+[5] The whole sign-off with the release bars, the project's own checks and the hand-off views;
+the layout is equal to the fifth run's.

@@ -17,8 +17,9 @@ south-west corner.
 
 ## Targets and results
 
-Figures from the fifth whole sign-off run, `make signoff` on a clean clone of commit 119d84e
-([runs/signoff_5.rst](runs/signoff_5.rst)), unless another run is named.
+Figures from the release 1.0 run, `make signoff` with the release bars on a clean clone of
+commit 4f5df10 ([runs/release_1.0.rst](runs/release_1.0.rst)), unless another run is named. Its
+layout is equal to that of the fifth whole run (commit 119d84e).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -40,34 +41,44 @@ Figures from the fifth whole sign-off run, `make signoff` on a clean clone of co
 | Pixel FIFO depth | 8 to 16 | 8 (stall allowance 2 pclk cycles) | trial synthesis | met |
 | Utilization | 45% at the floorplan | 44.9% at the floorplan, 50.1% routed | floorplan log, `make utilization` | met |
 | DRC, LVS, antennas, routing | no violation | 0, pass, 0, 0 | sign-off drc, lvs, antenna, routing | met |
-| Equivalence, placed and final netlists | every compare point proved | placed: 741 of 741 points proved; final: no proof (eqcheck inconclusive) | `make equivalence`, `make equivalence EQ_STAGE=final` | open |
+| Equivalence, placed and final netlists | every compare point proved | 741 of 741 points proved on each, registers paired by name | `make equivalence` (CI), `make equivalence EQ_STAGE=final` | met |
+| Hand-off views read back | worst slacks equal to sign-off's | 18 of 18 mode, corner and check figures within 0.3 ps | `make views` | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.2% and 97.4%; 96.7% and 90% | sign-off coverage, mutants | met |
 | Global route before detailed routing | no overflow (flow rule) | 556 tracks (62 in one trial) | route log | open |
 
 ## Status
 
-The design is **not signed off**. The fifth whole run (`make signoff` on a clean clone of
-commit 119d84e, [runs/signoff_5.rst](runs/signoff_5.rst)) passed every one of the 28 checks of
-the sign-off command that judge the design, DRC and LVS included, and failed only `record`,
-because runs/signoff.csv still held the second run's figures. The sign-off command, run again on the same layout with `--record`,
-wrote the new figures and gave `SIGNOFF PASS` (28 checks passed,
-[runs/signoff_5_record.txt](runs/signoff_5_record.txt)); a new whole run is needed for one
-`make signoff` to pass. Of the project's own
-checks, insertion and skew, duty, scan shift through all 12 chains, the four-state run, the
-rate-switch test and utilization passed. Equivalence of the routed netlist ended inconclusive
-(eqcheck found no relation between the registers), which counts as a failure; it stands in
-[signoff/pending](signoff/pending). The placed netlist is proved, and sign-off's own
-equivalence and RTL checks pass on the routed one.
+The design is **signed off and released as 1.0**. The release run (`SIGNOFF_FLAGS=--release
+make signoff` on a clean clone of commit 4f5df10, [runs/release_1.0.rst](runs/release_1.0.rst))
+gave `SIGNOFF PASS milbank_rx: 30 passed` under the release bars, with DRC, LVS, every mode at
+ss, tt and ff, and the record of runs/signoff.csv
+([runs/release_1.0_signoff.txt](runs/release_1.0_signoff.txt)), and every own check passed:
+insertion and skew, duty at the mux output, equivalence of the routed netlist, scan shift
+through all 12 chains, the four-state run, the rate-switch test at zero delay and with SDF at
+ss and ff, and utilization. [signoff/pending](signoff/pending) is empty.
+
+## Release 1.0
+
+Release 1.0 is commit 4f5df10. `make signoff` rebuilds it from the committed files, and
+`make views` writes its hand-off views into `build/handoff`: GDS with the SRAM layouts merged,
+the logical and the physical netlist, the LEF abstract with supply pins at the met5 strap ends,
+SPEF at ss, tt and ff, stand-alone SDC for full, fallback and shift at each corner, Liberty
+models of both rate modes at ss and ff, and the rate-switch report. The netlist, SPEF and SDC,
+read back in fresh timer sessions, gave sign-off's worst slacks in all 18 figures
+([runs/release_1.0_readback.txt](runs/release_1.0_readback.txt)). The integration notes
+([doc/integration.rst](doc/integration.rst)) give pins, budgets, insertion, clock, reset, scan and
+power rules, with tables generated from this run. Later commits change documents and run
+records only, and add the make target that writes the integration tables.
 
 RTL freeze: the RTL as of commit 8b2f492. Any later RTL change needs a reason from a report,
 a review or a failing test, written in its commit; none has been made since.
 
-Open work:
+Open items, none of which breaks a limit of the specification:
 
-- Equivalence of the routed netlist: eqcheck ended inconclusive twice (with and without the
-  resets named). The placed netlist is proved (741 of 741 compare points); the routed one
-  differs by the clock trees, the hold cells and the ECO's repairs. Sign-off's own equivalence
-  and RTL checks pass on it.
+- Equivalence rests on one named assumption: eqcheck takes the clock trunk's copies of a
+  clock gate to power up like the original (`cloned_gates: allow`); without it the routed
+  netlist ended inconclusive. Sign-off's own RTL check rests 152 of 17,594 compare points
+  (Chien and Forney) on 20,000 random cycles.
 - Global route ends with 556 tracks of overflow, which detailed routing clears. Padding the
   syndrome's XOR network took it from 2,585 to 62 in one trial; the later trees for the test
   controls, the fourth channel tap and the clock trunk's double-width wires brought new spots
@@ -76,13 +87,13 @@ Open work:
 - The flow's own extraction reads edges on long nets up to a third faster than sign-off's at
   ss, so the ECO's last round holds edges to 0.36 ns instead of 0.5 ns. A layout can still
   pass the flow and fail sign-off's electrical check; only sign-off decides.
-- clk_link insertion at fallback has 21 ps in hand. A placement change moves it by up to
+- clk_link insertion at fallback has 21 ps in hand (3.479 ns against 3.5 ns at ss). A placement change moves it by up to
   0.2 ns, as the trials showed.
 - A word clock that stops while high keeps its clock gate's latch open, so clearing its
   enable cannot free clk_link. A gate behind each latch would not fit the insertion budget,
   and the integration notes require both word clocks to run.
-- The met5 straps are block pins over their whole length as well as at their ends; the IR
-  check is fed at the ends, but the pin shapes should be cut back to the ends.
+- The hand-off LEF has supply pins only at the met5 strap ends, where the IR check is fed; the
+  layout's DEF and GDS still carry pin shapes over the straps' whole length as well.
 - Three mutant survivors are caught only by unit benches or not at all: the overflow
   toggle's hold counter (its delay stays within the specified bound), the deskew age from 255
   (unreachable while a lane is locked) and the AHB error term (equivalent under AHB-Lite).
@@ -102,15 +113,17 @@ Open work:
 | Command | What it does |
 |---|---|
 | `make ci` | the CI run (`.ci/run` calls it): function checks with coverage and mutants, the unit benches, the flow through placement, equivalence, early sign-off, floorplan and scan targets |
-| `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make views` | the layout stages into `build/flow`, each from the last saved database |
-| `make signoff` | the layout to GDS and views, `signoff run signoff/milbank_rx.toml`, and the project's own checks (`scripts/signoff.sh`) |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish` | the layout stages into `build/flow`, each from the last saved database |
+| `make signoff` | the layout to GDS, `signoff run signoff/milbank_rx.toml` (`SIGNOFF_FLAGS=--release` adds the release bars), the project's own checks, and the hand-off views (`scripts/signoff.sh`) |
+| `make views` | the hand-off views into `build/handoff`: GDS, logical and physical netlists, LEF, SPEF for each extraction corner, SDC for each mode and corner, Liberty for each rate mode at ss and ff, the switch report, and their read-back against the sign-off run's slacks |
+| `make integration-tables` | rewrites `doc/integration_tables.rst` from the hand-off views and the sign-off run |
 | `make unit` | every unit bench under `tests/unit` |
 | `make equivalence`, `make equivalence EQ_STAGE=final` | equivalence of the placed or the routed netlist with the RTL |
 | `make scan-sim`, `make xsim`, `make switch-test`, `make clock-duty`, `make utilization` | the own checks of a routed layout |
 | `python3 model/gen_cases.py` | rewrites the generated test inputs in `tests/cases/` from the reference model |
 
 The project needs the `signoff` command (sign-off checks, version 1.6d), the kits sky130A
-(sky130_fd_sc_hd and sky130_sram_macros) under `$PDK_ROOT`, OpenROAD, Yosys, Verilator, KLayout
+(sky130_fd_sc_hd and sky130_sram_macros) under `$PDK_ROOT`, OpenROAD with OpenSTA (`sta`), Yosys, Verilator, KLayout
 with its Python module, and Python 3 with NumPy for the model. The synthesis, layout, simulation
 and equivalence programs and their versions are listed in [tools/README.rst](tools/README.rst).
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
