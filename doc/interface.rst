@@ -239,12 +239,12 @@ registers are read through the handshake, and their values are taken in one clk_
      - IRQ_STATUS
      - W1C
      - 0
-     - [5:0] events, see below
+     - [6:0] events, see below
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - [5:0] one enable for each IRQ_STATUS bit
+     - [6:0] one enable for each IRQ_STATUS bit
    * - 0x014
      - FAIL_THRESHOLD
      - RW
@@ -348,7 +348,8 @@ full rate in progress. The link_ctrl state field is shown once two samples agree
    * - 14
      - a return request is pending
    * - 15
-     - zero
+     - clock_lost: a loss of the link clock has started the current action, which has not yet
+       ended in RUN
 
 Interrupts
 ----------
@@ -378,6 +379,10 @@ Interrupts
    * - 5
      - CRC failure
      - a frame fails its CRC
+   * - 6
+     - clock loss
+     - link_ctrl declares the link clock lost, in RUN or at the time-out of a wait for a word
+       clock
 
 Each event sets its bit in IRQ_STATUS within eight hclk cycles, also when several events come
 closer together than an hclk cycle, and the bit stays set until software writes 1 to it. irq is a

@@ -466,18 +466,18 @@ Link control
 ------------
 
 ``link_ctrl`` runs on clk_ref and sees frame lock, the link resets, the mux enables, the exceed
-events and the software controls through synchronizers. It starts one action at a time from its RUN
-state and returns there when the action ends.
+events, the activity of clk_link and the software controls through synchronizers. It starts one
+action at a time from its RUN state and returns there when the action ends.
 
 =====  ==============  ====================================================================
 Code   State           Action
 =====  ==============  ====================================================================
-0      RUN             lock timer, decisions
+0      RUN             lock timer, link clock monitor, decisions
 1      RETRAIN_ENTER   request the datapath reset and wait until it is seen
 2      RETRAIN_HOLD    hold the reset for 16 clk_ref cycles
 3      SWITCH_ENTER    request the datapath reset and wait until it is seen
 4      SWITCH_SELECT   drive phy_rate_sel to the new rate
-5      SWITCH_WAIT     move the mux select, wait for the old enable low and the new one high
+5      SWITCH_WAIT     move the mux select, wait for the old enable low, then for the new one high
 6      RELEASE         release the datapath reset and wait until it is seen
 =====  ==============  ====================================================================
 
@@ -491,12 +491,52 @@ may take to lock. The default of 1024 cycles (41 us) leaves a factor of 2.5. A l
 that never finds two markers, or that loses a lane in traffic after four missed markers, therefore
 always reaches an expiry. A fall of frame lock in RUN raises the lock-lost event.
 
+Link clock loss
+~~~~~~~~~~~~~~~
+
+A five-bit counter on clk_link, reset only by rst_link_n and stopped in scan mode, changes its top
+bit every 16 clk_link cycles (every 203 ns at full rate and 316 ns at the low rate). The bit
+reaches clk_ref through a two-stage synchronizer, so clk_ref sees each level for at least five
+samples. In RUN, with the link port out of reset, link_ctrl counts clk_ref cycles since the last
+change of the bit and declares the link clock lost when the count reaches 32 (1.28 us, four times
+the longest interval between changes). The count is held at zero outside RUN and while the link
+port is in reset, since a link reset stops clk_link by itself and is not a loss.
+
+The loss is therefore declared 27 to 36 clk_ref cycles after the last clk_link edge at the low rate
+and 30 to 36 cycles after it at full rate, 36 cycles (1.44 us) at most. The lower bound comes from
+the counter's last change, which can precede the last edge by up to 16 clk_link cycles. A running
+word clock, at either rate, is never taken for lost.
+
+In automatic mode a loss starts a switch to the other rate: a fallback when full rate is lost,
+counted and reported as a fallback, and a switch back to full rate when the low-rate clock is lost.
+In a forced mode it starts a retrain at the current rate. Either way it sets STATUS.clock_lost,
+which stays set until the action ends in RUN with the datapath released, and raises the clock-loss
+event (IRQ_STATUS bit 6).
+
+A switch or retrain that a loss started does not wait for edges of the lost clock.
+
+* It waits at most 8 clk_ref cycles, not 64, for the datapath reset to be seen.
+* In SWITCH_WAIT it clears the old side 8 cycles after the select moves, not 64.
+* Whenever the wait for the datapath reset ended by time-out, the acknowledge may still read the
+  old release. The action then waits until the datapath reset has been seen (acknowledge low)
+  before it releases, so it never enters RUN while the datapath is still being reset.
+
+Every other wait that needs edges of a word clock is bounded as well. After the old side is seen
+low, SWITCH_WAIT allows 64 clk_ref cycles for the new side's enable and, where needed, the
+acknowledge. RELEASE allows 64 cycles for the release to be seen, and RETRAIN_HOLD 64 cycles in all
+for a late acknowledge. A time-out in any of these is a loss of the clock that was awaited and is
+handled as a loss in RUN. None of these counts runs while the link port is in reset. With both word
+clocks stopped the block keeps switching between them every 100 clk_ref cycles or so in automatic
+mode, or retraining in a forced mode, and reports each loss. It recovers when either clock returns.
+
 Decisions
 ~~~~~~~~~
 
 In RUN, with the link port out of reset, link_ctrl starts the first action that applies, in this
 order.
 
+#. A loss of the link clock starts a switch to the other rate in automatic mode and a retrain in a
+   forced mode.
 #. A forced rate (CTRL.rate_mode 1 or 2) that differs from the current rate starts a switch to it.
 #. In automatic mode at the low rate, a pending return request starts a switch to full rate.
 #. An early exceed event at full rate in automatic mode, after a retrain since the last switch,
@@ -531,15 +571,24 @@ Rate switch
 #. When the reset is seen on clk_ref, drive phy_rate_sel to the new rate.
 #. One cycle later move the mux select. The old side's enable falls on its third clock edge, and
    the new side's enable rises once its own select and the old enable's fall have crossed into it.
-#. If the old enable is not seen low within 64 clk_ref cycles, pulse its asynchronous clear while
-   the link is still in reset.
-#. When the old enable is seen low and the new one high, release the datapath reset.
+#. If the old enable is not seen low within 64 clk_ref cycles (8 after a loss), clear the old side
+   while the link is still in reset.
+#. Once the old enable is seen low, give the old side's gate latch a one-cycle clear.
+#. When the new enable is seen high, release the datapath reset.
 
-Both word clocks must run whatever phy_rate_sel says. The clear recovers a source that stopped in
-its low phase. A source that stops high holds its clock gate open and clk_link high, and no clear
-can release it. Shutting that side without passing the latch would need a gate behind each latch,
-on both sides so that the edges stay matched, and that stage would not fit the 0.07 to 0.13 ns
-left of the insertion budget, so the integration notes rule such a clock out instead.
+A side is cleared in two steps. The clear first resets the side's enable flop and its select
+synchronizers, and the side's gate latch one clk_ref cycle later. A clock that is still running,
+or that restarts within that cycle, has by then passed the low enable through its latch in its
+next low phase, so the latch clear can only end a phase that has already lasted at least one
+clk_ref cycle (40 ns). It never cuts a pulse of a running clock. The latch clear after the old
+enable is seen low shuts a latch left open by a clock that stopped high in the half period after
+its enable fell, when the enable flop already reads low and no side clear is driven. On a running
+clock that latch is already closed, so the clear changes nothing.
+
+When a side is shut, the phase of clk_link that was in progress ends. That phase is counted from
+the last edge of the stopped clock to the edge that the shut gives at the mux output, and it is at
+least 40 ns long, so it meets the 6.3 ns limit on every phase. The switch test and the clock-loss
+test measure every phase at the mux output in this way, this one included.
 
 =======================================================  ================
 Lock after a switch to the low rate                      clk_ref cycles
@@ -558,6 +607,27 @@ limit                                                    400
 
 The margin is 97 cycles (3.9 us). With the largest lane skew that the deskew accepts (120 words)
 the total is 355 cycles. A switch to full rate is shorter, because its frames last 3.060 us.
+
+A switch that a loss of clk_hs starts runs from the cycle in which the loss is declared.
+
+=======================================================  ================
+Lock after a loss of clk_hs                              clk_ref cycles
+=======================================================  ================
+acknowledge time-out                                     9
+phy_rate_sel, then mux select                            2
+old side cleared 8 cycles after the select, seen low     13
+new enable high and datapath reset seen on clk_ref       6
+release seen on clk_link and back on clk_ref             5
+CDR phase and frequency acquisition                      38
+two markers one frame apart (2 x 4.760 us)               238
+deskew start with lane skew up to 16 words               8
+frame lock seen on clk_ref                               3
+total                                                    322
+limit                                                    400
+=======================================================  ================
+
+With the largest lane skew the total is 374 cycles. A loss of clk_ls switches back to full rate
+and locks sooner.
 
 Software control
 ~~~~~~~~~~~~~~~~
@@ -589,7 +659,8 @@ asynchronous reset comes straight from its port.
      - Clears every clk_link register, the mux enables (so clk_link stops), the CDR integrators
        and phases (phy_pi_code and phy_freq_word go to zero), the link counters, the history write
        pointer and the failure window, and resets the pixel FIFO as a unit. link_ctrl keeps its
-       rate and its lock timer rests at zero. After release the mux enables the selected side, the
+       rate, and its lock timer and link clock monitor rest at zero, so a link reset of any length
+       is never taken for a loss of the link clock. After release the mux enables the selected side, the
        datapath follows link_ctrl's release request and the link locks again from zero frequency.
    * - rst_ref_n
      - Returns link_ctrl to its reset state, which requests the datapath reset, drives
@@ -664,14 +735,17 @@ Each word clock enters through a clkbuf_8 port buffer, which the layout adds as 
 Of the buffers tried on a routed mux, clkbuf_8 kept the rising and falling edges at the mux
 output within 7 ps of each other at ss and 15 ps at ff, where clkbuf_4 left 18 ps, clkbuf_2 29
 ps, buf_4 31 ps and clkbuf_1 65 ps.
-Each source is gated by a latch-based clock gate (sdlclkp_1 on clk_hs, sdlclkp_2 on clk_ls), and
-the gated clocks are combined by a nor2_2, selected against the inverted scan clock by a mux2i_4
+Each source is gated by a latch with an asynchronous clear (dlrtn_1, transparent while the source
+is low) and an and2 of the source and the latch output (and2_1 on clk_hs, and2_2 on clk_ls). The
+latch input is the side's enable ORed with scan_en. The gated clocks are combined by a nor2_2, selected against the inverted scan clock by a mux2i_4
 and driven into the tree by a clkinv_2 and a clkinv_8. The path has four inverting stages, so the
 slow rising output of each stage falls alternately on the rising and the falling edge of clk_link,
-and the two gate sizes cancel the difference between the nor2's inputs. From the Liberty tables,
-rising and falling edges at the mux output differ by -19 to +20 ps over ss, tt and ff, pin slews of
-0.05 to 0.15 ns and loads of 0.04 to 0.17 pF. These nine cells and the nets between them are kept
-from any resizing or buffering in the layout. An OR gate or a plain mux2 would stretch the high phase by up to 0.5 ns at ss and break
+and the two and2 sizes cancel the difference between the nor2's inputs. These cells and the nets
+between them are kept from any resizing or buffering in the layout. Release 1.0 gated each side
+with an integrated clock gate (sdlclkp_1 and sdlclkp_2), whose latch has no clear, so a source that
+stopped high held clk_link high. The and2 takes the integrated gate's place, so clk_link gains no
+stage, and from the ss Liberty an and2_4 rises in 0.296 to 0.305 ns against 0.316 ns for
+sdlclkp_2. An OR gate or a plain mux2 would stretch the high phase by up to 0.5 ns at ss and break
 the 6.3 ns limit on every cycle at full rate. hclk, pclk and clk_ref each have a static scan mux at
 their pins. Clock gates stop the idle solver, the FIFO entries and the CDR of a disabled or held
 lane, and their test enable is scan_en.
