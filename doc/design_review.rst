@@ -186,6 +186,85 @@ specification were corrected as listed. The bench runs are those of the top-leve
        rows after retrains and a fallback), +test=history (rst_ref_n aimed at every cycle around a
        record's write, every frame counted in CRC_FAILS keeps its record)
 
+Release 1.1
+-----------
+
+Release 1.1 adds the link clock monitor and the clearable gate latches as an engineering change
+on the release 1.0 layout. Its plan was checked in the same way before the change was written,
+with findings E1 to E5. E6 was found later by the clock-loss test, not by the check. The
+clock-loss runs are those of tests/clockloss (make clockloss-test), on the source and on the
+routed netlist at zero delay and with SDF at ss and ff, and the bench's clockloss run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - high
+     - A clock that stops outside RUN hung the block. After a fallback from a dead clk_hs, a
+       return to full rate waited in SWITCH_WAIT for the new enable with no time-out, and a clock
+       that stopped in a retrain's hold left RELEASE waiting for ever. The monitor judged only in
+       RUN, so nothing was reported.
+     - SWITCH_WAIT allows the new side's enable 64 clk_ref cycles after the old side is down, and
+       RELEASE 64 cycles for the release. A time-out in either is a loss of the awaited clock,
+       handled as a loss in RUN.
+     - Clock-loss runs "return into stopped clk_hs", "clk_hs stopped in the hold" and "both
+       stopped, clk_ls back"; tests/unit/link_ctrl (each time-out)
+   * - E2
+     - medium
+     - rst_link_n alone stops clk_link and the divider while link_ctrl stays in RUN. With
+       rst_link_n low for 1.2 us the count had reached 31 to 38 when the link came back, so a
+       routine link reset was taken for a loss.
+     - The count is held at zero while the link port is seen in reset.
+     - Clock-loss runs "rst_link_n 0.5 us", "1.2 us" and "5 us" in mid-traffic (no loss, no
+       switch, no interrupt); +test=clockloss (1.2 us)
+   * - E3
+     - medium
+     - A switch started by a loss ran SWITCH_ENTER to its time-out (65 cycles instead of 5) and
+       SWITCH_WAIT to its 64-cycle clear, which gave 428 clk_ref cycles to frame lock and 480 at
+       the largest lane skew, against 400.
+     - A loss-started switch waits at most 8 cycles for the datapath reset and clears the lost
+       side 8 cycles after the select moves: 322 cycles by the specification's table, 374 at the
+       largest skew.
+     - Clock-loss runs with lane skew 0 and 120 words, on the source and on the routed netlist
+       with SDF at ss and ff (lock cycles after the switch)
+   * - E4
+     - medium
+     - The clear was decided from the enable flop, but the latch holds the gate. (a) clk_hs
+       stopping high within half a period after its enable fell kept the latch open with no clear
+       coming. (b) A stopped clock that restarted just before the latch clear could have a 1 ns
+       pulse cut out of it.
+     - The clear resets enable and synchronizers first and the latch one clk_ref cycle later, so a
+       latch clear only ends a phase of at least 40 ns. SWITCH_WAIT also clears the old side's
+       latch once its enable is seen low.
+     - Clock-loss runs "forced switch, clk_hs stopped high after its enable fell" and the restart
+       runs with the restart's rise and fall 1 ns before the latch clear (no clk_link phase under
+       6.3 ns)
+   * - E5
+     - low
+     - After a loss the acknowledge still read the old release. If the first clk_ref edge after
+       the new enable came within 23 ns, RELEASE saw the stale 1 and entered RUN while the
+       datapath was still being reset, raising a false lock-lost event.
+     - After an acknowledge time-out the switch waits, once the new enable is seen, until the
+       datapath reset is seen before it releases.
+     - Every clock-loss run of a lost clock at four or more seeds of random clk_ref phase (no
+       lock-lost event after a loss-started switch); tests/unit/link_ctrl
+   * - E6
+     - high
+     - With clk_ls stopped high, the side clear dropped enable_ls while its latch still held 1.
+       clk_hs's side saw the low enable and started, and the latch clear 40 ns later ended the
+       held phase of clk_link, leaving a clk_link phase of 0.7 to 4.9 ns before the next clk_hs
+       edge (clock-loss test, two of four seeds, before the fix).
+     - Each side waits for the other side's gate latch, not its enable, to be seen shut before
+       its own enable rises.
+     - Clock-loss run "clk_ls stopped high" at eight seeds, on the source and on the routed
+       netlist with SDF at ss and ff
+
 Mutant survivors
 ----------------
 

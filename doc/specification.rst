@@ -570,7 +570,8 @@ Rate switch
    reset is asserted on a clk_link edge.
 #. When the reset is seen on clk_ref, drive phy_rate_sel to the new rate.
 #. One cycle later move the mux select. The old side's enable falls on its third clock edge, and
-   the new side's enable rises once its own select and the old enable's fall have crossed into it.
+   the new side's enable rises once its own select and the shut of the old side's gate latch have
+   crossed into it.
 #. If the old enable is not seen low within 64 clk_ref cycles (8 after a loss), clear the old side
    while the link is still in reset.
 #. Once the old enable is seen low, give the old side's gate latch a one-cycle clear.
@@ -730,7 +731,10 @@ IRQ_STATUS bit 0 at least once within three clk_link and four hclk cycles of its
 burst of writes sets the return request within four hclk and four clk_ref cycles).
 
 The glitch-free mux synchronizes the select into each side with two flip-flops. A side's enable
-rises only after the other side's enable has been seen low in its own domain, and both reset low.
+rises only after the other side's gate latch has been seen shut in its own domain. rst_link_n
+resets the enables and synchronizers but not the latches, which shut at their source's next low
+phase, so a link reset never cuts a clk_link pulse short. A latch that a stopped clock holds open
+through a link reset is shut by the clear of the loss that follows.
 Each word clock enters through a clkbuf_8 port buffer, which the layout adds as part of the mux.
 Of the buffers tried on a routed mux, clkbuf_8 kept the rising and falling edges at the mux
 output within 7 ps of each other at ss and 15 ps at ff, where clkbuf_4 left 18 ps, clkbuf_2 29
