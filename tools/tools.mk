@@ -1,11 +1,12 @@
-# synthesis: gatesyn, by tools/synth.tcl
+# synthesis: gatesyn, by tools/synth.tcl, into $(BUILD)/synth, or into the folder, source
+# files and constraints that the optional arguments name
 define run_synth
-SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_MAIN) \
+SYNTH_DIR=$(or $(1),$(BUILD)/synth) RTL_FILES="$(or $(2),$(RTL_FILES))" SYNTH_SDC=$(or $(3),$(SDC_MAIN)) \
   MACRO_LIBS="$(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)" \
   MACRO_LEFS="$(SRAMS:%=$(KIT)/sky130_sram_macros/lef/%.lef)" \
-  gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 \
-  || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
-grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth/synth.log
+  gatesyn --run-record $(or $(1),$(BUILD)/synth)/run.json tools/synth.tcl > $(or $(1),$(BUILD)/synth)/synth.log 2>&1 \
+  || { tail -30 $(or $(1),$(BUILD)/synth)/synth.log; exit 1; }
+grep -E 'FLOW-040|PROOF-001' $(or $(1),$(BUILD)/synth)/synth.log
 endef
 
 # layout steps: laypnr, one session a script of flow/, each logged in logs/
@@ -37,17 +38,18 @@ endef
 # report must show as many points compared as there are, with no difference. Registers are
 # paired one to one by name (the strict claim). The clock trunk copies clock gates, one for
 # each channel tap, onto the same enable; cloned_gates lets a copy stand for its original,
-# assuming that the copies' latches power up alike.
+# assuming that the copies' latches power up alike. The optional arguments name another
+# layout folder, its source files and the job's folder.
 EQ_CLOCKS := clk_hs, clk_ls, clk_ref, hclk, pclk, scan_clk
 define run_equivalence
-rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-cp $(LIB_SLOW) $(MACRO_LIBS) $(EQ_DIR)/in/
-cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+rm -rf $(or $(4),$(EQ_DIR)) && mkdir -p $(or $(4),$(EQ_DIR))/in
+cp $(LIB_SLOW) $(MACRO_LIBS) $(or $(4),$(EQ_DIR))/in/
+cp -r $(or $(2),$(BUILD))/synth/stages $(or $(4),$(EQ_DIR))/in/stages
 gatesyn ref --top $(DESIGN) --lib $(LIB_SLOW) $(MACRO_LIBS:%=--lib %) --remove-port scan_out \
-  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
-  || { tail -30 $(EQ_DIR)/ref.log; exit 1; }
-EQ_DB=$(BUILD)/$(1).odb EQ_DIR=$(EQ_DIR) laypnr -exit tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
-  || { tail -30 $(EQ_DIR)/netlist.log; exit 1; }
+  --findings $(or $(4),$(EQ_DIR))/in/ref.found -o $(or $(4),$(EQ_DIR))/in/ref.v $(or $(3),$(RTL_FILES)) \
+  > $(or $(4),$(EQ_DIR))/ref.log 2>&1 || { tail -30 $(or $(4),$(EQ_DIR))/ref.log; exit 1; }
+EQ_DB=$(or $(2),$(BUILD))/$(1).odb EQ_DIR=$(or $(4),$(EQ_DIR)) laypnr -exit tools/eq_netlist.tcl \
+  > $(or $(4),$(EQ_DIR))/netlist.log 2>&1 || { tail -30 $(or $(4),$(EQ_DIR))/netlist.log; exit 1; }
 printf '%s\n' \
   "input_paths:" \
   "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -68,13 +70,13 @@ printf '%s\n' \
   "budget_wall_s: 3600" \
   "threads: $(THREADS)" \
   "report_json: report.json" \
-  > $(EQ_DIR)/job.yaml
-cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+  > $(or $(4),$(EQ_DIR))/job.yaml
+cd $$(realpath $(or $(4),$(EQ_DIR))) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
 python3 -c "import json, sys; r = json.load(open(sys.argv[1])); c = r['comparison']; \
   ok = r['verdict'] == 'EQUIVALENT' and c['compare_points_compared'] == c['compare_points_comparable'] > 0 \
   and c['differences_found'] == 0; print('equivalence: %s, %d of %d compare points proved' % \
   (r['verdict'], c['compare_points_compared'], c['compare_points_comparable'])); sys.exit(0 if ok else 1)" \
-  $(EQ_DIR)/report.json
+  $(or $(4),$(EQ_DIR))/report.json
 endef
 
 # a layout report that may fail without ending the recipe: laypnr
@@ -128,3 +130,11 @@ endef
 define run_readback
 sta -no_init -no_splash -exit scripts/read_handoff.tcl > $(1) 2>&1 || { tail -30 $(1); exit 1; }
 endef
+
+# ECO steps: laypnr, one session a script of eco/ (or another script for a report), each
+# logged in the ECO's logs/; a report may fail without ending the recipe
+define run_eco_layout
+laypnr -threads $(THREADS) -exit $(1) > $(ECO_BUILD)/logs/$(2).log 2>&1 \
+  || { tail -30 $(ECO_BUILD)/logs/$(2).log; exit 1; }
+endef
+run_eco_report = laypnr -threads $(THREADS) -exit $(1) > $(ECO_BUILD)/logs/$(2).log 2>&1
