@@ -481,3 +481,179 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# release 1.1 ECO on the released layout: the patched sources in $(ECO_BUILD)/src, their
+# synthesis, and a chain of layout steps that each restart from the database before them.
+# The released layout is read, never rebuilt, so no rule here names a file of $(BUILD).
+ECO_BUILD ?= build/eco
+ECO_PATCH ?= eco/release_1.1.patch
+ECO_START ?= $(BUILD)/final.odb
+ECO_START_DEF ?= $(BUILD)/final.def
+ECO_SRC := $(ECO_BUILD)/src
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_SDC_MAIN := $(ECO_SRC)/constraints/$(DESIGN)_full.sdc
+ECO_SDC_SHIFT := $(ECO_SRC)/constraints/$(DESIGN)_shift.sdc
+ECO_RTL_LIST := $(ECO_SRC)/rtl_files.txt
+ECO_SOURCE_FILES := $(RTL_FILES) $(wildcard rtl/models/*.v) $(SDC_FILES) design.json \
+  $(sort $(shell find tb tests -type f))
+export ECO_BUILD
+
+.PHONY: eco-source eco-synth eco-layout eco-equivalence eco-insertion eco-duty
+
+eco-source: $(ECO_SRC)/applied
+eco-synth: $(ECO_NETLIST)
+eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final.png
+eco-equivalence: $(ECO_BUILD)/eq_final/pass
+
+# stamp of an ECO step, with the start database among its inputs where it reads it
+define eco_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) $(2); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# patched sources: a hunk that needs fuzz or fails stops the step
+$(ECO_STAMPS)/source: $(ECO_PATCH) $(ECO_SOURCE_FILES) FORCE
+	$(call eco_stamp)
+$(ECO_SRC)/applied $(ECO_SRC)/rtl.sum $(ECO_SRC)/constraints.sum &: $(ECO_STAMPS)/source
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_BUILD)/logs
+	cp -r rtl constraints tb tests design.json $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) \
+	  > $(ECO_BUILD)/logs/source.log 2>&1 || { cat $(ECO_BUILD)/logs/source.log; exit 1; }
+	@if grep -q -i -E 'fuzz|reject|FAILED' $(ECO_BUILD)/logs/source.log; then \
+	  cat $(ECO_BUILD)/logs/source.log; exit 1; fi
+	@cat $(ECO_BUILD)/logs/source.log
+	cd $(ECO_SRC) && { ls rtl/*_pkg.sv | sort; ls rtl/*.sv | grep -v '_pkg\.sv$$' | sort; } \
+	  | sed 's|^|$(ECO_SRC)/|' > rtl_files.txt
+	cd $(ECO_SRC) && sha256sum rtl_files.txt rtl/*.sv > rtl.sum && sha256sum constraints/*.sdc > constraints.sum
+	cd $(ECO_SRC) && find . -type f ! -name applied | sort | xargs sha256sum > applied
+
+# synthesis of the patched source, with the release's script and settings
+$(ECO_STAMPS)/synth: $(ECO_SRC)/rtl.sum $(ECO_SRC)/constraints.sum tools/synth.tcl tools/tools.mk FORCE
+	$(call eco_stamp,$(THREADS))
+$(ECO_NETLIST): $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO_BUILD)/synth
+	$(call run_synth,$(ECO_BUILD)/synth,$$(cat $(ECO_RTL_LIST)),$(ECO_SDC_MAIN))
+	python3 eco/cones.py registers --old $(NETLIST) --new $@ --lib $(LIB_SLOW) \
+	  > $(ECO_BUILD)/synth/registers.rpt || { cat $(ECO_BUILD)/synth/registers.rpt; exit 1; }
+	@tail -1 $(ECO_BUILD)/synth/registers.rpt
+
+# layout steps, each from the database of the step before: the patch of the released
+# layout, spare cells, routing of the changed nets, repair on extracted wires, and fill
+ECO_ENV = RESULTS=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) OLD_NETLIST=$(NETLIST) \
+  SDC_MAIN=$(ECO_SDC_MAIN) SDC_SHIFT=$(ECO_SDC_SHIFT) SDC_DIR=$(ECO_SRC)/constraints \
+  CORNERS="$(CORNERS)" HOLD_MARGIN=$(HOLD_MARGIN)
+
+$(ECO_STAMPS)/patch: $(ECO_NETLIST) eco/patch.tcl eco/cones.py flow/views.tcl flow/checks.tcl \
+  flow/padding.tcl tools/tools.mk FORCE
+	$(call eco_stamp,,$(ECO_START))
+$(ECO_BUILD)/patch.odb: $(ECO_STAMPS)/patch
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_IN=$(ECO_START) ECO_OUT=$@ $(ECO_ENV) $(call run_eco_layout,eco/patch.tcl,patch)
+	@grep '^patch:' $(ECO_BUILD)/logs/patch.log
+
+# spare cells and fill come from their own scripts; until a script exists its step passes the
+# database on unchanged
+eco_input_spares := patch
+eco_input_route := spares
+eco_input_repair := route
+eco_input_fill := repair
+eco_script_spares := eco/spares.tcl
+eco_script_route := eco/route.tcl
+eco_script_repair := eco/repair.tcl
+eco_script_fill := eco/fill.tcl
+
+define eco_step
+$$(ECO_STAMPS)/$(1): $$(ECO_BUILD)/$$(eco_input_$(1)).odb $$(wildcard $$(eco_script_$(1))) \
+  $$(ECO_SRC)/constraints.sum flow/corners.tcl flow/checks.tcl tools/tools.mk FORCE
+	$$(call eco_stamp,$$(CORNERS) $$(HOLD_MARGIN))
+$$(ECO_BUILD)/$(1).odb: $$(ECO_STAMPS)/$(1)
+	@mkdir -p $$(ECO_BUILD)/logs $$(ECO_BUILD)/reports
+	$$(if $$(wildcard $$(eco_script_$(1))),ECO_IN=$$(ECO_BUILD)/$$(eco_input_$(1)).odb ECO_OUT=$$@ $$(ECO_ENV) \
+	  $$(call run_eco_layout,$$(eco_script_$(1)),$(1)),cp $$(ECO_BUILD)/$$(eco_input_$(1)).odb $$@)
+	@grep -h '^$(1):' $$(ECO_BUILD)/logs/$(1).log 2>/dev/null || true
+endef
+$(foreach step,spares route repair fill,$(eval $(call eco_step,$(step))))
+
+# the final database, DEF and netlist, the GDS and a picture of the routed layout
+$(ECO_STAMPS)/final: $(ECO_BUILD)/fill.odb eco/finish.tcl flow/views.tcl flow/checks.tcl tools/tools.mk FORCE
+	$(call eco_stamp)
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_STAMPS)/final
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_IN=$(ECO_BUILD)/fill.odb $(ECO_ENV) $(call run_eco_layout,eco/finish.tcl,finish)
+	python3 eco/cones.py changes --start $(ECO_START_DEF) --final $(ECO_BUILD)/final.def \
+	  --out $(ECO_BUILD)/reports/eco_changes.rpt
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py
+	python3 flow/stream_gds.py --def $< --top $(DESIGN) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(abspath $(lef))) \
+	  $(GDS_FILES:%=--gds %) --out $@
+
+$(ECO_BUILD)/reports/final.png: $(ECO_BUILD)/final.def flow/picture_routed.tcl
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	PICTURE_DEF=$< PICTURE=$(ECO_BUILD)/reports/final_large.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture_routed.tcl > $(ECO_BUILD)/logs/picture_routed.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/logs/picture_routed.log; exit 1; }
+	convert $(ECO_BUILD)/reports/final_large.png -resize 900x -colors 32 PNG8:$@
+	rm $(ECO_BUILD)/reports/final_large.png
+
+# the routed netlist against the patched source, every compare point proved
+$(ECO_STAMPS)/equivalence: $(ECO_BUILD)/final.odb $(ECO_SRC)/rtl.sum tools/eq_netlist.tcl tools/tools.mk FORCE
+	$(call eco_stamp)
+$(ECO_BUILD)/eq_final/pass: $(ECO_STAMPS)/equivalence
+	$(call run_equivalence,final,$(ECO_BUILD),$$(cat $(ECO_RTL_LIST)),$(ECO_BUILD)/eq_final)
+	@touch $@
+
+# clk_link insertion and duty on the final layout with the patched constraints, by the
+# release's report scripts
+eco-insertion: $(ECO_BUILD)/reports/final_insertion.rpt
+eco-duty: $(ECO_BUILD)/reports/final_clock_duty.rpt
+
+$(ECO_STAMPS)/insertion: $(ECO_BUILD)/final.odb $(ECO_SRC)/constraints.sum flow/corners.tcl \
+  flow/report_clock_insertion.tcl tools/tools.mk FORCE
+	$(call eco_stamp,$(INSERTION_LIMIT) $(SKEW_LIMIT))
+$(ECO_BUILD)/reports/final_insertion.rpt: $(ECO_STAMPS)/insertion
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@missed=0; for mode in $(RATE_MODES); do for corner in $(CORNERS); do \
+	  RESULTS=$(ECO_BUILD) STAGE=final MODE=$$mode CORNERS=$$corner \
+	    SDC_MODE=$(ECO_SRC)/constraints/$(DESIGN)_$$mode.sdc \
+	    INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	    REPORT=$(ECO_BUILD)/reports/final_insertion_$${mode}_$$corner.rpt \
+	    $(call run_eco_report,flow/report_clock_insertion.tcl,final_insertion_$${mode}_$$corner) || missed=1; \
+	  head -1 $(ECO_BUILD)/reports/final_insertion_$${mode}_$$corner.rpt || missed=1; \
+	done; done; \
+	cat $(RATE_MODES:%=$(ECO_BUILD)/reports/final_insertion_%_*.rpt) > $@.new || missed=1; \
+	if [ $$missed = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
+	@awk '/clk_link [a-z]+ ss:/ { printf "insertion margin %s at ss: %.3f ns\n", $$2, $(INSERTION_LIMIT) - $$5 }' $@
+
+$(ECO_STAMPS)/clock_duty: $(ECO_BUILD)/final.odb $(ECO_SRC)/constraints.sum flow/corners.tcl \
+  flow/report_clock_duty.tcl tools/tools.mk FORCE
+	$(call eco_stamp,$(PHASE_LIMIT) $(MATCH_LIMIT))
+$(ECO_BUILD)/reports/final_clock_duty.rpt: $(ECO_STAMPS)/clock_duty
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@missed=0; for mode in $(RATE_MODES); do for corner in $(CORNERS); do \
+	  DUTY_DB=$(ECO_BUILD)/final.odb MODE=$$mode CORNERS=$$corner \
+	    SDC_MODE=$(ECO_SRC)/constraints/$(DESIGN)_$$mode.sdc \
+	    PHASE_LIMIT=$(PHASE_LIMIT) MATCH_LIMIT=$(MATCH_LIMIT) \
+	    REPORT=$(ECO_BUILD)/reports/final_clock_duty_$${mode}_$$corner.rpt \
+	    $(call run_eco_report,flow/report_clock_duty.tcl,final_clock_duty_$${mode}_$$corner) || missed=1; \
+	  head -1 $(ECO_BUILD)/reports/final_clock_duty_$${mode}_$$corner.rpt || missed=1; \
+	done; done; \
+	cat $(RATE_MODES:%=$(ECO_BUILD)/reports/final_clock_duty_%_*.rpt) > $@.new || missed=1; \
+	if [ $$missed = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
+
+# setup and hold of the final layout in each mode and corner, by the release's report script
+ECO_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO_BUILD)/reports/final_timing_$(mode)_$(corner).rpt))
+.PHONY: eco-timing
+eco-timing: $(ECO_TIMING)
+
+$(ECO_STAMPS)/timing_%: $(ECO_BUILD)/final.odb $(ECO_SRC)/constraints.sum flow/corners.tcl flow/report_stage_timing.tcl \
+  tools/tools.mk FORCE
+	$(call eco_stamp)
+$(ECO_BUILD)/reports/final_timing_%.rpt: $(ECO_STAMPS)/timing_%
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	RESULTS=$(ECO_BUILD) STAGE=final MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) \
+	  SDC_MODE=$(ECO_SRC)/constraints/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc \
+	  $(call run_eco_layout,flow/report_stage_timing.tcl,final_timing_$*)
+	@head -1 $@
