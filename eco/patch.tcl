@@ -338,6 +338,15 @@ foreach inst $unplaced {
     $inst setPlacementStatus PLACED
   }
 }
+# The low-rate latch also feeds the other side's synchronizer, but starts beside its and2 all
+# the same: its clock pin then hangs no long wire on clk_ls, which took 23 ps off the fallback
+# insertion in a trial on this layout. Moving the full-rate latch as well shifted the full-rate
+# duty at ss from 28 to 31 ps, over the 30 ps limit, so that one is placed by its connections.
+set latch [find_inst u_clock_mux.u_latch_ls]
+if {[$latch getPlacementStatus] in {NONE UNPLACED}} {
+  $latch setLocation {*}[lrange [[find_inst u_clock_mux.u_gate_ls] getLocation] 0 1]
+  $latch setPlacementStatus PLACED
+}
 set unplaced [lmap inst $unplaced {if {[$inst getPlacementStatus] eq "PLACED"} continue else {set inst}}]
 for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
   set waiting {}
@@ -599,6 +608,27 @@ puts "patch: [llength $scan_flops] new flops on the chains ([join $appended {, }
 source [file join [file dirname [info script]] .. flow fences.tcl]
 puts "patch: [join_far_corner] new cells joined the far-corner fence"
 
+# Synthesis sized the new cones for their slack, and its weakest cells (drive 0) left edges of
+# up to 1.2 ns on the routed wires around link_ctrl, which repair on the routes cannot reach
+# once the cells are fixed. Each new gate of drive 0 takes the same function at drive 1.
+set upsized 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match eco_* [$inst getName]] && [regsub {_0$} $master_name _1 larger]} {
+    set larger_master [[ord::get_db] findMaster $larger]
+    if {$larger_master ne "NULL" && [$inst swapMaster $larger_master]} {
+      incr upsized
+    }
+  }
+}
+puts "patch: $upsized new gates of drive 0 set to drive 1"
+
+# The new gates go in beside the logic that they join, where the release's wires already run.
+# Packed at the legalizer's density they overflowed the routes around link_ctrl, whose wires
+# then ran up to four times the distance between their pins with edges of up to 0.9 ns. Two
+# free sites on each side spread them out.
+set_placement_padding -instances [get_cells eco_*] -left 2 -right 2
+
 # every unchanged cell locked, and every cell put in an old cell's place, so that legalizing
 # moves only the other new cells
 set locked {}
@@ -613,6 +643,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set_placement_padding -instances [get_cells eco_*] -left 0 -right 0
 check_placement -verbose
 global_connect
 

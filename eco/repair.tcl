@@ -43,10 +43,6 @@ foreach mode {fallback shift} {
 }
 set_mode full
 
-# This extraction reads edges on long nets up to a third faster than sign-off's at ss, as in the
-# release's own repair, so slew is held to 0.36 ns here against the limit of 0.5 ns.
-set_max_transition 0.36 [current_design]
-
 proc report_modes {label} {
   set out [open $::reports/eco_repair_timing.rpt a]
   foreach scene $::scenes {
@@ -90,13 +86,56 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# Slew is held to 0.36 ns against the limit of 0.5 ns, because this extraction reads edges on
+# long nets up to a third faster than sign-off's at ss, as in the release's own repair. Only
+# nets that reach a new cell are repaired and counted, so the release's other wires stay as
+# routed.
+proc find_free_nets {} {
+  set ::free_nets [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $::start_masters $name] || [dict exists $::patched $name]} {
+        dict set ::free_nets [$net getName] 1
+        break
+      }
+    }
+  }
+  puts "repair: [dict size $::free_nets] nets reach a new cell"
+}
+proc hold_other_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {([$net getSigType] eq "CLOCK" || ![dict exists $::free_nets [$net getName]]) && ![$net isDoNotTouch] &&
+        ![$net isSpecial]} {
+      $net setDoNotTouch 1
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc free_nets_again {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
+set_max_transition 0.36 [current_design]
+find_free_nets
+set other_nets [hold_other_nets]
 repair_design -slew_margin 10 -cap_margin 10
+free_nets_again $other_nets
 
 # hclk, pclk and clk_ref keep their periods at the low rate, where their setup uncertainty is
 # 0.22 ns larger than at full rate, so repair keeps that much in hand there as in the release
 repair_timing -setup -setup_margin 0.22
 repair_timing -hold -hold_margin $hold_margin
+find_free_nets
+set other_nets [hold_other_nets]
 repair_design -slew_margin 10 -cap_margin 10
+free_nets_again $other_nets
 foreach inst $held {
   $inst setDoNotTouch 0
 }
@@ -135,28 +174,33 @@ proc limit_violations {} {
   set channel [open $file]
   set count 0
   foreach line [split [read $channel] "\n"] {
-    if {[string match *VIOLATED* $line]} {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [lindex $line 0]
+    set net NULL
+    if {[regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+      set inst [$::block findInst $inst_name]
+      if {$inst ne "NULL"} {
+        set net [[$inst findITerm $term_name] getNet]
+      }
+    } else {
+      set net [$::block findNet $pin]
+    }
+    if {$net ne "NULL" && [dict exists $::free_nets [$net getName]]} {
       incr count
     }
   }
   close $channel
   return $count
 }
+find_free_nets
 extract
 set violations [limit_violations]
 puts "repair: $violations slew, load and fanout violations on the extracted wires"
-set round 0
-while {$violations > 0 && $round < 3} {
-  incr round
+if {$violations > 0} {
   foreach inst $held {
     $inst setDoNotTouch 1
-  }
-  set clock_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend clock_nets $net
-    }
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -167,12 +211,11 @@ while {$violations > 0 && $round < 3} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  set other_nets [hold_other_nets]
+  repair_design -slew_margin 10 -cap_margin 10
+  free_nets_again $other_nets
   foreach inst $held {
     $inst setDoNotTouch 0
-  }
-  foreach net $clock_nets {
-    $net setDoNotTouch 0
   }
   detailed_placement
   foreach inst $locked {
@@ -184,8 +227,8 @@ while {$violations > 0 && $round < 3} {
   global_connect
   check_placement -verbose
   extract
-  set violations [limit_violations]
-  puts "repair: $violations slew, load and fanout violations after round $round"
+  find_free_nets
+  puts "repair: [limit_violations] slew, load and fanout violations after the second round"
 }
 
 # changes against the database this step started from
