@@ -213,6 +213,10 @@ $(BUILD)/reports/final.png: $(BUILD)/final.def flow/picture_routed.tcl
 # of both rate modes at ss and ff, the rate-switch report, and a read-back of the netlist,
 # SPEF and SDC in fresh sessions whose worst slacks must match the sign-off run's
 HANDOFF := build/handoff
+# the layout and constraints that the views are written from (release 1.1: make views-eco)
+VIEW_LAYOUT ?= $(BUILD)
+VIEW_SDC_DIR ?= $(SDC_DIR)
+VIEW_SDC_FILES = $(sort $(wildcard $(VIEW_SDC_DIR)/*.sdc))
 LIB_TYP := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 export LIB_TYP
 HANDOFF_CORNERS := ss ff tt
@@ -224,7 +228,7 @@ rc_rules_ff := min
 rc_rules_tt := nom
 LIB_MODES := full fallback
 LIB_CORNERS := ss ff
-SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 KIT_SRAM_LIBS := $(SRAMS:%=$(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
 HO := $(HANDOFF)/$(DESIGN)
 HANDOFF_SDCS := $(foreach m,$(MODES),$(foreach c,$(HANDOFF_CORNERS),$(HO)_$(m)_$(corner_name_$(c)).sdc))
@@ -236,13 +240,13 @@ views: $(HO).gds $(HO).v $(HO)_physical.v $(HO).lef $(HANDOFF_SPEFS) $(HANDOFF_S
   $(HO)_switch_test.rst $(HANDOFF)/readback.rpt
 	@ls -l $(HANDOFF)
 
-$(HO).gds: $(BUILD)/final.gds
+$(HO).gds: $(VIEW_LAYOUT)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HO).v $(HO)_physical.v $(HO).lef &: $(BUILD)/final.odb flow/write_abstract.tcl
+$(HO).v $(HO)_physical.v $(HO).lef &: $(VIEW_LAYOUT)/final.odb flow/write_abstract.tcl
 	@mkdir -p $(BUILD)/logs $(HANDOFF)
-	HANDOFF=$(HANDOFF) $(call run_layout,write_abstract,handoff_abstract)
+	RESULTS=$(VIEW_LAYOUT) HANDOFF=$(HANDOFF) $(call run_layout,write_abstract,handoff_abstract)
 
 $(HANDOFF)/readback.rpt: $(HANDOFF_READBACK) $(SIGNOFF_REPORT) scripts/compare_handoff.py
 	python3 scripts/compare_handoff.py --signoff $(SIGNOFF_REPORT) --tolerance 0.010 \
@@ -250,7 +254,7 @@ $(HANDOFF)/readback.rpt: $(HANDOFF_READBACK) $(SIGNOFF_REPORT) scripts/compare_h
 	mv $@.new $@
 	@cat $@
 
-$(HO)_switch_test.rst: $(BUILD)/final.v
+$(HO)_switch_test.rst: $(VIEW_LAYOUT)/final.v
 	@mkdir -p $(HANDOFF)
 	test -f $(SWITCH_REPORT) && [ $(SWITCH_REPORT) -nt $(LAYOUT)/final.v ] || $(MAKE) switch-test
 	cp $(SWITCH_REPORT) $@
@@ -265,23 +269,23 @@ integration-tables: views
 	  --out doc/integration_tables.rst
 
 define handoff_corner
-$$(HO)_$$(corner_name_$(1)).spef: $$(BUILD)/final.def flow/write_spef.tcl
+$$(HO)_$$(corner_name_$(1)).spef: $$(VIEW_LAYOUT)/final.def flow/write_spef.tcl
 	@mkdir -p $$(BUILD)/logs $$(HANDOFF)
 	RC_RULES=$$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$$(rc_rules_$(1)).calibre \
-	  SPEF_OUT=$$@ $$(call run_spef,handoff_spef_$(1))
+	  RESULTS=$$(VIEW_LAYOUT) SPEF_OUT=$$@ $$(call run_spef,handoff_spef_$(1))
 endef
 $(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(c))))
 
 define handoff_mode_corner
-$$(HO)_$(1)_$$(corner_name_$(2)).sdc: $$(BUILD)/final.odb $$(HO)_$$(corner_name_$(2)).spef $$(SDC_FILES) \
+$$(HO)_$(1)_$$(corner_name_$(2)).sdc: $$(VIEW_LAYOUT)/final.odb $$(HO)_$$(corner_name_$(2)).spef $$(VIEW_SDC_FILES) \
   flow/corners.tcl flow/write_handoff.tcl
-	VIEW=sdc MODE=$(1) CORNERS=$(2) SDC_MODE=$$(SDC_DIR)/$$(DESIGN)_$(1).sdc \
-	  SPEF_IN=$$(HO)_$$(corner_name_$(2)).spef VIEW_OUT=$$@ \
+	VIEW=sdc MODE=$(1) CORNERS=$(2) SDC_MODE=$$(VIEW_SDC_DIR)/$$(DESIGN)_$(1).sdc \
+	  SPEF_IN=$$(HO)_$$(corner_name_$(2)).spef VIEW_OUT=$$@ RESULTS=$$(VIEW_LAYOUT) \
 	  $$(call run_layout,write_handoff,handoff_sdc_$(1)_$(2))
-$$(HO)_$(1)_$$(corner_name_$(2)).lib: $$(BUILD)/final.odb $$(HO)_$$(corner_name_$(2)).spef $$(SDC_FILES) \
+$$(HO)_$(1)_$$(corner_name_$(2)).lib: $$(VIEW_LAYOUT)/final.odb $$(HO)_$$(corner_name_$(2)).spef $$(VIEW_SDC_FILES) \
   flow/corners.tcl flow/write_handoff.tcl
-	VIEW=lib MODE=$(1) CORNERS=$(2) SDC_MODE=$$(SDC_DIR)/$$(DESIGN)_$(1).sdc \
-	  SPEF_IN=$$(HO)_$$(corner_name_$(2)).spef VIEW_OUT=$$@ \
+	VIEW=lib MODE=$(1) CORNERS=$(2) SDC_MODE=$$(VIEW_SDC_DIR)/$$(DESIGN)_$(1).sdc \
+	  SPEF_IN=$$(HO)_$$(corner_name_$(2)).spef VIEW_OUT=$$@ RESULTS=$$(VIEW_LAYOUT) \
 	  $$(call run_layout,write_handoff,handoff_lib_$(1)_$(2))
 $$(HANDOFF)/readback/$(1)_$(2).rpt: $$(HO).v $$(HO)_$$(corner_name_$(2)).spef $$(HO)_$(1)_$$(corner_name_$(2)).sdc \
   scripts/read_handoff.tcl
@@ -430,10 +434,11 @@ xsim-netlist: $(LAYOUT)/final.v tests/xsim/xsim_tb.sv
 
 # rate switches under traffic on the routed netlist, with zero delay and with each corner's
 # SDF, into one report of every run
-$(CHECKS)/switch/final_%.sdf: $(LAYOUT)/final.odb $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(SDC_FILES) \
+SWITCH_SDC ?= $(SDC_MAIN)
+$(CHECKS)/switch/final_%.sdf: $(LAYOUT)/final.odb $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(SDC_FILES) $(SWITCH_SDC) \
   flow/corners.tcl flow/write_sdf.tcl
 	@mkdir -p $(CHECKS)/switch
-	CORNERS=$* SDF_DB=$(LAYOUT)/final.odb SDF_FILE=$@ \
+	CORNERS=$* SDF_DB=$(LAYOUT)/final.odb SDF_FILE=$@ SDC_MAIN=$(SWITCH_SDC) \
 	  $(call run_layout_check,flow/write_sdf.tcl,$(CHECKS)/switch/sdf_$*.log)
 
 SWITCH_FILES := $(CELL_MODELS) $(SRAM_MODELS) $(LAYOUT)/final.v tb/milbank_rx_tb_pkg.sv tests/switch/switch_tb.sv
@@ -501,7 +506,7 @@ export ECO_BUILD
 
 .PHONY: eco-source eco-synth eco-layout eco-equivalence eco-insertion eco-duty
 
-eco-source: $(ECO_SRC)/applied
+eco-source: $(ECO_SRC)/applied $(ECO_BUILD)/design.json
 eco-synth: $(ECO_NETLIST)
 eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final.png
 eco-equivalence: $(ECO_BUILD)/eq_final/pass
@@ -528,6 +533,10 @@ $(ECO_SRC)/applied $(ECO_SRC)/rtl.sum $(ECO_SRC)/constraints.sum &: $(ECO_STAMPS
 	  | sed 's|^|$(ECO_SRC)/|' > rtl_files.txt
 	cd $(ECO_SRC) && sha256sum rtl_files.txt rtl/*.sv > rtl.sum && sha256sum constraints/*.sdc > constraints.sum
 	cd $(ECO_SRC) && find . -type f ! -name applied | sort | xargs sha256sum > applied
+
+# the design description that the ECO's sign-off reads, naming the patched copy's files
+$(ECO_BUILD)/design.json: $(ECO_SRC)/applied eco/design_json.py
+	python3 eco/design_json.py --source $(ECO_SRC) --out $@
 
 # synthesis of the patched source, with the release's script and settings
 $(ECO_STAMPS)/synth: $(ECO_SRC)/rtl.sum $(ECO_SRC)/constraints.sum tools/synth.tcl tools/tools.mk FORCE
@@ -657,3 +666,76 @@ $(ECO_BUILD)/reports/final_timing_%.rpt: $(ECO_STAMPS)/timing_%
 	  SDC_MODE=$(ECO_SRC)/constraints/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc \
 	  $(call run_eco_layout,flow/report_stage_timing.tcl,final_timing_$*)
 	@head -1 $@
+
+# checks of the ECO layout that sign-off does not make, as for the release, with the patched
+# sources, tests and constraints: the unit benches of the design, scan shift, four-state
+# reset, rate switch, clock loss, utilization and the spare cells
+ECO_CHECKS := $(ECO_BUILD)/checks
+ECO_RTL = $(shell cat $(ECO_RTL_LIST) 2>/dev/null)
+ECO_LAYOUT_VARS = LAYOUT=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) LAYOUT_LEFS="$(MACRO_LEFS)" \
+  LAYOUT_LIBS="$(MACRO_LIBS)"
+DESIGN_UNIT_BENCHES := ahb_regs deframer deskew event_toggle lane_aligner lane_cdr lane_descrambler \
+  link_ctrl pixel_fifo rs_decoder rx_clock_mux
+CLOCKLOSS_RTL = $(ECO_RTL)
+CLOCKLOSS_SDC = $(ECO_SDC_MAIN)
+-include $(ECO_SRC)/tests/clockloss/clockloss.mk
+
+.PHONY: eco-unit eco-scan eco-xsim eco-switch eco-clockloss eco-utilization eco-spares eco-checks
+eco-checks: eco-unit eco-scan eco-xsim eco-switch eco-clockloss eco-utilization eco-spares
+
+eco-unit: $(ECO_SRC)/applied
+	@for name in $(DESIGN_UNIT_BENCHES); do \
+	  if sh $(ECO_SRC)/tests/unit/$$name/run.sh > $(ECO_BUILD)/logs/unit_$$name.log 2>&1; then \
+	    echo "unit $$name: pass"; \
+	  else echo "unit $$name: FAIL"; tail -20 $(ECO_BUILD)/logs/unit_$$name.log; exit 1; fi; \
+	done
+
+eco-scan: $(ECO_BUILD)/final.v $(MACRO_LEFS)
+	$(MAKE) scan-sim $(ECO_LAYOUT_VARS)
+
+eco-xsim: $(ECO_BUILD)/final.v $(ECO_SRC)/applied
+	$(MAKE) xsim-rtl xsim-netlist $(ECO_LAYOUT_VARS) RTL_FILES="$(ECO_RTL)"
+
+eco-switch: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied $(MACRO_LEFS) $(MACRO_LIBS)
+	$(MAKE) switch-test $(ECO_LAYOUT_VARS) SWITCH_SDC=$(ECO_SDC_MAIN)
+
+eco-clockloss: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied $(MACRO_LEFS) $(MACRO_LIBS)
+	$(MAKE) clockloss-test $(ECO_LAYOUT_VARS)
+
+eco-utilization: $(ECO_BUILD)/final.def $(MACRO_LEFS)
+	$(MAKE) utilization $(ECO_LAYOUT_VARS)
+
+eco-spares: $(ECO_BUILD)/final.def scripts/check_spares.py
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/check_spares.py --def $(ECO_BUILD)/final.def --lef $(CELL_LEF) \
+	  > $(ECO_CHECKS)/spares.rpt || { cat $(ECO_CHECKS)/spares.rpt; exit 1; }
+	@tail -3 $(ECO_CHECKS)/spares.rpt
+
+# the clock-loss test on release 1.0's routed netlist, where every loss case must fail
+.PHONY: release-1.0-clockloss
+release-1.0-clockloss: $(ECO_SRC)/applied
+	$(MAKE) clockloss-netlist LAYOUT=$(BUILD) CHECKS=$(BUILD)/checks_clockloss CLOCKLOSS_SDC=$(SDC_MAIN) \
+	  && { echo "clock-loss test passed on release 1.0"; exit 1; } || true
+	@for run in zero ss ff; do \
+	  grep -q 'no loss declared' $(BUILD)/checks_clockloss/clockloss/$${run}_part1.log \
+	    || { echo "release 1.0, $$run: the loss cases did not fail as expected"; exit 1; }; \
+	  echo "release 1.0, $$run: $$(grep -c 'no loss declared' $(BUILD)/checks_clockloss/clockloss/$${run}_part1.log) loss cases failed, as they must"; \
+	done
+
+# the spare list for the ECO engineer and the frozen table's list of replaced cells, both
+# generated from the ECO layout and committed
+.PHONY: spare-list frozen-list frozen-except
+frozen-except: $(ECO_BUILD)/frozen_except.toml
+spare-list: $(ECO_BUILD)/final.def scripts/list_spares.py
+	python3 scripts/list_spares.py --def $(ECO_BUILD)/final.def --out doc/spare_cells.rst
+
+frozen-list: $(ECO_BUILD)/frozen_except.toml
+	cp $< eco/frozen_except.toml
+$(ECO_BUILD)/frozen_except.toml: $(ECO_BUILD)/final.def eco/frozen_except.py
+	python3 eco/frozen_except.py --changes $(ECO_BUILD)/reports/eco_changes.rpt --out $@
+
+# views of the ECO layout into build/handoff, read back against the ECO's sign-off run
+.PHONY: views-eco
+views-eco: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied
+	$(MAKE) views VIEW_LAYOUT=$(ECO_BUILD) VIEW_SDC_DIR=$(ECO_SRC)/constraints \
+	  SIGNOFF_REPORT=build/signoff/$(DESIGN)-eco/report.json $(ECO_LAYOUT_VARS) SWITCH_SDC=$(ECO_SDC_MAIN)

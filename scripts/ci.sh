@@ -35,12 +35,19 @@ function_checks() {
   signoff run signoff/milbank_rx.toml -j 8 --only lock,design,bench,coverage,mutants --out $out
 }
 
+# release 1.1: the bench on the patched sources, and the unit benches of the modules it changes
+eco_function_checks() {
+  make eco-source && signoff run eco/milbank_rx.toml -j 8 --only lock,design,bench --out build/signoff/ci_eco_function
+}
+
 early_checks() {
   signoff run signoff/milbank_rx.toml -j 8 --early build/flow/place.def --out build/signoff/ci_early
 }
 
 step function function_checks
 step unit make unit
+step eco_function eco_function_checks
+step eco_unit make eco-unit DESIGN_UNIT_BENCHES="ahb_regs link_ctrl rx_clock_mux"
 step place make place
 step equivalence make equivalence
 step early early_checks

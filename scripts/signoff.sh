@@ -1,8 +1,9 @@
 #!/bin/bash
-# the whole sign-off: layout to GDS, the sign-off command on the final layout (SIGNOFF_FLAGS
-# adds --release or --record), the project's own checks that it does not make, and the
-# hand-off views with their read-back against this run's sign-off figures; each step's log
-# is in build/signoff_steps/
+# the whole sign-off of release 1.1: release 1.0's layout rebuilt from its frozen sources and
+# held to the release's DEF and netlist, the ECO on it, the sign-off command on the ECO's
+# configuration (SIGNOFF_FLAGS adds --release or --record), the project's own checks of the ECO
+# layout, the clock-loss test failing on release 1.0, and the views with their read-back; each
+# step's log is in build/signoff_steps/
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_steps
@@ -27,15 +28,21 @@ step() {
 }
 
 step layout make finish
-step signoff signoff run signoff/milbank_rx.toml -j 12 --out build/signoff/milbank_rx ${SIGNOFF_FLAGS:-}
-step insertion make eco
-step duty make clock-duty
-step equivalence make equivalence EQ_STAGE=final
-step scan make scan-sim
-step xsim make xsim
-step switch make switch-test
-step utilization make utilization
-step views make views
+step release_1.0 sha256sum --strict -c eco/release_1.0.sha256
+step eco make eco-source eco-layout frozen-except
+step signoff signoff run eco/milbank_rx.toml -j 12 --out build/signoff/milbank_rx-eco ${SIGNOFF_FLAGS:-}
+step insertion make eco-insertion
+step duty make eco-duty
+step equivalence make eco-equivalence
+step unit make eco-unit
+step spares make eco-spares
+step scan make eco-scan
+step xsim make eco-xsim
+step switch make eco-switch
+step clockloss make eco-clockloss
+step clockloss_1.0 make release-1.0-clockloss
+step utilization make eco-utilization
+step views make views-eco
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
