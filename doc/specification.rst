@@ -740,7 +740,7 @@ Of the buffers tried on a routed mux, clkbuf_8 kept the rising and falling edges
 output within 7 ps of each other at ss and 15 ps at ff, where clkbuf_4 left 18 ps, clkbuf_2 29
 ps, buf_4 31 ps and clkbuf_1 65 ps.
 Each source is gated by a latch with an asynchronous clear (dlrtn_1, transparent while the source
-is low) and an and2 of the source and the latch output (and2_1 on clk_hs, and2_2 on clk_ls). The
+is low) and an and2 of the source and the latch output (and2_0 on clk_hs, and2_4 on clk_ls). The
 latch input is the side's enable ORed with scan_en. The gated clocks are combined by a nor2_2, selected against the inverted scan clock by a mux2i_4
 and driven into the tree by a clkinv_2 and a clkinv_8. The path has four inverting stages, so the
 slow rising output of each stage falls alternately on the rising and the falling edge of clk_link,
