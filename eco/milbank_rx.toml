@@ -9,12 +9,12 @@ def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
 # release 1.0's final layout, rebuilt by make from the frozen sources and scripts; the cells
-# that the ECO removed or replaced are listed in eco/frozen_except.toml, which make frozen-list
-# writes from the ECO's change report and which rebuilt holds to the layout
+# that the ECO removed are listed in eco/frozen_except.toml, which make frozen-list writes from
+# the ECO's change report and which rebuilt holds to the layout
 [frozen]
 start = "build/flow/final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-reason = "the functional change of release 1.1 sweeps the old fan-in cones of its changed registers and puts an and2 in the place of each integrated clock gate"
+reason = "the functional change of release 1.1 sweeps the old fan-in cones of its changed registers and outputs and copies the patched cones in beside them"
 
 [[rebuilt]]
 committed = "eco/frozen_except.toml"
@@ -29,9 +29,11 @@ max = 36
 figure = "bench_loss_lock_cycles"
 max = 400
 
+# no start cell moves; the two clock gates are replaced in their places; the swept cones and
+# the cells added stay near the first ECO layout's 512 and 2,263
 [[goal]]
 figure = "cells_moved"
-max = 2
+max = 0
 
 [[goal]]
 figure = "cells_resized"
@@ -43,7 +45,7 @@ max = 600
 
 [[goal]]
 figure = "cells_added"
-max = 4500
+max = 3000
 
 # kit memories: simulation models of the project's own, layout views with antenna areas
 
@@ -113,6 +115,11 @@ names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", 
          "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
          "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "every writable field lies in bits 15:0 of the write data, and htrans[1] alone tells an active transfer from an idle or busy one"
+
+[[allow]]
+what = "latch"
+names = ["u_clock_mux.u_latch_hs", "u_clock_mux.u_latch_ls"]
+reason = "each word clock is gated by a latch with a clear, transparent while its source is low, and an and2, so that a side whose clock stopped high can still be shut"
 
 # scan
 
