@@ -734,6 +734,16 @@ frozen-list: $(ECO_BUILD)/frozen_except.toml
 $(ECO_BUILD)/frozen_except.toml: $(ECO_BUILD)/final.def eco/frozen_except.py
 	python3 eco/frozen_except.py --changes $(ECO_BUILD)/reports/eco_changes.rpt --out $@
 
+# the tables of the integration notes for release 1.1, from its views, its sign-off run, the
+# ECO's insertion reports and the chains traced in its netlist
+.PHONY: integration-tables-eco
+integration-tables-eco: views-eco eco-insertion eco-scan
+	python3 scripts/integration_tables.py --handoff $(HANDOFF) --signoff build/signoff/$(DESIGN)-eco/report.json \
+	  --reports $(ECO_BUILD)/reports --insertion final_insertion --chains $(BUILD)/scan_chains.rpt \
+	  --trace $(ECO_CHECKS)/scan/trace.log \
+	  --run "$(or $(RUN),the sign-off run of commit $$(git rev-parse --short HEAD))" \
+	  --out doc/integration_tables.rst
+
 # views of the ECO layout into build/handoff, read back against the ECO's sign-off run
 .PHONY: views-eco
 views-eco: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied

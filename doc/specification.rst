@@ -769,6 +769,12 @@ edge loads every register with its functional next state. The RTL ties scan_out 
 chains are stitched in the layout after a first placement. Each scan_in and scan_out pin gets a
 buf_2 port buffer in the stitch step.
 
+Release 1.1 adds 26 flops, which its engineering change appends to the end of a chain of their
+own clock domain, ahead of its scan_out buffer: 16 clk_ref flops on chain 2, 5 hclk flops on
+chain 3 and 5 clk_link flops on chain 5. The two gate latches of the clock mux are not on a chain, as the
+latches inside the integrated gates of release 1.0 were not. The clk_link divider stands still in
+scan mode, so it sends clk_ref no activity while shifting.
+
 scan_en and scan_mode are constant in every timed mode, so the layout's repair would buffer their
 nets for fanout alone and leave their edges slow. Each gets a tree of its own from its south-edge
 pin, built after global placement from the places of its loads and kept from repair. The loads in
@@ -954,3 +960,70 @@ the channel's met1 rails, which run east-west in parallel with about the same co
 of 0.48 um in a band). The met4 straps and met1 rails between straps add under 1 mV. The worst
 estimate leaves 11 mV of the 54 mV. These figures are estimates, because the SRAM power is a fixed
 figure and their view is typical only.
+
+Release 1.1 engineering change
+------------------------------
+
+Release 1.1 adds the link clock monitor, the bounded waits and the clearable gate latches of
+`Link clock loss`_ as an engineering change on the routed layout of release 1.0. The frozen
+design, its RTL, constraints and layout scripts, stays as released, and make still rebuilds its
+database, which must equal release 1.0's final DEF and netlist line for line. The change to the
+RTL, the constraints and the tests is the patch ``eco/release_1.1.patch``, which make applies to
+a copy of the sources.
+
+The change is made on release 1.0's final database by scripts in ``eco/``. The patched RTL is
+synthesized with the release's script, and the compare points whose logic differs from the
+release's netlist are found by structure and, where that differs, by simulation of random
+patterns. Their old fan-in cones are swept and the new cones are copied in by name, so that
+every unchanged cell keeps its place. The and2 of each source gate takes the old integrated
+gate's place. New registers join the clock tree at a leaf beside them, and the 26 new flops are
+appended to three scan chains. The changed nets are routed again, repair works on extracted
+wires in every mode with the release's cells held, and the free rows are filled. The routed
+netlist must be proved equal to the patched RTL at every compare point.
+
+The layout has its own sign-off configuration, ``eco/milbank_rx.toml``, with the same locked
+limits and a frozen table against release 1.0's layout: placement, pins, pin order and outline
+are kept, and the only start cells allowed to change are the swept cones, which
+``eco/frozen_except.toml`` lists. Its targets are the detection bound (36 clk_ref cycles), the
+lock after a loss (400 clk_ref cycles), and ceilings on the start cells moved, resized and
+removed and on the cells added.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let later fixes be made in metal alone. There are 62 clusters, about 1% of release
+1.0's 73,982 logic cells (fill, decap, tap and antenna cells not counted). Each cluster holds the
+twelve cells below and a tie cell. The tie cell's low output drives every spare input, including
+the clock and reset of the spare flip-flops, so the flip-flops hold 0 and no spare cell switches.
+Spare outputs are left open.
+
+=========  =====================  ===========
+Cell       Function               Per cluster
+=========  =====================  ===========
+dfrtp_2    D flip-flop with reset 2
+nand2_2    2-input NAND           2
+nor2_2     2-input NOR            2
+inv_2      inverter               2
+mux2_2     2-to-1 multiplexer     1
+xor2_2     2-input XOR            1
+a21o_2     AND-OR                 1
+buf_4      buffer                 1
+conb_1     tie cell               1
+=========  =====================  ===========
+
+The clusters are shared out in proportion to the cell count of each region: the lane band (two
+for each lane), the decoder (45), the deframer (4), the pixel FIFO (2), the register bank (2) and
+the clock mux (1), at least one a region. Each cluster sits in free sites at the median of its
+share of the region's cells, placed with every other cell locked. The conb_1 keeps one free site
+on each side, because it breaks the npc.2 rule beside some cells. Spare cells and their tie nets
+are marked dont_touch, so no repair uses them. The spare flip-flops are plain dfrtp cells with
+their clock on a tie net, so no scan chain and no clock tree can take them.
+``doc/spare_cells.rst`` lists every spare cell with its position, and ``scripts/check_spares.py``
+holds the final layout to this plan.
+
+Decap
+~~~~~
+
+Every free site of the final layout is filled: decap cells (decap_12, _8, _6, _4 and _3) where
+they fit, and plain fill elsewhere. They carry only li1 and the met1 rails, so they leave the
+routing as it is.

@@ -238,7 +238,7 @@ def budget_tables(handoff):
     return lines
 
 
-def insertion_tables(figures, reports):
+def insertion_tables(figures, reports, prefix):
     rows = []
     for mode in ("full", "fallback"):
         for short, corner in CORNERS:
@@ -247,7 +247,7 @@ def insertion_tables(figures, reports):
                 raise InputError("sign-off report: no %s" % key)
             latest = skew = ""
             if short != "tt":
-                text = read(os.path.join(reports, "eco_insertion_%s_%s.rpt" % (mode, short)))
+                text = read(os.path.join(reports, "%s_%s_%s.rpt" % (prefix, mode, short)))
                 match = re.match(r"clk_link %s %s: insertion ([\d.]+) ns \(limit [\d.]+\), skew ([\d.]+) ns"
                                  % (mode, short), text)
                 if not match:
@@ -266,7 +266,7 @@ def insertion_tables(figures, reports):
     return lines
 
 
-def scan_tables(text):
+def scan_tables(text, trace_text):
     rows = []
     for line in text.splitlines():
         match = re.match(r"^chain\s+(\d+)\s+(\S+)\s+(\d+) flops", line)
@@ -278,6 +278,13 @@ def scan_tables(text):
             rows.append(["%d" % k, "scan_in[%d]" % k, "scan_out[%d]" % k, domain, match.group(3)])
     if len(rows) != 12:
         raise InputError("scan chain report: %d chains, expected 12" % len(rows))
+    # the lengths traced in a later netlist, whose chains keep the stitched domains
+    if trace_text is not None:
+        lengths = dict(re.findall(r"^trace: chain\s+(\d+)\s+(\d+) flops", trace_text, re.M))
+        if len(lengths) != 12:
+            raise InputError("scan trace: %d chains, expected 12" % len(lengths))
+        for row in rows:
+            row[4] = lengths[row[0]]
     lines = ["Scan chains", "-----------", "",
              "Chain k runs from scan_in[k] to scan_out[k]. Each stays within the registers of one",
              "functional clock domain, all of which shift on scan_clk in scan mode.", ""]
@@ -371,6 +378,8 @@ def main():
     parser.add_argument("--signoff", default="build/signoff/milbank_rx/report.json")
     parser.add_argument("--reports", default="build/flow/reports")
     parser.add_argument("--chains", default="build/flow/scan_chains.rpt")
+    parser.add_argument("--trace", help="scan trace of the netlist, where flops joined the chains later")
+    parser.add_argument("--insertion", default="eco_insertion", help="name stem of the insertion reports")
     parser.add_argument("--run", required=True, help="the run that made the inputs, for the header")
     parser.add_argument("--out", default="doc/integration_tables.rst")
     args = parser.parse_args()
@@ -382,9 +391,9 @@ def main():
                  "All figures below come from %s." % args.run, ""]
         lines += pin_tables(read(os.path.join(args.handoff, DESIGN + ".lef")))
         lines += budget_tables(args.handoff)
-        lines += insertion_tables(figures, args.reports)
+        lines += insertion_tables(figures, args.reports, args.insertion)
         lines += slack_tables(read(os.path.join(args.handoff, "readback.rpt")))
-        lines += scan_tables(read(args.chains))
+        lines += scan_tables(read(args.chains), read(args.trace) if args.trace else None)
         lines += power_tables(figures)
         lines += switch_tables(read(os.path.join(args.handoff, DESIGN + "_switch_test.rst")))
     except InputError as error:
