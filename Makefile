@@ -500,8 +500,10 @@ ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_SDC_MAIN := $(ECO_SRC)/constraints/$(DESIGN)_full.sdc
 ECO_SDC_SHIFT := $(ECO_SRC)/constraints/$(DESIGN)_shift.sdc
 ECO_RTL_LIST := $(ECO_SRC)/rtl_files.txt
-ECO_SOURCE_FILES := $(RTL_FILES) $(wildcard rtl/models/*.v) $(SDC_FILES) design.json \
-  $(sort $(shell find tb tests -type f))
+# named here by folder, since the checks of the ECO layout call make again with RTL_FILES naming
+# the patched copy
+ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv rtl/models/*.v constraints/*.sdc)) design.json \
+  $(sort $(shell find tb tests -type f ! -name '*.pyc'))
 export ECO_BUILD
 
 .PHONY: eco-source eco-synth eco-layout eco-equivalence eco-insertion eco-duty
@@ -522,13 +524,14 @@ endef
 $(ECO_STAMPS)/source: $(ECO_PATCH) $(ECO_SOURCE_FILES) FORCE
 	$(call eco_stamp)
 $(ECO_SRC)/applied $(ECO_SRC)/rtl.sum $(ECO_SRC)/constraints.sum &: $(ECO_STAMPS)/source
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_BUILD)/logs
-	cp -r rtl constraints tb tests design.json $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) \
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_BUILD)/logs
+	cp -r rtl constraints tb tests design.json $(ECO_SRC).new/
+	patch -p1 -d $(ECO_SRC).new --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) \
 	  > $(ECO_BUILD)/logs/source.log 2>&1 || { cat $(ECO_BUILD)/logs/source.log; exit 1; }
 	@if grep -q -i -E 'fuzz|reject|FAILED' $(ECO_BUILD)/logs/source.log; then \
 	  cat $(ECO_BUILD)/logs/source.log; exit 1; fi
 	@cat $(ECO_BUILD)/logs/source.log
+	rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 	cd $(ECO_SRC) && { ls rtl/*_pkg.sv | sort; ls rtl/*.sv | grep -v '_pkg\.sv$$' | sort; } \
 	  | sed 's|^|$(ECO_SRC)/|' > rtl_files.txt
 	cd $(ECO_SRC) && sha256sum rtl_files.txt rtl/*.sv > rtl.sum && sha256sum constraints/*.sdc > constraints.sum
