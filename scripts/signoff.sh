@@ -30,7 +30,16 @@ step() {
 step layout make finish
 step release_1.0 sha256sum --strict -c eco/release_1.0.sha256
 step eco make eco-source eco-layout frozen-except
-step signoff signoff run eco/milbank_rx.toml -j 12 --out build/signoff/milbank_rx-eco ${SIGNOFF_FLAGS:-}
+
+# The sign-off command runs beside the own checks, which read only the layout; the views then
+# wait for its report.
+echo "== signoff (beside the own checks): signoff run eco/milbank_rx.toml ${SIGNOFF_FLAGS:-}"
+signoff_start=$SECONDS
+( signoff run eco/milbank_rx.toml -j 10 --out build/signoff/milbank_rx-eco ${SIGNOFF_FLAGS:-} \
+    > build/signoff_steps/signoff.log 2>&1
+  echo $? > build/signoff_steps/signoff.status ) &
+signoff_job=$!
+
 step insertion make eco-insertion
 step duty make eco-duty
 step equivalence make eco-equivalence
@@ -42,6 +51,17 @@ step switch make eco-switch
 step clockloss make eco-clockloss
 step clockloss_1.0 make release-1.0-clockloss
 step utilization make eco-utilization
+
+wait $signoff_job
+if [ "$(cat build/signoff_steps/signoff.status 2>/dev/null)" = 0 ]; then
+  passed=$((passed + 1))
+  echo "== signoff: pass ($((SECONDS - signoff_start)) s)"
+else
+  failed=$((failed + 1))
+  failures="$failures signoff"
+  echo "== signoff: FAIL ($((SECONDS - signoff_start)) s); last lines of build/signoff_steps/signoff.log:"
+  tail -40 build/signoff_steps/signoff.log | sed 's/^/   | /'
+fi
 step views make views-eco
 
 echo "failed steps:${failures:- none}"
