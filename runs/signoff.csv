@@ -13,3 +13,19 @@ milbank_rx,setup_slack_ns,0.968604
 milbank_rx,synth_cells,50514
 milbank_rx,timed_endpoints,46009
 milbank_rx,wire_length_um,3.54595e+06
+milbank_rx-eco,bench_block_cycles,15
+milbank_rx-eco,bench_loss_detect_cycles,35
+milbank_rx-eco,bench_loss_lock_cycles,219
+milbank_rx-eco,cell_area_um2,648322
+milbank_rx-eco,core_area_um2,4.98102e+06
+milbank_rx-eco,die_area_um2,5.07866e+06
+milbank_rx-eco,excepted_endpoints,2134
+milbank_rx-eco,exceptions,42
+milbank_rx-eco,hold_slack_ns,0.173693
+milbank_rx-eco,max_delays_ns,30
+milbank_rx-eco,period_ns,12.698
+milbank_rx-eco,power_mw,108.119
+milbank_rx-eco,setup_slack_ns,0.956227
+milbank_rx-eco,synth_cells,50763
+milbank_rx-eco,timed_endpoints,46256
+milbank_rx-eco,wire_length_um,3.6811e+06
