@@ -191,7 +191,8 @@ Release 1.1
 
 Release 1.1 adds the link clock monitor and the clearable gate latches as an engineering change
 on the release 1.0 layout. Its plan was checked in the same way before the change was written,
-with findings E1 to E5. E6 was found later by the clock-loss test, not by the check. The
+with findings E1 to E5. E6 was found later by the clock-loss test and E7 by the clock mux's unit
+bench, not by the check. The
 clock-loss runs are those of tests/clockloss (make clockloss-test), on the source and on the
 routed netlist at zero delay and with SDF at ss and ff, and the bench's clockloss run.
 
@@ -264,6 +265,17 @@ routed netlist at zero delay and with SDF at ss and ff, and the bench's clocklos
        its own enable rises.
      - Clock-loss run "clk_ls stopped high" at eight seeds, on the source and on the routed
        netlist with SDF at ss and ff
+   * - E7
+     - medium
+     - The plan had rst_link_n reset the gate latches at once. A link reset that fell in a high
+       phase of the selected clock then cut clk_link's pulse short (0.033 ns in the clock mux's
+       unit bench), and such a pulse reaches the SRAMs' clock pins, which no reset holds.
+     - rst_link_n resets the enables and synchronizers only, and each latch shuts at its
+       source's next low phase. A latch that a stopped clock holds open through the reset is shut
+       by the clear of the loss that follows.
+     - tests/unit/rx_clock_mux (16 link resets at random phase, a stopped-high clock held
+       through a reset), clock-loss runs with rst_link_n in each step of the loss sequence (no
+       phase under 6.3 ns, phases ended in a reset included)
 
 Mutant survivors
 ----------------
@@ -287,6 +299,12 @@ run.sh, and sign-off still counts it as a survivor.
      - A clock edge during the reset would flush such a register. The capture run keeps every clock
        stopped until the resets end, so a register that the reset misses keeps its power-up value
        (all ones in the mutant runs).
+   * - bit 0 of the clk_link divider's increment stuck at 1 in the top (release 1.1), so that its
+       top bit changes every 8 clk_link cycles instead of 16
+     - tests/clockloss (make eco-clockloss: every interval between changes of the top bit must be
+       16 clk_link rises; on a copy with this mutant every row fails)
+     - The bench may not reach inside the design, and at 8 cycles the monitor still sees the link
+       clock and declares a loss within the specified bound, so no port shows the difference.
    * - ``write_next`` in the deframer without its reset
      - +test=capture (HISTORY_PTR reads 0 after the same power-up), tests/unit/deframer (a reset
        pulse between a record's read and its write drops the write)

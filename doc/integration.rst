@@ -4,14 +4,18 @@ Milbank-RX integration notes
 Milbank-RX is a flat sky130hd hard block of 2,850.62 by 1,781.60 um. It uses every metal layer
 from met1 to met5, so the chip routes around it and not across it. Its ports and registers are
 specified in the interface document, and its behaviour, sequences and budgets in the
-specification. The tables at the end of these notes are generated from the release run (see
-`Tables from the release run`_); the prose states the rules that they follow.
+specification. These notes describe release 1.1, an engineering change on the layout of release
+1.0 that adds the link clock monitor: pins, outline and supply points are those of release 1.0,
+and only the rules for the word clocks change. The tables at the end of these notes are generated
+from the release 1.1 run (see `Tables from the release run`_); the prose states the rules that
+they follow.
 
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/handoff/`` from the final layout. Names carry the
-mode and the corner where they apply.
+``make views-eco`` writes every view of release 1.1 into ``build/handoff/`` from the ECO's final
+layout (``make views`` writes release 1.0's from the frozen design). Names carry the mode and the
+corner where they apply.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +79,12 @@ the word clocks a clkbuf_8 each inside the clock mux, hclk, pclk and clk_ref a c
 their pins, the scan ports a buf_2, and scan_en and scan_mode a buf_16 at the root of their trees.
 The table `Pins by edge`_ gives every pin's edge, layer and position.
 
+Release 1.1 keeps release 1.0's outline, pins and pin order, and every cell of release 1.0 that
+the change did not replace stays where it was. Its LEF differs from release 1.0's only in the
+antenna metal areas of seven input pins whose wires inside the block were routed again. The layout
+carries 62 clusters of spare cells, tied off, for fixes in metal alone; the specification gives
+the plan and doc/spare_cells.rst each cell's place.
+
 Supply
 ------
 
@@ -110,12 +120,18 @@ Clock rules
 
 * The five functional sources (clk_hs, clk_ls, clk_ref, hclk and pclk) are asynchronous to each
   other and need no phase relation. clk_link is made inside, at the mux output.
-* Both word clocks, clk_hs at 78.75 MHz and clk_ls at 50.625 MHz, must run whatever phy_rate_sel
-  says. The block moves its clock mux only after the old clock's enable has been seen low, and a
-  clock that stops low is handled: link_ctrl clears an enable not seen low within 64 clk_ref
-  cycles while the link is held in reset. A word clock that stops in its high phase keeps its
-  gate latch open and holds clk_link high until rst_link_n; this stays open (see
-  `Open items`_).
+* The word clocks are clk_hs at 78.75 MHz and clk_ls at 50.625 MHz. From release 1.1 either may
+  stop, high or low, at any time. A stop of the clock that drives clk_link is declared within 36
+  clk_ref cycles (1.44 us) of its last edge. In automatic mode the block then switches to the
+  other word clock and locks within 400 clk_ref cycles of the switch. In a forced mode it
+  retrains at the forced rate until that clock returns. Each loss sets STATUS bit 15 and
+  IRQ_STATUS bit 6 (enable it in IRQ_ENABLE bit 6). The stopped side is shut by the block
+  itself at either level, and no clk_link phase is shorter than 6.3 ns. A switch into a clock
+  that does not run times out after 64 clk_ref cycles and counts as a further loss, so with both
+  clocks stopped the block keeps switching and reporting until one returns. A stop shorter than 27
+  clk_ref cycles may pass undeclared, and the lock timer then handles any loss of frame lock.
+  Release 1.0 required both clocks to run: it has no monitor, and a clock that stopped high held
+  clk_link high.
 * pclk runs at up to 75 MHz (13.333 ns, the signed-off period). At full rate the block delivers
   14 beats every 15 clk_link cycles (73.5 M beats/s), so pclk must not be slower than that for
   the long-term rate, unless the transmitter clears the valid bit of spare words.
@@ -145,7 +161,8 @@ specification's table "Reset alone" gives the effect of each.
      - Release
    * - rst_link_n
      - clk_link
-     - any time, synchronized inside. Both word clocks must run while it is released.
+     - any time, synchronized inside. A link reset of any length is not taken for a loss of the
+       link clock.
    * - rst_ref_n
      - clk_ref
      - any time, synchronized inside
@@ -166,7 +183,9 @@ Scan
 ----
 
 Every register is on one of 12 chains, scan_in[k] to scan_out[k]; `Scan chains`_ gives each
-chain's length and clock domain. Shift runs at up to 20 MHz (scan_clk at 50 ns, closed at ss and
+chain's length and clock domain. Release 1.1 appended its 26 new flops to the ends of chains 2, 3
+and 5, so those chains are longer than in release 1.0; the two gate latches of the clock mux and
+the spare flip-flops are on no chain. Shift runs at up to 20 MHz (scan_clk at 50 ns, closed at ss and
 ff), with 30% of the period on each scan port.
 
 * Shift: scan_mode 1 and scan_en 1, scan_clk running, and the four resets held inactive (high).
@@ -197,12 +216,13 @@ limit and every switch locked within 400 clk_ref cycles.
 Open items
 ----------
 
-* A word clock that stops high keeps its gate latch open, so an LC-PLL that fails high blocks
-  fallback until rst_link_n. A gate behind each latch that would shut that side without passing
-  the latch does not fit the 0.07 to 0.13 ns left of the insertion budget.
 * The SRAMs have a typical view only: SRAM read-path slack, block power and IR drop are estimates.
-* The fallback mode's latest clk_link sink at ss has little margin against the 3.5 ns limit (see
-  the insertion table).
+* clk_link insertion at ss has 12 ps in hand at full rate and 41 ps at fallback against the
+  3.5 ns limit (see the insertion table). The and2 on clk_hs that keeps rise and fall within
+  30 ps at full rate is slower than the integrated gate it replaced, so the full-rate margin is
+  smaller than release 1.0's 80 ps.
+* Rise and fall at the mux output are within 28 ps of each other at ss and ff against the
+  30 ps limit, which leaves 2 ps.
 * Global routing of the final layout ends with overflow near the scan ports and beside the
   history SRAM, which detailed routing clears (0 violations at sign-off).
 
