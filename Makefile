@@ -718,6 +718,8 @@ eco-spares: $(ECO_BUILD)/final.def scripts/check_spares.py
 .PHONY: release-1.0-clockloss
 release-1.0-clockloss: $(ECO_SRC)/applied
 	$(MAKE) clockloss-netlist LAYOUT=$(BUILD) CHECKS=$(BUILD)/checks_clockloss CLOCKLOSS_SDC=$(SDC_MAIN) \
+	  CLOCKLOSS_NETLIST_FILES="-DCLOCKLOSS_NETLIST -DCLOCKLOSS_NO_DIVIDER $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(BUILD)/final.v $(CLOCKLOSS_BENCH)" \
 	  && { echo "clock-loss test passed on release 1.0"; exit 1; } || true
 	@for run in zero ss ff; do \
 	  grep -q 'no loss declared' $(BUILD)/checks_clockloss/clockloss/$${run}_part1.log \

@@ -18,7 +18,7 @@ if {$core_area <= 0.0} {
   error "utilization: no core area in $::env(UTILIZATION_DEF)"
 }
 
-# instances by kind; fill is left out, since it only closes gaps
+# instances by kind; fill and decap are left out, since they only close gaps
 foreach kind {cells taps macros fill} {
   set count($kind) 0
   set area($kind) 0.0
@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
     CORE_WELLTAP { set kind taps }
     CORE_SPACER { set kind fill }
     default { set kind cells }
+  }
+  if {[string match *__decap_* [$master getName]]} {
+    set kind fill
   }
   if {![$inst isPlaced]} {
     error "utilization: [$inst getName] is not placed"
@@ -60,7 +63,7 @@ lappend lines [format "%-18s %9d %10.3f %7.1f%% %10.3f" macros $count(macros) $a
 lappend lines [format "%-18s %9d %10.3f %7.1f%% %10.3f" total \
   [expr {$count(cells) + $count(taps) + $count(macros)}] $used [expr {100.0 * $utilization}] \
   [expr {$plan_cells + $plan_macros}]]
-lappend lines [format "%-18s %9d %10.3f %7.1f%% %10s" "fill, not counted" $count(fill) $area(fill) \
+lappend lines [format "%-18s %9d %10.3f %7.1f%% %10s" "fill and decap" $count(fill) $area(fill) \
   [expr {100.0 * $area(fill) / $core_area}] ""]
 lappend lines ""
 set verdict [expr {$utilization >= $start && $utilization <= $limit ? "pass" : "FAIL"}]
