@@ -22,6 +22,10 @@ third whole sign-off       99f2539       sign-off [4]    +0.800     0          +
 fourth whole sign-off      d621e81       sign-off [4]    +0.934     0          +0.176     556       -      -      signoff_3.rst
 fifth whole sign-off       119d84e       sign-off        +0.969     0          +0.153     556       0      50.1%  signoff_5.rst
 release 1.0                4f5df10       views [5]       +0.969     0          +0.153     556       0      50.1%  release_1.0.rst
+ECO, first layout [6]      1c953e8       ECO final       +0.831     0          +0.176     65        0      -      eco_trials.rst
+ECO, nets at 0.36 ns [6]   [7]           ECO repair      -          -          -          -         930    -      eco_trials.rst
+ECO, spread and drive 1    4b1516a       sign-off [8]    +0.956     0          +0.174     46        0      50.4%  eco_trials.rst
+release 1.1                793b3ff       views [9]       +0.956     0          +0.174     46        0      50.4%  release_1.1.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -38,3 +42,18 @@ same layout.
 
 [5] The whole sign-off with the release bars, the project's own checks and the hand-off views;
 the layout is equal to the fifth run's.
+
+[6] The release 1.1 engineering change on release 1.0's final layout (build/eco); setup and hold
+of the ECO rows are the flow's own reports where no sign-off ran, and overflow is the ECO's
+incremental global route (edges over the adjusted capacity, all with free tracks).
+
+[7] The working copy between commits 1c953e8 and 4b1516a; detailed routing did not converge and
+the run was stopped.
+
+[8] The whole sign-off (23 groups passed) and its timing groups again after the shift constraint
+for the latches (commit 68dafb9), on the working build; the layout is equal to the release
+run's.
+
+[9] The whole sign-off of the ECO configuration with the release bars, beside the own checks,
+and the hand-off views; release 1.0 rebuilt equal to the release first.
+
