@@ -104,7 +104,7 @@ Open items, none of which breaks a limit of the specification:
   the clock-loss test, which may look inside the design), and release 1.0's three (the overflow
   toggle's hold counter, the deskew age from 255, the AHB error term); see
   [doc/design_review.rst](doc/design_review.rst).
-- Equivalence rests on one named assumption: eqcheck takes the clock trunk's copies of a clock
+- Equivalence rests on one named assumption: the equivalence checker takes the clock trunk's copies of a clock
   gate to power up like the original (`cloned_gates: allow`). Sign-off's own RTL check rests 149
   of 17,672 compare points (Chien and Forney) on 20,000 random cycles.
 - Global route of release 1.0's layout ended with 556 tracks of overflow, which detailed routing
