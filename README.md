@@ -19,7 +19,7 @@ south-west corner.
 
 Release 1.1 is an engineering change on release 1.0's layout that adds a monitor of the link
 clock: a word clock that stops, high or low, is declared lost and the link switches to the other
-rate on its own. Figures from the release 1.1 run, `SIGNOFF_FLAGS=--release make signoff` on a clean clone of commit 793b3ff ([runs/release_1.1.rst](runs/release_1.1.rst)), unless another run is named.
+rate on its own. Figures from the release 1.1 run, `SIGNOFF_FLAGS=--release make signoff` on a clean clone of commit 793b3ff, with the sign-off figures from `signoff run --release` on the same build ([runs/release_1.1.rst](runs/release_1.1.rst)), unless another run is named.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -30,10 +30,10 @@ rate on its own. Figures from the release 1.1 run, `SIGNOFF_FLAGS=--release make
 | clk_link skew over registers and SRAM clock pins | <= 0.6 ns | 0.440 ns (ss), 0.213 ns (ff) | `make eco-insertion` | met |
 | Rise and fall at the mux output (STA) | within 30 ps | 28 ps (full ss and ff, fallback ss), 22 ps (fallback ff) | `make eco-duty` | met |
 | Loss of the link clock declared | within 36 clk_ref cycles of its last edge | at most 36 cycles (clock-loss test), 35 in the bench | `make eco-clockloss`, bench figure | met |
-| Frame lock after a loss-started switch | <= 400 clk_ref cycles | at most 324 cycles (source, 4 seeds), 257 (routed netlist at zero delay and with SDF at ss and ff) cycles | `make eco-clockloss`, bench figure | met |
+| Frame lock after a loss-started switch | <= 400 clk_ref cycles | at most 324 cycles (source, 4 seeds), 257 (routed netlist at zero delay and with SDF at ss and ff) | `make eco-clockloss`, bench figure | met |
 | clk_link phases, word clock stopped high or low, restarts, resets in every step | none under 6.3 ns | shortest 6.333 ns, zero delay and SDF at ss and ff | `make eco-clockloss` | met |
 | Clock-loss test on release 1.0's routed netlist | every loss case fails | every loss case fails: "no loss declared within 108 clk_ref cycles" | `make release-1.0-clockloss` | shown |
-| clk_link phases, 8 switches each way under traffic | none under 6.3 ns | shortest 6.333 ns (SDF at ss) ns | `make eco-switch` | met |
+| clk_link phases, 8 switches each way under traffic | none under 6.3 ns | shortest 6.333 ns (SDF at ss) | `make eco-switch` | met |
 | Frame lock after each of 16 switches | <= 400 clk_ref cycles | at most 254 cycles | `make eco-switch` | met |
 | Start cells moved, resized, removed; cells added (frozen) | 0, 2, 600, 3,000 | 0 moved, 2 resized (the clock gates), 512 removed, 2,263 added; 3,180 nets rerouted | sign-off frozen, goals | met |
 | Release 1.0 rebuilt | final.def and final.v equal to the release's | equal (sha256) | `scripts/signoff.sh`, step release_1.0 | met |
