@@ -491,9 +491,12 @@ FORCE:
 # synthesis, and a chain of layout steps that each restart from the database before them.
 # The released layout is read, never rebuilt, so no rule here names a file of $(BUILD).
 ECO_BUILD ?= build/eco
-ECO_PATCH ?= eco/release_1.1.patch
+ECO_PATCHES ?= eco/release_1.1.patch
 ECO_START ?= $(BUILD)/final.odb
 ECO_START_DEF ?= $(BUILD)/final.def
+ECO_OLD_NETLIST ?= $(NETLIST)
+ECO_SIGNOFF ?= $(DESIGN)-eco
+ECO_KIND ?= function
 ECO_SRC := $(ECO_BUILD)/src
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
@@ -521,13 +524,16 @@ define eco_stamp
 endef
 
 # patched sources: a hunk that needs fuzz or fails stops the step
-$(ECO_STAMPS)/source: $(ECO_PATCH) $(ECO_SOURCE_FILES) FORCE
-	$(call eco_stamp)
+$(ECO_STAMPS)/source: $(ECO_PATCHES) $(ECO_SOURCE_FILES) FORCE
+	$(call eco_stamp,$(ECO_PATCHES))
 $(ECO_SRC)/applied $(ECO_SRC)/rtl.sum $(ECO_SRC)/constraints.sum &: $(ECO_STAMPS)/source
 	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_BUILD)/logs
 	cp -r rtl constraints tb tests design.json $(ECO_SRC).new/
-	patch -p1 -d $(ECO_SRC).new --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) \
-	  > $(ECO_BUILD)/logs/source.log 2>&1 || { cat $(ECO_BUILD)/logs/source.log; exit 1; }
+	rm -f $(ECO_BUILD)/logs/source.log
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -d $(ECO_SRC).new --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
+	    >> $(ECO_BUILD)/logs/source.log 2>&1 || { cat $(ECO_BUILD)/logs/source.log; exit 1; }; \
+	done
 	@if grep -q -i -E 'fuzz|reject|FAILED' $(ECO_BUILD)/logs/source.log; then \
 	  cat $(ECO_BUILD)/logs/source.log; exit 1; fi
 	@cat $(ECO_BUILD)/logs/source.log
@@ -547,16 +553,51 @@ $(ECO_STAMPS)/synth: $(ECO_SRC)/rtl.sum $(ECO_SRC)/constraints.sum tools/synth.t
 $(ECO_NETLIST): $(ECO_STAMPS)/synth
 	@mkdir -p $(ECO_BUILD)/synth
 	$(call run_synth,$(ECO_BUILD)/synth,$$(cat $(ECO_RTL_LIST)),$(ECO_SDC_MAIN))
-	python3 eco/cones.py registers --old $(NETLIST) --new $@ --lib $(LIB_SLOW) \
+	python3 eco/cones.py registers --old $(ECO_OLD_NETLIST) --new $@ --lib $(LIB_SLOW) \
 	  > $(ECO_BUILD)/synth/registers.rpt || { cat $(ECO_BUILD)/synth/registers.rpt; exit 1; }
 	@tail -1 $(ECO_BUILD)/synth/registers.rpt
 
 # layout steps, each from the database of the step before: the patch of the released
 # layout, spare cells, routing of the changed nets, repair on extracted wires, and fill
-ECO_ENV = RESULTS=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) OLD_NETLIST=$(NETLIST) \
+ECO_ENV = RESULTS=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) OLD_NETLIST=$(ECO_OLD_NETLIST) \
   SDC_MAIN=$(ECO_SDC_MAIN) SDC_SHIFT=$(ECO_SDC_SHIFT) SDC_DIR=$(ECO_SRC)/constraints \
   CORNERS="$(CORNERS)" HOLD_MARGIN=$(HOLD_MARGIN)
 
+ifeq ($(ECO_KIND),metal)
+# A metal-only ECO (ECO_KIND = metal) builds its change from spare cells of the start layout:
+# the patch reconnects them, and the route holds every other net while it routes the changed
+# ones.
+METAL_DECODE_BITS ?= u_regs.ahb_hrdata[BIT]$$_DFFE_PN0P_:8,17,20,22,24,26,27,30
+METAL_ANSWER ?= u_regs.answer_data[1]$$_DFFE_PP_
+
+$(ECO_STAMPS)/patch: $(ECO_NETLIST) eco/metal/patch.tcl eco/metal/plan.py eco/cones.py flow/views.tcl \
+  tools/tools.mk FORCE
+	$(call eco_stamp,$(METAL_DECODE_BITS) $(METAL_ANSWER),$(ECO_START) $(ECO_OLD_NETLIST))
+$(ECO_BUILD)/patch.odb $(ECO_BUILD)/patch_nets.txt &: $(ECO_STAMPS)/patch
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_IN=$(ECO_START) ECO_OUT=$(ECO_BUILD)/patch.odb DECODE_BITS='$(METAL_DECODE_BITS)' \
+	  ANSWER_REGISTER='$(METAL_ANSWER)' $(ECO_ENV) \
+	  $(call run_eco_layout,eco/metal/patch.tcl,patch)
+	@grep '^patch:' $(ECO_BUILD)/logs/patch.log
+
+$(ECO_STAMPS)/route: $(ECO_BUILD)/patch.odb $(ECO_BUILD)/patch_nets.txt eco/metal/route.tcl flow/views.tcl \
+  tools/tools.mk FORCE
+	$(call eco_stamp)
+$(ECO_BUILD)/route.odb: $(ECO_STAMPS)/route
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_IN=$(ECO_BUILD)/patch.odb ECO_OUT=$@ $(ECO_ENV) $(call run_eco_layout,eco/metal/route.tcl,route)
+	@grep '^route:' $(ECO_BUILD)/logs/route.log
+
+$(ECO_STAMPS)/final: $(ECO_BUILD)/route.odb eco/metal/finish.tcl eco/metal/compare.py flow/views.tcl \
+  flow/checks.tcl tools/tools.mk FORCE
+	$(call eco_stamp,,$(ECO_START_DEF))
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_STAMPS)/final
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_IN=$(ECO_BUILD)/route.odb $(ECO_ENV) $(call run_eco_layout,eco/metal/finish.tcl,finish)
+	python3 eco/metal/compare.py --start $(ECO_START_DEF) --final $(ECO_BUILD)/final.def \
+	  --out $(ECO_BUILD)/reports/eco_changes.rpt
+
+else
 $(ECO_STAMPS)/patch: $(ECO_NETLIST) eco/patch.tcl eco/cones.py flow/views.tcl flow/checks.tcl \
   flow/padding.tcl tools/tools.mk FORCE
 	$(call eco_stamp,,$(ECO_START))
@@ -596,6 +637,8 @@ $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_STAM
 	ECO_IN=$(ECO_BUILD)/fill.odb $(ECO_ENV) $(call run_eco_layout,eco/finish.tcl,finish)
 	python3 eco/cones.py changes --start $(ECO_START_DEF) --final $(ECO_BUILD)/final.def \
 	  --out $(ECO_BUILD)/reports/eco_changes.rpt
+
+endif
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py
 	python3 flow/stream_gds.py --def $< --top $(DESIGN) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
@@ -682,8 +725,14 @@ DESIGN_UNIT_BENCHES := ahb_regs deframer deskew event_toggle lane_aligner lane_c
 CLOCKLOSS_RTL = $(ECO_RTL)
 CLOCKLOSS_SDC = $(ECO_SDC_MAIN)
 -include $(ECO_SRC)/tests/clockloss/clockloss.mk
+REVISION_RTL = $(ECO_RTL)
+REVISION_SDC = $(ECO_SDC_MAIN)
+STATIC_CONFIG_RTL = $(ECO_RTL)
+-include $(ECO_SRC)/tests/revision/revision.mk
+-include $(ECO_SRC)/tests/static_config/static_config.mk
 
-.PHONY: eco-unit eco-scan eco-xsim eco-switch eco-clockloss eco-utilization eco-spares eco-checks
+.PHONY: eco-unit eco-scan eco-xsim eco-switch eco-clockloss eco-utilization eco-spares eco-checks eco-revision \
+  eco-static-config
 eco-checks: eco-unit eco-scan eco-xsim eco-switch eco-clockloss eco-utilization eco-spares
 
 eco-unit: $(ECO_SRC)/applied
@@ -705,12 +754,21 @@ eco-switch: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied $(MACRO_LEFS) $(MACRO_LIBS
 eco-clockloss: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied $(MACRO_LEFS) $(MACRO_LIBS)
 	$(MAKE) clockloss-test $(ECO_LAYOUT_VARS)
 
+# the revision test on the ECO layout, and its ID and probe cases on the layout it started from
+eco-revision: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied $(MACRO_LEFS) $(MACRO_LIBS)
+	$(MAKE) revision-test revision-previous $(ECO_LAYOUT_VARS) REVISION_PREVIOUS=$(patsubst %/final.odb,%,$(ECO_START))
+
+# what breaking the static configuration rule does, on the patched source
+eco-static-config: $(ECO_SRC)/applied
+	$(MAKE) static-config $(ECO_LAYOUT_VARS)
+
 eco-utilization: $(ECO_BUILD)/final.def $(MACRO_LEFS)
 	$(MAKE) utilization $(ECO_LAYOUT_VARS)
 
 eco-spares: $(ECO_BUILD)/final.def scripts/check_spares.py
 	@mkdir -p $(ECO_CHECKS)
 	python3 scripts/check_spares.py --def $(ECO_BUILD)/final.def --lef $(CELL_LEF) \
+	  $(if $(filter metal,$(ECO_KIND)),--used $(ECO_BUILD)/reports/spares_used.txt) \
 	  > $(ECO_CHECKS)/spares.rpt || { cat $(ECO_CHECKS)/spares.rpt; exit 1; }
 	@tail -3 $(ECO_CHECKS)/spares.rpt
 
@@ -743,7 +801,7 @@ $(ECO_BUILD)/frozen_except.toml: $(ECO_BUILD)/final.def eco/frozen_except.py
 # ECO's insertion reports and the chains traced in its netlist
 .PHONY: integration-tables-eco
 integration-tables-eco: views-eco eco-insertion eco-scan
-	python3 scripts/integration_tables.py --handoff $(HANDOFF) --signoff build/signoff/$(DESIGN)-eco/report.json \
+	python3 scripts/integration_tables.py --handoff $(HANDOFF) --signoff build/signoff/$(ECO_SIGNOFF)/report.json \
 	  --reports $(ECO_BUILD)/reports --insertion final_insertion --chains $(BUILD)/scan_chains.rpt \
 	  --trace $(ECO_CHECKS)/scan/trace.log \
 	  --run "$(or $(RUN),the sign-off run of commit $$(git rev-parse --short HEAD))" \
@@ -753,4 +811,24 @@ integration-tables-eco: views-eco eco-insertion eco-scan
 .PHONY: views-eco
 views-eco: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied
 	$(MAKE) views VIEW_LAYOUT=$(ECO_BUILD) VIEW_SDC_DIR=$(ECO_SRC)/constraints \
-	  SIGNOFF_REPORT=build/signoff/$(DESIGN)-eco/report.json $(ECO_LAYOUT_VARS) SWITCH_SDC=$(ECO_SDC_MAIN)
+	  SIGNOFF_REPORT=build/signoff/$(ECO_SIGNOFF)/report.json $(ECO_LAYOUT_VARS) SWITCH_SDC=$(ECO_SDC_MAIN)
+
+# Release 1.2: a metal-only ECO on release 1.1's layout, in its own build folder, with the
+# ECO rules above run again on it. metal-NAME makes eco-NAME there (metal-source, metal-layout,
+# metal-equivalence, metal-insertion, metal-duty, metal-timing, metal-checks and each check).
+METAL_BUILD ?= build/metal
+METAL_VARS = ECO_KIND=metal ECO_BUILD=$(METAL_BUILD) \
+  ECO_PATCHES="eco/release_1.1.patch eco/release_1.2.patch" ECO_START=$(ECO_BUILD)/final.odb \
+  ECO_START_DEF=$(ECO_BUILD)/final.def ECO_OLD_NETLIST=$(ECO_NETLIST) ECO_SIGNOFF=$(DESIGN)-1.2
+.PHONY: release-1.1 views-metal spare-list-metal
+metal-%: FORCE
+	$(MAKE) eco-$* $(METAL_VARS)
+views-metal:
+	$(MAKE) views-eco $(METAL_VARS)
+spare-list-metal:
+	$(MAKE) spare-list $(METAL_VARS)
+
+# release 1.1's layout held to the digests of its final DEF and netlist
+release-1.1:
+	$(MAKE) eco-source eco-layout
+	sha256sum --strict -c eco/release_1.1.sha256

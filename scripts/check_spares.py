@@ -88,7 +88,7 @@ def read_pin_directions(paths):
     return directions
 
 
-def check(components, nets, directions):
+def check(components, nets, directions, expected_used):
     faults = []
     spares = {name: master for name, (master, _) in components.items() if name.startswith("spare_")}
     if not spares:
@@ -125,13 +125,29 @@ def check(components, nets, directions):
         faults.append("%d spare cells are %.2f%% of %d logic cells, planned %.1f%% to %.1f%%" % (
             functional, 100 * share, logic, 100 * SPARE_SHARE[0], 100 * SPARE_SHARE[1]))
 
-    # connections of every spare pin
+    # connections of every spare pin; a spare whose output drives a cell that is not a spare
+    # has been used by a metal change and is listed, not checked
     net_of = {}
     for net, (pins, _) in nets.items():
         for inst, pin in pins:
             if inst in spares:
                 net_of[(inst, pin)] = net
+    used = set()
+    for name, master in spares.items():
+        if master == TIE_MASTER or master not in directions:
+            continue
+        for pin, direction in directions[master].items():
+            net = net_of.get((name, pin))
+            if direction == "OUTPUT" and net is not None and \
+                    any(inst not in spares for inst, _ in nets[net][0]):
+                used.add(name)
+    for name in sorted(used - expected_used):
+        faults.append("%s: drives logic but is not listed as used" % name)
+    for name in sorted(expected_used - used):
+        faults.append("%s: listed as used but drives no logic" % name)
     for name, master in sorted(spares.items()):
+        if name in used:
+            continue
         if master not in directions:
             faults.append("%s: cell %s has no pins in the LEF" % (name, master))
             continue
@@ -151,7 +167,8 @@ def check(components, nets, directions):
             if direction == "INPUT":
                 drivers = [(inst, other) for inst, other in others
                            if inst in spares and directions[spares[inst]].get(other) == "OUTPUT"]
-                strangers = [(inst, other) for inst, other in others if inst not in spares]
+                strangers = [(inst, other) for inst, other in others if inst not in spares and inst not in used]
+                others = [(inst, other) for inst, other in others if inst not in used]
                 tied = len(drivers) == 1 and spares[drivers[0][0]] == TIE_MASTER
                 loads = [(inst, other) for inst, other in others
                          if inst in spares and directions[spares[inst]].get(other) == "INPUT"]
@@ -162,7 +179,7 @@ def check(components, nets, directions):
                 faults.append("%s/%s: output drives %s" % (
                     name, pin, " ".join("%s/%s" % p for p in others[:4])))
     summary = {"spares": functional, "ties": len(spares) - functional, "clusters": len(clusters),
-               "logic": logic, "share": share}
+               "logic": logic, "share": share, "used": sorted(used)}
     return faults, summary
 
 
@@ -170,20 +187,24 @@ def main():
     parser = argparse.ArgumentParser(description="Check the spare cells of a layout against the plan.")
     parser.add_argument("--def", dest="def_path", required=True, help="layout DEF with components and nets")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF, for pin directions")
+    parser.add_argument("--used", default="", help="file naming the spares that a metal change uses")
     args = parser.parse_args()
     try:
         _, components, nets = read_def(args.def_path)
         directions = read_pin_directions(args.lef)
+        expected_used = set(open(args.used).read().split()) if args.used else set()
     except (OSError, LayoutError) as error:
         print("check_spares: cannot read the layout: %s" % error)
         print("check_spares: FAIL")
         return 1
-    faults, summary = check(components, nets, directions)
+    faults, summary = check(components, nets, directions, expected_used)
     for fault in faults[:50]:
         print("check_spares: %s" % fault)
     if len(faults) > 50:
         print("check_spares: %d more faults" % (len(faults) - 50))
     if summary:
+        for name in summary["used"]:
+            print("check_spares: %s is used by a metal change" % name)
         print("check_spares: %d spare cells and %d ties in %d clusters, %.2f%% of %d logic cells" % (
             summary["spares"], summary["ties"], summary["clusters"], 100 * summary["share"], summary["logic"]))
     print("check_spares: %s" % ("PASS" if not faults else "FAIL, %d faults" % len(faults)))

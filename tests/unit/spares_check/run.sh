@@ -11,7 +11,8 @@ errors=0
 expect() {
   want=$1
   name=$2
-  if python3 "$root/scripts/check_spares.py" --def "$build/$name.def" --lef "$lef" > "$build/$name.log" 2>&1; then
+  shift 2
+  if python3 "$root/scripts/check_spares.py" --def "$build/$name.def" --lef "$lef" "$@" > "$build/$name.log" 2>&1; then
     got=pass
   else
     got=fail
@@ -31,4 +32,9 @@ expect pass none
 for fault in rewired output_used clock scan open_input missing diluted truncated absent; do
   expect fail $fault
 done
+
+# a spare that a metal change uses passes only when it is listed as used
+echo spare_decoder_0_buf_0 > "$build/used.txt"
+expect pass output_used --used "$build/used.txt"
+expect fail none --used "$build/used.txt"
 [ "$errors" -eq 0 ] && echo "spares_check: PASS" || { echo "spares_check: FAIL"; exit 1; }
