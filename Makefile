@@ -509,7 +509,7 @@ ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv rtl/models/*.v constraints/*.sdc)
   $(sort $(shell find tb tests -type f ! -name '*.pyc'))
 export ECO_BUILD
 
-.PHONY: eco-source eco-synth eco-layout eco-equivalence eco-insertion eco-duty
+.PHONY: eco-source eco-synth eco-layout eco-equivalence eco-insertion eco-duty eco-insertion-slew
 
 eco-source: $(ECO_SRC)/applied $(ECO_BUILD)/design.json
 eco-synth: $(ECO_NETLIST)
@@ -682,6 +682,27 @@ $(ECO_BUILD)/reports/final_insertion.rpt: $(ECO_STAMPS)/insertion
 	if [ $$missed = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 	@awk '/clk_link [a-z]+ ss:/ { printf "insertion margin %s at ss: %.3f ns\n", $$2, $(INSERTION_LIMIT) - $$5 }' $@
 
+# Insertion at ss with slower edges at the clk_hs and clk_ls pins than the SDC's driving cell
+# gives, up to the SDC's transition limit: figures for the chip's integration, not a check, so
+# a run over the insertion limit still passes as long as its report is written.
+INSERTION_SLEWS := 0.1 0.15 0.2 0.3 0.5
+eco-insertion-slew: $(ECO_BUILD)/reports/final_insertion_slew.rpt
+$(ECO_STAMPS)/insertion_slew: $(ECO_BUILD)/final.odb $(ECO_SRC)/constraints.sum flow/corners.tcl \
+  flow/report_clock_insertion.tcl tools/tools.mk FORCE
+	$(call eco_stamp,$(INSERTION_LIMIT) $(SKEW_LIMIT) $(INSERTION_SLEWS))
+$(ECO_BUILD)/reports/final_insertion_slew.rpt: $(ECO_STAMPS)/insertion_slew
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@rm -f $@.new; for slew in $(INSERTION_SLEWS); do for mode in $(RATE_MODES); do \
+	  report=$(ECO_BUILD)/reports/final_insertion_slew_$${mode}_$$slew.rpt; rm -f $$report; \
+	  RESULTS=$(ECO_BUILD) STAGE=final MODE=$$mode CORNERS=ss PIN_SLEW=$$slew \
+	    SDC_MODE=$(ECO_SRC)/constraints/$(DESIGN)_$$mode.sdc \
+	    INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) REPORT=$$report \
+	    $(call run_eco_report,flow/report_clock_insertion.tcl,final_insertion_slew_$${mode}_$$slew); \
+	  test -s $$report || { echo "no insertion report at $$slew ns in $$mode"; exit 1; }; \
+	  { head -1 $$report | sed "s/ ss: / ss, $$slew ns at the pin: /"; sed -n 3p $$report; } >> $@.new; \
+	done; done; mv $@.new $@
+	@cat $@
+
 $(ECO_STAMPS)/clock_duty: $(ECO_BUILD)/final.odb $(ECO_SRC)/constraints.sum flow/corners.tcl \
   flow/report_clock_duty.tcl tools/tools.mk FORCE
 	$(call eco_stamp,$(PHASE_LIMIT) $(MATCH_LIMIT))
@@ -732,7 +753,7 @@ STATIC_CONFIG_RTL = $(ECO_RTL)
 -include $(ECO_SRC)/tests/static_config/static_config.mk
 
 .PHONY: eco-unit eco-scan eco-xsim eco-switch eco-clockloss eco-utilization eco-spares eco-checks eco-revision \
-  eco-static-config
+  eco-static-config eco-revision-source
 eco-checks: eco-unit eco-scan eco-xsim eco-switch eco-clockloss eco-utilization eco-spares
 
 eco-unit: $(ECO_SRC)/applied
@@ -757,6 +778,10 @@ eco-clockloss: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied $(MACRO_LEFS) $(MACRO_L
 # the revision test on the ECO layout, and its ID and probe cases on the layout it started from
 eco-revision: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied $(MACRO_LEFS) $(MACRO_LIBS)
 	$(MAKE) revision-test revision-previous $(ECO_LAYOUT_VARS) REVISION_PREVIOUS=$(patsubst %/final.odb,%,$(ECO_START))
+
+# the revision test on the patched source alone
+eco-revision-source: $(ECO_SRC)/applied
+	$(MAKE) revision-source $(ECO_LAYOUT_VARS)
 
 # what breaking the static configuration rule does, on the patched source
 eco-static-config: $(ECO_SRC)/applied
@@ -790,7 +815,8 @@ release-1.0-clockloss: $(ECO_SRC)/applied
 .PHONY: spare-list frozen-list frozen-except
 frozen-except: $(ECO_BUILD)/frozen_except.toml
 spare-list: $(ECO_BUILD)/final.def scripts/list_spares.py
-	python3 scripts/list_spares.py --def $(ECO_BUILD)/final.def --out doc/spare_cells.rst
+	python3 scripts/list_spares.py --def $(ECO_BUILD)/final.def --out doc/spare_cells.rst \
+	  $(if $(filter metal,$(ECO_KIND)),--roles $(ECO_BUILD)/reports/spare_roles.txt)
 
 frozen-list: $(ECO_BUILD)/frozen_except.toml
 	cp $< eco/frozen_except.toml

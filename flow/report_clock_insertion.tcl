@@ -1,7 +1,17 @@
 source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(RESULTS)/$::env(STAGE).odb
 set ::clock_tree_built 1
+# The clock pins' transition comes from the SDC's driving cell, or from PIN_SLEW, which
+# replaces the driving cells to show the insertion at a slower edge from the PHY.
+set pin_slew [expr {[info exists ::env(PIN_SLEW)] ? $::env(PIN_SLEW) : ""}]
+if {$pin_slew ne ""} {
+  rename set_driving_cell set_driving_cell_ignored
+  proc set_driving_cell {args} {}
+}
 read_sdc $::env(SDC_MODE)
+if {$pin_slew ne ""} {
+  set_input_transition $pin_slew [get_ports {clk_hs clk_ls}]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The timer sees extracted wires only once they pass through a SPEF file.
@@ -139,6 +149,9 @@ puts $report [format "clk_link %s %s: insertion %.3f ns (limit %.2f), skew %.3f 
   $mode $corner $insertion $insertion_limit $skew $skew_limit [llength $rows] $verdict]
 puts $report [format "  mux output %.3f ns, earliest sink %.3f ns late and %.3f ns early" \
   $mux_late [lindex $first 0] $early_low]
+set source_port [expr {$mode eq "fallback" ? "clk_ls" : "clk_hs"}]
+puts $report [format "  transition at the %s pin %.3f ns" $source_port \
+  [get_property [get_ports $source_port] slew_max_rise]]
 if {[llength $gate_rows] > 0} {
   puts $report [format "  clock gate CLK pins (not sinks): %d from %.3f to %.3f ns" [llength $gate_rows] \
     [lindex $gate_rows 0 0] [lindex $gate_rows end 0]]

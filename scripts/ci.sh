@@ -35,9 +35,11 @@ function_checks() {
   signoff run signoff/milbank_rx.toml -j 8 --only lock,design,bench,coverage,mutants --out $out
 }
 
-# release 1.1: the bench on the patched sources, and the unit benches of the modules it changes
-eco_function_checks() {
-  make eco-source && signoff run eco/milbank_rx.toml -j 8 --only lock,design,bench --out build/signoff/ci_eco_function
+# release 1.2: the bench on the patched sources, the revision test on them, and the unit bench of
+# the register bank
+metal_function_checks() {
+  make metal-source && signoff run eco/milbank_rx_1.2.toml -j 8 --only lock,design,bench \
+    --out build/signoff/ci_metal_function
 }
 
 early_checks() {
@@ -46,8 +48,9 @@ early_checks() {
 
 step function function_checks
 step unit make unit
-step eco_function eco_function_checks
-step eco_unit make eco-unit DESIGN_UNIT_BENCHES="ahb_regs link_ctrl rx_clock_mux"
+step metal_function metal_function_checks
+step metal_source make metal-revision-source metal-static-config
+step metal_unit make metal-unit DESIGN_UNIT_BENCHES="ahb_regs link_ctrl rx_clock_mux"
 step place make place
 step equivalence make equivalence
 step early early_checks

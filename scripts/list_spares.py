@@ -19,6 +19,10 @@ DESCRIPTION = {
 }
 
 
+# output pins of the kit's cells; an input connects to its net's driver, an output to its loads
+OUTPUTS = {"X", "Y", "Q", "Q_N", "HI", "LO"}
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -31,11 +35,42 @@ def main():
     parser = argparse.ArgumentParser(description="Write the list of spare cells of a layout.")
     parser.add_argument("--def", dest="def_path", required=True, help="layout DEF")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
+    parser.add_argument("--roles", default="", help="file with a line NAME: ROLE for each spare in use")
     args = parser.parse_args()
     try:
-        design, components, _ = read_def(args.def_path)
+        design, components, nets = read_def(args.def_path)
+        roles = {}
+        if args.roles:
+            for line in open(args.roles):
+                if ":" in line:
+                    name, role = line.split(":", 1)
+                    roles[name.strip()] = role.strip()
     except (OSError, LayoutError) as error:
         print("list_spares: cannot read the layout: %s" % error)
+        return 1
+
+    # spares in use: an output that reaches a cell which is not a spare, or a tie's HI
+    connected = {}
+    for net, (pins, _) in nets.items():
+        for inst, pin in pins:
+            if inst.startswith("spare_"):
+                connected.setdefault(inst, []).append((pin, net, [(other, other_pin) for other, other_pin in pins
+                                                                   if other != inst]))
+    used = {}
+    for name, entries in connected.items():
+        others = {other for _, _, pins in entries for other, _ in pins if not other.startswith("spare_")}
+        if others:
+            used[name] = others
+    for name, entries in connected.items():
+        if components[name][0] == TIE_MASTER:
+            loads = {other for pin, _, pins in entries if pin == "HI" for other, _ in pins}
+            if loads & set(used):
+                used[name] = loads
+    for name in used:
+        used[name] = sorted({other for _, net, pins in connected[name] if not net.endswith("_tie_low")
+                             for other, _ in pins} | used[name])
+    for name in sorted(set(used) - set(roles)) + sorted(set(roles) - set(used)):
+        print("list_spares: %s is %s" % (name, "in use but has no role" if name in used else "given a role but not in use"))
         return 1
 
     rows = []
@@ -53,7 +88,8 @@ def main():
         region = match.group("region")
         x, y, orientation = position
         rows.append((region, int(match.group("cluster")), name, master.replace("sky130_fd_sc_hd__", ""),
-                     DESCRIPTION.get(function, function), "%.2f" % x, "%.2f" % y, orientation))
+                     DESCRIPTION.get(function, function), "%.2f" % x, "%.2f" % y, orientation,
+                     "used" if name in used else "free"))
         if master != TIE_MASTER:
             regions[region] += 1
         clusters.add((region, match.group("cluster")))
@@ -72,16 +108,38 @@ def main():
         "===========",
         "",
         "The layout holds %d spare cells in %d clusters of %d, each cluster with its own tie cell. "
-        "Every spare input is tied low, the flip-flops' clocks included, and every output is open. "
-        "Positions are the lower left corners in um." % (sum(regions.values()), len(clusters), per_cluster),
+        "Every free spare's inputs are tied low, the flip-flops' clocks included, and its outputs are open. "
+        "Spare cells in use: %d. Positions are the lower left corners in um." % (
+            sum(regions.values()), len(clusters), per_cluster,
+            sum(1 for name in used if components[name][0] != TIE_MASTER)),
         "",
     ]
     lines += table(("Region", "Clusters", "Spare cells"),
                    [(region, sum(1 for c in clusters if c[0] == region), regions[region])
                     for region in REGIONS if regions[region]])
     lines.append("")
-    lines += table(("Instance", "Cell", "Function", "Region", "x (um)", "y (um)", "Orientation"),
-                   [(row[2], row[3], row[4], row[0], row[5], row[6], row[7]) for row in rows])
+    if used:
+        lines += ["", "Spares in use", "-------------", "",
+                  "These spares carry a metal change. Distances run from the spare's corner to the corner of "
+                  "each cell that it now connects to.", ""]
+        use_rows = []
+        for name in sorted(used):
+            x, y, _ = components[name][1]
+            for other in used[name]:
+                ox, oy, _ = components[other][1]
+                pins = ", ".join(sorted("%s to %s" % (pin, other_pin) for pin, net, pins in connected[name]
+                                        for cell, other_pin in pins if cell == other
+                                        and not net.endswith("_tie_low")
+                                        and (pin in OUTPUTS) != (other_pin in OUTPUTS)))
+                if not pins:
+                    continue
+                use_rows.append((name, roles[name], "%.2f" % x, "%.2f" % y, other, pins,
+                                 "%.1f" % (abs(ox - x) + abs(oy - y))))
+        lines += table(("Spare", "Role", "x (um)", "y (um)", "Connects to", "Pins", "Distance (um)"), use_rows)
+        lines.append("")
+        lines += ["All spares", "----------", ""]
+    lines += table(("Instance", "Cell", "Function", "Region", "x (um)", "y (um)", "Orientation", "State"),
+                   [(row[2], row[3], row[4], row[0], row[5], row[6], row[7], row[8]) for row in rows])
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("list_spares: %d spare cells and %d ties written to %s" % (

@@ -1,9 +1,9 @@
 #!/bin/bash
-# the whole sign-off of release 1.1: release 1.0's layout rebuilt from its frozen sources and
-# held to the release's DEF and netlist, the ECO on it, the sign-off command on the ECO's
-# configuration (SIGNOFF_FLAGS adds --release or --record), the project's own checks of the ECO
-# layout, the clock-loss test failing on release 1.0, and the views with their read-back; each
-# step's log is in build/signoff_steps/
+# the whole sign-off of release 1.2: release 1.0's layout rebuilt from its frozen sources and
+# held to its release's DEF and netlist, release 1.1's ECO on it, held likewise, the metal-only
+# ECO of release 1.2 on that, the sign-off command on the 1.2 configuration (SIGNOFF_FLAGS adds
+# --release or --record), the project's own checks of the 1.2 layout, and the views with their
+# read-back; each step's log is in build/signoff_steps/
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_steps
@@ -29,28 +29,32 @@ step() {
 
 step layout make finish
 step release_1.0 sha256sum --strict -c eco/release_1.0.sha256
-step eco make eco-source eco-layout frozen-except
+step release_1.1 make release-1.1
+step metal make metal-source metal-layout
 
 # The sign-off command runs beside the own checks, which read only the layout; the views then
 # wait for its report.
-echo "== signoff (beside the own checks): signoff run eco/milbank_rx.toml ${SIGNOFF_FLAGS:-}"
+echo "== signoff (beside the own checks): signoff run eco/milbank_rx_1.2.toml ${SIGNOFF_FLAGS:-}"
 signoff_start=$SECONDS
-( signoff run eco/milbank_rx.toml -j 10 --out build/signoff/milbank_rx-eco ${SIGNOFF_FLAGS:-} \
+( signoff run eco/milbank_rx_1.2.toml -j 10 --out build/signoff/milbank_rx-1.2 ${SIGNOFF_FLAGS:-} \
     > build/signoff_steps/signoff.log 2>&1
   echo $? > build/signoff_steps/signoff.status ) &
 signoff_job=$!
 
-step insertion make eco-insertion
-step duty make eco-duty
-step equivalence make eco-equivalence
-step unit make eco-unit
-step spares make eco-spares
-step scan make eco-scan
-step xsim make eco-xsim
-step switch make eco-switch
-step clockloss make eco-clockloss
-step clockloss_1.0 make release-1.0-clockloss
-step utilization make eco-utilization
+step insertion make metal-insertion
+step insertion_slew make metal-insertion-slew
+step duty make metal-duty
+step timing make metal-timing
+step equivalence make metal-equivalence
+step unit make metal-unit
+step spares make metal-spares
+step scan make metal-scan
+step xsim make metal-xsim
+step switch make metal-switch
+step clockloss make metal-clockloss
+step revision make metal-revision
+step static_config make metal-static-config
+step utilization make metal-utilization
 
 wait $signoff_job
 if [ "$(cat build/signoff_steps/signoff.status 2>/dev/null)" = 0 ]; then
@@ -62,7 +66,7 @@ else
   echo "== signoff: FAIL ($((SECONDS - signoff_start)) s); last lines of build/signoff_steps/signoff.log:"
   tail -40 build/signoff_steps/signoff.log | sed 's/^/   | /'
 fi
-step views make views-eco
+step views make views-metal
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -154,6 +154,13 @@ close $listing
 set channel [open $reports/spares_used.txt w]
 puts $channel [$spare getName]
 close $channel
+set channel [open $reports/spare_roles.txt w]
+puts $channel "[$spare getName]: passes $metal_net, or the constant while $metal_decode decodes the ID address"
+if {$metal_constant} {
+  puts $channel "[$tie getName]: HI gives the constant 1 of the changed bit; LO still ties the free spares"
+}
+close $channel
+
 # distances from the spare
 set channel [open $reports/spare_use.txt w]
 lassign [$spare getLocation] spare_x spare_y
