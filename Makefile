@@ -858,3 +858,33 @@ spare-list-metal:
 release-1.1:
 	$(MAKE) eco-source eco-layout
 	sha256sum --strict -c eco/release_1.1.sha256
+
+# the changed point's setup and hold on the start layout and on the ECO layout, in each rate mode
+# and corner, with the slew of the changed nets, which must keep the SDC's 0.5 ns at ss
+METAL_POINT ?= u_regs.ahb_hrdata[1]$$_DFFE_PN0P_/D
+CHANGE_REPORTS = $(foreach layout,start final,$(foreach mode,$(RATE_MODES),$(foreach corner,$(CORNERS),\
+  $(ECO_BUILD)/reports/change_$(layout)_$(mode)_$(corner).rpt)))
+.PHONY: eco-change
+eco-change: $(CHANGE_REPORTS)
+	@head -qn 1 $(CHANGE_REPORTS)
+	@grep -h 'worst slew' $(filter %_final_full_ss.rpt %_final_fallback_ss.rpt,$(CHANGE_REPORTS))
+change_db_start = $(ECO_START)
+change_db_final = $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/reports/change_%.rpt: $(ECO_BUILD)/final.odb $(ECO_SRC)/constraints.sum eco/metal/report_change.tcl \
+  flow/corners.tcl
+	@mkdir -p $(@D) $(ECO_BUILD)/logs
+	CHANGE_DB=$(change_db_$(word 1,$(subst _, ,$*))) MODE=$(word 2,$(subst _, ,$*)) CORNERS=$(word 3,$(subst _, ,$*)) \
+	  CHANGE_NAME=$(word 1,$(subst _, ,$*)) SDC_MODE=$(ECO_SRC)/constraints/$(DESIGN)_$(word 2,$(subst _, ,$*)).sdc \
+	  CHANGE_POINT='$(METAL_POINT)' CHANGE_NETS=$(if $(filter final_%,$*),$(ECO_BUILD)/patch_nets.txt) \
+	  SLEW_LIMIT=$(if $(filter %_ss,$*),0.5,9) CHANGE_REPORT=$@ CHANGE_PLAN=$(ECO_BUILD)/plan.tcl \
+	  $(call run_eco_layout,eco/metal/report_change.tcl,change_$*)
+
+# release 1.1's hand-off views beside release 1.2's, and what changed in each view
+VIEWS_BEFORE := build/handoff_1.1
+VIEW_FILES = $(HO).gds $(HO).v $(HO)_physical.v $(HO).lef $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+.PHONY: view-files views-before views-compare
+view-files: $(VIEW_FILES)
+views-before:
+	$(MAKE) view-files HANDOFF=$(VIEWS_BEFORE) VIEW_LAYOUT=$(ECO_BUILD) VIEW_SDC_DIR=$(ECO_SRC)/constraints
+views-compare:
+	python3 scripts/compare_views.py --before $(VIEWS_BEFORE) --after $(HANDOFF) --out $(HANDOFF)/changes_from_1.1.txt

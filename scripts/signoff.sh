@@ -41,6 +41,7 @@ signoff_start=$SECONDS
   echo $? > build/signoff_steps/signoff.status ) &
 signoff_job=$!
 
+step change make metal-change
 step insertion make metal-insertion
 step insertion_slew make metal-insertion-slew
 step duty make metal-duty
@@ -55,6 +56,7 @@ step clockloss make metal-clockloss
 step revision make metal-revision
 step static_config make metal-static-config
 step utilization make metal-utilization
+step views_1.1 make views-before
 
 wait $signoff_job
 if [ "$(cat build/signoff_steps/signoff.status 2>/dev/null)" = 0 ]; then
@@ -67,6 +69,7 @@ else
   tail -40 build/signoff_steps/signoff.log | sed 's/^/   | /'
 fi
 step views make views-metal
+step views_compare make views-compare
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

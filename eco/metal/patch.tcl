@@ -61,12 +61,12 @@ foreach inst $joined {
 set middle_x [expr {$sum_x / [llength $joined]}]
 set middle_y [expr {$sum_y / [llength $joined]}]
 
-# Spares: a mux2 whose inputs are all on its cluster's tie low and whose output is open, from
-# the register bank's clusters first, nearest to the joined cells
+# Spares: an and-or or a mux2, as the plan asks, whose inputs are all on its cluster's tie low
+# and whose output is open, from the register bank's clusters first, nearest to the joined cells
 set choices {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(spare_(\w+?)_\d+)_mux2_\d+$} $name -> prefix region]} {
+  if {![regexp "^(spare_(\\w+?)_\\d+)_${metal_cell}_\\d+\$" $name -> prefix region]} {
     continue
   }
   set tie_low [$block findNet ${prefix}_tie_low]
@@ -87,7 +87,7 @@ foreach inst [$block getInsts] {
   lappend choices [list [expr {$region ne "regs"}] $distance $inst $prefix]
 }
 if {$choices eq {}} {
-  error "patch: no free mux2 spare"
+  error "patch: no free $metal_cell spare"
 }
 lassign [lindex [lsort -index 0 -integer [lsort -index 1 -real $choices]] 0] other_region distance spare prefix
 set tie [$block findInst ${prefix}_tie]
@@ -95,12 +95,19 @@ set tie_low [find_net ${prefix}_tie_low]
 puts [format "patch: spare %s at %.1f um from the middle of the joined cells, tie %s" [$spare getName] \
   [expr {double($distance) / $dbu}] [$tie getName]]
 
-# The edit: the mux passes the net, and the constant while the decode selects the new word.
-# The constant stays on a tie cell, so that a later revision can change it by metal alone.
-if {$metal_decode_low} {
+# The edit: X = decode & constant | net for the and-or; for the mux, the net, or the constant
+# while the decode selects the new word. The constant stays on a tie cell, so that a later
+# revision can change it by metal alone.
+if {$metal_cell eq "andor"} {
+  set select_pin A1
+  set net_pin B1
+  set constant_pin A2
+} elseif {$metal_decode_low} {
+  set select_pin S
   set net_pin A1
   set constant_pin A0
 } else {
+  set select_pin S
   set net_pin A0
   set constant_pin A1
 }
@@ -108,7 +115,7 @@ $spare setDoNotTouch 0
 $tie_low setDoNotTouch 0
 $tie setDoNotTouch 0
 set changed [list $tie_low $decode_net $or_net]
-foreach pin [list S $net_pin] {
+foreach pin [list $select_pin $net_pin] {
   [$spare findITerm $pin] disconnect
 }
 if {$metal_constant} {
@@ -119,7 +126,7 @@ if {$metal_constant} {
   lappend changed $high_net
 }
 set term_net [odb::dbNet_create $block [$spare getName]_out]
-[$spare findITerm S] connect $decode_net
+[$spare findITerm $select_pin] connect $decode_net
 [$spare findITerm $net_pin] connect $or_net
 foreach iterm $load_iterms {
   set inst [$iterm getInst]

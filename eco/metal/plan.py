@@ -89,6 +89,15 @@ def endpoints(netlist, net):
     return found
 
 
+def drive(netlist, net):
+    """Drive strength of a net's driver, from the kit's cell name (or2_0 is 0, inv_2 is 2)."""
+    driver = netlist.driver.get(net)
+    if driver is None or driver[0] == "":
+        return 0
+    match = re.search(r"_(\d+)$", netlist.insts[driver[0]][0])
+    return int(match.group(1)) if match else 0
+
+
 def levels(netlist, nets):
     """Logic levels from the free inputs to each net."""
     depth = {}
@@ -321,24 +330,30 @@ def main():
             for constant in (0, 1):
                 fixed = simulation.mask if constant else 0
                 if select & (value ^ fixed) & observed == difference:
-                    found.append((after[net], depth[source], net, source, active_low, constant))
+                    found.append((after[net], -drive(layout, source), depth[source], net, source, active_low,
+                                  constant))
     if not found:
         sys.exit("plan: no net of the cone takes the new term")
     found.sort()
+    # The decode gains a load and a longer wire, so a strong driver goes first: an or2_0 on the
+    # first routed choice broke the 0.5 ns slew limit at ss.
     print(f"plan: {len(found)} candidates pass the patterns; each is proved on its cone in turn, "
-          "fewest levels after the net first, then fewest in the decode")
+          "fewest levels after the net first, then the strongest decode driver, then fewest levels in the decode")
     chosen = None
-    for levels_after, levels_decode, net, source, active_low, constant in found:
+    for levels_after, strength, levels_decode, net, source, active_low, constant in found:
         proved = prove(layout, new, point_inst, point_pin, net, source, active_low, constant)
         print(f"  {net} ({levels_after} levels to the point) through a mux on decode {source}"
-              f"{' (active low)' if active_low else ''} ({levels_decode} levels), constant {constant}: "
-              f"{'proved' if proved else 'differs'}")
+              f"{' (active low)' if active_low else ''} (drive {-strength}, {levels_decode} levels), "
+              f"constant {constant}: {'proved' if proved else 'differs'}")
         if proved:
             chosen = (net, source, active_low, constant)
             break
     if chosen is None:
         sys.exit("plan: no candidate is proved")
     net, source, active_low, constant = chosen
+    # An active-high decode with the constant 1 is an OR of the decode into the net, which one
+    # and-or spare makes with the tie's HI on its second AND input; other forms take a mux2.
+    cell = "andor" if not active_low and constant == 1 else "mux2"
     loads = layout.loads[net]
 
     with open(args.out, "w") as out:
@@ -347,8 +362,9 @@ def main():
         out.write(f"set metal_decode {{{odb_name(source)}}}\n")
         out.write(f"set metal_decode_low {int(active_low)}\n")
         out.write(f"set metal_constant {constant}\n")
+        out.write(f"set metal_cell {cell}\n")
         out.write("set metal_loads {" + " ".join(f"{{{odb_name(inst)} {pin}}}" for inst, pin in loads) + "}\n")
-    print(f"plan: {net} passes through a mux on the decode {source}"
+    print(f"plan: {net} passes through a spare {cell} on the decode {source}"
           f"{' (active low)' if active_low else ''} with constant {constant}, before {len(loads)} pins")
     return 0
 
