@@ -162,7 +162,11 @@ set channel [open $reports/spares_used.txt w]
 puts $channel [$spare getName]
 close $channel
 set channel [open $reports/spare_roles.txt w]
-puts $channel "[$spare getName]: passes $metal_net, or the constant while $metal_decode decodes the ID address"
+if {$metal_cell eq "andor"} {
+  puts $channel "[$spare getName]: ORs the ID address decode $metal_decode, ANDed with the tie's constant, into $metal_net"
+} else {
+  puts $channel "[$spare getName]: passes $metal_net, or the constant while $metal_decode decodes the ID address"
+}
 if {$metal_constant} {
   puts $channel "[$tie getName]: HI gives the constant 1 of the changed bit; LO still ties the free spares"
 }
