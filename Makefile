@@ -753,7 +753,7 @@ STATIC_CONFIG_RTL = $(ECO_RTL)
 -include $(ECO_SRC)/tests/static_config/static_config.mk
 
 .PHONY: eco-unit eco-scan eco-xsim eco-switch eco-clockloss eco-utilization eco-spares eco-checks eco-revision \
-  eco-static-config eco-revision-source
+  eco-static-config eco-revision-source eco-id-mutants
 eco-checks: eco-unit eco-scan eco-xsim eco-switch eco-clockloss eco-utilization eco-spares
 
 eco-unit: $(ECO_SRC)/applied
@@ -782,6 +782,33 @@ eco-revision: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied $(MACRO_LEFS) $(MACRO_LI
 # the revision test on the patched source alone
 eco-revision-source: $(ECO_SRC)/applied
 	$(MAKE) revision-source $(ECO_LAYOUT_VARS)
+
+# Each single-bit mutant of the ID constant, planted in a copy of the patched source, must fail
+# the revision test's ID case, which passes on the unchanged source.
+eco-id-mutants: $(ECO_SRC)/applied
+	@rm -rf $(ECO_CHECKS)/id_mutants && mkdir -p $(ECO_CHECKS)/id_mutants
+	@value=$$(sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(ECO_SRC)/rtl/milbank_rx_pkg.sv | tr -d _); \
+	test -n "$$value" || { echo "no ID_VALUE in the patched package"; exit 1; }; \
+	control="$(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/milbank_rx_tb_pkg.sv \
+	  $(ECO_SRC)/tests/revision/revision_tb.sv +cases=a"; \
+	$(call run_sim,revision_tb,$(ECO_CHECKS)/id_mutants/control.log,REVISION,$$control) \
+	  || { echo "the ID case fails on the unchanged source"; exit 1; }; \
+	for bit in $$(seq 0 31); do \
+	  mutant=$$(printf '%08X' $$(( 0x$$value ^ (1 << bit) ))); \
+	  copy=$(ECO_CHECKS)/id_mutants/bit$$bit; mkdir -p $$copy; \
+	  sed "s/ID_VALUE = 32'h[0-9A-Fa-f_]*;/ID_VALUE = 32'h$$mutant;/" $(ECO_SRC)/rtl/milbank_rx_pkg.sv > $$copy/milbank_rx_pkg.sv; \
+	  grep -q "32'h$$mutant;" $$copy/milbank_rx_pkg.sv || { echo "bit $$bit: the mutant was not planted"; exit 1; }; \
+	  files="$(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $$copy/milbank_rx_pkg.sv \
+	    $$(grep -v milbank_rx_pkg.sv $(ECO_RTL_LIST)) $(ECO_SRC)/tb/milbank_rx_tb_pkg.sv \
+	    $(ECO_SRC)/tests/revision/revision_tb.sv +cases=a"; \
+	  if $(call run_sim,revision_tb,$$copy/run.log,REVISION,$$files); then \
+	    echo "ID bit $$bit (ID $$mutant): survived"; \
+	  elif grep -q "revision: a .*FAIL" $$copy/run.log; then \
+	    echo "ID bit $$bit (ID $$mutant): caught"; caught=$$((caught + 1)); \
+	  else echo "ID bit $$bit (ID $$mutant): the run failed without an ID verdict"; tail -5 $$copy/run.log; fi; \
+	done | tee $(ECO_CHECKS)/id_mutants.rpt; \
+	echo "$$(grep -c ': caught$$' $(ECO_CHECKS)/id_mutants.rpt) of 32 ID mutants caught" | tee -a $(ECO_CHECKS)/id_mutants.rpt; \
+	grep -q '^32 of 32 ID mutants caught$$' $(ECO_CHECKS)/id_mutants.rpt
 
 # what breaking the static configuration rule does, on the patched source
 eco-static-config: $(ECO_SRC)/applied
@@ -846,13 +873,15 @@ METAL_BUILD ?= build/metal
 METAL_VARS = ECO_KIND=metal ECO_BUILD=$(METAL_BUILD) \
   ECO_PATCHES="eco/release_1.1.patch eco/release_1.2.patch" ECO_START=$(ECO_BUILD)/final.odb \
   ECO_START_DEF=$(ECO_BUILD)/final.def ECO_OLD_NETLIST=$(ECO_NETLIST) ECO_SIGNOFF=$(DESIGN)-1.2
-.PHONY: release-1.1 views-metal spare-list-metal
+.PHONY: release-1.1 views-metal spare-list-metal integration-tables-metal
 metal-%: FORCE
 	$(MAKE) eco-$* $(METAL_VARS)
 views-metal:
 	$(MAKE) views-eco $(METAL_VARS)
 spare-list-metal:
 	$(MAKE) spare-list $(METAL_VARS)
+integration-tables-metal:
+	$(MAKE) integration-tables-eco $(METAL_VARS)
 
 # release 1.1's layout held to the digests of its final DEF and netlist
 release-1.1:

@@ -36,7 +36,7 @@ step metal make metal-source metal-layout
 # wait for its report.
 echo "== signoff (beside the own checks): signoff run eco/milbank_rx_1.2.toml ${SIGNOFF_FLAGS:-}"
 signoff_start=$SECONDS
-( signoff run eco/milbank_rx_1.2.toml -j 10 --out build/signoff/milbank_rx-1.2 ${SIGNOFF_FLAGS:-} \
+( signoff run eco/milbank_rx_1.2.toml -j 8 --out build/signoff/milbank_rx-1.2 ${SIGNOFF_FLAGS:-} \
     > build/signoff_steps/signoff.log 2>&1
   echo $? > build/signoff_steps/signoff.status ) &
 signoff_job=$!
@@ -55,6 +55,7 @@ step switch make metal-switch
 step clockloss make metal-clockloss
 step revision make metal-revision
 step static_config make metal-static-config
+step id_mutants make metal-id-mutants
 step utilization make metal-utilization
 step views_1.1 make views-before
 
