@@ -13,6 +13,22 @@ milbank_rx,setup_slack_ns,0.968604
 milbank_rx,synth_cells,50514
 milbank_rx,timed_endpoints,46009
 milbank_rx,wire_length_um,3.54595e+06
+milbank_rx-1.2,bench_block_cycles,15
+milbank_rx-1.2,bench_loss_detect_cycles,35
+milbank_rx-1.2,bench_loss_lock_cycles,219
+milbank_rx-1.2,cell_area_um2,648322
+milbank_rx-1.2,core_area_um2,4.98102e+06
+milbank_rx-1.2,die_area_um2,5.07866e+06
+milbank_rx-1.2,excepted_endpoints,2134
+milbank_rx-1.2,exceptions,42
+milbank_rx-1.2,hold_slack_ns,0.173693
+milbank_rx-1.2,max_delays_ns,30
+milbank_rx-1.2,period_ns,12.698
+milbank_rx-1.2,power_mw,108.119
+milbank_rx-1.2,setup_slack_ns,0.956227
+milbank_rx-1.2,synth_cells,50818
+milbank_rx-1.2,timed_endpoints,46256
+milbank_rx-1.2,wire_length_um,3.68125e+06
 milbank_rx-eco,bench_block_cycles,15
 milbank_rx-eco,bench_loss_detect_cycles,35
 milbank_rx-eco,bench_loss_lock_cycles,219
