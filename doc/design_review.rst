@@ -277,6 +277,89 @@ routed netlist at zero delay and with SDF at ss and ff, and the bench's clocklos
        through a reset), clock-loss runs with rst_link_n in each step of the loss sequence (no
        phase under 6.3 ns, phases ended in a reset included)
 
+Release 1.2
+-----------
+
+A first plan for release 1.2, a hardware write lock on FAIL_THRESHOLD, FALLBACK_FRAMES,
+LOCK_TIMEOUT and CDR_GAIN made in metal alone, was checked in the same way and withdrawn after W1.
+The revision identification that replaced it was checked with findings V1 to V5. The revision runs
+are those of tests/revision (make metal-revision), on the patched source at three seeds and on the
+routed netlist at zero delay and with SDF at ss and ff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - W1
+     - high
+     - ahb_hresetn alone returns the four registers to their reset values at once while the link
+       runs, which is the unsynchronized change that the lock was to rule out. A mixed
+       FAIL_THRESHOLD sample sends a false exceed event, and a LOCK_TIMEOUT below the running
+       count expires up to 65,536 clk_ref cycles late.
+     - Plan withdrawn. The four registers stay static by a written rule, and the interface and the
+       integration notes state what breaking it and ahb_hresetn alone do.
+     - tests/static_config (make metal-static-config) on the release 1.2 source, as documented
+       behaviour: a mixed sample of 0 between 16 and 8 sends an exceed event at a count of 2,
+       LOCK_TIMEOUT 500 written at a count of 802 retrains 65,234 cycles later, and ahb_hresetn
+       alone in traffic leaves the link running on the reset values
+   * - V1
+     - high
+     - A term ORed into the input of the hrdata bit 1 register is true whenever ahb_haddr holds the
+       ID address. While a history read waits, AHB-Lite holds the next address on the bus, so a
+       read of ID next would load the history word with bit 1 set.
+     - The ID select joins bit 1 of the local read data before the choice against the link
+       answer. eco/metal/plan.py never takes a net that reads the link answer register or the
+       changed point's own register, and proves every candidate on its cone.
+     - Revision case c (a history read with ID and each of the nine other local registers read
+       in its wait states, both words checked, also at the low rate) on the source and the routed
+       netlist; routed equivalence with every compare point proved. A netlist built on a decode
+       chosen by random patterns alone failed 15 of 21 cases, with bit 1 set on every local read.
+   * - V2
+     - high
+     - A rebuilt 1.1 base compared only with itself would hide a tool or script change that moved
+       a repair buffer or a spare, and the metal change would be drawn for a base that differs
+       from the released one.
+     - make rebuilds release 1.0 and then the 1.1 change and checks each against sha256 digests
+       of its final DEF and netlist in eco/. Release 1.1's digests come from a clean rebuild of
+       commit 793b3ff, and a second build from the current scripts gave the same.
+     - make signoff step release_1.1, seen to fail on a changed digest
+   * - V3
+     - medium
+     - The probe sets IRQ_ENABLE bit 6, and from release 1.1 on irq rises at once if IRQ_STATUS
+       bit 6 is already set. A read-back as the very next transfer must also see the write.
+     - The integration notes give the probe with the interrupt masked at the CPU and IRQ_ENABLE
+       restored after it. The local read data apply the cycle's write, so the read-back may
+       follow at once.
+     - Revision cases b1 to b4 (read-back next and with a transfer between, each with IRQ_STATUS
+       bit 6 clear and pending) on the 1.2 source and on the 1.1 and 1.2 routed netlists. On the
+       1.1 netlist the ID case fails reading 4d520100 and every probe case passes. On release
+       1.0's netlist every probe case fails.
+   * - V4
+     - medium
+     - A spare output, or a tie cell's high output, that was left open has no mcon contact. A
+       frozen comparison that took every layer up to mcon as base would fail at the first new
+       connection.
+     - The changed masks are mcon, met1 to met4 and their vias. The frozen table keeps the base
+       layers, the same cells in the same places with fill, and holds via4 and met5 as well.
+     - The sign-off frozen check on the 1.2 layout (0 changes in base_layers, clock_tree, pins,
+       pin_order, outline, via4 and met5) and its DRC and LVS runs (0 violations, LVS match). A run
+       with met1 among the held layers failed on the five new mcon and met1 connections.
+   * - V5
+     - low
+     - The bench checks the exact ID, so a patch that changed only ID_VALUE would fail the bench
+       on the patched RTL and netlist.
+     - The patch carries the bench's expected ID with the constant.
+     - The bench's register run on the patched RTL in CI and on the routed netlist in sign-off's
+       gate simulation. Sign-off's mutation run draws its sample at random and drew no mutant of
+       ID_VALUE, so make metal-id-mutants plants each of the 32 single-bit mutants of ID_VALUE in a
+       copy of the patched source: the revision test's ID case catches all 32 and passes on the
+       unchanged source
+
 Mutant survivors
 ----------------
 

@@ -4,18 +4,54 @@ Milbank-RX integration notes
 Milbank-RX is a flat sky130hd hard block of 2,850.62 by 1,781.60 um. It uses every metal layer
 from met1 to met5, so the chip routes around it and not across it. Its ports and registers are
 specified in the interface document, and its behaviour, sequences and budgets in the
-specification. These notes describe release 1.1, an engineering change on the layout of release
-1.0 that adds the link clock monitor: pins, outline and supply points are those of release 1.0,
-and only the rules for the word clocks change. The tables at the end of these notes are generated
-from the release 1.1 run (see `Tables from the release run`_); the prose states the rules that
-they follow.
+specification. These notes describe release 1.2, a change in metal alone on the layout of
+release 1.1 that makes the ID register show the release. Release 1.1 was an engineering change on
+the layout of release 1.0 that added the link clock monitor. Pins, outline and supply points are
+those of release 1.0 in both, and only release 1.1 changed the rules for the word clocks. The
+tables at the end of these notes are generated from the release run that their heading names
+(see `Tables from the release run`_), and the prose states the rules that they follow.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Release
+     - Commit
+     - ID
+   * - 1.0
+     - 4f5df10
+     - 0x4D520100
+   * - 1.1
+     - 793b3ff
+     - 0x4D520100 (erratum, should read 0x4D520101)
+   * - 1.2
+     - this release (the README names its commit)
+     - 0x4D520102
+
+Release 1.1 reads the ID of release 1.0, so ID alone cannot show whether the block reports a loss
+of the link clock. Software that reads 0x4D520100 tells release 1.1 from release 1.0 by IRQ_ENABLE
+bit 6, which exists from release 1.1 on. With the block's interrupt masked at the CPU:
+
+#. Read IRQ_ENABLE and keep the value.
+#. Write the kept value with bit 6 set.
+#. Read IRQ_ENABLE. Bit 6 reads 1 in release 1.1 and later, and 0 in release 1.0.
+#. Write the kept value back.
+
+The read-back may be the very next transfer, because a local read returns the value written in
+the cycle before. irq rises as soon as bit 6 is enabled if IRQ_STATUS bit 6 (clock loss) is
+already set, which is why the interrupt is masked. In the revision test, with bit 6 pending, irq
+stayed high for 4 hclk cycles with the read-back next and for 5 with one transfer between, until
+the restore.
 
 Hand-off views
 --------------
 
-``make views-eco`` writes every view of release 1.1 into ``build/handoff/`` from the ECO's final
-layout (``make views`` writes release 1.0's from the frozen design). Names carry the mode and the
-corner where they apply.
+``make views-metal`` writes every view of release 1.2 into ``build/handoff/`` from its final
+layout (``make views-eco`` writes release 1.1's and ``make views`` release 1.0's from the frozen
+design). Names carry the mode and the corner where they apply.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +118,13 @@ The table `Pins by edge`_ gives every pin's edge, layer and position.
 Release 1.1 keeps release 1.0's outline, pins and pin order, and every cell of release 1.0 that
 the change did not replace stays where it was. Its LEF differs from release 1.0's only in the
 antenna metal areas of seven input pins whose wires inside the block were routed again. The layout
-carries 62 clusters of spare cells, tied off, for fixes in metal alone; the specification gives
-the plan and doc/spare_cells.rst each cell's place.
+carries 62 clusters of spare cells, tied off, for fixes in metal alone. The specification gives
+the plan, and doc/spare_cells.rst each cell's place and whether it is used.
+
+Release 1.2 keeps release 1.1's outline, pins and pin order and every cell, fill and decap
+included, so no cell is added, removed, moved or resized. Only mcon, met1 to met4 and their vias
+change, where five nets of the register bank were routed again to one spare a21o and its cluster's
+tie cell. The LEF is that of release 1.1.
 
 Supply
 ------
@@ -115,69 +156,66 @@ The PHY's timing must assume the clk_link insertion from the word clock's pin to
 registers that `clk_link insertion by mode and corner`_ gives at ss and ff in each rate mode. The
 specification's limit on the latest sink is 3.5 ns at ss.
 
-Clock rules
------------
-
-* The five functional sources (clk_hs, clk_ls, clk_ref, hclk and pclk) are asynchronous to each
-  other and need no phase relation. clk_link is made inside, at the mux output.
-* The word clocks are clk_hs at 78.75 MHz and clk_ls at 50.625 MHz. From release 1.1 either may
-  stop, high or low, at any time. A stop of the clock that drives clk_link is declared within 36
-  clk_ref cycles (1.44 us) of its last edge. In automatic mode the block then switches to the
-  other word clock and locks within 400 clk_ref cycles of the switch. In a forced mode it
-  retrains at the forced rate until that clock returns. Each loss sets STATUS bit 15 and
-  IRQ_STATUS bit 6 (enable it in IRQ_ENABLE bit 6). The stopped side is shut by the block
-  itself at either level, and no clk_link phase is shorter than 6.3 ns. A switch into a clock
-  that does not run times out after 64 clk_ref cycles and counts as a further loss, so with both
-  clocks stopped the block keeps switching and reporting until one returns. A stop shorter than 27
-  clk_ref cycles may pass undeclared, and the lock timer then handles any loss of frame lock.
-  Release 1.0 required both clocks to run: it has no monitor, and a clock that stopped high held
-  clk_link high.
-* pclk runs at up to 75 MHz (13.333 ns, the signed-off period). At full rate the block delivers
-  14 beats every 15 clk_link cycles (73.5 M beats/s), so pclk must not be slower than that for
-  the long-term rate, unless the transmitter clears the valid bit of spare words.
-* hclk runs at 50 MHz (20 ns) and clk_ref at 25 MHz (40 ns), the periods that the block is
-  signed off at.
-* phy_rate_sel is a static level from a clk_ref register (1 selects full rate). It changes only
-  while the link datapath is held in reset, at least one clk_ref cycle before the clock mux
-  moves, and has no budget against clk_hs or clk_ls. The SDC bounds its path to the pin to 20 ns
-  from clk_ref with clock latency ignored, so it settles at the PHY well within that clk_ref
-  cycle.
-* Crossings between the functional clocks are bounded by set_max_delay -ignore_clock_latency
-  with set_false_path -hold. There are no clock groups, and the chip must not add any between
-  these clocks, because they would remove the bounds.
-
-Resets
-------
-
-Every reset is active low, asserted asynchronously, and can be asserted alone at any time; the
-specification's table "Reset alone" gives the effect of each.
+Those figures assume the SDC's driving cell on clk_hs and clk_ls, sky130_fd_sc_hd__buf_4, which
+gives a transition at ss of 0.061 ns at the clk_hs pin and 0.078 ns at the clk_ls pin, and whose
+own delay is counted from the pin. A slower edge from the PHY adds insertion. The table gives the
+latest sink at ss on the release 1.2 layout (``make metal-insertion-slew``) with an ideal edge of
+the stated transition set at the pin in place of the driving cell.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 34 33 33
 
-   * - Reset
-     - Domain
-     - Release
-   * - rst_link_n
-     - clk_link
-     - any time, synchronized inside. A link reset of any length is not taken for a loss of the
-       link clock.
-   * - rst_ref_n
-     - clk_ref
-     - any time, synchronized inside
-   * - ahb_hresetn
-     - hclk
-     - on an hclk edge, as AHB-Lite requires, because the bus side uses it directly. Its release
-       is timed as an AHB input (45% of hclk).
-   * - pix_rst_n
-     - pclk
-     - any time, synchronized inside
+   * - Transition at the pin (ns)
+     - Full rate (ns)
+     - Fallback (ns)
+   * - from the buf_4 driving cell (0.061, 0.078)
+     - 3.488
+     - 3.459
+   * - 0.10
+     - 3.470
+     - 3.415
+   * - 0.15
+     - 3.494
+     - 3.440
+   * - 0.20
+     - 3.518
+     - 3.464
+   * - 0.30
+     - 3.564
+     - 3.510
+   * - 0.50
+     - 3.653
+     - 3.599
 
-The resets may be released in any order: each domain waits for the others through its own
-synchronizers, and the read handshake waits until both of its ends are out of reset. The link
-locks only once rst_link_n and rst_ref_n are both released, and software sees it only once
-ahb_hresetn is released; pixels flow once pix_rst_n is released too.
+The hand-off SDC limits this transition only by its set_max_transition of 0.5 ns on the design.
+At 0.5 ns the insertion is 3.653 ns at full rate and 3.599 ns at fallback, 153 ps and 99 ps over
+the limit. The 3.5 ns limit therefore holds only if the PHY's word clock reaches the pin with a
+transition of at most about 0.16 ns for clk_hs and 0.28 ns for clk_ls at ss, found by linear
+interpolation between the measured points.
+
+Configuration registers
+-----------------------
+
+FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN reach the link and link_ctrl without
+synchronization and must stay static while the link runs. Software must write them only while
+rst_link_n holds the link in reset or before traffic starts. This is a written rule, and no
+hardware lock enforces it. What breaking the rule does is documented behaviour, which
+tests/static_config shows on the released design.
+
+* A FAIL_THRESHOLD change can be sampled for one cycle as a mix of old and new bits. Changed from
+  16 to 8, it was sampled once as 0, and a window count of 2 sent an exceed event that neither
+  value would send, which starts a retrain or a fallback.
+* A LOCK_TIMEOUT written below the lock timer's running count expires only after the timer
+  wraps. Written as 500 at a count of 802, after retrains every 1,049 cycles at 1024, the next
+  retrain came 65,234 clk_ref cycles (2.61 ms) after the write. It can come up to 65,536 cycles
+  late.
+* ahb_hresetn alone, with the link running, returns all four registers to their reset values at
+  once (16, 64, 1024 and 0x0000BACC, seen by the link 1 ns after the reset fell). Frame lock
+  holds, pixels keep flowing and the link runs on the reset values. A single CRC failure that had
+  retrained the link at a threshold of 0 caused no action after the reset. A write in the first
+  cycle after the reset ends gets OKAY with no wait state and takes effect on the same edge, so
+  restoring the values while the link runs breaks the rule again.
 
 Scan
 ----
@@ -218,9 +256,14 @@ Open items
 
 * The SRAMs have a typical view only: SRAM read-path slack, block power and IR drop are estimates.
 * clk_link insertion at ss has 12 ps in hand at full rate and 41 ps at fallback against the
-  3.5 ns limit (see the insertion table). The and2 on clk_hs that keeps rise and fall within
-  30 ps at full rate is slower than the integrated gate it replaced, so the full-rate margin is
-  smaller than release 1.0's 80 ps.
+  3.5 ns limit (see the insertion table), with the SDC's buf_4 driving the word clock pins. The
+  and2 on clk_hs that keeps rise and fall within 30 ps at full rate is slower than the integrated
+  gate it replaced, so the full-rate margin is smaller than release 1.0's 80 ps.
+* The insertion limit needs a word clock transition at the pin of at most about 0.16 ns for clk_hs
+  and 0.28 ns for clk_ls at ss, while the hand-off SDC allows up to 0.5 ns there (3.653 ns and
+  3.599 ns of insertion).
+* FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN stay static by a written rule only
+  (see `Configuration registers`_), and ahb_hresetn alone changes them while the link runs.
 * Rise and fall at the mux output are within 28 ps of each other at ss and ff against the
   30 ps limit, which leaves 2 ps.
 * Global routing of the final layout ends with overflow near the scan ports and beside the

@@ -222,8 +222,8 @@ registers are read through the handshake, and their values are taken in one clk_
    * - 0x000
      - ID
      - RO
-     - 0x4D520100
-     - identification
+     - 0x4D520102
+     - [31:16] design code 0x4D52, [15:8] major release, [7:0] minor release
    * - 0x004
      - CTRL
      - RW
@@ -311,6 +311,10 @@ registers are read through the handshake, and their values are taken in one clk_
      - undefined
      - frame record of row ahb_haddr[10:2]
 
+ID reads 0x4D520102 in release 1.2. Releases 1.0 and 1.1 both read 0x4D520100. Release 1.1
+should have read 0x4D520101, and this erratum means that ID alone cannot tell it from release 1.0.
+The integration notes give the probe that does.
+
 CORRECTED, UNCORRECTABLE, CRC_FAILS and DROPPED are 32-bit counters that saturate. Only rst_link_n
 clears them, HISTORY_PTR and FREQ_WORD, so they survive retrains and switches. FAIL_COUNT restarts
 at zero with the failure window, at rst_link_n, every retrain and every switch. RETRAINS counts on
@@ -322,8 +326,9 @@ as written. A write of 1 to return_full requests a return to full rate after a f
 effect only in automatic mode at the low rate. A lane whose lane_enable bit is 0 stops its CDR
 loop and holds its codes. Each lane_enable bit is synchronized into clk_link, so it can be written
 at any time. FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN reach the link and
-link_ctrl as static values without synchronization, so they are meant to be written while the link
-is held in reset or before traffic starts.
+link_ctrl as static values without synchronization. They must be written only while the link is
+held in reset or before traffic starts. No hardware enforces this rule, and `Requests that meet`_
+gives what a write while the link runs does, and what ahb_hresetn alone does to these registers.
 
 The STATUS bits are synchronized copies, two or three hclk cycles late. full_rate is the level of
 phy_rate_sel. link_in_reset is high while the link end of the handshake is not running. switching is
@@ -428,8 +433,18 @@ Requests that meet
      - One action starts, chosen by the order in the specification (Link control). The other cause
        is dropped.
    * - FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT or CDR_GAIN written while the link runs
-     - For one clk_link or clk_ref cycle the value in use can mix old and new bits. The order is
-       otherwise free.
+     - This breaks the rule for these registers. For one clk_link or clk_ref cycle the value in use
+       can mix old and new bits. A mixed FAIL_THRESHOLD sample can send an exceed event that neither
+       value would send, which starts a retrain or a fallback (16 changed to 8 can be sampled as 0,
+       which a window count of 2 exceeds). A LOCK_TIMEOUT written below the lock timer's running
+       count expires only after the timer wraps, up to 65,536 clk_ref cycles (2.62 ms) late. The
+       order is otherwise free.
+   * - ahb_hresetn alone while the link runs
+     - FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN return to 16, 64, 1024 and
+       0x0000BACC at once, with the hazards of the row above. Frame lock holds, pixels keep flowing
+       and the link runs on the reset values. A write in the first cycle after the reset ends gets
+       OKAY with no wait state and applies at once, so restoring the values then is again a write
+       while the link runs.
    * - AHB transfer in the first cycle after ahb_hresetn rises
      - Served normally for a local register, ERROR for a link read.
    * - pix_ready in the first cycle after pix_rst_n or the link reset ends

@@ -997,19 +997,19 @@ twelve cells below and a tie cell. The tie cell's low output drives every spare 
 the clock and reset of the spare flip-flops, so the flip-flops hold 0 and no spare cell switches.
 Spare outputs are left open.
 
-=========  =====================  ===========
-Cell       Function               Per cluster
-=========  =====================  ===========
-dfrtp_2    D flip-flop with reset 2
-nand2_2    2-input NAND           2
-nor2_2     2-input NOR            2
-inv_2      inverter               2
-mux2_2     2-to-1 multiplexer     1
-xor2_2     2-input XOR            1
-a21o_2     AND-OR                 1
-buf_4      buffer                 1
-conb_1     tie cell               1
-=========  =====================  ===========
+=========  ======================  ===========
+Cell       Function                Per cluster
+=========  ======================  ===========
+dfrtp_2    D flip-flop with reset  2
+nand2_2    2-input NAND            2
+nor2_2     2-input NOR             2
+inv_2      inverter                2
+mux2_2     2-to-1 multiplexer      1
+xor2_2     2-input XOR             1
+a21o_2     AND-OR                  1
+buf_4      buffer                  1
+conb_1     tie cell                1
+=========  ======================  ===========
 
 The clusters are shared out in proportion to the cell count of each region: the lane band (two
 for each lane), the decoder (45), the deframer (4), the pixel FIFO (2), the register bank (2) and
@@ -1021,9 +1021,79 @@ their clock on a tie net, so no scan chain and no clock tree can take them.
 ``doc/spare_cells.rst`` lists every spare cell with its position, and ``scripts/check_spares.py``
 holds the final layout to this plan.
 
+Release 1.2 is the first to use spares (`Release 1.2 engineering change`_). It takes the a21o
+``spare_regs_1_andor_0`` of the register bank's cluster 1 and the high output of that cluster's tie
+cell ``spare_regs_1_tie``. Every other spare stays tied low with its output open, and
+``doc/spare_cells.rst`` marks each spare as used or free.
+
 Decap
 ~~~~~
 
 Every free site of the final layout is filled: decap cells (decap_12, _8, _6, _4 and _3) where
 they fit, and plain fill elsewhere. They carry only li1 and the met1 rails, so they leave the
 routing as it is.
+
+Release 1.2 engineering change
+------------------------------
+
+Release 1.1 reads 0x4D520100 in ID, as release 1.0 does, so software cannot tell from ID whether
+the block reports a loss of the link clock. The integration notes give the probe that tells the
+two apart. Release 1.2 makes ID show the release, as a change in metal alone on the routed layout
+of release 1.1.
+
+=======  =============  ===========
+Bits     ID field       Release 1.2
+=======  =============  ===========
+31:16    design code    0x4D52
+15:8     major release  0x01
+7:0      minor release  0x02
+=======  =============  ===========
+
+The RTL change is the constant ``ID_VALUE`` alone. It is the patch ``eco/release_1.2.patch``, which
+make applies after ``eco/release_1.1.patch`` and which also carries the testbench's expected ID,
+the revision test (tests/revision) and the static-configuration test (tests/static_config). In the
+netlist only bit 1 of ID changes, from 0 to 1. The layout starts from release 1.1's final database,
+which make rebuilds from release 1.0 and the 1.1 change and holds to the sha256 digests of its final
+DEF and netlist in ``eco/release_1.1.sha256``, taken from a clean rebuild of the 1.1 release
+commit. A base that differs stops the build.
+
+``eco/metal/plan.py`` finds the one compare point that differs between release 1.1's synthesis and
+the patched one, the D input of ``u_regs.ahb_hrdata[1]``. Its candidates are the nets of that
+point's cone that read neither the link answer register nor the point's own register, each
+passed through one spare with a constant from a tie cell while a decode of the ID address
+selects. The decodes are the nets in the cones of the ID bits that are 1 which are true exactly
+for the ID address on random patterns. Random patterns screen the candidates, and each is then
+proved on its cone against the patched synthesis by a SAT miter (Yosys), in the order of fewest
+levels after the net, strongest decode driver and fewest levels in the decode. The first two
+candidates passed the random patterns and failed the proof, and the third was proved.
+
+The term is an OR into the existing local read-data term of bit 1 (net ``net20766``, an input of
+the a221oi that chooses between local data, write data and the link answer). The spare a21o
+``spare_regs_1_andor_0``, at (2406.26, 1101.60) um, makes X = A1 A2 + B1 with B1 on that net, A1
+on an existing decode of the ID address (net ``_036702_``, the output of an inv_2) and A2 on the
+tie cell's high output. The term thus joins the local read data before the choice against the
+link answer. At the hrdata register's input it would set bit 1 of a link answer whenever the next
+transfer reads ID, because AHB-Lite holds the next address on the bus while a link read waits. A
+later revision can remove the term again in metal alone by moving A2 from the tie's high output to
+its low output. A trial layout took the complementary decode from an or2_0, which broke the
+0.5 ns slew limit at ss (0.528 ns) once the new load and wire were added, so the decode driver's
+strength ranks the candidates.
+
+No cell is added, removed, moved or resized, and fill and decap are unchanged. Five nets are routed
+again on met1 to met3, with met4 allowed: the cluster's tie-low net, which three a21o inputs left,
+the new tie-high net, the decode net with its new load, the read-data net and the a21o output.
+They add 156 um of wire. Every other net is held as special wiring during the route, so the router
+cannot move it. The route ends with no routing or antenna violation and no diode, since an antenna
+violation would be fixed by a layer change in the route. The changed masks are mcon, met1 to met4
+and their vias. The equivalence checker proves the routed netlist equal to the patched RTL at every
+compare point.
+
+The layout has its own sign-off configuration, ``eco/milbank_rx_1.2.toml``, with the same locked
+limits. Its frozen table starts from release 1.1's final DEF, keeps the base layers, clock tree,
+pins, pin order and outline with no exceptions, and holds via4 and met5 unchanged as well. Its
+targets are no cell added, removed, moved or resized, at most 20 nets routed again, and release
+1.1's clock-loss targets. A trial with met1 among the held layers failed on five changes, the new
+mcon and met1 connections.
+
+Bit 1 takes its constant from the tie cell that still ties the rest of its cluster. The next
+release that may change base layers should give each revision bit a tie cell of its own.
