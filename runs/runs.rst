@@ -26,6 +26,9 @@ ECO, first layout [6]      1c953e8       ECO final       +0.831     0          +
 ECO, nets at 0.36 ns [6]   [7]           ECO repair      -          -          -          -         930    -      eco_trials.rst
 ECO, spread and drive 1    4b1516a       sign-off [8]    +0.956     0          +0.174     46        0      50.4%  eco_trials.rst
 release 1.1                793b3ff       views [9]       +0.956     0          +0.174     46        0      50.4%  release_1.1.rst
+metal ECO, patterns only   [10]          ECO final       -          -          -          -         0      50.4%  metal_trials.rst
+metal ECO, or2_0 decode    cb7f008 [11]  sign-off [12]   +0.956     0          +0.174     -         0      50.4%  metal_trials.rst
+release 1.2                3881ad6       views [13]      +0.956     0          +0.174     -         0      50.4%  release_1.2.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -57,3 +60,17 @@ run's.
 [9] The whole sign-off of the ECO configuration with the release bars, beside the own checks,
 and the hand-off views; release 1.0 rebuilt equal to the release first.
 
+[10] The release 1.2 metal ECO on release 1.1's layout, in the working copy before commit
+cb7f008: a change chosen on random patterns alone, which the revision test failed (15 of 21
+cases) and the equivalence checker did not prove. DRC is the router's checker on the five routed
+nets; overflow is not given for the ECO's global route of five nets.
+
+[11] The flow of that commit, with the proved choice on an or2_0 decode, in the working build.
+
+[12] The whole sign-off of eco/milbank_rx_1.2.toml: 28 groups passed; electrical failed on the
+decode's slew (0.528 ns at ss), gatesim on a bench that a make call had swapped during the run,
+and record for want of a row.
+
+[13] The whole sign-off of eco/milbank_rx_1.2.toml with the release bars, beside the own checks,
+and the hand-off views with their comparison with release 1.1's; releases 1.0 and 1.1 rebuilt
+equal to their digests first.
