@@ -28,7 +28,7 @@ Releases
      - 793b3ff
      - 0x4D520100 (erratum, should read 0x4D520101)
    * - 1.2
-     - this release (the README names its commit)
+     - 3881ad6
      - 0x4D520102
 
 Release 1.1 reads the ID of release 1.0, so ID alone cannot show whether the block reports a loss
