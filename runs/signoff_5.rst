@@ -98,6 +98,6 @@ test; that stage holds 0 before and after the release.
 
 Equivalence of the placed netlist of the same commit (CI, ``make equivalence``) proved 741 of
 741 compare points. The routed netlist has the ECO's hold cells, resized cells and the test
-trees, and eqcheck found no register relation in the first 1,072 s. A second run on the same inputs,
+trees, and the equivalence checker found no register relation in the first 1,072 s. A second run on the same inputs,
 by hand, that named the four resets (held for 4 ticks) ended inconclusive as well, at 997 s:
 4,632 of the reference's registers kept no relation. Both count as failures.
