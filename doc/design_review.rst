@@ -319,6 +319,10 @@ routed netlist at zero delay and with SDF at ss and ff.
        in its wait states, both words checked, also at the low rate) on the source and the routed
        netlist; routed equivalence with every compare point proved. A netlist built on a decode
        chosen by random patterns alone failed 15 of 21 cases, with bit 1 set on every local read.
+       A copy of the patched source with this case's fault planted (ID_VALUE left at 0x4D520100
+       and bit 1 of the hrdata register set whenever ahb_haddr holds ID) passes the ID case and
+       fails case c: the history row and the CRC_FAILS and FREQ_WORD words read with ID next have
+       bit 1 set.
    * - V2
      - high
      - A rebuilt 1.1 base compared only with itself would hide a tool or script change that moved

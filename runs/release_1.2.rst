@@ -221,6 +221,15 @@ netlist with release 1.1's own ID expected (0x4D520100): 21 of 21 cases passed a
 with SDF at ss and ff. On release 1.0's routed netlist the four probe cases fail: IRQ_ENABLE reads
 back 0x35 after 0x75 is written, since bit 6 does not exist there.
 
+The fault of review finding V1 was planted once in a copy of the patched source, by hand:
+ID_VALUE left at 0x4D520100 and, at the end of the hrdata register's clocked block,
+``if (address == ADDR_ID) ahb_hrdata[1] <= 1'b1;``. The revision test (seed 1) then passed the
+ID case and failed three cases of c::
+
+    revision: c   HISTORY, then ID       row 14 00339e12, 8 waits, then 4d520102   FAIL
+    revision: c   CRC_FAILS, then ID     00000002, 6 waits, then 4d520102          FAIL
+    revision: c   FREQ_WORD, then ID     00000002, 5 waits, then 4d520102          FAIL
+
 Static configuration
 --------------------
 
