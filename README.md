@@ -105,6 +105,10 @@ Open items, none of which breaks a limit of the specification:
 - Rise and fall at the mux output are 28 ps apart against 30 ps.
 - The revision bit takes its constant from a tie cell that still ties the rest of its cluster; a
   release that may change base layers should give each revision bit a tie cell of its own.
+- The metal ECO's route stops on any routing or antenna violation of the changed nets; it has no
+  automatic layer change for an antenna fault (the release route had none). The ID and probe
+  cases ran on release 1.1's netlist at zero delay in the release run (with SDF before it), and the
+  static-configuration runs use the source alone.
 - The sign-off mutation run leaves four survivors: the clk_link divider's increment (caught by
   the clock-loss test) and release 1.0's three; see [doc/design_review.rst](doc/design_review.rst).
   It draws its mutants at random and drew none of ID_VALUE; `make metal-id-mutants` catches all 32
