@@ -99,7 +99,7 @@
       "+test=history",
       "+test=fallback",
       "+test=switch",
-      "+test=clockstop",
+      "+test=clockloss",
       "+test=resets",
       "+test=stalls",
       "+test=cdr",

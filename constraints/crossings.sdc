@@ -15,7 +15,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -to $mux_sync
 # no hold check into the mux synchronizers
 set_false_path -hold -to $mux_sync
 
-# link_ctrl clears a side that never saw its select fall, through the side's reset pins
+# link_ctrl clears a side that never saw its select fall, through the reset pins of the
+# side's synchronizers, enable flop and gate latch
 set mux_clear [get_pins {u_clock_mux.*/RESET_B}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ref] -to $mux_clear
 # no hold check on the side clears
@@ -51,7 +52,7 @@ set_false_path -hold -from [get_ports ahb_hresetn] -to $link_end_reset
 
 # into clk_ref
 
-# lock, enables, datapath state, rate mode and event toggles
+# lock, enables, datapath state, rate mode, event toggles and the link activity bit
 set ref_sync [get_pins {u_link_ctrl.u_*.stage[0]*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -to $ref_sync
 # no hold check into the link_ctrl synchronizers
@@ -77,7 +78,8 @@ set host_sync [get_pins {u_regs.u_link_up.stage[0]*/D u_regs.u_answer_tag.stage[
     u_regs.g_lane_lock[*].u_sync.stage[0]*/D u_regs.g_state[*].u_sync.stage[0]*/D
     u_regs.g_counts[*].u_retrain.stage[0]*/D u_regs.g_counts[*].u_fallback.stage[0]*/D
     u_regs.u_overflow.stage[0]*/D u_regs.u_uncorrectable.stage[0]*/D u_regs.u_crc_fail.stage[0]*/D
-    u_regs.u_retrain.stage[0]*/D u_regs.u_fallback.stage[0]*/D u_regs.u_lock_lost.stage[0]*/D}]
+    u_regs.u_retrain.stage[0]*/D u_regs.u_fallback.stage[0]*/D u_regs.u_lock_lost.stage[0]*/D
+    u_regs.u_clock_loss.stage[0]*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -to $host_sync
 # no hold check into the AHB synchronizers
 set_false_path -hold -to $host_sync

@@ -20,7 +20,7 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # the full-rate side's gate stays shut at the low rate, so clk_hs stops there and only
 # clk_ls reaches clk_link.
-set_case_analysis 0 [get_pins u_clock_mux.u_gate_hs/GCLK]
+set_case_analysis 0 [get_pins u_clock_mux.u_gate_hs/X]
 
 # environment
 set control_driver sky130_fd_sc_hd__buf_4

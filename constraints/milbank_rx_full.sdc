@@ -20,7 +20,7 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # the low-rate side's gate stays shut at full rate, so clk_ls stops there and only
 # clk_hs reaches clk_link.
-set_case_analysis 0 [get_pins u_clock_mux.u_gate_ls/GCLK]
+set_case_analysis 0 [get_pins u_clock_mux.u_gate_ls/X]
 
 # environment
 set control_driver sky130_fd_sc_hd__buf_4

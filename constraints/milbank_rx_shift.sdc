@@ -16,9 +16,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# while shifting, scan_en holds both source gates open and the mux passes scan_clk, so
-# the gates' enables, which shift on scan_clk, are never sampled by clk_hs or clk_ls.
-set_case_analysis 0 [get_pins {u_clock_mux.u_gate_hs/GATE u_clock_mux.u_gate_ls/GATE}]
+# The word clocks have no clock in shift, where scan_en holds both gate latches' inputs at 1
+# and the scan select passes scan_clk, so the latches' clock pins are held low for timing.
+set_case_analysis 0 [get_pins {u_clock_mux.u_latch_hs/GATE_N u_clock_mux.u_latch_ls/GATE_N}]
 
 # environment
 set control_driver sky130_fd_sc_hd__buf_2

@@ -42,6 +42,7 @@ module ahb_regs
   input  logic        retrain_toggle,
   input  logic        fallback_toggle,
   input  logic        lock_lost_toggle,
+  input  logic        clock_loss_toggle,
 
   input  logic        link_clk,
   input  logic [9:0]  window_count,
@@ -318,14 +319,14 @@ module ahb_regs
   // event toggles
   logic [2:0] link_seen;
   logic [2:0] link_previous;
-  logic [2:0] ref_seen;
-  logic [2:0] ref_previous;
+  logic [3:0] ref_seen;
+  logic [3:0] ref_previous;
   logic [1:0] link_settle;
   logic [1:0] ref_settle;
   logic       link_armed;
   logic       ref_armed;
   logic [2:0] link_events;
-  logic [2:0] ref_events;
+  logic [3:0] ref_events;
 
   sync_bit u_overflow (.clk(hclk), .rst_n(link_event_rst_n), .d(overflow_toggle), .q(link_seen[0]));
   sync_bit u_uncorrectable (.clk(hclk), .rst_n(link_event_rst_n), .d(uncorrectable_toggle), .q(link_seen[1]));
@@ -333,6 +334,7 @@ module ahb_regs
   sync_bit u_retrain (.clk(hclk), .rst_n(ref_event_rst_n), .d(retrain_toggle), .q(ref_seen[0]));
   sync_bit u_fallback (.clk(hclk), .rst_n(ref_event_rst_n), .d(fallback_toggle), .q(ref_seen[1]));
   sync_bit u_lock_lost (.clk(hclk), .rst_n(ref_event_rst_n), .d(lock_lost_toggle), .q(ref_seen[2]));
+  sync_bit u_clock_loss (.clk(hclk), .rst_n(ref_event_rst_n), .d(clock_loss_toggle), .q(ref_seen[3]));
 
   // events are ignored until the synchronisers have refilled after a reset
   always_ff @(posedge hclk or negedge link_event_rst_n) begin
@@ -362,7 +364,7 @@ module ahb_regs
   assign link_armed = link_settle == 2'd3;
   assign ref_armed = ref_settle == 2'd3;
   assign link_events = link_armed ? link_seen ^ link_previous : 3'd0;
-  assign ref_events = ref_armed ? ref_seen ^ ref_previous : 3'd0;
+  assign ref_events = ref_armed ? ref_seen ^ ref_previous : 4'd0;
 
   always_comb begin
     irq_events = '0;
@@ -372,6 +374,7 @@ module ahb_regs
     irq_events[IRQ_RETRAIN] = ref_events[0];
     irq_events[IRQ_FALLBACK] = ref_events[1];
     irq_events[IRQ_LOCK_LOST] = ref_events[2];
+    irq_events[IRQ_CLOCK_LOSS] = ref_events[3];
   end
 
   // local read data, with this cycle's write already applied
@@ -384,8 +387,8 @@ module ahb_regs
       ADDR_CTRL: local_data = {20'd0, lane_enable_next, 6'd0, rate_mode_next};
       ADDR_STATUS: local_data = {16'd0, state_stable, lane_lock_seen, switching_seen, !link_up_seen, full_rate_seen,
                                  frame_lock_seen};
-      ADDR_IRQ_STATUS: local_data = {26'd0, irq_status_next};
-      ADDR_IRQ_ENABLE: local_data = {26'd0, irq_enable_next};
+      ADDR_IRQ_STATUS: local_data = {25'd0, irq_status_next};
+      ADDR_IRQ_ENABLE: local_data = {25'd0, irq_enable_next};
       ADDR_FAIL_THRESHOLD: local_data = {22'd0, fail_threshold_next};
       ADDR_FALLBACK_FRAMES: local_data = {22'd0, fallback_frames_next};
       ADDR_LOCK_TIMEOUT: local_data = {16'd0, lock_timeout_next};

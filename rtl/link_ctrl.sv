@@ -16,17 +16,21 @@ module link_ctrl
   input  logic [1:0]  rate_mode,
   input  logic        return_full_toggle,
   input  logic [15:0] lock_timeout,
+  input  logic        link_toggle,
 
   output logic        datapath_release,
   output logic        phy_rate_sel,
   output logic        sel_ls,
   output logic        clear_hs,
   output logic        clear_ls,
+  output logic        clear_latch_hs,
+  output logic        clear_latch_ls,
   output logic        switching,
   output logic [7:0]  state_code,
   output logic        retrain_toggle,
   output logic        fallback_toggle,
   output logic        lock_lost_toggle,
+  output logic        clock_loss_toggle,
   output logic [15:0] retrain_count_gray,
   output logic [15:0] fallback_count_gray
 );
@@ -52,6 +56,7 @@ module link_ctrl
   logic hs_seen;
   logic ls_seen;
   logic [1:0] mode_seen;
+  logic toggle_seen;
 
   sync_bit u_frame_lock (.clk(clk), .rst_n(rst_n), .d(frame_lock), .q(frame_lock_seen));
   sync_bit u_link_up (.clk(clk), .rst_n(rst_n), .d(link_port_rst_n), .q(link_up_seen));
@@ -60,6 +65,7 @@ module link_ctrl
   sync_bit u_ls_enabled (.clk(clk), .rst_n(rst_n), .d(ls_enabled), .q(ls_seen));
   sync_bit u_mode_0 (.clk(clk), .rst_n(rst_n), .d(rate_mode[0]), .q(mode_seen[0]));
   sync_bit u_mode_1 (.clk(clk), .rst_n(rst_n), .d(rate_mode[1]), .q(mode_seen[1]));
+  sync_bit u_link_toggle (.clk(clk), .rst_n(rst_n), .d(link_toggle), .q(toggle_seen));
 
   // rate mode taken once two samples agree, because its two bits cross separately
   logic [1:0] mode_previous;
@@ -156,17 +162,74 @@ module link_ctrl
   logic        start_fallback;
   logic        start_switch;
   logic        switch_full;
+  logic        start_loss;
+  logic        wait_loss;
+  logic        lose_clock;
+  logic        loss_started;
+  logic        ack_missed;
+  logic        release_ready;
+  logic        old_down;
+  logic        shut_old;
+  logic        clock_lost;
+  logic        toggle_previous;
+  logic [5:0]  quiet_count;
+  logic        quiet_expired;
+  logic [6:0]  ack_limit;
+  logic [6:0]  clear_limit;
   logic [15:0] retrain_count;
   logic [15:0] fallback_count;
 
   // the acknowledge synchroniser reads as reset for its first cycles, so the request waits a
-  // little first. A link clock that has stopped never acknowledges, so the wait is bounded.
+  // little first. A link clock that has stopped never acknowledges, so the wait is bounded,
+  // and more tightly once the clock has been found lost.
+  assign ack_limit = loss_started ? 7'(LOSS_WAIT_CYCLES) : 7'(ENABLE_CLEAR_CYCLES);
+  assign clear_limit = ack_limit;
   assign entered = wait_count >= 7'd4;
-  assign ack_timeout = wait_count == 7'(ENABLE_CLEAR_CYCLES);
+  assign ack_timeout = wait_count == ack_limit;
   assign full_rate = phy_rate_sel;
   assign lock_expired = !frame_lock_seen && lock_timer == lock_timeout;
   assign new_side_up = target_full ? hs_seen : ls_seen;
   assign old_side_down = target_full ? !ls_seen : !hs_seen;
+
+  // After an acknowledge time-out the acknowledge may still read the old release, so the
+  // release waits until the datapath reset has been seen.
+  assign release_ready = !ack_missed || !datapath_up_seen;
+
+  // link clock monitor
+  // The divider bit changes every 16 clk_link cycles. The count is held at zero outside RUN and
+  // while the link port is in reset, which stops clk_link by itself.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_previous <= 1'b0;
+      quiet_count <= '0;
+    end else begin
+      toggle_previous <= toggle_seen;
+      if (state != RUN || !link_up_seen || toggle_seen != toggle_previous) begin
+        quiet_count <= '0;
+      end else if (!quiet_expired) begin
+        quiet_count <= quiet_count + 6'd1;
+      end
+    end
+  end
+
+  assign quiet_expired = quiet_count == 6'(LOSS_CYCLES);
+  assign start_loss = state == RUN && link_up_seen && quiet_expired;
+
+  // waits on a word clock that end by time-out, each a loss of the awaited clock
+  always_comb begin
+    wait_loss = 1'b0;
+    if (link_up_seen && wait_count == 7'(ENABLE_CLEAR_CYCLES)) begin
+      case (state)
+        RETRAIN_HOLD: wait_loss = !release_ready;
+        SWITCH_WAIT: wait_loss = old_down && !(new_side_up && release_ready);
+        RELEASE: wait_loss = !datapath_up_seen;
+        default: wait_loss = 1'b0;
+      endcase
+    end
+  end
+
+  assign lose_clock = start_loss || wait_loss;
+  assign shut_old = state == SWITCH_WAIT && !old_down && old_side_down;
 
   // decisions while running
   always_comb begin
@@ -174,7 +237,7 @@ module link_ctrl
     start_fallback = 1'b0;
     start_switch = 1'b0;
     switch_full = 1'b0;
-    if (state == RUN && link_up_seen) begin
+    if (state == RUN && link_up_seen && !quiet_expired) begin
       if (mode == RATE_FORCE_FULL && !full_rate) begin
         start_switch = 1'b1;
         switch_full = 1'b1;
@@ -213,6 +276,11 @@ module link_ctrl
       retrain_toggle <= 1'b0;
       fallback_toggle <= 1'b0;
       lock_lost_toggle <= 1'b0;
+      clock_loss_toggle <= 1'b0;
+      clock_lost <= 1'b0;
+      loss_started <= 1'b0;
+      ack_missed <= 1'b0;
+      old_down <= 1'b0;
       retrain_count <= '0;
       fallback_count <= '0;
       retrain_count_gray <= '0;
@@ -221,6 +289,9 @@ module link_ctrl
       frame_lock_previous <= frame_lock_seen;
       if (return_event) begin
         return_pending <= 1'b1;
+      end
+      if (ack_missed && !datapath_up_seen) begin
+        ack_missed <= 1'b0;
       end
 
       case (state)
@@ -278,14 +349,18 @@ module link_ctrl
           if (entered && (!datapath_up_seen || ack_timeout)) begin
             state <= RETRAIN_HOLD;
             wait_count <= '0;
+            ack_missed <= datapath_up_seen;
           end
         end
 
         RETRAIN_HOLD: begin
-          wait_count <= wait_count + 7'd1;
-          if (wait_count == 7'(RETRAIN_HOLD_CYCLES - 1)) begin
+          if (wait_count >= 7'(RETRAIN_HOLD_CYCLES - 1) && release_ready) begin
             state <= RELEASE;
             datapath_release <= 1'b1;
+            wait_count <= '0;
+          end else if (wait_count < 7'(RETRAIN_HOLD_CYCLES - 1) ||
+                       (link_up_seen && wait_count != 7'(ENABLE_CLEAR_CYCLES))) begin
+            wait_count <= wait_count + 7'd1;
           end
         end
 
@@ -297,6 +372,7 @@ module link_ctrl
             state <= SWITCH_SELECT;
             phy_rate_sel <= target_full;
             wait_count <= '0;
+            ack_missed <= datapath_up_seen;
           end
         end
 
@@ -307,15 +383,24 @@ module link_ctrl
 
         SWITCH_WAIT: begin
           // an old enable that never falls has lost its clock, so it is cleared directly
-          if (new_side_up && old_side_down) begin
+          if (!old_down) begin
+            if (old_side_down) begin
+              old_down <= 1'b1;
+              clearing <= 1'b0;
+              wait_count <= '0;
+            end else if (wait_count == clear_limit) begin
+              clearing <= 1'b1;
+            end else begin
+              wait_count <= wait_count + 7'd1;
+            end
+          end else if (new_side_up && release_ready) begin
             state <= RELEASE;
             datapath_release <= 1'b1;
-            clearing <= 1'b0;
-          end else if (old_side_down) begin
-            clearing <= 1'b0;
-          end else if (wait_count == 7'(ENABLE_CLEAR_CYCLES)) begin
-            clearing <= 1'b1;
-          end else begin
+            old_down <= 1'b0;
+            wait_count <= '0;
+          end else if (!link_up_seen) begin
+            wait_count <= '0;
+          end else if (wait_count != 7'(ENABLE_CLEAR_CYCLES)) begin
             wait_count <= wait_count + 7'd1;
           end
         end
@@ -325,6 +410,12 @@ module link_ctrl
             state <= RUN;
             switching <= 1'b0;
             lock_timer <= '0;
+            clock_lost <= 1'b0;
+            loss_started <= 1'b0;
+          end else if (!link_up_seen) begin
+            wait_count <= '0;
+          end else if (wait_count != 7'(ENABLE_CLEAR_CYCLES)) begin
+            wait_count <= wait_count + 7'd1;
           end
         end
 
@@ -333,21 +424,62 @@ module link_ctrl
           datapath_release <= 1'b0;
         end
       endcase
+
+      // a lost link clock switches to the other rate in automatic mode, and retrains in a
+      // forced mode, from RUN or from a wait that timed out
+      if (lose_clock) begin
+        clock_lost <= 1'b1;
+        clock_loss_toggle <= !clock_loss_toggle;
+        loss_started <= 1'b1;
+        ack_missed <= 1'b0;
+        old_down <= 1'b0;
+        clearing <= 1'b0;
+        wait_count <= '0;
+        datapath_release <= 1'b0;
+        lock_timer <= '0;
+        lock_retry <= 1'b0;
+        if (automatic_mode) begin
+          state <= SWITCH_ENTER;
+          target_full <= !full_rate;
+          switching <= 1'b1;
+          retrained <= 1'b0;
+          return_pending <= 1'b0;
+          if (full_rate) begin
+            fallback_toggle <= !fallback_toggle;
+            fallback_count <= fallback_count + 16'd1;
+            fallback_count_gray <= gray(fallback_count + 16'd1);
+          end
+        end else begin
+          state <= RETRAIN_ENTER;
+          retrained <= 1'b1;
+          retrain_toggle <= !retrain_toggle;
+          retrain_count <= retrain_count + 16'd1;
+          retrain_count_gray <= gray(retrain_count + 16'd1);
+        end
+      end
     end
   end
 
   // clears of a stuck enable, registered for the mux
+  // A side's latch is cleared one cycle after its enable and synchronisers, so that a clock
+  // which is running, or restarts meanwhile, has shut its latch through the low enable first.
+  // The old side's latch also gets a one-cycle clear once its enable is seen low, which shuts
+  // a latch left open by a clock that stopped high just after the enable fell.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_hs <= 1'b0;
       clear_ls <= 1'b0;
+      clear_latch_hs <= 1'b0;
+      clear_latch_ls <= 1'b0;
     end else begin
       clear_hs <= clearing && !target_full && state == SWITCH_WAIT && !old_side_down;
       clear_ls <= clearing && target_full && state == SWITCH_WAIT && !old_side_down;
+      clear_latch_hs <= clear_hs || (shut_old && !target_full);
+      clear_latch_ls <= clear_ls || (shut_old && target_full);
     end
   end
 
   // status for the host
-  assign state_code = {1'b0, return_pending, retrained, lock_retry, clearing, state};
+  assign state_code = {clock_lost, return_pending, retrained, lock_retry, clearing, state};
 
 endmodule

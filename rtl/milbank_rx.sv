@@ -53,6 +53,8 @@ module milbank_rx
   logic sel_ls;
   logic clear_hs;
   logic clear_ls;
+  logic clear_latch_hs;
+  logic clear_latch_ls;
   logic hs_enabled;
   logic ls_enabled;
 
@@ -63,6 +65,8 @@ module milbank_rx
     .rst_n      (rst_link_n),
     .clear_hs   (clear_hs),
     .clear_ls   (clear_ls),
+    .clear_latch_hs (clear_latch_hs),
+    .clear_latch_ls (clear_latch_ls),
     .scan_clk   (scan_clk),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
@@ -126,6 +130,19 @@ module milbank_rx
   end
 
   assign datapath_rst_n = scan_mode ? rst_link_n : datapath_run;
+
+  // link clock activity
+  // The top bit changes every 16 clk_link cycles, slow enough for clk_ref to see each level.
+  // It stands still in scan mode.
+  logic [4:0] activity_count;
+
+  always_ff @(posedge clk_link or negedge link_port_rst_n) begin
+    if (!link_port_rst_n) begin
+      activity_count <= '0;
+    end else if (!scan_mode) begin
+      activity_count <= activity_count + 5'd1;
+    end
+  end
 
   // reference domain resets
   logic ref_rst_n;
@@ -353,6 +370,7 @@ module milbank_rx
   logic        retrain_toggle;
   logic        fallback_toggle;
   logic        lock_lost_toggle;
+  logic        clock_loss_toggle;
   logic [15:0] retrain_count_gray;
   logic [15:0] fallback_count_gray;
 
@@ -371,16 +389,20 @@ module milbank_rx
     .rate_mode           (rate_mode),
     .return_full_toggle  (return_full_toggle),
     .lock_timeout        (lock_timeout),
+    .link_toggle         (activity_count[4]),
     .datapath_release    (datapath_release),
     .phy_rate_sel        (phy_rate_sel),
     .sel_ls              (sel_ls),
     .clear_hs            (clear_hs),
     .clear_ls            (clear_ls),
+    .clear_latch_hs      (clear_latch_hs),
+    .clear_latch_ls      (clear_latch_ls),
     .switching           (switching),
     .state_code          (control_state),
     .retrain_toggle      (retrain_toggle),
     .fallback_toggle     (fallback_toggle),
     .lock_lost_toggle    (lock_lost_toggle),
+    .clock_loss_toggle   (clock_loss_toggle),
     .retrain_count_gray  (retrain_count_gray),
     .fallback_count_gray (fallback_count_gray)
   );
@@ -424,6 +446,7 @@ module milbank_rx
     .retrain_toggle       (retrain_toggle),
     .fallback_toggle      (fallback_toggle),
     .lock_lost_toggle     (lock_lost_toggle),
+    .clock_loss_toggle    (clock_loss_toggle),
     .link_clk             (clk_link),
     .window_count         (window_count),
     .window_fill          (window_fill),

@@ -67,7 +67,7 @@ package milbank_rx_pkg;
   localparam logic [11:0] ADDR_RETRAINS = 12'h05C;
   localparam logic [11:0] ADDR_HISTORY = 12'h800;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D52_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4D52_0102;
 
   // register reset values
   localparam logic [3:0] LANE_ENABLE_RESET = 4'hF;
@@ -87,7 +87,8 @@ package milbank_rx_pkg;
   localparam int IRQ_LOCK_LOST = 3;
   localparam int IRQ_UNCORRECTABLE = 4;
   localparam int IRQ_CRC_FAIL = 5;
-  localparam int IRQ_BITS = 6;
+  localparam int IRQ_CLOCK_LOSS = 6;
+  localparam int IRQ_BITS = 7;
 
   // rate modes
   localparam logic [1:0] RATE_AUTO = 2'd0;
@@ -97,6 +98,8 @@ package milbank_rx_pkg;
   // link control timing, clk_ref cycles
   localparam int RETRAIN_HOLD_CYCLES = 16;
   localparam int ENABLE_CLEAR_CYCLES = 64;
+  localparam int LOSS_CYCLES = 32;
+  localparam int LOSS_WAIT_CYCLES = 8;
 
   // link read time-out, hclk cycles
   localparam int LINK_READ_TIMEOUT = 64;

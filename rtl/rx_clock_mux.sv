@@ -5,6 +5,8 @@ module rx_clock_mux (
   input  logic rst_n,
   input  logic clear_hs,
   input  logic clear_ls,
+  input  logic clear_latch_hs,
+  input  logic clear_latch_ls,
   input  logic scan_clk,
   input  logic scan_mode,
   input  logic scan_en,
@@ -23,6 +25,12 @@ module rx_clock_mux (
   logic enable_ls;
   logic clear_hs_n;
   logic clear_ls_n;
+  logic latch_clear_hs_n;
+  logic latch_clear_ls_n;
+  logic latch_in_hs;
+  logic latch_in_ls;
+  logic open_hs;
+  logic open_ls;
   logic gated_hs;
   logic gated_ls;
   logic combined_n;
@@ -52,7 +60,15 @@ module rx_clock_mux (
   assign clear_hs_n = rst_n & ~(clear_hs & ~scan_mode);
   assign clear_ls_n = rst_n & ~(clear_ls & ~scan_mode);
 
+  // The latches are not reset by rst_n. A reset clears the enables, and each latch then shuts
+  // at its source's next low phase, so a link reset never cuts a clk_link pulse short.
+  assign latch_clear_hs_n = ~(clear_latch_hs & ~scan_mode);
+  assign latch_clear_ls_n = ~(clear_latch_ls & ~scan_mode);
+
   // select and handshake synchronisers
+  // A side waits for the other side's gate latch, not its enable, to be seen shut. A latch held
+  // open by a clock that stopped high stays open until its clear, one clk_ref cycle after the
+  // enable's, and the new side must not start under it.
   sync_bit u_sync_want_hs (
     .clk   (clk_hs_ctrl),
     .rst_n (clear_hs_n),
@@ -63,7 +79,7 @@ module rx_clock_mux (
   sync_bit u_sync_ls_in_hs (
     .clk   (clk_hs_ctrl),
     .rst_n (clear_hs_n),
-    .d     (enable_ls),
+    .d     (open_ls),
     .q     (ls_seen_in_hs)
   );
 
@@ -77,7 +93,7 @@ module rx_clock_mux (
   sync_bit u_sync_hs_in_ls (
     .clk   (clk_ls_ctrl),
     .rst_n (clear_ls_n),
-    .d     (enable_hs),
+    .d     (open_hs),
     .q     (hs_seen_in_ls)
   );
 
@@ -102,20 +118,36 @@ module rx_clock_mux (
   assign ls_enabled = enable_ls;
 
   // source gates
-  // These are kit cells rather than the clock_gate wrapper, because their size sets the duty
-  // of clk_link. sdlclkp_1 on the combine's slower input matches sdlclkp_2 on the other.
-  sky130_fd_sc_hd__sdlclkp_1 u_gate_hs (
-    .CLK  (clk_hs),
-    .GATE (enable_hs),
-    .SCE  (scan_en),
-    .GCLK (gated_hs)
+  // Each gate is a latch that follows the enable while its source is low, and an and2 of the
+  // source and the latch. Unlike an integrated gate, the latch has a clear, so a side whose
+  // clock stopped high can still be shut. The and2 sizes set the duty of clk_link.
+  assign latch_in_hs = enable_hs | scan_en;
+  assign latch_in_ls = enable_ls | scan_en;
+
+  sky130_fd_sc_hd__dlrtn_1 u_latch_hs (
+    .D       (latch_in_hs),
+    .GATE_N  (clk_hs),
+    .RESET_B (latch_clear_hs_n),
+    .Q       (open_hs)
   );
 
-  sky130_fd_sc_hd__sdlclkp_2 u_gate_ls (
-    .CLK  (clk_ls),
-    .GATE (enable_ls),
-    .SCE  (scan_en),
-    .GCLK (gated_ls)
+  sky130_fd_sc_hd__dlrtn_1 u_latch_ls (
+    .D       (latch_in_ls),
+    .GATE_N  (clk_ls),
+    .RESET_B (latch_clear_ls_n),
+    .Q       (open_ls)
+  );
+
+  sky130_fd_sc_hd__and2_0 u_gate_hs (
+    .A (clk_hs),
+    .B (open_hs),
+    .X (gated_hs)
+  );
+
+  sky130_fd_sc_hd__and2_4 u_gate_ls (
+    .A (clk_ls),
+    .B (open_ls),
+    .X (gated_ls)
   );
 
   // inverting combine, scan select and root

@@ -293,9 +293,15 @@ module milbank_rx_tb;
     end
   endtask
 
-  // clocks, edges placed at absolute times so that rounding does not accumulate
+  // clocks, edges placed at absolute times so that rounding does not accumulate. A stopped word
+  // clock rests at its stop level.
   bit hs_run = 1;
   bit ls_run = 1;
+  logic hs_stop_level = 0;
+  logic ls_stop_level = 0;
+  int unsigned ref_edges = 0;
+  int unsigned hs_last_ref = 0;
+  int unsigned ls_last_ref = 0;
   bit others_run = 1;
   real scan_period = 0.0;
   bit scan_run = 0;
@@ -309,7 +315,10 @@ module milbank_rx_tb;
     forever begin
       edge_time += hs_period / 2.0;
       #(edge_time - $realtime);
-      if (hs_run || clk_hs) clk_hs = ~clk_hs;
+      if (hs_run || clk_hs !== hs_stop_level) begin
+        clk_hs = ~clk_hs;
+        hs_last_ref = ref_edges;
+      end
     end
   end
 
@@ -321,7 +330,10 @@ module milbank_rx_tb;
     forever begin
       edge_time += ls_period / 2.0;
       #(edge_time - $realtime);
-      if (ls_run || clk_ls) clk_ls = ~clk_ls;
+      if (ls_run || clk_ls !== ls_stop_level) begin
+        clk_ls = ~clk_ls;
+        ls_last_ref = ref_edges;
+      end
     end
   end
 
@@ -335,6 +347,15 @@ module milbank_rx_tb;
       #(edge_time - $realtime);
       if (others_run || clk_ref) clk_ref = ~clk_ref;
     end
+  end
+
+  always @(posedge clk_ref) ref_edges++;
+
+  int unsigned rate_changes = 0;
+  int unsigned rate_change_ref = 0;
+  always @(phy_rate_sel) begin
+    rate_changes++;
+    rate_change_ref = ref_edges;
   end
 
   initial begin
@@ -1237,7 +1258,7 @@ module milbank_rx_tb;
     if (value == 0) fail(`__LINE__, "no corrected symbols before the resets");
 
     // register map
-    expect_reg(`__LINE__, ID, '1, 32'h4D52_0100);
+    expect_reg(`__LINE__, ID, '1, 32'h4D52_0102);
     if (answer_waits != 0) fail(`__LINE__, $sformatf("ID read took %0d wait states", answer_waits));
     expect_reg(`__LINE__, STATUS, 32'h0F, 32'h03);
     if (answer_waits != 0) fail(`__LINE__, $sformatf("STATUS read took %0d wait states", answer_waits));
@@ -1691,37 +1712,198 @@ module milbank_rx_tb;
     end
   endtask
 
-  task automatic run_clockstop();
+  // a loss of the word clock in use, in automatic mode. The start of the switch is found from
+  // phy_rate_sel, which moves after the acknowledge time-out of 9 clk_ref cycles in the
+  // specification's table of the lock after a loss.
+  localparam int LOSS_DETECT_LIMIT = 36;
+  localparam int LOSS_DETECT_FLOOR = 27;
+  localparam int LOSS_ACK_CYCLES = 9;
+  int loss_detect_worst = 0;
+  int loss_lock_worst = 0;
+  int losses_measured = 0;
+
+  task automatic stop_word_clock(input bit full, input logic level, output int unsigned last_ref);
+    if (full) begin
+      hs_stop_level = level;
+      hs_run = 0;
+      wait (clk_hs === level);
+      last_ref = hs_last_ref;
+    end else begin
+      ls_stop_level = level;
+      ls_run = 0;
+      wait (clk_ls === level);
+      last_ref = ls_last_ref;
+    end
+  endtask
+
+  task automatic loss_case(input int line, input bit full, input logic level);
+    logic [31:0] counts;
+    logic [31:0] status;
+    logic [31:0] events;
+    int unsigned last_ref;
+    int unsigned changes;
+    int unsigned declared_ref;
+    int detect;
+    int cycles;
+    bit lost_seen;
+    real start;
+    read_reg(RETRAINS, counts);
+    write_reg(IRQ_STATUS, 32'h7F);
+    repeat ($urandom_range(100, 0)) @(negedge bus_clk);
+    #($urandom_range(1000, 0) * 0.013);
+    changes = rate_changes;
+    stop_word_clock(full, level, last_ref);
+
+    // the switch to the other rate
+    lost_seen = 0;
+    start = $realtime;
+    while (rate_changes == changes) begin
+      read_reg(STATUS, status);
+      if (status[15]) lost_seen = 1;
+      if ($realtime - start > 8000.0) begin
+        fail(line, $sformatf("no switch within 8 us of stopping %s", full ? "clk_hs" : "clk_ls"));
+        if (full) hs_run = 1;
+        else ls_run = 1;
+        return;
+      end
+    end
+    declared_ref = rate_change_ref - LOSS_ACK_CYCLES;
+    detect = int'(declared_ref - last_ref);
+    if (detect > loss_detect_worst) loss_detect_worst = detect;
+    if (detect > LOSS_DETECT_LIMIT || detect < LOSS_DETECT_FLOOR)
+      fail(line, $sformatf("loss declared %0d clk_ref cycles after the last edge", detect));
+    if (phy_rate_sel !== !full) fail(line, "phy_rate_sel did not move to the other rate");
+
+    // frame lock in RUN at the other rate, with the action ended
+    forever begin
+      read_reg(STATUS, status);
+      if (status[15]) lost_seen = 1;
+      if (status[0] && status[1] == !full && !status[3] && status[10:8] == 0 && !status[15]) break;
+      if ($realtime - start > 40000.0) break;
+    end
+    cycles = int'(ref_edges - declared_ref);
+    if (cycles > loss_lock_worst) loss_lock_worst = cycles;
+    losses_measured++;
+    if (cycles > 400) fail(line, $sformatf("frame lock %0d clk_ref cycles after the loss", cycles));
+    if (!lost_seen) fail(line, "STATUS.clock_lost not seen during the switch");
+    wait_beats(line, 200);
+
+    // loss and fallback events, no retrain and no lock lost; a loss of clk_ls is a return
+    read_reg(IRQ_STATUS, events);
+    if ((events & 32'h4E) !== (full ? 32'h44 : 32'h40))
+      fail(line, $sformatf("IRQ_STATUS %h after the loss of %s", events, full ? "clk_hs" : "clk_ls"));
+    if (irq !== 1'b1) fail(line, "irq low after a loss with its enable set");
+    expect_reg(line, RETRAINS, '1, {counts[31:16] + 16'(full), counts[15:0]});
+    write_reg(IRQ_STATUS, 32'h40);
+    repeat (2) @(negedge bus_clk);
+    if (irq !== 1'b0) fail(line, "irq high after the loss event was cleared");
+    $display("loss of %s stopped %s: declared after %0d clk_ref cycles, frame lock %0d cycles later",
+             full ? "clk_hs" : "clk_ls", level ? "high" : "low", detect, cycles);
+    if (full) hs_run = 1;
+    else ls_run = 1;
+  endtask
+
+  task automatic run_clockloss();
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] counts;
+    int unsigned changes;
+    real start;
     sparse = 1;
     ready_percent = 100;
     start_link(`__LINE__);
     gaps_ok = 1;
-    for (int round = 0; round < 2; round++) begin
-      fork
-        begin
-          wait (phy_rate_sel === 1'b0);
-          #($urandom_range(40, 0) * 1.0);
-          hs_run = 0;
-        end
-        switch_rate(`__LINE__, 0, 0);
-      join
-      wait_beats(`__LINE__, 300);
-      fork
-        begin
-          wait (phy_rate_sel === 1'b1);
-          #($urandom_range(40, 0) * 1.0);
-          ls_run = 0;
-          #(50.0);
-          hs_run = 1;
-        end
-        switch_rate(`__LINE__, 1, 0);
-      join
-      wait_beats(`__LINE__, 300);
-      ls_run = 1;
-    end
+    write_reg(IRQ_ENABLE, 32'h40);
+
+    // forced switches with the deselected clock stopped, freed by the clear of a stuck enable
+    fork
+      begin
+        wait (phy_rate_sel === 1'b0);
+        #($urandom_range(40, 0) * 1.0);
+        hs_run = 0;
+      end
+      switch_rate(`__LINE__, 0, 0);
+    join
+    wait_beats(`__LINE__, 300);
+    fork
+      begin
+        wait (phy_rate_sel === 1'b1);
+        #($urandom_range(40, 0) * 1.0);
+        ls_run = 0;
+        #(50.0);
+        hs_run = 1;
+      end
+      switch_rate(`__LINE__, 1, 0);
+    join
+    wait_beats(`__LINE__, 300);
+    ls_run = 1;
     $display("switches with the deselected clock stopped locked within %0.0f clk_ref cycles", lock_worst);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h46, 32'h00);
     expect_reg(`__LINE__, RETRAINS, '1, 0);
-    expect_reg(`__LINE__, STATUS, 32'h0F, 32'h03);
+    expect_reg(`__LINE__, STATUS, 32'h800F, 32'h0003);
+
+    // automatic mode: each word clock lost in use, high and low
+    write_reg(CTRL, 32'h0F00);
+    loss_case(`__LINE__, 1, 1'b1);
+    loss_case(`__LINE__, 0, 1'b0);
+    loss_case(`__LINE__, 1, 1'b0);
+    loss_case(`__LINE__, 0, 1'b1);
+    if (losses_measured == 4) begin
+      $display("FIGURE loss_detect_cycles %0d", loss_detect_worst);
+      $display("FIGURE loss_lock_cycles %0d", loss_lock_worst);
+    end
+
+    // forced full rate: a loss retrains, and is reported again while the clock stays stopped
+    write_reg(CTRL, 32'h0F01);
+    read_reg(RETRAINS, counts);
+    write_reg(IRQ_STATUS, 32'h7F);
+    changes = rate_changes;
+    hs_stop_level = $urandom_range(1, 0);
+    hs_run = 0;
+    start = $realtime;
+    do begin
+      read_reg(STATUS, status);
+      if ($realtime - start > 8000.0) begin
+        fail(`__LINE__, "no retrain within 8 us of stopping clk_hs in forced mode");
+        break;
+      end
+    end while (!status[15] || status[10:8] == 0);
+    if (status[10:8] != 1 && status[10:8] != 2) fail(`__LINE__, $sformatf("state %0d after a loss in forced mode", status[10:8]));
+    #(4000.0);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h46, 32'h42);
+    write_reg(IRQ_STATUS, 32'h7F);
+    #(8000.0);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h44, 32'h40);
+    hs_run = 1;
+    start = $realtime;
+    do begin
+      read_reg(STATUS, status);
+      if ($realtime - start > 32000.0) begin
+        fail(`__LINE__, "no frame lock in RUN within 800 clk_ref cycles of clk_hs returning");
+        break;
+      end
+    end while (!status[0] || status[10:8] != 0 || status[15]);
+    wait_beats(`__LINE__, 200);
+    if (rate_changes != changes || phy_rate_sel !== 1'b1) fail(`__LINE__, "the rate moved in forced mode");
+    read_reg(RETRAINS, events);
+    if (events[31:16] != counts[31:16] || events[15:0] < counts[15:0] + 2)
+      fail(`__LINE__, $sformatf("RETRAINS %h after losses in forced mode, %h before", events, counts));
+    write_reg(CTRL, 32'h0F00);
+
+    // a link reset alone is no loss
+    write_reg(IRQ_STATUS, 32'h7F);
+    read_reg(RETRAINS, counts);
+    changes = rate_changes;
+    repeat ($urandom_range(100, 0)) @(negedge bus_clk);
+    rst_link_n = 0;
+    #(1200.0);
+    rst_link_n = 1;
+    wait_lock(`__LINE__, 40.0);
+    wait_beats(`__LINE__, 200);
+    expect_reg(`__LINE__, IRQ_STATUS, 32'h7F, 32'h00);
+    expect_reg(`__LINE__, RETRAINS, '1, counts);
+    if (rate_changes != changes) fail(`__LINE__, "the rate moved at a link reset");
+    expect_reg(`__LINE__, STATUS, 32'h800F, 32'h0003);
     gaps_ok = 0;
     gap_credit = 0;
     wait_beats(`__LINE__, 600);
@@ -1813,7 +1995,7 @@ module milbank_rx_tb;
     join_none
 
     // registers on scan_clk
-    expect_reg(`__LINE__, ID, '1, 32'h4D52_0100);
+    expect_reg(`__LINE__, ID, '1, 32'h4D52_0102);
     if (answer_waits != 0) fail(`__LINE__, $sformatf("ID read took %0d wait states", answer_waits));
     write_reg(IRQ_ENABLE, 32'h15);
     expect_reg(`__LINE__, IRQ_ENABLE, '1, 32'h15);
@@ -1926,7 +2108,7 @@ module milbank_rx_tb;
       "history": run_history();
       "fallback": run_fallback();
       "switch": run_switch();
-      "clockstop": run_clockstop();
+      "clockloss": run_clockloss();
       "resets": run_resets();
       "stalls": run_stalls();
       "cdr": run_cdr();

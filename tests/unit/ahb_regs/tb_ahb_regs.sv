@@ -40,6 +40,7 @@ module tb_ahb_regs;
   logic        retrain_toggle = 1'b0;
   logic        fallback_toggle = 1'b0;
   logic        lock_lost_toggle = 1'b0;
+  logic        clock_loss_toggle = 1'b0;
   logic        link_clk = 1'b0;
   logic [9:0]  window_count = 10'd17;
   logic [9:0]  window_fill = 10'd512;
@@ -435,6 +436,117 @@ module tb_ahb_regs;
     read_expect("lock lost", ADDR_IRQ_STATUS, 32'h0000_0008);
     wait_link_ready();
     check_link_counters("end");
+
+    // clock_lost in STATUS bit 15 with the rest of the link_ctrl state
+    @(negedge hclk);
+    control_state = 8'hB5;
+    repeat (6) @(posedge hclk);
+    read_expect("status with clock_lost", ADDR_STATUS, {16'd0, 8'hB5, 4'hA, 1'b0, 1'b0, 1'b1, 1'b1});
+    @(negedge hclk);
+    control_state = 8'h35;
+    repeat (6) @(posedge hclk);
+    read_expect("status after clock_lost", ADDR_STATUS, {16'd0, 8'h35, 4'hA, 1'b0, 1'b0, 1'b1, 1'b1});
+
+    // clock-loss event: seven enable bits, the bit within eight hclk cycles, W1C and irq
+    write(ADDR_IRQ_STATUS, 32'h0000_007F);
+    write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    read_expect("irq enable width", ADDR_IRQ_ENABLE, 32'h0000_007F);
+    read_expect("no event before the clock loss", ADDR_IRQ_STATUS, 32'h0);
+    write(ADDR_IRQ_ENABLE, 32'h0000_0040);
+    for (int offset = 1; offset < 20; offset += 6) begin
+      @(posedge hclk);
+      #(offset) clock_loss_toggle = !clock_loss_toggle;
+      waits = 0;
+      while (!irq && waits < 12) begin
+        @(posedge hclk);
+        #1;
+        waits++;
+      end
+      if (!irq || waits > 8) begin
+        fail($sformatf("clock loss at offset %0d ns: irq %b after %0d hclk cycles", offset, irq, waits));
+      end
+      read_expect("clock loss", ADDR_IRQ_STATUS, 32'h0000_0040);
+      write(ADDR_IRQ_STATUS, 32'h0000_003F);
+      read_expect("clock loss kept by other bits' clear", ADDR_IRQ_STATUS, 32'h0000_0040);
+      if (!irq) begin
+        fail("irq fell on a clear of other bits");
+      end
+      write(ADDR_IRQ_STATUS, 32'h0000_0040);
+      #1;
+      if (irq) begin
+        fail("irq still high after the clock-loss clear");
+      end
+      read_expect("clock loss cleared", ADDR_IRQ_STATUS, 32'h0);
+    end
+
+    // clock loss masked, then enabled while pending
+    write(ADDR_IRQ_ENABLE, 32'h0000_003F);
+    @(negedge hclk);
+    clock_loss_toggle = !clock_loss_toggle;
+    repeat (8) @(posedge hclk);
+    #1;
+    if (irq) begin
+      fail("irq from a masked clock loss");
+    end
+    read_expect("masked clock loss", ADDR_IRQ_STATUS, 32'h0000_0040);
+    write(ADDR_IRQ_ENABLE, 32'h0000_0040);
+    #1;
+    if (!irq) begin
+      fail("irq low after enabling a pending clock loss");
+    end
+    write(ADDR_IRQ_STATUS, 32'h0000_0040);
+
+    // clock loss with a retrain and a lock loss inside one hclk cycle
+    @(posedge hclk);
+    #4 clock_loss_toggle = !clock_loss_toggle;
+    #3 retrain_toggle = !retrain_toggle;
+    #3 lock_lost_toggle = !lock_lost_toggle;
+    repeat (8) @(posedge hclk);
+    read_expect("clock loss with other events", ADDR_IRQ_STATUS, 32'h0000_004A);
+    write(ADDR_IRQ_STATUS, 32'h0000_007F);
+
+    // reference reset alone with the clock-loss toggle high: no event
+    if (clock_loss_toggle !== 1'b1) begin
+      @(negedge hclk);
+      clock_loss_toggle = 1'b1;
+      repeat (8) @(posedge hclk);
+      write(ADDR_IRQ_STATUS, 32'h0000_007F);
+    end
+    @(posedge hclk);
+    #7 rst_ref_n = 1'b0;
+    clock_loss_toggle = 1'b0;
+    retrain_toggle = 1'b0;
+    lock_lost_toggle = 1'b0;
+    repeat (3) @(posedge hclk);
+    #5 rst_ref_n = 1'b1;
+    repeat (12) @(posedge hclk);
+    #1;
+    if (irq) begin
+      fail("irq after a reference reset");
+    end
+    read_expect("no clock loss after reference reset", ADDR_IRQ_STATUS, 32'h0);
+    @(negedge hclk);
+    clock_loss_toggle = 1'b1;
+    repeat (8) @(posedge hclk);
+    read_expect("clock loss after reference reset", ADDR_IRQ_STATUS, 32'h0000_0040);
+    write(ADDR_IRQ_STATUS, 32'h0000_0040);
+
+    // link port reset alone, the clock-loss toggle high: no event, and a later one is seen
+    @(negedge link_clk);
+    rst_link_n = 1'b0;
+    link_datapath_rst_n = 1'b0;
+    repeat (5) @(posedge hclk);
+    rst_link_n = 1'b1;
+    link_datapath_rst_n = 1'b1;
+    repeat (10) @(posedge hclk);
+    read_expect("no clock loss from a link reset", ADDR_IRQ_STATUS, 32'h0);
+    @(negedge hclk);
+    clock_loss_toggle = 1'b0;
+    repeat (8) @(posedge hclk);
+    read_expect("clock loss after a link reset", ADDR_IRQ_STATUS, 32'h0000_0040);
+    write(ADDR_IRQ_STATUS, 32'h0000_0040);
+    write(ADDR_IRQ_ENABLE, 32'h0);
+    wait_link_ready();
 
     // every bit of both Gray counts, then counts across bit 12 and the top bit
     for (int i = 0; i < 16; i++) begin

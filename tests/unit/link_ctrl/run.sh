@@ -11,4 +11,6 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -D
   "$root/rtl/milbank_rx_pkg.sv" "$root/rtl/sync_bit.sv" "$root/rtl/reset_sync.sv" "$root/rtl/clock_gate.sv" \
   "$root/rtl/clock_scan_mux.sv" "$root/rtl/rx_clock_mux.sv" "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" \
   "$root/rtl/link_ctrl.sv" "$here/tb_link_ctrl.sv" > "$build/build.log" 2>&1
-run_bench "$build/run.log" "$build/obj/tb_link_ctrl"
+for seed in 1 2 3 4; do
+  run_bench "$build/run.log" "$build/obj/tb_link_ctrl" +verilator+seed+$seed
+done
