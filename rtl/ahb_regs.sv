@@ -377,13 +377,30 @@ module ahb_regs
     irq_events[IRQ_CLOCK_LOSS] = ref_events[3];
   end
 
+  // ID revision bits
+  // Each of ID bits 15:0 comes from a tie cell of its own, so that a later revision can change
+  // a bit by moving one contact in metal. Synthesis and layout keep the cells and their nets.
+  logic [15:0] id_revision;
+
+  for (genvar id_bit = 0; id_bit < 16; id_bit++) begin : g_id_tie
+    logic tie_high;
+    logic tie_low;
+
+    sky130_fd_sc_hd__conb_1 u_tie (
+      .HI (tie_high),
+      .LO (tie_low)
+    );
+
+    assign id_revision[id_bit] = ID_VALUE[id_bit] ? tie_high : tie_low;
+  end
+
   // local read data, with this cycle's write already applied
   logic [31:0] local_data;
 
   always_comb begin
     local_data = '0;
     case (address)
-      ADDR_ID: local_data = ID_VALUE;
+      ADDR_ID: local_data = {ID_VALUE[31:16], id_revision};
       ADDR_CTRL: local_data = {20'd0, lane_enable_next, 6'd0, rate_mode_next};
       ADDR_STATUS: local_data = {16'd0, state_stable, lane_lock_seen, switching_seen, !link_up_seen, full_rate_seen,
                                  frame_lock_seen};

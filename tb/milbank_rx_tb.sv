@@ -1258,7 +1258,7 @@ module milbank_rx_tb;
     if (value == 0) fail(`__LINE__, "no corrected symbols before the resets");
 
     // register map
-    expect_reg(`__LINE__, ID, '1, 32'h4D52_0102);
+    expect_reg(`__LINE__, ID, '1, 32'h4D52_0200);
     if (answer_waits != 0) fail(`__LINE__, $sformatf("ID read took %0d wait states", answer_waits));
     expect_reg(`__LINE__, STATUS, 32'h0F, 32'h03);
     if (answer_waits != 0) fail(`__LINE__, $sformatf("STATUS read took %0d wait states", answer_waits));
@@ -1995,7 +1995,7 @@ module milbank_rx_tb;
     join_none
 
     // registers on scan_clk
-    expect_reg(`__LINE__, ID, '1, 32'h4D52_0102);
+    expect_reg(`__LINE__, ID, '1, 32'h4D52_0200);
     if (answer_waits != 0) fail(`__LINE__, $sformatf("ID read took %0d wait states", answer_waits));
     write_reg(IRQ_ENABLE, 32'h15);
     expect_reg(`__LINE__, IRQ_ENABLE, '1, 32'h15);

@@ -6,7 +6,7 @@ REVISION_ROOT := $(patsubst %tests/revision/,%,$(dir $(lastword $(MAKEFILE_LIST)
 REVISION_RTL ?= $(RTL_FILES)
 REVISION_SDC ?= $(SDC_MAIN)
 REVISION_SEEDS ?= 1 2 3
-REVISION_ID ?= 32'h4D52_0102
+REVISION_ID ?= 32'h4D52_0200
 REVISION_DIR := $(CHECKS)/revision
 REVISION_REPORT := $(CHECKS)/revision_test.rst
 REVISION_BENCH := $(REVISION_ROOT)tb/milbank_rx_tb_pkg.sv $(REVISION_ROOT)tests/revision/revision_tb.sv
@@ -14,7 +14,7 @@ REVISION_DEFINES = "-DREVISION_ID=$(REVISION_ID)"
 
 # the release before this one: its routed layout, the ID it reads and the cases that run on it
 REVISION_PREVIOUS ?= build/eco
-REVISION_PREVIOUS_ID ?= 4d520100
+REVISION_PREVIOUS_ID ?= 4d520102
 REVISION_PREVIOUS_CASES ?= ab
 REVISION_PREVIOUS_REPORT := $(CHECKS)/revision_previous.rst
 
