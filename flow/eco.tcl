@@ -51,10 +51,7 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 detailed_placement
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
   -verbose 1
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-global_connect
-check_placement -verbose
-check_supplies
+source [file join [file dirname [info script]] fill.tcl]
 
 extract_parasitics -ext_model_file $rules
 write_spef $spef
@@ -135,10 +132,7 @@ if {$violations > 0} {
   detailed_placement
   detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
     -verbose 1
-  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-  global_connect
-  check_placement -verbose
-  check_supplies
+  source [file join [file dirname [info script]] fill.tcl]
   extract_parasitics -ext_model_file $rules
   write_spef $spef
   read_spef $spef

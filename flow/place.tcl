@@ -90,8 +90,46 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# The ID tie cells stay as the source has them, one load on each, so that a later revision
+# can change an ID bit by moving one contact. The fan-out repair would replace each of them by
+# a new cell beside its load.
+set id_ties {}
+foreach inst [$block getInsts] {
+  if {[string match u_regs.g_id_tie*.u_tie [$inst getName]]} {
+    lappend id_ties $inst
+  }
+}
+if {[llength $id_ties] != 16} {
+  error "place: [llength $id_ties] of 16 ID tie cells found"
+}
+proc tie_nets {inst} {
+  set nets {}
+  foreach output {HI LO} {
+    set net [[$inst findITerm $output] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+foreach inst $id_ties {
+  $inst setDoNotTouch 1
+  foreach net [tie_nets $inst] {
+    $net setDoNotTouch 1
+  }
+}
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+foreach inst $id_ties {
+  set loads 0
+  foreach net [tie_nets $inst] {
+    incr loads [expr {[llength [$net getITerms]] - 1}]
+  }
+  if {[$block findInst [$inst getName]] eq "NULL" || $loads != 1} {
+    error "place: ID tie [$inst getName] has $loads loads"
+  }
+}
+puts "place: [llength $id_ties] ID tie cells kept, one load each"
 repair_design -slew_margin 20 -cap_margin 20
 
 puts "place: [join_far_corner] new cells joined the far-corner fence"
@@ -100,6 +138,9 @@ improve_placement
 foreach inst $scan_port_buffers {
   $inst setPlacementStatus LOCKED
 }
+
+# spare clusters, each with its own tie, beside the logic of each module
+source [file join [file dirname [info script]] spares.tcl]
 check_placement -verbose
 check_macros
 

@@ -1,11 +1,5 @@
-source [file join [file dirname [info script]] .. flow views.tcl]
-read_db $::env(ECO_IN)
-
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# fillers of the input, if any are left
-remove_fillers
 
 # cluster mix: master, function and count
 set cluster_mix {
@@ -238,5 +232,3 @@ foreach spare $spares {
 puts [format "spares: %d clusters, %d cells with ties, farthest %.1f um from its anchor" \
   $given [llength $spares] [expr {$farthest / $dbu}]]
 
-global_connect
-write_db $::env(ECO_OUT)

@@ -1,7 +1,3 @@
-source [file join [file dirname [info script]] .. flow views.tcl]
-source [file join [file dirname [info script]] .. flow checks.tcl]
-read_db $::env(ECO_IN)
-
 set block [ord::get_db_block]
 
 set decaps {
@@ -17,8 +13,6 @@ set fills {
   sky130_fd_sc_hd__fill_2
   sky130_fd_sc_hd__fill_1
 }
-remove_fillers
-
 # At equal width the filler placer takes the master listed first, so the decaps lead or
 # fill_8 and fill_4 would take their gaps.
 filler_placement -prefix FILLER_ [concat $decaps $fills]
@@ -96,5 +90,3 @@ foreach master $decaps {
 }
 puts [format "fill: decap %.1f pF by gate area, leakage %.3g at ss and %.3g at tt (%s)" \
   [expr {$total_capacitance * 1e12}] $leakage_slow $leakage_typical $unit]
-
-write_db $::env(ECO_OUT)

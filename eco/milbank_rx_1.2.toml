@@ -1,239 +1,0 @@
-include = "signoff/milbank_rx.limits.toml"
-name = "milbank_rx-1.2"
-design = "build/metal/design.json"
-patience = 4
-
-[files]
-synth = "build/metal/synth/milbank_rx.v"
-def = "build/metal/final.def"
-gds = "build/metal/final.gds"
-
-# release 1.1's final layout, rebuilt by make and held to its digests; only mcon, met1 to met4
-# and their vias may change, so met5 and via4 are held with the cells
-[frozen]
-start = "build/eco/final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["via4", "met5"]
-reason = "release 1.2 changes the ID register by metal alone, on spare cells of release 1.1"
-
-# targets of the change: no cell added, removed, moved or resized, and few nets routed again
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 20
-
-# release 1.1's clock-loss targets, measured by the bench
-[[goal]]
-figure = "bench_loss_detect_cycles"
-max = 36
-
-[[goal]]
-figure = "bench_loss_lock_cycles"
-max = 400
-
-# kit memories: simulation models of the project's own, layout views with antenna areas
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["rtl/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["rtl/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[power]
-mode = "full"
-workload = "test=workload"
-# the chip's ring joins the grid only at the west and east ends of each met5 strap
-sources.VDD = [
-  ["met5", 0.8, 145.88], ["met5", 2849.8, 145.88],
-  ["met5", 0.8, 325.88], ["met5", 2849.8, 325.88],
-  ["met5", 0.8, 505.88], ["met5", 2849.8, 505.88],
-  ["met5", 0.8, 685.88], ["met5", 2849.8, 685.88],
-  ["met5", 0.8, 865.88], ["met5", 2849.8, 865.88],
-  ["met5", 0.8, 1045.88], ["met5", 2849.8, 1045.88],
-  ["met5", 0.8, 1225.88], ["met5", 2849.8, 1225.88],
-  ["met5", 0.8, 1405.88], ["met5", 2849.8, 1405.88],
-  ["met5", 0.8, 1585.88], ["met5", 2849.8, 1585.88],
-  ["met5", 0.8, 1765.88], ["met5", 2849.8, 1765.88],
-]
-sources.VSS = [
-  ["met5", 0.8, 55.88], ["met5", 2849.8, 55.88],
-  ["met5", 0.8, 235.88], ["met5", 2849.8, 235.88],
-  ["met5", 0.8, 415.88], ["met5", 2849.8, 415.88],
-  ["met5", 0.8, 595.88], ["met5", 2849.8, 595.88],
-  ["met5", 0.8, 775.88], ["met5", 2849.8, 775.88],
-  ["met5", 0.8, 955.88], ["met5", 2849.8, 955.88],
-  ["met5", 0.8, 1135.88], ["met5", 2849.8, 1135.88],
-  ["met5", 0.8, 1315.88], ["met5", 2849.8, 1315.88],
-  ["met5", 0.8, 1495.88], ["met5", 2849.8, 1495.88],
-  ["met5", 0.8, 1675.88], ["met5", 2849.8, 1675.88],
-]
-
-# modes
-
-[[mode]]
-name = "full"
-sdc = ["build/metal/src/constraints/milbank_rx_full.sdc"]
-
-[[mode]]
-name = "fallback"
-sdc = ["build/metal/src/constraints/milbank_rx_fallback.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/metal/src/constraints/milbank_rx_shift.sdc"]
-
-# sram pins
-
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "The SRAM view puts 0.04 ns on its address and mask pins, which no cell drives; their setup and hold do not depend on slew, so they are held to the design limit of 0.5 ns, the view's default for its other pins."
-
-# structure
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
-         "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
-         "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
-         "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "every writable field lies in bits 15:0 of the write data, and htrans[1] alone tells an active transfer from an idle or busy one"
-
-[[allow]]
-what = "latch"
-names = ["u_clock_mux.u_latch_hs", "u_clock_mux.u_latch_ls"]
-reason = "each word clock is gated by a latch with a clear, transparent while its source is low, and an and2, so that a side whose clock stopped high can still be shut"
-
-# scan
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "Scan flops are swapped in after the floorplan and chained after a first placement; scan_in is unread and scan_out tied low in the source."
-
-# crossings: resets
-
-[[crossing]]
-scheme = "other"
-from = ["rst_link_n"]
-to = ["u_clock_mux.*"]
-modes = ["full", "fallback"]
-reason = "rst_link_n clears the clock mux's enables and select synchronisers directly, so both source gates shut at once even with a word clock stopped; each side leaves reset through its own select synchroniser before its enable can rise."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_link_n"]
-to = ["u_link_ctrl.u_link_up.*"]
-modes = ["full", "fallback"]
-reason = "link_ctrl samples the link port reset as a level"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_link_n", "rst_ref_n", "pix_rst_n"]
-modes = ["full", "fallback"]
-reason = "asserted asynchronously and released through a two-flop synchroniser in each domain it reaches"
-
-[[crossing]]
-scheme = "reset"
-from = ["ahb_hresetn"]
-to = ["u_regs.u_link_end_reset.*", "u_ref_host_reset.*"]
-modes = ["full", "fallback"]
-reason = "the AHB reset reaches the link end of the handshake and the host event synchronisers in clk_ref through their own reset synchronisers"
-
-[[crossing]]
-scheme = "reset"
-from = ["datapath_run"]
-to = ["u_pixel_fifo.u_rd_reset.*"]
-modes = ["full", "fallback"]
-reason = "the link datapath reset resets the pixel fifo's read side through its own reset synchroniser"
-
-[[crossing]]
-scheme = "other"
-from = ["u_link_ctrl.clear_hs", "u_link_ctrl.clear_ls", "u_link_ctrl.clear_latch_hs", "u_link_ctrl.clear_latch_ls"]
-to = ["u_clock_mux.*"]
-modes = ["full", "fallback"]
-reason = "link_ctrl clears a side's enable and synchronisers only after 64 clk_ref cycles (8 after a loss of its clock) in which that side's clock has not let the enable fall, with the datapath held in reset, and the side's gate latch one clk_ref cycle later; the old side's latch is also cleared once its enable has been seen low, when its clock has already shut the latch or has stopped"
-
-# crossings: levels and toggles
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link_ctrl.sel_ls", "u_clock_mux.enable_hs", "u_clock_mux.enable_ls", "u_clock_mux.u_latch_hs",
-        "u_clock_mux.u_latch_ls"]
-gated_by = ["u_link_ctrl.clear_hs", "u_link_ctrl.clear_ls"]
-modes = ["full", "fallback"]
-reason = "rate select into two flops of each word clock, each side's gate latch into two flops of the other word clock, and each side's enable into two flops of clk_ref"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link_ctrl.datapath_release", "u_regs.lane_enable", "u_regs.request_tag"]
-modes = ["full", "fallback"]
-reason = "release request, lane enables and the AHB request tag into clk_link"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_pixel_fifo.wr_code", "u_pixel_fifo.rd_code"]
-modes = ["full", "fallback"]
-reason = "pixel fifo pointers, one bit changing at each step and at the wrap"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_deskew.frame_lock", "datapath_run", "u_regs.rate_mode", "u_regs.u_return_event.toggle",
-        "u_deframer.exceed_toggle", "u_deframer.exceed_early_toggle", "activity_count"]
-modes = ["full", "fallback"]
-reason = "frame lock, datapath state, rate mode, event toggles and the link activity bit into clk_ref; the two rate mode bits are taken once two samples agree, and the activity bit changes every 16 clk_link cycles"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.link_alive", "u_regs.answer_tag", "u_deskew.lane_lock", "u_link_ctrl.phy_rate_sel",
-        "u_link_ctrl.switching", "u_link_ctrl.state", "u_link_ctrl.return_pending", "u_link_ctrl.retrained",
-        "u_link_ctrl.lock_retry", "u_link_ctrl.clearing", "u_link_ctrl.retrain_count_gray",
-        "u_link_ctrl.fallback_count_gray", "u_link_ctrl.retrain_toggle", "u_link_ctrl.fallback_toggle",
-        "u_link_ctrl.lock_lost_toggle", "u_link_ctrl.clock_loss_toggle", "u_link_ctrl.clock_lost",
-        "u_pixel_fifo.u_overflow_event.toggle", "u_deframer.uncorrectable_toggle",
-        "u_deframer.crc_fail_toggle"]
-modes = ["full", "fallback"]
-reason = "status levels, Gray counts and event toggles into hclk; the state bits are shown once two samples agree"
-
-# crossings: held data
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.link_word"]
-modes = ["full", "fallback"]
-reason = "the word address is held from the request toggle until its answer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.answer_data"]
-modes = ["full", "fallback"]
-reason = "the answer settles a clk_link cycle before its tag toggles and holds until the next request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_pixel_fifo.g_entry*"]
-modes = ["full", "fallback"]
-reason = "an entry is read only after the synchronised write pointer shows it written"
-
-[[crossing]]
-scheme = "static"
-from = ["u_regs.cdr_gain", "u_regs.fail_threshold", "u_regs.fallback_frames", "u_regs.lock_timeout"]
-modes = ["full", "fallback"]
-reason = "written by software only while the link is held in reset or before it is enabled"
