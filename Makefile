@@ -106,7 +106,7 @@ $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call run_layout,scan_stitch)
 
 $(STAMPS)/place: $(BUILD)/scan_stitch.odb $(SDC_FILES) flow/checks.tcl flow/fences.tcl flow/padding.tcl \
-  flow/scan_tree.tcl flow/place.tcl tools/tools.mk FORCE
+  flow/scan_tree.tcl flow/spares.tcl flow/place.tcl tools/tools.mk FORCE
 	$(call stamp)
 $(BUILD)/place.odb: $(STAMPS)/place
 	@mkdir -p $(BUILD)/logs
@@ -184,7 +184,7 @@ $(BUILD)/route.odb: $(STAMPS)/route
 	CORNERS="$(CORNERS)" $(call run_layout,route)
 
 $(STAMPS)/eco: $(BUILD)/route.odb $(SDC_FILES) flow/corners.tcl flow/checks.tcl flow/fences.tcl \
-  flow/padding.tcl flow/eco.tcl tools/tools.mk FORCE
+  flow/padding.tcl flow/fill.tcl flow/eco.tcl tools/tools.mk FORCE
 	$(call stamp,$(CORNERS) $(HOLD_MARGIN))
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -487,433 +487,118 @@ clean:
 
 FORCE:
 
-# release 1.1 ECO on the released layout: the patched sources in $(ECO_BUILD)/src, their
-# synthesis, and a chain of layout steps that each restart from the database before them.
-# The released layout is read, never rebuilt, so no rule here names a file of $(BUILD).
-ECO_BUILD ?= build/eco
-ECO_PATCHES ?= eco/release_1.1.patch
-ECO_START ?= $(BUILD)/final.odb
-ECO_START_DEF ?= $(BUILD)/final.def
-ECO_OLD_NETLIST ?= $(NETLIST)
-ECO_SIGNOFF ?= $(DESIGN)-eco
-ECO_KIND ?= function
-ECO_SRC := $(ECO_BUILD)/src
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
-ECO_SDC_MAIN := $(ECO_SRC)/constraints/$(DESIGN)_full.sdc
-ECO_SDC_SHIFT := $(ECO_SRC)/constraints/$(DESIGN)_shift.sdc
-ECO_RTL_LIST := $(ECO_SRC)/rtl_files.txt
-# named here by folder, since the checks of the ECO layout call make again with RTL_FILES naming
-# the patched copy
-ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv rtl/models/*.v constraints/*.sdc)) design.json \
-  $(sort $(shell find tb tests -type f ! -name '*.pyc'))
-export ECO_BUILD
+# clock-loss, revision, static-configuration and ID tie tests, each from its own make include
+-include tests/clockloss/clockloss.mk
+-include tests/revision/revision.mk
+-include tests/static_config/static_config.mk
+-include tests/id_ties/id_ties.mk
 
-.PHONY: eco-source eco-synth eco-layout eco-equivalence eco-insertion eco-duty eco-insertion-slew
+# Edges at the clk_hs and clk_ls pins for which the block is closed, at each corner: the SDC's
+# driving cell, and a slower edge at the far end of the range
+RANGE_EDGE_ss := 0.5
+RANGE_EDGE_ff := 0.15
+RANGE_ENDS := $(foreach corner,$(CORNERS),$(corner)_model $(corner)_edge)
+range_slew = $(if $(filter edge,$(word 2,$(subst _, ,$(1)))),$(RANGE_EDGE_$(word 1,$(subst _, ,$(1)))))
 
-eco-source: $(ECO_SRC)/applied $(ECO_BUILD)/design.json
-eco-synth: $(ECO_NETLIST)
-eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final.png
-eco-equivalence: $(ECO_BUILD)/eq_final/pass
+# insertion, skew and the clk_link phases at both ends of each corner's range, and setup and
+# hold at each range's slow end, on the final layout
+.PHONY: range-insertion range-duty range-timing
+range-insertion: $(BUILD)/reports/range_insertion.rpt
+range-duty: $(BUILD)/reports/range_duty.rpt
+range-timing: $(BUILD)/reports/range_timing.rpt
 
-# stamp of an ECO step, with the start database among its inputs where it reads it
-define eco_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) $(2); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
-# patched sources: a hunk that needs fuzz or fails stops the step
-$(ECO_STAMPS)/source: $(ECO_PATCHES) $(ECO_SOURCE_FILES) FORCE
-	$(call eco_stamp,$(ECO_PATCHES))
-$(ECO_SRC)/applied $(ECO_SRC)/rtl.sum $(ECO_SRC)/constraints.sum &: $(ECO_STAMPS)/source
-	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_BUILD)/logs
-	cp -r rtl constraints tb tests design.json $(ECO_SRC).new/
-	rm -f $(ECO_BUILD)/logs/source.log
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -d $(ECO_SRC).new --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
-	    >> $(ECO_BUILD)/logs/source.log 2>&1 || { cat $(ECO_BUILD)/logs/source.log; exit 1; }; \
-	done
-	@if grep -q -i -E 'fuzz|reject|FAILED' $(ECO_BUILD)/logs/source.log; then \
-	  cat $(ECO_BUILD)/logs/source.log; exit 1; fi
-	@cat $(ECO_BUILD)/logs/source.log
-	rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
-	cd $(ECO_SRC) && { ls rtl/*_pkg.sv | sort; ls rtl/*.sv | grep -v '_pkg\.sv$$' | sort; } \
-	  | sed 's|^|$(ECO_SRC)/|' > rtl_files.txt
-	cd $(ECO_SRC) && sha256sum rtl_files.txt rtl/*.sv > rtl.sum && sha256sum constraints/*.sdc > constraints.sum
-	cd $(ECO_SRC) && find . -type f ! -name applied | sort | xargs sha256sum > applied
-
-# the design description that the ECO's sign-off reads, naming the patched copy's files
-$(ECO_BUILD)/design.json: $(ECO_SRC)/applied eco/design_json.py
-	python3 eco/design_json.py --source $(ECO_SRC) --out $@
-
-# synthesis of the patched source, with the release's script and settings
-$(ECO_STAMPS)/synth: $(ECO_SRC)/rtl.sum $(ECO_SRC)/constraints.sum tools/synth.tcl tools/tools.mk FORCE
-	$(call eco_stamp,$(THREADS))
-$(ECO_NETLIST): $(ECO_STAMPS)/synth
-	@mkdir -p $(ECO_BUILD)/synth
-	$(call run_synth,$(ECO_BUILD)/synth,$$(cat $(ECO_RTL_LIST)),$(ECO_SDC_MAIN))
-	python3 eco/cones.py registers --old $(ECO_OLD_NETLIST) --new $@ --lib $(LIB_SLOW) \
-	  > $(ECO_BUILD)/synth/registers.rpt || { cat $(ECO_BUILD)/synth/registers.rpt; exit 1; }
-	@tail -1 $(ECO_BUILD)/synth/registers.rpt
-
-# layout steps, each from the database of the step before: the patch of the released
-# layout, spare cells, routing of the changed nets, repair on extracted wires, and fill
-ECO_ENV = RESULTS=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) OLD_NETLIST=$(ECO_OLD_NETLIST) \
-  SDC_MAIN=$(ECO_SDC_MAIN) SDC_SHIFT=$(ECO_SDC_SHIFT) SDC_DIR=$(ECO_SRC)/constraints \
-  CORNERS="$(CORNERS)" HOLD_MARGIN=$(HOLD_MARGIN)
-
-ifeq ($(ECO_KIND),metal)
-# A metal-only ECO (ECO_KIND = metal) builds its change from spare cells of the start layout:
-# the patch reconnects them, and the route holds every other net while it routes the changed
-# ones.
-METAL_DECODE_BITS ?= u_regs.ahb_hrdata[BIT]$$_DFFE_PN0P_:8,17,20,22,24,26,27,30
-METAL_ANSWER ?= u_regs.answer_data[1]$$_DFFE_PP_
-
-$(ECO_STAMPS)/patch: $(ECO_NETLIST) eco/metal/patch.tcl eco/metal/plan.py eco/cones.py flow/views.tcl \
+$(STAMPS)/range_insertion: $(BUILD)/final.odb $(SDC_FILES) flow/corners.tcl flow/report_clock_insertion.tcl \
   tools/tools.mk FORCE
-	$(call eco_stamp,$(METAL_DECODE_BITS) $(METAL_ANSWER),$(ECO_START) $(ECO_OLD_NETLIST))
-$(ECO_BUILD)/patch.odb $(ECO_BUILD)/patch_nets.txt &: $(ECO_STAMPS)/patch
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	ECO_IN=$(ECO_START) ECO_OUT=$(ECO_BUILD)/patch.odb DECODE_BITS='$(METAL_DECODE_BITS)' \
-	  ANSWER_REGISTER='$(METAL_ANSWER)' $(ECO_ENV) \
-	  $(call run_eco_layout,eco/metal/patch.tcl,patch)
-	@grep '^patch:' $(ECO_BUILD)/logs/patch.log
-
-$(ECO_STAMPS)/route: $(ECO_BUILD)/patch.odb $(ECO_BUILD)/patch_nets.txt eco/metal/route.tcl flow/views.tcl \
-  tools/tools.mk FORCE
-	$(call eco_stamp)
-$(ECO_BUILD)/route.odb: $(ECO_STAMPS)/route
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	ECO_IN=$(ECO_BUILD)/patch.odb ECO_OUT=$@ $(ECO_ENV) $(call run_eco_layout,eco/metal/route.tcl,route)
-	@grep '^route:' $(ECO_BUILD)/logs/route.log
-
-$(ECO_STAMPS)/final: $(ECO_BUILD)/route.odb eco/metal/finish.tcl eco/metal/compare.py flow/views.tcl \
-  flow/checks.tcl tools/tools.mk FORCE
-	$(call eco_stamp,,$(ECO_START_DEF))
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_STAMPS)/final
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	ECO_IN=$(ECO_BUILD)/route.odb $(ECO_ENV) $(call run_eco_layout,eco/metal/finish.tcl,finish)
-	python3 eco/metal/compare.py --start $(ECO_START_DEF) --final $(ECO_BUILD)/final.def \
-	  --out $(ECO_BUILD)/reports/eco_changes.rpt
-
-else
-$(ECO_STAMPS)/patch: $(ECO_NETLIST) eco/patch.tcl eco/cones.py flow/views.tcl flow/checks.tcl \
-  flow/padding.tcl tools/tools.mk FORCE
-	$(call eco_stamp,,$(ECO_START))
-$(ECO_BUILD)/patch.odb: $(ECO_STAMPS)/patch
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	ECO_IN=$(ECO_START) ECO_OUT=$@ $(ECO_ENV) $(call run_eco_layout,eco/patch.tcl,patch)
-	@grep '^patch:' $(ECO_BUILD)/logs/patch.log
-
-# spare cells and fill come from their own scripts; until a script exists its step passes the
-# database on unchanged
-eco_input_spares := patch
-eco_input_route := spares
-eco_input_repair := route
-eco_input_fill := repair
-eco_script_spares := eco/spares.tcl
-eco_script_route := eco/route.tcl
-eco_script_repair := eco/repair.tcl
-eco_script_fill := eco/fill.tcl
-
-define eco_step
-$$(ECO_STAMPS)/$(1): $$(ECO_BUILD)/$$(eco_input_$(1)).odb $$(wildcard $$(eco_script_$(1))) \
-  $$(ECO_SRC)/constraints.sum flow/corners.tcl flow/checks.tcl tools/tools.mk FORCE
-	$$(call eco_stamp,$$(CORNERS) $$(HOLD_MARGIN))
-$$(ECO_BUILD)/$(1).odb: $$(ECO_STAMPS)/$(1)
-	@mkdir -p $$(ECO_BUILD)/logs $$(ECO_BUILD)/reports
-	$$(if $$(wildcard $$(eco_script_$(1))),ECO_IN=$$(ECO_BUILD)/$$(eco_input_$(1)).odb ECO_OUT=$$@ $$(ECO_ENV) \
-	  $$(call run_eco_layout,$$(eco_script_$(1)),$(1)),cp $$(ECO_BUILD)/$$(eco_input_$(1)).odb $$@)
-	@grep -h '^$(1):' $$(ECO_BUILD)/logs/$(1).log 2>/dev/null || true
-endef
-$(foreach step,spares route repair fill,$(eval $(call eco_step,$(step))))
-
-# the final database, DEF and netlist, the GDS and a picture of the routed layout
-$(ECO_STAMPS)/final: $(ECO_BUILD)/fill.odb eco/finish.tcl flow/views.tcl flow/checks.tcl tools/tools.mk FORCE
-	$(call eco_stamp)
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_STAMPS)/final
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	ECO_IN=$(ECO_BUILD)/fill.odb $(ECO_ENV) $(call run_eco_layout,eco/finish.tcl,finish)
-	python3 eco/cones.py changes --start $(ECO_START_DEF) --final $(ECO_BUILD)/final.def \
-	  --out $(ECO_BUILD)/reports/eco_changes.rpt
-
-endif
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py
-	python3 flow/stream_gds.py --def $< --top $(DESIGN) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
-	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(abspath $(lef))) \
-	  $(GDS_FILES:%=--gds %) --out $@
-
-$(ECO_BUILD)/reports/final.png: $(ECO_BUILD)/final.def flow/picture_routed.tcl
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	PICTURE_DEF=$< PICTURE=$(ECO_BUILD)/reports/final_large.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture_routed.tcl > $(ECO_BUILD)/logs/picture_routed.log 2>&1 \
-	  || { tail -30 $(ECO_BUILD)/logs/picture_routed.log; exit 1; }
-	convert $(ECO_BUILD)/reports/final_large.png -resize 900x -colors 32 PNG8:$@
-	rm $(ECO_BUILD)/reports/final_large.png
-
-# the routed netlist against the patched source, every compare point proved
-$(ECO_STAMPS)/equivalence: $(ECO_BUILD)/final.odb $(ECO_SRC)/rtl.sum tools/eq_netlist.tcl tools/tools.mk FORCE
-	$(call eco_stamp)
-$(ECO_BUILD)/eq_final/pass: $(ECO_STAMPS)/equivalence
-	$(call run_equivalence,final,$(ECO_BUILD),$$(cat $(ECO_RTL_LIST)),$(ECO_BUILD)/eq_final)
-	@touch $@
-
-# clk_link insertion and duty on the final layout with the patched constraints, by the
-# release's report scripts
-eco-insertion: $(ECO_BUILD)/reports/final_insertion.rpt
-eco-duty: $(ECO_BUILD)/reports/final_clock_duty.rpt
-
-$(ECO_STAMPS)/insertion: $(ECO_BUILD)/final.odb $(ECO_SRC)/constraints.sum flow/corners.tcl \
-  flow/report_clock_insertion.tcl tools/tools.mk FORCE
-	$(call eco_stamp,$(INSERTION_LIMIT) $(SKEW_LIMIT))
-$(ECO_BUILD)/reports/final_insertion.rpt: $(ECO_STAMPS)/insertion
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@missed=0; for mode in $(RATE_MODES); do for corner in $(CORNERS); do \
-	  RESULTS=$(ECO_BUILD) STAGE=final MODE=$$mode CORNERS=$$corner \
-	    SDC_MODE=$(ECO_SRC)/constraints/$(DESIGN)_$$mode.sdc \
-	    INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
-	    REPORT=$(ECO_BUILD)/reports/final_insertion_$${mode}_$$corner.rpt \
-	    $(call run_eco_report,flow/report_clock_insertion.tcl,final_insertion_$${mode}_$$corner) || missed=1; \
-	  head -1 $(ECO_BUILD)/reports/final_insertion_$${mode}_$$corner.rpt || missed=1; \
-	done; done; \
-	cat $(RATE_MODES:%=$(ECO_BUILD)/reports/final_insertion_%_*.rpt) > $@.new || missed=1; \
-	if [ $$missed = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
-	@awk '/clk_link [a-z]+ ss:/ { printf "insertion margin %s at ss: %.3f ns\n", $$2, $(INSERTION_LIMIT) - $$5 }' $@
-
-# Insertion at ss with slower edges at the clk_hs and clk_ls pins than the SDC's driving cell
-# gives, up to the SDC's transition limit: figures for the chip's integration, not a check, so
-# a run over the insertion limit still passes as long as its report is written.
-INSERTION_SLEWS := 0.1 0.15 0.2 0.3 0.5
-eco-insertion-slew: $(ECO_BUILD)/reports/final_insertion_slew.rpt
-$(ECO_STAMPS)/insertion_slew: $(ECO_BUILD)/final.odb $(ECO_SRC)/constraints.sum flow/corners.tcl \
-  flow/report_clock_insertion.tcl tools/tools.mk FORCE
-	$(call eco_stamp,$(INSERTION_LIMIT) $(SKEW_LIMIT) $(INSERTION_SLEWS))
-$(ECO_BUILD)/reports/final_insertion_slew.rpt: $(ECO_STAMPS)/insertion_slew
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@rm -f $@.new; for slew in $(INSERTION_SLEWS); do for mode in $(RATE_MODES); do \
-	  report=$(ECO_BUILD)/reports/final_insertion_slew_$${mode}_$$slew.rpt; rm -f $$report; \
-	  RESULTS=$(ECO_BUILD) STAGE=final MODE=$$mode CORNERS=ss PIN_SLEW=$$slew \
-	    SDC_MODE=$(ECO_SRC)/constraints/$(DESIGN)_$$mode.sdc \
+	$(call stamp,$(INSERTION_LIMIT) $(SKEW_LIMIT) $(RANGE_EDGE_ss) $(RANGE_EDGE_ff))
+$(BUILD)/reports/range_insertion.rpt: $(STAMPS)/range_insertion
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@missed=0; rm -f $@.new; for mode in $(RATE_MODES); do for end in $(RANGE_ENDS); do \
+	  corner=$${end%_*}; slew=$$(case $$end in ss_edge) echo $(RANGE_EDGE_ss);; ff_edge) echo $(RANGE_EDGE_ff);; esac); \
+	  report=$(BUILD)/reports/range_insertion_$${mode}_$$end.rpt; rm -f $$report; \
+	  STAGE=final MODE=$$mode CORNERS=$$corner PIN_SLEW=$$slew SDC_MODE=$(SDC_DIR)/$(DESIGN)_$$mode.sdc \
 	    INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) REPORT=$$report \
-	    $(call run_eco_report,flow/report_clock_insertion.tcl,final_insertion_slew_$${mode}_$$slew); \
-	  test -s $$report || { echo "no insertion report at $$slew ns in $$mode"; exit 1; }; \
-	  { head -1 $$report | sed "s/ ss: / ss, $$slew ns at the pin: /"; sed -n 3p $$report; } >> $@.new; \
-	done; done; mv $@.new $@
-	@cat $@
-
-$(ECO_STAMPS)/clock_duty: $(ECO_BUILD)/final.odb $(ECO_SRC)/constraints.sum flow/corners.tcl \
-  flow/report_clock_duty.tcl tools/tools.mk FORCE
-	$(call eco_stamp,$(PHASE_LIMIT) $(MATCH_LIMIT))
-$(ECO_BUILD)/reports/final_clock_duty.rpt: $(ECO_STAMPS)/clock_duty
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@missed=0; for mode in $(RATE_MODES); do for corner in $(CORNERS); do \
-	  DUTY_DB=$(ECO_BUILD)/final.odb MODE=$$mode CORNERS=$$corner \
-	    SDC_MODE=$(ECO_SRC)/constraints/$(DESIGN)_$$mode.sdc \
-	    PHASE_LIMIT=$(PHASE_LIMIT) MATCH_LIMIT=$(MATCH_LIMIT) \
-	    REPORT=$(ECO_BUILD)/reports/final_clock_duty_$${mode}_$$corner.rpt \
-	    $(call run_eco_report,flow/report_clock_duty.tcl,final_clock_duty_$${mode}_$$corner) || missed=1; \
-	  head -1 $(ECO_BUILD)/reports/final_clock_duty_$${mode}_$$corner.rpt || missed=1; \
+	    $(call run_layout_report,report_clock_insertion,range_insertion_$${mode}_$$end) || missed=1; \
+	  test -s $$report || { echo "no insertion report for $$mode, $$end"; missed=1; continue; }; \
+	  { head -1 $$report | sed "s/ $$corner: / $$corner, $${slew:-modelled driver}$${slew:+ ns edge}: /"; sed -n 2,3p $$report; } >> $@.new; \
 	done; done; \
-	cat $(RATE_MODES:%=$(ECO_BUILD)/reports/final_clock_duty_%_*.rpt) > $@.new || missed=1; \
-	if [ $$missed = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
+	cat $@.new; if [ $$missed = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-# setup and hold of the final layout in each mode and corner, by the release's report script
-ECO_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO_BUILD)/reports/final_timing_$(mode)_$(corner).rpt))
-.PHONY: eco-timing
-eco-timing: $(ECO_TIMING)
+$(STAMPS)/range_duty: $(BUILD)/final.odb $(SDC_FILES) flow/corners.tcl flow/report_clock_duty.tcl tools/tools.mk FORCE
+	$(call stamp,$(PHASE_LIMIT) $(MATCH_LIMIT) $(RANGE_EDGE_ss) $(RANGE_EDGE_ff))
+$(BUILD)/reports/range_duty.rpt: $(STAMPS)/range_duty
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@missed=0; rm -f $@.new; for mode in $(RATE_MODES); do for end in $(RANGE_ENDS); do \
+	  corner=$${end%_*}; slew=$$(case $$end in ss_edge) echo $(RANGE_EDGE_ss);; ff_edge) echo $(RANGE_EDGE_ff);; esac); \
+	  match=$$(case $$end in *_model) echo $(MATCH_LIMIT);; *) echo 9;; esac); \
+	  report=$(BUILD)/reports/range_duty_$${mode}_$$end.rpt; rm -f $$report; \
+	  DUTY_DB=$(BUILD)/final.odb MODE=$$mode CORNERS=$$corner PIN_SLEW=$$slew \
+	    SDC_MODE=$(SDC_DIR)/$(DESIGN)_$$mode.sdc PHASE_LIMIT=$(PHASE_LIMIT) MATCH_LIMIT=$$match REPORT=$$report \
+	    $(call run_layout_report,report_clock_duty,range_duty_$${mode}_$$end) || missed=1; \
+	  test -s $$report || { echo "no duty report for $$mode, $$end"; missed=1; continue; }; \
+	  head -1 $$report | sed "s/^/$${slew:-modelled driver}$${slew:+ ns edge}: /" >> $@.new; \
+	done; done; \
+	cat $@.new; if [ $$missed = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
-$(ECO_STAMPS)/timing_%: $(ECO_BUILD)/final.odb $(ECO_SRC)/constraints.sum flow/corners.tcl flow/report_stage_timing.tcl \
+RANGE_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/reports/range_timing_$(mode)_$(corner).rpt))
+$(BUILD)/reports/range_timing.rpt: $(RANGE_TIMING)
+	cat $^ > $@
+
+$(STAMPS)/range_timing_%: $(BUILD)/final.odb $(SDC_FILES) flow/corners.tcl flow/report_stage_timing.tcl \
   tools/tools.mk FORCE
-	$(call eco_stamp)
-$(ECO_BUILD)/reports/final_timing_%.rpt: $(ECO_STAMPS)/timing_%
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	RESULTS=$(ECO_BUILD) STAGE=final MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) \
-	  SDC_MODE=$(ECO_SRC)/constraints/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc \
-	  $(call run_eco_layout,flow/report_stage_timing.tcl,final_timing_$*)
-	@head -1 $@
+	$(call stamp,$(RANGE_EDGE_ss) $(RANGE_EDGE_ff))
+$(BUILD)/reports/range_timing_%.rpt: $(STAMPS)/range_timing_%
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	rm -f $(BUILD)/reports/final_timing_$*.rpt
+	STAGE=final MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) \
+	  PIN_SLEW=$(RANGE_EDGE_$(word 2,$(subst _, ,$*))) SDC_MODE=$(SDC_DIR)/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc \
+	  $(call run_layout,report_stage_timing,range_timing_$*)
+	{ echo "$(RANGE_EDGE_$(word 2,$(subst _, ,$*))) ns edge at clk_hs and clk_ls"; \
+	  cat $(BUILD)/reports/final_timing_$*.rpt; } > $@
+	@head -3 $@
 
-# checks of the ECO layout that sign-off does not make, as for the release, with the patched
-# sources, tests and constraints: the unit benches of the design, scan shift, four-state
-# reset, rate switch, clock loss, utilization and the spare cells
-ECO_CHECKS := $(ECO_BUILD)/checks
-ECO_RTL = $(shell cat $(ECO_RTL_LIST) 2>/dev/null)
-ECO_LAYOUT_VARS = LAYOUT=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) LAYOUT_LEFS="$(MACRO_LEFS)" \
-  LAYOUT_LIBS="$(MACRO_LIBS)"
-DESIGN_UNIT_BENCHES := ahb_regs deframer deskew event_toggle lane_aligner lane_cdr lane_descrambler \
-  link_ctrl pixel_fifo rs_decoder rx_clock_mux
-CLOCKLOSS_RTL = $(ECO_RTL)
-CLOCKLOSS_SDC = $(ECO_SDC_MAIN)
--include $(ECO_SRC)/tests/clockloss/clockloss.mk
-REVISION_RTL = $(ECO_RTL)
-REVISION_SDC = $(ECO_SDC_MAIN)
-STATIC_CONFIG_RTL = $(ECO_RTL)
--include $(ECO_SRC)/tests/revision/revision.mk
--include $(ECO_SRC)/tests/static_config/static_config.mk
+# spare clusters of the final layout, and their list for the engineer of a later revision
+.PHONY: spares spare-list
+spares: $(BUILD)/final.def scripts/check_spares.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_spares.py --def $(BUILD)/final.def --lef $(CELL_LEF) > $(CHECKS)/spares.rpt \
+	  || { cat $(CHECKS)/spares.rpt; exit 1; }
+	@tail -3 $(CHECKS)/spares.rpt
+spare-list: $(BUILD)/final.def scripts/list_spares.py
+	python3 scripts/list_spares.py --def $(BUILD)/final.def --out doc/spare_cells.rst
 
-.PHONY: eco-unit eco-scan eco-xsim eco-switch eco-clockloss eco-utilization eco-spares eco-checks eco-revision \
-  eco-static-config eco-revision-source eco-id-mutants
-eco-checks: eco-unit eco-scan eco-xsim eco-switch eco-clockloss eco-utilization eco-spares
+# Releases 1.0 to 1.2, rebuilt from release 1.2's commit by that commit's own make, in a
+# checkout inside the build folder: release 1.0's layout, 1.1's ECO on it and 1.2's metal-only
+# ECO on that, each held to its digests. The checkout's make runs without this make's
+# variables. Release 2.0's [frozen] table starts from 1.2's final layout there.
+RELEASE_1.2_COMMIT := 3881ad6347725661d9ca3d7df966ebfaae81970f
+RELEASE_1.2 := build/release_1.2
+RELEASE_1.2_DIGESTS ?= releases/release_1.2.sha256
+release_make = cd $(RELEASE_1.2)/src && env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TERM=dumb \
+  PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(if $(PYTHON_EXE),PYTHON_EXE=$(PYTHON_EXE)) make
+.PHONY: release-1.2 release-1.2-source views-before views-compare
 
-eco-unit: $(ECO_SRC)/applied
-	@for name in $(DESIGN_UNIT_BENCHES); do \
-	  if sh $(ECO_SRC)/tests/unit/$$name/run.sh > $(ECO_BUILD)/logs/unit_$$name.log 2>&1; then \
-	    echo "unit $$name: pass"; \
-	  else echo "unit $$name: FAIL"; tail -20 $(ECO_BUILD)/logs/unit_$$name.log; exit 1; fi; \
-	done
+release-1.2-source:
+	@mkdir -p $(RELEASE_1.2)
+	@if [ "$$(cat $(RELEASE_1.2)/src/.commit 2>/dev/null)" != $(RELEASE_1.2_COMMIT) ]; then \
+	  rm -rf $(RELEASE_1.2)/src && mkdir -p $(RELEASE_1.2)/src.new && \
+	  git archive $(RELEASE_1.2_COMMIT) | tar -x -C $(RELEASE_1.2)/src.new && \
+	  echo $(RELEASE_1.2_COMMIT) > $(RELEASE_1.2)/src.new/.commit && \
+	  mv $(RELEASE_1.2)/src.new $(RELEASE_1.2)/src; fi
+	@echo "release 1.2 sources: commit $$(cat $(RELEASE_1.2)/src/.commit)"
 
-eco-scan: $(ECO_BUILD)/final.v $(MACRO_LEFS)
-	$(MAKE) scan-sim $(ECO_LAYOUT_VARS)
+release-1.2: release-1.2-source $(RELEASE_1.2_DIGESTS)
+	$(release_make) finish
+	cd $(RELEASE_1.2)/src && sha256sum --strict -c eco/release_1.0.sha256
+	$(release_make) release-1.1
+	$(release_make) metal-source metal-layout
+	cd $(RELEASE_1.2)/src && sha256sum --strict -c $(abspath $(RELEASE_1.2_DIGESTS))
 
-eco-xsim: $(ECO_BUILD)/final.v $(ECO_SRC)/applied
-	$(MAKE) xsim-rtl xsim-netlist $(ECO_LAYOUT_VARS) RTL_FILES="$(ECO_RTL)"
-
-eco-switch: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied $(MACRO_LEFS) $(MACRO_LIBS)
-	$(MAKE) switch-test $(ECO_LAYOUT_VARS) SWITCH_SDC=$(ECO_SDC_MAIN)
-
-eco-clockloss: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied $(MACRO_LEFS) $(MACRO_LIBS)
-	$(MAKE) clockloss-test $(ECO_LAYOUT_VARS)
-
-# the revision test on the ECO layout, and its ID and probe cases on the layout it started from
-eco-revision: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied $(MACRO_LEFS) $(MACRO_LIBS)
-	$(MAKE) revision-test revision-previous $(ECO_LAYOUT_VARS) REVISION_PREVIOUS=$(patsubst %/final.odb,%,$(ECO_START))
-
-# the revision test on the patched source alone
-eco-revision-source: $(ECO_SRC)/applied
-	$(MAKE) revision-source $(ECO_LAYOUT_VARS)
-
-# Each single-bit mutant of the ID constant, planted in a copy of the patched source, must fail
-# the revision test's ID case, which passes on the unchanged source.
-eco-id-mutants: $(ECO_SRC)/applied
-	@rm -rf $(ECO_CHECKS)/id_mutants && mkdir -p $(ECO_CHECKS)/id_mutants
-	@value=$$(sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(ECO_SRC)/rtl/milbank_rx_pkg.sv | tr -d _); \
-	test -n "$$value" || { echo "no ID_VALUE in the patched package"; exit 1; }; \
-	control="$(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/milbank_rx_tb_pkg.sv \
-	  $(ECO_SRC)/tests/revision/revision_tb.sv +cases=a"; \
-	$(call run_sim,revision_tb,$(ECO_CHECKS)/id_mutants/control.log,REVISION,$$control) \
-	  || { echo "the ID case fails on the unchanged source"; exit 1; }; \
-	for bit in $$(seq 0 31); do \
-	  mutant=$$(printf '%08X' $$(( 0x$$value ^ (1 << bit) ))); \
-	  copy=$(ECO_CHECKS)/id_mutants/bit$$bit; mkdir -p $$copy; \
-	  sed "s/ID_VALUE = 32'h[0-9A-Fa-f_]*;/ID_VALUE = 32'h$$mutant;/" $(ECO_SRC)/rtl/milbank_rx_pkg.sv > $$copy/milbank_rx_pkg.sv; \
-	  grep -q "32'h$$mutant;" $$copy/milbank_rx_pkg.sv || { echo "bit $$bit: the mutant was not planted"; exit 1; }; \
-	  files="$(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $$copy/milbank_rx_pkg.sv \
-	    $$(grep -v milbank_rx_pkg.sv $(ECO_RTL_LIST)) $(ECO_SRC)/tb/milbank_rx_tb_pkg.sv \
-	    $(ECO_SRC)/tests/revision/revision_tb.sv +cases=a"; \
-	  if $(call run_sim,revision_tb,$$copy/run.log,REVISION,$$files); then \
-	    echo "ID bit $$bit (ID $$mutant): survived"; \
-	  elif grep -q "revision: a .*FAIL" $$copy/run.log; then \
-	    echo "ID bit $$bit (ID $$mutant): caught"; caught=$$((caught + 1)); \
-	  else echo "ID bit $$bit (ID $$mutant): the run failed without an ID verdict"; tail -5 $$copy/run.log; fi; \
-	done | tee $(ECO_CHECKS)/id_mutants.rpt; \
-	echo "$$(grep -c ': caught$$' $(ECO_CHECKS)/id_mutants.rpt) of 32 ID mutants caught" | tee -a $(ECO_CHECKS)/id_mutants.rpt; \
-	grep -q '^32 of 32 ID mutants caught$$' $(ECO_CHECKS)/id_mutants.rpt
-
-# what breaking the static configuration rule does, on the patched source
-eco-static-config: $(ECO_SRC)/applied
-	$(MAKE) static-config $(ECO_LAYOUT_VARS)
-
-eco-utilization: $(ECO_BUILD)/final.def $(MACRO_LEFS)
-	$(MAKE) utilization $(ECO_LAYOUT_VARS)
-
-eco-spares: $(ECO_BUILD)/final.def scripts/check_spares.py
-	@mkdir -p $(ECO_CHECKS)
-	python3 scripts/check_spares.py --def $(ECO_BUILD)/final.def --lef $(CELL_LEF) \
-	  $(if $(filter metal,$(ECO_KIND)),--used $(ECO_BUILD)/reports/spares_used.txt) \
-	  > $(ECO_CHECKS)/spares.rpt || { cat $(ECO_CHECKS)/spares.rpt; exit 1; }
-	@tail -3 $(ECO_CHECKS)/spares.rpt
-
-# the clock-loss test on release 1.0's routed netlist, where every loss case must fail
-.PHONY: release-1.0-clockloss
-release-1.0-clockloss: $(ECO_SRC)/applied
-	$(MAKE) clockloss-netlist LAYOUT=$(BUILD) CHECKS=$(BUILD)/checks_clockloss CLOCKLOSS_SDC=$(SDC_MAIN) \
-	  CLOCKLOSS_NETLIST_FILES="-DCLOCKLOSS_NETLIST -DCLOCKLOSS_NO_DIVIDER $(CELL_MODELS) $(SRAM_MODELS) \
-	  $(BUILD)/final.v $(CLOCKLOSS_BENCH)" \
-	  && { echo "clock-loss test passed on release 1.0"; exit 1; } || true
-	@for run in zero ss ff; do \
-	  grep -q 'no loss declared' $(BUILD)/checks_clockloss/clockloss/$${run}_part1.log \
-	    || { echo "release 1.0, $$run: the loss cases did not fail as expected"; exit 1; }; \
-	  echo "release 1.0, $$run: $$(grep -c 'no loss declared' $(BUILD)/checks_clockloss/clockloss/$${run}_part1.log) loss cases failed, as they must"; \
-	done
-
-# the spare list for the ECO engineer and the frozen table's list of replaced cells, both
-# generated from the ECO layout and committed
-.PHONY: spare-list frozen-list frozen-except
-frozen-except: $(ECO_BUILD)/frozen_except.toml
-spare-list: $(ECO_BUILD)/final.def scripts/list_spares.py
-	python3 scripts/list_spares.py --def $(ECO_BUILD)/final.def --out doc/spare_cells.rst \
-	  $(if $(filter metal,$(ECO_KIND)),--roles $(ECO_BUILD)/reports/spare_roles.txt)
-
-frozen-list: $(ECO_BUILD)/frozen_except.toml
-	cp $< eco/frozen_except.toml
-$(ECO_BUILD)/frozen_except.toml: $(ECO_BUILD)/final.def eco/frozen_except.py
-	python3 eco/frozen_except.py --changes $(ECO_BUILD)/reports/eco_changes.rpt --out $@
-
-# the tables of the integration notes for release 1.1, from its views, its sign-off run, the
-# ECO's insertion reports and the chains traced in its netlist
-.PHONY: integration-tables-eco
-integration-tables-eco: views-eco eco-insertion eco-scan
-	python3 scripts/integration_tables.py --handoff $(HANDOFF) --signoff build/signoff/$(ECO_SIGNOFF)/report.json \
-	  --reports $(ECO_BUILD)/reports --insertion final_insertion --chains $(BUILD)/scan_chains.rpt \
-	  --trace $(ECO_CHECKS)/scan/trace.log \
-	  --run "$(or $(RUN),the sign-off run of commit $$(git rev-parse --short HEAD))" \
-	  --out doc/integration_tables.rst
-
-# views of the ECO layout into build/handoff, read back against the ECO's sign-off run
-.PHONY: views-eco
-views-eco: $(ECO_BUILD)/final.odb $(ECO_SRC)/applied
-	$(MAKE) views VIEW_LAYOUT=$(ECO_BUILD) VIEW_SDC_DIR=$(ECO_SRC)/constraints \
-	  SIGNOFF_REPORT=build/signoff/$(ECO_SIGNOFF)/report.json $(ECO_LAYOUT_VARS) SWITCH_SDC=$(ECO_SDC_MAIN)
-
-# Release 1.2: a metal-only ECO on release 1.1's layout, in its own build folder, with the
-# ECO rules above run again on it. metal-NAME makes eco-NAME there (metal-source, metal-layout,
-# metal-equivalence, metal-insertion, metal-duty, metal-timing, metal-checks and each check).
-METAL_BUILD ?= build/metal
-METAL_VARS = ECO_KIND=metal ECO_BUILD=$(METAL_BUILD) \
-  ECO_PATCHES="eco/release_1.1.patch eco/release_1.2.patch" ECO_START=$(ECO_BUILD)/final.odb \
-  ECO_START_DEF=$(ECO_BUILD)/final.def ECO_OLD_NETLIST=$(ECO_NETLIST) ECO_SIGNOFF=$(DESIGN)-1.2
-.PHONY: release-1.1 views-metal spare-list-metal integration-tables-metal
-metal-%: FORCE
-	$(MAKE) eco-$* $(METAL_VARS)
-views-metal:
-	$(MAKE) views-eco $(METAL_VARS)
-spare-list-metal:
-	$(MAKE) spare-list $(METAL_VARS)
-integration-tables-metal:
-	$(MAKE) integration-tables-eco $(METAL_VARS)
-
-# release 1.1's layout held to the digests of its final DEF and netlist
-release-1.1:
-	$(MAKE) eco-source eco-layout
-	sha256sum --strict -c eco/release_1.1.sha256
-
-# the changed point's setup and hold on the start layout and on the ECO layout, in each rate mode
-# and corner, with the slew of the changed nets, which must keep the SDC's 0.5 ns at ss
-METAL_POINT ?= u_regs.ahb_hrdata[1]$$_DFFE_PN0P_/D
-CHANGE_REPORTS = $(foreach layout,start final,$(foreach mode,$(RATE_MODES),$(foreach corner,$(CORNERS),\
-  $(ECO_BUILD)/reports/change_$(layout)_$(mode)_$(corner).rpt)))
-.PHONY: eco-change
-eco-change: $(CHANGE_REPORTS)
-	@head -qn 1 $(CHANGE_REPORTS)
-	@grep -h 'worst slew' $(filter %_final_full_ss.rpt %_final_fallback_ss.rpt,$(CHANGE_REPORTS))
-change_db_start = $(ECO_START)
-change_db_final = $(ECO_BUILD)/final.odb
-$(ECO_BUILD)/reports/change_%.rpt: $(ECO_BUILD)/final.odb $(ECO_SRC)/constraints.sum eco/metal/report_change.tcl \
-  flow/corners.tcl
-	@mkdir -p $(@D) $(ECO_BUILD)/logs
-	CHANGE_DB=$(change_db_$(word 1,$(subst _, ,$*))) MODE=$(word 2,$(subst _, ,$*)) CORNERS=$(word 3,$(subst _, ,$*)) \
-	  CHANGE_NAME=$(word 1,$(subst _, ,$*)) SDC_MODE=$(ECO_SRC)/constraints/$(DESIGN)_$(word 2,$(subst _, ,$*)).sdc \
-	  CHANGE_POINT='$(METAL_POINT)' CHANGE_NETS=$(if $(filter final_%,$*),$(ECO_BUILD)/patch_nets.txt) \
-	  SLEW_LIMIT=$(if $(filter %_ss,$*),0.5,9) CHANGE_REPORT=$@ CHANGE_PLAN=$(ECO_BUILD)/plan.tcl \
-	  $(call run_eco_layout,eco/metal/report_change.tcl,change_$*)
-
-# release 1.1's hand-off views beside release 1.2's, and what changed in each view
-VIEWS_BEFORE := build/handoff_1.1
-VIEW_FILES = $(HO).gds $(HO).v $(HO)_physical.v $(HO).lef $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
-.PHONY: view-files views-before views-compare
-view-files: $(VIEW_FILES)
-views-before:
-	$(MAKE) view-files HANDOFF=$(VIEWS_BEFORE) VIEW_LAYOUT=$(ECO_BUILD) VIEW_SDC_DIR=$(ECO_SRC)/constraints
+# release 1.2's hand-off views, written by its own make, beside this release's, and what
+# changed in each view
+VIEWS_BEFORE := build/handoff_1.2
+views-before: release-1.2
+	$(release_make) view-files HANDOFF=build/handoff_1.2 VIEW_LAYOUT=build/metal \
+	  VIEW_SDC_DIR=build/metal/src/constraints
+	rm -rf $(VIEWS_BEFORE) && cp -r $(RELEASE_1.2)/src/build/handoff_1.2 $(VIEWS_BEFORE)
 views-compare:
-	python3 scripts/compare_views.py --before $(VIEWS_BEFORE) --after $(HANDOFF) --out $(HANDOFF)/changes_from_1.1.txt
+	python3 scripts/compare_views.py --before $(VIEWS_BEFORE) --after $(HANDOFF) --out $(HANDOFF)/changes_from_1.2.txt

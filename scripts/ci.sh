@@ -35,22 +35,13 @@ function_checks() {
   signoff run signoff/milbank_rx.toml -j 8 --only lock,design,bench,coverage,mutants --out $out
 }
 
-# release 1.2: the bench on the patched sources, the revision test on them, and the unit bench of
-# the register bank
-metal_function_checks() {
-  make metal-source && signoff run eco/milbank_rx_1.2.toml -j 8 --only lock,design,bench \
-    --out build/signoff/ci_metal_function
-}
-
 early_checks() {
   signoff run signoff/milbank_rx.toml -j 8 --early build/flow/place.def --out build/signoff/ci_early
 }
 
 step function function_checks
 step unit make unit
-step metal_function metal_function_checks
-step metal_source make metal-revision-source metal-static-config
-step metal_unit make metal-unit DESIGN_UNIT_BENCHES="ahb_regs link_ctrl rx_clock_mux"
+step source_tests make revision-source static-config
 step place make place
 step equivalence make equivalence
 step early early_checks

@@ -1,9 +1,10 @@
 #!/bin/bash
-# the whole sign-off of release 1.2: release 1.0's layout rebuilt from its frozen sources and
-# held to its release's DEF and netlist, release 1.1's ECO on it, held likewise, the metal-only
-# ECO of release 1.2 on that, the sign-off command on the 1.2 configuration (SIGNOFF_FLAGS adds
-# --release or --record), the project's own checks of the 1.2 layout, and the views with their
-# read-back; each step's log is in build/signoff_steps/
+# the whole sign-off of release 2.0: releases 1.0 to 1.2 rebuilt from release 1.2's commit and
+# held to their digests, beside release 2.0's layout; the sign-off command on the 2.0
+# configuration, whose [frozen] table starts from 1.2's final layout (SIGNOFF_FLAGS adds
+# --release or --record), beside the project's own checks of the 2.0 layout; then the views,
+# read back against the sign-off run and compared with release 1.2's. Each step's log is in
+# build/signoff_steps/.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_steps
@@ -27,49 +28,58 @@ step() {
   fi
 }
 
-step layout make finish
-step release_1.0 sha256sum --strict -c eco/release_1.0.sha256
-step release_1.1 make release-1.1
-step metal make metal-source metal-layout
+# a background step reports when it is collected
+background() {
+  local name=$1
+  shift
+  echo "== $name (in the background): $*"
+  ( start=$SECONDS
+    "$@" > "build/signoff_steps/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "build/signoff_steps/$name.status" ) &
+}
+collect() {
+  local name=$1
+  wait "$2"
+  read -r status seconds < "build/signoff_steps/$name.status" || status=1
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "== $name: pass (${seconds:-?} s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== $name: FAIL (${seconds:-?} s); last lines of build/signoff_steps/$name.log:"
+    tail -40 "build/signoff_steps/$name.log" | sed 's/^/   | /'
+  fi
+}
 
-# The sign-off command runs beside the own checks, which read only the layout; the views then
-# wait for its report.
-echo "== signoff (beside the own checks): signoff run eco/milbank_rx_1.2.toml ${SIGNOFF_FLAGS:-}"
-signoff_start=$SECONDS
-( signoff run eco/milbank_rx_1.2.toml -j 8 --out build/signoff/milbank_rx-1.2 ${SIGNOFF_FLAGS:-} \
-    > build/signoff_steps/signoff.log 2>&1
-  echo $? > build/signoff_steps/signoff.status ) &
+rm -f build/signoff_steps/*.status
+background release_1.2 make release-1.2
+release_job=$!
+step layout make finish
+collect release_1.2 $release_job
+
+echo "== signoff (beside the own checks): signoff run signoff/milbank_rx.toml ${SIGNOFF_FLAGS:-}"
+background signoff signoff run signoff/milbank_rx.toml -j 8 --out build/signoff/milbank_rx-2.0 ${SIGNOFF_FLAGS:-}
 signoff_job=$!
 
-step change make metal-change
-step insertion make metal-insertion
-step insertion_slew make metal-insertion-slew
-step duty make metal-duty
-step timing make metal-timing
-step equivalence make metal-equivalence
-step unit make metal-unit
-step spares make metal-spares
-step scan make metal-scan
-step xsim make metal-xsim
-step switch make metal-switch
-step clockloss make metal-clockloss
-step revision make metal-revision
-step static_config make metal-static-config
-step id_mutants make metal-id-mutants
-step utilization make metal-utilization
-step views_1.1 make views-before
+step insertion make range-insertion
+step duty make range-duty
+step timing make range-timing
+step equivalence make equivalence EQ_STAGE=final
+step unit make unit
+step spares make spares
+step scan make scan-sim
+step xsim make xsim
+step switch make switch-test
+step clockloss make clockloss-test
+step revision make revision-test revision-previous REVISION_PREVIOUS=build/release_1.2/src/build/metal
+step static_config make static-config
+step id_ties make id-ties
+step utilization make utilization
+step views_1.2 make views-before
 
-wait $signoff_job
-if [ "$(cat build/signoff_steps/signoff.status 2>/dev/null)" = 0 ]; then
-  passed=$((passed + 1))
-  echo "== signoff: pass ($((SECONDS - signoff_start)) s)"
-else
-  failed=$((failed + 1))
-  failures="$failures signoff"
-  echo "== signoff: FAIL ($((SECONDS - signoff_start)) s); last lines of build/signoff_steps/signoff.log:"
-  tail -40 build/signoff_steps/signoff.log | sed 's/^/   | /'
-fi
-step views make views-metal
+collect signoff $signoff_job
+step views make views SIGNOFF_REPORT=build/signoff/milbank_rx-2.0/report.json
 step views_compare make views-compare
 
 echo "failed steps:${failures:- none}"

@@ -1,4 +1,5 @@
 include = "signoff/milbank_rx.limits.toml"
+name = "milbank_rx-2.0"
 design = "design.json"
 patience = 4
 
@@ -6,6 +7,34 @@ patience = 4
 synth = "build/flow/synth/milbank_rx.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# release 1.2's final layout, rebuilt by make from its commit and held to its digests; release
+# 2.0 is a new layout that must drop into the chip in its place
+[frozen]
+start = "build/release_1.2/src/build/metal/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.0 replaces release 1.2 in the chip without a change to the chip's floorplan"
+
+# throughput, clock-loss targets measured by the bench, and timing met
+[[goal]]
+figure = "bench_block_cycles"
+max = 15
+
+[[goal]]
+figure = "bench_loss_detect_cycles"
+max = 36
+
+[[goal]]
+figure = "bench_loss_lock_cycles"
+max = 400
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0
 
 # kit memories: simulation models of the project's own, layout views with antenna areas
 
@@ -76,6 +105,11 @@ names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", 
          "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "every writable field lies in bits 15:0 of the write data, and htrans[1] alone tells an active transfer from an idle or busy one"
 
+[[allow]]
+what = "latch"
+names = ["u_clock_mux.u_latch_hs", "u_clock_mux.u_latch_ls"]
+reason = "each word clock is gated by a latch with a clear, transparent while its source is low, and an and2, so that a side whose clock stopped high can still be shut"
+
 # scan
 
 [[inserted]]
@@ -122,19 +156,20 @@ reason = "the link datapath reset resets the pixel fifo's read side through its 
 
 [[crossing]]
 scheme = "other"
-from = ["u_link_ctrl.clear_hs", "u_link_ctrl.clear_ls"]
+from = ["u_link_ctrl.clear_hs", "u_link_ctrl.clear_ls", "u_link_ctrl.clear_latch_hs", "u_link_ctrl.clear_latch_ls"]
 to = ["u_clock_mux.*"]
 modes = ["full", "fallback"]
-reason = "link_ctrl clears a side's enable only after 64 clk_ref cycles in which that side's clock has not let it fall, with the datapath held in reset"
+reason = "link_ctrl clears a side's enable and synchronisers only after 64 clk_ref cycles (8 after a loss of its clock) in which that side's clock has not let the enable fall, with the datapath held in reset, and the side's gate latch one clk_ref cycle later; the old side's latch is also cleared once its enable has been seen low, when its clock has already shut the latch or has stopped"
 
 # crossings: levels and toggles
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_ctrl.sel_ls", "u_clock_mux.enable_hs", "u_clock_mux.enable_ls"]
+from = ["u_link_ctrl.sel_ls", "u_clock_mux.enable_hs", "u_clock_mux.enable_ls", "u_clock_mux.u_latch_hs",
+        "u_clock_mux.u_latch_ls"]
 gated_by = ["u_link_ctrl.clear_hs", "u_link_ctrl.clear_ls"]
 modes = ["full", "fallback"]
-reason = "rate select and each side's enable, into two flops of the other word clock and of clk_ref"
+reason = "rate select into two flops of each word clock, each side's gate latch into two flops of the other word clock, and each side's enable into two flops of clk_ref"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -151,9 +186,9 @@ reason = "pixel fifo pointers, one bit changing at each step and at the wrap"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_deskew.frame_lock", "datapath_run", "u_regs.rate_mode", "u_regs.u_return_event.toggle",
-        "u_deframer.exceed_toggle", "u_deframer.exceed_early_toggle"]
+        "u_deframer.exceed_toggle", "u_deframer.exceed_early_toggle", "activity_count"]
 modes = ["full", "fallback"]
-reason = "frame lock, datapath state, rate mode and event toggles into clk_ref; the two rate mode bits are taken once two samples agree"
+reason = "frame lock, datapath state, rate mode, event toggles and the link activity bit into clk_ref; the two rate mode bits are taken once two samples agree, and the activity bit changes every 16 clk_link cycles"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -161,7 +196,8 @@ from = ["u_regs.link_alive", "u_regs.answer_tag", "u_deskew.lane_lock", "u_link_
         "u_link_ctrl.switching", "u_link_ctrl.state", "u_link_ctrl.return_pending", "u_link_ctrl.retrained",
         "u_link_ctrl.lock_retry", "u_link_ctrl.clearing", "u_link_ctrl.retrain_count_gray",
         "u_link_ctrl.fallback_count_gray", "u_link_ctrl.retrain_toggle", "u_link_ctrl.fallback_toggle",
-        "u_link_ctrl.lock_lost_toggle", "u_pixel_fifo.u_overflow_event.toggle", "u_deframer.uncorrectable_toggle",
+        "u_link_ctrl.lock_lost_toggle", "u_link_ctrl.clock_loss_toggle", "u_link_ctrl.clock_lost",
+        "u_pixel_fifo.u_overflow_event.toggle", "u_deframer.uncorrectable_toggle",
         "u_deframer.crc_fail_toggle"]
 modes = ["full", "fallback"]
 reason = "status levels, Gray counts and event toggles into hclk; the state bits are shown once two samples agree"
