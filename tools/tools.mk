@@ -130,11 +130,3 @@ endef
 define run_readback
 sta -no_init -no_splash -exit scripts/read_handoff.tcl > $(1) 2>&1 || { tail -30 $(1); exit 1; }
 endef
-
-# ECO steps: laypnr, one session a script of eco/ (or another script for a report), each
-# logged in the ECO's logs/; a report may fail without ending the recipe
-define run_eco_layout
-laypnr -threads $(THREADS) -exit $(1) > $(ECO_BUILD)/logs/$(2).log 2>&1 \
-  || { tail -30 $(ECO_BUILD)/logs/$(2).log; exit 1; }
-endef
-run_eco_report = laypnr -threads $(THREADS) -exit $(1) > $(ECO_BUILD)/logs/$(2).log 2>&1
