@@ -279,7 +279,7 @@ $(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(c))))
 define handoff_mode_corner
 $$(HO)_$(1)_$$(corner_name_$(2)).sdc: $$(VIEW_LAYOUT)/final.odb $$(HO)_$$(corner_name_$(2)).spef $$(VIEW_SDC_FILES) \
   flow/corners.tcl flow/write_handoff.tcl
-	VIEW=sdc MODE=$(1) CORNERS=$(2) SDC_MODE=$$(VIEW_SDC_DIR)/$$(DESIGN)_$(1).sdc \
+	VIEW=sdc MODE=$(1) CORNERS=$(2) SDC_MODE=$$(VIEW_SDC_DIR)/$$(DESIGN)_$(1).sdc RANGE_EDGE=$$(RANGE_EDGE_$(2)) \
 	  SPEF_IN=$$(HO)_$$(corner_name_$(2)).spef VIEW_OUT=$$@ RESULTS=$$(VIEW_LAYOUT) \
 	  $$(call run_layout,write_handoff,handoff_sdc_$(1)_$(2))
 $$(HO)_$(1)_$$(corner_name_$(2)).lib: $$(VIEW_LAYOUT)/final.odb $$(HO)_$$(corner_name_$(2)).spef $$(VIEW_SDC_FILES) \
@@ -498,7 +498,6 @@ FORCE:
 RANGE_EDGE_ss := 0.5
 RANGE_EDGE_ff := 0.15
 RANGE_ENDS := $(foreach corner,$(CORNERS),$(corner)_model $(corner)_edge)
-range_slew = $(if $(filter edge,$(word 2,$(subst _, ,$(1)))),$(RANGE_EDGE_$(word 1,$(subst _, ,$(1)))))
 
 # insertion, skew and the clk_link phases at both ends of each corner's range, and setup and
 # hold at each range's slow end, on the final layout

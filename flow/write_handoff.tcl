@@ -39,6 +39,14 @@ if {$view eq "sdc"} {
     puts $f [format "#   %-8s early %.4f late %.4f  %s" $clock [get_property $p arrival_min_rise] \
       [get_property $p arrival_max_rise] $pin]
   }
+  puts $f "#"
+  if {$::env(RANGE_EDGE) ne ""} {
+    puts $f "# The block is closed at this corner for word clock edges at clk_hs and clk_ls from the"
+    puts $f "# modelled driving cell's up to a transition of $::env(RANGE_EDGE) ns at the pin."
+  } else {
+    puts $f "# The block is closed for ranges of word clock edges at ss and ff alone; this corner lies"
+    puts $f "# between them."
+  }
   close $f
 } else {
   write_timing_model -corner $corner -library_name [file rootname [file tail $::env(VIEW_OUT)]] \
