@@ -20,6 +20,10 @@ set_case_analysis 1 [get_ports scan_en]
 # and the scan select passes scan_clk, so the latches' clock pins are held low for timing.
 set_case_analysis 0 [get_pins {u_clock_mux.u_latch_hs/GATE_N u_clock_mux.u_latch_ls/GATE_N}]
 
+# Held open so, each latch passes its input of 1 to the other side's synchroniser. The timer
+# carries no constant through a latch, so its output is held at 1 as well.
+set_case_analysis 1 [get_pins {u_clock_mux.u_latch_hs/Q u_clock_mux.u_latch_ls/Q}]
+
 # environment
 set control_driver sky130_fd_sc_hd__buf_2
 source $constraints/environment.sdc

@@ -272,7 +272,8 @@ foreach inst [$block getInsts] {
       lappend faults "[$inst getName] on no chain"
     }
   }
-  if {[regexp {^sky130_fd_sc_hd__e?df} [[$inst getMaster] getName]]} {
+  # spare flops stay off the chains with their inputs tied, which the spare check holds
+  if {[regexp {^sky130_fd_sc_hd__e?df} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend faults "[$inst getName] is no scan flop"
   }
 }
