@@ -51,7 +51,10 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 detailed_placement
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
   -verbose 1
-source [file join [file dirname [info script]] fill.tcl]
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement -verbose
+check_supplies
 
 extract_parasitics -ext_model_file $rules
 write_spef $spef
@@ -132,7 +135,10 @@ if {$violations > 0} {
   detailed_placement
   detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
     -verbose 1
-  source [file join [file dirname [info script]] fill.tcl]
+  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+  global_connect
+  check_placement -verbose
+  check_supplies
   extract_parasitics -ext_model_file $rules
   write_spef $spef
   read_spef $spef
@@ -147,6 +153,10 @@ report_worst_slack -min
 report_tns
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "eco: $antennas antenna violations"
+
+# decap and fill in the rows' gaps, once no cell moves any more
+remove_fillers
+source [file join [file dirname [info script]] fill.tcl]
 
 write_db $::env(RESULTS)/eco.odb
 write_def $::env(RESULTS)/eco.def

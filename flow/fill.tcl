@@ -13,10 +13,19 @@ set fills {
   sky130_fd_sc_hd__fill_2
   sky130_fd_sc_hd__fill_1
 }
+# Padding serves the placement of logic. Decap, unlike fill, is a core cell to the padding
+# check, so the padding comes off while the rows are filled and goes back after.
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+if {[info exists syndrome_logic]} {
+  set_placement_padding -instances [get_cells [dict keys $syndrome_logic]] -left 0 -right 0
+}
+
 # At equal width the filler placer takes the master listed first, so the decaps lead or
 # fill_8 and fill_4 would take their gaps.
 filler_placement -prefix FILLER_ [concat $decaps $fills]
 check_placement -verbose
+source [file join [file dirname [info script]] padding.tcl]
 
 global_connect
 check_supplies
