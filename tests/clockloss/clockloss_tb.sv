@@ -118,7 +118,7 @@ module clockloss_tb;
   // release 1.0's netlist has no divider, so its period is not checked there
   wire activity_bit = 1'b0;
 `else
-  wire activity_bit = dut.\eco_activity_count[4] ;
+  wire activity_bit = dut.\activity_count[4] ;
 `endif
   wire link_port_reset_n = dut.\u_link_reset.stage[1] ;
 `else
