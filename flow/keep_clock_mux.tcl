@@ -1,26 +1,17 @@
-# Each word clock enters through a port buffer of its own, which joins the mux. With clkbuf_8
-# the rising and falling edges at the mux output kept within 7 ps of each other at ss and
-# 15 ps at ff, where clkbuf_2 and buf_4 left about 30 ps.
-foreach port {clk_hs clk_ls} {
-  set side [string range $port 4 end]
-  set buffer [insert_buffer -net [get_nets $port] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-    -buffer_name u_clock_mux.u_port_$side -net_name ${port}_buffered]
-  [[ord::get_db_block] findInst [get_full_name $buffer]] rename u_clock_mux.u_port_$side
-}
-
-# The port buffers, source gates, combine, scan select and root of the clock mux are sized so
-# that rising and falling edges of clk_link match. No repair may resize, remove or buffer
-# them, nor the nets that join them.
+# The word clock pins drive their source gates directly, because a port buffer would add
+# about 0.2 ns of insertion at ss. The source gates, combine, scan gate and root of the clock
+# mux are sized for matched rising and falling edges of clk_link. No repair may resize,
+# remove or buffer them, nor the nets that join them or the word clock pins.
 set mux_cell_names {
-  u_clock_mux.u_port_hs u_clock_mux.u_port_ls
-  u_clock_mux.u_gate_hs u_clock_mux.u_gate_ls u_clock_mux.u_combine u_clock_mux.u_scan_invert
-  u_clock_mux.u_scan_select u_clock_mux.u_root_drive u_clock_mux.u_root
+  u_clock_mux.u_gate_hs u_clock_mux.u_gate_ls u_clock_mux.u_combine u_clock_mux.u_scan_gate
+  u_clock_mux.u_root
 }
 set mux_cells [get_cells $mux_cell_names]
 if {[llength $mux_cells] != [llength $mux_cell_names]} {
   error "keep_clock_mux: [llength $mux_cells] of [llength $mux_cell_names] clock mux cells found"
 }
 set_dont_touch $mux_cells
+set_dont_touch [get_nets {clk_hs clk_ls}]
 
 # nets from one kept cell to others only; clk_link itself stays free for the tree
 set kept_nets 0

@@ -31,12 +31,12 @@ module rx_clock_mux (
   logic latch_in_ls;
   logic open_hs;
   logic open_ls;
+  logic pass_hs;
+  logic pass_ls;
   logic gated_hs;
   logic gated_ls;
   logic combined_n;
   logic scan_clk_n;
-  logic mux_out;
-  logic clk_link_n;
 
   // control flops shift on scan_clk in scan mode
   clock_scan_mux u_scan_mux_hs (
@@ -120,7 +120,8 @@ module rx_clock_mux (
   // source gates
   // Each gate is a latch that follows the enable while its source is low, and an and2 of the
   // source and the latch. Unlike an integrated gate, the latch has a clear, so a side whose
-  // clock stopped high can still be shut. The and2 sizes set the duty of clk_link.
+  // clock stopped high can still be shut. Scan mode shuts both gates behind their latches,
+  // where the enable is settled long before the source rises again.
   assign latch_in_hs = enable_hs | scan_en;
   assign latch_in_ls = enable_ls | scan_en;
 
@@ -138,48 +139,40 @@ module rx_clock_mux (
     .Q       (open_ls)
   );
 
+  assign pass_hs = open_hs & ~scan_mode;
+  assign pass_ls = open_ls & ~scan_mode;
+
   sky130_fd_sc_hd__and2_0 u_gate_hs (
     .A (clk_hs),
-    .B (open_hs),
+    .B (pass_hs),
     .X (gated_hs)
   );
 
-  sky130_fd_sc_hd__and2_4 u_gate_ls (
+  sky130_fd_sc_hd__and2_0 u_gate_ls (
     .A (clk_ls),
-    .B (open_ls),
+    .B (pass_ls),
     .X (gated_ls)
   );
 
-  // inverting combine, scan select and root
-  // Four inverting stages, each slow on its rising edge, so that the slow edges fall
-  // alternately on the rising and the falling edge of clk_link. With these sizes the high
-  // phase from either word clock keeps within 30 ps of half the period at ss, tt and ff.
-  // The layout keeps every cell here as it is.
-  sky130_fd_sc_hd__nor2_2 u_combine (
+  // inverting combine and root with the scan clock
+  // The nor2 and the nand2 are both slow on the falling edge of clk_link, which the gate's
+  // own slow edge offsets on the rising one. Of the and2 sizes only and2_0 keeps the two
+  // edges close with these. The layout keeps every cell here as it is.
+  sky130_fd_sc_hd__nor2_8 u_combine (
     .A (gated_hs),
     .B (gated_ls),
     .Y (combined_n)
   );
 
-  sky130_fd_sc_hd__clkinv_2 u_scan_invert (
+  sky130_fd_sc_hd__nand2_2 u_scan_gate (
     .A (scan_clk),
+    .B (scan_mode),
     .Y (scan_clk_n)
   );
 
-  sky130_fd_sc_hd__mux2i_4 u_scan_select (
-    .A0 (combined_n),
-    .A1 (scan_clk_n),
-    .S  (scan_mode),
-    .Y  (mux_out)
-  );
-
-  sky130_fd_sc_hd__clkinv_2 u_root_drive (
-    .A (mux_out),
-    .Y (clk_link_n)
-  );
-
-  sky130_fd_sc_hd__clkinv_8 u_root (
-    .A (clk_link_n),
+  sky130_fd_sc_hd__nand2_8 u_root (
+    .A (combined_n),
+    .B (scan_clk_n),
     .Y (clk_link)
   );
 
