@@ -8,9 +8,9 @@ set station_cell sky130_fd_sc_hd__clkinv_16
 set gate_driver sky130_fd_sc_hd__clkinv_16
 set slower_heads {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
 set trunk_segment 1400.0
-set taps_per_band {lane 3 channel 4 north 2}
+set taps_per_band {lane 3 channel 6 north 4}
 set direct_heads 0
-set hub_count 2
+set hub_count 3
 
 proc microns {value} {
   return [expr {double($value) / $::dbu}]

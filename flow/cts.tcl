@@ -79,7 +79,13 @@ repair_timing -setup
 
 # Lane inputs arrive 2.0 ns after the pin edge at the earliest, while their registers are
 # clocked behind the whole tree, so each input gets delay cells for its measured hold miss.
+# The miss is sized for the slow end of the word clock pins' edge range at ss (0.5 ns). Such
+# an edge clocks the port registers later than the SDC's driving cell does, by 0.08 ns at full
+# rate and 0.09 ns at fallback on the routed layout, so slow_edge_lag is added to the margin. A
+# driving cell hides any set_input_transition, so the edge itself cannot be timed here.
 set hold_margin $::env(HOLD_MARGIN)
+set slow_edge_lag 0.10
+set lane_margin [expr {$hold_margin + $slow_edge_lag}]
 set lane_ports [get_ports {phy_rx_data[*] phy_rx_early[*] phy_rx_late[*]}]
 proc port_hold_slack {port} {
   set path [find_timing_paths -from $port -path_delay min]
@@ -113,7 +119,7 @@ puts [format "cts: lane input hold before delay cells %.3f ns" $worst]
 # one cell on each input, then as many more as its own gain says
 set added 0
 foreach port $lane_ports {
-  if {[dict get $before [get_full_name $port]] < $hold_margin} {
+  if {[dict get $before [get_full_name $port]] < $lane_margin} {
     lane_delay $port $delay_cell
     incr added
   }
@@ -122,12 +128,12 @@ estimate_parasitics -placement
 foreach port $lane_ports {
   set name [get_full_name $port]
   set first [dict get $before $name]
-  if {$first >= $hold_margin} {
+  if {$first >= $lane_margin} {
     continue
   }
   set slack [port_hold_slack $port]
   set gain [expr {max(0.1, $slack - $first)}]
-  set more [expr {int(floor(($hold_margin - $slack) / $gain))}]
+  set more [expr {int(floor(($lane_margin - $slack) / $gain))}]
   for {set cell 0} {$cell < $more} {incr cell} {
     lane_delay $port $delay_cell
     incr added
@@ -135,8 +141,8 @@ foreach port $lane_ports {
 }
 estimate_parasitics -placement
 set after [lmap port $lane_ports {port_hold_slack $port}]
-puts [format "cts: %d delay cells on the lane inputs, hold now %.3f ns" $added \
-  [tcl::mathfunc::min {*}$after]]
+puts [format "cts: %d delay cells on the lane inputs, hold now %.3f ns with the SDC's driving cell" \
+  $added [tcl::mathfunc::min {*}$after]]
 
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
@@ -171,8 +177,17 @@ set scan_delays 0
 puts "cts: local scan muxes behind the mean by [local_scan_gap] ns"
 foreach {cell step} {sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 sky130_fd_sc_hd__clkbuf_1 0.15} {
   while {[dict get [local_scan_gap] ss] > $step / 2.0 && $scan_delays < 8} {
-    insert_buffer -load_pins $local_scan_pins -buffer_cell $cell -buffer_name scan_clk_delay_$scan_delays \
-      -net_name scan_clk_delayed_$scan_delays
+    # repair may have split scan_clk, so each net that feeds the muxes gets its own cell
+    set groups [dict create]
+    foreach pin $local_scan_pins {
+      dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+    set part 0
+    dict for {net pins} $groups {
+      insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name scan_clk_delay_${scan_delays}_$part \
+        -net_name scan_clk_delayed_${scan_delays}_$part
+      incr part
+    }
     incr scan_delays
     estimate_parasitics -placement
   }

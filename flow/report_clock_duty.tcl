@@ -1,17 +1,21 @@
 source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(DUTY_DB)
 
-# The word clock pins get slews of their own below, which a driving cell would hide.
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni {clk_hs clk_ls}} {
-      lappend ports $port
+# The word clock pins keep the SDC's driving cell, or take each edge that PIN_SLEW lists
+# (one or more values in ns) in its place.
+set pin_slews [expr {[info exists ::env(PIN_SLEW)] ? $::env(PIN_SLEW) : ""}]
+if {[llength $pin_slews] > 0} {
+  rename set_driving_cell set_driving_cell_kept
+  proc set_driving_cell {args} {
+    set ports {}
+    foreach port [lindex $args end] {
+      if {[get_full_name $port] ni {clk_hs clk_ls}} {
+        lappend ports $port
+      }
     }
-  }
-  if {[llength $ports] > 0} {
-    set_driving_cell_kept {*}[lrange $args 0 end-1] $ports
+    if {[llength $ports] > 0} {
+      set_driving_cell_kept {*}[lrange $args 0 end-1] $ports
+    }
   }
 }
 set ::clock_tree_built 1
@@ -41,7 +45,7 @@ set source [dict get {full clk_hs fallback clk_ls} $mode]
 set period [get_property [get_clocks $source] period]
 set port [get_ports $source]
 
-# arrivals at the mux output for each slew that the word clock pin may have
+# arrivals at the mux output for the modelled driver or each listed edge
 proc duty_row {label} {
   set rise [get_property $::root arrival_max_rise]
   set fall [expr {[get_property $::root arrival_max_fall] - $::period / 2.0}]
@@ -52,7 +56,11 @@ proc duty_row {label} {
   return [list $label $rise $fall [expr {$fall - $rise}] $high [expr {$::period - $high}]]
 }
 set rows {}
-foreach slew {0.05 0.10 0.15} {
+if {[llength $pin_slews] == 0} {
+  report_worst_slack -max
+  lappend rows [duty_row "SDC driver"]
+}
+foreach slew $pin_slews {
   set_input_transition $slew $port
   report_worst_slack -max
   lappend rows [duty_row [format "%.2f ns" $slew]]
@@ -70,7 +78,7 @@ set report [open $::env(REPORT) w]
 puts $report [format "clk_link duty %s %s: high %.3f ns, low %.3f ns (limit %.2f), rise and fall %.3f ns apart (limit %.3f): %s" \
   $mode $corner $shortest_high $shortest_low $phase_limit $mismatch $match_limit $verdict]
 puts $report [format "  %s to %s, period %.3f ns, %s wires" $source [get_full_name $root] $period $wires]
-puts $report [format "  %-14s %8s %8s %9s %8s %8s" "pin slew" rise fall fall-rise high low]
+puts $report [format "  %-14s %8s %8s %9s %8s %8s" "pin edge" rise fall fall-rise high low]
 foreach row $rows {
   puts $report [format "  %-14s %8.3f %8.3f %+9.3f %8.3f %8.3f" {*}$row]
 }

@@ -1,0 +1,214 @@
+Release 2.0 clock trials
+========================
+
+The clk_link insertion of release 2.0 is counted from the clk_hs or clk_ls pin to every
+register and SRAM clock pin at ss, with the 5% late derate, on the routed layout with
+extracted wires. Each trial below was built with ``make BUILD=build/clock`` from the head
+sources and read with ``flow/report_clock_insertion.tcl`` and ``flow/report_clock_duty.tcl``
+on ``route.odb`` (``PIN_SLEW`` empty for the SDC's driving cell, 0.5 at ss and 0.15 at ff for
+the slow end of each range). The ECO stage of the main flow stopped on a placement check of
+its filler cells in every trial, trial 0 included (``DPL-0033``), so no trial reached
+``final.odb`` and the figures are those of the routed layout before the ECO round.
+
+Budget
+------
+
+The budget is set at ss with a 0.5 ns edge at the pin and the 5% late derate, part by part.
+The built column gives the latest sink of trial 4 at full rate (a register behind a copy of a
+clock gate under tap ``channel_4``), read from the tap lines of the insertion report.
+
+================================================  ========  =========
+Part, clk_link at ss with a 0.5 ns edge           Budget    Built
+================================================  ========  =========
+entry: pin to mux output (gate, combine, root)    1.00 ns   1.23 ns
+trunk: hub, head and stations to the tap net      1.30 ns   1.25 ns
+clock gate copy and its leaf tree                 0.80 ns   0.74 ns
+insertion                                         3.10 ns   3.22 ns
+margin to 3.5 ns                                  0.40 ns   0.28 ns
+================================================  ========  =========
+
+A tap's free sinks follow their tap net by 0.3 to 0.7 ns, and the chains of the nearer taps
+are lengthened until their latest sinks meet the gated branches, which set the insertion. The
+entry misses its budget by 0.23 ns. The cell bench gave 1.10 ns for it, and the routed wires,
+the third hub and the derate add the rest.
+
+Trial 0: the release 1.2 structure on the new layout
+----------------------------------------------------
+
+The head sources with the release 1.2 mux (port clkbuf_8, and2 gates, nor2 combine, mux2i
+scan select, clkinv_2 and clkinv_8 root) and trunk missed the limit even with the modelled
+driver::
+
+    clk_link full ss: insertion 3.582 ns (limit 3.50), skew 0.573 ns (limit 0.60), 5101 sinks: FAIL
+      mux output 1.385 ns
+    clk_link full ss (0.5 ns edge): insertion 3.751 ns, skew 0.573 ns: FAIL
+      mux output 1.555 ns
+    latest sink u_pixel_fifo.g_entry[7].stored[44]$_DFF_P_/CLK
+
+The pin to the mux output takes 1.39 to 1.56 ns, eight logic levels of which the port
+buffer alone is two. The latest sinks are pixel fifo entries under tap ``north_1`` at
+x 1,660 um, 2.75 mm of trunk from the hub, whose leaf tree with its clock gates takes 0.73 ns
+for 1,074 sinks.
+
+Trial 1: entry of four levels
+-----------------------------
+
+The gates stay and2 cells, because the full and fallback constraints set the shut side's
+``u_gate_ls/X`` and ``u_gate_hs/X`` to 0. The port buffers are gone, the gated clocks join in
+a nor2_8, and the root is a nand2_8 whose second input is the scan clock gated by
+``scan_mode`` in a nand2_2. That makes four inverting levels from the pin, where there were
+eight. Scan mode shuts both source gates behind their latches (``open & ~scan_mode``), which
+the combine needs and which leaves the latches, their clears and the handshake as they were.
+A cell bench of the candidate entries at ss and ff (OpenSTA on the kit's Liberty, root loaded
+by two clkinv_16 and 20 fF) chose the sizes: and2_0 gates are the only ones that keep rise
+and fall within 30 ps with nor2_8 and nand2_8, and a nand2_4 root, which also matched, left a
+0.47 ns edge on the root net. nand2 gates with a nand3 combine and two inverters would be
+0.3 ns faster still, but they would change the gate pins that the constraints and the unit
+bench name. ``sh tests/unit/rx_clock_mux/run.sh`` passes with eight seeds.
+
+Trial 2: smaller leaf trees
+---------------------------
+
+With the entry fixed, every tap of trial 1 reached its driver by about 2.4 to 2.6 ns and the
+latest sinks followed 0.7 to 0.8 ns later, behind leaf trees over clusters up to 1 mm wide
+(two taps in the north band, four in the decoder channel). The trunk measured on trial 0's
+routed layout costs 0.26 ns a mm at 1.4 mm spacing and 0.34 ns a mm at 0.55 mm, and a chain
+of clkinv_16 with distributed wire gives 0.25, 0.24 and 0.24 ns a mm at 1.4, 1.8 and 2.2 mm
+on the extracted 2x width and spacing (0.107 ohm and 0.157 fF a um), against 0.30 ns a mm for
+minimum width, 0.27 for 3x and 0.29 for 4x width. The capacitance, not the resistance, sets
+the station delay, so the segment stays at 1.4 mm, where the station slew is 0.27 ns, and the
+NDR stays at double width and spacing. The north band gets four taps and the channel six,
+and a third hub carries the added heads.
+
+Trial 3: pixel fifo storage and lane delay cells
+------------------------------------------------
+
+In trial 2 the pixel fifo entries were no longer the latest sinks: with four north taps the
+fifo's gated sinks under ``north_2`` came by 3.222 ns at ss with a 0.5 ns edge, behind the
+channel's gated sinks at 3.237 ns. Trial 3 still fenced the fifo storage (``g_entry*``, 784
+cells) into an inclusive region at x 900 to 1,400 um of the north band, 0.5 mm nearer the mux,
+and sized the lane-input delay cells for the slow end of the edge range. The placement
+estimate got worse (latest register 3.350 ns against 3.282 ns, the new latest a gated group
+under ``north_0``), and global routing failed::
+
+    [WARNING GRT-1285] 1967 nets must cross the edge of the area from (0.0, 1338.6) to
+    (1566.3, 1781.6) um, but at these settings the router counts 1685 tracks across it
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The fifo's 96-bit write and read paths then cross the buffer row from the deframer and to the
+east pins. The fence was taken out again, so the fifo storage stays where placement puts it,
+near its data, and the tap count keeps its clk_link path off the longest.
+
+Trial 4: lane delay cells for the slow edge
+-------------------------------------------
+
+A driving cell hides ``set_input_transition``, so the clock tree step cannot time the lane
+ports with a 0.5 ns edge. The delay cells are sized instead for the hold margin plus the lag
+that the slow edge adds to the port registers' clock at ss. Without a port buffer the slow
+edge costs only the first stage's extra delay: the mux output of trial 2 moved from 1.168 to
+1.246 ns at full rate and from 1.108 to 1.201 ns at fallback, where trial 0 lost 0.17 ns. The
+lag is set to 0.10 ns. Trial 4 is trial 2 with that change, and its trunk and taps came out
+as trial 2's.
+
+Trial 5: stronger gates, rejected
+---------------------------------
+
+The cell bench gave and2_4 gates with a nand2_4 root (two hubs) the smallest spread between
+the driving cell and a 0.5 ns edge, 33 ps against 58 ps for and2_0, and 0.15 ns less delay.
+Built, it took 0.08 to 0.11 ns off the insertion but stretched the high phase at full rate::
+
+    clk_link full ss (0.5 ns edge): insertion 3.133 ns, skew 0.427 ns: pass
+    clk_link duty full ss (0.5 ns edge): high 6.438 ns, low 6.260 ns (limit 6.30): FAIL
+    clk_link duty full ff (0.15 ns edge): high 6.414 ns, low 6.284 ns (limit 6.30): FAIL
+
+The routed wires added 20 to 40 ps to the bench's rise and fall difference, so the low phase
+missed the limit at both corners. Its root drove one buffer that repair had put on the root
+net, so its mux output figure leaves that buffer to the trunk. The sources went back to trial
+4's mux and hubs. In this
+layout placement had left the two local scan muxes on separate nets of scan_clk, where the
+clock tree step's delay cells had assumed one net (``ODB-1200`` in ``insert_buffer``). Each
+such net now gets a delay cell of its own.
+
+Results
+-------
+
+Each figure comes from ``route.odb`` of its trial in ``build/clock`` (kept as
+``build/clock/base``, ``t1``, ``t2``, ``t4`` and ``t5``), with the two report scripts run for
+each mode and each end of the range. Insertion is at the latest sink, and "match" is the rise and
+fall difference at the mux output with the SDC's driving cell.
+
+====================================  ========  ========  ========  ========  ========
+Figure                                Trial 0   Trial 1   Trial 2   Trial 4   Trial 5
+====================================  ========  ========  ========  ========  ========
+mux output, full ss, driver / 0.5 ns  1.385 /   1.084 /   1.168 /   1.147 /   0.611 /
+                                      1.555     1.158     1.246     1.229     0.714
+insertion full ss, driver             3.582     3.217     3.158     3.138     3.030
+insertion full ss, 0.5 ns edge        3.751     3.291     3.237     3.220     3.133
+insertion fallback ss, driver         3.505     3.170     3.099     3.103     3.009
+insertion fallback ss, 0.5 ns edge    3.672     3.259     3.192     3.194     3.117
+skew ss (both ends)                   0.573     0.538     0.370     0.363     0.427
+insertion and skew full ff, driver    1.433,    1.288,    1.259,    1.255,    1.242,
+                                      0.274     0.225     0.176     0.178     0.201
+shortest phase full ss, driver        6.326     6.322     6.307     6.318     6.310
+shortest phase full ss, 0.5 ns        6.299     6.297     6.313     6.303     6.260
+shortest phase full ff, driver        6.341     6.348     6.337     6.339     6.319
+shortest phase full ff, 0.15 ns       6.316     6.312     6.325     6.323     6.284
+match full ss / ff, driver            0.023 /   0.027 /   0.042 /   0.031 /   0.039 /
+                                      0.008     0.001     0.012     0.010     0.030
+match fallback ss / ff, driver        0.014 /   0.037 /   0.047 /   0.045 /   0.015 /
+                                      0.006     0.002     0.013     0.012     0.022
+lane delay cells (dlygate4sd3_1)      128       125       124       128       123
+area of the lane delay cells          1082 um2  1070 um2  1076 um2  1116 um2  1071 um2
+trunk and hub inverters               137       113       107       107       98
+other clock buffers and inverters     546       600       581       581       582
+====================================  ========  ========  ========  ========  ========
+
+After trial 5 the sources were set back to trial 4's, and ``make -k route BUILD=build/clock``
+rebuilt that layout with the same insertion, skew and timing to the picosecond.
+
+Timing of trial 4 on its routed layout (``make -k route BUILD=build/clock``, then
+``flow/report_stage_timing.tcl`` with ``PIN_SLEW`` 0.5 at ss and 0.15 at ff for the slow
+ends). The slow end gives the same worst paths as the driving cell, none of which starts at
+a word clock pin.
+
+==========  ==============  ==============  ==============  ==============
+Mode        setup WNS, ss   hold WNS, ss    hold WNS, ff    slow end, ss
+==========  ==============  ==============  ==============  ==============
+full        +0.684 ns       +0.533 ns       +0.139 ns       +0.684, +0.533
+fallback    +3.217 ns       +0.533 ns       +0.139 ns       +3.217, +0.533
+shift       +21.120 ns      +0.541 ns       -0.180 ns       +21.120, +0.541
+==========  ==============  ==============  ==============  ==============
+
+The lane inputs alone, timed from the ports at full rate: hold +0.954 ns at ss with the
+driving cell and +0.789 ns with a 0.5 ns edge, +1.467 and +1.447 ns at ff with the driving
+cell and a 0.15 ns edge. Setup from the lane ports keeps more than 5.7 ns.
+
+At fallback every phase keeps more than 9.78 ns at both ends of both ranges. The highest ff
+edge that keeps the 6.3 ns phase is 0.20 ns (trial 2, full rate, low phase
+6.311 ns at 0.20 ns and 6.297 ns at 0.25 ns; ``PIN_SLEW="0.15 0.20 0.25 0.30 0.35 0.40"`` on
+``flow/report_clock_duty.tcl``). The hand-off keeps 0.15 ns.
+
+Open items
+----------
+
+- Rise and fall at the mux output with the driving cell differ by 31 ps at full rate and
+  45 ps at fallback at ss in trial 4, over the 30 ps target. Trial 1 had 27 and 37 ps with two
+  hubs: the third hub moved both by 5 to 15 ps. The and2 sizes step the difference by 70 to
+  190 ps on the cell bench, so the gates cannot trim it, and the high-to-low spread between
+  the driving cell and a 0.5 ns edge (about 80 ps without a port buffer) leaves a window of
+  one or two picoseconds at full rate: the low phase with a 0.5 ns edge at ss is 6.303 ns.
+- nand2 gates with a nand3 combine, a clkinv_4 and a clkinv_16 root measured 0.67 ns at ss
+  with the driving cell on the cell bench, 0.28 ns less than trial 1's entry, with rise and
+  fall within 15 ps. They need ``set_case_analysis 1`` on ``u_gate_hs/Y`` and ``u_gate_ls/Y``
+  in the full and fallback constraints, and the unit bench reads ``gated_hs`` and
+  ``gated_ls`` as active high.
+- The lane inputs keep 0.79 ns of hold at the slow end of the ss range after routing, so
+  about one delay cell per input could go. No area or power is claimed, because no trial
+  measured a layout with fewer cells.
+- Shift mode at ff misses hold by 0.180 ns at ``scan_out[0]`` on the routed layout, a path
+  that the ECO round's hold repair in shift mode would take, had it run. The ECO round itself stopped in every trial on the filler
+  placement check (``DPL-0033``), so no figure here is from ``final.odb``, and the range
+  reports of the Makefile (``range-insertion``, ``range-duty``, ``range-timing``) were not
+  run.
+- Not run: the rate-switch and clock-loss tests on the netlist with SDF at ss and ff, sign-off,
+  and equivalence of the changed mux. The unit bench ``tests/unit/rx_clock_mux/run.sh`` passes.
