@@ -148,7 +148,7 @@ module rx_clock_mux (
     .X (gated_hs)
   );
 
-  sky130_fd_sc_hd__and2_0 u_gate_ls (
+  sky130_fd_sc_hd__and2_4 u_gate_ls (
     .A (clk_ls),
     .B (pass_ls),
     .X (gated_ls)
@@ -156,8 +156,9 @@ module rx_clock_mux (
 
   // inverting combine and root with the scan clock
   // The nor2 and the nand2 are both slow on the falling edge of clk_link, which the gate's
-  // own slow edge offsets on the rising one. Of the and2 sizes only and2_0 keeps the two
-  // edges close with these. The layout keeps every cell here as it is.
+  // own slow edge offsets on the rising one. clk_hs keeps and2_0, whose edges then also keep
+  // the full-rate phases over 6.3 ns with a 0.5 ns edge at its pin; clk_ls, at 19.753 ns,
+  // needs only the match and takes and2_4. The layout keeps every cell here as it is.
   sky130_fd_sc_hd__nor2_8 u_combine (
     .A (gated_hs),
     .B (gated_ls),
