@@ -41,8 +41,9 @@ if {$view eq "sdc"} {
   }
   puts $f "#"
   if {$::env(RANGE_EDGE) ne ""} {
-    puts $f "# The block is closed at this corner for word clock edges at clk_hs and clk_ls from the"
-    puts $f "# modelled driving cell's up to a transition of $::env(RANGE_EDGE) ns at the pin."
+    puts $f "# Setup, hold, clk_link insertion and skew are met at this corner for word clock edges at"
+    puts $f "# clk_hs and clk_ls from the modelled driving cell's up to a transition of $::env(RANGE_EDGE) ns at the"
+    puts $f "# pin. The integration notes give the shortest clk_link phase over this range."
   } else {
     puts $f "# The block is closed for ranges of word clock edges at ss and ff alone; this corner lies"
     puts $f "# between them."
