@@ -7,8 +7,8 @@ extracted wires. Each trial below was built with ``make BUILD=build/clock`` from
 sources and read with ``flow/report_clock_insertion.tcl`` and ``flow/report_clock_duty.tcl``
 on ``route.odb`` (``PIN_SLEW`` empty for the SDC's driving cell, 0.5 at ss and 0.15 at ff for
 the slow end of each range). The ECO stage of the main flow stopped on a placement check of
-its filler cells in every trial, trial 0 included (``DPL-0033``), so no trial reached
-``final.odb`` and the figures are those of the routed layout before the ECO round.
+its filler cells in trials 0 to 5 (``DPL-0033``, mended in trial 6), so those figures are of
+the routed layout before the ECO round.
 
 Budget
 ------
@@ -188,27 +188,86 @@ edge that keeps the 6.3 ns phase is 0.20 ns (trial 2, full rate, low phase
 6.311 ns at 0.20 ns and 6.297 ns at 0.25 ns; ``PIN_SLEW="0.15 0.20 0.25 0.30 0.35 0.40"`` on
 ``flow/report_clock_duty.tcl``). The hand-off keeps 0.15 ns.
 
+Trial 6: entry sizes read on the routed layouts
+-----------------------------------------------
+
+The ECO stage's filler failure came from decap: ``remove_fillers`` takes only spacer cells, and
+the padding check counts a decap as a core cell beside a padded tie cell. Commit aff1cec puts
+decap in once, at the end of the ECO stage, with the padding off while the rows are filled;
+from then on the layouts reach ``final.odb``.
+
+The entry cells were then sized by timing the mux output of trial 4's routed database with
+each combination of gate (and2_0, and2_1, and2_2, and2_4), combine (nor2_2, nor2_4, nor2_8)
+and root (nand2_2, nand2_4, nand2_8) put in by ``replace_cell``, in one session for each mode,
+corner and pin edge, and again with a port clkbuf_4, clkbuf_8 or clkbuf_16 inserted ahead of
+the gate. Fall less rise at the mux output, full rate, flow's estimate (ps; the phase limit
+at the slow edge allows at most +49):
+
+=============================================  ========  ========  ========  ========  =========
+Entry                                          ss        ss 0.5    ff        ff 0.15   rise, 0.5
+=============================================  ========  ========  ========  ========  =========
+and2_0, nor2_8, nand2_8 (trial 4)              -34       +47       -11       +27       1.171 ns
+and2_4, nor2_8, nand2_4                        -15       +37       -41       -6        1.062 ns
+and2_1, nor2_8, nand2_4                        +11       +87       -60       -24       1.173 ns
+clkbuf_4 port, and2_0, nor2_8, nand2_8         -11       +2        0         +20       1.493 ns
+clkbuf_8 port, and2_0, nor2_8, nand2_8         +1        +28       +4        +28       1.435 ns
+clkbuf_8 port, and2_4, nor2_8, nand2_4         +21       +47       -26       -2        1.305 ns
+=============================================  ========  ========  ========  ========  =========
+
+Without a port buffer the difference moves by 50 to 80 ps at ss between the driving cell and a
+0.5 ns edge, so the 30 ps match and the 6.3 ns phase leave a window of one or two picoseconds,
+against steps of 50 to 100 ps between cell sizes. A port buffer narrows the move to 13 to 27 ps
+and opens a window of some 50 ps, but adds 0.13 to 0.32 ns at the mux output with a 0.5 ns
+edge, and about 0.28 ns for the sizes that meet every end, which the 3.5 ns limit at a 0.5 ns
+edge does not leave room for. The low rate has its own gate: and2_4 on clk_ls gave +24 ps at ss
+and +7 ps at ff where and2_0 gave -49 and -13 ps. Commit 86f49ff took and2_4 on clk_ls and
+kept trial 4's entry on clk_hs.
+
+Release layout
+--------------
+
+``make finish`` on commit 86f49ff, then ``make range-insertion range-duty range-timing`` on its
+``final.odb``:
+
+=========================================  ==================  ==================
+Figure                                     full               fallback
+=========================================  ==================  ==================
+insertion at ss, driving cell / 0.5 ns     3.346 / 3.422 ns    2.990 / 3.093 ns
+insertion at ff, driving cell / 0.15 ns    1.350 / 1.333 ns    1.238 / 1.229 ns
+skew at ss / ff                            0.482 / 0.234 ns    0.482 / 0.234 ns
+mux output at ss, driving cell             0.964 ns            -
+shortest phase at ss, driving cell         6.334 ns            9.827 ns
+shortest phase at ss, 0.5 ns edge          6.285 ns            9.778 ns
+shortest phase at ff, driving cell         6.334 ns            9.842 ns
+shortest phase at ff, 0.15 ns edge         6.297 ns            9.808 ns
+rise and fall apart, driving cell, ss/ff   15 / 15 ps          50 / 34 ps
+=========================================  ==================  ==================
+
+The mux output is 0.18 ns faster than trial 4's, but the trunk and leaves of the new placement
+take 0.39 ns more, so insertion is 3.346 ns against trial 4's 3.138 ns; it keeps 78 ps to the
+limit with a 0.5 ns edge. The entry's rise and fall moved by some 30 to 50 ps from trial 4's
+on the same cells, and with them the phases at the slow ends: 15 ps short at ss and 3 ps short
+at ff at full rate. Swapping the combine's inputs, timed on this layout in the flow's estimate,
+moved the full-rate difference by -17 ps at ss and -3 ps at ff, which would leave about
+6.300 ns at both slow ends, and moved the low-rate one by +23 ps at ss, away from the match; it
+was not taken. Setup and hold at the slow ends
+(``make range-timing``, the flow's extraction): full +0.819 / +0.624 ns at ss and +4.213 /
++0.173 ns at ff, fallback +1.116 / +0.624 and +4.863 / +0.173, shift +20.606 / +0.631 and
++22.754 / +0.173 ns.
+
 Open items
 ----------
 
-- Rise and fall at the mux output with the driving cell differ by 31 ps at full rate and
-  45 ps at fallback at ss in trial 4, over the 30 ps target. Trial 1 had 27 and 37 ps with two
-  hubs: the third hub moved both by 5 to 15 ps. The and2 sizes step the difference by 70 to
-  190 ps on the cell bench, so the gates cannot trim it, and the high-to-low spread between
-  the driving cell and a 0.5 ns edge (about 80 ps without a port buffer) leaves a window of
-  one or two picoseconds at full rate: the low phase with a 0.5 ns edge at ss is 6.303 ns.
+- The shortest full-rate phase at the slow end of each range, 6.285 ns at ss and 6.297 ns at
+  ff, and the low-rate match, 50 and 34 ps, stand in signoff/pending. The first needs an entry
+  whose rise and fall move less with the pin's edge than a gate's input stage does, at less
+  cost than a port buffer: an inverting first stage of small drive ahead of nor2 gates is the
+  next candidate, not yet built. A trim of the entry's sizes on the routed database, read in
+  the extraction, would then centre what the layout moves.
 - nand2 gates with a nand3 combine, a clkinv_4 and a clkinv_16 root measured 0.67 ns at ss
-  with the driving cell on the cell bench, 0.28 ns less than trial 1's entry, with rise and
-  fall within 15 ps. They need ``set_case_analysis 1`` on ``u_gate_hs/Y`` and ``u_gate_ls/Y``
-  in the full and fallback constraints, and the unit bench reads ``gated_hs`` and
-  ``gated_ls`` as active high.
-- The lane inputs keep 0.79 ns of hold at the slow end of the ss range after routing, so
-  about one delay cell per input could go. No area or power is claimed, because no trial
-  measured a layout with fewer cells.
-- Shift mode at ff misses hold by 0.180 ns at ``scan_out[0]`` on the routed layout, a path
-  that the ECO round's hold repair in shift mode would take, had it run. The ECO round itself stopped in every trial on the filler
-  placement check (``DPL-0033``), so no figure here is from ``final.odb``, and the range
-  reports of the Makefile (``range-insertion``, ``range-duty``, ``range-timing``) were not
-  run.
-- Not run: the rate-switch and clock-loss tests on the netlist with SDF at ss and ff, sign-off,
-  and equivalence of the changed mux. The unit bench ``tests/unit/rx_clock_mux/run.sh`` passes.
+  with the driving cell on the cell bench, with rise and fall within 15 ps. They need
+  ``set_case_analysis 1`` on the gates' outputs in the full and fallback constraints, and the
+  unit bench reads ``gated_hs`` and ``gated_ls`` as active high.
+- The lane inputs keep 0.79 ns of hold at the slow end of the ss range in trial 4, so about one
+  delay cell per input could go. No area or power is claimed, because no layout with fewer
+  cells was measured.
