@@ -57,6 +57,10 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $trunk_cells]
+
+# The root's net to the hubs is kept too. Repair on the extracted wires once put a clkbuf_16
+# on it, 0.36 ns of insertion at ss.
+set_dont_touch [get_nets -of_objects [get_pins u_clock_mux.u_root/Y]]
 create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
 foreach net [$block getNets] {
   if {[regexp {^(clk_link_trunk|clk_link_hub|scan_clk_trunk)_} [$net getName]] ||
