@@ -1,9 +1,19 @@
-# The word clock pins drive their source gates directly, because a port buffer would add
-# about 0.2 ns of insertion at ss. The source gates, combine, scan gate and root of the clock
-# mux are sized for matched rising and falling edges of clk_link. No repair may resize,
-# remove or buffer them, nor the nets that join them or the word clock pins.
+# Each word clock enters through a port buffer of its own, which joins the mux, since a
+# clock port must meet a buffer before logic. Driven straight from the pin, the source gate's
+# rise and fall part by 50 to 80 ps more at ss with a 0.5 ns edge than with the modelled
+# driver; behind a clkbuf_8 they part by 13 to 27 ps.
+foreach port {clk_hs clk_ls} {
+  set side [string range $port 4 end]
+  set buffer [insert_buffer -net [get_nets $port] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+    -buffer_name u_clock_mux.u_port_$side -net_name ${port}_buffered]
+  [[ord::get_db_block] findInst [get_full_name $buffer]] rename u_clock_mux.u_port_$side
+}
+
+# The port buffers, source gates, combine, scan gate and root of the clock mux are sized so
+# that rising and falling edges of clk_link match. No repair may resize, remove or buffer
+# them, nor the nets that join them or the word clock pins.
 set mux_cell_names {
-  u_clock_mux.u_gate_hs u_clock_mux.u_gate_ls u_clock_mux.u_combine u_clock_mux.u_scan_gate
+  u_clock_mux.u_port_hs u_clock_mux.u_port_ls u_clock_mux.u_gate_hs u_clock_mux.u_gate_ls u_clock_mux.u_combine u_clock_mux.u_scan_gate
   u_clock_mux.u_root
 }
 set mux_cells [get_cells $mux_cell_names]

@@ -142,7 +142,7 @@ module rx_clock_mux (
   assign pass_hs = open_hs & ~scan_mode;
   assign pass_ls = open_ls & ~scan_mode;
 
-  sky130_fd_sc_hd__and2_0 u_gate_hs (
+  sky130_fd_sc_hd__and2_4 u_gate_hs (
     .A (clk_hs),
     .B (pass_hs),
     .X (gated_hs)
@@ -156,9 +156,9 @@ module rx_clock_mux (
 
   // inverting combine and root with the scan clock
   // The nor2 and the nand2 are both slow on the falling edge of clk_link, which the gate's
-  // own slow edge offsets on the rising one. clk_hs keeps and2_0, whose edges then also keep
-  // the full-rate phases over 6.3 ns with a 0.5 ns edge at its pin; clk_ls, at 19.753 ns,
-  // needs only the match and takes and2_4. The layout keeps every cell here as it is.
+  // own slow edge offsets on the rising one. Behind the layout's clkbuf_8 port buffers, and2_4
+  // gates with a nand2_4 root keep the two edges within 30 ps at ss and ff. The layout keeps
+  // every cell here as it is.
   sky130_fd_sc_hd__nor2_8 u_combine (
     .A (gated_hs),
     .B (gated_ls),
@@ -171,7 +171,7 @@ module rx_clock_mux (
     .Y (scan_clk_n)
   );
 
-  sky130_fd_sc_hd__nand2_8 u_root (
+  sky130_fd_sc_hd__nand2_4 u_root (
     .A (combined_n),
     .B (scan_clk_n),
     .Y (clk_link)
