@@ -140,6 +140,31 @@ def main():
         lines += ["All spares", "----------", ""]
     lines += table(("Instance", "Cell", "Function", "Region", "x (um)", "y (um)", "Orientation", "State"),
                    [(row[2], row[3], row[4], row[0], row[5], row[6], row[7], row[8]) for row in rows])
+    # the ID tie cells: bit N of ID moves by one contact, from the used output to the other
+    tie_rows = []
+    for bit in range(16):
+        name = "u_regs.g_id_tie[%d].u_tie" % bit
+        if name not in components or components[name][1] is None:
+            print("list_spares: ID tie %s is not a placed cell" % name)
+            return 1
+        x, y, _ = components[name][1]
+        outputs = {}
+        for net, (pins, _) in nets.items():
+            for inst, pin in pins:
+                if inst == name and pin in ("HI", "LO"):
+                    outputs[pin] = [(other, other_pin) for other, other_pin in pins if other != name]
+        used_outputs = [pin for pin, loads in outputs.items() if loads]
+        if len(used_outputs) != 1 or len(outputs[used_outputs[0]]) != 1:
+            print("list_spares: ID tie %s has loads on %s" % (name, used_outputs))
+            return 1
+        load, load_pin = outputs[used_outputs[0]][0]
+        tie_rows.append((bit, name, used_outputs[0], "1" if used_outputs[0] == "HI" else "0",
+                         "%s/%s" % (load, load_pin), "%.2f" % x, "%.2f" % y))
+    lines += ["", "ID tie cells", "------------", "",
+              "Each of ID bits 15:0 comes from a conb_1 of its own with one load. A revision changes bit N by "
+              "moving that load's contact to the tie's other output (HI gives 1, LO gives 0).", ""]
+    lines += table(("Bit", "Tie cell", "Output used", "Value", "Load", "x (um)", "y (um)"), tie_rows)
+    lines.append("")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("list_spares: %d spare cells and %d ties written to %s" % (
