@@ -223,51 +223,119 @@ edge does not leave room for. The low rate has its own gate: and2_4 on clk_ls ga
 and +7 ps at ff where and2_0 gave -49 and -13 ps. Commit 86f49ff took and2_4 on clk_ls and
 kept trial 4's entry on clk_hs.
 
-Release layout
---------------
+Trial 7: the layout of commit 86f49ff
+-------------------------------------
 
 ``make finish`` on commit 86f49ff, then ``make range-insertion range-duty range-timing`` on its
-``final.odb``:
+``final.odb``. Insertion was 3.346 / 3.422 ns at full rate (driving cell / 0.5 ns edge) and
+2.990 / 3.093 ns at fallback, against trial 4's 3.138 / 3.220 ns. The path to the latest sink
+showed why: the ECO round's repair on extracted wires had put a clkbuf_16 (``wire40473``) on
+the root's net to the hubs, which the tree leaves free, and it took 0.36 ns at ss with a
+0.5 ns edge::
+
+    u_clock_mux.u_root      nand2_8     1.040 ns
+    wire40473               clkbuf_16   1.399 ns
+    clk_link_hub_2_0        clkinv_16   1.613 ns
+
+The entry's rise and fall also moved by 30 to 50 ps from trial 4's on the same cells: the
+shortest full-rate phase fell to 6.285 ns at ss with a 0.5 ns edge and 6.297 ns at ff with a
+0.15 ns edge, and the low-rate match was 50 ps at ss and 34 ps at ff. Swapping the combine's
+inputs, timed on this layout in the flow's estimate, moved the full-rate difference by -17 ps
+at ss and -3 ps at ff and the low-rate one by +23 ps at ss; it was not taken.
+
+Trial 8: port buffers back, the root's net kept
+-----------------------------------------------
+
+With the root's net kept (``set_dont_touch`` after the tree) and a clkbuf_8 port buffer ahead
+of each gate, both gates and2_0 (``make finish BUILD=build/trial2``), every phase and match
+passed with room: full rate 6.321 ns and 28 ps at ss with the driving cell, 6.347 ns at ss
+with a 0.5 ns edge, 6.324 ns at ff with a 0.15 ns edge, the low rate within 19 ps. But the port
+buffers put the mux output at 1.403 ns with the driving cell and 1.562 ns with a 0.5 ns edge,
+0.44 and 0.52 ns later than trial 7's, and insertion at ss reached 3.583 and 3.742 ns at full
+rate, over the limit. The port buffers went out again.
+
+Trial 9: the root's net kept, no port buffers
+--------------------------------------------
+
+Commit c656e21 keeps the root's net and leaves the entry as in commit 86f49ff (and2_0 on
+clk_hs, and2_4 on clk_ls, nor2_8, nand2_8). ``make finish BUILD=build/trial3``, then
+``make range-insertion range-duty``:
 
 =========================================  ==================  ==================
-Figure                                     full               fallback
+Figure                                     full                fallback
 =========================================  ==================  ==================
-insertion at ss, driving cell / 0.5 ns     3.346 / 3.422 ns    2.990 / 3.093 ns
-insertion at ff, driving cell / 0.15 ns    1.350 / 1.333 ns    1.238 / 1.229 ns
-skew at ss / ff                            0.482 / 0.234 ns    0.482 / 0.234 ns
-mux output at ss, driving cell             0.964 ns            -
-shortest phase at ss, driving cell         6.334 ns            9.827 ns
-shortest phase at ss, 0.5 ns edge          6.285 ns            9.778 ns
-shortest phase at ff, driving cell         6.334 ns            9.842 ns
-shortest phase at ff, 0.15 ns edge         6.297 ns            9.808 ns
-rise and fall apart, driving cell, ss/ff   15 / 15 ps          50 / 34 ps
+insertion at ss, driving cell / 0.5 ns     3.261 / 3.337 ns    2.905 / 3.008 ns
+insertion at ff, driving cell / 0.15 ns    1.313 / 1.296 ns    1.202 / 1.193 ns
+skew at ss / ff                            0.480 / 0.231 ns    0.480 / 0.231 ns
+mux output at ss, driving cell / 0.5 ns    1.182 / 1.258 ns    -
+shortest phase at ss, driving cell         6.307 ns            9.852 ns
+shortest phase at ss, 0.5 ns edge          6.313 ns            9.803 ns
+shortest phase at ff, driving cell         6.337 ns            9.869 ns
+shortest phase at ff, 0.15 ns edge         6.324 ns            9.835 ns
+rise and fall apart, driving cell, ss/ff   42 / 12 ps          25 / 7 ps
 =========================================  ==================  ==================
 
-The mux output is 0.18 ns faster than trial 4's, but the trunk and leaves of the new placement
-take 0.39 ns more, so insertion is 3.346 ns against trial 4's 3.138 ns; it keeps 78 ps to the
-limit with a 0.5 ns edge. The entry's rise and fall moved by some 30 to 50 ps from trial 4's
-on the same cells, and with them the phases at the slow ends: 15 ps short at ss and 3 ps short
-at ff at full rate. Swapping the combine's inputs, timed on this layout in the flow's estimate,
-moved the full-rate difference by -17 ps at ss and -3 ps at ff, which would leave about
-6.300 ns at both slow ends, and moved the low-rate one by +23 ps at ss, away from the match; it
-was not taken. Setup and hold at the slow ends
-(``make range-timing``, the flow's extraction): full +0.819 / +0.624 ns at ss and +4.213 /
-+0.173 ns at ff, fallback +1.116 / +0.624 and +4.863 / +0.173, shift +20.606 / +0.631 and
-+22.754 / +0.173 ns.
+Every phase keeps 6.3 ns at both ends of both ranges, and insertion keeps 163 ps to the limit
+with a 0.5 ns edge. The full-rate match at ss with the driving cell, 42 ps, misses the 30 ps
+target: at this layout its rise and fall move by +78 ps between the driving cell and a 0.5 ns
+edge, so a match within 30 ps with the driving cell would leave the slow end's phase under
+6.3 ns.
+
+Sign-off's electrical check then failed trial 9 on its port_buffers item: "2 ports meet logic
+with no buffer or pad between: clk_hs, clk_ls" (``signoff run signoff/milbank_rx.toml --only
+electrical`` on commit c656e21's layout). A clock port must meet a buffer before logic, so the
+port buffers had to come back, and trial 8 showed that the and2_0 gates cost too much behind
+them.
+
+Trial 10: port buffers with stronger gates (release layout)
+-----------------------------------------------------------
+
+Behind a clkbuf_8, trial 6's table gave and2_4 gates with a nor2_8 and a nand2_4 root within
+30 ps and 6.3 ns at every end, 0.13 ns faster at the mux output than trial 8's and2_0 and
+nand2_8. Commit ff8b804 (``make finish``, then ``make range-insertion range-duty``):
+
+=========================================  ==================  ==================
+Figure                                     full                fallback
+=========================================  ==================  ==================
+insertion at ss, driving cell / 0.5 ns     3.482 / 3.642 ns    3.441 / 3.613 ns
+insertion at ff, driving cell / 0.15 ns    1.402 / 1.417 ns    1.385 / 1.405 ns
+skew at ss / ff                            0.622 / 0.266 ns    0.622 / 0.266 ns
+mux output at ss, driving cell / 0.5 ns    1.223 / 1.383 ns    1.182 / 1.355 ns
+shortest phase at ss, driving cell         6.339 ns            9.868 ns
+shortest phase at ss, 0.5 ns edge          6.309 ns            9.858 ns
+shortest phase at ff, driving cell         6.317 ns            9.837 ns
+shortest phase at ff, 0.15 ns edge         6.342 ns            9.861 ns
+rise and fall apart, driving cell, ss/ff   10 / 32 ps          8 / 39 ps
+=========================================  ==================  ==================
+
+With an ideal edge at the pin, insertion at ss reaches 3.482 ns at 0.15 ns and 3.507 ns at
+0.20 ns at full rate, and 3.430, 3.454 and 3.479 ns at 0.10, 0.15 and 0.20 ns at fallback
+(``flow/report_clock_insertion.tcl`` with ``PIN_SLEW``).
+
+The entry is 0.04 ns slower than trial 9's with the driving cell and 0.13 ns slower with a 0.5 ns
+edge, but the tree behind it takes 2.26 ns where trial 9's took 2.08 ns. The placement, which
+follows every change of the netlist, shared the sinks out among the taps differently: the north
+band's west tap has 593 sinks here against 325 there, and the balance, made at the tree on
+estimated wires, left the slowed chain of tap ``channel_0`` ending at 3.06 ns with a 0.5 ns edge
+while the free sinks of tap ``north_3`` and the gated sinks of tap ``channel_1`` come at 3.02
+to 3.22 ns. Skew is 0.622 ns at ss.
 
 Open items
 ----------
 
-- The shortest full-rate phase at the slow end of each range, 6.285 ns at ss and 6.297 ns at
-  ff, and the low-rate match, 50 and 34 ps, stand in signoff/pending. The first needs an entry
-  whose rise and fall move less with the pin's edge than a gate's input stage does, at less
-  cost than a port buffer: an inverting first stage of small drive ahead of nor2 gates is the
-  next candidate, not yet built. A trim of the entry's sizes on the routed database, read in
-  the extraction, would then centre what the layout moves.
-- nand2 gates with a nand3 combine, a clkinv_4 and a clkinv_16 root measured 0.67 ns at ss
-  with the driving cell on the cell bench, with rise and fall within 15 ps. They need
-  ``set_case_analysis 1`` on the gates' outputs in the full and fallback constraints, and the
-  unit bench reads ``gated_hs`` and ``gated_ls`` as active high.
-- The lane inputs keep 0.79 ns of hold at the slow end of the ss range in trial 4, so about one
-  delay cell per input could go. No area or power is claimed, because no layout with fewer
-  cells was measured.
+- Trial 10 is the release layout. Its insertion at ss with a 0.5 ns edge (3.642 and 3.613 ns),
+  its skew at ss (0.622 ns) and its rise and fall at ff (32 and 39 ps) stand in
+  signoff/pending. Trials 4 and 9 show that the entry and trunk can reach 3.22 to 3.34 ns with
+  a 0.5 ns edge; what trial 10 lost is in the taps' share of sinks and the balance. A balance
+  made again on the routed, extracted chains (an ECO step on the routed database that takes a
+  step off each chain that ends late) is the next step, with the tap clusters held from one
+  layout to the next.
+- An entry whose rise and fall move less with the pin's edge, at less cost than a clkbuf_8:
+  an inverting port stage of small drive ahead of nor2 gates is the candidate, not yet built.
+  nand2 gates with a nand3 combine, a clkinv_4 and a clkinv_16 root measured 0.67 ns at ss with
+  the driving cell on the cell bench; they need ``set_case_analysis 1`` on the gates' outputs
+  in the full and fallback constraints, and the unit bench reads ``gated_hs`` and ``gated_ls``
+  as active high.
+- The lane inputs keep 0.711 ns of hold at the slow end of the ss range, so about one delay
+  cell per input could go. No area or power is claimed, because no layout with fewer cells was
+  measured.
