@@ -364,6 +364,83 @@ routed netlist at zero delay and with SDF at ss and ff.
        copy of the patched source: the revision test's ID case catches all 32 and passes on the
        unchanged source
 
+Release 2.0 plan review
+-----------------------
+
+Release 2.0 is a new layout of release 1.2's function with the same outline and pins, made to
+take back the clk_link insertion margin. Its plan was checked in the same way, against the
+requirements, the rest of the plan and the built release 1.2, with findings L1 to L5. The make
+targets named in the sections of releases 1.1 and 1.2 above are those of their release commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - L1
+     - high
+     - A block closed for a 0.5 ns word clock edge at every corner misses the 6.3 ns phase limit
+       at ff. With that edge the port buffer's fall delay is about 0.105 ns longer than its rise
+       delay (0.011 ns with the modelled buf_4), so at full rate the low phase is already about
+       6.25 ns after the first stage, before the mux adds its own difference. No cell choice
+       cures this, and a duty check at ss alone would not show it.
+     - The hand-off SDC keeps its modelled driver and states for each corner the range of edges
+       at the pin for which the block is closed: up to 0.5 ns at ss, and at ff up to
+       0.15 ns. The shortest clk_link phase must be
+       at least 6.3 ns at ss and ff at both ends of each range.
+     - make range-duty (rise and fall at the mux output by STA and the shortest phase, each rate
+       mode) and make range-insertion (insertion and skew), both at each end of each corner's
+       range, and make switch-test with SDF at ss and ff
+   * - L2
+     - medium
+     - Release 2.0 edits files that the 1.0 rebuild reads: the Makefile's wildcard over the RTL,
+       the synthesis script, and flow scripts that the change scripts of 1.1 and 1.2 also
+       source. Any such edit alters the rebuilt 1.0 or 1.1, the digest check stops make signoff,
+       and release 2.0, whose frozen start is the end of that chain, cannot be signed off.
+     - Releases 1.0 to 1.2 are rebuilt from commit 3881ad6. make release-1.2 checks that commit
+       out into build/release_1.2/src and runs its own make there without the head's variables,
+       holding 1.0 and 1.1 to the digests in that commit and 1.2 to
+       releases/release_1.2.sha256, taken from a clean rebuild of the commit. The change scripts
+       of 1.1 and 1.2 are no longer at the head.
+     - make release-1.2 as a step of make signoff, seen failing once on a changed digest
+       (runs/release_2.0.rst)
+   * - L3
+     - medium
+     - The LEF gives antenna figures for each pin, and these follow the routing inside the
+       block. Release 1.1's LEF already differed from 1.0's on seven input pins that were routed
+       again, and a new layout changes nearly every pin. A LEF required to equal 1.2's would
+       fail, and a chip that kept 1.2's LEF would check its antennas against the wrong figures.
+     - The LEF must equal 1.2's in size, pins, shapes, layers, supply pins and obstructions. The
+       comparison leaves the antenna figures out and lists their differences, and the
+       integration notes tell the chip to run its antenna check and its timing again with the
+       new LEF and Liberty.
+     - make views-compare (the LEF against release 1.2's from make views-before, antenna figures
+       left out and their differences listed)
+   * - L4
+     - medium
+     - Placement runs the tie fan-out repair on both outputs of conb_1, which gives every load a
+       new tie cell and deletes the original. The 16 ID tie cells would lose their names, and a
+       bit whose constant reached two gates would get two tie cells, so a revision that moves
+       one contact would change only one of its paths.
+     - The ID tie cells (u_regs.g_id_tie[N].u_tie) and their nets are dont_touch and kept out of
+       the repair, and placement stops unless each keeps exactly one load.
+     - make id-ties (on the routed netlist each bit's connection is moved to the tie's other
+       output in turn, and ID bit N alone must change, 16 cases)
+   * - L5
+     - low
+     - A slow edge clocks the port registers about 0.165 ns later at ss. Delay cells sized from
+       the insertion with the modelled driver would lose that much hold margin at the slow end
+       of the range.
+     - The 136 lane-input delay cells are sized from the port registers' insertion at the slow
+       end of the ss range (0.5 ns edge), so they shrink only by the insertion that the new tree
+       removes there. Area or power that they give back is claimed only as measured.
+     - make range-timing (hold at ss and ff at the slow end of each corner's range, every mode)
+       and the sign-off hold check with the modelled driver
+
 Mutant survivors
 ----------------
 

@@ -4,12 +4,15 @@ Milbank-RX integration notes
 Milbank-RX is a flat sky130hd hard block of 2,850.62 by 1,781.60 um. It uses every metal layer
 from met1 to met5, so the chip routes around it and not across it. Its ports and registers are
 specified in the interface document, and its behaviour, sequences and budgets in the
-specification. These notes describe release 1.2, a change in metal alone on the layout of
-release 1.1 that makes the ID register show the release. Release 1.1 was an engineering change on
-the layout of release 1.0 that added the link clock monitor. Pins, outline and supply points are
-those of release 1.0 in both, and only release 1.1 changed the rules for the word clocks. The
-tables at the end of these notes are generated from the release run that their heading names
-(see `Tables from the release run`_), and the prose states the rules that they follow.
+specification. These notes describe release 2.0, a new layout of release 1.2's function with the
+same outline, pins, pin order and supply points, so it replaces release 1.2 in the chip without a
+change to the chip's floorplan. Release 2.0 builds the clock tree again, so that the block is
+closed for a stated range of word clock edges at each corner (`Word clock edges`_), and its ID
+reads 0x4D520200. The antenna figures of the pins and all of the block's timing change with the new
+layout, so the chip must run its antenna check and its timing again with release 2.0's LEF and
+Liberty. The tables at the end of these notes are generated from the release run that their
+heading names (see `Tables from the release run`_), and the prose states the rules that they
+follow.
 
 Releases
 --------
@@ -30,6 +33,9 @@ Releases
    * - 1.2
      - 3881ad6
      - 0x4D520102
+   * - 2.0
+     - TBD-FIGURE(commit)
+     - 0x4D520200
 
 Release 1.1 reads the ID of release 1.0, so ID alone cannot show whether the block reports a loss
 of the link clock. Software that reads 0x4D520100 tells release 1.1 from release 1.0 by IRQ_ENABLE
@@ -49,9 +55,10 @@ the restore.
 Hand-off views
 --------------
 
-``make views-metal`` writes every view of release 1.2 into ``build/handoff/`` from its final
-layout (``make views-eco`` writes release 1.1's and ``make views`` release 1.0's from the frozen
-design). Names carry the mode and the corner where they apply.
+``make views`` writes every view of release 2.0 into ``build/handoff/`` from its final layout.
+``make views-before`` writes release 1.2's views into ``build/handoff_1.2/`` with the make of
+release 1.2's commit, and ``make views-compare`` compares the two. Names carry the mode and the
+corner where they apply.
 
 .. list-table::
    :header-rows: 1
@@ -82,11 +89,15 @@ design). Names carry the mode and the corner where they apply.
    * - ``milbank_rx_<mode>_<corner>.sdc``
      - stand-alone constraints of full, fallback and shift at each corner, written by the timer
        after the clock tree: clocks, uncertainties, derates, case analysis, port budgets and
-       exceptions as numbers, and no file outside the hand-off
+       exceptions as numbers, and no file outside the hand-off. The closing comment states the
+       range of word clock edges for which the block is closed at that corner
    * - ``milbank_rx_switch_test.rst``
      - the rate-switch test on the final netlist at zero delay and with SDF at ss and ff
    * - ``readback.rpt``
      - the read-back of netlist, SPEF and SDC in fresh sessions against sign-off's worst slacks
+   * - ``changes_from_1.2.txt``
+     - what differs from each view of release 1.2, with the LEF compared without its antenna
+       figures and their differences listed
 
 The SDC comes in one file for each mode and corner because the AHB and pixel budgets count from
 the clock's mean arrival at the block's registers, which the SDC expresses as a
@@ -111,15 +122,24 @@ from x 200 to 555 um, clk_hs and clk_ls enter at x 598 to 600 um beside the cloc
 other test ports follow at x 605 to 700 um. AHB, hclk, irq, clk_ref and rst_ref_n use the east
 half of the north edge. pclk and the pixel ports use the east edge above the history SRAM. Pins
 lie on met2 (north and south) and met3 (east). Every input and output pin meets a buffer first:
-the word clocks a clkbuf_8 each inside the clock mux, hclk, pclk and clk_ref a clkbuf_8 beside
-their pins, the scan ports a buf_2, and scan_en and scan_mode a buf_16 at the root of their trees.
+the word clocks a port buffer each inside the clock mux (a clkbuf_8),
+hclk, pclk and clk_ref a clkbuf_8 beside their pins, the scan ports a buf_2, and scan_en and
+scan_mode a buf_16 at the root of their trees.
 The table `Pins by edge`_ gives every pin's edge, layer and position.
+
+Release 2.0 keeps release 1.2's outline, pins, pin order and supply pins. Its LEF equals release
+1.2's in size, pins, shapes, layers, supply pins and obstructions. Only the antenna figures of the
+pins differ, because they follow the routing inside the block, which is new. They differ on
+TBD-FIGURE(pins whose antenna figures differ from release 1.2's) pins, which ``make views-compare``
+lists, so the chip must run its antenna check again with the new LEF. Every cell is placed anew,
+and the layout carries 64 clusters of spare cells, tied off, for fixes in
+metal alone, none of them in use. The specification gives the plan, and doc/spare_cells.rst each
+cell's place.
 
 Release 1.1 keeps release 1.0's outline, pins and pin order, and every cell of release 1.0 that
 the change did not replace stays where it was. Its LEF differs from release 1.0's only in the
 antenna metal areas of seven input pins whose wires inside the block were routed again. The layout
-carries 62 clusters of spare cells, tied off, for fixes in metal alone. The specification gives
-the plan, and doc/spare_cells.rst each cell's place and whether it is used.
+carries 62 clusters of spare cells, tied off, for fixes in metal alone.
 
 Release 1.2 keeps release 1.1's outline, pins and pin order and every cell, fill and decap
 included, so no cell is added, removed, moved or resized. Only mcon, met1 to met4 and their vias
@@ -141,7 +161,8 @@ The PHY's signals are timed against its own word clock at the block's pin: input
 2.0 ns after the edge at the earliest and at 45% of the period at the latest, and the
 interpolator and frequency codes leave the block in time for 40% of the period at the PHY. The
 block's budgets already include the clk_link insertion delay, so the PHY sees the block's pins
-as registers clocked at the pin edge.
+as registers clocked at the pin edge. This holds for every word clock edge within its corner's
+range (`Word clock edges`_).
 
 The AHB and pixel budgets count from the mean arrival of hclk and pclk at the block's registers
 (45% of the period in and 50% out for AHB, 45% out for pixels), so the chip balances each of these
@@ -149,50 +170,106 @@ clocks between its own registers and the block's pins. In shift mode every port 
 scan_clk each way against scan_clk's mean arrival. `Port budgets by mode`_ gives each port group
 in each mode.
 
-clk_link insertion
-------------------
+Word clock edges
+----------------
+
+The block is closed for a range of word clock edges at the clk_hs and clk_ls pins at each corner.
+Each range runs from the edge of the hand-off SDC's modelled driver, sky130_fd_sc_hd__buf_4, to the
+slow end below. The driver's own delay is counted from the pin, and its transition at the pins is
+about 0.10 ns at ss and 0.045 ns at ff.
+
+=============  =================================================
+Corner         Slow end of the range (transition at the pin)
+=============  =================================================
+ss_100C_1v60   0.5 ns
+ff_n40C_1v95   0.15 ns
+=============  =================================================
+
+The PHY and the chip's wiring to the block must therefore deliver clk_hs and clk_ls with a
+transition at the pin of at most 0.5 ns at ss and at most 0.15 ns at ff, and the
+chip's timing checks this at the block's pins with its own parasitics. The limit at ff is lower
+because a slow edge cannot be closed there. A first stage's fall delay would exceed its rise
+delay by about 0.1 ns and shorten the low phase of clk_link at full rate to about 6.25 ns, under
+the 6.3 ns limit. Within the ranges the block is held to every target of the specification. The
+PHY's timing must take, for each figure below, the worse of the two ends of its corner's range.
 
 The PHY's timing must assume the clk_link insertion from the word clock's pin to the block's
-registers that `clk_link insertion by mode and corner`_ gives at ss and ff in each rate mode. The
-specification's limit on the latest sink is 3.5 ns at ss.
-
-Those figures assume the SDC's driving cell on clk_hs and clk_ls, sky130_fd_sc_hd__buf_4, which
-gives a transition at ss of 0.061 ns at the clk_hs pin and 0.078 ns at the clk_ls pin, and whose
-own delay is counted from the pin. A slower edge from the PHY adds insertion. The table gives the
-latest sink at ss on the release 1.2 layout (``make metal-insertion-slew``) with an ideal edge of
-the stated transition set at the pin in place of the driving cell.
+registers. `clk_link insertion by mode and corner`_ gives it at ss and ff in each rate mode with
+the modelled driver, and the table below gives the latest sink and the shortest clk_link phase at
+both ends of each range (``make range-insertion`` and ``make range-duty`` on the release run's
+layout). The specification's limit on the latest sink is 3.5 ns at ss, and on every phase 6.3 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 24 19 19 19 19
 
-   * - Transition at the pin (ns)
-     - Full rate (ns)
-     - Fallback (ns)
-   * - from the buf_4 driving cell (0.061, 0.078)
-     - 3.488
-     - 3.459
-   * - 0.10
-     - 3.470
-     - 3.415
-   * - 0.15
-     - 3.494
-     - 3.440
-   * - 0.20
-     - 3.518
-     - 3.464
-   * - 0.30
-     - 3.564
-     - 3.510
-   * - 0.50
-     - 3.653
-     - 3.599
+   * - Corner, edge at the pin
+     - Latest sink, full (ns)
+     - Latest sink, fallback (ns)
+     - Shortest phase, full (ns)
+     - Shortest phase, fallback (ns)
+   * - ss, modelled driver
+     - 3.482
+     - 3.441
+     - 6.339
+     - 9.868
+   * - ss, 0.5 ns
+     - 3.642
+     - 3.613
+     - 6.309
+     - 9.858
+   * - ff, modelled driver
+     - 1.402
+     - 1.385
+     - 6.317
+     - 9.837
+   * - ff, slow end (0.15 ns)
+     - 1.417
+     - 1.405
+     - 6.342
+     - 9.861
 
-The hand-off SDC limits this transition only by its set_max_transition of 0.5 ns on the design.
-At 0.5 ns the insertion is 3.653 ns at full rate and 3.599 ns at fallback, 153 ps and 99 ps over
-the limit. The 3.5 ns limit therefore holds only if the PHY's word clock reaches the pin with a
-transition of at most about 0.16 ns for clk_hs and 0.28 ns for clk_ls at ss, found by linear
-interpolation between the measured points.
+The next table gives the worst slack of the PHY ports against their budgets at both ends of each
+range, the worse of the two rate modes, in the flow's extraction of the release layout with
+the timer under the layout tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Corner, edge at the pin
+     - Lane inputs, setup (ns)
+     - Lane inputs, hold (ns)
+     - Codes out, setup (ns)
+     - Codes out, hold (ns)
+   * - ss, modelled driver
+     - +5.312
+     - +0.871
+     - +0.534
+     - +4.463
+   * - ss, 0.5 ns
+     - +5.457
+     - +0.711
+     - +0.374
+     - +4.619
+   * - ff, modelled driver
+     - +6.434
+     - +1.422
+     - +4.674
+     - +1.676
+   * - ff, slow end (0.15 ns)
+     - +6.448
+     - +1.407
+     - +4.659
+     - +1.694
+
+Lane inputs are phy_rx_data, phy_rx_early and phy_rx_late, and the codes are phy_pi_code and
+phy_freq_word.
+
+Release 1.2 was closed for the modelled driver alone. With an ideal 0.5 ns edge at the pin its
+latest sink at ss came at 3.653 ns at full rate and 3.599 ns at fallback, over the 3.5 ns limit,
+so a chip that keeps release 1.2 needs a transition at the pin of at most about 0.16 ns for clk_hs
+and 0.28 ns for clk_ls at ss.
 
 Configuration registers
 -----------------------
@@ -221,10 +298,10 @@ Scan
 ----
 
 Every register is on one of 12 chains, scan_in[k] to scan_out[k]; `Scan chains`_ gives each
-chain's length and clock domain. Release 1.1 appended its 26 new flops to the ends of chains 2, 3
-and 5, so those chains are longer than in release 1.0; the two gate latches of the clock mux and
-the spare flip-flops are on no chain. Shift runs at up to 20 MHz (scan_clk at 50 ns, closed at ss and
-ff), with 30% of the period on each scan port.
+chain's length and clock domain. Release 2.0 stitches every register anew, so its chain lengths
+differ from release 1.2's, where release 1.1's 26 flops sat at the ends of chains 2, 3 and 5. The
+two gate latches of the clock mux and the spare flip-flops are on no chain. Shift runs at up to
+20 MHz (scan_clk at 50 ns, closed at ss and ff), with 30% of the period on each scan port.
 
 * Shift: scan_mode 1 and scan_en 1, scan_clk running, and the four resets held inactive (high).
   In scan mode every internal reset comes straight from its port, so a reset asserted while
@@ -248,25 +325,27 @@ Rate-switch results
 -------------------
 
 `Rate-switch runs`_ summarises the switch test of the release run; the full report is
-``milbank_rx_switch_test.rst`` in the hand-off. Every clk_link phase stayed above the 6.3 ns
-limit and every switch locked within 400 clk_ref cycles.
+``milbank_rx_switch_test.rst`` in the hand-off. Every clk_link phase must last at least 6.3 ns
+and every switch must lock within 400 clk_ref cycles. In the release 2.0 run the shortest phase
+was TBD-FIGURE(shortest clk_link phase in the switch test) and the slowest lock took
+TBD-FIGURE(longest lock after a switch, clk_ref cycles).
 
 Open items
 ----------
 
 * The SRAMs have a typical view only: SRAM read-path slack, block power and IR drop are estimates.
-* clk_link insertion at ss has 12 ps in hand at full rate and 41 ps at fallback against the
-  3.5 ns limit (see the insertion table), with the SDC's buf_4 driving the word clock pins. The
-  and2 on clk_hs that keeps rise and fall within 30 ps at full rate is slower than the integrated
-  gate it replaced, so the full-rate margin is smaller than release 1.0's 80 ps.
-* The insertion limit needs a word clock transition at the pin of at most about 0.16 ns for clk_hs
-  and 0.28 ns for clk_ls at ss, while the hand-off SDC allows up to 0.5 ns there (3.653 ns and
-  3.599 ns of insertion).
 * FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN stay static by a written rule only
   (see `Configuration registers`_), and ahb_hresetn alone changes them while the link runs.
-* Rise and fall at the mux output are within 28 ps of each other at ss and ff against the
-  30 ps limit, which leaves 2 ps.
-* Global routing of the final layout ends with overflow near the scan ports and beside the
-  history SRAM, which detailed routing clears (0 violations at sign-off).
+* With a 0.5 ns edge at the pin at ss the latest clk_link sink comes at 3.642 ns at full rate
+  and 3.613 ns at fallback, over the 3.5 ns limit, which the block meets with the modelled
+  driver (3.482 and 3.441 ns). With an ideal edge at the pin the limit is reached at about
+  0.19 ns for clk_hs and 0.24 ns for clk_ls at ss (3.482 ns at 0.15 ns and 3.507 ns at
+  0.20 ns at full rate, 3.479 ns at 0.20 ns at fallback); the PHY's timing must use the
+  figures above.
+* clk_link skew at ss is 0.622 ns against the 0.6 ns limit (0.266 ns at ff). Setup and hold
+  are met in every mode at both corners with it.
+* Rise and fall at the mux output with the modelled driver lie 32 ps apart at full rate and
+  39 ps at the low rate at ff, against the 30 ps target (10 and 8 ps at ss). Every phase keeps
+  6.3 ns at both ends of both ranges (`Word clock edges`_).
 
 .. include:: integration_tables.rst

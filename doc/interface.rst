@@ -14,7 +14,9 @@ PHY budgets count from the edge of clk_hs or clk_ls at its pin, because the PHY 
 corner and the insertion delay is part of the problem. AHB and pixel budgets count from the mean
 clock arrival at the registers. Every output comes straight from a register. Inputs are driven by
 sky130_fd_sc_hd__buf_2 (clocks, rst_link_n, rst_ref_n and test controls by buf_4), and every output
-drives 15 fF. In shift mode every port has 30% of scan_clk (15 ns) each way.
+drives 15 fF. The block is also closed for slower edges of clk_hs and clk_ls at the pin, up to the
+limit for each corner that the specification gives (Release 2.0, Word clock edges). In shift mode
+every port has 30% of scan_clk (15 ns) each way.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +224,7 @@ registers are read through the handshake, and their values are taken in one clk_
    * - 0x000
      - ID
      - RO
-     - 0x4D520102
+     - 0x4D520200
      - [31:16] design code 0x4D52, [15:8] major release, [7:0] minor release
    * - 0x004
      - CTRL
@@ -311,9 +313,24 @@ registers are read through the handshake, and their values are taken in one clk_
      - undefined
      - frame record of row ahb_haddr[10:2]
 
-ID reads 0x4D520102 in release 1.2. Releases 1.0 and 1.1 both read 0x4D520100. Release 1.1
-should have read 0x4D520101, and this erratum means that ID alone cannot tell it from release 1.0.
-The integration notes give the probe that does.
+ID is a constant of the layout. Its value in each release is given below.
+
+=======  ===========
+Release  ID
+=======  ===========
+2.0      0x4D520200
+1.2      0x4D520102
+1.1      0x4D520100
+1.0      0x4D520100
+=======  ===========
+
+Release 1.1 should have read 0x4D520101, and this erratum means that ID alone cannot tell it from
+release 1.0. The integration notes give the probe that does.
+
+From release 2.0 on, each of bits 15:0 is driven by a tie cell of its own (a conb_1), through the
+cell's high output where the bit is 1 and its low output where it is 0. A later revision changes
+any of these bits in metal alone, by moving that bit's one contact to the other output of its tie
+cell. Bits 31:16 change only with the base layers.
 
 CORRECTED, UNCORRECTABLE, CRC_FAILS and DROPPED are 32-bit counters that saturate. Only rst_link_n
 clears them, HISTORY_PTR and FREQ_WORD, so they survive retrains and switches. FAIL_COUNT restarts

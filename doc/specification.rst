@@ -5,7 +5,8 @@ Milbank-RX is the receiver of the cockpit timing controller's four-lane display 
 the phase of each lane, aligns, descrambles and deskews the lanes, corrects each RS(240,224) block,
 checks the CRC-32 of each link frame and hands four pixels a beat to the timing generator. It is
 one flat sky130hd block, top module ``milbank_rx``, with nine SRAMs and about 52,000 cells.
-One layout must close full rate, fallback and scan shift at 78.75 MHz (ss, 1.60 V, 100 C).
+One layout must close full rate, fallback and scan shift at 78.75 MHz (ss, 1.60 V, 100 C). This
+document describes release 2.0, a new layout of release 1.2's function (`Release 2.0`_).
 
 The PHY delivers four lanes of 32-bit words on one word clock, clk_hs at 78.75 MHz (2.52 Gb/s a
 lane) or clk_ls at 50.625 MHz (1.62 Gb/s a lane, for long harnesses), together with an early and a
@@ -735,24 +736,23 @@ rises only after the other side's gate latch has been seen shut in its own domai
 resets the enables and synchronizers but not the latches, which shut at their source's next low
 phase, so a link reset never cuts a clk_link pulse short. A latch that a stopped clock holds open
 through a link reset is shut by the clear of the loss that follows.
-Each word clock enters through a clkbuf_8 port buffer, which the layout adds as part of the mux.
-Of the buffers tried on a routed mux, clkbuf_8 kept the rising and falling edges at the mux
-output within 7 ps of each other at ss and 15 ps at ff, where clkbuf_4 left 18 ps, clkbuf_2 29
-ps, buf_4 31 ps and clkbuf_1 65 ps.
-Each source is gated by a latch with an asynchronous clear (dlrtn_1, transparent while the source
-is low) and an and2 of the source and the latch output (and2_0 on clk_hs, and2_4 on clk_ls). The
-latch input is the side's enable ORed with scan_en. The gated clocks are combined by a nor2_2, selected against the inverted scan clock by a mux2i_4
-and driven into the tree by a clkinv_2 and a clkinv_8. The path has four inverting stages, so the
-slow rising output of each stage falls alternately on the rising and the falling edge of clk_link,
-and the two and2 sizes cancel the difference between the nor2's inputs. These cells and the nets
-between them are kept from any resizing or buffering in the layout. Release 1.0 gated each side
-with an integrated clock gate (sdlclkp_1 and sdlclkp_2), whose latch has no clear, so a source that
-stopped high held clk_link high. The and2 takes the integrated gate's place, so clk_link gains no
-stage, and from the ss Liberty an and2_4 rises in 0.296 to 0.305 ns against 0.316 ns for
-sdlclkp_2. An OR gate or a plain mux2 would stretch the high phase by up to 0.5 ns at ss and break
-the 6.3 ns limit on every cycle at full rate. hclk, pclk and clk_ref each have a static scan mux at
-their pins. Clock gates stop the idle solver, the FIFO entries and the CDR of a disabled or held
-lane, and their test enable is scan_en.
+
+Each word clock enters through a port buffer, which the layout adds as part of the mux. Each
+source is gated by a latch with an asynchronous clear, transparent while the source is low, and an
+and2 of the source and the latch output. The latch input is the side's enable ORed with scan_en.
+The gated clocks are combined and the scan clock is selected with inverting cells, and a root
+gate drives the tree. Rising and falling delays through these stages are matched at the mux
+output, to 30 ps with the modelled driver at the pin as the target (`Clock tree`_ gives the
+figures). The cells and the nets between
+them are kept from any resizing or buffering in the layout, and `Clock tree`_ (Entry) gives them.
+An OR gate or a plain mux2 would stretch the high phase by up to 0.5 ns at ss and break the 6.3 ns
+limit on every cycle at full rate. Release 1.0 gated each side with an integrated clock gate
+(sdlclkp_1 and sdlclkp_2), whose latch has no clear, so a source that stopped high held clk_link
+high. The and2 takes the integrated gate's place, so clk_link gains no stage, and from the ss
+Liberty an and2_4 rises in 0.296 to 0.305 ns against 0.316 ns for sdlclkp_2.
+
+hclk, pclk and clk_ref each have a static scan mux at their pins. Clock gates stop the idle solver,
+the FIFO entries and the CDR of a disabled or held lane, and their test enable is scan_en.
 
 Scan
 ----
@@ -769,11 +769,12 @@ edge loads every register with its functional next state. The RTL ties scan_out 
 chains are stitched in the layout after a first placement. Each scan_in and scan_out pin gets a
 buf_2 port buffer in the stitch step.
 
-Release 1.1 adds 26 flops, which its engineering change appends to the end of a chain of their
-own clock domain, ahead of its scan_out buffer: 16 clk_ref flops on chain 2, 5 hclk flops on
-chain 3 and 5 clk_link flops on chain 5. The two gate latches of the clock mux are not on a chain, as the
-latches inside the integrated gates of release 1.0 were not. The clk_link divider stands still in
-scan mode, so it sends clk_ref no activity while shifting.
+The 26 flops that release 1.1 added (16 on clk_ref, 5 on hclk and 5 on clk_link) are stitched with
+every other register in release 2.0. In releases 1.1 and 1.2 they sat at the ends of chains 2, 3
+and 5, where that release's change appended them. The two gate latches of the clock mux are not on
+a chain, as the latches inside the integrated gates of release 1.0 were not, and neither are the
+spare flip-flops. The clk_link divider stands still in scan mode, so it sends clk_ref no activity
+while shifting.
 
 scan_en and scan_mode are constant in every timed mode, so the layout's repair would buffer their
 nets for fanout alone and leave their edges slow. Each gets a tree of its own from its south-edge
@@ -818,8 +819,8 @@ fixed 420 um lane band left that band nearly empty while the channels overflowed
    * - buffer row, y 948.80
      - four 256x32 SRAMs in the deskew columns, write port towards the decoder channel
    * - north band, 414 um
-     - Chien search, Forney, correction, deframer, pixel FIFO, AHB slave and link_ctrl
-       (194,236 um2)
+     - Chien search, Forney, correction, deframer, pixel FIFO (its storage as `Clock tree`_
+       gives), AHB slave and link_ctrl (194,236 um2)
    * - history SRAM, x 2,157.40, y 177.66
      - 512x32 SRAM (port 0 only), east of the deskew row and flush with the east core edge
    * - far corner, beyond 2.95 mm of clock path from the mux region
@@ -899,43 +900,106 @@ Clock tree
 ----------
 
 The clk_link tree reaches every sink, SRAM clock pins included, within 3.5 ns of the clk_hs or
-clk_ls pin at ss, with at most 0.6 ns of skew. Both rate modes use the same tree after the mux.
+clk_ls pin at ss with a 0.5 ns edge at that pin, in each rate mode. Skew stays within 0.6 ns at
+both ends of each corner's range of edges (`Word clock edges`_). Both rate modes use the same
+tree after the mux.
 
-The root inverter of the mux drives two hub inverters beside it, and each hub drives the heads of
-about half the taps' chains. There are three taps in the lane band, four in the decoder channel,
-two in the north band, and one beside each SRAM clock pin that lies more than 800 um from its
-cluster's tap. A chain is a clkinv_16 head at the hub and a clkinv_16 station at least every
-1.4 mm along the band and up the nearest channel between SRAMs, as many as keep the polarity, the
-last at the tap. Below each tap the tree builder balances the tap's registers, and a separate
-clkinv_16 beside the tap drives the copies of the clock gates there. Taps whose latest register
-comes early are slowed by a smaller head and two more stations a step, until they come as close to
-the latest tap that is not slowed as the steps allow.
+The path from the pin to the latest sink is budgeted part by part at ss, with a 0.5 ns edge at
+the pin and the 5% late derate. The built figures are those of the final layout in full mode
+(``make range-insertion``): the entry to the mux output, the trunk to the gate driver of tap
+``channel_2``, and the clock gate and leaves behind it, whose latest register is the latest
+sink behind a clock gate. The latest sink of all lies under a tap whose chain the balance
+slowed.
 
-The latest registers of the taps that are not slowed are those behind clock gates under the far
-taps, and every other tap is slowed to within a step of them. In the fifth whole run the latest
-of those, a pixel FIFO entry under the north band's east tap, was reached as follows (full mode,
-ss, with the 5% late derate). The slowed taps ended up to 0.05 ns later, at 3.420 ns (3.479 ns
-at fallback).
+==============================================================  ==========  =========
+Part of the clk_link path, ss, 0.5 ns edge                      Budget      Built
+==============================================================  ==========  =========
+entry: port buffer, the side's gate, the combine and the root   1.00 ns     1.38 ns
+trunk: hub, head and stations to the tap's gate driver          1.30 ns     1.44 ns
+clock gate under the tap and the leaf levels to the register    0.80 ns     0.79 ns
+latest register behind a clock gate                             3.10 ns     3.60 ns
+latest sink (a register under the slowed tap channel_0)         -           3.64 ns
+margin to the 3.5 ns limit                                      0.40 ns     -0.14 ns
+==============================================================  ==========  =========
 
-=========================================================  ==========
-Part of the clk_link path                                  Time (ns)
-=========================================================  ==========
-pin through the port buffer and the mux to its root        1.30
-hub, head, first station, gate driver at the tap           1.27
-clock gate and the tree behind it                          0.80
-total                                                      3.37
-=========================================================  ==========
+With the modelled driver the latest sink comes at 3.482 ns in full mode and 3.441 ns at
+fallback, within the 3.5 ns limit, and at 3.642 and 3.613 ns with a 0.5 ns edge, over it
+(signoff/pending). Release 1.2 spent 1.30 ns in the entry (0.2 ns of it in the port buffer),
+1.27 ns in the trunk and 0.80 ns behind the latest tap, and reached 3.488 ns in full mode with
+the modelled driver and 3.653 ns with a 0.5 ns edge.
 
-With three channel taps (trial t9 of the closure trials) the east channel tap had 732 registers
-and a tree of four levels and 1.07 ns, and insertion reached 3.56 ns. The port buffers cost about
-0.2 ns of the budget.
+Entry
+~~~~~
+
+The entry is the part from the pin to the root of the tree. Each word clock enters through a
+clkbuf_8 port buffer, which drives its side's latch and gate. Each gate is an and2_4 of the
+buffered source and its latch's output, and in scan mode both gates are shut behind their
+latches. The gated clocks join in a nor2_8, and the root is a nand2_4 whose second input is
+scan_clk gated by scan_mode in a nand2_2. That is five logic levels from the pin, where release
+1.2 had eight (the clkbuf_8, the and2, a nor2_2 combine, a mux2i_4 scan select, a clkinv_2 and
+a clkinv_8 root). The root's net to the hubs is kept as built, since repair on extracted wires
+once buffered it for 0.36 ns. The mux output comes 1.223 ns after the pin at ss with the modelled
+driver and 1.383 ns with a 0.5 ns edge.
+
+The nor2 and the nand2 are slow on the falling edge of clk_link, which the gate's own slow edge
+offsets on the rising one. With the modelled driver the edges at the mux output lie 10 ps apart
+at full rate at ss and 32 ps at ff, and 8 and 39 ps apart at the low rate, against a target of
+30 ps (signoff/pending). The port buffer narrows how far the rise and fall move between the
+modelled driver and a 0.5 ns edge: driven from the pin, the gate moved them by 50 to 80 ps,
+behind a clkbuf_8 by 13 to 27 ps. Every phase keeps 6.3 ns at both ends of both corners' ranges.
+An entry without port buffers reached the mux output 0.04 ns sooner with the modelled driver and
+0.13 ns sooner with a 0.5 ns edge, but left the clock ports to meet logic directly, which
+sign-off's electrical check does not allow.
+
+Trunk
+~~~~~
+
+The root drives three hub inverters beside it, and each hub drives the heads of about a third of
+the taps' chains. A chain is a clkinv_16 head at the hub and clkinv_16 stations along the band and
+up the nearest channel between SRAMs, as many as keep the polarity, the last at the tap. The
+stations lie at most 1.4 mm apart on met3 and met4 at twice the minimum width and spacing. A chain
+of stations timed at ss gave 0.25 ns/mm at 1.4 mm and 0.24 ns/mm at 1.8 and 2.2 mm, and at
+1.4 mm twice the width (0.25 ns/mm) beat the minimum (0.30), three times (0.27) and four times
+(0.29): the wire's capacitance, not its resistance, sets the delay, so closer stations only add
+inverter delay.
+
+Taps, gates and leaves
+~~~~~~~~~~~~~~~~~~~~~~
+
+There are three taps in the lane band, six in the decoder channel, four in the north band, and
+one beside each SRAM clock pin that lies more than 800 um from its cluster's tap. Below each tap
+the tree builder balances the tap's registers, and a separate clkinv_16 beside the tap drives the
+copies of the clock gates there. Taps whose latest register comes early are slowed by a smaller
+head and two more stations a step, until they come as close to the latest tap that is not slowed
+as the steps allow. The latest registers are therefore those behind clock gates under the far
+taps.
+
+In releases 1.0 to 1.2 the latest sink was a pixel FIFO entry under the north band's east tap,
+whose tree with its clock gates took 0.73 ns for 1,074 sinks. The FIFO's storage is written on
+clk_link and read on pclk, with a whole pclk budget to the east pins. With six channel taps and
+four north taps each tap has a smaller tree, and the FIFO's entries are no longer the latest
+sinks: the latest register now lies behind a clock gate under the decoder channel's tap
+``channel_2``. A fence that moved the storage into the west half of the north band failed global
+routing across the buffer row (1,967 nets over 1,685 tracks) and was dropped.
+
+Lane-input hold
+~~~~~~~~~~~~~~~
 
 Lane inputs arrive 2.0 ns after the PHY clock edge at the earliest, while the port registers are
-clocked about 3.2 ns after it. Their hold is met by delay cells on the 136 input bits of about
-1.2 ns at ss (3.2 ns less 2.0 ns, plus 0.05 ns of uncertainty, less the flop's small negative hold
-time). The cells are sized from the measured insertion. They leave about 7.5 ns of setup slack on
-these inputs at full rate, and at ff the faster tree needs none of their delay. An early branch
-for the port registers was rejected, because it moves the same hold miss one stage inwards.
+clocked at the insertion of their branch, about 3.2 ns after the edge at ss. Their hold is met by
+delay cells (dlygate4sd3_1) on the input bits, each input getting as many as its measured hold
+miss needs. The miss is sized for the slow end of the ss range: a 0.5 ns edge clocks the port
+registers 0.08 ns later at full rate and 0.09 ns later at fallback than the modelled driver does,
+so 0.10 ns is added to the hold margin. The final layout has 127 such cells, and the lane inputs
+keep 0.711 ns of hold at ss with a 0.5 ns edge (0.871 ns with the modelled driver) and
+1.407 ns at ff. Release 1.2, on release 1.0's layout, had 124 placed by the same rule with the
+modelled driver's margin. No area or power given back is claimed,
+since no layout with fewer cells was measured, though the hold left at ss suggests that about one
+cell per input could go. An early branch for the port registers was rejected, because it moves
+the same hold miss one stage inwards.
+
+SRAM reads
+~~~~~~~~~~
 
 SRAM reads leave half a cycle after the falling edge and rest on the kit's typical view with a 10%
 derate. Their slack is an estimate, and each SRAM's read data is registered with no logic in front
@@ -961,15 +1025,176 @@ of 0.48 um in a band). The met4 straps and met1 rails between straps add under 1
 estimate leaves 11 mV of the 54 mV. These figures are estimates, because the SRAM power is a fixed
 figure and their view is typical only.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.2's function. It keeps release 1.2's outline, pins and
+pin order, so it replaces release 1.2 in the chip without a change to the chip's floorplan. Apart
+from the ID value no function changes. The sources (rtl/, constraints/, tb/, tests/ and
+design.json) are those of release 1.2, commit 3881ad6, with the new ID and the changes to the
+clock tree.
+
+Release 1.2 met the 3.5 ns insertion limit by 12 ps at full rate and 41 ps at fallback with the
+word clock pins driven as the hand-off SDC models the PHY, by a buf_4 with edges of 0.06 to
+0.08 ns. The SDC allowed edges up to 0.5 ns there, and with a 0.5 ns edge the insertion was
+3.653 ns at full rate and 3.599 ns at fallback. A PHY whose edge at the pin was slower than about
+0.16 ns broke the limit, and the chip cannot check that before silicon. Release 2.0 builds the
+tree from a budget at a 0.5 ns edge (`Clock tree`_) and states the range of edges for which the
+block is closed at each corner.
+
+Identification
+~~~~~~~~~~~~~~
+
+=======  =============  ===========
+Bits     ID field       Release 2.0
+=======  =============  ===========
+31:16    design code    0x4D52
+15:8     major release  0x02
+7:0      minor release  0x00
+=======  =============  ===========
+
+Each of ID bits 15:0 comes from a sky130_fd_sc_hd__conb_1 tie cell of its own, instanced in
+``ahb_regs`` by the generate block ``g_id_tie`` beside the register bank's read mux (cells
+``u_regs.g_id_tie[N].u_tie``). Bit N takes the cell's high output when it is 1 and its low output
+when it is 0, so in release 2.0 bit 9 uses a high output and the other fifteen bits low outputs. A
+later revision changes bit N by moving one contact to the other output of its tie cell, in metal
+alone. Bits 31:16 are constants in the logic.
+
+Synthesis keeps the 16 cells and their nets. Placement marks them dont_touch before the tie
+fan-out repair, which would otherwise give every load a new tie cell beside it and remove the
+original, so that a bit whose constant reached two gates would need two contacts moved. Placement
+stops unless each of the 16 cells keeps its name and exactly one load. The check ``make id-ties``
+(tests/id_ties) moves each bit's connection in the routed netlist to the other output of its tie
+cell in turn and runs the revision test's ID case on the result. ID bit N alone must change, in
+each of the 16 cases.
+
+Word clock edges
+~~~~~~~~~~~~~~~~
+
+The hand-off SDC keeps its modelled driver on clk_hs and clk_ls (sky130_fd_sc_hd__buf_4) and
+states for each corner the range of edges at the pin for which the block is closed. Each range
+runs from the modelled driver's edge to the slow end below, and the closing comment of each
+corner's SDC states it.
+
+=============  =================================================
+Corner         Slow end of the range (transition at the pin)
+=============  =================================================
+ss_100C_1v60   0.5 ns
+ff_n40C_1v95   0.15 ns
+=============  =================================================
+
+The range at ff is narrower because a slow edge cannot be closed there. With a slow edge at ff a
+buffer's fall delay exceeds its rise delay by about 0.1 ns, which would take the low phase of
+clk_link at full rate to about 6.25 ns, under the 6.3 ns limit, and no choice of cell cures this.
+A PHY at ff drives faster edges. The targets at both ends of each corner's range are the
+following. The integration notes give the measured figures, and signoff/pending the targets
+that release 2.0 misses (insertion with a 0.5 ns edge at ss, skew at ss, and the match at ff).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Target
+   * - clk_link insertion at ss, pin to every sink, port buffer and mux included, with a 0.5 ns
+       edge at clk_hs or clk_ls
+     - at most 3.5 ns in each rate mode
+   * - the same with the modelled driver
+     - recorded for integration
+   * - clk_link skew
+     - at most 0.6 ns at both ends of each corner's range
+   * - shortest clk_link phase, from the rise and fall delays at the mux output by STA with the
+       source at 50% duty
+     - at least 6.3 ns at ss and ff at both ends of each corner's range
+   * - rise and fall delays at the mux output, modelled driver
+     - within 30 ps of each other
+   * - setup at ss, hold at ss and ff, every mode
+     - met with the modelled driver and at the slow end of each corner's range
+
+``make range-insertion`` and ``make range-duty`` measure insertion, skew and the phases at both
+ends of each range, and ``make range-timing`` times every mode at the slow end of each range.
+Sign-off times the modelled driver.
+
+Older releases
+~~~~~~~~~~~~~~
+
+Release 2.0 changes the Makefile, the synthesis script and the layout scripts, which the rebuilds
+of releases 1.0 to 1.2 also read. Those releases are therefore rebuilt from release 1.2's commit.
+``make release-1.2`` checks commit 3881ad6 out into build/release_1.2/src and runs that commit's
+own make there, without the variables of the head's make. It rebuilds release 1.0, release 1.1's
+change on it and release 1.2's change on that, and holds each to the sha256 digests of its final
+DEF and netlist. The digests of 1.0 and 1.1 are in that commit, and those of 1.2 are
+``releases/release_1.2.sha256``, taken from a clean rebuild of the commit. A rebuild that differs
+stops ``make signoff``. The patches and scripts of the changes of releases 1.1 and 1.2 are no
+longer at the head, and the sections on those releases below name files of commit 3881ad6.
+
+Sign-off and views
+~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration, ``signoff/milbank_rx.toml``, is named milbank_rx-2.0. It keeps the
+locked limits and its goals (the block rate, the loss detection and lock after a loss, setup and
+hold). Its frozen table starts from release 1.2's final DEF, rebuilt by ``make release-1.2``, and
+keeps pins, pin order and outline, so sign-off itself shows that the layout drops in for release
+1.2. ``make signoff`` rebuilds release 1.2 beside release 2.0's layout and signs release 2.0 off
+with every own check in one run.
+
+The LEF must equal release 1.2's in size, pins, shapes, layers, supply pins and obstructions. Its
+antenna figures follow the routing inside the block and change with the new layout, so
+``make views-compare`` leaves them out of the comparison and lists them. The chip must therefore
+run its antenna check and its timing again with the new LEF and Liberty.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let later fixes be made in metal alone. Placement adds them at its end
+(flow/spares.tcl), as release 1.1's change did on release 1.0's layout. They make up about 1% of
+the logic cells (fill, decap, tap and antenna cells not counted), in clusters of 13 cells: the
+twelve below and a tie cell of the cluster's own. Release 2.0 has 64 clusters
+(768 spare cells and 64 ties) for 73,153 logic cells, 1.05%. The tie cell's low output drives every spare
+input, including the clock and reset of the spare flip-flops, so the flip-flops hold 0 and no spare
+cell switches. Spare outputs are left open.
+
+=========  ======================  ===========
+Cell       Function                Per cluster
+=========  ======================  ===========
+dfrtp_2    D flip-flop with reset  2
+nand2_2    2-input NAND            2
+nor2_2     2-input NOR             2
+inv_2      inverter                2
+mux2_2     2-to-1 multiplexer      1
+xor2_2     2-input XOR             1
+a21o_2     AND-OR                  1
+buf_4      buffer                  1
+conb_1     tie cell                1
+=========  ======================  ===========
+
+The clusters are shared out in proportion to the cell count of each region, at least one a
+region: each lane, the decoder, the deframer, the pixel FIFO, the register bank and the clock mux.
+Each cluster sits in free sites beside the cell nearest the median of its share of the region's
+cells, placed with every other cell locked. The conb_1 keeps one free site on each side, because
+it breaks the npc.2 rule beside some cells. Spare cells and their tie nets are marked dont_touch,
+so no repair uses them. The spare flip-flops are plain dfrtp cells with their clock on a tie net,
+so no scan chain and no clock tree can take them. ``make spare-list`` writes every spare cell with
+its position into ``doc/spare_cells.rst``, and ``make spares`` holds the final layout to this plan.
+No spare is in use in release 2.0.
+
+Decap
+~~~~~
+
+The final fill (flow/fill.tcl) fills every free site, as release 1.1's change did: decap cells
+(decap_12, _8, _6, _4 and _3) where they fit, and plain fill elsewhere. They carry only li1 and
+the met1 rails, so they leave the routing as it is. The decap adds about
+7.96 nF, estimated from the gate area of its transistors.
+
 Release 1.1 engineering change
 ------------------------------
 
 Release 1.1 adds the link clock monitor, the bounded waits and the clearable gate latches of
-`Link clock loss`_ as an engineering change on the routed layout of release 1.0. The frozen
-design, its RTL, constraints and layout scripts, stays as released, and make still rebuilds its
-database, which must equal release 1.0's final DEF and netlist line for line. The change to the
-RTL, the constraints and the tests is the patch ``eco/release_1.1.patch``, which make applies to
-a copy of the sources.
+`Link clock loss`_ as an engineering change on the routed layout of release 1.0. In commit
+3881ad6 the frozen design, its RTL, constraints and layout scripts, stays as released, and that
+commit's make rebuilds its database, which must equal release 1.0's final DEF and netlist line for
+line. The change to the RTL, the constraints and the tests is the patch ``eco/release_1.1.patch``,
+which make applies to a copy of the sources.
 
 The change is made on release 1.0's final database by scripts in ``eco/``. The patched RTL is
 synthesized with the release's script, and the compare points whose logic differs from the
@@ -988,50 +1213,8 @@ are kept, and the only start cells allowed to change are the swept cones, which
 lock after a loss (400 clk_ref cycles), and ceilings on the start cells moved, resized and
 removed and on the cells added.
 
-Spare cells
-~~~~~~~~~~~
-
-Spare cells let later fixes be made in metal alone. There are 62 clusters, about 1% of release
-1.0's 73,982 logic cells (fill, decap, tap and antenna cells not counted). Each cluster holds the
-twelve cells below and a tie cell. The tie cell's low output drives every spare input, including
-the clock and reset of the spare flip-flops, so the flip-flops hold 0 and no spare cell switches.
-Spare outputs are left open.
-
-=========  ======================  ===========
-Cell       Function                Per cluster
-=========  ======================  ===========
-dfrtp_2    D flip-flop with reset  2
-nand2_2    2-input NAND            2
-nor2_2     2-input NOR             2
-inv_2      inverter                2
-mux2_2     2-to-1 multiplexer      1
-xor2_2     2-input XOR             1
-a21o_2     AND-OR                  1
-buf_4      buffer                  1
-conb_1     tie cell                1
-=========  ======================  ===========
-
-The clusters are shared out in proportion to the cell count of each region: the lane band (two
-for each lane), the decoder (45), the deframer (4), the pixel FIFO (2), the register bank (2) and
-the clock mux (1), at least one a region. Each cluster sits in free sites at the median of its
-share of the region's cells, placed with every other cell locked. The conb_1 keeps one free site
-on each side, because it breaks the npc.2 rule beside some cells. Spare cells and their tie nets
-are marked dont_touch, so no repair uses them. The spare flip-flops are plain dfrtp cells with
-their clock on a tie net, so no scan chain and no clock tree can take them.
-``doc/spare_cells.rst`` lists every spare cell with its position, and ``scripts/check_spares.py``
-holds the final layout to this plan.
-
-Release 1.2 is the first to use spares (`Release 1.2 engineering change`_). It takes the a21o
-``spare_regs_1_andor_0`` of the register bank's cluster 1 and the high output of that cluster's tie
-cell ``spare_regs_1_tie``. Every other spare stays tied low with its output open, and
-``doc/spare_cells.rst`` marks each spare as used or free.
-
-Decap
-~~~~~
-
-Every free site of the final layout is filled: decap cells (decap_12, _8, _6, _4 and _3) where
-they fit, and plain fill elsewhere. They carry only li1 and the met1 rails, so they leave the
-routing as it is.
+The change added 62 spare clusters, about 1% of release 1.0's 73,982 logic cells, and filled the
+free sites with decap, by the scripts that the main flow now runs (`Spare cells`_, `Decap`_).
 
 Release 1.2 engineering change
 ------------------------------
@@ -1095,5 +1278,8 @@ targets are no cell added, removed, moved or resized, at most 20 nets routed aga
 1.1's clock-loss targets. A trial with met1 among the held layers failed on five changes, the new
 mcon and met1 connections.
 
-Bit 1 takes its constant from the tie cell that still ties the rest of its cluster. The next
-release that may change base layers should give each revision bit a tie cell of its own.
+Release 1.2 is the first to use spares. It takes the a21o ``spare_regs_1_andor_0`` of the register
+bank's cluster 1 and the high output of that cluster's tie cell ``spare_regs_1_tie``, and every
+other spare stays tied low with its output open. Bit 1 takes its constant from the tie cell that
+still ties the rest of its cluster. Release 2.0 gives each revision bit a tie cell of its own
+(`Identification`_).
