@@ -11,6 +11,9 @@ set trunk_segment 1400.0
 set taps_per_band {lane 3 channel 6 north 4}
 set direct_heads 0
 set hub_count 3
+# The mux root is a nand2_4, which meets the 0.5 ns slew limit on three clkinv_8 hubs but not on
+# three clkinv_16 (0.62 ns at ss).
+set hub_cell sky130_fd_sc_hd__clkinv_8
 
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
@@ -448,7 +451,7 @@ set hubs {}
 for {set index 0} {$index < $hub_count} {incr index} {
   set net [clock_net clk_link_hub_$index]
   station clk_link_hub_$index [expr {$hub_x + 15.0 * $index}] [expr {$hub_y - 10.0}] $link_net $net \
-    [list $station_cell]
+    [list $hub_cell]
   lappend hubs $net
 }
 
