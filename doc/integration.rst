@@ -132,7 +132,7 @@ Release 2.0 keeps release 1.2's outline, pins, pin order and supply pins. Its LE
 pins differ, because they follow the routing inside the block, which is new. They differ on
 TBD-FIGURE(pins whose antenna figures differ from release 1.2's) pins, which ``make views-compare``
 lists, so the chip must run its antenna check again with the new LEF. Every cell is placed anew,
-and the layout carries 64 clusters of spare cells, tied off, for fixes in
+and the layout carries 65 clusters of spare cells, tied off, for fixes in
 metal alone, none of them in use. The specification gives the plan, and doc/spare_cells.rst each
 cell's place.
 
@@ -209,25 +209,25 @@ layout). The specification's limit on the latest sink is 3.5 ns at ss, and on ev
      - Shortest phase, full (ns)
      - Shortest phase, fallback (ns)
    * - ss, modelled driver
-     - 3.482
-     - 3.441
-     - 6.339
-     - 9.868
+     - 3.264
+     - 3.212
+     - 6.313
+     - 9.855
    * - ss, 0.5 ns
-     - 3.642
-     - 3.613
-     - 6.309
-     - 9.858
+     - 3.424
+     - 3.388
+     - 6.283
+     - 9.829
    * - ff, modelled driver
-     - 1.402
-     - 1.385
-     - 6.317
-     - 9.837
+     - 1.319
+     - 1.299
+     - 6.345
+     - 9.874
    * - ff, slow end (0.15 ns)
-     - 1.417
-     - 1.405
-     - 6.342
-     - 9.861
+     - 1.334
+     - 1.320
+     - 6.320
+     - 9.855
 
 The next table gives the worst slack of the PHY ports against their budgets at both ends of each
 range, the worse of the two rate modes, in the flow's extraction of the release layout with
@@ -243,25 +243,25 @@ the timer under the layout tool.
      - Codes out, setup (ns)
      - Codes out, hold (ns)
    * - ss, modelled driver
-     - +5.312
-     - +0.871
-     - +0.534
-     - +4.463
+     - +5.700
+     - +0.403
+     - +1.856
+     - +4.370
    * - ss, 0.5 ns
-     - +5.457
-     - +0.711
-     - +0.374
-     - +4.619
+     - +5.845
+     - +0.243
+     - +1.696
+     - +4.530
    * - ff, modelled driver
-     - +6.434
-     - +1.422
-     - +4.674
-     - +1.676
+     - +6.427
+     - +1.238
+     - +5.153
+     - +1.646
    * - ff, slow end (0.15 ns)
-     - +6.448
-     - +1.407
-     - +4.659
-     - +1.694
+     - +6.440
+     - +1.223
+     - +5.137
+     - +1.665
 
 Lane inputs are phy_rx_data, phy_rx_early and phy_rx_late, and the codes are phy_pi_code and
 phy_freq_word.
@@ -336,16 +336,12 @@ Open items
 * The SRAMs have a typical view only: SRAM read-path slack, block power and IR drop are estimates.
 * FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN stay static by a written rule only
   (see `Configuration registers`_), and ahb_hresetn alone changes them while the link runs.
-* With a 0.5 ns edge at the pin at ss the latest clk_link sink comes at 3.642 ns at full rate
-  and 3.613 ns at fallback, over the 3.5 ns limit, which the block meets with the modelled
-  driver (3.482 and 3.441 ns). With an ideal edge at the pin the limit is reached at about
-  0.19 ns for clk_hs and 0.24 ns for clk_ls at ss (3.482 ns at 0.15 ns and 3.507 ns at
-  0.20 ns at full rate, 3.479 ns at 0.20 ns at fallback); the PHY's timing must use the
-  figures above.
-* clk_link skew at ss is 0.622 ns against the 0.6 ns limit (0.266 ns at ff). Setup and hold
-  are met in every mode at both corners with it.
-* Rise and fall at the mux output with the modelled driver lie 32 ps apart at full rate and
-  39 ps at the low rate at ff, against the 30 ps target (10 and 8 ps at ss). Every phase keeps
-  6.3 ns at both ends of both ranges (`Word clock edges`_).
+* The shortest full-rate clk_link phase at ss with a 0.5 ns edge at the pin is 6.283 ns, under
+  the 6.3 ns limit (6.313 ns with the modelled driver, 6.320 ns at ff with a 0.15 ns edge). A PHY
+  whose clk_hs edge at the pin is slower than the modelled driver's at ss may see such a phase.
+* clk_link skew at ss is 0.636 ns against the 0.6 ns limit (0.267 ns at ff). Setup and hold are
+  met in every mode at both corners with it.
+* Rise and fall at the mux output with the modelled driver lie 36 ps apart at full rate at ss,
+  against the 30 ps target (4 ps at ff, and 22 and 3 ps at the low rate).
 
 .. include:: integration_tables.rst

@@ -906,27 +906,27 @@ tree after the mux.
 
 The path from the pin to the latest sink is budgeted part by part at ss, with a 0.5 ns edge at
 the pin and the 5% late derate. The built figures are those of the final layout in full mode
-(``make range-insertion``): the entry to the mux output, the trunk to the gate driver of tap
-``channel_2``, and the clock gate and leaves behind it, whose latest register is the latest
-sink behind a clock gate. The latest sink of all lies under a tap whose chain the balance
-slowed.
+(``make range-insertion``): the entry to the mux output, the trunk to the tap of the latest
+sink, and the tree under that tap.
 
 ==============================================================  ==========  =========
 Part of the clk_link path, ss, 0.5 ns edge                      Budget      Built
 ==============================================================  ==========  =========
-entry: port buffer, the side's gate, the combine and the root   1.00 ns     1.38 ns
-trunk: hub, head and stations to the tap's gate driver          1.30 ns     1.44 ns
-clock gate under the tap and the leaf levels to the register    0.80 ns     0.79 ns
-latest register behind a clock gate                             3.10 ns     3.60 ns
-latest sink (a register under the slowed tap channel_0)         -           3.64 ns
-margin to the 3.5 ns limit                                      0.40 ns     -0.14 ns
+entry: port buffer, the side's gate, the combine and the root   1.00 ns     1.19 ns
+trunk: hubs, head and stations to the tap                       1.30 ns     1.15 ns
+tree under the tap, its clock gates included                    0.80 ns     1.09 ns
+latest sink                                                     3.10 ns     3.42 ns
+margin to the 3.5 ns limit                                      0.40 ns     0.08 ns
 ==============================================================  ==========  =========
 
-With the modelled driver the latest sink comes at 3.482 ns in full mode and 3.441 ns at
-fallback, within the 3.5 ns limit, and at 3.642 and 3.613 ns with a 0.5 ns edge, over it
-(signoff/pending). Release 1.2 spent 1.30 ns in the entry (0.2 ns of it in the port buffer),
-1.27 ns in the trunk and 0.80 ns behind the latest tap, and reached 3.488 ns in full mode with
-the modelled driver and 3.653 ns with a 0.5 ns edge.
+The latest sink is a register behind a clock gate on the tap net of ``channel_1``, whose tree
+takes longer than budgeted because that tap serves 281 sinks and 91 more behind gate copies. At
+fallback the latest sink is reached at 3.388 ns with a 0.5 ns edge. With the modelled driver the
+figures are 3.264 ns in full mode and 3.212 ns at fallback. With an ideal edge at the pin,
+insertion at full rate is 3.264, 3.289 and 3.334 ns at 0.15, 0.20 and 0.30 ns. Release 1.2 spent
+1.30 ns in the entry (0.2 ns of it in the port buffer), 1.27 ns in the trunk and 0.80 ns behind
+the latest tap, and reached 3.488 ns in full mode with the modelled driver and 3.653 ns with a
+0.5 ns edge.
 
 Entry
 ~~~~~
@@ -938,23 +938,25 @@ latches. The gated clocks join in a nor2_8, and the root is a nand2_4 whose seco
 scan_clk gated by scan_mode in a nand2_2. That is five logic levels from the pin, where release
 1.2 had eight (the clkbuf_8, the and2, a nor2_2 combine, a mux2i_4 scan select, a clkinv_2 and
 a clkinv_8 root). The root's net to the hubs is kept as built, since repair on extracted wires
-once buffered it for 0.36 ns. The mux output comes 1.223 ns after the pin at ss with the modelled
-driver and 1.383 ns with a 0.5 ns edge.
+once buffered it for 0.36 ns. The mux output comes 1.028 ns after the pin at ss with the modelled
+driver and 1.188 ns with a 0.5 ns edge. The nand2_4 root drives three clkinv_8 hubs, since
+clkinv_16 hubs left 0.62 ns edges at its output, over the 0.5 ns limit.
 
 The nor2 and the nand2 are slow on the falling edge of clk_link, which the gate's own slow edge
-offsets on the rising one. With the modelled driver the edges at the mux output lie 10 ps apart
-at full rate at ss and 32 ps at ff, and 8 and 39 ps apart at the low rate, against a target of
-30 ps (signoff/pending). The port buffer narrows how far the rise and fall move between the
+offsets on the rising one. With the modelled driver the edges at the mux output lie 36 ps apart
+at full rate at ss and 4 ps at ff, and 22 and 3 ps apart at the low rate, against a target of
+30 ps. The port buffer narrows how far the rise and fall move between the
 modelled driver and a 0.5 ns edge: driven from the pin, the gate moved them by 50 to 80 ps,
-behind a clkbuf_8 by 13 to 27 ps. Every phase keeps 6.3 ns at both ends of both corners' ranges.
-An entry without port buffers reached the mux output 0.04 ns sooner with the modelled driver and
+behind a clkbuf_8 by 13 to 27 ps. The shortest full-rate phase is 6.313 ns at ss with the modelled driver,
+6.283 ns with a 0.5 ns edge, and 6.320 ns at ff with a 0.15 ns edge; the match at ss and the
+phase at the slow end of the ss range stand in signoff/pending. An entry without port buffers reached the mux output 0.04 ns sooner with the modelled driver and
 0.13 ns sooner with a 0.5 ns edge, but left the clock ports to meet logic directly, which
 sign-off's electrical check does not allow.
 
 Trunk
 ~~~~~
 
-The root drives three hub inverters beside it, and each hub drives the heads of about a third of
+The root drives three hub inverters (clkinv_8) beside it, and each hub drives the heads of about a third of
 the taps' chains. A chain is a clkinv_16 head at the hub and clkinv_16 stations along the band and
 up the nearest channel between SRAMs, as many as keep the polarity, the last at the tap. The
 stations lie at most 1.4 mm apart on met3 and met4 at twice the minimum width and spacing. A chain
@@ -971,15 +973,15 @@ one beside each SRAM clock pin that lies more than 800 um from its cluster's tap
 the tree builder balances the tap's registers, and a separate clkinv_16 beside the tap drives the
 copies of the clock gates there. Taps whose latest register comes early are slowed by a smaller
 head and two more stations a step, until they come as close to the latest tap that is not slowed
-as the steps allow. The latest registers are therefore those behind clock gates under the far
-taps.
+as the steps allow. The latest registers are those behind clock gates and under taps with the
+most sinks.
 
 In releases 1.0 to 1.2 the latest sink was a pixel FIFO entry under the north band's east tap,
 whose tree with its clock gates took 0.73 ns for 1,074 sinks. The FIFO's storage is written on
 clk_link and read on pclk, with a whole pclk budget to the east pins. With six channel taps and
 four north taps each tap has a smaller tree, and the FIFO's entries are no longer the latest
 sinks: the latest register now lies behind a clock gate under the decoder channel's tap
-``channel_2``. A fence that moved the storage into the west half of the north band failed global
+``channel_1``. A fence that moved the storage into the west half of the north band failed global
 routing across the buffer row (1,967 nets over 1,685 tracks) and was dropped.
 
 Lane-input hold
@@ -990,12 +992,11 @@ clocked at the insertion of their branch, about 3.2 ns after the edge at ss. The
 delay cells (dlygate4sd3_1) on the input bits, each input getting as many as its measured hold
 miss needs. The miss is sized for the slow end of the ss range: a 0.5 ns edge clocks the port
 registers 0.08 ns later at full rate and 0.09 ns later at fallback than the modelled driver does,
-so 0.10 ns is added to the hold margin. The final layout has 127 such cells, and the lane inputs
-keep 0.711 ns of hold at ss with a 0.5 ns edge (0.871 ns with the modelled driver) and
-1.407 ns at ff. Release 1.2, on release 1.0's layout, had 124 placed by the same rule with the
+so 0.10 ns is added to the hold margin. The final layout has 125 such cells, and the lane inputs
+keep 0.243 ns of hold at ss with a 0.5 ns edge (0.403 ns with the modelled driver) and
+1.223 ns at ff. Release 1.2, on release 1.0's layout, had 124 placed by the same rule with the
 modelled driver's margin. No area or power given back is claimed,
-since no layout with fewer cells was measured, though the hold left at ss suggests that about one
-cell per input could go. An early branch for the port registers was rejected, because it moves
+since no layout with fewer cells was measured. An early branch for the port registers was rejected, because it moves
 the same hold miss one stage inwards.
 
 SRAM reads
@@ -1088,7 +1089,8 @@ buffer's fall delay exceeds its rise delay by about 0.1 ns, which would take the
 clk_link at full rate to about 6.25 ns, under the 6.3 ns limit, and no choice of cell cures this.
 A PHY at ff drives faster edges. The targets at both ends of each corner's range are the
 following. The integration notes give the measured figures, and signoff/pending the targets
-that release 2.0 misses (insertion with a 0.5 ns edge at ss, skew at ss, and the match at ff).
+that release 2.0 misses (skew at ss, the full-rate phase at ss with a 0.5 ns edge, and the
+full-rate match at ss).
 
 .. list-table::
    :header-rows: 1
@@ -1149,8 +1151,8 @@ Spare cells
 Spare cells let later fixes be made in metal alone. Placement adds them at its end
 (flow/spares.tcl), as release 1.1's change did on release 1.0's layout. They make up about 1% of
 the logic cells (fill, decap, tap and antenna cells not counted), in clusters of 13 cells: the
-twelve below and a tie cell of the cluster's own. Release 2.0 has 64 clusters
-(768 spare cells and 64 ties) for 73,153 logic cells, 1.05%. The tie cell's low output drives every spare
+twelve below and a tie cell of the cluster's own. Release 2.0 has 65 clusters
+(780 spare cells and 65 ties) for 74,942 logic cells, 1.04%. The tie cell's low output drives every spare
 input, including the clock and reset of the spare flip-flops, so the flip-flops hold 0 and no spare
 cell switches. Spare outputs are left open.
 
@@ -1184,7 +1186,7 @@ Decap
 The final fill (flow/fill.tcl) fills every free site, as release 1.1's change did: decap cells
 (decap_12, _8, _6, _4 and _3) where they fit, and plain fill elsewhere. They carry only li1 and
 the met1 rails, so they leave the routing as it is. The decap adds about
-7.96 nF, estimated from the gate area of its transistors.
+7.87 nF, estimated from the gate area of its transistors.
 
 Release 1.1 engineering change
 ------------------------------

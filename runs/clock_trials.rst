@@ -287,8 +287,8 @@ electrical`` on commit c656e21's layout). A clock port must meet a buffer before
 port buffers had to come back, and trial 8 showed that the and2_0 gates cost too much behind
 them.
 
-Trial 10: port buffers with stronger gates (release layout)
------------------------------------------------------------
+Trial 10: port buffers with stronger gates
+------------------------------------------
 
 Behind a clkbuf_8, trial 6's table gave and2_4 gates with a nor2_8 and a nand2_4 root within
 30 ps and 6.3 ns at every end, 0.13 ns faster at the mux output than trial 8's and2_0 and
@@ -320,22 +320,52 @@ estimated wires, left the slowed chain of tap ``channel_0`` ending at 3.06 ns wi
 while the free sinks of tap ``north_3`` and the gated sinks of tap ``channel_1`` come at 3.02
 to 3.22 ns. Skew is 0.622 ns at ss.
 
+Sign-off's electrical check (``signoff run ... --only electrical`` on this layout) then failed
+on slew: the nand2_4 root drove the three clkinv_16 hubs with 0.622 ns edges at ss, over the
+0.5 ns limit, now that its net is kept from repair.
+
+Trial 11: clkinv_8 hubs (release layout)
+----------------------------------------
+
+Commit f75f866 gives the hubs clkinv_8 cells, half the load on the root; the placement is trial
+10's, since only the tree changed. ``make finish`` from the tree on, then ``make range-insertion
+range-duty``:
+
+=========================================  ==================  ==================
+Figure                                     full                fallback
+=========================================  ==================  ==================
+insertion at ss, driving cell / 0.5 ns     3.264 / 3.424 ns    3.212 / 3.388 ns
+insertion at ff, driving cell / 0.15 ns    1.319 / 1.334 ns    1.299 / 1.320 ns
+skew at ss / ff                            0.636 / 0.267 ns    0.636 / 0.267 ns
+mux output at ss, driving cell / 0.5 ns    1.028 / 1.188 ns    0.976 / 1.152 ns
+shortest phase at ss, driving cell         6.313 ns            9.855 ns
+shortest phase at ss, 0.5 ns edge          6.283 ns            9.829 ns
+shortest phase at ff, driving cell         6.345 ns            9.874 ns
+shortest phase at ff, 0.15 ns edge         6.320 ns            9.855 ns
+rise and fall apart, driving cell, ss/ff   36 / 4 ps           22 / 3 ps
+=========================================  ==================  ==================
+
+With an ideal edge at the pin, insertion at ss is 3.264, 3.289 and 3.334 ns at 0.15, 0.20 and
+0.30 ns at full rate, and 3.229, 3.253 and 3.299 ns at fallback. The lighter root net took
+0.22 ns off insertion, but moved the entry's rise and fall by +26 ps: the full-rate match at ss
+misses by 6 ps and the phase at the slow end of the ss range by 17 ps. The skew is that of trial
+10's taps.
+
 Open items
 ----------
 
-- Trial 10 is the release layout. Its insertion at ss with a 0.5 ns edge (3.642 and 3.613 ns),
-  its skew at ss (0.622 ns) and its rise and fall at ff (32 and 39 ps) stand in
-  signoff/pending. Trials 4 and 9 show that the entry and trunk can reach 3.22 to 3.34 ns with
-  a 0.5 ns edge; what trial 10 lost is in the taps' share of sinks and the balance. A balance
-  made again on the routed, extracted chains (an ECO step on the routed database that takes a
-  step off each chain that ends late) is the next step, with the tap clusters held from one
-  layout to the next.
-- An entry whose rise and fall move less with the pin's edge, at less cost than a clkbuf_8:
-  an inverting port stage of small drive ahead of nor2 gates is the candidate, not yet built.
-  nand2 gates with a nand3 combine, a clkinv_4 and a clkinv_16 root measured 0.67 ns at ss with
+- Trial 11 is the release layout. Its skew at ss (0.636 ns), the full-rate phase at ss with a
+  0.5 ns edge (6.283 ns) and the full-rate match at ss (36 ps) stand in signoff/pending. Trials
+  4 and 9 had skew under 0.5 ns; what trials 10 and 11 lost is in the taps' share of sinks and
+  in the balance, made at the tree on estimated wires. A balance made again on the routed,
+  extracted chains (an ECO step that takes a step off each chain that ends late) is the next
+  step, with the tap clusters held from one layout to the next.
+- The entry's rise and fall move with every change of its load and with the layout (by 30 to
+  50 ps between trials on the same cells), while the cell sizes step them by 50 to 100 ps. A trim
+  of the entry's sizes on the routed database, read in the extraction, would centre them; an
+  inverting port stage of small drive ahead of nor2 gates would also narrow how far they move
+  with the pin's edge. Neither is built.
+- nand2 gates with a nand3 combine, a clkinv_4 and a clkinv_16 root measured 0.67 ns at ss with
   the driving cell on the cell bench; they need ``set_case_analysis 1`` on the gates' outputs
   in the full and fallback constraints, and the unit bench reads ``gated_hs`` and ``gated_ls``
   as active high.
-- The lane inputs keep 0.711 ns of hold at the slow end of the ss range, so about one delay
-  cell per input could go. No area or power is claimed, because no layout with fewer cells was
-  measured.
