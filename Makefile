@@ -80,7 +80,7 @@ $(NETLIST): $(STAMPS)/synth
 
 # floorplan, grid and scan flops
 $(STAMPS)/floorplan: $(NETLIST) $(MACRO_LEFS) $(MACRO_LIBS) flow/views.tcl flow/domains.tcl \
-  flow/checks.tcl flow/floorplan.tcl flow/keep_clock_mux.tcl tools/tools.mk FORCE
+  flow/checks.tcl flow/floorplan.tcl flow/release_1.2_pins.tcl flow/keep_clock_mux.tcl tools/tools.mk FORCE
 	$(call stamp)
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(BUILD)/logs

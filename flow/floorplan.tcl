@@ -356,4 +356,36 @@ set_io_pin_constraint -pin_names $north_ports -region top:[expr {$die_width / 2.
 set_io_pin_constraint -pin_names $pixel_ports -region right:$pixel_low-[expr {$die_height - 20.0}]
 place_pins -hor_layers met3 -ver_layers met2
 
+# Release 2.0 replaces release 1.2 in the chip, so every signal pin then takes release 1.2's
+# layer and rectangle, which release_1.2_pins.tcl lists (generated from that release's DEF).
+source [file join [file dirname [info script]] release_1.2_pins.tcl]
+set tech [ord::get_db_tech]
+if {$kept_pins_units != $dbu} {
+  error "floorplan: the kept pins are in $kept_pins_units units a um, the design in $dbu"
+}
+set kept 0
+foreach {name layer x1 y1 x2 y2} $kept_pins {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: kept pin $name is no port of the design"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
+  incr kept
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+if {$kept != $signal_ports} {
+  error "floorplan: $kept pins kept of $signal_ports signal ports"
+}
+puts "floorplan: $kept pins placed as in release 1.2"
+
 write_db $::env(RESULTS)/floorplan.odb
