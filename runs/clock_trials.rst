@@ -324,8 +324,8 @@ Sign-off's electrical check (``signoff run ... --only electrical`` on this layou
 on slew: the nand2_4 root drove the three clkinv_16 hubs with 0.622 ns edges at ss, over the
 0.5 ns limit, now that its net is kept from repair.
 
-Trial 11: clkinv_8 hubs (release layout)
-----------------------------------------
+Trial 11: clkinv_8 hubs
+-----------------------
 
 Commit f75f866 gives the hubs clkinv_8 cells, half the load on the root; the placement is trial
 10's, since only the tree changed. ``make finish`` from the tree on, then ``make range-insertion
@@ -351,15 +351,44 @@ With an ideal edge at the pin, insertion at ss is 3.264, 3.289 and 3.334 ns at 0
 misses by 6 ps and the phase at the slow end of the ss range by 17 ps. The skew is that of trial
 10's taps.
 
+The whole sign-off run of this layout (commit 83af706, runs/release_2.0.rst) then failed on its
+frozen check: the pin placer had placed the pins anew inside their edge regions, 288 pins moved
+and 252 changes in the pin order against release 1.2's final layout.
+
+Trial 12: release 1.2's pins (head)
+-----------------------------------
+
+Commit bf298c3 puts every signal pin on release 1.2's layer and rectangle in the floorplan.
+``make finish``, then ``make range-insertion range-duty``, and ``signoff run ... --only frozen``
+(3 of 3 items passed):
+
+=========================================  ==================  ==================
+Figure                                     full                fallback
+=========================================  ==================  ==================
+insertion at ss, driving cell / 0.5 ns     3.557 / 3.731 ns    3.532 / 3.698 ns
+insertion at ff, driving cell / 0.15 ns    1.396 / 1.417 ns    1.385 / 1.403 ns
+skew at ss / ff                            0.915 / 0.357 ns    0.915 / 0.357 ns
+shortest phase at ss, driving cell         6.307 ns            9.856 ns
+shortest phase at ss, 0.5 ns edge          6.280 ns            9.828 ns
+shortest phase at ff, driving cell         6.343 ns            9.873 ns
+shortest phase at ff, 0.15 ns edge         6.319 ns            9.855 ns
+rise and fall apart, driving cell, ss/ff   42 / 6 ps           21 / 3 ps
+=========================================  ==================  ==================
+
+The pins changed the placement, and with it the taps' share of sinks and the balance: skew rose
+to 0.915 ns and insertion to 3.557 ns with the driving cell. These are the head's figures.
+
 Open items
 ----------
 
-- Trial 11 is the release layout. Its skew at ss (0.636 ns), the full-rate phase at ss with a
-  0.5 ns edge (6.283 ns) and the full-rate match at ss (36 ps) stand in signoff/pending. Trials
-  4 and 9 had skew under 0.5 ns; what trials 10 and 11 lost is in the taps' share of sinks and
-  in the balance, made at the tree on estimated wires. A balance made again on the routed,
-  extracted chains (an ECO step that takes a step off each chain that ends late) is the next
-  step, with the tap clusters held from one layout to the next.
+- With release 1.2's pins the clock misses insertion (3.557 ns at ss with the driving cell,
+  3.731 ns with a 0.5 ns edge), skew (0.915 ns), the full-rate phase at ss with a 0.5 ns edge
+  (6.280 ns) and the full-rate match at ss (42 ps); signoff/pending lists them. Trials 4, 9 and
+  11 show that the entry and trunk can reach 3.26 to 3.34 ns with a 0.5 ns edge; what the later
+  trials lost is in the taps' share of sinks and in the balance, made at the tree on estimated
+  wires. A balance made again on the routed, extracted chains (an ECO step that takes a step off
+  each chain that ends late and adds one to each that ends early) is the next step, with the tap
+  clusters held from one layout to the next.
 - The entry's rise and fall move with every change of its load and with the layout (by 30 to
   50 ps between trials on the same cells), while the cell sizes step them by 50 to 100 ps. A trim
   of the entry's sizes on the routed database, read in the extraction, would centre them; an

@@ -29,6 +29,13 @@ release 1.1                793b3ff       views [9]       +0.956     0          +
 metal ECO, patterns only   [10]          ECO final       -          -          -          -         0      50.4%  metal_trials.rst
 metal ECO, or2_0 decode    cb7f008 [11]  sign-off [12]   +0.956     0          +0.174     -         0      50.4%  metal_trials.rst
 release 1.2                3881ad6       views [13]      +0.956     0          +0.174     -         0      50.4%  release_1.2.rst
+2.0 clock trial 4 [14]     [15]          route           +0.684     0          +0.139     -         -      -      clock_trials.rst
+2.0 clock trial 7          86f49ff       ECO final [16]  +0.733     0          +0.133     -         0      50.4%  clock_trials.rst
+2.0 clock trial 9          c656e21       ECO final [17]  +0.812     0          +0.146     -         0      50.4%  clock_trials.rst
+2.0 clock trial 10         ff8b804       ECO final [18]  -          -          -          -         0      -      clock_trials.rst
+2.0 clock trial 11         f75f866       sign-off [20]   +1.034     0          +0.140     -         -      50.3%  clock_trials.rst
+release run of 2.0         83af706       sign-off [19]   +1.034     0          +0.140     -         RELDRC 50.3%  release_2.0.rst
+2.0 release 1.2's pins     bf298c3       ECO final [21]  +0.415     0          -0.016     -         -      -      clock_trials.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -74,3 +81,27 @@ and record for want of a row.
 [13] The whole sign-off of eco/milbank_rx_1.2.toml with the release bars, beside the own checks,
 and the hand-off views with their comparison with release 1.1's; releases 1.0 and 1.1 rebuilt
 equal to their digests first.
+
+[14] Release 2.0's entry of four levels with six channel and four north taps, in the build
+folder build/clock; setup and hold are the flow's reports on the routed layout before the ECO
+stage, which stopped on its fill in these trials.
+
+[15] The working copy between commits 6cdb47f and 86f49ff.
+
+[16] Setup and hold from a --record run of the figure checks (sign-off's timer) on that layout;
+the shortest full-rate phase at the slow ends of the ranges was 6.285 and 6.297 ns.
+
+[17] Setup and hold from a --record run of the figure checks; sign-off's electrical check then
+failed on its port_buffers item (the word clock pins met logic directly).
+
+[18] Sign-off's electrical check failed on the slew at the hub inputs (0.622 ns at ss).
+
+[19] The whole sign-off of release 2.0 with the release bars, beside the own checks, releases 1.0
+to 1.2 rebuilt from commit 3881ad6 and held to their digests; frozen failed on the pins and the
+pin order. Setup and hold as in the --record run of the same layout.
+
+[20] The figure checks with electrical (--record).
+
+[21] Frozen, electrical and slack of sign-off on the head's layout: frozen passed, electrical
+failed on one trunk segment's slew (0.806 ns) and slack on one shift hold at ff.
+
