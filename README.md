@@ -10,7 +10,8 @@ sky130hd block (top `milbank_rx`) closed in two link-rate modes (full, 78.75 MHz
 
 ![routed layout](runs/layout.png)
 
-The routed layout of release 2.0 (2,851 x 1,782 um, the outline and pins of release 1.2): deskew
+The routed layout of the release 2.0 run (commit 83af706, 2,851 x 1,782 um, release 1.2's
+outline): deskew
 SRAMs in the lower row above the lane band, the block buffer SRAMs in the upper row, the history
 SRAM at the east end of the lower row, the decoder between the rows and in the north band, and the
 PHY with the clock mux at the south-west corner.
