@@ -8,6 +8,7 @@ set station_cell sky130_fd_sc_hd__clkinv_16
 set gate_driver sky130_fd_sc_hd__clkinv_16
 set slower_heads {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
 set trunk_segment 1400.0
+set weak_head_reach 500.0
 set taps_per_band {lane 3 channel 6 north 4}
 set direct_heads 0
 set hub_count 3
@@ -401,8 +402,18 @@ proc build_chain {tap slowdown} {
   set length [path_length $path]
   set inversions [expr {[dict get $tap hub] eq $::link_net ? 1 : 2}]
   set count [expr {max(1, int(ceil($length / $::trunk_segment)))}]
-  set count [expr {$count + ($count + $inversions) % 2 + 2 * ($slowdown / [llength $::slower_heads])}]
-  set head [lindex $::slower_heads [expr {$slowdown % [llength $::slower_heads]}]]
+  set count [expr {$count + ($count + $inversions) % 2}]
+  set steps [llength $::slower_heads]
+  # A slower head drives a whole segment too. On a chain whose segments are longer than
+  # weak_head_reach it left 0.8 ns edges and came out the latest tap after routing, so such a
+  # chain is slowed by pairs of stations alone.
+  if {$length / $count > $::weak_head_reach} {
+    set count [expr {$count + 2 * int(ceil(double($slowdown) / $steps))}]
+    set head $::station_cell
+  } else {
+    set count [expr {$count + 2 * ($slowdown / $steps)}]
+    set head [lindex $::slower_heads [expr {$slowdown % $steps}]]
+  }
   set input [clock_net clk_link_trunk_${name}_0]
   set cells [station clk_link_trunk_${name}_0 $::hub_x $::hub_y [dict get $tap hub] $input [list $head]]
   for {set index 1} {$index <= $count} {incr index} {
