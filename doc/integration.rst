@@ -6,7 +6,8 @@ from met1 to met5, so the chip routes around it and not across it. Its ports and
 specified in the interface document, and its behaviour, sequences and budgets in the
 specification. Release 2.0 is not yet signed off or released, and release 1.2 (commit 3881ad6)
 remains the release for the chip; the figures of release 2.0 below are those of the layout of
-commit 83af706, whose pins a later layout must still put back where release 1.2 has them. These
+commit 83af706, whose pins were placed anew; the head's layout puts them back where release 1.2
+has them, and its figures are in runs/clock_trials.rst (trial 13). These
 notes describe release 2.0, a new layout of release 1.2's function with the
 same outline, pins, pin order and supply points, so it replaces release 1.2 in the chip without a
 change to the chip's floorplan. Release 2.0 builds the clock tree again, so that the block is

@@ -355,8 +355,8 @@ The whole sign-off run of this layout (commit 83af706, runs/release_2.0.rst) the
 frozen check: the pin placer had placed the pins anew inside their edge regions, 288 pins moved
 and 252 changes in the pin order against release 1.2's final layout.
 
-Trial 12: release 1.2's pins (head)
------------------------------------
+Trial 12: release 1.2's pins
+----------------------------
 
 Commit bf298c3 puts every signal pin on release 1.2's layer and rectangle in the floorplan.
 ``make finish``, then ``make range-insertion range-duty``, and ``signoff run ... --only frozen``
@@ -376,24 +376,47 @@ rise and fall apart, driving cell, ss/ff   42 / 6 ps           21 / 3 ps
 =========================================  ==================  ==================
 
 The pins changed the placement, and with it the taps' share of sinks and the balance: skew rose
-to 0.915 ns and insertion to 3.557 ns with the driving cell. These are the head's figures.
+to 0.915 ns and insertion to 3.557 ns with the driving cell. Sign-off's electrical check
+failed on one trunk segment's slew (0.806 ns) and slack on one shift hold at ff (0.016 ns short).
+
+Trial 13: no smaller head on long segments (head)
+-------------------------------------------------
+
+Trial 12's latest tap was ``channel_4``: the balance had slowed its 2,287 um chain with a
+clkinv_4 head, which drives the chain's first segment as a station does, here 1,143 um, and it
+left 0.80 ns edges there and ended 0.5 ns later after routing than the tree had estimated.
+Commit ea3bda4 slows a chain whose segments are longer than 500 um by pairs of stations alone
+(channel_4 then has four clkinv_16 stations). ``make finish`` from the tree on, then ``make
+range-insertion range-duty``:
+
+=========================================  ==================  ==================
+Figure                                     full                fallback
+=========================================  ==================  ==================
+insertion at ss, driving cell / 0.5 ns     3.286 / 3.459 ns    3.262 / 3.426 ns
+insertion at ff, driving cell / 0.15 ns    1.329 / 1.349 ns    1.318 / 1.334 ns
+skew at ss / ff                            0.400 / 0.183 ns    0.400 / 0.183 ns
+shortest phase at ss, driving cell         6.306 ns            9.857 ns
+shortest phase at ss, 0.5 ns edge          6.280 ns            9.828 ns
+shortest phase at ff, driving cell         6.344 ns            9.873 ns
+shortest phase at ff, 0.15 ns edge         6.319 ns            9.855 ns
+rise and fall apart, driving cell, ss/ff   43 / 5 ps           20 / 3 ps
+=========================================  ==================  ==================
+
+Insertion and skew now meet their limits at both ends of both ranges with release 1.2's pins.
+The entry is trial 12's, and so are its misses: the full-rate phase at ss with a 0.5 ns edge and
+the full-rate match at ss.
 
 Open items
 ----------
 
-- With release 1.2's pins the clock misses insertion (3.557 ns at ss with the driving cell,
-  3.731 ns with a 0.5 ns edge), skew (0.915 ns), the full-rate phase at ss with a 0.5 ns edge
-  (6.280 ns) and the full-rate match at ss (42 ps); signoff/pending lists them. Trials 4, 9 and
-  11 show that the entry and trunk can reach 3.26 to 3.34 ns with a 0.5 ns edge; what the later
-  trials lost is in the taps' share of sinks and in the balance, made at the tree on estimated
-  wires. A balance made again on the routed, extracted chains (an ECO step that takes a step off
-  each chain that ends late and adds one to each that ends early) is the next step, with the tap
-  clusters held from one layout to the next.
-- The entry's rise and fall move with every change of its load and with the layout (by 30 to
-  50 ps between trials on the same cells), while the cell sizes step them by 50 to 100 ps. A trim
-  of the entry's sizes on the routed database, read in the extraction, would centre them; an
-  inverting port stage of small drive ahead of nor2 gates would also narrow how far they move
-  with the pin's edge. Neither is built.
+- The full-rate phase at ss with a 0.5 ns edge (6.280 ns) and the full-rate match at ss with the
+  driving cell (43 ps) stand in signoff/pending. The entry's rise and fall move with every change
+  of its load and with the layout (by 30 to 50 ps between trials on the same cells), while the
+  cell sizes step them by 50 to 100 ps. A trim of the entry's sizes on the routed database, read
+  in the extraction, would centre them; an inverting port stage of small drive ahead of nor2
+  gates would also narrow how far they move with the pin's edge. Neither is built.
+- The taps are still balanced at the tree on estimated wires; a balance made again on the
+  routed, extracted chains would take out what routing moves.
 - nand2 gates with a nand3 combine, a clkinv_4 and a clkinv_16 root measured 0.67 ns at ss with
   the driving cell on the cell bench; they need ``set_case_analysis 1`` on the gates' outputs
   in the full and fallback constraints, and the unit bench reads ``gated_hs`` and ``gated_ls``

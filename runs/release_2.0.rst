@@ -75,7 +75,7 @@ runs/release_2.0_signoff.txt)::
 The pin placer had placed the pins anew from the new netlist inside the same edge regions, so
 this layout would not drop into the chip in release 1.2's place. Commit bf298c3 puts every signal
 pin on release 1.2's layer and rectangle; its layout is trial 12 of runs/clock_trials.rst, where
-frozen passes (3 of 3) but the clock and two sign-off items miss. The lock check found no locked
+frozen passes (3 of 3), and commit ea3bda4 (trial 13) brings insertion and skew back. The lock check found no locked
 copy next to the clone's folder (the clone lay outside the project's usual place) and compared
 nothing. The IR drop was 16.1 mV (0.89%). DRC was still running when this record was written.
 
@@ -252,5 +252,7 @@ What is open
 ------------
 
 Release 2.0 is not signed off. The frozen pins and pin order of this run are mended at the head
-(commit bf298c3), whose layout misses the clock targets and two sign-off items; signoff/pending
-lists each with its figure, and runs/clock_trials.rst gives the trials and the next steps.
+(commits bf298c3 and ea3bda4, trials 12 and 13 of runs/clock_trials.rst), whose layout passes
+sign-off's frozen, electrical and slack groups and meets insertion and skew, and misses the
+full-rate phase at ss with a 0.5 ns edge (6.280 ns) and the full-rate match at ss (43 ps);
+signoff/pending lists each with its figure. The whole sign-off of the head's layout has not run.

@@ -36,6 +36,7 @@ release 1.2                3881ad6       views [13]      +0.956     0          +
 2.0 clock trial 11         f75f866       sign-off [20]   +1.034     0          +0.140     -         -      50.3%  clock_trials.rst
 release run of 2.0         83af706       sign-off [19]   +1.034     0          +0.140     -         -      50.3%  release_2.0.rst
 2.0 release 1.2's pins     bf298c3       ECO final [21]  +0.415     0          -0.016     -         -      -      clock_trials.rst
+2.0 clock trial 13         ea3bda4       ECO final [22]  +0.647     0          +0.159     -         -      -      clock_trials.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -104,4 +105,8 @@ pin order. Setup and hold as in the --record run of the same layout.
 
 [21] Frozen, electrical and slack of sign-off on the head's layout: frozen passed, electrical
 failed on one trunk segment's slew (0.806 ns) and slack on one shift hold at ff.
+
+[22] Frozen, electrical and slack of sign-off on the head's layout: frozen 3 of 3, electrical 28
+of 28 and slack 84 of 84 (their only failures were the two pending rows of trial 12 that no
+longer applied).
 

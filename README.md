@@ -21,24 +21,25 @@ PHY with the clock mux at the south-west corner.
 Release 1.2 (commit 3881ad6) is the released, signed-off version of the block. Release 2.0, a new
 layout of release 1.2's function with the same outline, pins and pin order that takes back
 clk_link insertion margin (ID 0x4D520200), is **not signed off and not released**: its whole
-sign-off run failed on the pins, and the layout that keeps release 1.2's pins misses the clock
-targets (see Status).
+sign-off run failed on the pins, and the head's layout, which keeps release 1.2's pins, meets
+insertion and skew but misses the full-rate clk_link phase at the slow ss edge and the rise and
+fall match, and has not had its whole sign-off (see Status).
 
 The table gives the release 2.0 run, `SIGNOFF_FLAGS=--release make signoff` on a clean clone of
 commit 83af706 ([runs/release_2.0.rst](runs/release_2.0.rst)), whose pins were placed anew, and
-the head's layout (commit bf298c3, release 1.2's pins), where measured. "Slow end" is the
+the head's layout (commit ea3bda4, release 1.2's pins), where measured. "Slow end" is the
 slowest word clock edge at the clk_hs or clk_ls pin for which the hand-off states the block
 closed: 0.5 ns at ss and 0.15 ns at ff.
 
-| Target | Limit | 83af706 (release run) | bf298c3 (head) | State |
+| Target | Limit | 83af706 (release run) | ea3bda4 (head) | State |
 |---|---|---|---|---|
 | Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | **288 pins and 252 places in the order changed** | unchanged (frozen 3 of 3 items) | met at the head |
-| clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns | 3.264 ns full, 3.212 ns fallback (release 1.2: 3.488, 3.459) | **3.557 ns full, 3.532 ns fallback** | missed at the head |
-| clk_link insertion at ss with a 0.5 ns edge at the pin | <= 3.5 ns | 3.424 ns full, 3.388 ns fallback (release 1.2: 3.653, 3.599) | **3.731, 3.698 ns** | missed at the head |
-| clk_link skew at ss and ff | <= 0.6 ns | **0.636 ns** at ss, 0.267 ns at ff | **0.915 ns** at ss, 0.357 ns at ff | missed |
-| Shortest full-rate clk_link phase at the mux output (STA), both ends of each range | >= 6.3 ns | 6.313 / **6.283** ns at ss, 6.345 / 6.320 ns at ff | 6.307 / **6.280** ns at ss, 6.343 / 6.319 ns at ff | missed at ss, 0.5 ns |
-| Rise and fall at the mux output, modelled driver | within 30 ps | **36 ps** full at ss, 4 ps at ff; fallback 22 / 3 ps | **42 ps** full at ss, 6 ps at ff; fallback 21 / 3 ps | missed at full rate, ss |
-| Setup at ss, hold at ss and ff, all modes (sign-off) | slack >= 0 | met (slack 84 of 84); setup +1.034 ns, hold +0.140 ns in the --record run of the same layout | setup +0.415 ns; **hold -0.016 ns** in shift at ff, one endpoint | met (83af706), missed at the head |
+| clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns | 3.264 ns full, 3.212 ns fallback (release 1.2: 3.488, 3.459) | 3.286 ns full, 3.262 ns fallback | met |
+| clk_link insertion at ss with a 0.5 ns edge at the pin | <= 3.5 ns | 3.424 ns full, 3.388 ns fallback (release 1.2: 3.653, 3.599) | 3.459 ns full, 3.426 ns fallback | met |
+| clk_link skew at ss and ff | <= 0.6 ns | **0.636 ns** at ss, 0.267 ns at ff | 0.400 ns at ss, 0.183 ns at ff | met at the head |
+| Shortest full-rate clk_link phase at the mux output (STA), both ends of each range | >= 6.3 ns | 6.313 / **6.283** ns at ss, 6.345 / 6.320 ns at ff | 6.306 / **6.280** ns at ss, 6.344 / 6.319 ns at ff | missed at ss, 0.5 ns |
+| Rise and fall at the mux output, modelled driver | within 30 ps | **36 ps** full at ss, 4 ps at ff; fallback 22 / 3 ps | **43 ps** full at ss, 5 ps at ff; fallback 20 / 3 ps | missed at full rate, ss |
+| Setup at ss, hold at ss and ff, all modes (sign-off) | slack >= 0 | met (slack 84 of 84); setup +1.034 ns, hold +0.140 ns in the --record run of the same layout | 84 of 84; setup +0.647 ns, hold +0.159 ns | met |
 | Setup and hold at the slow end of each range | slack >= 0 | full +0.860 / +0.243 ns at ss, +4.662 / +0.135 ns at ff; shift hold +0.049 ns at ff | not run | met (83af706) |
 | clk_link phases, 8 switches each way under traffic, SDF at ss and ff | none under 6.3 ns | shortest 6.312 ns (SDF at ss) | not run | met (83af706) |
 | Frame lock after each switch | <= 400 clk_ref cycles | at most 254 cycles | not run | met (83af706) |
@@ -48,7 +49,7 @@ closed: 0.5 ns at ss and 0.15 ns at ff.
 | Releases 1.0 to 1.2 rebuilt from commit 3881ad6 | final DEF and netlist equal to the releases' | all six equal (sha256) | - | met |
 | Equivalence of the routed netlist with the RTL | every compare point proved | EQUIVALENT, 741 of 741 | not run | met (83af706) |
 | Static IR drop per rail, SRAMs at 3 mW | <= 3% (54 mV) | 16.1 mV (0.89%) | not run | met (83af706) |
-| Slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.5 ns; a buffer at every port | 28 of 28 | **one trunk segment at 0.806 ns** | met (83af706), missed at the head |
+| Slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.5 ns; a buffer at every port | 28 of 28 | 28 of 28 | met |
 | LVS, antennas, routing, structure, crossings, mutants, gate-level simulation | sign-off | pass | not run | met (83af706) |
 | Spare cells, scan shift, four-state reset, utilization | about 1%; every chain; no unknown; <= 60% | 780 + 65 ties in 65 clusters (1.04%); 12 chains, 0 mismatches; 0 unknown; 50.3% | not run | met (83af706) |
 
@@ -56,14 +57,17 @@ closed: 0.5 ns at ss and 0.15 ns at ff.
 
 Release 2.0 is not signed off. The whole sign-off run of commit 83af706 passed every group it
 reached but frozen, which found 288 pins moved and 252 changes in the pin order against release
-1.2's final layout: the pin placer had placed the pins anew from the new netlist inside the same
-edge regions, so that layout would not drop into the chip. Commit bf298c3 puts every signal pin
-on release 1.2's layer and rectangle in the floorplan (generated from release 1.2's DEF). With
-those pins the placement and the clock tree came out worse: insertion 3.557 ns at ss with the
-modelled driver, over the 3.5 ns limit, and skew 0.915 ns, and sign-off's frozen, electrical
-and slack groups on it gave frozen 3 of 3, one trunk segment with 0.806 ns edges and one shift
-hold at ff 0.016 ns short. The whole sign-off of the head's layout has not run. signoff/pending lists the misses with their figures; runs/clock_trials.rst
-gives the twelve clock trials and the next steps.
+1.2's final layout: the pin placer had placed the pins anew inside the same edge regions, so that
+layout would not drop into the chip. Commit bf298c3 puts every signal pin on release 1.2's layer
+and rectangle in the floorplan (generated from release 1.2's DEF), and commit ea3bda4 stops the
+clock balance from slowing a long chain with a weak head, which with the new pins had left one
+tap 0.5 ns late. On the head's layout sign-off's frozen (3 of 3), electrical (28 of 28) and
+slack (84 of 84) groups pass, insertion is 3.286 ns at ss with the modelled driver and 3.459 ns
+with a 0.5 ns edge, and skew 0.400 ns; the full-rate clk_link phase at ss with a 0.5 ns edge
+(6.280 ns) and the full-rate rise and fall match at ss (43 ps) miss. The whole sign-off of the
+head's layout and its own checks beyond the clock reports have not run. signoff/pending lists
+the misses with their figures; runs/clock_trials.rst gives the thirteen clock trials and the
+next steps.
 
 ## Release 2.0 (in progress)
 
@@ -72,8 +76,8 @@ bits 15:0 each come from a tie cell of their own (u_regs.g_id_tie[N].u_tie, list
 [doc/spare_cells.rst](doc/spare_cells.rst)) so that a later revision can change any of them by
 moving one contact; a clock mux entry of five levels (clkbuf_8 port buffer, and2_4 gate, nor2_8
 combine, nand2_4 root), three clkinv_8 hubs, six channel and four north taps, the root's net kept
-from repair, and lane-input delay cells sized for a 0.5 ns edge at ss; spare clusters and decap
-in the main flow; and release 1.2's pins. The hand-off SDC keeps its modelled driver and states,
+from repair, long chains slowed by stations alone, and lane-input delay cells sized for a 0.5 ns
+edge at ss; spare clusters and decap in the main flow; and release 1.2's pins. The hand-off SDC keeps its modelled driver and states,
 for each corner, the range of word clock edges for which setup, hold, insertion and skew are
 met: up to 0.5 ns at ss and 0.15 ns at ff. [signoff/milbank_rx.toml](signoff/milbank_rx.toml)
 (milbank_rx-2.0) has the locked limits, goals and a [frozen] table against release 1.2's final
@@ -85,12 +89,12 @@ with their comparison with release 1.2's (the LEF compared without antenna figur
 
 Open items:
 
-- Release 2.0's pins, pin order and outline must equal release 1.2's (done at the head), and its
-  clock must then meet insertion (3.557 ns at ss with the modelled driver, 3.731 ns with a 0.5 ns
-  edge), skew (0.915 ns), the full-rate phase at ss with a 0.5 ns edge (6.280 ns) and the
-  full-rate match at ss (42 ps). The tree's taps are balanced at the tree on estimated wires,
-  and its results move by 0.2 to 0.3 ns with each placement; a balance made again on the routed
-  chains, and an entry whose rise and fall move less with the pin's edge, are the next steps.
+- The full-rate clk_link phase at ss with a 0.5 ns edge at the pin is 6.280 ns against 6.3 ns,
+  and rise and fall at the mux output with the modelled driver are 43 ps apart at full rate at
+  ss against 30 ps. The entry's rise and fall move by 26 ps between the two ends of the ss range
+  and by 30 to 50 ps from one layout to the next, while its cell sizes step them by 50 to 100 ps;
+  a trim of the entry's sizes on the routed database and an entry whose rise and fall move less
+  with the pin's edge are the next steps. Then the whole sign-off with --record and --release.
 - The revision test logged 54 timing-check violations under SDF at ff outside a synchronizer's
   first stage in the 83af706 run, all within the power-up reset, on registers without a reset;
   every case passed.
@@ -106,7 +110,8 @@ Open items:
 - The sign-off run's RTL reader stopped once in CI with a heap error on RTL it had read cleanly
   before; `scripts/ci.sh` runs the function checks once more on exactly that message.
 - The documents (specification, interface, integration notes) describe release 2.0 with the
-  figures of the 83af706 layout; doc/integration_tables.rst still holds release 1.2's tables.
+  figures of the 83af706 layout, not yet those of the head's; doc/integration_tables.rst still
+  holds release 1.2's tables.
 
 ## Release 1.2
 
