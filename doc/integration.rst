@@ -131,11 +131,12 @@ hclk, pclk and clk_ref a clkbuf_8 beside their pins, the scan ports a buf_2, and
 scan_mode a buf_16 at the root of their trees.
 The table `Pins by edge`_ gives every pin's edge, layer and position.
 
-Release 2.0 keeps release 1.2's outline, pins, pin order and supply pins. Its LEF equals release
-1.2's in size, pins, shapes, layers, supply pins and obstructions. Only the antenna figures of the
-pins differ, because they follow the routing inside the block, which is new. They differ on
-TBD-FIGURE(pins whose antenna figures differ from release 1.2's) pins, which ``make views-compare``
-lists, so the chip must run its antenna check again with the new LEF. Every cell is placed anew,
+Release 2.0 keeps release 1.2's outline, pins, pin order and supply pins (at the head, whose
+floorplan puts each pin on release 1.2's layer and rectangle). Its LEF must equal release 1.2's
+in size, pins, shapes, layers, supply pins and obstructions. Only the antenna figures of the pins
+may differ, because they follow the routing inside the block, which is new; ``make views-compare``
+lists them, and the chip must run its antenna check again with the new LEF. The comparison of
+the head's LEF with release 1.2's has not run yet. Every cell is placed anew,
 and the layout carries 65 clusters of spare cells, tied off, for fixes in
 metal alone, none of them in use. The specification gives the plan, and doc/spare_cells.rst each
 cell's place.
