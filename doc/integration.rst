@@ -135,8 +135,10 @@ Release 2.0 keeps release 1.2's outline, pins, pin order and supply pins (at the
 floorplan puts each pin on release 1.2's layer and rectangle). Its LEF must equal release 1.2's
 in size, pins, shapes, layers, supply pins and obstructions. Only the antenna figures of the pins
 may differ, because they follow the routing inside the block, which is new; ``make views-compare``
-lists them, and the chip must run its antenna check again with the new LEF. The comparison of
-the head's LEF with release 1.2's has not run yet. Every cell is placed anew,
+lists them, and the chip must run its antenna check again with the new LEF. The head's LEF
+(commit ea3bda4, written by ``make build/handoff/milbank_rx.lef`` and compared with
+``scripts/compare_views.py --only milbank_rx.lef``) equals release 1.2's in all of these; its
+antenna figures differ on 376 of 405 pins. Every cell is placed anew,
 and the layout carries 65 clusters of spare cells, tied off, for fixes in
 metal alone, none of them in use. The specification gives the plan, and doc/spare_cells.rst each
 cell's place.

@@ -46,6 +46,7 @@ closed: 0.5 ns at ss and 0.15 ns at ff.
 | Loss of the link clock declared, lock after it | <= 36 and <= 400 clk_ref cycles | at most 35 cycles, lock at most 324 (source) | not run | met (83af706) |
 | ID | 0x4D520200 | read on the source and the routed netlist (zero delay, SDF at ss and ff); 54 timing-check violations at ff in the power-up reset | not run | met, check rule pending |
 | ID tie cells: moving bit b's contact changes bit b alone | 16 cases | 16 of 16; three bad inputs fail | not run | met (83af706) |
+| LEF against release 1.2's, antenna figures apart (L3) | equal size, pins, shapes, layers, supply pins, obstructions | not run (the views step came after the sign-off) | equal; antenna figures differ on 376 of 405 pins | met at the head |
 | Releases 1.0 to 1.2 rebuilt from commit 3881ad6 | final DEF and netlist equal to the releases' | all six equal (sha256) | - | met |
 | Equivalence of the routed netlist with the RTL | every compare point proved | EQUIVALENT, 741 of 741 | not run | met (83af706) |
 | Static IR drop per rail, SRAMs at 3 mW | <= 3% (54 mV) | 16.1 mV (0.89%) | not run | met (83af706) |
