@@ -184,7 +184,7 @@ $(BUILD)/route.odb: $(STAMPS)/route
 	CORNERS="$(CORNERS)" $(call run_layout,route)
 
 $(STAMPS)/eco: $(BUILD)/route.odb $(SDC_FILES) flow/corners.tcl flow/checks.tcl flow/fences.tcl \
-  flow/padding.tcl flow/fill.tcl flow/eco.tcl tools/tools.mk FORCE
+  flow/padding.tcl flow/fill.tcl flow/trim_entry.tcl flow/eco.tcl tools/tools.mk FORCE
 	$(call stamp,$(CORNERS) $(HOLD_MARGIN))
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -28,6 +28,7 @@ report_tns
 # they touch are routed again.
 remove_fillers
 global_route -start_incremental
+source [file join [file dirname [info script]] trim_entry.tcl]
 repair_design -slew_margin 10 -cap_margin 10
 
 # hclk, pclk and clk_ref keep their periods at the low rate, where their setup uncertainty
