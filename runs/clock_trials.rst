@@ -379,8 +379,8 @@ The pins changed the placement, and with it the taps' share of sinks and the bal
 to 0.915 ns and insertion to 3.557 ns with the driving cell. Sign-off's electrical check
 failed on one trunk segment's slew (0.806 ns) and slack on one shift hold at ff (0.016 ns short).
 
-Trial 13: no smaller head on long segments (head)
--------------------------------------------------
+Trial 13: no smaller head on long segments
+------------------------------------------
 
 Trial 12's latest tap was ``channel_4``: the balance had slowed its 2,287 um chain with a
 clkinv_4 head, which drives the chain's first segment as a station does, here 1,143 um, and it
@@ -406,18 +406,50 @@ Insertion and skew now meet their limits at both ends of both ranges with releas
 The entry is trial 12's, and so are its misses: the full-rate phase at ss with a 0.5 ns edge and
 the full-rate match at ss.
 
+Trial 14: entry trimmed on the routed layout (head)
+---------------------------------------------------
+
+Trial 13's entry left clk_link's falling edge 43 ps after its rising one at full rate at ss with
+the driving cell. The cause is the nor2 combine: its output rises through two p-channel
+transistors in series, and with clk_hs's gate on input A the switching transistor is the one
+away from the output. Liberty's ss tables give input B a rise 35 to 40 ps faster than A's and a
+fall 8 ps faster. An STA sweep on trial 13's routed and extracted layout (cells resized and pins
+swapped in the timer, wires as routed) found no size of port buffer, gate, combine or root that
+met both the 30 ps match and the 6.3 ns phase at the slow ss edge without costing more insertion
+than the limit leaves (clkbuf_4 port buffers: 30 ps for 55 ps more insertion). With the gates
+swapped on the combine, full rate came to 17 ps, and the low rate, now on input A, rose to 44 ps;
+of the low rate's port buffers, only a clkbuf_2 brought it under 30 ps (20 ps) within its
+insertion margin.
+
+Commit 8e7b737 makes that a step of the ECO round (flow/trim_entry.tcl): on the routed layout,
+clk_hs's gate goes to the combine's B input and clk_ls's to A, u_port_ls becomes a clkbuf_2, and
+the four nets touched are routed again with the round's repairs. ``make finish`` from the ECO
+round on, then ``make range-insertion range-duty range-timing``:
+
+=========================================  ==================  ==================
+Figure                                     full                fallback
+=========================================  ==================  ==================
+insertion at ss, driving cell / 0.5 ns     3.271 / 3.443 ns    3.313 / 3.477 ns
+insertion at ff, driving cell / 0.15 ns    1.320 / 1.341 ns    1.341 / 1.357 ns
+skew at ss / ff                            0.400 / 0.183 ns    0.400 / 0.183 ns
+shortest phase at ss, driving cell         6.332 ns            9.857 ns
+shortest phase at ss, 0.5 ns edge          6.305 ns            9.844 ns
+shortest phase at ff, driving cell         6.346 ns            9.869 ns
+shortest phase at ff, 0.15 ns edge         6.328 ns            9.860 ns
+rise and fall apart, driving cell, ss/ff   17 / 3 ps           19 / 7 ps
+=========================================  ==================  ==================
+
+Every clock target is met at both ends of both ranges. The margins are small where the trim
+spent them: 5 ps on the full-rate phase at ss with a 0.5 ns edge, 23 ps on the low rate's
+insertion at ss with a 0.5 ns edge. Sign-off's frozen, electrical and slack groups passed on this
+layout (3/3, 28/28, 84/84; setup +0.647 ns, hold +0.160 ns).
+
 Open items
 ----------
 
-- The full-rate phase at ss with a 0.5 ns edge (6.280 ns) and the full-rate match at ss with the
-  driving cell (43 ps) stand in signoff/pending. The entry's rise and fall move with every change
-  of its load and with the layout (by 30 to 50 ps between trials on the same cells), while the
-  cell sizes step them by 50 to 100 ps. A trim of the entry's sizes on the routed database, read
-  in the extraction, would centre them; an inverting port stage of small drive ahead of nor2
-  gates would also narrow how far they move with the pin's edge. Neither is built.
 - The taps are still balanced at the tree on estimated wires; a balance made again on the
-  routed, extracted chains would take out what routing moves.
+  routed, extracted chains would take out what routing moves, and give the trim more room.
 - nand2 gates with a nand3 combine, a clkinv_4 and a clkinv_16 root measured 0.67 ns at ss with
   the driving cell on the cell bench; they need ``set_case_analysis 1`` on the gates' outputs
   in the full and fallback constraints, and the unit bench reads ``gated_hs`` and ``gated_ls``
-  as active high.
+  as active high. Not built.

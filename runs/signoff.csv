@@ -32,19 +32,19 @@ milbank_rx-1.2,wire_length_um,3.68125e+06
 milbank_rx-2.0,bench_block_cycles,15
 milbank_rx-2.0,bench_loss_detect_cycles,35
 milbank_rx-2.0,bench_loss_lock_cycles,219
-milbank_rx-2.0,cell_area_um2,647197
+milbank_rx-2.0,cell_area_um2,642130
 milbank_rx-2.0,core_area_um2,4.98102e+06
 milbank_rx-2.0,die_area_um2,5.07866e+06
 milbank_rx-2.0,excepted_endpoints,2118
 milbank_rx-2.0,exceptions,43
-milbank_rx-2.0,hold_slack_ns,0.139944
+milbank_rx-2.0,hold_slack_ns,0.15987
 milbank_rx-2.0,max_delays_ns,30
 milbank_rx-2.0,period_ns,12.698
-milbank_rx-2.0,power_mw,107.647
-milbank_rx-2.0,setup_slack_ns,1.03418
+milbank_rx-2.0,power_mw,107.091
+milbank_rx-2.0,setup_slack_ns,0.647056
 milbank_rx-2.0,synth_cells,51074
-milbank_rx-2.0,timed_endpoints,46247
-milbank_rx-2.0,wire_length_um,3.6477e+06
+milbank_rx-2.0,timed_endpoints,46253
+milbank_rx-2.0,wire_length_um,3.58031e+06
 milbank_rx-eco,bench_block_cycles,15
 milbank_rx-eco,bench_loss_detect_cycles,35
 milbank_rx-eco,bench_loss_lock_cycles,219
