@@ -501,7 +501,7 @@ RANGE_ENDS := $(foreach corner,$(CORNERS),$(corner)_model $(corner)_edge)
 
 # insertion, skew and the clk_link phases at both ends of each corner's range, and setup and
 # hold at each range's slow end, on the final layout
-.PHONY: range-insertion range-duty range-timing
+.PHONY: range-insertion range-duty range-timing range-ports
 range-insertion: $(BUILD)/reports/range_insertion.rpt
 range-duty: $(BUILD)/reports/range_duty.rpt
 range-timing: $(BUILD)/reports/range_timing.rpt
@@ -535,6 +535,25 @@ $(BUILD)/reports/range_duty.rpt: $(STAMPS)/range_duty
 	    $(call run_layout_report,report_clock_duty,range_duty_$${mode}_$$end) || missed=1; \
 	  test -s $$report || { echo "no duty report for $$mode, $$end"; missed=1; continue; }; \
 	  head -1 $$report | sed "s/^/$${slew:-modelled driver}$${slew:+ ns edge}: /" >> $@.new; \
+	done; done; \
+	cat $@.new; if [ $$missed = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
+
+# worst slack of the PHY ports (lane inputs, interpolator and frequency codes) against their
+# budgets at both ends of each corner's range of word clock edges, in each rate mode
+.PHONY: range-ports
+range-ports: $(BUILD)/reports/range_ports.rpt
+$(STAMPS)/range_ports: $(BUILD)/final.odb $(SDC_FILES) flow/corners.tcl flow/report_phy_ports.tcl tools/tools.mk FORCE
+	$(call stamp,$(RANGE_EDGE_ss) $(RANGE_EDGE_ff))
+$(BUILD)/reports/range_ports.rpt: $(STAMPS)/range_ports
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@missed=0; rm -f $@.new; for mode in $(RATE_MODES); do for end in $(RANGE_ENDS); do \
+	  corner=$${end%_*}; slew=$$(case $$end in ss_edge) echo $(RANGE_EDGE_ss);; ff_edge) echo $(RANGE_EDGE_ff);; esac); \
+	  report=$(BUILD)/reports/range_ports_$${mode}_$$end.rpt; rm -f $$report; \
+	  PORTS_DB=$(BUILD)/final.odb MODE=$$mode CORNERS=$$corner PIN_SLEW=$$slew \
+	    SDC_MODE=$(SDC_DIR)/$(DESIGN)_$$mode.sdc REPORT=$$report \
+	    $(call run_layout_report,report_phy_ports,range_ports_$${mode}_$$end) || missed=1; \
+	  test -s $$report || { echo "no port report for $$mode, $$end"; missed=1; continue; }; \
+	  cat $$report >> $@.new; \
 	done; done; \
 	cat $@.new; if [ $$missed = 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
 
