@@ -126,7 +126,7 @@ from x 200 to 555 um, clk_hs and clk_ls enter at x 598 to 600 um beside the cloc
 other test ports follow at x 605 to 700 um. AHB, hclk, irq, clk_ref and rst_ref_n use the east
 half of the north edge. pclk and the pixel ports use the east edge above the history SRAM. Pins
 lie on met2 (north and south) and met3 (east). Every input and output pin meets a buffer first:
-the word clocks a port buffer each inside the clock mux (a clkbuf_8),
+the word clocks a port buffer each inside the clock mux (a clkbuf_8 on clk_hs, a clkbuf_2 on clk_ls),
 hclk, pclk and clk_ref a clkbuf_8 beside their pins, the scan ports a buf_2, and scan_en and
 scan_mode a buf_16 at the root of their trees.
 The table `Pins by edge`_ gives every pin's edge, layer and position.
@@ -216,29 +216,29 @@ layout). The specification's limit on the latest sink is 3.5 ns at ss, and on ev
      - Shortest phase, full (ns)
      - Shortest phase, fallback (ns)
    * - ss, modelled driver
-     - 3.264
-     - 3.212
-     - 6.313
-     - 9.855
+     - 3.271
+     - 3.313
+     - 6.332
+     - 9.857
    * - ss, 0.5 ns
-     - 3.424
-     - 3.388
-     - 6.283
-     - 9.829
+     - 3.443
+     - 3.477
+     - 6.305
+     - 9.844
    * - ff, modelled driver
-     - 1.319
-     - 1.299
-     - 6.345
-     - 9.874
-   * - ff, slow end (0.15 ns)
-     - 1.334
      - 1.320
-     - 6.320
-     - 9.855
+     - 1.341
+     - 6.346
+     - 9.869
+   * - ff, slow end (0.15 ns)
+     - 1.341
+     - 1.357
+     - 6.328
+     - 9.860
 
 The next table gives the worst slack of the PHY ports against their budgets at both ends of each
-range, the worse of the two rate modes, in the flow's extraction of the release layout with
-the timer under the layout tool.
+range, the worse of the two rate modes, in the flow's extraction of the release layout
+(``make range-ports``).
 
 .. list-table::
    :header-rows: 1
@@ -250,25 +250,25 @@ the timer under the layout tool.
      - Codes out, setup (ns)
      - Codes out, hold (ns)
    * - ss, modelled driver
-     - +5.700
-     - +0.403
-     - +1.856
-     - +4.370
+     - +5.540
+     - +0.725
+     - +0.869
+     - +4.980
    * - ss, 0.5 ns
-     - +5.845
-     - +0.243
-     - +1.696
-     - +4.530
+     - +5.696
+     - +0.561
+     - +0.696
+     - +5.136
    * - ff, modelled driver
-     - +6.427
-     - +1.238
-     - +5.153
-     - +1.646
+     - +6.473
+     - +1.352
+     - +4.790
+     - +1.911
    * - ff, slow end (0.15 ns)
-     - +6.440
-     - +1.223
-     - +5.137
-     - +1.665
+     - +6.492
+     - +1.336
+     - +4.770
+     - +1.929
 
 Lane inputs are phy_rx_data, phy_rx_early and phy_rx_late, and the codes are phy_pi_code and
 phy_freq_word.
@@ -342,12 +342,5 @@ Open items
 * The SRAMs have a typical view only: SRAM read-path slack, block power and IR drop are estimates.
 * FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN stay static by a written rule only
   (see `Configuration registers`_), and ahb_hresetn alone changes them while the link runs.
-* The shortest full-rate clk_link phase at ss with a 0.5 ns edge at the pin is 6.283 ns, under
-  the 6.3 ns limit (6.313 ns with the modelled driver, 6.320 ns at ff with a 0.15 ns edge). A PHY
-  whose clk_hs edge at the pin is slower than the modelled driver's at ss may see such a phase.
-* clk_link skew at ss is 0.636 ns against the 0.6 ns limit (0.267 ns at ff). Setup and hold are
-  met in every mode at both corners with it.
-* Rise and fall at the mux output with the modelled driver lie 36 ps apart at full rate at ss,
-  against the 30 ps target (4 ps at ff, and 22 and 3 ps at the low rate).
 
 .. include:: integration_tables.rst

@@ -906,50 +906,58 @@ tree after the mux.
 
 The path from the pin to the latest sink is budgeted part by part at ss, with a 0.5 ns edge at
 the pin and the 5% late derate. The built figures are those of the final layout in full mode
-(``make range-insertion``): the entry to the mux output, the trunk to the tap of the latest
-sink, and the tree under that tap.
+(``make range-insertion`` in the release run, runs/release_2.0.rst): the entry to the mux
+output, the trunk to the tap of the latest sink, and the tree under that tap.
 
 ==============================================================  ==========  =========
 Part of the clk_link path, ss, 0.5 ns edge                      Budget      Built
 ==============================================================  ==========  =========
-entry: port buffer, the side's gate, the combine and the root   1.00 ns     1.19 ns
-trunk: hubs, head and stations to the tap                       1.30 ns     1.15 ns
-tree under the tap, its clock gates included                    0.80 ns     1.09 ns
-latest sink                                                     3.10 ns     3.42 ns
-margin to the 3.5 ns limit                                      0.40 ns     0.08 ns
+entry: port buffer, the side's gate, the combine and the root   1.00 ns     1.17 ns
+trunk: hubs, head and stations to the tap                       1.30 ns     1.74 ns
+tree under the tap, its clock gates included                    0.80 ns     0.54 ns
+latest sink                                                     3.10 ns     3.44 ns
+margin to the 3.5 ns limit                                      0.40 ns     0.06 ns
 ==============================================================  ==========  =========
 
-The latest sink is a register behind a clock gate on the tap net of ``channel_1``, whose tree
-takes longer than budgeted because that tap serves 281 sinks and 91 more behind gate copies. At
-fallback the latest sink is reached at 3.388 ns with a 0.5 ns edge. With the modelled driver the
-figures are 3.264 ns in full mode and 3.212 ns at fallback. With an ideal edge at the pin,
-insertion at full rate is 3.264, 3.289 and 3.334 ns at 0.15, 0.20 and 0.30 ns. Release 1.2 spent
-1.30 ns in the entry (0.2 ns of it in the port buffer), 1.27 ns in the trunk and 0.80 ns behind
-the latest tap, and reached 3.488 ns in full mode with the modelled driver and 3.653 ns with a
-0.5 ns edge.
+The latest sink is a lane aligner register under the lane band's tap ``lane_1``. That tap lies
+near the entry, and its chain is slowed by pairs of stations until its registers come as late
+as those of the far taps, so its trunk figure holds the balance's delay and its tree is short.
+Registers under the far taps end within 0.1 ns of it: behind the clock gate copies of
+``channel_0`` at 3.422 ns and of ``channel_2`` at 3.421 ns, under ``north_2`` at 3.417 ns. At
+fallback the latest sink is reached at 3.477 ns with a 0.5 ns edge. With the modelled driver
+the figures are 3.271 ns in full mode and 3.313 ns at fallback. Release 1.2 spent 1.30 ns in the
+entry (0.2 ns of it in the port buffer), 1.27 ns in the trunk and 0.80 ns behind the latest tap,
+and reached 3.488 ns in full mode with the modelled driver and 3.653 ns with a 0.5 ns edge.
 
 Entry
 ~~~~~
 
 The entry is the part from the pin to the root of the tree. Each word clock enters through a
-clkbuf_8 port buffer, which drives its side's latch and gate. Each gate is an and2_4 of the
-buffered source and its latch's output, and in scan mode both gates are shut behind their
-latches. The gated clocks join in a nor2_8, and the root is a nand2_4 whose second input is
-scan_clk gated by scan_mode in a nand2_2. That is five logic levels from the pin, where release
-1.2 had eight (the clkbuf_8, the and2, a nor2_2 combine, a mux2i_4 scan select, a clkinv_2 and
-a clkinv_8 root). The root's net to the hubs is kept as built, since repair on extracted wires
-once buffered it for 0.36 ns. The mux output comes 1.028 ns after the pin at ss with the modelled
-driver and 1.188 ns with a 0.5 ns edge. The nand2_4 root drives three clkinv_8 hubs, since
-clkinv_16 hubs left 0.62 ns edges at its output, over the 0.5 ns limit.
+port buffer, which drives its side's latch and gate: a clkbuf_8 on clk_hs and a clkbuf_2 on
+clk_ls. Each gate is an and2_4 of the buffered source and its latch's output, and in scan mode
+both gates are shut behind their latches. The gated clocks join in a nor2_8, clk_hs's gate on
+input B and clk_ls's on input A, and the root is a nand2_4 whose second input is scan_clk gated
+by scan_mode in a nand2_2. That is five logic levels from the pin, where release 1.2 had eight
+(the clkbuf_8, the and2, a nor2_2 combine, a mux2i_4 scan select, a clkinv_2 and a clkinv_8
+root). The root's net to the hubs is kept as built, since repair on extracted wires once
+buffered it for 0.36 ns. The mux output comes 0.994 ns after the pin at ss with the modelled
+driver and 1.167 ns with a 0.5 ns edge at full rate, 1.037 and 1.201 ns at the low rate. The
+nand2_4 root drives three clkinv_8 hubs, since clkinv_16 hubs left 0.62 ns edges at its output,
+over the 0.5 ns limit.
 
-The nor2 and the nand2 are slow on the falling edge of clk_link, which the gate's own slow edge
-offsets on the rising one. With the modelled driver the edges at the mux output lie 36 ps apart
-at full rate at ss and 4 ps at ff, and 22 and 3 ps apart at the low rate, against a target of
-30 ps. The port buffer narrows how far the rise and fall move between the
-modelled driver and a 0.5 ns edge: driven from the pin, the gate moved them by 50 to 80 ps,
-behind a clkbuf_8 by 13 to 27 ps. The shortest full-rate phase is 6.313 ns at ss with the modelled driver,
-6.283 ns with a 0.5 ns edge, and 6.320 ns at ff with a 0.15 ns edge; the match at ss and the
-phase at the slow end of the ss range stand in signoff/pending. An entry without port buffers reached the mux output 0.04 ns sooner with the modelled driver and
+The nor2's output rises through two p-channel transistors in series, so clk_link tends to fall
+later than it rises. On the nor2's B input the switching transistor lies next to the output, and
+from the ss Liberty B rises 35 to 40 ps sooner than A. The RTL connects clk_hs's gate to A; the
+layout's ECO round (flow/trim_entry.tcl) moves it to B, where full rate, with the tighter phase,
+gains most, and gives clk_ls, now on A, a clkbuf_2 port buffer, whose slower rise brings the low
+rate's edges back together. Both inputs of the nor2 are equivalent, so the function is the
+RTL's, and the equivalence check of the routed netlist proves it. With the modelled driver the
+edges at the mux output lie 17 ps apart at full rate at ss and 3 ps at ff, and 19 and 7 ps apart
+at the low rate, against a target of 30 ps. The port buffer narrows how far the rise and fall
+move between the modelled driver and a slow edge: driven from the pin, the gate moved them by 50
+to 80 ps, behind a clkbuf_8 by 13 to 27 ps. The shortest full-rate phase is 6.332 ns at ss with
+the modelled driver, 6.305 ns with a 0.5 ns edge, and 6.328 ns at ff with a 0.15 ns edge. An
+entry without port buffers reached the mux output 0.04 ns sooner with the modelled driver and
 0.13 ns sooner with a 0.5 ns edge, but left the clock ports to meet logic directly, which
 sign-off's electrical check does not allow.
 
@@ -992,11 +1000,13 @@ clocked at the insertion of their branch, about 3.2 ns after the edge at ss. The
 delay cells (dlygate4sd3_1) on the input bits, each input getting as many as its measured hold
 miss needs. The miss is sized for the slow end of the ss range: a 0.5 ns edge clocks the port
 registers 0.08 ns later at full rate and 0.09 ns later at fallback than the modelled driver does,
-so 0.10 ns is added to the hold margin. The final layout has 125 such cells, and the lane inputs
-keep 0.243 ns of hold at ss with a 0.5 ns edge (0.403 ns with the modelled driver) and
-1.223 ns at ff. Release 1.2, on release 1.0's layout, had 124 placed by the same rule with the
-modelled driver's margin. No area or power given back is claimed,
-since no layout with fewer cells was measured. An early branch for the port registers was rejected, because it moves
+so 0.10 ns is added to the hold margin. The tree stage places 128 such cells (its log), the
+hold repair of that stage and of the ECO round then works on every register with the same
+margin, and on the routed layout the lane inputs keep 0.725 ns of hold at ss with the modelled
+driver, 0.561 ns with a 0.5 ns edge and 1.336 ns at ff with a 0.15 ns edge, the worse rate mode
+each time (``make range-ports``). Release 1.2, on release 1.0's layout, had 124 placed by the
+same rule with the modelled driver's margin. No area or power given back is claimed, since no
+layout with fewer cells was measured. An early branch for the port registers was rejected, because it moves
 the same hold miss one stage inwards.
 
 SRAM reads
@@ -1088,9 +1098,7 @@ The range at ff is narrower because a slow edge cannot be closed there. With a s
 buffer's fall delay exceeds its rise delay by about 0.1 ns, which would take the low phase of
 clk_link at full rate to about 6.25 ns, under the 6.3 ns limit, and no choice of cell cures this.
 A PHY at ff drives faster edges. The targets at both ends of each corner's range are the
-following. The integration notes give the measured figures, and signoff/pending the targets
-that release 2.0 misses (skew at ss, the full-rate phase at ss with a 0.5 ns edge, and the
-full-rate match at ss).
+following, and the integration notes give the measured figures.
 
 .. list-table::
    :header-rows: 1

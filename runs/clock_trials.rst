@@ -351,7 +351,7 @@ With an ideal edge at the pin, insertion at ss is 3.264, 3.289 and 3.334 ns at 0
 misses by 6 ps and the phase at the slow end of the ss range by 17 ps. The skew is that of trial
 10's taps.
 
-The whole sign-off run of this layout (commit 83af706, runs/release_2.0.rst) then failed on its
+The whole sign-off run of this layout (commit 83af706, runs/release_2.0_83af706.rst) then failed on its
 frozen check: the pin placer had placed the pins anew inside their edge regions, 288 pins moved
 and 252 changes in the pin order against release 1.2's final layout.
 

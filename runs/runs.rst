@@ -34,7 +34,7 @@ release 1.2                3881ad6       views [13]      +0.956     0          +
 2.0 clock trial 9          c656e21       ECO final [17]  +0.812     0          +0.146     -         0      50.4%  clock_trials.rst
 2.0 clock trial 10         ff8b804       ECO final [18]  -          -          -          -         0      -      clock_trials.rst
 2.0 clock trial 11         f75f866       sign-off [20]   +1.034     0          +0.140     -         -      50.3%  clock_trials.rst
-release run of 2.0         83af706       sign-off [19]   +1.034     0          +0.140     -         -      50.3%  release_2.0.rst
+release run of 2.0         83af706       sign-off [19]   +1.034     0          +0.140     -         -      50.3%  release_2.0_83af706.rst
 2.0 release 1.2's pins     bf298c3       ECO final [21]  +0.415     0          -0.016     -         -      -      clock_trials.rst
 2.0 clock trial 13         ea3bda4       ECO final [22]  +0.647     0          +0.159     -         -      -      clock_trials.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================

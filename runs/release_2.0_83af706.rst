@@ -1,5 +1,5 @@
-Release 2.0 run (commit 83af706)
-================================
+Release 2.0 run of commit 83af706
+=================================
 
 ``SIGNOFF_FLAGS=--release make signoff`` on a clean clone of commit 83af706, with an empty build
 folder, from 20:34. It did not sign release 2.0 off: sign-off's frozen check found the pins
@@ -37,7 +37,7 @@ Release sign-off
 
 ``signoff run signoff/milbank_rx.toml -j 8 --out build/signoff/milbank_rx-2.0 --release`` inside
 that run, as far as it had gone when this record was written (the log is
-runs/release_2.0_signoff.txt)::
+runs/release_2.0_83af706_signoff.txt)::
 
     N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  size         2 of 2 items passed, 21 s
