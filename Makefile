@@ -618,5 +618,10 @@ views-before: release-1.2
 	$(release_make) view-files HANDOFF=build/handoff_1.2 VIEW_LAYOUT=build/metal \
 	  VIEW_SDC_DIR=build/metal/src/constraints
 	rm -rf $(VIEWS_BEFORE) && cp -r $(RELEASE_1.2)/src/build/handoff_1.2 $(VIEWS_BEFORE)
+# Release 2.0 is a new layout, so its GDS differs from 1.2's on every layer and the XOR of the
+# two says nothing the chip needs; on the layout of commit 8e7b737 it had not ended after 20
+# minutes. The GDS is left out of the comparison; the LEF (outline, pins, obstructions) and
+# every other view are compared.
 views-compare:
-	python3 scripts/compare_views.py --before $(VIEWS_BEFORE) --after $(HANDOFF) --out $(HANDOFF)/changes_from_1.2.txt
+	python3 scripts/compare_views.py --before $(VIEWS_BEFORE) --after $(HANDOFF) \
+	  --skip milbank_rx.gds --out $(HANDOFF)/changes_from_1.2.txt

@@ -72,7 +72,7 @@ step scan make scan-sim
 step xsim make xsim
 step switch make switch-test
 step clockloss make clockloss-test
-step revision make revision-test revision-previous REVISION_PREVIOUS=build/release_1.2/src/build/metal
+step revision make -k revision-test revision-previous REVISION_PREVIOUS=build/release_1.2/src/build/metal
 step static_config make static-config
 step id_ties make id-ties id-ties-bad
 step utilization make utilization
