@@ -922,7 +922,7 @@ margin to the 3.5 ns limit                                      0.40 ns     0.06
 The latest sink is a lane aligner register under the lane band's tap ``lane_1``. That tap lies
 near the entry, and its chain is slowed by pairs of stations until its registers come as late
 as those of the far taps, so its trunk figure holds the balance's delay and its tree is short.
-Registers under the far taps end within 0.1 ns of it: behind the clock gate copies of
+Registers under the far taps end within 0.03 ns of it: behind the clock gate copies of
 ``channel_0`` at 3.422 ns and of ``channel_2`` at 3.421 ns, under ``north_2`` at 3.417 ns. At
 fallback the latest sink is reached at 3.477 ns with a 0.5 ns edge. With the modelled driver
 the figures are 3.271 ns in full mode and 3.313 ns at fallback. Release 1.2 spent 1.30 ns in the
@@ -1151,7 +1151,9 @@ with every own check in one run.
 The LEF must equal release 1.2's in size, pins, shapes, layers, supply pins and obstructions. Its
 antenna figures follow the routing inside the block and change with the new layout, so
 ``make views-compare`` leaves them out of the comparison and lists them. The chip must therefore
-run its antenna check and its timing again with the new LEF and Liberty.
+run its antenna check and its timing again with the new LEF and Liberty. The GDS of a new layout
+differs from release 1.2's on every layer, so the comparison leaves the GDS out and compares
+every other view.
 
 Spare cells
 ~~~~~~~~~~~
