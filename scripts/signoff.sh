@@ -7,6 +7,12 @@
 # build/signoff_steps/.
 set -u
 cd "$(dirname "$0")/.."
+
+# The RTL reader inside the sign-off run (Yosys with read_slang) overflowed its 8 MB stack once on
+# these sources (a segfault just below the stack pointer in the kernel log, in the release 2.0
+# run of commit 582a5d5), and reads the same sources cleanly in other runs. Every process of
+# this sequence gets a 1 GB stack, as the sign-off command gives its own simulations.
+ulimit -s 1048576 || { echo "signoff.sh: cannot raise the stack limit"; exit 1; }
 mkdir -p build/signoff_steps
 passed=0
 failed=0
