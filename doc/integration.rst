@@ -4,10 +4,11 @@ Milbank-RX integration notes
 Milbank-RX is a flat sky130hd hard block of 2,850.62 by 1,781.60 um. It uses every metal layer
 from met1 to met5, so the chip routes around it and not across it. Its ports and registers are
 specified in the interface document, and its behaviour, sequences and budgets in the
-specification. Release 2.0 is not yet signed off or released, and release 1.2 (commit 3881ad6)
-remains the release for the chip; the figures of release 2.0 below are those of the layout of
-commit 83af706, whose pins were placed anew; the head's layout puts them back where release 1.2
-has them, and its figures are in runs/clock_trials.rst (trial 13). These
+specification. Release 2.0's sign-off passed with the release bars in run 3 of
+runs/release_2.0.rst (commit d66d9e1), and the figures below are of that run's layout; it is not yet
+released, because one own check, the revision test's rule on timing checks under SDF at ff,
+is missed (inside the power-up reset; every case passes), so release 1.2 (commit 3881ad6)
+remains the release for the chip until that item is closed. These
 notes describe release 2.0, a new layout of release 1.2's function with the
 same outline, pins, pin order and supply points, so it replaces release 1.2 in the chip without a
 change to the chip's floorplan. Release 2.0 builds the clock tree again, so that the block is
@@ -15,8 +16,7 @@ closed for a stated range of word clock edges at each corner (`Word clock edges`
 reads 0x4D520200. The antenna figures of the pins and all of the block's timing change with the new
 layout, so the chip must run its antenna check and its timing again with release 2.0's LEF and
 Liberty. The tables at the end of these notes are generated from the release run that their
-heading names (see `Tables from the release run`_); they still hold release 1.2's tables. The
-prose states the rules that they follow.
+heading names (see `Tables from the release run`_). The prose states the rules that they follow.
 
 Releases
 --------
@@ -37,8 +37,8 @@ Releases
    * - 1.2
      - 3881ad6
      - 0x4D520102
-   * - 2.0 (in progress)
-     - not released
+   * - 2.0 (signed off, not released)
+     - d66d9e1 (run 3)
      - 0x4D520200
 
 Release 1.1 reads the ID of release 1.0, so ID alone cannot show whether the block reports a loss
@@ -135,10 +135,9 @@ Release 2.0 keeps release 1.2's outline, pins, pin order and supply pins (at the
 floorplan puts each pin on release 1.2's layer and rectangle). Its LEF must equal release 1.2's
 in size, pins, shapes, layers, supply pins and obstructions. Only the antenna figures of the pins
 may differ, because they follow the routing inside the block, which is new; ``make views-compare``
-lists them, and the chip must run its antenna check again with the new LEF. The head's LEF
-(commit ea3bda4, written by ``make build/handoff/milbank_rx.lef`` and compared with
-``scripts/compare_views.py --only milbank_rx.lef``) equals release 1.2's in all of these; its
-antenna figures differ on 376 of 405 pins. Every cell is placed anew,
+lists them, and the chip must run its antenna check again with the new LEF. In run 3 of release 2.0
+(commit d66d9e1, runs/release_2.0.rst) the LEF equalled release 1.2's in all of these, and its
+antenna figures differed on 376 of 405 pins (runs/lef_compare_d66d9e1.txt). Every cell is placed anew,
 and the layout carries 65 clusters of spare cells, tied off, for fixes in
 metal alone, none of them in use. The specification gives the plan, and doc/spare_cells.rst each
 cell's place.
@@ -333,8 +332,8 @@ Rate-switch results
 
 `Rate-switch runs`_ summarises the switch test of the release run; the full report is
 ``milbank_rx_switch_test.rst`` in the hand-off. Every clk_link phase must last at least 6.3 ns
-and every switch must lock within 400 clk_ref cycles. In the release 2.0 run the shortest phase
-was 6.312 ns (SDF at ss) and the slowest lock took 254 clk_ref cycles.
+and every switch must lock within 400 clk_ref cycles. In runs 1 and 3 of release 2.0 the shortest
+phase was 6.335 ns (SDF at ss) and the slowest lock took 254 clk_ref cycles.
 
 Open items
 ----------

@@ -37,6 +37,10 @@ release 1.2                3881ad6       views [13]      +0.956     0          +
 release run of 2.0         83af706       sign-off [19]   +1.034     0          +0.140     -         -      50.3%  release_2.0_83af706.rst
 2.0 release 1.2's pins     bf298c3       ECO final [21]  +0.415     0          -0.016     -         -      -      clock_trials.rst
 2.0 clock trial 13         ea3bda4       ECO final [22]  +0.647     0          +0.159     -         -      -      clock_trials.rst
+2.0 clock trial 14         8e7b737       ECO final [23]  +0.647     0          +0.160     -         -      50.2%  clock_trials.rst
+release run 1 of 2.0       4b6de52       sign-off [24]   +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
+release run 2 of 2.0       582a5d5       sign-off [25]   -          -          -          -         -      -      release_2.0.rst
+release run 3 of 2.0       d66d9e1       views [26]      +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -110,3 +114,17 @@ failed on one trunk segment's slew (0.806 ns) and slack on one shift hold at ff.
 of 28 and slack 84 of 84 (their only failures were the two pending rows of trial 12 that no
 longer applied).
 
+[23] The ECO round with the entry trim (flow/trim_entry.tcl) on trial 13's routed layout; frozen,
+electrical and slack of sign-off (3 of 3, 28 of 28, 84 of 84), then the figure checks with
+electrical (--record).
+
+[24] The whole sign-off of release 2.0 with the release bars, beside the own checks, releases
+1.0 to 1.2 rebuilt from commit 3881ad6 and held to their digests; every group passed but
+mutants, whose RTL reader had dropped a memory, so that its runs with no mutant on failed the
+errors test. DRC is the kit's deck (3 of 3).
+
+[25] Stopped by hand after sign-off's RTL reader died with a segfault in the mutants check.
+
+[26] The whole sign-off with the release bars (SIGNOFF PASS, 31 passed), the own checks (all but
+the revision test's timing-check rule at ff) and the views with their read-back and comparison
+with release 1.2's; releases 1.0 to 1.2 rebuilt equal to their digests.

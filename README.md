@@ -10,95 +10,113 @@ sky130hd block (top `milbank_rx`) closed in two link-rate modes (full, 78.75 MHz
 
 ![routed layout](runs/layout.png)
 
-The routed layout of the release 2.0 run (commit 83af706, 2,851 x 1,782 um, release 1.2's
-outline): deskew
-SRAMs in the lower row above the lane band, the block buffer SRAMs in the upper row, the history
-SRAM at the east end of the lower row, the decoder between the rows and in the north band, and the
-PHY with the clock mux at the south-west corner.
+The routed layout of release 2.0 (commit 8e7b737's flow, built again by the release runs,
+2,851 x 1,782 um, release 1.2's outline and pins): deskew SRAMs in the lower row above the lane
+band, the block buffer SRAMs in the upper row, the history SRAM at the east end of the lower row,
+the decoder between the rows and in the north band, and the PHY with the clock mux at the
+south-west corner.
 
 ## Targets and results
 
-Release 1.2 (commit 3881ad6) is the released, signed-off version of the block. Release 2.0, a new
-layout of release 1.2's function with the same outline, pins and pin order that takes back
-clk_link insertion margin (ID 0x4D520200), is **not signed off and not released**: its whole
-sign-off run failed on the pins, and the head's layout, which keeps release 1.2's pins, meets
-insertion and skew but misses the full-rate clk_link phase at the slow ss edge and the rise and
-fall match, and has not had its whole sign-off (see Status).
+Release 1.2 (commit 3881ad6) is the released version of the block. Release 2.0, a new layout of
+release 1.2's function with the same outline, pins and pin order that takes back clk_link
+insertion margin (ID 0x4D520200), **passed sign-off with the release bars** in run 3 of
+`SIGNOFF_FLAGS=--release make signoff` on a clean clone of commit d66d9e1
+([runs/release_2.0.rst](runs/release_2.0.rst)), and meets every clock target at both ends of each
+corner's range of word clock edges. It is **not yet released**: one own check, the revision
+test's rule that no timing check under SDF at ff fire outside a synchronizer's first stage,
+fails (24 setup checks at 4.1 to 4.3 ns, inside the power-up reset, while every case passes), and
+the bench is release 1.2's and stays unchanged. See Status.
 
-The table gives the release 2.0 run, `SIGNOFF_FLAGS=--release make signoff` on a clean clone of
-commit 83af706 ([runs/release_2.0.rst](runs/release_2.0.rst)), whose pins were placed anew, and
-the head's layout (commit ea3bda4, release 1.2's pins), where measured. "Slow end" is the
-slowest word clock edge at the clk_hs or clk_ls pin for which the hand-off states the block
-closed: 0.5 ns at ss and 0.15 ns at ff.
+The table gives run 3 of release 2.0 on commit d66d9e1; runs 1 (commit 4b6de52) and 3 built the
+same layout, that of commit 8e7b737 (final DEF and netlist equal by sha256), and their clock,
+switch, clock-loss and tie reports are identical. The PHY port slack is `make range-ports` on
+that layout. "Slow end" is the slowest word clock edge at the clk_hs or clk_ls pin
+for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at ff.
 
-| Target | Limit | 83af706 (release run) | ea3bda4 (head) | State |
-|---|---|---|---|---|
-| Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | **288 pins and 252 places in the order changed** | unchanged (frozen 3 of 3 items) | met at the head |
-| clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns | 3.264 ns full, 3.212 ns fallback (release 1.2: 3.488, 3.459) | 3.286 ns full, 3.262 ns fallback | met |
-| clk_link insertion at ss with a 0.5 ns edge at the pin | <= 3.5 ns | 3.424 ns full, 3.388 ns fallback (release 1.2: 3.653, 3.599) | 3.459 ns full, 3.426 ns fallback | met |
-| clk_link skew at ss and ff | <= 0.6 ns | **0.636 ns** at ss, 0.267 ns at ff | 0.400 ns at ss, 0.183 ns at ff | met at the head |
-| Shortest full-rate clk_link phase at the mux output (STA), both ends of each range | >= 6.3 ns | 6.313 / **6.283** ns at ss, 6.345 / 6.320 ns at ff | 6.306 / **6.280** ns at ss, 6.344 / 6.319 ns at ff | missed at ss, 0.5 ns |
-| Rise and fall at the mux output, modelled driver | within 30 ps | **36 ps** full at ss, 4 ps at ff; fallback 22 / 3 ps | **43 ps** full at ss, 5 ps at ff; fallback 20 / 3 ps | missed at full rate, ss |
-| Setup at ss, hold at ss and ff, all modes (sign-off) | slack >= 0 | met (slack 84 of 84); setup +1.034 ns, hold +0.140 ns in the --record run of the same layout | 84 of 84; setup +0.647 ns, hold +0.159 ns | met |
-| Setup and hold at the slow end of each range | slack >= 0 | full +0.860 / +0.243 ns at ss, +4.662 / +0.135 ns at ff; shift hold +0.049 ns at ff | not run | met (83af706) |
-| clk_link phases, 8 switches each way under traffic, SDF at ss and ff | none under 6.3 ns | shortest 6.312 ns (SDF at ss) | not run | met (83af706) |
-| Frame lock after each switch | <= 400 clk_ref cycles | at most 254 cycles | not run | met (83af706) |
-| Loss of the link clock declared, lock after it | <= 36 and <= 400 clk_ref cycles | at most 35 cycles, lock at most 324 (source) | not run | met (83af706) |
-| ID | 0x4D520200 | read on the source and the routed netlist (zero delay, SDF at ss and ff); 54 timing-check violations at ff in the power-up reset | not run | met, check rule pending |
-| ID tie cells: moving bit b's contact changes bit b alone | 16 cases | 16 of 16; three bad inputs fail | not run | met (83af706) |
-| LEF against release 1.2's, antenna figures apart (L3) | equal size, pins, shapes, layers, supply pins, obstructions | not run (the views step came after the sign-off) | equal; antenna figures differ on 376 of 405 pins | met at the head |
-| Releases 1.0 to 1.2 rebuilt from commit 3881ad6 | final DEF and netlist equal to the releases' | all six equal (sha256) | - | met |
-| Equivalence of the routed netlist with the RTL | every compare point proved | EQUIVALENT, 741 of 741 | not run | met (83af706) |
-| Static IR drop per rail, SRAMs at 3 mW | <= 3% (54 mV) | 16.1 mV (0.89%) | not run | met (83af706) |
-| Slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.5 ns; a buffer at every port | 28 of 28 | 28 of 28 | met |
-| LVS, antennas, routing, structure, crossings, mutants, gate-level simulation | sign-off | pass | not run | met (83af706) |
-| Spare cells, scan shift, four-state reset, utilization | about 1%; every chain; no unknown; <= 60% | 780 + 65 ties in 65 clusters (1.04%); 12 chains, 0 mismatches; 0 unknown; 50.3% | not run | met (83af706) |
+| Target | Limit | Release 2.0, run 3 (d66d9e1) | State |
+|---|---|---|---|
+| Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | 3 of 3 items; LEF equal in size, pins, shapes, layers, supply pins, obstructions; antenna figures differ on 376 of 405 pins | met |
+| clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns, recorded | 3.271 ns full, 3.313 ns fallback (release 1.2: 3.488, 3.459) | recorded |
+| clk_link insertion at ss with a 0.5 ns edge at the pin | <= 3.5 ns | 3.443 ns full, 3.477 ns fallback (release 1.2: 3.653, 3.599) | met |
+| clk_link skew at both ends of each corner's range | <= 0.6 ns | 0.400 ns at ss, 0.183 ns at ff | met |
+| Shortest clk_link phase at the mux output (STA), both ends of each range | >= 6.3 ns | full 6.332 / 6.305 ns at ss, 6.346 / 6.328 ns at ff; fallback at least 9.844 ns | met |
+| Rise and fall at the mux output, modelled driver | within 30 ps | full 17 ps at ss, 3 ps at ff; fallback 19 / 7 ps | met |
+| Setup at ss, hold at ss and ff, all modes (sign-off, modelled driver) | slack >= 0 | 84 of 84; setup +0.647 ns, hold +0.160 ns | met |
+| Setup and hold at the slow end of each range (own STA) | slack >= 0 | full +0.471 / +0.594 ns at ss, +4.150 / +0.177 ns at ff; every mode met | met |
+| PHY port slack at both ends of each range | >= 0 | lane-input hold +0.561 ns at ss (0.5 ns), codes setup +0.696 ns at ss (0.5 ns) | met |
+| clk_link phases, 8 switches each way under traffic, SDF at ss and ff | none under 6.3 ns | shortest 6.335 ns (SDF at ss) | met |
+| Frame lock after each switch | <= 400 clk_ref cycles | at most 254 cycles | met |
+| Loss of the link clock declared, lock after it | <= 36 and <= 400 clk_ref cycles | at most 36 cycles, lock at most 324 | met |
+| ID | 0x4D520200 | read on the source and the routed netlist (zero delay, SDF at ss and ff); release 1.2's netlist fails the ID case and passes the probes | met |
+| Revision test, every own check passing | every case; no timing check outside a synchronizer's first stage | every case passes; 24 setup checks at ff between 4.1 and 4.3 ns, inside the power-up reset | **missed** (signoff/pending) |
+| ID tie cells: moving bit b's contact changes bit b alone | 16 cases | 16 of 16; three bad inputs fail | met |
+| Releases 1.0 to 1.2 rebuilt from commit 3881ad6 | final DEF and netlist equal to the releases' | all six equal (sha256) | met |
+| Equivalence of the routed netlist with the RTL | every compare point proved | EQUIVALENT, 741 of 741 | met |
+| Whole sign-off with the release bars | SIGNOFF PASS | `SIGNOFF PASS milbank_rx-2.0: 31 passed` (run 3); runs 1 and 2 failed in mutants (Status) | met |
+| Static IR drop per rail, SRAMs at 3 mW | <= 3% (54 mV) | 16.9 mV (0.94%) | met |
+| Slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.5 ns; a buffer at every port | 28 of 28 | met |
+| DRC, LVS, antennas, routing, structure, crossings, gate-level simulation, coverage | sign-off | pass (DRC 3 of 3, LVS 11 of 11, gatesim 24 of 24) | met |
+| Mutants (sign-off) | 26 of 30 and 14 of 20 caught, every run passes with no mutant on | 2 of 2 items (run 3); runs 1 and 2 stopped in the check's RTL reader (Status) | met |
+| Spare cells, scan shift, four-state reset, utilization | about 1%; every chain; no unknown; <= 60% | 780 + 65 ties in 65 clusters (1.05%); 12 chains, 0 mismatches; 0 unknown; 50.2% | met |
+| Power (workload, tt), cell area | recorded | 107.1 mW (release 1.2: 108.1), 642,130 um2 (648,322) | recorded |
 
 ## Status
 
-Release 2.0 is not signed off. The whole sign-off run of commit 83af706 passed every group it
-reached but frozen, which found 288 pins moved and 252 changes in the pin order against release
-1.2's final layout: the pin placer had placed the pins anew inside the same edge regions, so that
-layout would not drop into the chip. Commit bf298c3 puts every signal pin on release 1.2's layer
-and rectangle in the floorplan (generated from release 1.2's DEF), and commit ea3bda4 stops the
-clock balance from slowing a long chain with a weak head, which with the new pins had left one
-tap 0.5 ns late. On the head's layout sign-off's frozen (3 of 3), electrical (28 of 28) and
-slack (84 of 84) groups pass, insertion is 3.286 ns at ss with the modelled driver and 3.459 ns
-with a 0.5 ns edge, and skew 0.400 ns; the full-rate clk_link phase at ss with a 0.5 ns edge
-(6.280 ns) and the full-rate rise and fall match at ss (43 ps) miss. The whole sign-off of the
-head's layout and its own checks beyond the clock reports have not run. signoff/pending lists
-the misses with their figures; runs/clock_trials.rst gives the thirteen clock trials and the
-next steps.
+Release 2.0 took three release runs. Run 1 (commit 4b6de52) passed every sign-off group but
+mutants: the sign-off's RTL reader (Yosys with read_slang) had dropped the memory
+`u_chien_forney.found_denominator` from its netlist of unchanged sources, so the check's runs with
+no mutant on failed the errors test, while the same bench passed on the RTL and both netlists and
+the check passed alone on the same sources. In run 2 (commit 582a5d5) the same reader died with a
+segfault below its stack pointer; that run was stopped. Commit d66d9e1 gives `make signoff` a
+1 GB stack and run 3 passed the mutants check (2 of 2) with every other group; the reader's
+instability is recorded in runs/release_2.0.rst and `scripts/ci.sh` grants one more run when the
+function checks fail in it alone. In runs 1 and 3 the revision test failed only on its
+timing-check rule at ff, which stands in signoff/pending with its figures.
 
-## Release 2.0 (in progress)
+The entry's trim in the ECO round (commit 8e7b737) met the last clock targets: rise and fall at the
+mux output 17 ps apart at full rate at ss (43 ps before), and the shortest full-rate phase 6.305 ns
+at ss with a 0.5 ns edge (6.280 ns before), for 15 ps less insertion at full rate and 46 ps more
+at the low rate. The margins are small where it spent them: 5 ps on that phase, 23 ps on the
+low rate's insertion with a 0.5 ns edge.
 
-The head holds release 2.0's sources and flow: release 1.2's function with ID 0x4D520200, whose
-bits 15:0 each come from a tie cell of their own (u_regs.g_id_tie[N].u_tie, listed in
-[doc/spare_cells.rst](doc/spare_cells.rst)) so that a later revision can change any of them by
-moving one contact; a clock mux entry of five levels (clkbuf_8 port buffer, and2_4 gate, nor2_8
-combine, nand2_4 root), three clkinv_8 hubs, six channel and four north taps, the root's net kept
-from repair, long chains slowed by stations alone, and lane-input delay cells sized for a 0.5 ns
-edge at ss; spare clusters and decap in the main flow; and release 1.2's pins. The hand-off SDC keeps its modelled driver and states,
-for each corner, the range of word clock edges for which setup, hold, insertion and skew are
-met: up to 0.5 ns at ss and 0.15 ns at ff. [signoff/milbank_rx.toml](signoff/milbank_rx.toml)
-(milbank_rx-2.0) has the locked limits, goals and a [frozen] table against release 1.2's final
-layout (pins, pin order, outline). `make finish` builds the layout into `build/flow`, `make views`
-writes its hand-off views, and `make signoff` runs the whole sequence
-([scripts/signoff.sh](scripts/signoff.sh)): releases 1.0 to 1.2 rebuilt from commit 3881ad6 and
-held to their digests, the 2.0 layout, the sign-off command beside the own checks, and the views
-with their comparison with release 1.2's (the LEF compared without antenna figures).
+## Release 2.0
+
+Release 2.0 is a new layout of release 1.2's function with the same outline, pins and pin order,
+which takes back clk_link insertion margin. Its ID reads 0x4D520200, and ID bits 15:0 each come
+from a tie cell of their own (u_regs.g_id_tie[N].u_tie, listed in
+[doc/spare_cells.rst](doc/spare_cells.rst)), so that a later revision can change any of them by
+moving one contact. The clock mux entry has five levels (port buffer, and2_4 gate, nor2_8
+combine, nand2_4 root), and the ECO round puts clk_hs's gate on the combine's faster input and
+gives clk_ls a clkbuf_2 port buffer so that rise and fall match (flow/trim_entry.tcl); three
+clkinv_8 hubs drive six channel and four north taps, the root's net is kept from repair, long
+chains are slowed by stations alone, and the lane-input delay cells are sized for a 0.5 ns edge
+at ss. Spare clusters and decap are in the main flow, and every pin sits on release 1.2's layer
+and rectangle. The hand-off SDC keeps its modelled driver and states, for each corner, the range
+of word clock edges for which the block is closed: up to 0.5 ns at ss and 0.15 ns at ff.
+[signoff/milbank_rx.toml](signoff/milbank_rx.toml) (milbank_rx-2.0) has the locked limits, goals
+and a [frozen] table against release 1.2's final layout (pins, pin order, outline). `make finish`
+builds the layout into `build/flow`, `make views` writes its hand-off views, and `make signoff`
+runs the whole sequence ([scripts/signoff.sh](scripts/signoff.sh)): releases 1.0 to 1.2 rebuilt
+from commit 3881ad6 and held to their digests, the 2.0 layout, the sign-off command beside the
+own checks, and the views with their comparison with release 1.2's (the LEF compared without
+antenna figures, the GDS left out). [runs/clock_trials.rst](runs/clock_trials.rst) gives the
+clock trials 0 to 14.
 
 Open items:
 
-- The full-rate clk_link phase at ss with a 0.5 ns edge at the pin is 6.280 ns against 6.3 ns,
-  and rise and fall at the mux output with the modelled driver are 43 ps apart at full rate at
-  ss against 30 ps. The entry's rise and fall move by 26 ps between the two ends of the ss range
-  and by 30 to 50 ps from one layout to the next, while its cell sizes step them by 50 to 100 ps;
-  a trim of the entry's sizes on the routed database and an entry whose rise and fall move less
-  with the pin's edge are the next steps. Then the whole sign-off with --record and --release.
-- The revision test logged 54 timing-check violations under SDF at ff outside a synchronizer's
-  first stage in the 83af706 run, all within the power-up reset, on registers without a reset;
-  every case passed.
+- The revision test's rule on timing checks under SDF at ff fails: 24 setup checks between 4.1 and
+  4.3 ns of simulated time, at the first word clock edges after time zero and inside the 300 ns
+  power-up reset, on registers without a reset and SRAM inputs; release 1.2's layout logged none
+  there. Every case of the test passes in every run. The bench is release 1.2's and stays as it
+  is (signoff/pending, revision_ff_checks).
+- The sign-off's RTL reader gave a netlist without one memory in one run and crashed in another,
+  on unchanged sources (runs/release_2.0.rst); a sign-off run can therefore fail its mutants
+  check for a reason outside the design.
+- The full-rate phase at ss with a 0.5 ns edge keeps 5 ps over the 6.3 ns limit and the low
+  rate's insertion with a 0.5 ns edge 23 ps under 3.5 ns; the taps are balanced on estimated
+  wires, and a balance on the routed chains, or the nand2-gate entry of runs/clock_trials.rst,
+  would give more.
 - The four configuration registers (FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT, CDR_GAIN) stay
   static while the link runs by a written rule only (tests/static_config shows what breaking it
   does).
@@ -108,11 +126,8 @@ Open items:
 - Decap capacitance is an estimate from the decap transistors' gate area, and the SRAMs have a
   typical view only: their paths are timed with a 10% derate and their power and IR drop are
   estimates.
-- The sign-off run's RTL reader stopped once in CI with a heap error on RTL it had read cleanly
-  before; `scripts/ci.sh` runs the function checks once more on exactly that message.
-- The documents (specification, interface, integration notes) describe release 2.0 with the
-  figures of the 83af706 layout, not yet those of the head's; doc/integration_tables.rst still
-  holds release 1.2's tables.
+- The lane-input delay cells (128) leave 0.56 ns of hold at ss with a 0.5 ns edge, more than
+  needed; no layout with fewer was built, so no area or power is claimed back.
 
 ## Release 1.2
 
@@ -147,12 +162,12 @@ and signs it off alone with `make signoff`.
 | `make ci` | the CI run (`.ci/run` calls it): function checks with coverage and mutants, the unit benches, the revision and static-configuration tests on the source, the flow through placement, equivalence, early sign-off, floorplan and scan targets |
 | `make place`, `make cts`, `make route`, `make eco`, `make finish` | the layout stages of release 2.0 into `build/flow`, each from the last saved database |
 | `make signoff` | releases 1.0 to 1.2 rebuilt and checked (`make release-1.2`) beside release 2.0's layout, `signoff run signoff/milbank_rx.toml` (`SIGNOFF_FLAGS=--release` adds the release bars) beside the project's own checks, and the hand-off views with their comparison with release 1.2's (`scripts/signoff.sh`) |
-| `make range-insertion`, `make range-duty`, `make range-timing` | clk_link insertion and skew, the phases and rise and fall at the mux output, and setup and hold, at both ends of each corner's range of word clock edges |
+| `make range-insertion`, `make range-duty`, `make range-timing`, `make range-ports` | clk_link insertion and skew, the phases and rise and fall at the mux output, setup and hold, and the PHY ports' slack against their budgets, at both ends of each corner's range of word clock edges |
 | `make id-ties`, `make id-ties-bad` | the 16-case ID tie test on the routed netlist, and its bad inputs, which must fail |
 | `make switch-test`, `make clockloss-test`, `make revision-test`, `make static-config` | the rate-switch, clock-loss and revision tests on the routed netlist (zero delay, SDF at ss and ff), and the static-configuration runs |
 | `make scan-sim`, `make xsim`, `make spares`, `make utilization`, `make unit` | scan shift, four-state reset, spare cells, utilization, and every unit bench |
 | `make equivalence`, `make equivalence EQ_STAGE=final` | equivalence of the placed or the routed netlist with the RTL |
-| `make views`, `make views-before`, `make views-compare` | release 2.0's hand-off views into `build/handoff` (GDS, netlists, LEF, SPEF for each extraction corner, SDC for each mode and corner, Liberty for each rate mode at ss and ff, the switch report, and their read-back against the sign-off run's slacks), release 1.2's into `build/handoff_1.2`, and what changed in each view |
+| `make views`, `make views-before`, `make views-compare` | release 2.0's hand-off views into `build/handoff` (GDS, netlists, LEF, SPEF for each extraction corner, SDC for each mode and corner, Liberty for each rate mode at ss and ff, the switch report, and their read-back against the sign-off run's slacks), release 1.2's into `build/handoff_1.2`, and what changed in each view but the GDS |
 | `make release-1.2` | releases 1.0, 1.1 and 1.2 rebuilt from commit 3881ad6 and held to their digests |
 | `make integration-tables`, `make spare-list` | rewrite `doc/integration_tables.rst` from the views and the sign-off run, and `doc/spare_cells.rst` from the layout |
 | `python3 model/gen_cases.py` | rewrites the generated test inputs in `tests/cases/` from the reference model |
