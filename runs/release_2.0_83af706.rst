@@ -39,7 +39,7 @@ Release sign-off
 that run, as far as it had gone when this record was written (the log is
 runs/release_2.0_83af706_signoff.txt)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         there is no [locked copy; folder path elided], so nothing was compared
     PASS  size         2 of 2 items passed, 21 s
     PASS  design       14 of 14 items passed, 24 s
     PASS  structure    7 of 7 items passed, 122 s
