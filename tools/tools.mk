@@ -104,6 +104,13 @@ endef
 # closing PASS line
 run_sim = timeout $(CHECK_TIME_LIMIT) poppy sim --top $(1) --seed $(SIM_SEED) --threads 4 $(4) > $(2) 2>&1 && grep -q '^$(3) PASS' $(2)
 
+# a simulation cut short at a time in ps, with every signal dumped to a VCD file: a look at the
+# start of a run, not a check. The simulator exits with 1 at its time limit too, so the run
+# counts as complete only when its status file says that it ended there.
+run_sim_wave = timeout $(CHECK_TIME_LIMIT) poppy sim --top $(1) --seed $(SIM_SEED) --threads 4 --status $(2).status \
+  --status-ended -vcd $(3) -timeout $(4) $(5) > $(2) 2>&1; grep -q '^timeout ' $(2).status 2>/dev/null \
+  || { tail -20 $(2); echo "simulation did not run to its time limit"; exit 1; }
+
 # delays of one corner's SDF: late values at ss, early at ff. Timing checks report to a file
 # and leave the registers as they are, because every synchroniser's first stage trips them.
 sdf_value_ss := max
