@@ -493,6 +493,28 @@ FORCE:
 -include tests/static_config/static_config.mk
 -include tests/id_ties/id_ties.mk
 
+# power-up trace: the revision bench on the routed netlist with the ff SDF, cut short at 12 ns
+# with every signal dumped, and the clock mux's latches, gates and root read from it. A report,
+# not a check: it shows whether clk_link takes an unknown edge before the resets have reached the
+# mux (runs/release_2.0.rst, power-up). Another layout: LAYOUT=... CHECKS=... LAYOUT_LEFS=...
+# LAYOUT_LIBS=... REVISION_SDC=...
+POWER_UP_DIR = $(CHECKS)/power_up
+POWER_UP_END := 12000
+.PHONY: power-up-trace
+power-up-trace: $(LAYOUT)/final.v $(REVISION_BENCH) $(REVISION_DIR)/final_ff.sdf scripts/power_up_trace.py
+	@mkdir -p $(POWER_UP_DIR)
+	@rm -f $(POWER_UP_DIR)/wave.vcd $(POWER_UP_DIR)/timing_checks_ff.tsv
+	$(call run_sim_wave,revision_tb,$(POWER_UP_DIR)/sim.log,$(POWER_UP_DIR)/wave.vcd,$(POWER_UP_END),$(REVISION_DEFINES) \
+	  -DUNIT_DELAY= $(call sim_sdf_options,ff,revision_tb.dut,$(REVISION_DIR)/final_ff.sdf,$(POWER_UP_DIR)/timing_checks_ff.tsv) \
+	  $(REVISION_NETLIST_FILES) +seed=$(SIM_SEED))
+	@$(call sim_sdf_applied,$(POWER_UP_DIR)/sim.log) || { echo "power-up-trace: SDF not applied in full"; exit 1; }
+	python3 scripts/power_up_trace.py $(POWER_UP_DIR)/wave.vcd revision_tb.dut \
+	  "Power-up trace of $(LAYOUT)/final.v, SDF at ff, seed $(SIM_SEED)" $(POWER_UP_DIR)/trace.rst
+	@echo "timing check violations up to $(POWER_UP_END) ps: $$(tail -n +2 $(POWER_UP_DIR)/timing_checks_ff.tsv | wc -l)," \
+	  "outside a synchronizer's first stage: $$(tail -n +2 $(POWER_UP_DIR)/timing_checks_ff.tsv | grep -vc 'stage\[0\]')" \
+	  | tee -a $(POWER_UP_DIR)/trace.rst
+	@rm -f $(POWER_UP_DIR)/wave.vcd
+
 # Edges at the clk_hs and clk_ls pins for which the block is closed, at each corner: the SDC's
 # driving cell, and a slower edge at the far end of the range
 RANGE_EDGE_ss := 0.5
