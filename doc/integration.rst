@@ -7,8 +7,9 @@ specified in the interface document, and its behaviour, sequences and budgets in
 specification. Release 2.0's sign-off passed with the release bars in run 3 of
 runs/release_2.0.rst (commit d66d9e1), and the figures below are of that run's layout; it is not yet
 released, because one own check, the revision test's rule on timing checks under SDF at ff,
-is missed (inside the power-up reset; every case passes), so release 1.2 (commit 3881ad6)
-remains the release for the chip until that item is closed. These
+is missed (inside the power-up reset, from an unknown clk_link edge at power-up in the
+simulation that release 1.2's layout takes as well; every case passes), so release 1.2 (commit
+3881ad6) remains the release for the chip until that item is closed. These
 notes describe release 2.0, a new layout of release 1.2's function with the
 same outline, pins, pin order and supply points, so it replaces release 1.2 in the chip without a
 change to the chip's floorplan. Release 2.0 builds the clock tree again, so that the block is

@@ -79,7 +79,8 @@ The revision step failed on its timing-check rule under SDF at ff, as on the 83a
 every case passed in all six runs, and 24 of the 45 timing-check violations at ff lie outside a
 synchronizer's first stage, all setup checks between 4.15 and 4.27 ns of simulated time, at the
 first word clock edges after time zero and inside the 300 ns power-up reset, on registers
-without a reset (key-equation delta, deframer read data) and SRAM inputs. make stopped after
+without a reset (key-equation delta, deframer read data) and SRAM inputs (cause traced in
+runs/power_up.rst). make stopped after
 that target, so ``make revision-previous REVISION_PREVIOUS=build/release_1.2/src/build/metal``
 ran in the working copy on the same layout::
 
@@ -388,8 +389,10 @@ What is open
 
 - The revision test's rule on timing checks under SDF at ff (signoff/pending, revision_ff_checks):
   24 setup checks at 4.15 to 4.27 ns, inside the power-up reset, in runs 1 and 3; every case
-  passes. The bench is release 1.2's and stays as it is, so release 2.0 is not released while
-  this stands.
+  passes. runs/power_up.rst traces them to an unknown clk_link edge at 3.45 ns, where the first
+  clk_ls edge closes the mux's low-rate latch before the resets reach it; release 1.2's layout
+  takes the same edge at 3.52 ns and logged no violation by the timing of its data pins. The
+  bench is release 1.2's and stays as it is, so release 2.0 is not released while this stands.
 - The sign-off's RTL reader is not stable on these sources (runs 1 and 2); CI runs the function
   checks once more when they fail in the reader alone.
 - The small margins the entry's trim left: 5 ps on the full-rate phase at ss with a 0.5 ns edge

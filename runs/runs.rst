@@ -41,6 +41,7 @@ release run of 2.0         83af706       sign-off [19]   +1.034     0          +
 release run 1 of 2.0       4b6de52       sign-off [24]   +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
 release run 2 of 2.0       582a5d5       sign-off [25]   -          -          -          -         -      -      release_2.0.rst
 release run 3 of 2.0       d66d9e1       views [26]      +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
+2.0 mux clears trial       [27]          ECO final [28]  +0.471     0          +0.177     -         -      -      power_up.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -128,3 +129,10 @@ errors test. DRC is the kit's deck (3 of 3).
 [26] The whole sign-off with the release bars (SIGNOFF PASS, 31 passed), the own checks (all but
 the revision test's timing-check rule at ff) and the views with their read-back and comparison
 with release 1.2's; releases 1.0 to 1.2 rebuilt equal to their digests.
+
+[27] Commit 8e7b737's flow with runs/power_up_trim_clears.tcl sourced after the entry trim in
+the ECO stage, in a build folder of its own; the trial was not kept.
+
+[28] Setup and hold are the ECO round's own reports (setup at ss in full mode, hold the worst of
+all modes and corners); the revision test ran on its netlist with SDF and failed its ff rule
+(15 checks outside a first stage).

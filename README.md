@@ -26,7 +26,9 @@ insertion margin (ID 0x4D520200), **passed sign-off with the release bars** in r
 corner's range of word clock edges. It is **not yet released**: one own check, the revision
 test's rule that no timing check under SDF at ff fire outside a synchronizer's first stage,
 fails (24 setup checks at 4.1 to 4.3 ns, inside the power-up reset, while every case passes), and
-the bench is release 1.2's and stays unchanged. See Status.
+the bench is release 1.2's and stays unchanged. The checks come from an unknown clk_link edge at
+the first clk_ls edge after time zero, which release 1.2's layout takes as well
+([runs/power_up.rst](runs/power_up.rst)). See Status.
 
 The table gives run 3 of release 2.0 on commit d66d9e1; runs 1 (commit 4b6de52) and 3 built the
 same layout, that of commit 8e7b737 (final DEF and netlist equal by sha256), and their clock,
@@ -49,7 +51,7 @@ for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at ff.
 | Frame lock after each switch | <= 400 clk_ref cycles | at most 254 cycles | met |
 | Loss of the link clock declared, lock after it | <= 36 and <= 400 clk_ref cycles | at most 36 cycles, lock at most 324 | met |
 | ID | 0x4D520200 | read on the source and the routed netlist (zero delay, SDF at ss and ff); release 1.2's netlist fails the ID case and passes the probes | met |
-| Revision test, every own check passing | every case; no timing check outside a synchronizer's first stage | every case passes; 24 setup checks at ff between 4.1 and 4.3 ns, inside the power-up reset | **missed** (signoff/pending) |
+| Revision test, every own check passing | every case; no timing check outside a synchronizer's first stage | every case passes; 24 setup checks at ff between 4.1 and 4.3 ns, inside the power-up reset, from an unknown clk_link edge at 3.45 ns that release 1.2's layout takes too (runs/power_up.rst) | **missed** (signoff/pending) |
 | ID tie cells: moving bit b's contact changes bit b alone | 16 cases | 16 of 16; three bad inputs fail | met |
 | Releases 1.0 to 1.2 rebuilt from commit 3881ad6 | final DEF and netlist equal to the releases' | all six equal (sha256) | met |
 | Equivalence of the routed netlist with the RTL | every compare point proved | EQUIVALENT, 741 of 741 | met |
@@ -72,7 +74,15 @@ segfault below its stack pointer; that run was stopped. Commit d66d9e1 gives `ma
 1 GB stack and run 3 passed the mutants check (2 of 2) with every other group; the reader's
 instability is recorded in runs/release_2.0.rst and `scripts/ci.sh` grants one more run when the
 function checks fail in it alone. In runs 1 and 3 the revision test failed only on its
-timing-check rule at ff, which stands in signoff/pending with its figures.
+timing-check rule at ff, which stands in signoff/pending with its figures. `make power-up-trace`
+(commit 80b94a6, [runs/power_up.rst](runs/power_up.rst)) found the cause. The bench starts both
+word clocks at time zero, and with seed 1 the first clk_ls edge closes the mux's low-rate gate
+latch at 3.18 ns at ff, before the resets have reached it, so clk_link takes an unknown edge at
+3.45 ns. Release 1.2's layout takes the same edge at 3.52 ns and logged no violation only because
+none of its data pins changed inside a setup window of it. An ECO trial that placed the mux's
+clear gates beside the mux still left the edge, since the kit's latch model goes unknown when it
+closes with its clear unknown, and it was not kept. The fix belongs to the bench, which must stay
+release 1.2's for this release.
 
 The entry's trim in the ECO round (commit 8e7b737) met the last clock targets: rise and fall at the
 mux output 17 ps apart at full rate at ss (43 ps before), and the shortest full-rate phase 6.305 ns
@@ -107,9 +117,12 @@ Open items:
 
 - The revision test's rule on timing checks under SDF at ff fails: 24 setup checks between 4.1 and
   4.3 ns of simulated time, at the first word clock edges after time zero and inside the 300 ns
-  power-up reset, on registers without a reset and SRAM inputs; release 1.2's layout logged none
-  there. Every case of the test passes in every run. The bench is release 1.2's and stays as it
-  is (signoff/pending, revision_ff_checks).
+  power-up reset, on registers without a reset and SRAM inputs. Every case of the test passes in
+  every run. They come from an unknown clk_link edge at power-up that release 1.2's layout takes
+  too, and release 1.2 logged none by the timing of its data pins (runs/power_up.rst). The bench
+  is release 1.2's and stays as it is for release 2.0 (signoff/pending, revision_ff_checks). A
+  later bench could start the word clocks once the resets have reached the mux, or apply the rule
+  only after the power-up reset.
 - The sign-off's RTL reader gave a netlist without one memory in one run and crashed in another,
   on unchanged sources (runs/release_2.0.rst); a sign-off run can therefore fail its mutants
   check for a reason outside the design.
