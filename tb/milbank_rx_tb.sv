@@ -311,6 +311,7 @@ module milbank_rx_tb;
     real edge_time;
     clk_hs = 0;
     wait (setup_done);
+    #(word_clock_start());
     edge_time = $realtime + start_phase[0];
     forever begin
       edge_time += hs_period / 2.0;
@@ -326,6 +327,7 @@ module milbank_rx_tb;
     real edge_time;
     clk_ls = 0;
     wait (setup_done);
+    #(word_clock_start());
     edge_time = $realtime + start_phase[1];
     forever begin
       edge_time += ls_period / 2.0;

@@ -7,6 +7,18 @@ package milbank_rx_tb_pkg;
   localparam int LANE_FRAME = 241;
   localparam int BEAT_WORDS = 223;
 
+  // PHY power-up
+  // The word clocks rest low for WORD_CLOCK_START after the resets are asserted. A word clock
+  // edge that comes before the reset has reached the clock mux latches can close a latch on an
+  // unknown enable and give clk_link an undefined edge. The latest arrival there is 12.0 ns at
+  // ss (make power-up-reset), so 20 ns leaves 8 ns.
+  localparam real WORD_CLOCK_START = 20.0;
+
+  // +word_clocks_at_reset starts them with the resets, as the benches did before release 2.0
+  function automatic real word_clock_start();
+    return $test$plusargs("word_clocks_at_reset") ? 0.0 : WORD_CLOCK_START;
+  endfunction
+
   // galois field 0x11d
   byte unsigned gf_exp[512];
   byte unsigned gf_log[256];

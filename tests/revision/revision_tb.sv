@@ -124,6 +124,7 @@ module revision_tb;
   task automatic word_clock_source(input int side, input real period);
     real edge_time;
     wait (clocks_on);
+    #(word_clock_start());
     edge_time = $realtime + phase[side];
     forever begin
       #(edge_time - $realtime);

@@ -98,6 +98,7 @@ module switch_tb;
   initial begin
     real edge_time;
     wait (clocks_on);
+    #(word_clock_start());
     edge_time = $realtime + phase[0];
     forever begin
       edge_time += HS_PERIOD / 2.0 * (1.0 + spread_now());
@@ -108,6 +109,7 @@ module switch_tb;
   initial begin
     real edge_time;
     wait (clocks_on);
+    #(word_clock_start());
     edge_time = $realtime + phase[1];
     forever begin
       edge_time += LS_PERIOD / 2.0 * (1.0 + spread_now());
