@@ -492,28 +492,31 @@ FORCE:
 -include tests/revision/revision.mk
 -include tests/static_config/static_config.mk
 -include tests/id_ties/id_ties.mk
+-include tests/power_up/power_up.mk
 
-# power-up trace: the revision bench on the routed netlist with the ff SDF, cut short at 12 ns
-# with every signal dumped, and the clock mux's latches, gates and root read from it. A report,
-# not a check: it shows whether clk_link takes an unknown edge before the resets have reached the
-# mux (runs/release_2.0.rst, power-up). Another layout: LAYOUT=... CHECKS=... LAYOUT_LEFS=...
-# LAYOUT_LIBS=... REVISION_SDC=...
-POWER_UP_DIR = $(CHECKS)/power_up
-POWER_UP_END := 12000
+# power-up trace: the revision bench on the routed netlist with one corner's SDF (POWER_UP_CORNER),
+# cut short at 1.2 us with every signal dumped, and the clock mux's latches, gates and root read
+# from it. A report, not a check: it shows whether clk_link is known from its first edge.
+# +word_clocks_at_reset in POWER_UP_TRACE_ARGS gives the power-up of the benches before release
+# 2.0. Another layout: LAYOUT=... CHECKS=... LAYOUT_LEFS=... LAYOUT_LIBS=... REVISION_SDC=...
+POWER_UP_CORNER ?= ff
+POWER_UP_TRACE_DIR = $(CHECKS)/power_up_trace_$(POWER_UP_CORNER)
+POWER_UP_END := 1200000
+POWER_UP_TRACE_ARGS ?=
 .PHONY: power-up-trace
-power-up-trace: $(LAYOUT)/final.v $(REVISION_BENCH) $(REVISION_DIR)/final_ff.sdf scripts/power_up_trace.py
-	@mkdir -p $(POWER_UP_DIR)
-	@rm -f $(POWER_UP_DIR)/wave.vcd $(POWER_UP_DIR)/timing_checks_ff.tsv
-	$(call run_sim_wave,revision_tb,$(POWER_UP_DIR)/sim.log,$(POWER_UP_DIR)/wave.vcd,$(POWER_UP_END),$(REVISION_DEFINES) \
-	  -DUNIT_DELAY= $(call sim_sdf_options,ff,revision_tb.dut,$(REVISION_DIR)/final_ff.sdf,$(POWER_UP_DIR)/timing_checks_ff.tsv) \
-	  $(REVISION_NETLIST_FILES) +seed=$(SIM_SEED))
-	@$(call sim_sdf_applied,$(POWER_UP_DIR)/sim.log) || { echo "power-up-trace: SDF not applied in full"; exit 1; }
-	python3 scripts/power_up_trace.py $(POWER_UP_DIR)/wave.vcd revision_tb.dut \
-	  "Power-up trace of $(LAYOUT)/final.v, SDF at ff, seed $(SIM_SEED)" $(POWER_UP_DIR)/trace.rst
-	@echo "timing check violations up to $(POWER_UP_END) ps: $$(tail -n +2 $(POWER_UP_DIR)/timing_checks_ff.tsv | wc -l)," \
-	  "outside a synchronizer's first stage: $$(tail -n +2 $(POWER_UP_DIR)/timing_checks_ff.tsv | grep -vc 'stage\[0\]')" \
-	  | tee -a $(POWER_UP_DIR)/trace.rst
-	@rm -f $(POWER_UP_DIR)/wave.vcd
+power-up-trace: $(LAYOUT)/final.v $(REVISION_BENCH) $(REVISION_DIR)/final_$(POWER_UP_CORNER).sdf scripts/power_up_trace.py
+	@mkdir -p $(POWER_UP_TRACE_DIR)
+	@rm -f $(POWER_UP_TRACE_DIR)/wave.vcd $(POWER_UP_TRACE_DIR)/timing_checks.tsv
+	$(call run_sim_wave,revision_tb,$(POWER_UP_TRACE_DIR)/sim.log,$(POWER_UP_TRACE_DIR)/wave.vcd,$(POWER_UP_END),$(REVISION_DEFINES) \
+	  -DUNIT_DELAY= $(call sim_sdf_options,$(POWER_UP_CORNER),revision_tb.dut,$(REVISION_DIR)/final_$(POWER_UP_CORNER).sdf,$(POWER_UP_TRACE_DIR)/timing_checks.tsv) \
+	  $(REVISION_NETLIST_FILES) +seed=$(SIM_SEED) $(POWER_UP_TRACE_ARGS))
+	@$(call sim_sdf_applied,$(POWER_UP_TRACE_DIR)/sim.log) || { echo "power-up-trace: SDF not applied in full"; exit 1; }
+	python3 scripts/power_up_trace.py $(POWER_UP_TRACE_DIR)/wave.vcd revision_tb.dut \
+	  "Power-up trace of $(LAYOUT)/final.v, SDF at $(POWER_UP_CORNER), seed $(SIM_SEED) $(POWER_UP_TRACE_ARGS)" $(POWER_UP_TRACE_DIR)/trace.rst
+	@echo "timing check violations up to $(POWER_UP_END) ps: $$(tail -n +2 $(POWER_UP_TRACE_DIR)/timing_checks.tsv | wc -l)," \
+	  "outside a synchronizer's first stage: $$(tail -n +2 $(POWER_UP_TRACE_DIR)/timing_checks.tsv | grep -vc 'stage\[0\]')" \
+	  | tee -a $(POWER_UP_TRACE_DIR)/trace.rst
+	@rm -f $(POWER_UP_TRACE_DIR)/wave.vcd
 
 # Edges at the clk_hs and clk_ls pins for which the block is closed, at each corner: the SDC's
 # driving cell, and a slower edge at the far end of the range
@@ -632,6 +635,17 @@ release-1.2: release-1.2-source $(RELEASE_1.2_DIGESTS)
 	$(release_make) release-1.1
 	$(release_make) metal-source metal-layout
 	cd $(RELEASE_1.2)/src && sha256sum --strict -c $(abspath $(RELEASE_1.2_DIGESTS))
+
+# the bench and the own tests against release 1.2's patched sources, as make release-1.2 leaves
+# them, into runs/ (file dates left out)
+.PHONY: bench-diff
+bench-diff: release-1.2
+	test -d $(RELEASE_1.2)/src/build/metal/src/tb && test -d $(RELEASE_1.2)/src/build/metal/src/tests
+	{ echo "tb/ and tests/ against release 1.2's patched sources ($(RELEASE_1.2)/src/build/metal/src),"; \
+	  echo "written by make bench-diff"; echo; \
+	  for folder in tb tests; do diff -ru $(RELEASE_1.2)/src/build/metal/src/$$folder $$folder; done \
+	    | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/'; } > runs/bench_diff_1.2.txt
+	grep -c '^diff ' runs/bench_diff_1.2.txt
 
 # release 1.2's hand-off views, written by its own make, beside this release's, and what
 # changed in each view

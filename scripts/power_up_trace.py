@@ -6,9 +6,10 @@ Usage: power_up_trace.py WAVE.vcd SCOPE TITLE REPORT
 Reads the value changes of the word clock ports, the glitch-free mux's gate latches (D,
 GATE_N, RESET_B, Q), its source gates and its root (clk_link) under SCOPE (the design's
 instance in the bench), and writes an RST report: each signal's first known value and its
-changes, and every time at which the root output goes unknown after time zero. The report
-describes; it passes or fails nothing. It stops with an error when the file or a signal is
-missing, or when a value-change line cannot be read.
+first changes, every time at which the root output goes unknown after time zero, and the root's
+first edge between known values with any unknown value from then on. The report describes; it
+passes or fails nothing. It stops with an error when the file or a signal is missing, or when a
+value-change line cannot be read.
 """
 import sys
 
@@ -21,6 +22,7 @@ SIGNALS = [
     "u_clock_mux.u_gate_hs.X", "u_clock_mux.u_gate_ls.X", "u_clock_mux.u_root.Y",
 ]
 ROOT = "u_clock_mux.u_root.Y"
+SHOWN = 6
 
 
 def read(path, scope):
@@ -80,12 +82,27 @@ def main():
               "=" * width + "  " + "=" * 12 + "  " + "=" * 60]
     for name in SIGNALS:
         known = next((t for t, v in changes[name] if v in "01"), None)
-        text = " ".join(f"{t}:{v}" for t, v in changes[name])
+        text = " ".join(f"{t}:{v}" for t, v in changes[name][:SHOWN])
+        if len(changes[name]) > SHOWN:
+            text += f" and {len(changes[name]) - SHOWN} more"
         lines.append(f"{name:{width}}  {str(known) if known is not None else 'never':12}  {text}")
     lines.append("=" * width + "  " + "=" * 12 + "  " + "=" * 60)
     unknown = [t for t, v in changes[ROOT] if v not in "01" and t > 0]
     lines += ["", "clk_link root unknown after time zero at: " + (", ".join(f"{t} ps" for t in unknown)
                                                           if unknown else "never")]
+    edge = None
+    previous = None
+    for t, v in changes[ROOT]:
+        if previous in ("0", "1") and v in ("0", "1") and v != previous:
+            edge = t
+            break
+        previous = v
+    if edge is None:
+        lines.append("clk_link root: no edge between known values up to the end")
+    else:
+        late = [t for t, v in changes[ROOT] if v not in "01" and t >= edge]
+        lines.append(f"clk_link root: first edge at {edge} ps, unknown from its first edge on at: "
+                     + (", ".join(f"{t} ps" for t in late) if late else "never"))
     with open(report, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
