@@ -143,7 +143,7 @@ power-up-bad: $(LAYOUT)/final.v $(REVISION_BENCH) $(REVISION_DIR)/final_ff.sdf $
 
 # the same runs on release 1.2's layout, rebuilt by make release-1.2, with its views and
 # constraints; its ID reads return 1.2's ID, which the revision test takes for a fault
-POWER_UP_PREVIOUS := $(RELEASE_1.2)/src/build
+POWER_UP_PREVIOUS := build/release_1.2/src/build
 POWER_UP_PREVIOUS_VIEWS := $(POWER_UP_PREVIOUS)/flow/views
 .PHONY: power-up-previous
 power-up-previous: $(POWER_UP_PREVIOUS)/metal/final.v
