@@ -30,10 +30,10 @@ power-up-reset: $(LAYOUT)/final.odb $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(REVISION_SDC
 	@mkdir -p $(POWER_UP_DIR)
 	@test -n "$(WORD_CLOCK_START)" || { echo "no WORD_CLOCK_START in $(POWER_UP_PACKAGE)"; exit 1; }
 	@rm -f $(POWER_UP_DIR)/reset.rpt
-	CORNERS=ss POWER_UP_DB=$(LAYOUT)/final.odb SDC_MODE=$(REVISION_SDC) REPORT=$(POWER_UP_DIR)/reset.rpt \
+	( CORNERS=ss POWER_UP_DB=$(LAYOUT)/final.odb SDC_MODE=$(REVISION_SDC) REPORT=$(POWER_UP_DIR)/reset.rpt \
 	  WORD_CLOCK_START=$(WORD_CLOCK_START) POWER_UP_MARGIN=$(POWER_UP_MARGIN) \
-	  $(call run_layout_check,flow/report_power_up.tcl,$(POWER_UP_DIR)/reset.log) \
-	  || { cat $(POWER_UP_DIR)/reset.rpt 2>/dev/null; exit 1; }
+	  $(call run_layout_check,flow/report_power_up.tcl,$(POWER_UP_DIR)/reset.log) ) \
+	  || { head -1 $(POWER_UP_DIR)/reset.rpt 2>/dev/null; exit 1; }
 	@cat $(POWER_UP_DIR)/reset.rpt
 
 # one run, named RUN_SEED: the simulator's verdict, the failed cases and, under SDF, the timing
@@ -101,12 +101,12 @@ power-up-revision: $(LAYOUT)/final.v $(REVISION_BENCH) $(CORNERS:%=$(REVISION_DI
 
 # the ff SDF with one clk_link register's hold requirement raised, so that its check fires at
 # every clk_link edge once the link runs
-$(POWER_UP_DIR)/raised_hold_ff.sdf: $(REVISION_DIR)/final_ff.sdf $(POWER_UP_ROOT)tests/power_up/raise_hold.py
+$(POWER_UP_DIR)/raised_hold_ff_$(POWER_UP_HOLD_VALUE).sdf: $(REVISION_DIR)/final_ff.sdf $(POWER_UP_ROOT)tests/power_up/raise_hold.py
 	@mkdir -p $(POWER_UP_DIR)
 	python3 $(POWER_UP_ROOT)tests/power_up/raise_hold.py $< '$(POWER_UP_HOLD_INSTANCE)' $(POWER_UP_HOLD_VALUE) $@
 
 # each bad input must fail the rule: a run that stops early or without its SDF proves nothing
-power-up-bad: $(LAYOUT)/final.v $(REVISION_BENCH) $(REVISION_DIR)/final_ff.sdf $(POWER_UP_DIR)/raised_hold_ff.sdf
+power-up-bad: $(LAYOUT)/final.v $(REVISION_BENCH) $(REVISION_DIR)/final_ff.sdf $(POWER_UP_DIR)/raised_hold_ff_$(POWER_UP_HOLD_VALUE).sdf
 	@mkdir -p $(POWER_UP_DIR)
 	@rm -f $(POWER_UP_BAD_REPORT) $(POWER_UP_DIR)/bad_*.tsv
 	@echo "power-up bad input 1: word clocks from time zero, SDF at ff"
@@ -115,7 +115,7 @@ power-up-bad: $(LAYOUT)/final.v $(REVISION_BENCH) $(REVISION_DIR)/final_ff.sdf $
 	  $(REVISION_NETLIST_FILES) +seed=$(SIM_SEED) +word_clocks_at_reset) || true
 	@echo 'power-up bad input 2: raised hold on $(POWER_UP_HOLD_INSTANCE), SDF at ff'
 	@$(call run_sim,revision_tb,$(POWER_UP_DIR)/bad_hold.log,REVISION,$(REVISION_DEFINES) -DUNIT_DELAY= \
-	  $(call sim_sdf_options,ff,revision_tb.dut,$(POWER_UP_DIR)/raised_hold_ff.sdf,$(POWER_UP_DIR)/bad_hold.tsv) \
+	  $(call sim_sdf_options,ff,revision_tb.dut,$(POWER_UP_DIR)/raised_hold_ff_$(POWER_UP_HOLD_VALUE).sdf,$(POWER_UP_DIR)/bad_hold.tsv) \
 	  $(REVISION_NETLIST_FILES) +seed=$(SIM_SEED)) || true
 	@missed=""; \
 	for bad in start hold; do \
