@@ -30,8 +30,8 @@ milbank_rx-1.2,synth_cells,50818
 milbank_rx-1.2,timed_endpoints,46256
 milbank_rx-1.2,wire_length_um,3.68125e+06
 milbank_rx-2.0,bench_block_cycles,15
-milbank_rx-2.0,bench_loss_detect_cycles,35
-milbank_rx-2.0,bench_loss_lock_cycles,219
+milbank_rx-2.0,bench_loss_detect_cycles,36
+milbank_rx-2.0,bench_loss_lock_cycles,221
 milbank_rx-2.0,cell_area_um2,642130
 milbank_rx-2.0,core_area_um2,4.98102e+06
 milbank_rx-2.0,die_area_um2,5.07866e+06
