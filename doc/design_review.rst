@@ -369,8 +369,9 @@ Release 2.0 plan review
 
 Release 2.0 is a new layout of release 1.2's function with the same outline and pins, made to
 take back the clk_link insertion margin. Its plan was checked in the same way, against the
-requirements, the rest of the plan and the built release 1.2, with findings L1 to L5. The make
-targets named in the sections of releases 1.1 and 1.2 above are those of their release commits.
+requirements, the rest of the plan and the built release 1.2, with findings L1 to L5. P1 was
+found in the same way after the first release runs. The make targets named in the sections of
+releases 1.1 and 1.2 above are those of their release commits.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +441,24 @@ targets named in the sections of releases 1.1 and 1.2 above are those of their r
        removes there. Area or power that they give back is claimed only as measured.
      - make range-timing (hold at ss and ff at the slow end of each corner's range, every mode)
        and the sign-off hold check with the modelled driver
+   * - P1
+     - high
+     - The plan kept release 1.2's benches, which start both word clocks at time zero with the
+       resets asserted. At ff the first clk_ls edge closes the mux's low-rate latch before the
+       power-up reset has reached its D and clear, and clk_link takes an unknown edge (3.45 ns
+       on release 2.0's layout, 3.52 ns on release 1.2's). On 2.0, 24 setup checks fire outside
+       a synchronizer's first stage, against none allowed. Release 1.2 passed the same rule only
+       because none of its data pins changed inside the edge's setup windows.
+     - The benches model the PHY's power-up: the word clocks rest low for 20 ns after the resets
+       are asserted, the latest arrival of the reset at the mux latches at ss (12.0 ns by STA)
+       with a margin of 8.0 ns. The integration notes state it as a requirement on the PHY. The
+       old power-up stays as an input on which the rule must fail. One run still fails the rule,
+       at rst_link_n's release, which the mux takes unsynchronized (runs/power_up.rst); that
+       needs the RTL and stays listed.
+     - make power-up-reset (STA, margin of at least 5 ns), make power-up-revision and
+       power-up-previous (the revision test on 2.0's and 1.2's layouts, zero delay and SDF at ss
+       and ff, five seeds), make power-up-trace at ss and ff, and make power-up-bad (the old
+       power-up, and an ff SDF with one clk_link register's hold raised, must fail the rule)
 
 Mutant survivors
 ----------------

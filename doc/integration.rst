@@ -4,20 +4,20 @@ Milbank-RX integration notes
 Milbank-RX is a flat sky130hd hard block of 2,850.62 by 1,781.60 um. It uses every metal layer
 from met1 to met5, so the chip routes around it and not across it. Its ports and registers are
 specified in the interface document, and its behaviour, sequences and budgets in the
-specification. Release 2.0's sign-off passed with the release bars in run 3 of
-runs/release_2.0.rst (commit d66d9e1), and the figures below are of that run's layout; it is not yet
-released, because one own check, the revision test's rule on timing checks under SDF at ff,
-is missed (inside the power-up reset, from an unknown clk_link edge at power-up in the
-simulation that release 1.2's layout takes as well; every case passes), so release 1.2 (commit
-3881ad6) remains the release for the chip until that item is closed. These
-notes describe release 2.0, a new layout of release 1.2's function with the
-same outline, pins, pin order and supply points, so it replaces release 1.2 in the chip without a
-change to the chip's floorplan. Release 2.0 builds the clock tree again, so that the block is
-closed for a stated range of word clock edges at each corner (`Word clock edges`_), and its ID
-reads 0x4D520200. The antenna figures of the pins and all of the block's timing change with the new
-layout, so the chip must run its antenna check and its timing again with release 2.0's LEF and
-Liberty. The tables at the end of these notes are generated from the release run that their
-heading names (see `Tables from the release run`_). The prose states the rules that they follow.
+specification. Release 2.0's sign-off passed with the release bars in runs 3 and 4 of
+runs/release_2.0.rst (commits d66d9e1 and c12df64, the same layout), and the figures below are of
+that layout. It is not yet released, because one own check, the revision test's rule on timing
+checks under SDF, fails in one of its fifteen runs (at ff with seed 4, at rst_link_n's release
+into the clock mux, see `Open items`_), so release 1.2 (commit 3881ad6) remains the release for
+the chip until that item is closed. These notes describe release 2.0, a new layout of release
+1.2's function with the same outline, pins, pin order and supply points, so it replaces release
+1.2 in the chip without a change to the chip's floorplan. Release 2.0 builds the clock tree again,
+so that the block is closed for a stated range of word clock edges at each corner (`Word clock
+edges`_), and its ID reads 0x4D520200. The antenna figures of the pins and all of the block's
+timing change with the new layout, so the chip must run its antenna check and its timing again
+with release 2.0's LEF and Liberty. The tables at the end of these notes are generated from the
+release run that their heading names (see `Tables from the release run`_). The prose states the
+rules that they follow.
 
 Releases
 --------
@@ -39,7 +39,7 @@ Releases
      - 3881ad6
      - 0x4D520102
    * - 2.0 (signed off, not released)
-     - d66d9e1 (run 3)
+     - c12df64 (run 4)
      - 0x4D520200
 
 Release 1.1 reads the ID of release 1.0, so ID alone cannot show whether the block reports a loss
@@ -278,6 +278,26 @@ latest sink at ss came at 3.653 ns at full rate and 3.599 ns at fallback, over t
 so a chip that keeps release 1.2 needs a transition at the pin of at most about 0.16 ns for clk_hs
 and 0.28 ns for clk_ls at ss.
 
+Power-up
+--------
+
+At power-up the PHY must keep clk_hs and clk_ls low for at least 20 ns after
+rst_link_n and rst_ref_n are asserted, and start them only then. The assertion reaches the clock
+mux's gate latches through the mux's enable flops (from rst_link_n) and through link_ctrl's
+latch-clear flops (from rst_ref_n, through its synchronizer). On release 2.0's layout the latest
+arrival is 12.0 ns at ss, at the clk_ls latch's clear, and the 20 ns leave a margin of 8.0 ns
+(``make power-up-reset``, runs/power_up.rst). Every bench of the block starts the word clocks
+20 ns after the resets.
+
+A word clock edge that comes earlier can close a gate latch before the reset has set its input.
+clk_link may then take undefined edges while the link is still held in reset. Registers with a
+reset stay cleared, while registers without one and the SRAMs may take any value, which the link
+writes again before it uses it. In simulation with SDF, with the word clocks started at the
+resets, clk_link went unknown 3.45 ns after them at ff on release 2.0's layout (3.52 ns on
+release 1.2's). Timing checks then fired on clk_link registers and SRAM inputs in 3 of 10 runs
+on release 2.0 and in 1 of 10 on release 1.2, all within the first 8 ns, and every case of the
+revision test still passed. The figures are from the runs of runs/power_up.rst.
+
 Configuration registers
 -----------------------
 
@@ -333,7 +353,7 @@ Rate-switch results
 
 `Rate-switch runs`_ summarises the switch test of the release run; the full report is
 ``milbank_rx_switch_test.rst`` in the hand-off. Every clk_link phase must last at least 6.3 ns
-and every switch must lock within 400 clk_ref cycles. In runs 1 and 3 of release 2.0 the shortest
+and every switch must lock within 400 clk_ref cycles. In runs 1, 3 and 4 of release 2.0 the shortest
 phase was 6.335 ns (SDF at ss) and the slowest lock took 254 clk_ref cycles.
 
 Open items
@@ -342,5 +362,11 @@ Open items
 * The SRAMs have a typical view only: SRAM read-path slack, block power and IR drop are estimates.
 * FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN stay static by a written rule only
   (see `Configuration registers`_), and ahb_hresetn alone changes them while the link runs.
+* The clock mux takes rst_link_n's release without a synchronizer on either side. A release
+  within about 0.2 ns of a word clock edge at the mux violates the removal time of that side's
+  enable and synchronizer flops. The enable and the second stages hold their reset value at D
+  then, so they cannot change, and a first stage resolves as a synchronizer stage does. Simulation
+  with SDF still logs the checks, and the revision test's rule counts them (at ff with seed 4,
+  runs/power_up.rst).
 
 .. include:: integration_tables.rst

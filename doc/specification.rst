@@ -688,6 +688,12 @@ while the datapath is held in reset, pix_valid is low while the FIFO is, and the
 transfer while ahb_hresetn is low. A link read answers ERROR while the link is in reset, and a
 reset of the sending domain raises no interrupt and counts no event.
 
+At power-up the word clocks must stay low until the assertion of rst_link_n and rst_ref_n has
+reached the clock mux's gate latches, through the enable flops and through link_ctrl's latch-clear
+flops. On the release 2.0 layout that takes at most 12.0 ns at ss, so the PHY must keep them low
+for 20 ns after the resets are asserted (WORD_CLOCK_START of the benches, derived in
+runs/power_up.rst).
+
 Clocks and modes
 ----------------
 
@@ -734,8 +740,11 @@ burst of writes sets the return request within four hclk and four clk_ref cycles
 The glitch-free mux synchronizes the select into each side with two flip-flops. A side's enable
 rises only after the other side's gate latch has been seen shut in its own domain. rst_link_n
 resets the enables and synchronizers but not the latches, which shut at their source's next low
-phase, so a link reset never cuts a clk_link pulse short. A latch that a stopped clock holds open
-through a link reset is shut by the clear of the loss that follows.
+phase, so a link reset never cuts a clk_link pulse short. Its release reaches both sides
+unsynchronized. At that release the enables and second stages hold their reset value at D, so a
+release inside their removal window cannot change them, and only a first stage can see a 1. A
+latch that a stopped clock holds open through a link reset is shut by the clear of the loss that
+follows.
 
 Each word clock enters through a port buffer, which the layout adds as part of the mux. Each
 source is gated by a latch with an asynchronous clear, transparent while the source is low, and an

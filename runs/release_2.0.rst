@@ -5,13 +5,14 @@ Release 2.0 runs
 folder: ``scripts/signoff.sh`` rebuilds releases 1.0 to 1.2 from release 1.2's commit beside the
 release 2.0 layout, runs the sign-off command on signoff/milbank_rx.toml with the release bars
 beside the project's own checks of the 2.0 layout, and writes the hand-off views with their
-read-back and their comparison with release 1.2's. The layout of all three runs is that of
-commit 8e7b737 (clock trial 14 of runs/clock_trials.rst): later commits change records,
-documents, scripts around the sign-off and a report target only, and the final DEF and netlist
-of runs 1 and 3 equal those of the working build of trial 14 (sha256). Run 3 is the one that
-counts; the figures of the tables below are run 1's, and run 3's clock, timing, switch,
-clock-loss and tie reports are identical to them. The earlier run of commit 83af706, whose pins
-had been placed anew, is runs/release_2.0_83af706.rst.
+read-back and their comparison with release 1.2's. The layout of every run is that of commit
+8e7b737 (clock trial 14 of runs/clock_trials.rst): later commits change records, documents, the
+benches' power-up, scripts around the sign-off and report targets only, and the final DEF and
+netlist of runs 1, 3, 4 and 5 equal those of the working build of trial 14 (sha256). Runs 1 to 3
+ran with release 1.2's benches, and the figures of the tables below are run 1's; run 3's clock,
+timing, switch, clock-loss and tie reports are identical to them. Runs 4 and 5 ran with the PHY
+power-up in the benches (runs/power_up.rst). The earlier run of commit 83af706, whose pins had
+been placed anew, is runs/release_2.0_83af706.rst.
 
 Run 1 (commit 4b6de52)
 ----------------------
@@ -163,6 +164,62 @@ its views and sign-off report, after ``make build/flow/reports/eco_insertion.rpt
 the ECO stage's insertion reports of the same layout (3.271 ns full and 3.313 ns fallback at ss,
 as above).
 
+Run 4 (commit c12df64)
+----------------------
+
+The first run with the PHY power-up in the benches (word clocks low for 20 ns after the resets
+are asserted, runs/power_up.rst) and the power-up steps, from 05:34::
+
+    == release_1.2 (in the background): make release-1.2
+    == layout: make finish                                          pass (249 s)
+    == release_1.2: make release-1.2                                pass (547 s)
+    == signoff (in the background): signoff run signoff/milbank_rx.toml -j 8 --release
+    == insertion: make range-insertion                              pass (67 s)
+    == duty: make range-duty                                        pass (57 s)
+    == timing: make range-timing                                    pass (51 s)
+    == equivalence: make equivalence EQ_STAGE=final                 pass (25 s)
+    == unit: make unit                                              pass (242 s)
+    == spares: make spares                                          pass (12 s)
+    == scan: make scan-sim                                          pass (7 s)
+    == xsim: make xsim                                              pass (9 s)
+    == switch: make switch-test                                     pass (160 s)
+    == clockloss: make clockloss-test                               pass (292 s)
+    == revision: make -k revision-test revision-previous ...        pass (146 s)
+    == power_up: make -k power-up-reset power-up-revision           FAIL (357 s)
+    == power_up_1.2: make power-up-previous                         pass (296 s)
+    == power_up_bad: make power-up-bad                              pass (101 s)
+    == power_up_trace: make power-up-trace (ff, then ss)            pass (35 s)
+    == static_config: make static-config                            pass (4 s)
+    == id_ties: make id-ties id-ties-bad                            pass (168 s)
+    == utilization: make utilization                                pass (5 s)
+    == views_1.2: make views-before                                 pass (164 s)
+    == signoff: FAIL (3388 s)
+    == views: make views SIGNOFF_REPORT=...                          pass (383 s)
+    == views_compare: make views-compare                            pass (27 s)
+    failed steps: power_up signoff
+    22 passed, 2 failed
+
+The layout's final DEF and netlist equal run 3's (sha256 2fac582a... and 6a333cda...).
+Sign-off (runs/release_2.0_run4_signoff.txt) passed every group but record::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail bench_loss_detect_cycles: 36, recorded as 35 (within 0.7)
+    SIGNOFF FAIL milbank_rx-2.0 (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+The bench's clock-loss case declared the loss one clk_ref cycle later than in the recorded run,
+because the word clocks now start 20 ns later against clk_ref; the goal of at most 36 cycles
+passed. The figure was recorded again (``signoff run ... --only bench --record``, runs/signoff.csv).
+The lock check was not applicable, because the clone lay in a folder where the locked limits
+could not be found; runs 1 to 3 ran where they could.
+
+Every own check passed but power_up. The revision test at its own seed passed with no timing
+check outside a first stage (``REVISION PASS``, runs/revision_test_c12df64.rst), and at five seeds
+it failed the rule at ff with seed 4 alone, with 3 removal checks at rst_link_n's release into
+the clock mux (runs/power_up.rst, runs/power_up_c12df64.rst). Release 1.2's layout held the rule
+in all 15 runs, both bad inputs failed it as they must, and the traces showed clk_link known from
+its first edge at ss and at ff. The switch, clock-loss and revision reports are
+runs/switch_test_c12df64.rst, runs/clockloss_test_c12df64.rst and runs/revision_test_c12df64.rst.
+
 Releases 1.0 to 1.2 rebuilt
 ---------------------------
 
@@ -198,7 +255,10 @@ rtl/, constraints/, tb/, tests/ and design.json) with the new ID and the clock c
 own tests differ from release 1.2's patched sources where the ID does, in the two unit benches
 that now compile the kit's cell models for the tie cells, and in one netlist name of the
 clock-loss bench (release 1.1's change named the link activity divider ``eco_activity_count``;
-a fresh synthesis keeps the source's name); tests/id_ties is new::
+a fresh synthesis keeps the source's name); tests/id_ties is new. From commit 181c0d8 they
+differ in the power-up too: the bench package defines WORD_CLOCK_START and word_clock_start(),
+each word clock source of the main, revision, switch and clock-loss benches waits for it, and
+tests/power_up is new. runs/bench_diff_1.2.txt (``make bench-diff``) gives the whole difference::
 
     tb/milbank_rx_tb.sv (twice):            expect_reg(`__LINE__, ID, '1, 32'h4D52_0102);  ->  32'h4D52_0200
     tests/revision/revision_tb.sv:          `define REVISION_ID 32'h4D52_0102              ->  32'h4D52_0200
@@ -387,12 +447,12 @@ runs/layout.png is the routed layout of run 1 (``make finish``, build/flow/repor
 What is open
 ------------
 
-- The revision test's rule on timing checks under SDF at ff (signoff/pending, revision_ff_checks):
-  24 setup checks at 4.15 to 4.27 ns, inside the power-up reset, in runs 1 and 3; every case
-  passes. runs/power_up.rst traces them to an unknown clk_link edge at 3.45 ns, where the first
-  clk_ls edge closes the mux's low-rate latch before the resets reach it; release 1.2's layout
-  takes the same edge at 3.52 ns and logged no violation by the timing of its data pins. The
-  bench is release 1.2's and stays as it is, so release 2.0 is not released while this stands.
+- The revision test's rule on timing checks under SDF (signoff/pending, revision_ff_checks). In
+  runs 1 and 3, 24 setup checks at ff at 4.15 to 4.27 ns came from the benches' power-up
+  (runs/power_up.rst). With the PHY power-up in the benches (runs 4 and 5) the test passes at its
+  own seed, and at five seeds fails only at ff with seed 4: 3 removal checks at rst_link_n's
+  release, which the clock mux takes unsynchronized. Release 2.0 is not released while this
+  stands.
 - The sign-off's RTL reader is not stable on these sources (runs 1 and 2); CI runs the function
   checks once more when they fail in the reader alone.
 - The small margins the entry's trim left: 5 ps on the full-rate phase at ss with a 0.5 ns edge

@@ -20,23 +20,24 @@ south-west corner.
 
 Release 1.2 (commit 3881ad6) is the released version of the block. Release 2.0, a new layout of
 release 1.2's function with the same outline, pins and pin order that takes back clk_link
-insertion margin (ID 0x4D520200), **passed sign-off with the release bars** in run 3 of
-`SIGNOFF_FLAGS=--release make signoff` on a clean clone of commit d66d9e1
+insertion margin (ID 0x4D520200), **passed sign-off with the release bars** in runs 3 and 4 of
+`SIGNOFF_FLAGS=--release make signoff` on clean clones of commits d66d9e1 and c12df64
 ([runs/release_2.0.rst](runs/release_2.0.rst)), and meets every clock target at both ends of each
-corner's range of word clock edges. It is **not yet released**: one own check, the revision
-test's rule that no timing check under SDF at ff fire outside a synchronizer's first stage,
-fails (24 setup checks at 4.1 to 4.3 ns, inside the power-up reset, while every case passes), and
-the bench is release 1.2's and stays unchanged. The checks come from an unknown clk_link edge at
-the first clk_ls edge after time zero, which release 1.2's layout takes as well
-([runs/power_up.rst](runs/power_up.rst)). See Status.
+corner's range of word clock edges. Since commit 181c0d8 the benches model the PHY's power-up:
+the word clocks rest low for 20 ns after the resets are asserted, which the integration notes
+require of the PHY ([runs/power_up.rst](runs/power_up.rst)). Release 2.0 is still **not
+released**: the revision test's rule that no timing check under SDF fire outside a
+synchronizer's first stage now holds in 14 of its 15 runs, and fails at ff with seed 4, where
+rst_link_n's release reaches the clock mux's clk_ls side inside the removal window of three flops.
+The mux takes that release unsynchronized, which only the RTL can change. See Status.
 
-The table gives run 3 of release 2.0 on commit d66d9e1; runs 1 (commit 4b6de52) and 3 built the
-same layout, that of commit 8e7b737 (final DEF and netlist equal by sha256), and their clock,
-switch, clock-loss and tie reports are identical. The PHY port slack is `make range-ports` on
-that layout. "Slow end" is the slowest word clock edge at the clk_hs or clk_ls pin
-for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at ff.
+The table gives run 4 of release 2.0 on commit c12df64. Runs 3 and 4 built the same layout, that
+of commit 8e7b737 (final DEF and netlist equal by sha256), and their clock, switch and tie figures
+are equal. The PHY port slack is `make range-ports` on that layout. "Slow end" is the slowest
+word clock edge at the clk_hs or clk_ls pin for which the hand-off states the block closed:
+0.5 ns at ss and 0.15 ns at ff.
 
-| Target | Limit | Release 2.0, run 3 (d66d9e1) | State |
+| Target | Limit | Release 2.0, run 4 (c12df64) | State |
 |---|---|---|---|
 | Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | 3 of 3 items; LEF equal in size, pins, shapes, layers, supply pins, obstructions; antenna figures differ on 376 of 405 pins | met |
 | clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns, recorded | 3.271 ns full, 3.313 ns fallback (release 1.2: 3.488, 3.459) | recorded |
@@ -50,8 +51,9 @@ for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at ff.
 | clk_link phases, 8 switches each way under traffic, SDF at ss and ff | none under 6.3 ns | shortest 6.335 ns (SDF at ss) | met |
 | Frame lock after each switch | <= 400 clk_ref cycles | at most 254 cycles | met |
 | Loss of the link clock declared, lock after it | <= 36 and <= 400 clk_ref cycles | at most 36 cycles, lock at most 324 | met |
-| ID | 0x4D520200 | read on the source and the routed netlist (zero delay, SDF at ss and ff); release 1.2's netlist fails the ID case and passes the probes | met |
-| Revision test, every own check passing | every case; no timing check outside a synchronizer's first stage | every case passes; 24 setup checks at ff between 4.1 and 4.3 ns, inside the power-up reset, from an unknown clk_link edge at 3.45 ns that release 1.2's layout takes too (runs/power_up.rst) | **missed** (signoff/pending) |
+| Word clocks held low at power-up (benches, integration notes) | latest reset arrival at the mux latches at ss + at least 5 ns | 20 ns; arrival 12.002 ns (rst_ref_n to the clk_ls latch's clear), margin 7.998 ns | met |
+| ID | 0x4D520200 | read on the source and the routed netlist (zero delay, SDF at ss and ff); release 1.2's netlist fails the ID reads and passes the probes | met |
+| Revision test, every own check passing | every case; no timing check outside a synchronizer's first stage, five seeds, on 2.0's and 1.2's layouts | every case passes; 0 checks in 14 of 15 runs on 2.0 and 15 of 15 on 1.2; at ff with seed 4, 3 removal checks at rst_link_n's release in the mux (runs/power_up.rst); the old power-up fails the rule (24 checks), as does a raised hold | **missed** (signoff/pending) |
 | ID tie cells: moving bit b's contact changes bit b alone | 16 cases | 16 of 16; three bad inputs fail | met |
 | Releases 1.0 to 1.2 rebuilt from commit 3881ad6 | final DEF and netlist equal to the releases' | all six equal (sha256) | met |
 | Equivalence of the routed netlist with the RTL | every compare point proved | EQUIVALENT, 741 of 741 | met |
@@ -65,24 +67,35 @@ for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at ff.
 
 ## Status
 
-Release 2.0 took three release runs. Run 1 (commit 4b6de52) passed every sign-off group but
+Release 2.0 took five release runs. Run 1 (commit 4b6de52) passed every sign-off group but
 mutants: the sign-off's RTL reader (Yosys with read_slang) had dropped the memory
 `u_chien_forney.found_denominator` from its netlist of unchanged sources, so the check's runs with
 no mutant on failed the errors test, while the same bench passed on the RTL and both netlists and
 the check passed alone on the same sources. In run 2 (commit 582a5d5) the same reader died with a
 segfault below its stack pointer; that run was stopped. Commit d66d9e1 gives `make signoff` a
-1 GB stack and run 3 passed the mutants check (2 of 2) with every other group; the reader's
-instability is recorded in runs/release_2.0.rst and `scripts/ci.sh` grants one more run when the
-function checks fail in it alone. In runs 1 and 3 the revision test failed only on its
-timing-check rule at ff, which stands in signoff/pending with its figures. `make power-up-trace`
-(commit 80b94a6, [runs/power_up.rst](runs/power_up.rst)) found the cause. The bench starts both
-word clocks at time zero, and with seed 1 the first clk_ls edge closes the mux's low-rate gate
-latch at 3.18 ns at ff, before the resets have reached it, so clk_link takes an unknown edge at
-3.45 ns. Release 1.2's layout takes the same edge at 3.52 ns and logged no violation only because
-none of its data pins changed inside a setup window of it. An ECO trial that placed the mux's
-clear gates beside the mux still left the edge, since the kit's latch model goes unknown when it
-closes with its clear unknown, and it was not kept. The fix belongs to the bench, which must stay
-release 1.2's for this release.
+1 GB stack, and run 3 passed the mutants check (2 of 2) with every other group; the reader's
+instability is recorded in runs/release_2.0.rst, and `scripts/ci.sh` grants one more run when the
+function checks fail in it alone.
+
+In runs 1 and 3 the revision test failed only on its timing-check rule at ff. `make
+power-up-trace` ([runs/power_up.rst](runs/power_up.rst)) traced it to the benches, which started
+both word clocks at time zero: the first clk_ls edge closed the mux's low-rate gate latch before
+the resets had reached it, and clk_link took an unknown edge at 3.45 ns at ff (3.52 ns on release
+1.2's layout). Since commit 181c0d8 every bench holds the word clocks low for 20 ns after the
+resets are asserted (WORD_CLOCK_START in tb/milbank_rx_tb_pkg.sv). That is the latest arrival of
+the reset at the mux latches at ss, 12.0 ns by STA, plus 8.0 ns, and the integration notes state
+it as a requirement on the PHY. With it the revision test passes its rule at its own seed, and at
+five seeds in 14 of 15 runs on release 2.0's layout and in all 15 on release 1.2's. The old
+power-up and an SDF with one register's hold requirement raised both fail the rule, as they must.
+The remaining run (ff, seed 4) logs 3 removal checks where rst_link_n's release reaches the mux's
+clk_ls side 146 ps before a clk_ls edge. The mux takes that release unsynchronized, and the three
+flops hold their reset value at D then, so they cannot change, but the rule counts them. Closing
+it needs the RTL, so release 2.0 stays unreleased.
+
+Run 4 (commit c12df64) failed only sign-off's record check, because the bench declared a clock
+loss one clk_ref cycle later (36, at the goal's limit) with the later start, and the power-up
+step above. The bench figures were recorded again (commit 9ea14fb), and run 5 (commit 9ea14fb)
+is the sign-off record of this state.
 
 The entry's trim in the ECO round (commit 8e7b737) met the last clock targets: rise and fall at the
 mux output 17 ps apart at full rate at ss (43 ps before), and the shortest full-rate phase 6.305 ns
@@ -110,19 +123,26 @@ builds the layout into `build/flow`, `make views` writes its hand-off views, and
 runs the whole sequence ([scripts/signoff.sh](scripts/signoff.sh)): releases 1.0 to 1.2 rebuilt
 from commit 3881ad6 and held to their digests, the 2.0 layout, the sign-off command beside the
 own checks, and the views with their comparison with release 1.2's (the LEF compared without
-antenna figures, the GDS left out). [runs/clock_trials.rst](runs/clock_trials.rst) gives the
-clock trials 0 to 14.
+antenna figures, the GDS left out), and the power-up checks of tests/power_up: the reset's
+arrival at the mux latches against the benches' word clock start (`make power-up-reset`), the
+revision test at five seeds on 2.0's and 1.2's layouts (`make power-up-revision`,
+`make power-up-previous`), its two bad inputs (`make power-up-bad`) and the power-up trace at ss
+and ff. [runs/clock_trials.rst](runs/clock_trials.rst) gives the clock trials 0 to 14. The
+benches and own tests differ from release 1.2's patched sources only where the ID does and in
+the power-up ([runs/bench_diff_1.2.txt](runs/bench_diff_1.2.txt), `make bench-diff`).
 
 Open items:
 
-- The revision test's rule on timing checks under SDF at ff fails: 24 setup checks between 4.1 and
-  4.3 ns of simulated time, at the first word clock edges after time zero and inside the 300 ns
-  power-up reset, on registers without a reset and SRAM inputs. Every case of the test passes in
-  every run. They come from an unknown clk_link edge at power-up that release 1.2's layout takes
-  too, and release 1.2 logged none by the timing of its data pins (runs/power_up.rst). The bench
-  is release 1.2's and stays as it is for release 2.0 (signoff/pending, revision_ff_checks). A
-  later bench could start the word clocks once the resets have reached the mux, or apply the rule
-  only after the power-up reset.
+- The revision test's rule on timing checks under SDF fails in one of its fifteen runs on release
+  2.0's layout (ff, seed 4): 3 removal checks on the clock mux's clk_ls-side enable and second
+  synchronizer stages, where rst_link_n's release arrives 146 ps before a clk_ls edge. The mux
+  takes rst_link_n's release unsynchronized (rtl/rx_clock_mux.sv), and the fix, a release
+  through a synchronizer on each side's clock, or a rule that tells these checks apart, lies
+  outside release 2.0, which keeps its RTL and the rule (signoff/pending, revision_ff_checks).
+- The PHY must hold its word clocks low for 20 ns after the resets are asserted at power-up
+  (integration notes, Power-up); the block does not check this.
+- The clock-loss declaration takes up to 36 clk_ref cycles with the benches' power-up, the limit
+  itself (35 before); the count depends on the phase of the stopped clock against clk_ref.
 - The sign-off's RTL reader gave a netlist without one memory in one run and crashed in another,
   on unchanged sources (runs/release_2.0.rst); a sign-off run can therefore fail its mutants
   check for a reason outside the design.
@@ -177,6 +197,7 @@ and signs it off alone with `make signoff`.
 | `make signoff` | releases 1.0 to 1.2 rebuilt and checked (`make release-1.2`) beside release 2.0's layout, `signoff run signoff/milbank_rx.toml` (`SIGNOFF_FLAGS=--release` adds the release bars) beside the project's own checks, and the hand-off views with their comparison with release 1.2's (`scripts/signoff.sh`) |
 | `make range-insertion`, `make range-duty`, `make range-timing`, `make range-ports` | clk_link insertion and skew, the phases and rise and fall at the mux output, setup and hold, and the PHY ports' slack against their budgets, at both ends of each corner's range of word clock edges |
 | `make id-ties`, `make id-ties-bad` | the 16-case ID tie test on the routed netlist, and its bad inputs, which must fail |
+| `make power-up-reset`, `make power-up-revision`, `make power-up-previous`, `make power-up-bad`, `make power-up-trace` | the reset's arrival at the mux latches against the benches' word clock start, the revision test at five seeds on release 2.0's and 1.2's layouts, the inputs that must fail its rule, and a trace of the mux at power-up (`POWER_UP_CORNER=ss` or `ff`) |
 | `make switch-test`, `make clockloss-test`, `make revision-test`, `make static-config` | the rate-switch, clock-loss and revision tests on the routed netlist (zero delay, SDF at ss and ff), and the static-configuration runs |
 | `make scan-sim`, `make xsim`, `make spares`, `make utilization`, `make unit` | scan shift, four-state reset, spare cells, utilization, and every unit bench |
 | `make equivalence`, `make equivalence EQ_STAGE=final` | equivalence of the placed or the routed netlist with the RTL |
