@@ -4,8 +4,8 @@ Milbank-RX integration notes
 Milbank-RX is a flat sky130hd hard block of 2,850.62 by 1,781.60 um. It uses every metal layer
 from met1 to met5, so the chip routes around it and not across it. Its ports and registers are
 specified in the interface document, and its behaviour, sequences and budgets in the
-specification. Release 2.0's sign-off passed with the release bars in runs 3 and 4 of
-runs/release_2.0.rst (commits d66d9e1 and c12df64, the same layout), and the figures below are of
+specification. Release 2.0's sign-off passed with the release bars in runs 3 and 5 of
+runs/release_2.0.rst (commits d66d9e1 and 9ea14fb, the same layout), and the figures below are of
 that layout. It is not yet released, because one own check, the revision test's rule on timing
 checks under SDF, fails in one of its fifteen runs (at ff with seed 4, at rst_link_n's release
 into the clock mux, see `Open items`_), so release 1.2 (commit 3881ad6) remains the release for
@@ -39,7 +39,7 @@ Releases
      - 3881ad6
      - 0x4D520102
    * - 2.0 (signed off, not released)
-     - c12df64 (run 4)
+     - 9ea14fb (run 5)
      - 0x4D520200
 
 Release 1.1 reads the ID of release 1.0, so ID alone cannot show whether the block reports a loss
@@ -353,7 +353,7 @@ Rate-switch results
 
 `Rate-switch runs`_ summarises the switch test of the release run; the full report is
 ``milbank_rx_switch_test.rst`` in the hand-off. Every clk_link phase must last at least 6.3 ns
-and every switch must lock within 400 clk_ref cycles. In runs 1, 3 and 4 of release 2.0 the shortest
+and every switch must lock within 400 clk_ref cycles. In runs 1 and 3 to 5 of release 2.0 the shortest
 phase was 6.335 ns (SDF at ss) and the slowest lock took 254 clk_ref cycles.
 
 Open items

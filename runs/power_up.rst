@@ -42,9 +42,9 @@ logged 15 checks, and the trial was not kept. The fault lay in the bench, not in
 Power-up of the benches
 -----------------------
 
-The PHY's PLLs start after the chip's resets, so the benches now hold both word clocks low for
-WORD_CLOCK_START (tb/milbank_rx_tb_pkg.sv) after the resets are asserted, and then start them at
-the random phase of before. The main bench and the revision, rate-switch and clock-loss benches
+The benches now model the PHY's power-up. They hold both word clocks low for WORD_CLOCK_START
+(tb/milbank_rx_tb_pkg.sv) after the resets are asserted, and then start them at the random phase
+of before. The main bench and the revision, rate-switch and clock-loss benches
 all use that one definition. +word_clocks_at_reset starts them with the resets again, and serves
 as a bad input.
 
@@ -62,14 +62,14 @@ u_clock_mux.u_latch_ls/RESET_B         rst_ref_n     12.002             9.894
 =====================================  ============  =================  =================
 
 The path runs from the rst_ref_n pin on the north edge through 8 buffers to the clk_ref reset
-synchronizer (u_ref_reset.stage[1], 3.138 ns), its scan mux (4.518 ns), 22 buffers to link_ctrl's
-latch-clear flop (u_link_ctrl.clear_latch_ls, RESET_B at 10.651 ns, Q at 11.220 ns), and a nand2
-and two buffers to the latch's clear. WORD_CLOCK_START is 20 ns: the arrival plus a margin of 8.0
-ns. The margin covers the 5% OCV of sign-off (0.6 ns), the latch's recovery time (0.146 ns), a
-slow reset edge at the pin, and reset buffering that a later layout may lengthen. ``make power-up-
-reset`` fails when the margin falls under 5 ns, and did so with the word clocks started at 15 ns
-(margin 2.998 ns, commit 3b94448 on the working build). Release 1.2's layout leaves 10.1 ns. The
-arrivals in the table are release run 4's.
+synchronizer (u_ref_reset.stage[1], 3.138 ns), three buffers and its scan mux (4.518 ns), 22
+buffers to link_ctrl's latch-clear flop (u_link_ctrl.clear_latch_ls, RESET_B at 10.651 ns, Q at
+11.220 ns), and a buffer, a nand2 and a buffer to the latch's clear. WORD_CLOCK_START is 20 ns:
+the arrival plus a margin of 8.0 ns. The margin covers the 5% OCV of sign-off (0.6 ns), the
+latch's recovery time (0.146 ns), a slow reset edge at the pin, and reset buffering that a later
+layout may lengthen. ``make power-up-reset`` fails when the margin falls under 5 ns, and did so
+with the word clocks started at 15 ns (margin 2.998 ns, commit 3b94448 on the working build).
+Release 1.2's layout leaves 10.1 ns. The arrivals in the table are release run 4's.
 
 Before and after
 ----------------
@@ -78,7 +78,8 @@ Before and after
 four more, with zero delay and with each corner's SDF (tests/power_up/power_up.mk), and
 ``make power-up-previous`` does the same on release 1.2's rebuild, where the five ID reads fail
 on 1.2's ID. The table counts the checks outside a synchronizer's first stage. The new
-power-up's columns are release run 4's (commit c12df64, runs/power_up_c12df64.rst), and the old
+power-up's columns are release run 4's (commit c12df64, runs/power_up_c12df64.rst; run 5's equal
+them), and the old
 power-up's come from the same targets with POWER_UP_ARGS=+word_clocks_at_reset at commit 7203288,
 on the working build of the same layout and on release 1.2's rebuild. Every case passed in every
 run on release 2.0, and every case but the ID reads on release 1.2.
@@ -149,10 +150,16 @@ switch, timing checks at ss / ff         127 / 26         95 / 18
 clock loss, detection (zero, ss, ff)     35, 35, 35       35, 36, 36
 clock loss, slowest lock (zero, ss, ff)  257, 257, 257    256, 257, 257
 clock loss, shortest phase               6.335 ns (ss)    6.335 ns (ss)
+sign-off gatesim (main bench, netlists)  24 of 24         24 of 24
+sign-off bench figures: loss, lock       35, 219          36, 221
+sign-off bench figure: block cycles      15               15
 =======================================  ===============  ===============
 
-The detection limit is 36 clk_ref cycles, and the worst netlist case sits on it at ss and ff (35
-before). The source runs at four seeds gave 36 before and after.
+The gatesim check runs the main bench on the synthesized and the final netlist from three random
+starts and from all ones; the bench figures are those that sign-off records from the main bench
+(runs/signoff.csv). The detection limit is 36 clk_ref cycles, and the worst netlist case of the
+clock-loss test sits on it at ss and ff (35 before), as does the main bench's. The clock-loss
+test's source runs at four seeds gave 36 before and after.
 The shift of the word clocks' start by 20 ns moves the last edge of each stopped clock against
 clk_ref, and the count depends on that phase.
 

@@ -220,6 +220,41 @@ in all 15 runs, both bad inputs failed it as they must, and the traces showed cl
 its first edge at ss and at ff. The switch, clock-loss and revision reports are
 runs/switch_test_c12df64.rst, runs/clockloss_test_c12df64.rst and runs/revision_test_c12df64.rst.
 
+Run 5 (commit 9ea14fb)
+----------------------
+
+Run 4 again after the bench figures were recorded (runs/signoff.csv), from 06:54::
+
+    == layout: make finish                                          pass (226 s)
+    == release_1.2: make release-1.2                                pass (557 s)
+    == signoff (in the background): signoff run signoff/milbank_rx.toml -j 8 --release
+    == insertion, duty, timing: make range-insertion, range-duty, range-timing   pass
+    == equivalence, unit, spares, scan, xsim                        pass
+    == switch: make switch-test                                     pass (208 s)
+    == clockloss: make clockloss-test                               pass (298 s)
+    == revision: make -k revision-test revision-previous ...        pass (129 s)
+    == power_up: make -k power-up-reset power-up-revision           FAIL (255 s)
+    == power_up_1.2: make power-up-previous                         pass (278 s)
+    == power_up_bad: make power-up-bad                              pass (114 s)
+    == power_up_trace: make power-up-trace (ff, then ss)            pass (33 s)
+    == static_config, id_ties, utilization, views_1.2               pass
+    == signoff: pass (3480 s)
+    == views: make views SIGNOFF_REPORT=...                          pass (371 s)
+    == views_compare: make views-compare                            pass (26 s)
+    failed steps: power_up
+    23 passed, 1 failed
+
+Sign-off with the release bars passed (runs/release_2.0_run5_signoff.txt)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS milbank_rx-2.0: 31 passed; not applicable: rebuilt, levels, faults
+
+Every group passed, lock (2 of 2) included, with run 3's figures (setup +0.647 ns, hold
++0.160 ns, IR drop 16.9 mV, power 107.1 mW) and the bench figures of the power-up (loss declared
+after at most 36 clk_ref cycles, lock after 221). The final DEF and netlist equal runs 3 and 4's,
+the views read back 18 of 18 figures, and the switch, clock-loss, revision and power-up reports
+equal run 4's (runs/*_c12df64.rst). The power_up step failed as in run 4, at ff with seed 4 alone.
+
 Releases 1.0 to 1.2 rebuilt
 ---------------------------
 

@@ -43,6 +43,7 @@ release run 2 of 2.0       582a5d5       sign-off [25]   -          -          -
 release run 3 of 2.0       d66d9e1       views [26]      +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
 2.0 mux clears trial       [27]          ECO final [28]  +0.471     0          +0.177     -         -      -      power_up.rst
 release run 4 of 2.0       c12df64       views [29]      +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
+release run 5 of 2.0       9ea14fb       views [30]      +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -141,3 +142,6 @@ all modes and corners); the revision test ran on its netlist with SDF and failed
 [29] The first whole run with the benches' PHY power-up: the layout of run 3 (final DEF and
 netlist equal), sign-off failed only its record check (a bench figure moved from 35 to 36), the
 own checks failed only the five-seed revision test at ff with seed 4 (runs/power_up.rst).
+
+[30] Run 4 again with the bench figures recorded: SIGNOFF PASS with the release bars (31 passed),
+the own checks all passed but the five-seed revision test at ff with seed 4.

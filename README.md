@@ -20,8 +20,8 @@ south-west corner.
 
 Release 1.2 (commit 3881ad6) is the released version of the block. Release 2.0, a new layout of
 release 1.2's function with the same outline, pins and pin order that takes back clk_link
-insertion margin (ID 0x4D520200), **passed sign-off with the release bars** in runs 3 and 4 of
-`SIGNOFF_FLAGS=--release make signoff` on clean clones of commits d66d9e1 and c12df64
+insertion margin (ID 0x4D520200), **passed sign-off with the release bars** in runs 3 and 5 of
+`SIGNOFF_FLAGS=--release make signoff` on clean clones of commits d66d9e1 and 9ea14fb
 ([runs/release_2.0.rst](runs/release_2.0.rst)), and meets every clock target at both ends of each
 corner's range of word clock edges. Since commit 181c0d8 the benches model the PHY's power-up:
 the word clocks rest low for 20 ns after the resets are asserted, which the integration notes
@@ -31,13 +31,13 @@ synchronizer's first stage now holds in 14 of its 15 runs, and fails at ff with 
 rst_link_n's release reaches the clock mux's clk_ls side inside the removal window of three flops.
 The mux takes that release unsynchronized, which only the RTL can change. See Status.
 
-The table gives run 4 of release 2.0 on commit c12df64. Runs 3 and 4 built the same layout, that
-of commit 8e7b737 (final DEF and netlist equal by sha256), and their clock, switch and tie figures
-are equal. The PHY port slack is `make range-ports` on that layout. "Slow end" is the slowest
+The table gives run 5 of release 2.0 on commit 9ea14fb. Runs 3 to 5 built the same layout, that
+of commit 8e7b737 (final DEF and netlist equal by sha256), and their clock, timing and tie figures
+are equal; runs 4 and 5 ran the benches with the PHY power-up and gave equal reports. The PHY port slack is `make range-ports` on that layout. "Slow end" is the slowest
 word clock edge at the clk_hs or clk_ls pin for which the hand-off states the block closed:
 0.5 ns at ss and 0.15 ns at ff.
 
-| Target | Limit | Release 2.0, run 4 (c12df64) | State |
+| Target | Limit | Release 2.0, run 5 (9ea14fb) | State |
 |---|---|---|---|
 | Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | 3 of 3 items; LEF equal in size, pins, shapes, layers, supply pins, obstructions; antenna figures differ on 376 of 405 pins | met |
 | clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns, recorded | 3.271 ns full, 3.313 ns fallback (release 1.2: 3.488, 3.459) | recorded |
@@ -57,17 +57,17 @@ word clock edge at the clk_hs or clk_ls pin for which the hand-off states the bl
 | ID tie cells: moving bit b's contact changes bit b alone | 16 cases | 16 of 16; three bad inputs fail | met |
 | Releases 1.0 to 1.2 rebuilt from commit 3881ad6 | final DEF and netlist equal to the releases' | all six equal (sha256) | met |
 | Equivalence of the routed netlist with the RTL | every compare point proved | EQUIVALENT, 741 of 741 | met |
-| Whole sign-off with the release bars | SIGNOFF PASS | `SIGNOFF PASS milbank_rx-2.0: 31 passed` (run 3); runs 1 and 2 failed in mutants (Status) | met |
+| Whole sign-off with the release bars | SIGNOFF PASS | `SIGNOFF PASS milbank_rx-2.0: 31 passed` (runs 3 and 5); runs 1 and 2 failed in mutants, run 4 in record (Status) | met |
 | Static IR drop per rail, SRAMs at 3 mW | <= 3% (54 mV) | 16.9 mV (0.94%) | met |
 | Slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.5 ns; a buffer at every port | 28 of 28 | met |
 | DRC, LVS, antennas, routing, structure, crossings, gate-level simulation, coverage | sign-off | pass (DRC 3 of 3, LVS 11 of 11, gatesim 24 of 24) | met |
-| Mutants (sign-off) | 26 of 30 and 14 of 20 caught, every run passes with no mutant on | 2 of 2 items (run 3); runs 1 and 2 stopped in the check's RTL reader (Status) | met |
+| Mutants (sign-off) | 26 of 30 and 14 of 20 caught, every run passes with no mutant on | 2 of 2 items (runs 3 to 5); runs 1 and 2 stopped in the check's RTL reader (Status) | met |
 | Spare cells, scan shift, four-state reset, utilization | about 1%; every chain; no unknown; <= 60% | 780 + 65 ties in 65 clusters (1.05%); 12 chains, 0 mismatches; 0 unknown; 50.2% | met |
 | Power (workload, tt), cell area | recorded | 107.1 mW (release 1.2: 108.1), 642,130 um2 (648,322) | recorded |
 
 ## Status
 
-Release 2.0 took five release runs. Run 1 (commit 4b6de52) passed every sign-off group but
+Release 2.0 has had five release runs. Run 1 (commit 4b6de52) passed every sign-off group but
 mutants: the sign-off's RTL reader (Yosys with read_slang) had dropped the memory
 `u_chien_forney.found_denominator` from its netlist of unchanged sources, so the check's runs with
 no mutant on failed the errors test, while the same bench passed on the RTL and both netlists and
@@ -94,8 +94,9 @@ it needs the RTL, so release 2.0 stays unreleased.
 
 Run 4 (commit c12df64) failed only sign-off's record check, because the bench declared a clock
 loss one clk_ref cycle later (36, at the goal's limit) with the later start, and the power-up
-step above. The bench figures were recorded again (commit 9ea14fb), and run 5 (commit 9ea14fb)
-is the sign-off record of this state.
+step above. The bench figures were recorded again (commit 9ea14fb), and run 5 on that commit
+passed sign-off with the release bars (`SIGNOFF PASS milbank_rx-2.0: 31 passed`) and every own check but the same power-up step, with reports equal to run 4's.
+Later commits change documents and run records only.
 
 The entry's trim in the ECO round (commit 8e7b737) met the last clock targets: rise and fall at the
 mux output 17 ps apart at full rate at ss (43 ps before), and the shortest full-rate phase 6.305 ns
