@@ -31,11 +31,12 @@ synchronizer's first stage now holds in 14 of its 15 runs, and fails at ff with 
 rst_link_n's release reaches the clock mux's clk_ls side inside the removal window of three flops.
 The mux takes that release unsynchronized, which only the RTL can change. See Status.
 
-The table gives run 5 of release 2.0 on commit 9ea14fb. Runs 3 to 5 built the same layout, that
-of commit 8e7b737 (final DEF and netlist equal by sha256), and their clock, timing and tie figures
-are equal; runs 4 and 5 ran the benches with the PHY power-up and gave equal reports. The PHY port slack is `make range-ports` on that layout. "Slow end" is the slowest
-word clock edge at the clk_hs or clk_ls pin for which the hand-off states the block closed:
-0.5 ns at ss and 0.15 ns at ff.
+The table gives run 5 of release 2.0 on commit 9ea14fb. Runs 3 to 5 built the same layout, that of
+commit 8e7b737 (final DEF and netlist equal by sha256), and their clock, timing and tie figures
+are equal; runs 4 and 5 ran the benches with the PHY power-up and gave equal reports. The PHY port
+slack is `make range-ports` on that layout. "Slow end" is the slowest word clock edge at the
+clk_hs or clk_ls pin for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at
+ff.
 
 | Target | Limit | Release 2.0, run 5 (9ea14fb) | State |
 |---|---|---|---|
@@ -93,10 +94,11 @@ flops hold their reset value at D then, so they cannot change, but the rule coun
 it needs the RTL, so release 2.0 stays unreleased.
 
 Run 4 (commit c12df64) failed only sign-off's record check, because the bench declared a clock
-loss one clk_ref cycle later (36, at the goal's limit) with the later start, and the power-up
-step above. The bench figures were recorded again (commit 9ea14fb), and run 5 on that commit
-passed sign-off with the release bars (`SIGNOFF PASS milbank_rx-2.0: 31 passed`) and every own check but the same power-up step, with reports equal to run 4's.
-Later commits change documents and run records only.
+loss one clk_ref cycle later (36, at the goal's limit) with the later start, and the power-up step
+above. The bench figures were recorded again (commit 9ea14fb), and run 5 on that commit passed
+sign-off with the release bars (`SIGNOFF PASS milbank_rx-2.0: 31 passed`) and every own check but
+the same power-up step, with reports equal to run 4's. Later commits change documents and run
+records only.
 
 The entry's trim in the ECO round (commit 8e7b737) met the last clock targets: rise and fall at the
 mux output 17 ps apart at full rate at ss (43 ps before), and the shortest full-rate phase 6.305 ns
