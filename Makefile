@@ -443,32 +443,36 @@ $(CHECKS)/switch/final_%.sdf: $(LAYOUT)/final.odb $(LAYOUT_LEFS) $(LAYOUT_LIBS) 
 
 SWITCH_FILES := $(CELL_MODELS) $(SRAM_MODELS) $(LAYOUT)/final.v tb/milbank_rx_tb_pkg.sv tests/switch/switch_tb.sv
 switch_options_zero := $(CELL_DEFINES)
-switch_options_ss := -DUNIT_DELAY= \
+switch_options_ss = -DUNIT_DELAY= $(monitor_options) \
   $(call sim_sdf_options,ss,switch_tb.dut,$(CHECKS)/switch/final_ss.sdf,$(CHECKS)/switch/timing_checks_ss.tsv)
-switch_options_ff := -DUNIT_DELAY= \
+switch_options_ff = -DUNIT_DELAY= $(monitor_options) \
   $(call sim_sdf_options,ff,switch_tb.dut,$(CHECKS)/switch/final_ff.sdf,$(CHECKS)/switch/timing_checks_ff.tsv)
+switch_rule = $(call timing_rule,$(CHECKS)/switch/timing_checks_$(1).tsv,$(CHECKS)/switch/$(1).log,$(CHECKS)/switch/final_$(1).sdf,$(1),switch_tb.dut,rate switch test$(comma) SDF at $(1),$(CHECKS)/switch/rule_$(1).rst)
 switch_title_zero := Zero delay
 switch_title_ss := SDF at ss
 switch_title_ff := SDF at ff
 SWITCH_REPORT := $(CHECKS)/switch_test.rst
 
-switch-test: $(SWITCH_FILES) $(CORNERS:%=$(CHECKS)/switch/final_%.sdf)
+switch-test: $(SWITCH_FILES) $(CORNERS:%=$(CHECKS)/switch/final_%.sdf) $(RESET_MONITOR)
 	@mkdir -p $(CHECKS)/switch
 	@rm -f $(SWITCH_REPORT) $(SWITCH_REPORT).body
 	@failed=""; \
 	$(foreach run,zero $(CORNERS),echo "switch test, $(run)"; \
+	  rm -f $(CHECKS)/switch/timing_checks_$(run).tsv $(CHECKS)/switch/rule_$(run).rst; \
 	  $(call run_sim,switch_tb,$(CHECKS)/switch/$(run).log,SWITCH,$(switch_options_$(run)) $(SWITCH_FILES)) \
 	    || failed="$$failed $(run)"; \
 	  $(if $(filter-out zero,$(run)),$(call sim_sdf_applied,$(CHECKS)/switch/$(run).log) \
-	    || failed="$$failed $(run)-sdf";) \
+	    || failed="$$failed $(run)-sdf"; \
+	    $(call switch_rule,$(run)) > /dev/null || failed="$$failed $(run)-checks";) \
 	  { echo; echo "$(switch_title_$(run))"; echo "$(switch_title_$(run))" | tr -c '\n' '-'; echo; \
 	    sed -n 's/^switch: \{0,1\}//p' $(CHECKS)/switch/$(run).log; \
-	    $(if $(filter-out zero,$(run)),echo "timing check violations: $$(tail -n +2 \
-	      $(CHECKS)/switch/timing_checks_$(run).tsv | wc -l)$(comma) in timing_checks_$(run).tsv";) \
+	    $(if $(filter-out zero,$(run)),echo; cat $(CHECKS)/switch/rule_$(run).rst 2>/dev/null \
+	      || echo "rule_$(run).rst missing";) \
 	  } >> $(SWITCH_REPORT).body;) \
 	{ echo "Rate switch test"; echo "================"; echo; \
 	  echo "Netlist $(LAYOUT)/final.v, seed $(SIM_SEED). The limits are 6.3 ns for every phase and"; \
-	  echo "400 clk_ref cycles from a switch request to frame lock."; \
+	  echo "400 clk_ref cycles from a switch request to frame lock. Under SDF every timing check must be"; \
+	  echo "one that the timing-check rule allows for the layout's reset-release classes."; \
 	  cat $(SWITCH_REPORT).body; echo; echo "Failed runs:$${failed:- none}"; } > $(SWITCH_REPORT); \
 	rm -f $(SWITCH_REPORT).body; \
 	cat $(SWITCH_REPORT); \
@@ -487,7 +491,24 @@ clean:
 
 FORCE:
 
-# clock-loss, revision, static-configuration and ID tie tests, each from its own make include
+# reset-release classes of a layout (tests/reset_release) and the release monitor built from
+# them. Every SDF run that counts timing checks compiles the monitor with its bench, so that the
+# timing-check rule can read the data value at each release from the run's own log.
+RESET_CLASSES = $(CHECKS)/reset_release/classes.json
+RESET_MONITOR = $(CHECKS)/reset_release/monitor.sv
+$(CHECKS)/reset_release/monitor.sv: $(CHECKS)/reset_release/classes.json scripts/reset_monitor.py
+	python3 scripts/reset_monitor.py $< $@
+monitor_options = -DRESET_MONITOR $(RESET_MONITOR)
+
+# the timing-check rule on one SDF run: checks, log, SDF, corner, bench scope, title, report,
+# more options. It ends with 1 when a check is not allowed and with 2 when it cannot judge.
+timing_rule = python3 scripts/timing_check_rule.py --classes $(RESET_CLASSES) --checks $(1) --log $(2) \
+  --sdf $(3) --sdf-value $(sdf_value_$(4)) --scope $(5) --title "$(6)" --report $(7) $(8)
+
+# clock-loss, revision, static-configuration, ID tie, reset-release and link reset tests, each
+# from its own make include
+-include tests/reset_release/reset_release.mk
+-include tests/link_reset/link_reset.mk
 -include tests/clockloss/clockloss.mk
 -include tests/revision/revision.mk
 -include tests/static_config/static_config.mk
@@ -496,7 +517,8 @@ FORCE:
 
 # power-up trace: the revision bench on the routed netlist with one corner's SDF (POWER_UP_CORNER),
 # cut short at 1.2 us with every signal dumped, and the clock mux's latches, gates and root read
-# from it. A report, not a check: it shows whether clk_link is known from its first edge.
+# from it. It shows whether clk_link is known from its first edge, and fails only when the
+# timing-check rule refuses a check of the run.
 # +word_clocks_at_reset in POWER_UP_TRACE_ARGS gives the power-up of the benches before release
 # 2.0. Another layout: LAYOUT=... CHECKS=... LAYOUT_LEFS=... LAYOUT_LIBS=... REVISION_SDC=...
 POWER_UP_CORNER ?= ff
@@ -504,19 +526,20 @@ POWER_UP_TRACE_DIR = $(CHECKS)/power_up_trace_$(POWER_UP_CORNER)
 POWER_UP_END := 1200000
 POWER_UP_TRACE_ARGS ?=
 .PHONY: power-up-trace
-power-up-trace: $(LAYOUT)/final.v $(REVISION_BENCH) $(REVISION_DIR)/final_$(POWER_UP_CORNER).sdf scripts/power_up_trace.py
+power-up-trace: $(LAYOUT)/final.v $(REVISION_BENCH) $(REVISION_DIR)/final_$(POWER_UP_CORNER).sdf scripts/power_up_trace.py \
+  $(RESET_MONITOR)
 	@mkdir -p $(POWER_UP_TRACE_DIR)
-	@rm -f $(POWER_UP_TRACE_DIR)/wave.vcd $(POWER_UP_TRACE_DIR)/timing_checks.tsv
+	@rm -f $(POWER_UP_TRACE_DIR)/wave.vcd $(POWER_UP_TRACE_DIR)/timing_checks.tsv $(POWER_UP_TRACE_DIR)/rule.rst
 	$(call run_sim_wave,revision_tb,$(POWER_UP_TRACE_DIR)/sim.log,$(POWER_UP_TRACE_DIR)/wave.vcd,$(POWER_UP_END),$(REVISION_DEFINES) \
 	  -DUNIT_DELAY= $(call sim_sdf_options,$(POWER_UP_CORNER),revision_tb.dut,$(REVISION_DIR)/final_$(POWER_UP_CORNER).sdf,$(POWER_UP_TRACE_DIR)/timing_checks.tsv) \
-	  $(REVISION_NETLIST_FILES) +seed=$(SIM_SEED) $(POWER_UP_TRACE_ARGS))
+	  $(monitor_options) $(REVISION_NETLIST_FILES) +seed=$(SIM_SEED) $(POWER_UP_TRACE_ARGS))
 	@$(call sim_sdf_applied,$(POWER_UP_TRACE_DIR)/sim.log) || { echo "power-up-trace: SDF not applied in full"; exit 1; }
 	python3 scripts/power_up_trace.py $(POWER_UP_TRACE_DIR)/wave.vcd revision_tb.dut \
 	  "Power-up trace of $(LAYOUT)/final.v, SDF at $(POWER_UP_CORNER), seed $(SIM_SEED) $(POWER_UP_TRACE_ARGS)" $(POWER_UP_TRACE_DIR)/trace.rst
-	@echo "timing check violations up to $(POWER_UP_END) ps: $$(tail -n +2 $(POWER_UP_TRACE_DIR)/timing_checks.tsv | wc -l)," \
-	  "outside a synchronizer's first stage: $$(tail -n +2 $(POWER_UP_TRACE_DIR)/timing_checks.tsv | grep -vc 'stage\[0\]')" \
-	  | tee -a $(POWER_UP_TRACE_DIR)/trace.rst
 	@rm -f $(POWER_UP_TRACE_DIR)/wave.vcd
+	@$(call timing_rule,$(POWER_UP_TRACE_DIR)/timing_checks.tsv,$(POWER_UP_TRACE_DIR)/sim.log,$(REVISION_DIR)/final_$(POWER_UP_CORNER).sdf,$(POWER_UP_CORNER),revision_tb.dut,power-up trace up to $(POWER_UP_END) ps,$(POWER_UP_TRACE_DIR)/rule.rst) > /dev/null; \
+	  status=$$?; { echo; cat $(POWER_UP_TRACE_DIR)/rule.rst 2>/dev/null || echo "rule.rst missing"; } | tee -a $(POWER_UP_TRACE_DIR)/trace.rst; \
+	  [ $$status = 0 ]
 
 # Edges at the clk_hs and clk_ls pins for which the block is closed, at each corner: the SDC's
 # driving cell, and a slower edge at the far end of the range

@@ -105,6 +105,11 @@ module clockloss_tb;
     .pix_ready     (1'b1)
   );
 
+  // release monitor of the netlist runs, generated from the reset-release class list
+`ifdef RESET_MONITOR
+  reset_release_monitor reset_monitor ();
+`endif
+
   // the mux output, the mux enables, the side clears, the control state, and the activity
   // divider's top bit with its reset, by their names in the source or in the flat netlist
 `ifdef CLOCKLOSS_NETLIST

@@ -29,8 +29,8 @@ $(REVISION_DIR)/final_%.sdf: $(LAYOUT)/final.odb $(LAYOUT_LEFS) $(LAYOUT_LIBS) $
 REVISION_SOURCE_FILES := $(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(REVISION_RTL) $(REVISION_BENCH)
 REVISION_NETLIST_FILES := $(CELL_MODELS) $(SRAM_MODELS) $(LAYOUT)/final.v $(REVISION_BENCH)
 revision_options_zero = $(CELL_DEFINES)
-revision_options_ss = -DUNIT_DELAY= $(call sim_sdf_options,ss,revision_tb.dut,$(REVISION_DIR)/final_ss.sdf,$(REVISION_DIR)/timing_checks_ss.tsv)
-revision_options_ff = -DUNIT_DELAY= $(call sim_sdf_options,ff,revision_tb.dut,$(REVISION_DIR)/final_ff.sdf,$(REVISION_DIR)/timing_checks_ff.tsv)
+revision_options_ss = -DUNIT_DELAY= $(call sim_sdf_options,ss,revision_tb.dut,$(REVISION_DIR)/final_ss.sdf,$(REVISION_DIR)/timing_checks_ss.tsv) $(monitor_options)
+revision_options_ff = -DUNIT_DELAY= $(call sim_sdf_options,ff,revision_tb.dut,$(REVISION_DIR)/final_ff.sdf,$(REVISION_DIR)/timing_checks_ff.tsv) $(monitor_options)
 revision_title_source = Source, seed $(1)
 revision_title_zero = Zero delay
 revision_title_ss = SDF at ss
@@ -43,14 +43,10 @@ define revision_section
   } >> $(3).body;
 endef
 
-# timing check violations of an SDF run, which must all lie in the first stage of a synchronizer
-revision_violations = tail -n +2 $(REVISION_DIR)/timing_checks_$(1).tsv | wc -l
-revision_stray_violations = tail -n +2 $(REVISION_DIR)/timing_checks_$(1).tsv | grep -vc 'stage\[0\]'
+# timing checks of an SDF run, judged by the timing-check rule
+revision_rule = $(call timing_rule,$(REVISION_DIR)/timing_checks_$(1).tsv,$(REVISION_DIR)/$(1).log,$(REVISION_DIR)/final_$(1).sdf,$(1),revision_tb.dut,revision test$(comma) SDF at $(1),$(REVISION_DIR)/rule_$(1).rst)
 define revision_checks_line
-{ echo; if [ -f $(REVISION_DIR)/timing_checks_$(1).tsv ]; then \
-  echo "Timing check violations: $$($(call revision_violations,$(1))), of which $$($(call revision_stray_violations,$(1)))"; \
-  echo "outside the first stage of a synchronizer (timing_checks_$(1).tsv)."; \
-  else echo "timing_checks_$(1).tsv missing"; fi; } >> $(REVISION_REPORT).body;
+{ echo; cat $(REVISION_DIR)/rule_$(1).rst 2>/dev/null || echo "rule_$(1).rst missing"; } >> $(REVISION_REPORT).body;
 endef
 
 # each set of runs leaves its list of failed runs in a result file
@@ -65,11 +61,11 @@ endef
 define revision_netlist_runs
 failed=""; \
 $(foreach run,zero $(CORNERS),echo "revision test, $(run)"; \
+  rm -f $(REVISION_DIR)/timing_checks_$(run).tsv $(REVISION_DIR)/rule_$(run).rst; \
   $(call run_sim,revision_tb,$(REVISION_DIR)/$(run).log,REVISION,$(REVISION_DEFINES) $(revision_options_$(run)) \
     $(REVISION_NETLIST_FILES) +seed=$(SIM_SEED)) || failed="$$failed $(run)"; \
   $(if $(filter-out zero,$(run)),$(call sim_sdf_applied,$(REVISION_DIR)/$(run).log) || failed="$$failed $(run)-sdf"; \
-    { test -f $(REVISION_DIR)/timing_checks_$(run).tsv && \
-      [ "$$($(call revision_stray_violations,$(run)))" = 0 ]; } || failed="$$failed $(run)-checks";)) \
+    $(call revision_rule,$(run)) > /dev/null || failed="$$failed $(run)-checks";)) \
 echo "failed netlist runs:$${failed:- none}" > $(REVISION_DIR)/netlist.result
 endef
 
@@ -77,12 +73,12 @@ revision-source: $(REVISION_RTL) $(REVISION_BENCH)
 	@mkdir -p $(REVISION_DIR)
 	@$(revision_source_runs); cat $(REVISION_DIR)/source.result; grep -q ' none$$' $(REVISION_DIR)/source.result
 
-revision-netlist: $(LAYOUT)/final.v $(REVISION_BENCH) $(CORNERS:%=$(REVISION_DIR)/final_%.sdf)
+revision-netlist: $(LAYOUT)/final.v $(REVISION_BENCH) $(CORNERS:%=$(REVISION_DIR)/final_%.sdf) $(RESET_MONITOR)
 	@mkdir -p $(REVISION_DIR)
 	@$(revision_netlist_runs); cat $(REVISION_DIR)/netlist.result; grep -q ' none$$' $(REVISION_DIR)/netlist.result
 
 # both sets run even when the first fails, and the report ends with the verdict over all runs
-revision-test: $(REVISION_RTL) $(LAYOUT)/final.v $(REVISION_BENCH) $(CORNERS:%=$(REVISION_DIR)/final_%.sdf)
+revision-test: $(REVISION_RTL) $(LAYOUT)/final.v $(REVISION_BENCH) $(CORNERS:%=$(REVISION_DIR)/final_%.sdf) $(RESET_MONITOR)
 	@mkdir -p $(REVISION_DIR)
 	@rm -f $(REVISION_REPORT) $(REVISION_REPORT).body $(REVISION_DIR)/source.result $(REVISION_DIR)/netlist.result
 	@$(revision_source_runs)
@@ -97,7 +93,9 @@ revision-test: $(REVISION_RTL) $(LAYOUT)/final.v $(REVISION_BENCH) $(CORNERS:%=$
 	  echo "set to the restore when IRQ_STATUS bit 6 is pending, and low otherwise. A history row read with"; \
 	  echo "a register read in its wait states must equal the row read alone and the record of its frame,"; \
 	  echo "and the register must read its expected value. CRC_FAILS and FREQ_WORD, each read with an ID"; \
-	  echo "read in its wait states, must read 0 on the clean link."; \
+	  echo "read in its wait states, must read 0 on the clean link. Under SDF every"; \
+	  echo "timing check must be one that the timing-check rule allows for the layout's reset-release"; \
+	  echo "classes ($(RESET_CLASSES))."; \
 	  cat $(REVISION_REPORT).body; echo; \
 	  cat $(REVISION_DIR)/source.result $(REVISION_DIR)/netlist.result; \
 	  } > $(REVISION_REPORT)

@@ -108,6 +108,11 @@ module revision_tb;
     .pix_ready     (1'b1)
   );
 
+  // release monitor of the netlist runs, generated from the reset-release class list
+`ifdef RESET_MONITOR
+  reset_release_monitor reset_monitor ();
+`endif
+
   // sources at random phase, word clocks with the transmitter's 0.5 % down-spread
   real phase[5];
   bit clocks_on = 0;
