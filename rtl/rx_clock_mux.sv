@@ -61,7 +61,7 @@ module rx_clock_mux (
   assign clear_ls_n = rst_n & ~(clear_ls & ~scan_mode);
 
   // The latches are not reset by rst_n. A reset clears the enables, and each latch then shuts
-  // at its source's next low phase, so a link reset never cuts a clk_link pulse short.
+  // at its source's next low phase. A clear just before its source rises can cut that pulse.
   assign latch_clear_hs_n = ~(clear_latch_hs & ~scan_mode);
   assign latch_clear_ls_n = ~(clear_latch_ls & ~scan_mode);
 
