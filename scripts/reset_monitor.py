@@ -33,7 +33,7 @@ def main():
         "  timeunit 1ps;",
         "  timeprecision 1ps;",
         "",
-        "  time edge_time [2];",
+        "  realtime edge_time [2] = '{0.0, 0.0};",
         "  logic edge_level [2];",
         "  logic edge_data [2];",
         "  int edges_after = 0;",
@@ -43,22 +43,22 @@ def main():
         "    edge_time[1] = edge_time[0];",
         "    edge_level[1] = edge_level[0];",
         "    edge_data[1] = edge_data[0];",
-        "    edge_time[0] = $time;",
+        "    edge_time[0] = $realtime;",
         "    edge_level[0] = clock;",
         "    edge_data[0] = data;",
         "    if (edges_after > 0) begin",
-        "      $display(\"reset_monitor: %s edge %0d %b data %b\", NAME, $time, clock, data);",
+        "      $display(\"reset_monitor: %s edge %.3f %b data %b\", NAME, $realtime, clock, data);",
         "      edges_after--;",
         "    end",
         "  end",
         "",
         "  always @(posedge reset_n) begin",
         "    for (int i = 1; i >= 0; i--) begin",
-        "      if (edge_time[i] != 0) begin",
-        "        $display(\"reset_monitor: %s edge %0d %b data %b\", NAME, edge_time[i], edge_level[i], edge_data[i]);",
+        "      if (edge_time[i] > 0) begin",
+        "        $display(\"reset_monitor: %s edge %.3f %b data %b\", NAME, edge_time[i], edge_level[i], edge_data[i]);",
         "      end",
         "    end",
-        "    $display(\"reset_monitor: %s release %0d\", NAME, $time);",
+        "    $display(\"reset_monitor: %s release %.3f\", NAME, $realtime);",
         "    edges_after = 4;",
         "  end",
         "endmodule",
@@ -66,6 +66,9 @@ def main():
         "module reset_release_monitor;",
     ]
     for index, (name, register) in enumerate(sorted(registers.items())):
+        for pin in ("clock_pin", "data_pin", "reset_pin"):
+            if not register.get(pin):
+                sys.exit("reset_monitor.py: %s has no %s in %s" % (name, pin, sys.argv[1]))
         cell = "dut." + escaped(name)
         lines.append("  reset_release_watch #(.NAME(\"%s\")) watch_%d (" % (name, index))
         lines.append("    .clock   (%s.%s)," % (cell, register["clock_pin"]))

@@ -76,6 +76,7 @@ step unit make unit
 step spares make spares
 step scan make scan-sim
 step xsim make xsim
+step reset_release make -k reset-release reset-release-previous reset-release-bad
 step switch make switch-test
 step clockloss make clockloss-test
 step revision make -k revision-test revision-previous REVISION_PREVIOUS=build/release_1.2/src/build/metal
@@ -83,6 +84,7 @@ step power_up make -k power-up-reset power-up-revision
 step power_up_1.2 make power-up-previous
 step power_up_bad make power-up-bad
 step power_up_trace bash -c 'make power-up-trace POWER_UP_CORNER=ff && make power-up-trace POWER_UP_CORNER=ss'
+step link_reset make -k link-reset-test reset-width
 step static_config make static-config
 step id_ties make id-ties id-ties-bad
 step utilization make utilization

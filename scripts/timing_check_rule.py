@@ -36,12 +36,20 @@ CLASS_ROWS = [
 ]
 
 
+FEMTOSECONDS = {"ps": 1000, "fs": 1}
+
+
+def femtoseconds(picoseconds):
+    whole, fraction = picoseconds.split(".")
+    return int(whole) * 1000 + int(fraction)
+
+
 def fail(message):
     print("timing-check rule: cannot judge: " + message)
     sys.exit(2)
 
 
-def read_checks(path, scope):
+def read_checks(path, scope, unit):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -58,6 +66,9 @@ def read_checks(path, scope):
             row = dict(zip(HEADER, fields))
             for key in ("t", "t_ref", "t_event", "limit", "short_by"):
                 row[key] = int(row[key])
+            # times to femtoseconds, to meet the monitor's; the limit stays in the report's unit
+            for key in ("t_ref", "t_event"):
+                row[key] *= FEMTOSECONDS[unit]
         except ValueError:
             fail("%s:%d: unparsed line: %s" % (path, number, line))
         row["instance"] = fields[1][len(prefix):]
@@ -68,8 +79,8 @@ def read_checks(path, scope):
 def read_monitor(path):
     edges = {}
     releases = {}
-    pattern_edge = re.compile(r"^reset_monitor: (\S+) edge (\d+) ([01xz]) data ([01xz])$")
-    pattern_release = re.compile(r"^reset_monitor: (\S+) release (\d+)$")
+    pattern_edge = re.compile(r"^reset_monitor: (\S+) edge (\d+\.\d{3}) ([01xz]) data ([01xz])$")
+    pattern_release = re.compile(r"^reset_monitor: (\S+) release (\d+\.\d{3})$")
     try:
         lines = open(path, errors="replace").read().splitlines()
     except OSError as error:
@@ -79,17 +90,17 @@ def read_monitor(path):
             continue
         match = pattern_edge.match(line)
         if match:
-            edges.setdefault(match.group(1), {})[int(match.group(2))] = (match.group(3), match.group(4))
+            edges.setdefault(match.group(1), {})[femtoseconds(match.group(2))] = (match.group(3), match.group(4))
             continue
         match = pattern_release.match(line)
         if match:
-            releases.setdefault(match.group(1), set()).add(int(match.group(2)))
+            releases.setdefault(match.group(1), set()).add(femtoseconds(match.group(2)))
             continue
         fail(path + ": unparsed monitor line: " + line)
     return edges, releases
 
 
-def read_sdf_checks(path, instances, corner_value):
+def read_sdf_checks(path, instances, corner_value, unit):
     """timing check entries of the named instances: (kind, pin, limit in ps)"""
     entries = {}
     wanted = set(instances)
@@ -117,8 +128,8 @@ def read_sdf_checks(path, instances, corner_value):
                 value = low if corner_value == "min" else high
                 if value == "":
                     value = typical
-                # the simulator rounds limits half up to the picosecond
-                limit = math.floor(float(value) * 1000 + 0.5)
+                # the simulator rounds limits half up to the report's unit
+                limit = math.floor(float(value) * 1e6 / FEMTOSECONDS[unit] + 0.5)
                 entries.setdefault(current, []).append((match.group(1), match.group(2) or match.group(3), limit))
     missing = wanted - set(entries)
     if missing:
@@ -155,13 +166,13 @@ def judge(row, pin, classes, edges, releases):
         if pin != register["reset_pin"]:
             return "refused", "reset pin not identified by its limit"
         if row["t_ref"] not in releases.get(name, set()):
-            return "refused", "no release of its reset pin at %d" % row["t_ref"]
+            return "refused", "no release of its reset pin at %.3f ps" % (row["t_ref"] / 1000)
         if register["class"] == "a":
-            return "a-release", "release at %d" % row["t_ref"]
+            return "a-release", "at a release of its reset pin"
         if register["class"] in ("b", "c"):
             edge = edges.get(name, {}).get(row["t_event"])
             if edge is None:
-                return "refused", "no monitored clock edge at %d" % row["t_event"]
+                return "refused", "no monitored clock edge at %.3f ps" % (row["t_event"] / 1000)
             data = edge[1]
             if data != str(register["reset_value"]):
                 return "refused", "data %s at the edge, reset value %d" % (data, register["reset_value"])
@@ -178,6 +189,8 @@ def main():
     parser.add_argument("--sdf", required=True)
     parser.add_argument("--sdf-value", choices=["min", "max"], required=True)
     parser.add_argument("--scope", required=True)
+    parser.add_argument("--time-unit", choices=sorted(FEMTOSECONDS), default="ps",
+                        help="unit of the checks' times and limits, the bench's time precision")
     parser.add_argument("--title", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--summary", help="one line of counts: total, crossing, class (a), (b), (c), refused")
@@ -196,7 +209,7 @@ def main():
             classes[table] = {name: value for name, value in classes[table].items()
                               if not fnmatch.fnmatchcase(name, pattern)}
 
-    rows = read_checks(arguments.checks, arguments.scope)
+    rows = read_checks(arguments.checks, arguments.scope, arguments.time_unit)
     edges, releases = read_monitor(arguments.log)
     if not releases:
         fail(arguments.log + ": no release monitor lines")
@@ -204,7 +217,7 @@ def main():
     judged = set(classes["registers"]) | {name for name, crossing in classes["crossings"].items()
                                           if crossing.get("structural")}
     entries = read_sdf_checks(arguments.sdf, {row["instance"] for row in rows if row["check"] in SDF_CHECKS
-                                              and row["instance"] in judged}, arguments.sdf_value)
+                                              and row["instance"] in judged}, arguments.sdf_value, arguments.time_unit)
 
     counts = {key: 0 for key, _ in CLASS_ROWS}
     allowed_releases = []
@@ -235,14 +248,15 @@ def main():
     if allowed_releases:
         out += ["Recovery and removal checks allowed (times in ps)::", ""]
         for row, group, note in allowed_releases:
-            out.append("    %-9s %-52s release %d  edge %d  %s  %s" % (
-                row["check"], row["instance"], row["t_ref"], row["t_event"], group, note))
+            out.append("    %-9s %-52s release %.3f  edge %.3f  %s  %s" % (
+                row["check"], row["instance"], row["t_ref"] / 1000, row["t_event"] / 1000, group, note))
         out.append("")
     if refused:
         out += ["Checks not allowed (times in ps, the first 40)::", ""]
         for row, note in refused[:40]:
-            out.append("    %-9s %-52s ref %d  event %d  limit %d  %s" % (
-                row["check"], row["instance"], row["t_ref"], row["t_event"], row["limit"], note))
+            out.append("    %-9s %-52s ref %.3f  event %.3f  limit %d %s  %s" % (
+                row["check"], row["instance"], row["t_ref"] / 1000, row["t_event"] / 1000, row["limit"],
+                arguments.time_unit, note))
         out.append("")
     out.append("timing-check rule: %s" % verdict)
     with open(arguments.report, "w") as handle:
