@@ -272,7 +272,8 @@ routed netlist at zero delay and with SDF at ss and ff, and the bench's clocklos
        unit bench), and such a pulse reaches the SRAMs' clock pins, which no reset holds.
      - rst_link_n resets the enables and synchronizers only, and each latch shuts at its
        source's next low phase. A latch that a stopped clock holds open through the reset is shut
-       by the clear of the loss that follows.
+       by the clear of the loss that follows. This ends the cut of a high phase in progress, but
+       not of a pulse whose enable is cleared just before its source rises (K3).
      - tests/unit/rx_clock_mux (16 link resets at random phase, a stopped-high clock held
        through a reset), clock-loss runs with rst_link_n in each step of the loss sequence (no
        phase under 6.3 ns, phases ended in a reset included)
@@ -369,8 +370,8 @@ Release 2.0 plan review
 
 Release 2.0 is a new layout of release 1.2's function with the same outline and pins, made to
 take back the clk_link insertion margin. Its plan was checked in the same way, against the
-requirements, the rest of the plan and the built release 1.2, with findings L1 to L5. P1 was
-found in the same way after the first release runs. The make targets named in the sections of
+requirements, the rest of the plan and the built release 1.2, with findings L1 to L5. P1 and P2
+were found in the same way after the first release runs. The make targets named in the sections of
 releases 1.1 and 1.2 above are those of their release commits.
 
 .. list-table::
@@ -459,6 +460,101 @@ releases 1.1 and 1.2 above are those of their release commits.
        power-up-previous (the revision test on 2.0's and 1.2's layouts, zero delay and SDF at ss
        and ff, five seeds), make power-up-trace at ss and ff, and make power-up-bad (the old
        power-up, and an ff SDF with one clk_link register's hold raised, must fail the rule)
+   * - P2
+     - high
+     - With the PHY power-up, the revision test at ff with seed 4 logged 3 removal checks at
+       862.9 ns, where rst_link_n's release reached the mux's clk_ls side 146 ps after a clk_ls
+       edge (enable_ls and the second stages of u_sync_want_ls and u_sync_hs_in_ls). Each had
+       its reset value at D at that edge, so the release could not change it, but the rule
+       counted every check outside a register named stage[0]. A reset synchronizer on each side
+       would not help, since its own second stage takes the raw release in the same way, and it
+       would move cells at a clock entry with 5 ps of phase margin.
+     - The mux keeps its RTL and layout. The reset-release check proves each unsynchronized
+       release on the routed netlist, register by register, in classes (a) first stage,
+       (b) data held at the reset value while the group is held, and (c) proven in the
+       specification, and every SDF run judges its timing checks by one rule built on those
+       classes (specification, Reset releases).
+     - make reset-release on 2.0's and 1.2's layouts and reset-release-bad (a netlist copy whose
+       second stage takes sel_ls directly must fail); the revision test at five seeds on both
+       layouts, the rate-switch and clock-loss tests and the power-up trace under the new rule;
+       make power-up-bad, where the ff seed-4 run judged without the mux's sides must fail
+       (runs/reset_release.rst)
+
+Release 2.0 reset-release plan review
+-------------------------------------
+
+The plan for P2 was checked against the requirements, the rest of the plan, the mux, the
+synchronizers, link_ctrl, the reset and crossing constraints and the power-up record, for cases
+in which the argument or its checks are wrong or unsafe. The class (b) argument held for every
+register of each side under both sources and in any release order, and the gate latches were
+found safe at their clear's release. Findings K1 to K4 changed the plan as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - K1
+     - high
+     - The revision run at seed 1 logs 115 checks at ss and 19 at ff, all on first stages of
+       ordinary crossings whose reset is synchronized in their own domain (link_ctrl's
+       synchronizers, the FIFO's pointer synchronizers, the AHB status synchronizers). A class
+       (a) that held only registers with an unsynchronized release would have put all of them in
+       no class, and the rule would have failed a correct design, the rate-switch test's 95 and
+       18 checks as well.
+     - The rule allows setup and hold on the data pin of each crossing's first stage that the
+       constraints' synchronizer lists name and that passes the structural test of class (a).
+       Class (a) itself allows setup and hold on the data pin and recovery and removal at the
+       group's release.
+     - The revision test at five seeds, and the rate-switch and clock-loss tests at ss and ff,
+       each with its checks by class (runs/reset_release.rst)
+   * - K2
+     - medium
+     - Traced to the input ports without case analysis, rst_link_n reaches every clk_link
+       register through the reset synchronizers' scan bypass, and ahb_hresetn every bus
+       register, so most registers would fail or be excused, and a removal miss on a reset
+       tree that STA times would be hidden. rst_link_n's input delay on the link clock would
+       drop the mux's clk_hs side out of the list at full rate, and a group by release net alone
+       would span five clocks.
+     - The trace runs with scan_mode and scan_en at 0. A source is an input port or a register
+       of another clock, except a port whose release the constraints time on the register's own
+       clock with recovery and removal (ahb_hresetn into the bus side). rst_link_n's input delay
+       does not count. A group is one clock's registers whose reset pins share one net after the
+       last logic gate, every source named. Skew is the release arrival less the clock arrival,
+       earliest against latest with the derates, at ss and ff.
+     - make reset-release: 30 registers in 13 groups on 2.0's and on 1.2's layout, each group
+       with its sources and skews, and make reset-release-bad
+   * - K3
+     - high
+     - In traffic, rst_link_n's assertion can clear the selected side's enable just before its
+       clock rises. The gate latch, still transparent, shuts after the rise, so the gate passes
+       a pulse of a few hundred ps, or the latch goes metastable while the clock is high. A
+       side clear that meets a clock restarting at that instant does the same. The enable's
+       clear arc into the latch is not timed, the benches reached that window only by chance,
+       releases 1.0 to 1.2 share it, and the documents said that a link reset never cuts a
+       clk_link pulse short.
+     - The specification and the integration notes state that one clk_link pulse may be cut
+       short at a link reset in traffic, that every clk_link register is reset by the same
+       assertion and an SRAM row written in that cycle is undefined, and that rst_link_n must
+       be held low for at least 2 ns (from STA). The RTL change that removes the case (each
+       side's enable cleared on an edge of its own clock, the latch clear kept for a stopped
+       clock) is listed for the next release that may change the netlist.
+     - make link-reset-test (the assertion stepped across the window in 20 ps steps at ss and
+       ff, at full rate and at fallback, lock after every release) and make reset-width
+   * - K4
+     - low
+     - The release can straddle a clock edge by tens of ps across a side: the first stage is
+       released before edge k and takes the 1, its second stage just after, so that stage's
+       removal check is reported at edge k and, correctly, it takes the 1 at edge k+1. A
+       condition on the output at its reset value after the next edge would have failed it.
+     - The rule reads the data input at the clock edge that the check names, and a check at
+       the group's release is one whose reset-pin event comes from the group's own net.
+     - The revision runs under the new rule, with the ff seed-4 run's three checks shown with
+       their data at the named edge (runs/reset_release.rst)
 
 Mutant survivors
 ----------------

@@ -298,6 +298,27 @@ release 1.2's). Timing checks then fired on clk_link registers and SRAM inputs i
 on release 2.0 and in 1 of 10 on release 1.2, all within the first 8 ns, and every case of the
 revision test still passed. The figures are from the runs of runs/power_up.rst.
 
+Link reset
+----------
+
+rst_link_n may be released at any time relative to the word clocks. The clock mux's two sides take
+its release without a synchronizer, and the reset-release check proves on the routed netlist
+that the release can change only a synchronizer's first stage, which resolves as any
+synchronizer stage does (specification, Reset releases). rst_link_n must be held low for at
+least 2 ns. The worst register is a first stage of the clk_ls side, which needs 1.363 ns at ss
+for its own minimum pulse width and for the pulse's shrinkage along the reset buffers
+(``make reset-width``, runs/reset_release.rst).
+
+One clk_link pulse may be cut short at a link reset in traffic. The assertion clears the
+selected side's enable asynchronously, and when it reaches the enable just before the word
+clock rises, the gate latch shuts late and the gate can pass a pulse of a few hundred ps, or the
+latch can go metastable for a moment. Every clk_link register is reset by the same assertion,
+but an SRAM row written in that cycle is undefined, so software must not rely on a history row
+written at the moment of a link reset.
+In simulation with SDF the shortest high pulse at the mux output was 0.398 ns at ss and
+0.118 ns at ff, and the link locked again after every step (``make link-reset-test``). Releases
+1.0 to 1.2 behave in the same way.
+
 Configuration registers
 -----------------------
 
@@ -362,11 +383,8 @@ Open items
 * The SRAMs have a typical view only: SRAM read-path slack, block power and IR drop are estimates.
 * FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN stay static by a written rule only
   (see `Configuration registers`_), and ahb_hresetn alone changes them while the link runs.
-* The clock mux takes rst_link_n's release without a synchronizer on either side. A release
-  within about 0.2 ns of a word clock edge at the mux violates the removal time of that side's
-  enable and synchronizer flops. The enable and the second stages hold their reset value at D
-  then, so they cannot change, and a first stage resolves as a synchronizer stage does. Simulation
-  with SDF still logs the checks, and the revision test's rule counts them (at ff with seed 4,
-  runs/power_up.rst).
+* A link reset in traffic can cut one clk_link pulse short (`Link reset`_). The next release that
+  may change the netlist can remove this by clearing each side's enable on an edge of its own
+  clock, keeping the latch clear for a stopped clock.
 
 .. include:: integration_tables.rst

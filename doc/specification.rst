@@ -582,7 +582,9 @@ A side is cleared in two steps. The clear first resets the side's enable flop an
 synchronizers, and the side's gate latch one clk_ref cycle later. A clock that is still running,
 or that restarts within that cycle, has by then passed the low enable through its latch in its
 next low phase, so the latch clear can only end a phase that has already lasted at least one
-clk_ref cycle (40 ns). It never cuts a pulse of a running clock. The latch clear after the old
+clk_ref cycle (40 ns), and never cuts a pulse of a running clock. The side clear itself can, when
+it reaches the enable of a clock that restarts at that instant (`Link reset assertion`_), while
+the datapath is held in reset. The latch clear after the old
 enable is seen low shuts a latch left open by a clock that stopped high in the half period after
 its enable fell, when the enable flop already reads low and no side clear is driven. On a running
 clock that latch is already closed, so the clear changes nothing.
@@ -644,7 +646,8 @@ Resets
 ------
 
 Every reset is active low and asserted asynchronously. rst_link_n, rst_ref_n and pix_rst_n are
-released through a two-stage synchronizer in each domain that they reach. ahb_hresetn is used
+released through a two-stage synchronizer in each domain that they reach, with the clock mux's two
+sides as the one exception (`Reset releases`_). ahb_hresetn is used
 directly by the bus side, because AHB releases HRESETn on an hclk edge and a transfer may start in
 the next cycle. Its release is therefore timed as an AHB input, with recovery and removal checks
 on the registers that it resets. The link end of the read handshake and the event synchronizers
@@ -687,6 +690,85 @@ No port accepts a transfer while the logic behind it is in reset. The PHY inputs
 while the datapath is held in reset, pix_valid is low while the FIFO is, and the bus side takes no
 transfer while ahb_hresetn is low. A link read answers ERROR while the link is in reset, and a
 reset of the sending domain raises no interrupt and counts no event.
+
+Reset releases
+~~~~~~~~~~~~~~
+
+Each side of the clock mux (its select and handshake synchronizers and its enable flop) takes
+rst_link_n directly, and link_ctrl's side clear joins it through one gate, so the side releases as
+one group on whichever source releases last, unsynchronized to its word clock. A reset
+synchronizer there would not help, since its own second stage would take the raw release in the
+same way. At the first word clock edge after the release only a synchronizer's first stage can
+see a 1 at D, and it resolves as any synchronizer stage does. Every other register of the side has
+its reset value at D, because its data comes only from registers of the side that are still at
+their reset values, so the release cannot change it. This holds at any release time while the
+release's skew across the side stays under half a period of its clock. rst_link_n may therefore
+be released at any time relative to the word clocks.
+
+The reset-release check (``make reset-release``) proves this register by register on the routed
+netlist. It traces every asynchronous clear and set with scan_mode and scan_en at 0 and lists each
+register whose release comes from an input port or from a register of another clock. ahb_hresetn
+into the bus side is not listed, because the constraints time its release on hclk with recovery
+and removal. A group is the registers of one clock (one gate, for latches) whose reset pins share
+one net after the last logic gate. Each listed register must fall in one class:
+
+(a) a synchronizer first stage, whose output loads, directly or through buffers only, just the
+    data input of one register of the same clock and group;
+(b) a register whose data input holds its reset value while its group is held, by a three-valued
+    evaluation with the group at its reset values, the scan controls at 0 and every other signal
+    unknown;
+(c) a register with a proof of its own in the table below.
+
+Each group's skew, the release's arrival less the clock's at each register, earliest against
+latest with the derates, must stay under half a period of its clock at ss and ff. The list holds
+the five flops of each mux side, the two gate latches, and the two stages of each reset
+synchronizer. Every SDF run that counts timing checks judges them by one rule built on these
+classes (runs/reset_release.rst gives the groups, skews and verdicts).
+
+.. list-table:: Reset releases proven by hand
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Register
+     - Proof
+   * - u_clock_mux.u_latch_hs
+     - The latch is cleared by link_ctrl's clear_latch_hs flop on clk_ref and takes enable_hs (ORed
+       with scan_en, which is 0) at D. Its output can change at the clear's release only with D at
+       1 while clk_hs is low. The clear is released in three ways. One clk_ref cycle after a side
+       clear of clk_hs, which is given only to the old side of a switch whose select has already
+       moved, so want_hs and enable_hs stay 0. One cycle after the old side's enable was seen low,
+       again with the select moved, so enable_hs stays 0. Or by rst_ref_n's assertion, which clears
+       clear_hs and clear_latch_hs together and selects clk_hs. enable_hs can then rise no earlier
+       than the third clk_hs edge after the side's release (two synchronizer stages and the enable
+       flop), more than two clk_hs periods later, while the two releases lie within the bound that
+       the check reports from STA of each other, in either order. In each case D is 0 at the
+       release, so the latch stays shut.
+   * - u_clock_mux.u_latch_ls
+     - The same as u_clock_mux.u_latch_hs with the sides exchanged, through clear_latch_ls,
+       clear_ls and enable_ls. Under rst_ref_n's assertion link_ctrl selects clk_hs, so want_ls and
+       enable_ls stay 0 as well.
+
+Link reset assertion
+~~~~~~~~~~~~~~~~~~~~
+
+rst_link_n clears the mux enables asynchronously, and a gate latch follows its enable only while
+its source is low. When the clear reaches the selected side's enable just before its source rises,
+the latch is still transparent and shuts late, so the gate can pass a pulse of a few hundred ps,
+or the latch can go metastable for a moment. One clk_link pulse may therefore be cut short at a
+link reset in traffic. The same assertion resets every clk_link register, so the short pulse
+meets registers that are already being reset, but an SRAM row written in that cycle is undefined.
+A side clear that meets a clock restarting at that instant does the same. rst_link_n must be held
+low for at least 2 ns, so that every register that it reaches is reset (runs/reset_release.rst
+derives the figure from STA). The link reset test (``make link-reset-test``) steps the assertion
+across that window at ss and ff, at full rate and at fallback, in steps of 20 ps, and requires the
+link to lock again after every release. The shortest high pulse at the mux output was 0.398 ns
+at ss and 0.118 ns at ff, and the link locked again after every step (runs/reset_release.rst).
+Releases 1.0 to 1.2 share this behaviour.
+A later release that may change the netlist can remove it by clearing each side's enable on an edge
+of its own clock, keeping the latch clear for a stopped clock.
+
+Power-up
+~~~~~~~~
 
 At power-up the word clocks must stay low until the assertion of rst_link_n and rst_ref_n has
 reached the clock mux's gate latches, through the enable flops and through link_ctrl's latch-clear
@@ -740,11 +822,10 @@ burst of writes sets the return request within four hclk and four clk_ref cycles
 The glitch-free mux synchronizes the select into each side with two flip-flops. A side's enable
 rises only after the other side's gate latch has been seen shut in its own domain. rst_link_n
 resets the enables and synchronizers but not the latches, which shut at their source's next low
-phase, so a link reset never cuts a clk_link pulse short. Its release reaches both sides
-unsynchronized. At that release the enables and second stages hold their reset value at D, so a
-release inside their removal window cannot change them, and only a first stage can see a 1. A
-latch that a stopped clock holds open through a link reset is shut by the clear of the loss that
-follows.
+phase. An assertion that reaches the selected enable just before its source rises can cut one
+pulse short (`Link reset assertion`_). The release reaches both sides unsynchronized, and
+`Reset releases`_ proves it safe. A latch that a stopped clock holds open through a link reset is
+shut by the clear of the loss that follows.
 
 Each word clock enters through a port buffer, which the layout adds as part of the mux. Each
 source is gated by a latch with an asynchronous clear, transparent while the source is low, and an
