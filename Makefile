@@ -403,6 +403,21 @@ SCAN_CHAINS := 12
 SIM_SEED ?= 1
 CHECK_TIME_LIMIT := 900
 
+# reset-release classes of a layout (tests/reset_release) and the release monitor built from
+# them. Every SDF run that counts timing checks compiles the monitor with its bench, so that the
+# timing-check rule can read the data value at each release from the run's own log. These stand
+# ahead of every rule that names them, since make expands prerequisites as it reads them.
+RESET_CLASSES = $(CHECKS)/reset_release/classes.json
+RESET_MONITOR = $(CHECKS)/reset_release/monitor.sv
+$(CHECKS)/reset_release/monitor.sv: $(CHECKS)/reset_release/classes.json scripts/reset_monitor.py
+	python3 scripts/reset_monitor.py $< $@
+monitor_options = -DRESET_MONITOR $(RESET_MONITOR)
+
+# the timing-check rule on one SDF run: checks, log, SDF, corner, bench scope, title, report,
+# more options. It ends with 1 when a check is not allowed and with 2 when it cannot judge.
+timing_rule = python3 scripts/timing_check_rule.py --classes $(RESET_CLASSES) --checks $(1) --log $(2) \
+  --sdf $(3) --sdf-value $(sdf_value_$(4)) --scope $(5) --title "$(6)" --report $(7) $(8)
+
 .PHONY: scan-sim xsim xsim-rtl xsim-netlist switch-test utilization
 
 # random patterns through every chain in shift mode, with the chain lengths traced in the netlist
@@ -490,20 +505,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-
-# reset-release classes of a layout (tests/reset_release) and the release monitor built from
-# them. Every SDF run that counts timing checks compiles the monitor with its bench, so that the
-# timing-check rule can read the data value at each release from the run's own log.
-RESET_CLASSES = $(CHECKS)/reset_release/classes.json
-RESET_MONITOR = $(CHECKS)/reset_release/monitor.sv
-$(CHECKS)/reset_release/monitor.sv: $(CHECKS)/reset_release/classes.json scripts/reset_monitor.py
-	python3 scripts/reset_monitor.py $< $@
-monitor_options = -DRESET_MONITOR $(RESET_MONITOR)
-
-# the timing-check rule on one SDF run: checks, log, SDF, corner, bench scope, title, report,
-# more options. It ends with 1 when a check is not allowed and with 2 when it cannot judge.
-timing_rule = python3 scripts/timing_check_rule.py --classes $(RESET_CLASSES) --checks $(1) --log $(2) \
-  --sdf $(3) --sdf-value $(sdf_value_$(4)) --scope $(5) --title "$(6)" --report $(7) $(8)
 
 # clock-loss, revision, static-configuration, ID tie, reset-release and link reset tests, each
 # from its own make include
