@@ -63,6 +63,7 @@ step function function_checks
 step unit make unit
 step source_tests make revision-source static-config
 step place make place
+step reset_release make reset-release reset-release-bad RESET_RELEASE_STAGE=place CHECKS=build/flow/checks_place
 step equivalence make equivalence
 step early early_checks
 step floorplan make check-floorplan

@@ -7,6 +7,8 @@ RESET_RELEASE_REPORT := $(CHECKS)/reset_release.rst
 RESET_RELEASE_BAD_DIR := $(CHECKS)/reset_release_bad
 RESET_RELEASE_BAD_REPORT := $(CHECKS)/reset_release_bad.rst
 RESET_RELEASE_BAD_INSTANCE := u_clock_mux.u_sync_want_ls
+# the layout stage checked: final, or place for an early look before the clock tree
+RESET_RELEASE_STAGE ?= final
 
 .PHONY: reset-release reset-release-previous reset-release-bad
 
@@ -18,27 +20,27 @@ reset_release_inputs = --netlist $(1) --liberty $(LIB_SLOW) $(LAYOUT_LIBS) --clo
 define reset_release_check
 @mkdir -p $(2)
 @rm -f $(2)/clocks.tsv $(2)/requests.tsv $(2)/timing_ss.tsv $(2)/timing_ff.tsv $(2)/classes.json $(3)
-( CORNERS=ss RESET_RELEASE_STEP=clocks RESET_RELEASE_DB=$(LAYOUT)/final.odb SDC_MODE=$(RESET_RELEASE_SDC) \
+( CORNERS=ss RESET_RELEASE_STEP=clocks RESET_RELEASE_DB=$(LAYOUT)/$(RESET_RELEASE_STAGE).odb SDC_MODE=$(RESET_RELEASE_SDC) \
   RESET_RELEASE_OUT=$(2)/clocks.tsv $(call run_layout_check,flow/report_reset_release.tcl,$(2)/clocks.log) )
 timeout $(CHECK_TIME_LIMIT) python3 $(RESET_RELEASE_SCRIPT) requests $(call reset_release_inputs,$(1),$(2)) \
   --requests $(2)/requests.tsv
 for corner in ss ff; do \
-  ( CORNERS=$$corner RESET_RELEASE_STEP=timing RESET_RELEASE_DB=$(LAYOUT)/final.odb SDC_MODE=$(RESET_RELEASE_SDC) \
+  ( CORNERS=$$corner RESET_RELEASE_STEP=timing RESET_RELEASE_DB=$(LAYOUT)/$(RESET_RELEASE_STAGE).odb SDC_MODE=$(RESET_RELEASE_SDC) \
     RESET_RELEASE_REQUESTS=$(2)/requests.tsv RESET_RELEASE_OUT=$(2)/timing_$$corner.tsv \
     $(call run_layout_check,flow/report_reset_release.tcl,$(2)/timing_$$corner.log) ) || exit 1; \
 done
 timeout $(CHECK_TIME_LIMIT) python3 $(RESET_RELEASE_SCRIPT) judge $(call reset_release_inputs,$(1),$(2)) \
-  --timing ss=$(2)/timing_ss.tsv ff=$(2)/timing_ff.tsv --database $(LAYOUT)/final.odb \
+  --timing ss=$(2)/timing_ss.tsv ff=$(2)/timing_ff.tsv --database $(LAYOUT)/$(RESET_RELEASE_STAGE).odb \
   --report $(3) --json $(2)/classes.json $(4)
 endef
 
-RESET_RELEASE_INPUTS = $(LAYOUT)/final.odb $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(RESET_RELEASE_SDC) \
+RESET_RELEASE_INPUTS = $(LAYOUT)/$(RESET_RELEASE_STAGE).odb $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(RESET_RELEASE_SDC) \
   $(wildcard $(dir $(RESET_RELEASE_SDC))*.sdc) $(RESET_RELEASE_PROOFS) flow/corners.tcl flow/report_reset_release.tcl \
   $(RESET_RELEASE_SCRIPT)
 
 # the class list is kept only when the check passes, since the timing-check rule is built on it
-$(RESET_RELEASE_DIR)/classes.json: $(LAYOUT)/final.v $(RESET_RELEASE_INPUTS)
-	$(call reset_release_check,$(LAYOUT)/final.v,$(RESET_RELEASE_DIR),$(RESET_RELEASE_REPORT))
+$(RESET_RELEASE_DIR)/classes.json: $(LAYOUT)/$(RESET_RELEASE_STAGE).v $(RESET_RELEASE_INPUTS)
+	$(call reset_release_check,$(LAYOUT)/$(RESET_RELEASE_STAGE).v,$(RESET_RELEASE_DIR),$(RESET_RELEASE_REPORT))
 
 reset-release: $(RESET_RELEASE_DIR)/classes.json
 	@echo "$(RESET_RELEASE_REPORT): $$(tail -1 $(RESET_RELEASE_REPORT))"
@@ -55,7 +57,7 @@ reset-release-previous: $(RESET_RELEASE_PREVIOUS)/metal/final.v
 
 # The copy changes one data pin, and its timing is read from the unchanged database, whose reset
 # and clock nets the check compares with the copy's.
-$(RESET_RELEASE_BAD_DIR)/final.v: $(LAYOUT)/final.v $(RESET_RELEASE_ROOT)tests/reset_release/bad_netlist.py
+$(RESET_RELEASE_BAD_DIR)/final.v: $(LAYOUT)/$(RESET_RELEASE_STAGE).v $(RESET_RELEASE_ROOT)tests/reset_release/bad_netlist.py
 	@mkdir -p $(RESET_RELEASE_BAD_DIR)
 	python3 $(RESET_RELEASE_ROOT)tests/reset_release/bad_netlist.py $< $@
 
