@@ -4,12 +4,10 @@ Milbank-RX integration notes
 Milbank-RX is a flat sky130hd hard block of 2,850.62 by 1,781.60 um. It uses every metal layer
 from met1 to met5, so the chip routes around it and not across it. Its ports and registers are
 specified in the interface document, and its behaviour, sequences and budgets in the
-specification. Release 2.0's sign-off passed with the release bars in runs 3 and 5 of
-runs/release_2.0.rst (commits d66d9e1 and 9ea14fb, the same layout), and the figures below are of
-that layout. It is not yet released, because one own check, the revision test's rule on timing
-checks under SDF, fails in one of its fifteen runs (at ff with seed 4, at rst_link_n's release
-into the clock mux, see `Open items`_), so release 1.2 (commit 3881ad6) remains the release for
-the chip until that item is closed. These notes describe release 2.0, a new layout of release
+specification. Release 2.0 (commit 6602f2e) is the release for the chip, in place of release 1.2 (commit
+3881ad6). It passed sign-off with the release bars and every own check in run 7 of
+runs/release_2.0.rst, on the layout of runs 3 to 7 (the same final DEF and netlist), and the
+figures below are of that layout. These notes describe release 2.0, a new layout of release
 1.2's function with the same outline, pins, pin order and supply points, so it replaces release
 1.2 in the chip without a change to the chip's floorplan. Release 2.0 builds the clock tree again,
 so that the block is closed for a stated range of word clock edges at each corner (`Word clock
@@ -38,8 +36,8 @@ Releases
    * - 1.2
      - 3881ad6
      - 0x4D520102
-   * - 2.0 (signed off, not released)
-     - 9ea14fb (run 5)
+   * - 2.0
+     - 6602f2e (run 7)
      - 0x4D520200
 
 Release 1.1 reads the ID of release 1.0, so ID alone cannot show whether the block reports a loss

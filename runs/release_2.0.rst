@@ -7,11 +7,14 @@ release 2.0 layout, runs the sign-off command on signoff/milbank_rx.toml with th
 beside the project's own checks of the 2.0 layout, and writes the hand-off views with their
 read-back and their comparison with release 1.2's. The layout of every run is that of commit
 8e7b737 (clock trial 14 of runs/clock_trials.rst): later commits change records, documents, the
-benches' power-up, scripts around the sign-off and report targets only, and the final DEF and
-netlist of runs 1, 3, 4 and 5 equal those of the working build of trial 14 (sha256). Runs 1 to 3
+benches' power-up and monitors, own checks, scripts around the sign-off and report targets only
+(commit a730fd6 changes a comment in rtl/rx_clock_mux.sv, and synthesis gives the same netlist),
+and the final DEF and netlist of runs 1, 3, 4, 5 and 7 equal those of the working build of
+trial 14 (sha256). Runs 1 to 3
 ran with release 1.2's benches, and the figures of the tables below are run 1's; run 3's clock,
-timing, switch, clock-loss and tie reports are identical to them. Runs 4 and 5 ran with the PHY
-power-up in the benches (runs/power_up.rst). The earlier run of commit 83af706, whose pins had
+timing, switch, clock-loss and tie reports are identical to them. Runs 4 to 7 ran with the PHY
+power-up in the benches (runs/power_up.rst), and runs 6 and 7 with the reset-release check, the
+link reset case and the timing-check rule of runs/reset_release.rst. Run 7 is the release. The earlier run of commit 83af706, whose pins had
 been placed anew, is runs/release_2.0_83af706.rst.
 
 Run 1 (commit 4b6de52)
@@ -255,6 +258,75 @@ after at most 36 clk_ref cycles, lock after 221). The final DEF and netlist equa
 the views read back 18 of 18 figures, and the switch, clock-loss, revision and power-up reports
 equal run 4's (runs/*_c12df64.rst). The power_up step failed as in run 4, at ff with seed 4 alone.
 
+Run 6 (commit b2c65aa)
+----------------------
+
+The first run with the reset-release check, the link reset case and the timing-check rule of
+runs/reset_release.rst, from 15:48::
+
+    == layout: make finish                                          pass (168 s)
+    == release_1.2: make release-1.2                                pass (396 s)
+    == signoff (in the background): signoff run signoff/milbank_rx.toml -j 8 --release
+    == insertion, duty, timing, equivalence, unit, spares, scan, xsim   pass
+    == reset_release: make -k reset-release reset-release-previous reset-release-bad   pass (97 s)
+    == switch: make switch-test                                     FAIL (16 s)
+    == clockloss: make clockloss-test                               pass (144 s)
+    == revision: make -k revision-test revision-previous ...        pass (63 s)
+    == power_up: make -k power-up-reset power-up-revision           pass (150 s)
+    == power_up_1.2: make power-up-previous                         pass (146 s)
+    == power_up_bad: make power-up-bad                              pass (44 s)
+    == power_up_trace: make power-up-trace (ff, then ss)            pass (13 s)
+    == link_reset: make -k link-reset-test reset-width              pass (242 s)
+
+The switch test's SDF runs failed at once: the simulator could not read the release monitor,
+which did not exist yet. The Makefile defined the monitor's variable after the rate-switch rule,
+whose prerequisites make expands as it reads them, so the rule did not name the monitor. In the
+working build the monitor was left from earlier runs. The run was stopped by hand during
+sign-off's DRC, and commit 6602f2e moves the definitions ahead of every rule that names them.
+
+Run 7 (commit 6602f2e)
+----------------------
+
+Run 6 again after the Makefile fix, from 16:16, in 41 min 39 s::
+
+    == layout: make finish                                          pass (146 s)
+    == release_1.2: make release-1.2                                pass (357 s)
+    == signoff (in the background): signoff run signoff/milbank_rx.toml -j 8 --release
+    == insertion, duty, timing, equivalence, unit, spares, scan, xsim   pass
+    == reset_release: make -k reset-release reset-release-previous reset-release-bad   pass (93 s)
+    == switch: make switch-test                                     pass (85 s)
+    == clockloss: make clockloss-test                               pass (162 s)
+    == revision: make -k revision-test revision-previous ...        pass (60 s)
+    == power_up: make -k power-up-reset power-up-revision           pass (147 s)
+    == power_up_1.2: make power-up-previous                         pass (174 s)
+    == power_up_bad: make power-up-bad                              pass (70 s)
+    == power_up_trace: make power-up-trace (ff, then ss)            pass (14 s)
+    == link_reset: make -k link-reset-test reset-width              pass (229 s)
+    == static_config, id_ties, utilization, views_1.2               pass
+    == signoff: pass (1862 s)
+    == views: make views SIGNOFF_REPORT=...                          pass (266 s)
+    == views_compare: make views-compare                            pass (14 s)
+    failed steps: none
+    26 passed, 0 failed
+
+Sign-off with the release bars passed (runs/release_2.0_run7_signoff.txt), with signoff/pending
+empty::
+
+    PASS  mutants      2 of 2 items passed, 696 s
+    PASS  drc          3 of 3 items passed, 1850 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS milbank_rx-2.0: 31 passed; not applicable: rebuilt, levels, faults
+
+Every group passed with run 5's figures (setup +0.647 ns, hold +0.160 ns, power 107.1 mW, loss
+declared after at most 36 clk_ref cycles, lock after 221). The final DEF and netlist equal run
+5's (sha256 2fac582a... and 6a333cda...), releases 1.0 to 1.2 were rebuilt equal to their
+digests, and the views read back 18 of 18 figures, equal to runs/release_2.0_readback.txt. Every
+own check passed, the reset-release check on both layouts, its bad input, the link reset case
+and the timing-check rule in every SDF run among them; runs/reset_release.rst gives their
+figures, and runs/reset_release_6602f2e.rst, runs/power_up_6602f2e.rst,
+runs/switch_test_6602f2e.rst and runs/clockloss_test_6602f2e.rst hold the reports. The own
+reports equal those of the working build of commit b2c65aa but for run times.
+
 Releases 1.0 to 1.2 rebuilt
 ---------------------------
 
@@ -482,12 +554,12 @@ runs/layout.png is the routed layout of run 1 (``make finish``, build/flow/repor
 What is open
 ------------
 
-- The revision test's rule on timing checks under SDF (signoff/pending, revision_ff_checks). In
-  runs 1 and 3, 24 setup checks at ff at 4.15 to 4.27 ns came from the benches' power-up
-  (runs/power_up.rst). With the PHY power-up in the benches (runs 4 and 5) the test passes at its
-  own seed, and at five seeds fails only at ff with seed 4: 3 removal checks at rst_link_n's
-  release, which the clock mux takes unsynchronized. Release 2.0 is not released while this
-  stands.
+- The revision test's rule on timing checks, which failed runs 1 and 3 on the benches' power-up
+  and runs 4 and 5 at ff with seed 4, is closed: under the timing-check rule of run 7 the seed-4
+  run's 3 removal checks are class (b) with data 0 at the named edge (runs/reset_release.rst).
+- A link reset in traffic can cut one clk_link pulse short (specification, Link reset
+  assertion); the link reset case records it, and the RTL change that removes it is listed for
+  the next release that may change the netlist.
 - The sign-off's RTL reader is not stable on these sources (runs 1 and 2); CI runs the function
   checks once more when they fail in the reader alone.
 - The small margins the entry's trim left: 5 ps on the full-rate phase at ss with a 0.5 ns edge

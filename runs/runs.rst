@@ -44,6 +44,8 @@ release run 3 of 2.0       d66d9e1       views [26]      +0.647     0          +
 2.0 mux clears trial       [27]          ECO final [28]  +0.471     0          +0.177     -         -      -      power_up.rst
 release run 4 of 2.0       c12df64       views [29]      +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
 release run 5 of 2.0       9ea14fb       views [30]      +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
+release run 6 of 2.0       b2c65aa       own checks [31] -          -          -          -         -      -      release_2.0.rst
+release run 7 of 2.0       6602f2e       views [32]      +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -145,3 +147,12 @@ own checks failed only the five-seed revision test at ff with seed 4 (runs/power
 
 [30] Run 4 again with the bench figures recorded: SIGNOFF PASS with the release bars (31 passed),
 the own checks all passed but the five-seed revision test at ff with seed 4.
+
+[31] The first run with the reset-release check, the link reset case and the timing-check rule;
+the rate-switch test failed because the Makefile did not yet make it wait for the release
+monitor, and the run was stopped by hand during sign-off's DRC (runs/release_2.0.rst).
+
+[32] The whole sign-off with the release bars (SIGNOFF PASS, 31 passed) and every own check,
+the reset-release check and the link reset case included, with signoff/pending empty; the
+layout of runs 3 to 5 (final DEF and netlist equal), the views read back against sign-off
+(runs/reset_release.rst).

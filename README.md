@@ -18,27 +18,25 @@ south-west corner.
 
 ## Targets and results
 
-Release 1.2 (commit 3881ad6) is the released version of the block. Release 2.0, a new layout of
-release 1.2's function with the same outline, pins and pin order that takes back clk_link
-insertion margin (ID 0x4D520200), **passed sign-off with the release bars** in runs 3 and 5 of
-`SIGNOFF_FLAGS=--release make signoff` on clean clones of commits d66d9e1 and 9ea14fb
-([runs/release_2.0.rst](runs/release_2.0.rst)), and meets every clock target at both ends of each
-corner's range of word clock edges. Since commit 181c0d8 the benches model the PHY's power-up:
-the word clocks rest low for 20 ns after the resets are asserted, which the integration notes
-require of the PHY ([runs/power_up.rst](runs/power_up.rst)). Release 2.0 is still **not
-released**: the revision test's rule that no timing check under SDF fire outside a
-synchronizer's first stage now holds in 14 of its 15 runs, and fails at ff with seed 4, where
-rst_link_n's release reaches the clock mux's clk_ls side inside the removal window of three flops.
-The mux takes that release unsynchronized, which only the RTL can change. See Status.
+Release 2.0 (commit 6602f2e, ID 0x4D520200) is the released version of the block, in place of
+release 1.2 (commit 3881ad6). It is a new layout of release 1.2's function with the same outline,
+pins and pin order that takes back clk_link insertion margin, and it **passed sign-off with the
+release bars and every own check** in release run 7 (`SIGNOFF_FLAGS=--release make signoff` on
+a clean clone of commit 6602f2e, [runs/release_2.0.rst](runs/release_2.0.rst)), with
+signoff/pending empty. The chip must keep two rules that the block cannot check itself: at
+power-up the PHY holds the word clocks low for 20 ns after the resets are asserted, and
+rst_link_n is held low for at least 2 ns ([doc/integration.rst](doc/integration.rst), Power-up
+and Link reset). rst_link_n may be released at any time relative to the word clocks, which the
+reset-release check proves on the routed netlist ([runs/reset_release.rst](runs/reset_release.rst)).
 
-The table gives run 5 of release 2.0 on commit 9ea14fb. Runs 3 to 5 built the same layout, that of
-commit 8e7b737 (final DEF and netlist equal by sha256), and their clock, timing and tie figures
-are equal; runs 4 and 5 ran the benches with the PHY power-up and gave equal reports. The PHY port
-slack is `make range-ports` on that layout. "Slow end" is the slowest word clock edge at the
-clk_hs or clk_ls pin for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at
-ff.
+The table gives run 7 of release 2.0 on commit 6602f2e. Runs 3 to 7 built the same layout, that of
+commit 8e7b737 (final DEF and netlist equal by sha256). Later commits add the reset-release check
+on the placed layout to CI (commit 1ff4a15, which lets the check take the placed database) and
+change documents and run records only. The PHY port slack is `make range-ports`
+on that layout. "Slow end" is the slowest word clock edge at the clk_hs or clk_ls pin for which
+the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at ff.
 
-| Target | Limit | Release 2.0, run 5 (9ea14fb) | State |
+| Target | Limit | Release 2.0, run 7 (6602f2e) | State |
 |---|---|---|---|
 | Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | 3 of 3 items; LEF equal in size, pins, shapes, layers, supply pins, obstructions; antenna figures differ on 376 of 405 pins | met |
 | clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns, recorded | 3.271 ns full, 3.313 ns fallback (release 1.2: 3.488, 3.459) | recorded |
@@ -54,51 +52,53 @@ ff.
 | Loss of the link clock declared, lock after it | <= 36 and <= 400 clk_ref cycles | at most 36 cycles, lock at most 324 | met |
 | Word clocks held low at power-up (benches, integration notes) | latest reset arrival at the mux latches at ss + at least 5 ns | 20 ns; arrival 12.002 ns (rst_ref_n to the clk_ls latch's clear), margin 7.998 ns | met |
 | ID | 0x4D520200 | read on the source and the routed netlist (zero delay, SDF at ss and ff); release 1.2's netlist fails the ID reads and passes the probes | met |
-| Revision test, every own check passing | every case; no timing check outside a synchronizer's first stage, five seeds, on 2.0's and 1.2's layouts | every case passes; 0 checks in 14 of 15 runs on 2.0 and 15 of 15 on 1.2; at ff with seed 4, 3 removal checks at rst_link_n's release in the mux (runs/power_up.rst); the old power-up fails the rule (24 checks), as does a raised hold | **missed** (signoff/pending) |
+| Revision test, every own check passing | every case; every timing check under SDF allowed by the timing-check rule, five seeds, on 2.0's and 1.2's layouts | every case passes, every check allowed in 15 of 15 runs on each layout; the ff seed-4 run's 3 removal checks are class (b), data 0 at the edge; the old power-up, a raised hold and that run judged without the mux's sides fail the rule | met |
+| Reset releases (`make reset-release`) | every unsynchronized release in class (a), (b) or (c); skew under half a period | 30 registers in 13 groups on 2.0 and on 1.2, 13 (a), 15 (b), 2 (c); skew at most 1.039 ns at ss (bound 6.667); the bad netlist fails | met |
+| Link reset assertion, 20 ps steps, ss and ff, full rate and fallback | lock again after every step, <= 400 clk_ref cycles | every step, lock at most 229 cycles; shortest clk_link high pulse 0.398 ns at ss and 0.118 ns at ff (a listed property) | met |
+| rst_link_n minimum assertion width (STA) | stated | 2 ns (1.363 ns at ss, 0.520 ns at ff) | recorded |
 | ID tie cells: moving bit b's contact changes bit b alone | 16 cases | 16 of 16; three bad inputs fail | met |
 | Releases 1.0 to 1.2 rebuilt from commit 3881ad6 | final DEF and netlist equal to the releases' | all six equal (sha256) | met |
 | Equivalence of the routed netlist with the RTL | every compare point proved | EQUIVALENT, 741 of 741 | met |
-| Whole sign-off with the release bars | SIGNOFF PASS | `SIGNOFF PASS milbank_rx-2.0: 31 passed` (runs 3 and 5); runs 1 and 2 failed in mutants, run 4 in record (Status) | met |
+| Whole sign-off with the release bars | SIGNOFF PASS | `SIGNOFF PASS milbank_rx-2.0: 31 passed` (runs 3, 5 and 7); runs 1 and 2 failed in mutants, run 4 in record, run 6 was stopped (Status) | met |
 | Static IR drop per rail, SRAMs at 3 mW | <= 3% (54 mV) | 16.9 mV (0.94%) | met |
 | Slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.5 ns; a buffer at every port | 28 of 28 | met |
 | DRC, LVS, antennas, routing, structure, crossings, gate-level simulation, coverage | sign-off | pass (DRC 3 of 3, LVS 11 of 11, gatesim 24 of 24) | met |
-| Mutants (sign-off) | 26 of 30 and 14 of 20 caught, every run passes with no mutant on | 2 of 2 items (runs 3 to 5); runs 1 and 2 stopped in the check's RTL reader (Status) | met |
+| Mutants (sign-off) | 26 of 30 and 14 of 20 caught, every run passes with no mutant on | 2 of 2 items (runs 3 to 5 and 7); runs 1 and 2 stopped in the check's RTL reader (Status) | met |
 | Spare cells, scan shift, four-state reset, utilization | about 1%; every chain; no unknown; <= 60% | 780 + 65 ties in 65 clusters (1.05%); 12 chains, 0 mismatches; 0 unknown; 50.2% | met |
 | Power (workload, tt), cell area | recorded | 107.1 mW (release 1.2: 108.1), 642,130 um2 (648,322) | recorded |
 
 ## Status
 
-Release 2.0 has had five release runs. Run 1 (commit 4b6de52) passed every sign-off group but
+Release 2.0 has had seven release runs. Run 1 (commit 4b6de52) passed every sign-off group but
 mutants: the sign-off's RTL reader (Yosys with read_slang) had dropped the memory
-`u_chien_forney.found_denominator` from its netlist of unchanged sources, so the check's runs with
-no mutant on failed the errors test, while the same bench passed on the RTL and both netlists and
-the check passed alone on the same sources. In run 2 (commit 582a5d5) the same reader died with a
-segfault below its stack pointer; that run was stopped. Commit d66d9e1 gives `make signoff` a
-1 GB stack, and run 3 passed the mutants check (2 of 2) with every other group; the reader's
-instability is recorded in runs/release_2.0.rst, and `scripts/ci.sh` grants one more run when the
-function checks fail in it alone.
+`u_chien_forney.found_denominator` from its netlist of unchanged sources. In run 2 (commit
+582a5d5) the same reader died with a segfault below its stack pointer, and that run was stopped.
+Commit d66d9e1 gives `make signoff` a 1 GB stack, and runs 3, 5 and 7 passed the mutants check;
+`scripts/ci.sh` grants one more run when the function checks fail in the reader alone.
 
-In runs 1 and 3 the revision test failed only on its timing-check rule at ff. `make
-power-up-trace` ([runs/power_up.rst](runs/power_up.rst)) traced it to the benches, which started
-both word clocks at time zero: the first clk_ls edge closed the mux's low-rate gate latch before
-the resets had reached it, and clk_link took an unknown edge at 3.45 ns at ff (3.52 ns on release
-1.2's layout). Since commit 181c0d8 every bench holds the word clocks low for 20 ns after the
-resets are asserted (WORD_CLOCK_START in tb/milbank_rx_tb_pkg.sv). That is the latest arrival of
-the reset at the mux latches at ss, 12.0 ns by STA, plus 8.0 ns, and the integration notes state
-it as a requirement on the PHY. With it the revision test passes its rule at its own seed, and at
-five seeds in 14 of 15 runs on release 2.0's layout and in all 15 on release 1.2's. The old
-power-up and an SDF with one register's hold requirement raised both fail the rule, as they must.
-The remaining run (ff, seed 4) logs 3 removal checks where rst_link_n's release reaches the mux's
-clk_ls side 146 ps before a clk_ls edge. The mux takes that release unsynchronized, and the three
-flops hold their reset value at D then, so they cannot change, but the rule counts them. Closing
-it needs the RTL, so release 2.0 stays unreleased.
+Runs 1 and 3 failed the revision test's rule on timing checks at ff, which the benches' power-up
+caused: they started both word clocks with the resets, before the reset had reached the clock
+mux's gate latches. Since commit 181c0d8 every bench holds the word clocks low for 20 ns after the
+resets ([runs/power_up.rst](runs/power_up.rst)). Run 4 failed sign-off's record check on the
+clock-loss figure that this moved (recorded again in commit 9ea14fb), and runs 4 and 5 still
+failed the rule in one of fifteen runs, at ff with seed 4, where rst_link_n's release reached the
+mux's clk_ls side inside the removal window of three flops. Those flops had their reset value at
+D, but the rule counted every check outside a register named stage[0].
 
-Run 4 (commit c12df64) failed only sign-off's record check, because the bench declared a clock
-loss one clk_ref cycle later (36, at the goal's limit) with the later start, and the power-up step
-above. The bench figures were recorded again (commit 9ea14fb), and run 5 on that commit passed
-sign-off with the release bars (`SIGNOFF PASS milbank_rx-2.0: 31 passed`) and every own check but
-the same power-up step, with reports equal to run 4's. Later commits change documents and run
-records only.
+Release 2.0 keeps its RTL, constraints and layout, and proves the mux's unsynchronized releases
+instead ([runs/reset_release.rst](runs/reset_release.rst)). `make reset-release` lists every
+register whose asynchronous clear or set is released by a port or by a register of another
+clock, traced with the scan controls at 0, and puts each in a class: (a) a synchronizer first
+stage, (b) data held at the reset value while its group is held, or (c) proven in the
+specification (the two gate latches). Every SDF run now judges its timing checks by one rule
+built on those classes, with the data value at each release read from a monitor compiled with
+the bench. Under it the three checks are class (b), all fifteen runs pass on both layouts, and
+the rate-switch and clock-loss tests pass as well. A link reset in traffic can still cut one
+clk_link pulse short, as in releases 1.0 to 1.2: the specification and the integration notes
+state it, `make link-reset-test` shows the link locking again after every step of the assertion
+across that window, and rst_link_n needs 2 ns of assertion. Run 6 (commit b2c65aa) stopped at
+the rate-switch test, which the Makefile had not yet made wait for the monitor; run 7 passed
+everything.
 
 The entry's trim in the ECO round (commit 8e7b737) met the last clock targets: rise and fall at the
 mux output 17 ps apart at full rate at ss (43 ps before), and the shortest full-rate phase 6.305 ns
@@ -130,20 +130,25 @@ antenna figures, the GDS left out), and the power-up checks of tests/power_up: t
 arrival at the mux latches against the benches' word clock start (`make power-up-reset`), the
 revision test at five seeds on 2.0's and 1.2's layouts (`make power-up-revision`,
 `make power-up-previous`), its two bad inputs (`make power-up-bad`) and the power-up trace at ss
-and ff. [runs/clock_trials.rst](runs/clock_trials.rst) gives the clock trials 0 to 14. The
+and ff, with the reset-release check on both layouts and its bad input, the link reset case and
+rst_link_n's assertion width, and the timing-check rule in every SDF run.
+[runs/clock_trials.rst](runs/clock_trials.rst) gives the clock trials 0 to 14. The
 benches and own tests differ from release 1.2's patched sources only where the ID does and in
 the power-up ([runs/bench_diff_1.2.txt](runs/bench_diff_1.2.txt), `make bench-diff`).
 
 Open items:
 
-- The revision test's rule on timing checks under SDF fails in one of its fifteen runs on release
-  2.0's layout (ff, seed 4): 3 removal checks on the clock mux's clk_ls-side enable and second
-  synchronizer stages, where rst_link_n's release arrives 146 ps before a clk_ls edge. The mux
-  takes rst_link_n's release unsynchronized (rtl/rx_clock_mux.sv), and the fix, a release
-  through a synchronizer on each side's clock, or a rule that tells these checks apart, lies
-  outside release 2.0, which keeps its RTL and the rule (signoff/pending, revision_ff_checks).
-- The PHY must hold its word clocks low for 20 ns after the resets are asserted at power-up
-  (integration notes, Power-up); the block does not check this.
+- A link reset in traffic can cut one clk_link pulse short, and an SRAM row written in that cycle
+  is undefined (integration notes, Link reset). The next release that may change the netlist can
+  remove this by clearing each side's enable on an edge of its own clock, keeping the latch clear
+  for a stopped clock. The link reset case runs one seed without down-spread, the simulator models
+  no metastability and drops pulses shorter than a gate's delay, and a side clear that meets a
+  restarting clock is not simulated (runs/reset_release.rst).
+- The PHY must hold its word clocks low for 20 ns after the resets are asserted at power-up, and
+  rst_link_n must be asserted for at least 2 ns (integration notes); the block checks neither.
+- The reset-release check uses the full-rate constraints only, and the timing-check rule finds a
+  check's pin by its limit in the SDF, taking the scan enable pins as silent because every bench
+  holds scan_en at 0.
 - The clock-loss declaration takes up to 36 clk_ref cycles with the benches' power-up, the limit
   itself (35 before); the count depends on the phase of the stopped clock against clk_ref.
 - The sign-off's RTL reader gave a netlist without one memory in one run and crashed in another,
@@ -195,13 +200,15 @@ and signs it off alone with `make signoff`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI run (`.ci/run` calls it): function checks with coverage and mutants, the unit benches, the revision and static-configuration tests on the source, the flow through placement, equivalence, early sign-off, floorplan and scan targets |
+| `make ci` | the CI run (`.ci/run` calls it): function checks with coverage and mutants, the unit benches, the revision and static-configuration tests on the source, the flow through placement, the reset-release check on the placed layout with its bad input, equivalence, early sign-off, floorplan and scan targets |
 | `make place`, `make cts`, `make route`, `make eco`, `make finish` | the layout stages of release 2.0 into `build/flow`, each from the last saved database |
 | `make signoff` | releases 1.0 to 1.2 rebuilt and checked (`make release-1.2`) beside release 2.0's layout, `signoff run signoff/milbank_rx.toml` (`SIGNOFF_FLAGS=--release` adds the release bars) beside the project's own checks, and the hand-off views with their comparison with release 1.2's (`scripts/signoff.sh`) |
 | `make range-insertion`, `make range-duty`, `make range-timing`, `make range-ports` | clk_link insertion and skew, the phases and rise and fall at the mux output, setup and hold, and the PHY ports' slack against their budgets, at both ends of each corner's range of word clock edges |
 | `make id-ties`, `make id-ties-bad` | the 16-case ID tie test on the routed netlist, and its bad inputs, which must fail |
 | `make power-up-reset`, `make power-up-revision`, `make power-up-previous`, `make power-up-bad`, `make power-up-trace` | the reset's arrival at the mux latches against the benches' word clock start, the revision test at five seeds on release 2.0's and 1.2's layouts, the inputs that must fail its rule, and a trace of the mux at power-up (`POWER_UP_CORNER=ss` or `ff`) |
-| `make switch-test`, `make clockloss-test`, `make revision-test`, `make static-config` | the rate-switch, clock-loss and revision tests on the routed netlist (zero delay, SDF at ss and ff), and the static-configuration runs |
+| `make reset-release`, `make reset-release-previous`, `make reset-release-bad` | the reset-release check on release 2.0's and 1.2's routed netlists (every unsynchronized reset release by group, class and skew), and its bad input, which must fail |
+| `make link-reset-test`, `make reset-width` | rst_link_n's assertion stepped across the gate latch's closing edge (SDF at ss and ff, full rate and fallback), and its minimum assertion width from STA |
+| `make switch-test`, `make clockloss-test`, `make revision-test`, `make static-config` | the rate-switch, clock-loss and revision tests on the routed netlist (zero delay, SDF at ss and ff, every check judged by the timing-check rule), and the static-configuration runs |
 | `make scan-sim`, `make xsim`, `make spares`, `make utilization`, `make unit` | scan shift, four-state reset, spare cells, utilization, and every unit bench |
 | `make equivalence`, `make equivalence EQ_STAGE=final` | equivalence of the placed or the routed netlist with the RTL |
 | `make views`, `make views-before`, `make views-compare` | release 2.0's hand-off views into `build/handoff` (GDS, netlists, LEF, SPEF for each extraction corner, SDC for each mode and corner, Liberty for each rate mode at ss and ff, the switch report, and their read-back against the sign-off run's slacks), release 1.2's into `build/handoff_1.2`, and what changed in each view but the GDS |
