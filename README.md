@@ -108,8 +108,13 @@ low rate's insertion with a 0.5 ns edge.
 
 ## Release 2.0
 
-Release 2.0 is a new layout of release 1.2's function with the same outline, pins and pin order,
-which takes back clk_link insertion margin. Its ID reads 0x4D520200, and ID bits 15:0 each come
+Release 2.0 is commit 6602f2e, signed off in release run 7 with `SIGNOFF PASS milbank_rx-2.0: 31
+passed` and every own check ([runs/release_2.0.rst](runs/release_2.0.rst)); a checkout of it
+rebuilds and signs it off with `SIGNOFF_FLAGS=--release make signoff`. It is a new layout of
+release 1.2's function with the same outline, pins and pin order, which takes back clk_link
+insertion margin. At power-up the PHY must hold clk_hs and clk_ls low for 20 ns after the resets
+are asserted, and rst_link_n must be asserted for at least 2 ns; it may be released at any time
+relative to the word clocks. Its ID reads 0x4D520200, and ID bits 15:0 each come
 from a tie cell of their own (u_regs.g_id_tie[N].u_tie, listed in
 [doc/spare_cells.rst](doc/spare_cells.rst)), so that a later revision can change any of them by
 moving one contact. The clock mux entry has five levels (port buffer, and2_4 gate, nor2_8
