@@ -712,8 +712,9 @@ into the bus side is not listed, because the constraints time its release on hcl
 and removal. A group is the registers of one clock (one gate, for latches) whose reset pins share
 one net after the last logic gate. Each listed register must fall in one class:
 
-(a) a synchronizer first stage, whose output loads, directly or through buffers only, just the
-    data input of one register of the same clock and group;
+(a) a synchronizer first stage, whose output loads, directly or through buffers only (a pair of
+    inverters counts as a buffer), just the data input of one register of the same clock and
+    group;
 (b) a register whose data input holds its reset value while its group is held, by a three-valued
     evaluation with the group at its reset values, the scan controls at 0 and every other signal
     unknown;
@@ -763,9 +764,9 @@ derives the figure from STA). The link reset test (``make link-reset-test``) ste
 across that window at ss and ff, at full rate and at fallback, in steps of 20 ps, and requires the
 link to lock again after every release. The shortest high pulse at the mux output was 0.398 ns
 at ss and 0.118 ns at ff, and the link locked again after every step (runs/reset_release.rst).
-Releases 1.0 to 1.2 share this behaviour.
-A later release that may change the netlist can remove it by clearing each side's enable on an edge
-of its own clock, keeping the latch clear for a stopped clock.
+Releases 1.0 to 1.2 share this behaviour. A later release that may change the netlist can remove
+it by clearing each side's enable on an edge of its own clock, keeping the latch clear for a
+stopped clock.
 
 Power-up
 ~~~~~~~~
