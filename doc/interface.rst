@@ -152,8 +152,10 @@ PHY port
 Each lane's interpolator code spans one UI in 128 codes, and a larger code moves the sampling point
 later. phy_freq_word is signed and the PHY applies it at 0.5 ppm per LSB, a positive word lowering
 its frequency. phy_rate_sel is 1 for full rate (clk_hs) and 0 for the low rate (clk_ls). It changes
-only while the link datapath is held in reset, and the PHY must keep both word clocks running
-whatever it says. A vote enters a port register at the next clock edge and changes the lane's
+only while the link datapath is held in reset, except in a switch that a loss of the link clock
+started, where it can change before the reset is seen, and the CDR can take up to three votes at
+the new rate before it is held. The PHY must keep both word clocks running whatever
+phy_rate_sel says. A vote enters a port register at the next clock edge and changes the lane's
 code at the edge after, so the block's part of the CDR loop delay is two words.
 
 Pixel port
@@ -186,14 +188,15 @@ OKAY with no wait state and have no effect.
      - wait states until the link answers, then OKAY
    * - link read while the link handshake is not running
      - ERROR, no wait state before it
-   * - link read that gets no answer within 64 wait states, or whose link end is reset meanwhile
+   * - link read that gets no answer within 64 wait states, or whose link end is reset before it
+       answers
      - ERROR
    * - ahb_hsize other than 3'b010, or ahb_haddr[1:0] not zero
-     - ERROR
+     - ERROR, no wait state before it
    * - write to a read-only, link or HISTORY address
-     - ERROR
+     - ERROR, no wait state before it
    * - read or write of an unmapped address (0x024 to 0x03C, 0x060 to 0x7FC)
-     - ERROR
+     - ERROR, no wait state before it
 
 ERROR is the two-cycle response, ahb_hresp high with ahb_hreadyout low, then both high. A read
 that follows a write of the same register returns the written value. A link read usually takes
@@ -281,7 +284,7 @@ registers are read through the handshake, and their values are taken in one clk_
      - CORRECTED
      - RO link
      - 0
-     - symbols corrected
+     - symbols corrected, parity symbols included
    * - 0x04C
      - UNCORRECTABLE
      - RO link
@@ -349,8 +352,11 @@ gives what a write while the link runs does, and what ahb_hresetn alone does to 
 
 The STATUS bits are synchronized copies, two or three hclk cycles late. full_rate is the level of
 phy_rate_sel. link_in_reset is high while the link end of the handshake is not running. switching is
-high from the start of a switch until its release is seen. After rst_ref_n, STATUS shows a switch to
-full rate in progress. The link_ctrl state field is shown once two samples agree.
+high from the start of a switch until its release is seen. It stays high through a retrain that a
+loss starts during the switch, until that retrain's release is seen. After rst_ref_n, STATUS shows
+a switch to full rate in progress. While clk_link is stopped without a link reset, frame_lock and
+lane_lock keep the values they had when it stopped, and clock_lost (bit 15) is set once the loss is
+declared. The link_ctrl state field is shown once two samples agree.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +444,8 @@ Requests that meet
    * - link read during a retrain, a switch or rst_link_n
      - ERROR.
    * - link read pending when the link enters reset
-     - ERROR within a few hclk cycles.
+     - ERROR, or OKAY with its own answer where the link end answered before the reset, within a
+       few hclk cycles.
    * - beat at a full pixel FIFO
      - The beat is dropped, DROPPED counts it and IRQ_STATUS bit 0 is set.
    * - counter read while the counter changes

@@ -103,9 +103,9 @@ Bits       Field
 =========  ==========================================================
 31         CRC failure
 30         a block of the frame was uncorrectable
-29:22      symbols corrected in the frame's correctable blocks (0 to 128)
+29:22      symbols corrected in the frame's correctable blocks, parity symbols included (0 to 128)
 21:14      valid beats (0 to 223)
-13:8       line starts, saturating at 63
+13:8       line starts of the frame's valid beats, saturating at 63
 7:0        frame sequence number from the tag of frame word 0
 =========  ==========================================================
 
@@ -197,7 +197,8 @@ The aligner keeps the previous raw word, and for an offset o the aligned word is
 and takes the lowest offset that matches. In VERIFY it expects the marker exactly 241 words later
 at the same offset, and goes to LOCKED when it is there or back to SEARCH when it is not. In LOCKED
 a flywheel marks every 241st word as the marker slot, and a slot that does not hold the exact
-marker is a miss. Four misses in a row return the lane to SEARCH, which takes 12.2 us at full rate
+marker is a miss. In LOCKED the descrambler restarts at every marker slot, whether or not the slot
+holds the exact marker. Four misses in a row return the lane to SEARCH, which takes 12.2 us at full rate
 and 19.0 us at fallback. The descrambler adds one register stage and passes the marker and lock
 flags along.
 
@@ -336,8 +337,8 @@ e = x^16 Omega(x) / Lambda_odd(x), where Lambda_odd holds the odd-degree terms o
 (x Lambda'(x)). This is Forney's formula for this evaluator and a first syndrome root of alpha^0.
 The parity word is searched like the others, although only message words leave the decoder.
 
-The search also counts roots, and a block whose root count differs from the degree of Lambda, or
-whose degree exceeds 8, is uncorrectable. This is known only once the parity word has been
+The search also counts roots, and a block whose root count differs from the locator length L that
+the solver reports, or whose L exceeds 8, is uncorrectable. This is known only once the parity word has been
 searched, when the block's earlier words have already left. The words of an uncorrectable block
 therefore carry whatever corrections were found for them, and their data are not guaranteed.
 out_block_fail is set with the block's last message word, no symbols are counted as corrected, and

@@ -7,9 +7,10 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 
 # The clear arcs carry the assertion on through the register that it clears, so that its fall can
 # be found as a point of a path through the reset pin. The constraints take the raw resets out of
-# hold timing, which leaves no earliest arrival for the release, so rst_link_n is put back here.
+# hold timing, which leaves no earliest arrival for the release, so the port is put back here.
 set sta_preset_clear_arcs_enabled 1
-set port [get_ports rst_link_n]
+set port_name $::env(RESET_PORT)
+set port [get_ports $port_name]
 unset_path_exceptions -hold -from $port
 
 # reset pins behind logic gates alone, where the release is not blocked by scan_mode or scan_en
@@ -43,7 +44,7 @@ while {[llength $nets] > 0} {
   }
 }
 if {[llength $reset_pins] == 0} {
-  error "reset width: no reset pin reached from rst_link_n"
+  error "reset width: no reset pin reached from $port_name"
 }
 
 # each pin's latest assertion, earliest release and own minimum pulse, with the delays taken from
@@ -121,8 +122,8 @@ foreach pin $reset_pins {
 }
 
 set report [open $::env(REPORT) w]
-puts $report [format "reset width: rst_link_n at %s needs %.3f ns at the port, for %s (pulse %.3f ns, assertion %.3f ns, release %.3f ns)" \
-  $::env(CORNERS) [lindex $worst 4] [lindex $worst 0] {*}[lrange $worst 1 3]]
+puts $report [format "reset width: %s at %s needs %.3f ns at the port, for %s (pulse %.3f ns, assertion %.3f ns, release %.3f ns)" \
+  $port_name $::env(CORNERS) [lindex $worst 4] [lindex $worst 0] {*}[lrange $worst 1 3]]
 puts $report ""
 puts $report "  Reset pins reached through logic gates alone: [llength $rows]. Register data inputs reached, left out: $data_pins."
 puts $report "  Pulse is the pin's own minimum width, assertion the latest fall and release the earliest rise"

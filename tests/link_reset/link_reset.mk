@@ -72,22 +72,28 @@ link-reset-test: $(LINK_RESET_FILES) $(CORNERS:%=$(LINK_RESET_DIR)/final_%.sdf) 
 	cat $(LINK_RESET_REPORT); \
 	[ -z "$$failed" ]
 
-# the width at each corner, one corner a session, and the requirement over both rounded up to
-# the next whole nanosecond
+# the width of each reset port at each corner, one port and corner a session, and each port's
+# requirement over both corners rounded up to the next whole nanosecond
+RESET_WIDTH_PORTS := rst_link_n rst_ref_n pix_rst_n ahb_hresetn
+
 reset-width: $(LAYOUT)/final.odb $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(LINK_RESET_SDC) flow/corners.tcl \
   flow/report_reset_width.tcl
 	@mkdir -p $(LINK_RESET_DIR)
-	@rm -f $(LINK_RESET_WIDTH_REPORT) $(CORNERS:%=$(LINK_RESET_DIR)/reset_width_%.rpt)
-	@$(foreach corner,$(CORNERS),CORNERS=$(corner) RESET_WIDTH_DB=$(LAYOUT)/final.odb SDC_MODE=$(LINK_RESET_SDC) \
-	  REPORT=$(LINK_RESET_DIR)/reset_width_$(corner).rpt \
-	  $(call run_layout_check,flow/report_reset_width.tcl,$(LINK_RESET_DIR)/reset_width_$(corner).log);)
-	@for corner in $(CORNERS); do \
-	  head -1 $(LINK_RESET_DIR)/reset_width_$$corner.rpt | grep -q "^reset width: rst_link_n at $$corner needs [0-9.]* ns" \
-	    || { echo "no width for $$corner in reset_width_$$corner.rpt"; exit 1; }; \
-	done
-	@{ cat $(CORNERS:%=$(LINK_RESET_DIR)/reset_width_%.rpt); echo; \
-	  sed -n 's/^reset width: rst_link_n at \([a-z]*\) needs \([0-9.]*\) ns.*/\1 \2/p' $(CORNERS:%=$(LINK_RESET_DIR)/reset_width_%.rpt) \
-	    | awk '$$2 > width { width = $$2; corner = $$1 } END { printf "rst_link_n minimum assertion width: %d ns (%.3f ns at %s, rounded up)\n", \
-	      int(width) + 1, width, corner }'; \
+	@rm -f $(LINK_RESET_WIDTH_REPORT) $(LINK_RESET_DIR)/reset_width_*.rpt
+	@$(foreach port,$(RESET_WIDTH_PORTS),$(foreach corner,$(CORNERS),CORNERS=$(corner) RESET_PORT=$(port) \
+	  RESET_WIDTH_DB=$(LAYOUT)/final.odb SDC_MODE=$(LINK_RESET_SDC) REPORT=$(LINK_RESET_DIR)/reset_width_$(port)_$(corner).rpt \
+	  $(call run_layout_check,flow/report_reset_width.tcl,$(LINK_RESET_DIR)/reset_width_$(port)_$(corner).log);))
+	@for port in $(RESET_WIDTH_PORTS); do for corner in $(CORNERS); do \
+	  head -1 $(LINK_RESET_DIR)/reset_width_$${port}_$$corner.rpt | grep -q "^reset width: $$port at $$corner needs [0-9.]* ns" \
+	    || { echo "no width for $$port at $$corner in reset_width_$${port}_$$corner.rpt"; exit 1; }; \
+	done; done
+	@{ for port in $(RESET_WIDTH_PORTS); do for corner in $(CORNERS); do cat $(LINK_RESET_DIR)/reset_width_$${port}_$$corner.rpt; echo; done; done; \
+	  for port in $(RESET_WIDTH_PORTS); do \
+	    sed -n "s/^reset width: $$port at \([a-z]*\) needs \([0-9.]*\) ns.*/\1 \2/p" $(LINK_RESET_DIR)/reset_width_$${port}_*.rpt \
+	      | awk -v port=$$port '$$2 > width { width = $$2; corner = $$1 } END { printf "%s minimum assertion width: %d ns (%.3f ns at %s, rounded up)\n", \
+	        port, int(width) + 1, width, corner }'; \
+	  done; \
 	  } > $(LINK_RESET_WIDTH_REPORT)
+	@grep -c "minimum assertion width" $(LINK_RESET_WIDTH_REPORT) | grep -qx $(words $(RESET_WIDTH_PORTS)) \
+	  || { echo "reset-width: a port has no width"; exit 1; }
 	@cat $(LINK_RESET_WIDTH_REPORT)
