@@ -162,6 +162,7 @@ module link_ctrl
   logic        start_fallback;
   logic        start_switch;
   logic        switch_full;
+  logic        forced_switch;
   logic        start_loss;
   logic        wait_loss;
   logic        lose_clock;
@@ -190,6 +191,7 @@ module link_ctrl
   assign lock_expired = !frame_lock_seen && lock_timer == lock_timeout;
   assign new_side_up = target_full ? hs_seen : ls_seen;
   assign old_side_down = target_full ? !ls_seen : !hs_seen;
+  assign forced_switch = (mode == RATE_FORCE_FULL && !full_rate) || (mode == RATE_FORCE_LOW && full_rate);
 
   // After an acknowledge time-out the acknowledge may still read the old release, so the
   // release waits until the datapath reset has been seen.
@@ -238,11 +240,9 @@ module link_ctrl
     start_switch = 1'b0;
     switch_full = 1'b0;
     if (state == RUN && link_up_seen && !quiet_expired) begin
-      if (mode == RATE_FORCE_FULL && !full_rate) begin
+      if (forced_switch) begin
         start_switch = 1'b1;
-        switch_full = 1'b1;
-      end else if (mode == RATE_FORCE_LOW && full_rate) begin
-        start_switch = 1'b1;
+        switch_full = !full_rate;
       end else if (automatic_mode && return_pending && !full_rate) begin
         start_switch = 1'b1;
         switch_full = 1'b1;
@@ -425,8 +425,9 @@ module link_ctrl
         end
       endcase
 
-      // a lost link clock switches to the other rate in automatic mode, and retrains in a
-      // forced mode, from RUN or from a wait that timed out
+      // a lost link clock switches to the other rate in automatic mode and to a forced rate
+      // that differs from the current one, and otherwise retrains, from RUN or from a wait
+      // that timed out. Only a switch from full rate in automatic mode is a fallback.
       if (lose_clock) begin
         clock_lost <= 1'b1;
         clock_loss_toggle <= !clock_loss_toggle;
@@ -438,13 +439,13 @@ module link_ctrl
         datapath_release <= 1'b0;
         lock_timer <= '0;
         lock_retry <= 1'b0;
-        if (automatic_mode) begin
+        if (automatic_mode || forced_switch) begin
           state <= SWITCH_ENTER;
           target_full <= !full_rate;
           switching <= 1'b1;
           retrained <= 1'b0;
           return_pending <= 1'b0;
-          if (full_rate) begin
+          if (automatic_mode && full_rate) begin
             fallback_toggle <= !fallback_toggle;
             fallback_count <= fallback_count + 16'd1;
             fallback_count_gray <= gray(fallback_count + 16'd1);
