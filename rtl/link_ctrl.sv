@@ -58,14 +58,16 @@ module link_ctrl
   logic [1:0] mode_seen;
   logic toggle_seen;
 
-  sync_bit u_frame_lock (.clk(clk), .rst_n(rst_n), .d(frame_lock), .q(frame_lock_seen));
-  sync_bit u_link_up (.clk(clk), .rst_n(rst_n), .d(link_port_rst_n), .q(link_up_seen));
-  sync_bit u_datapath_up (.clk(clk), .rst_n(rst_n), .d(datapath_rst_n), .q(datapath_up_seen));
+  // Levels that a link reset changes are cleared with it, so that a link reset shorter than
+  // a clk_ref cycle is still seen, and at the same instant as the changes that it causes.
+  sync_bit u_frame_lock (.clk(clk), .rst_n(link_event_rst_n), .d(frame_lock), .q(frame_lock_seen));
+  sync_bit u_link_up (.clk(clk), .rst_n(link_event_rst_n), .d(link_port_rst_n), .q(link_up_seen));
+  sync_bit u_datapath_up (.clk(clk), .rst_n(link_event_rst_n), .d(datapath_rst_n), .q(datapath_up_seen));
+  sync_bit u_link_toggle (.clk(clk), .rst_n(link_event_rst_n), .d(link_toggle), .q(toggle_seen));
   sync_bit u_hs_enabled (.clk(clk), .rst_n(rst_n), .d(hs_enabled), .q(hs_seen));
   sync_bit u_ls_enabled (.clk(clk), .rst_n(rst_n), .d(ls_enabled), .q(ls_seen));
   sync_bit u_mode_0 (.clk(clk), .rst_n(rst_n), .d(rate_mode[0]), .q(mode_seen[0]));
   sync_bit u_mode_1 (.clk(clk), .rst_n(rst_n), .d(rate_mode[1]), .q(mode_seen[1]));
-  sync_bit u_link_toggle (.clk(clk), .rst_n(rst_n), .d(link_toggle), .q(toggle_seen));
 
   // rate mode taken once two samples agree, because its two bits cross separately
   logic [1:0] mode_previous;
@@ -152,6 +154,7 @@ module link_ctrl
   logic        retrained;
   logic        return_pending;
   logic        frame_lock_previous;
+  logic        lock_fall;
   logic [6:0]  wait_count;
   logic        clearing;
   logic        entered;
@@ -271,6 +274,7 @@ module link_ctrl
       retrained <= 1'b0;
       return_pending <= 1'b0;
       frame_lock_previous <= 1'b0;
+      lock_fall <= 1'b0;
       wait_count <= '0;
       clearing <= 1'b0;
       retrain_toggle <= 1'b0;
@@ -287,6 +291,13 @@ module link_ctrl
       fallback_count_gray <= '0;
     end else begin
       frame_lock_previous <= frame_lock_seen;
+
+      // A fall of frame lock in RUN is counted a cycle later, when a link reset that caused it
+      // has cleared link_up_seen whatever the skew between the two synchronisers' clears.
+      lock_fall <= state == RUN && link_up_seen && frame_lock_previous && !frame_lock_seen;
+      if (lock_fall && link_up_seen) begin
+        lock_lost_toggle <= !lock_lost_toggle;
+      end
       if (return_event) begin
         return_pending <= 1'b1;
       end
@@ -306,9 +317,6 @@ module link_ctrl
               lock_retry <= 1'b0;
             end else begin
               lock_timer <= lock_timer + 16'd1;
-            end
-            if (frame_lock_previous && !frame_lock_seen) begin
-              lock_lost_toggle <= !lock_lost_toggle;
             end
             if (!(automatic_mode && !full_rate)) begin
               return_pending <= return_event;

@@ -132,7 +132,7 @@ scheme = "synchroniser"
 from = ["rst_link_n"]
 to = ["u_link_ctrl.u_link_up.*"]
 modes = ["full", "fallback"]
-reason = "link_ctrl samples the link port reset as a level"
+reason = "link_ctrl samples the link port reset as a level; the synchroniser is also cleared by the clk_ref link reset synchroniser, so that a link reset shorter than a clk_ref cycle is seen"
 
 [[crossing]]
 scheme = "reset"
