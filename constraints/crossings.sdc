@@ -15,8 +15,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -to $mux_sync
 # no hold check into the mux synchronizers
 set_false_path -hold -to $mux_sync
 
-# link_ctrl clears a side that never saw its select fall, through the reset pins of the
-# side's synchronizers, enable flop and gate latch
+# link_ctrl clears the old side of a switch, one whose enable read low before the select moved
+# or that never lets it fall, through the reset pins of its synchronizers, enable flop and latch
 set mux_clear [get_pins {u_clock_mux.*/RESET_B}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ref] -to $mux_clear
 # no hold check on the side clears

@@ -174,6 +174,8 @@ module link_ctrl
   logic        release_ready;
   logic        old_down;
   logic        shut_old;
+  logic        side_clear;
+  logic        clear_old;
   logic        clock_lost;
   logic        toggle_previous;
   logic [5:0]  quiet_count;
@@ -234,7 +236,7 @@ module link_ctrl
   end
 
   assign lose_clock = start_loss || wait_loss;
-  assign shut_old = state == SWITCH_WAIT && !old_down && old_side_down;
+  assign shut_old = state == SWITCH_WAIT && !old_down && old_side_down && !clearing;
 
   // decisions while running
   always_comb begin
@@ -381,6 +383,7 @@ module link_ctrl
             phy_rate_sel <= target_full;
             wait_count <= '0;
             ack_missed <= datapath_up_seen;
+            clearing <= old_side_down || !link_up_seen;
           end
         end
 
@@ -392,11 +395,11 @@ module link_ctrl
         SWITCH_WAIT: begin
           // an old enable that never falls has lost its clock, so it is cleared directly
           if (!old_down) begin
-            if (old_side_down) begin
+            if (old_side_down && (!clearing || side_clear)) begin
               old_down <= 1'b1;
               clearing <= 1'b0;
               wait_count <= '0;
-            end else if (wait_count == clear_limit) begin
+            end else if (wait_count == clear_limit || !link_up_seen) begin
               clearing <= 1'b1;
             end else begin
               wait_count <= wait_count + 7'd1;
@@ -469,11 +472,19 @@ module link_ctrl
     end
   end
 
-  // clears of a stuck enable, registered for the mux
+  // side clears of the old side, registered for the mux
+  // An old side whose enable reads low before the select moves, or that a link reset met near
+  // the move, may hold a select for itself from a clock that has stopped since, which the clock
+  // would act on when it restarts. Such a side is cleared for one cycle with the select move,
+  // or as soon as the link reset is seen. A stuck enable is cleared until it reads low.
   // A side's latch is cleared one cycle after its enable and synchronisers, so that a clock
   // which is running, or restarts meanwhile, has shut its latch through the low enable first.
   // The old side's latch also gets a one-cycle clear once its enable is seen low, which shuts
   // a latch left open by a clock that stopped high just after the enable fell.
+  assign side_clear = clear_hs || clear_ls;
+  assign clear_old = clearing &&
+                     (state == SWITCH_SELECT || (state == SWITCH_WAIT && !(old_side_down && side_clear)));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_hs <= 1'b0;
@@ -481,8 +492,8 @@ module link_ctrl
       clear_latch_hs <= 1'b0;
       clear_latch_ls <= 1'b0;
     end else begin
-      clear_hs <= clearing && !target_full && state == SWITCH_WAIT && !old_side_down;
-      clear_ls <= clearing && target_full && state == SWITCH_WAIT && !old_side_down;
+      clear_hs <= clear_old && !target_full;
+      clear_ls <= clear_old && target_full;
       clear_latch_hs <= clear_hs || (shut_old && !target_full);
       clear_latch_ls <= clear_ls || (shut_old && target_full);
     end

@@ -159,7 +159,7 @@ scheme = "other"
 from = ["u_link_ctrl.clear_hs", "u_link_ctrl.clear_ls", "u_link_ctrl.clear_latch_hs", "u_link_ctrl.clear_latch_ls"]
 to = ["u_clock_mux.*"]
 modes = ["full", "fallback"]
-reason = "link_ctrl clears a side's enable and synchronisers only after 64 clk_ref cycles (8 after a loss of its clock) in which that side's clock has not let the enable fall, with the datapath held in reset, and the side's gate latch one clk_ref cycle later; the old side's latch is also cleared once its enable has been seen low, when its clock has already shut the latch or has stopped"
+reason = "link_ctrl clears only the old side of a switch, from the select move on, once the datapath reset has been seen or its acknowledge has timed out on a stopped link clock; its enable and synchronisers are cleared for one clk_ref cycle with the select move when the enable read low before the move, and otherwise until the enable reads low, from a link reset seen before the enable read low or after 64 clk_ref cycles (8 after a loss of its clock) in which its clock has not let the enable fall; its gate latch is cleared one clk_ref cycle after that clear, and once its enable has been seen low, when its clock has already shut the latch or has stopped"
 
 # crossings: levels and toggles
 
