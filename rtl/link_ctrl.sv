@@ -58,14 +58,16 @@ module link_ctrl
   logic [1:0] mode_seen;
   logic toggle_seen;
 
-  sync_bit u_frame_lock (.clk(clk), .rst_n(rst_n), .d(frame_lock), .q(frame_lock_seen));
-  sync_bit u_link_up (.clk(clk), .rst_n(rst_n), .d(link_port_rst_n), .q(link_up_seen));
-  sync_bit u_datapath_up (.clk(clk), .rst_n(rst_n), .d(datapath_rst_n), .q(datapath_up_seen));
+  // Levels that a link reset changes are cleared with it, so that a link reset shorter than
+  // a clk_ref cycle is still seen, and at the same instant as the changes that it causes.
+  sync_bit u_frame_lock (.clk(clk), .rst_n(link_event_rst_n), .d(frame_lock), .q(frame_lock_seen));
+  sync_bit u_link_up (.clk(clk), .rst_n(link_event_rst_n), .d(link_port_rst_n), .q(link_up_seen));
+  sync_bit u_datapath_up (.clk(clk), .rst_n(link_event_rst_n), .d(datapath_rst_n), .q(datapath_up_seen));
+  sync_bit u_link_toggle (.clk(clk), .rst_n(link_event_rst_n), .d(link_toggle), .q(toggle_seen));
   sync_bit u_hs_enabled (.clk(clk), .rst_n(rst_n), .d(hs_enabled), .q(hs_seen));
   sync_bit u_ls_enabled (.clk(clk), .rst_n(rst_n), .d(ls_enabled), .q(ls_seen));
   sync_bit u_mode_0 (.clk(clk), .rst_n(rst_n), .d(rate_mode[0]), .q(mode_seen[0]));
   sync_bit u_mode_1 (.clk(clk), .rst_n(rst_n), .d(rate_mode[1]), .q(mode_seen[1]));
-  sync_bit u_link_toggle (.clk(clk), .rst_n(rst_n), .d(link_toggle), .q(toggle_seen));
 
   // rate mode taken once two samples agree, because its two bits cross separately
   logic [1:0] mode_previous;
@@ -152,6 +154,7 @@ module link_ctrl
   logic        retrained;
   logic        return_pending;
   logic        frame_lock_previous;
+  logic        lock_fall;
   logic [6:0]  wait_count;
   logic        clearing;
   logic        entered;
@@ -162,6 +165,7 @@ module link_ctrl
   logic        start_fallback;
   logic        start_switch;
   logic        switch_full;
+  logic        forced_switch;
   logic        start_loss;
   logic        wait_loss;
   logic        lose_clock;
@@ -170,6 +174,8 @@ module link_ctrl
   logic        release_ready;
   logic        old_down;
   logic        shut_old;
+  logic        side_clear;
+  logic        clear_old;
   logic        clock_lost;
   logic        toggle_previous;
   logic [5:0]  quiet_count;
@@ -190,6 +196,7 @@ module link_ctrl
   assign lock_expired = !frame_lock_seen && lock_timer == lock_timeout;
   assign new_side_up = target_full ? hs_seen : ls_seen;
   assign old_side_down = target_full ? !ls_seen : !hs_seen;
+  assign forced_switch = (mode == RATE_FORCE_FULL && !full_rate) || (mode == RATE_FORCE_LOW && full_rate);
 
   // After an acknowledge time-out the acknowledge may still read the old release, so the
   // release waits until the datapath reset has been seen.
@@ -229,7 +236,7 @@ module link_ctrl
   end
 
   assign lose_clock = start_loss || wait_loss;
-  assign shut_old = state == SWITCH_WAIT && !old_down && old_side_down;
+  assign shut_old = state == SWITCH_WAIT && !old_down && old_side_down && !clearing;
 
   // decisions while running
   always_comb begin
@@ -238,11 +245,9 @@ module link_ctrl
     start_switch = 1'b0;
     switch_full = 1'b0;
     if (state == RUN && link_up_seen && !quiet_expired) begin
-      if (mode == RATE_FORCE_FULL && !full_rate) begin
+      if (forced_switch) begin
         start_switch = 1'b1;
-        switch_full = 1'b1;
-      end else if (mode == RATE_FORCE_LOW && full_rate) begin
-        start_switch = 1'b1;
+        switch_full = !full_rate;
       end else if (automatic_mode && return_pending && !full_rate) begin
         start_switch = 1'b1;
         switch_full = 1'b1;
@@ -271,6 +276,7 @@ module link_ctrl
       retrained <= 1'b0;
       return_pending <= 1'b0;
       frame_lock_previous <= 1'b0;
+      lock_fall <= 1'b0;
       wait_count <= '0;
       clearing <= 1'b0;
       retrain_toggle <= 1'b0;
@@ -287,6 +293,13 @@ module link_ctrl
       fallback_count_gray <= '0;
     end else begin
       frame_lock_previous <= frame_lock_seen;
+
+      // A fall of frame lock in RUN is counted a cycle later, when a link reset that caused it
+      // has cleared link_up_seen whatever the skew between the two synchronisers' clears.
+      lock_fall <= state == RUN && link_up_seen && frame_lock_previous && !frame_lock_seen;
+      if (lock_fall && link_up_seen) begin
+        lock_lost_toggle <= !lock_lost_toggle;
+      end
       if (return_event) begin
         return_pending <= 1'b1;
       end
@@ -306,9 +319,6 @@ module link_ctrl
               lock_retry <= 1'b0;
             end else begin
               lock_timer <= lock_timer + 16'd1;
-            end
-            if (frame_lock_previous && !frame_lock_seen) begin
-              lock_lost_toggle <= !lock_lost_toggle;
             end
             if (!(automatic_mode && !full_rate)) begin
               return_pending <= return_event;
@@ -373,6 +383,7 @@ module link_ctrl
             phy_rate_sel <= target_full;
             wait_count <= '0;
             ack_missed <= datapath_up_seen;
+            clearing <= old_side_down || !link_up_seen;
           end
         end
 
@@ -384,11 +395,11 @@ module link_ctrl
         SWITCH_WAIT: begin
           // an old enable that never falls has lost its clock, so it is cleared directly
           if (!old_down) begin
-            if (old_side_down) begin
+            if (old_side_down && (!clearing || side_clear)) begin
               old_down <= 1'b1;
               clearing <= 1'b0;
               wait_count <= '0;
-            end else if (wait_count == clear_limit) begin
+            end else if (wait_count == clear_limit || !link_up_seen) begin
               clearing <= 1'b1;
             end else begin
               wait_count <= wait_count + 7'd1;
@@ -425,8 +436,9 @@ module link_ctrl
         end
       endcase
 
-      // a lost link clock switches to the other rate in automatic mode, and retrains in a
-      // forced mode, from RUN or from a wait that timed out
+      // a lost link clock switches to the other rate in automatic mode and to a forced rate
+      // that differs from the current one, and otherwise retrains, from RUN or from a wait
+      // that timed out. Only a switch from full rate in automatic mode is a fallback.
       if (lose_clock) begin
         clock_lost <= 1'b1;
         clock_loss_toggle <= !clock_loss_toggle;
@@ -438,13 +450,13 @@ module link_ctrl
         datapath_release <= 1'b0;
         lock_timer <= '0;
         lock_retry <= 1'b0;
-        if (automatic_mode) begin
+        if (automatic_mode || forced_switch) begin
           state <= SWITCH_ENTER;
           target_full <= !full_rate;
           switching <= 1'b1;
           retrained <= 1'b0;
           return_pending <= 1'b0;
-          if (full_rate) begin
+          if (automatic_mode && full_rate) begin
             fallback_toggle <= !fallback_toggle;
             fallback_count <= fallback_count + 16'd1;
             fallback_count_gray <= gray(fallback_count + 16'd1);
@@ -460,11 +472,19 @@ module link_ctrl
     end
   end
 
-  // clears of a stuck enable, registered for the mux
+  // side clears of the old side, registered for the mux
+  // An old side whose enable reads low before the select moves, or that a link reset met near
+  // the move, may hold a select for itself from a clock that has stopped since, which the clock
+  // would act on when it restarts. Such a side is cleared for one cycle with the select move,
+  // or as soon as the link reset is seen. A stuck enable is cleared until it reads low.
   // A side's latch is cleared one cycle after its enable and synchronisers, so that a clock
   // which is running, or restarts meanwhile, has shut its latch through the low enable first.
   // The old side's latch also gets a one-cycle clear once its enable is seen low, which shuts
   // a latch left open by a clock that stopped high just after the enable fell.
+  assign side_clear = clear_hs || clear_ls;
+  assign clear_old = clearing &&
+                     (state == SWITCH_SELECT || (state == SWITCH_WAIT && !(old_side_down && side_clear)));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_hs <= 1'b0;
@@ -472,8 +492,8 @@ module link_ctrl
       clear_latch_hs <= 1'b0;
       clear_latch_ls <= 1'b0;
     end else begin
-      clear_hs <= clearing && !target_full && state == SWITCH_WAIT && !old_side_down;
-      clear_ls <= clearing && target_full && state == SWITCH_WAIT && !old_side_down;
+      clear_hs <= clear_old && !target_full;
+      clear_ls <= clear_old && target_full;
       clear_latch_hs <= clear_hs || (shut_old && !target_full);
       clear_latch_ls <= clear_ls || (shut_old && target_full);
     end
