@@ -84,7 +84,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -to $host_sync
 # no hold check into the AHB synchronizers
 set_false_path -hold -to $host_sync
 
-# answer data settles a cycle before its tag moves, and is held until read
+# answer data settles a cycle before its tag moves and is held until the next request. A tag
+# cleared by a link-end reset is seen no earlier than the cleared link_alive, so it ends no read.
 set host_answer [get_cells {u_regs.ahb_hrdata[*]*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_link] -to $host_answer
 # no hold check on the answer data

@@ -142,7 +142,17 @@ module ahb_regs
 
   assign host_end_rst_n = scan_mode ? ahb_hresetn : host_end_q;
 
-  sync_bit u_answer_tag (.clk(hclk), .rst_n(host_end_rst_n), .d(answer_tag), .q(answer_tag_seen));
+  // A link-end reset clears link_alive and answer_tag together, and the two first stages can
+  // resolve a cycle apart. The tag therefore takes one stage more, so a cleared tag is seen only
+  // with the link already seen down and never matches a pending request.
+  sync_bit #(
+    .STAGES (3)
+  ) u_answer_tag (
+    .clk   (hclk),
+    .rst_n (host_end_rst_n),
+    .d     (answer_tag),
+    .q     (answer_tag_seen)
+  );
 
   // bus decode
   logic        transfer;

@@ -200,7 +200,7 @@ from = ["u_regs.link_alive", "u_regs.answer_tag", "u_deskew.lane_lock", "u_link_
         "u_pixel_fifo.u_overflow_event.toggle", "u_deframer.uncorrectable_toggle",
         "u_deframer.crc_fail_toggle"]
 modes = ["full", "fallback"]
-reason = "status levels, Gray counts and event toggles into hclk; the state bits are shown once two samples agree"
+reason = "status levels, Gray counts and event toggles into hclk; the state bits are shown once two samples agree, and the answer tag takes three flops, one more than link_alive"
 
 # crossings: held data
 
@@ -214,7 +214,7 @@ reason = "the word address is held from the request toggle until its answer"
 scheme = "qualified"
 from = ["u_regs.answer_data"]
 modes = ["full", "fallback"]
-reason = "the answer settles a clk_link cycle before its tag toggles and holds until the next request"
+reason = "the answer settles a clk_link cycle before its tag toggles and holds until the next request; a link-end reset clears the tag with no answer, but the cleared tag is seen on the bus side no earlier than the cleared link_alive, so it never ends a read"
 
 [[crossing]]
 scheme = "qualified"
