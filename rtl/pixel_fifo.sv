@@ -152,14 +152,27 @@ module pixel_fifo #(
   end
 
   // drops at a full fifo
+  // A fifo reset clears the pointers at any point of the clk_link cycle, so full can take any
+  // value until they settle, while DROPPED and the overflow event keep running. The raw reset
+  // cuts the drop before it reaches the pointers through the reset synchronizer, and two flops
+  // that only the link port reset clears resample the drop, so a reset neither tears the count
+  // nor invents an event.
   logic drop;
+  logic drop_seen;
 
-  assign drop = wr_valid && full;
+  assign drop = wr_valid && full && fifo_arst_n;
+
+  sync_bit u_drop_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_port_rst_n),
+    .d     (drop),
+    .q     (drop_seen)
+  );
 
   always_ff @(posedge wr_clk or negedge wr_port_rst_n) begin
     if (!wr_port_rst_n) begin
       dropped_count <= '0;
-    end else if (drop && dropped_count != '1) begin
+    end else if (drop_seen && dropped_count != '1) begin
       dropped_count <= dropped_count + 32'd1;
     end
   end
@@ -171,7 +184,7 @@ module pixel_fifo #(
   ) u_overflow_event (
     .clk    (wr_clk),
     .rst_n  (wr_port_rst_n),
-    .pulse  (drop),
+    .pulse  (drop_seen),
     .toggle (overflow_toggle)
   );
 

@@ -148,6 +148,13 @@ modes = ["full", "fallback"]
 reason = "the AHB reset reaches the link end of the handshake and the host event synchronisers in clk_ref through their own reset synchronisers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["pix_rst_n"]
+to = ["u_pixel_fifo.u_drop_sync.*"]
+modes = ["full", "fallback"]
+reason = "the fifo reset cuts the drop, which two flops of clk_link resample before DROPPED and the overflow event"
+
+[[crossing]]
 scheme = "reset"
 from = ["datapath_run"]
 to = ["u_pixel_fifo.u_rd_reset.*"]
