@@ -67,7 +67,7 @@ package milbank_rx_pkg;
   localparam logic [11:0] ADDR_RETRAINS = 12'h05C;
   localparam logic [11:0] ADDR_HISTORY = 12'h800;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D52_0200;
+  localparam logic [31:0] ID_VALUE = 32'h4D52_0201;
 
   // register reset values
   localparam logic [3:0] LANE_ENABLE_RESET = 4'hF;

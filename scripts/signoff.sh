@@ -1,8 +1,8 @@
 #!/bin/bash
-# the whole sign-off of release 2.0: releases 1.0 to 1.2 rebuilt from release 1.2's commit and
-# held to their digests, beside release 2.0's layout; the sign-off command on the 2.0
+# the whole sign-off of release 2.1: releases 1.0 to 1.2 rebuilt from release 1.2's commit and
+# held to their digests, beside release 2.1's layout; the sign-off command on the 2.1
 # configuration, whose [frozen] table starts from 1.2's final layout (SIGNOFF_FLAGS adds
-# --release or --record), beside the project's own checks of the 2.0 layout; then the views,
+# --release or --record), beside the project's own checks of the 2.1 layout; then the views,
 # read back against the sign-off run and compared with release 1.2's. Each step's log is in
 # build/signoff_steps/.
 set -u
@@ -65,7 +65,7 @@ step layout make finish
 collect release_1.2 $release_job
 
 echo "== signoff (beside the own checks): signoff run signoff/milbank_rx.toml ${SIGNOFF_FLAGS:-}"
-background signoff signoff run signoff/milbank_rx.toml -j 8 --out build/signoff/milbank_rx-2.0 ${SIGNOFF_FLAGS:-}
+background signoff signoff run signoff/milbank_rx.toml -j 8 --out build/signoff/milbank_rx-2.1 ${SIGNOFF_FLAGS:-}
 signoff_job=$!
 
 step insertion make range-insertion
@@ -91,7 +91,7 @@ step utilization make utilization
 step views_1.2 make views-before
 
 collect signoff $signoff_job
-step views make views SIGNOFF_REPORT=build/signoff/milbank_rx-2.0/report.json
+step views make views SIGNOFF_REPORT=build/signoff/milbank_rx-2.1/report.json
 step views_compare make views-compare
 
 echo "failed steps:${failures:- none}"

@@ -1,5 +1,5 @@
 include = "signoff/milbank_rx.limits.toml"
-name = "milbank_rx-2.0"
+name = "milbank_rx-2.1"
 design = "design.json"
 patience = 4
 

@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 `ifndef REVISION_ID
-`define REVISION_ID 32'h4D52_0200
+`define REVISION_ID 32'h4D52_0201
 `endif
 
 module revision_tb;
