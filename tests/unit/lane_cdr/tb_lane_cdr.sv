@@ -7,6 +7,7 @@ module tb_lane_cdr;
   localparam real FREQ_UNIT = 0.5e-6;
   localparam int  CODES_PER_UI = 128;
   localparam real LOCK_ERROR = 0.3;
+  localparam real BIT_ERROR = 0.4;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -39,8 +40,12 @@ module tb_lane_cdr;
   always #5 clk = ~clk;
 
   // phy model
-  // Data phase and sampling phase are in UI, a later sample is larger. The PHY latches the code,
-  // samples the next word with it and reports the votes a word later.
+  // Data phase and sampling phase are in UI, a later sample is larger. The PHY applies each code
+  // code_delay words and each frequency word freq_delay words after they leave the block, samples
+  // each word with them and reports its votes a word later. With both delays at N the loop delay D
+  // is N + 2 words. The bench's original PHY (legacy) applies the code a word late and the
+  // frequency word at once, with 0.035 UI rms noise and no double votes. The PHY of the delay cases
+  // has 0.04 UI rms noise and sets both votes on 2% of the words that vote.
   real    word_rate = 78.75e6;
   real    spread_phase = 0.0;
   bit     spread_on = 1'b0;
@@ -48,8 +53,15 @@ module tb_lane_cdr;
   real    data_phase [4];
   real    clock_phase = 0.0;
   real    error_now [4];
+  real    unwrapped [4];
   real    tx_offset = 0.0;
-  logic [6:0] code_q [4];
+  int     code_delay = 1;
+  int     freq_delay = 0;
+  real    noise_scale = 0.06;
+  bit     double_votes = 1'b0;
+  logic [6:0]  code_line [4][5];
+  logic [15:0] freq_line [5];
+  bit     vote_early [4] = '{default: 1'b0};
   int     errors = 0;
   int     words = 0;
 
@@ -59,18 +71,29 @@ module tb_lane_cdr;
     return y;
   endfunction
 
+  // sum of four uniform draws, 0.577 x noise_scale rms
   function automatic real noise();
     real sum;
     sum = 0.0;
     for (int i = 0; i < 4; i++) begin
       sum += real'($urandom_range(0, 65535)) / 65535.0 - 0.5;
     end
-    return sum * 0.06;
+    return sum * noise_scale;
   endfunction
 
   always @(posedge clk) begin
     real e;
     real frac;
+    for (int k = 4; k > 0; k--) begin
+      freq_line[k] = freq_line[k-1];
+      for (int n = 0; n < 4; n++) begin
+        code_line[n][k] = code_line[n][k-1];
+      end
+    end
+    freq_line[0] = freq_word[15:0];
+    for (int n = 0; n < 4; n++) begin
+      code_line[n][0] = pi_code[7*n +: 7];
+    end
     if (spread_on) begin
       frac = spread_phase - $floor(spread_phase);
       tx_offset = SPREAD * ((frac < 0.5) ? 2.0 * frac : 2.0 - 2.0 * frac);
@@ -78,62 +101,133 @@ module tb_lane_cdr;
     end else begin
       tx_offset = offset_fixed;
     end
-    clock_phase += 32.0 * FREQ_UNIT * real'($signed(freq_word[15:0]));
+    clock_phase += 32.0 * FREQ_UNIT * real'($signed(freq_line[freq_delay]));
     for (int n = 0; n < 4; n++) begin
       data_phase[n] += 32.0 * tx_offset;
-      e = wrap(clock_phase + real'(code_q[n]) / real'(CODES_PER_UI) - data_phase[n]);
+      e = wrap(clock_phase + real'(code_line[n][code_delay]) / real'(CODES_PER_UI) - data_phase[n]);
+      unwrapped[n] += wrap(e - error_now[n]);
       error_now[n] = e;
       e += noise();
-      if ($urandom_range(0, 9) == 0) begin
+      if (vote_early[n]) begin
+        early[n] <= 1'b1;
+        late[n] <= 1'b0;
+      end else if ($urandom_range(0, 9) == 0) begin
         early[n] <= 1'b0;
         late[n] <= 1'b0;
+      end else if (double_votes && $urandom_range(0, 49) == 0) begin
+        early[n] <= 1'b1;
+        late[n] <= 1'b1;
       end else begin
         early[n] <= (e < 0.0);
         late[n] <= (e >= 0.0);
       end
-      code_q[n] <= pi_code[7*n +: 7];
     end
     words++;
   end
 
   // lock monitor, standing in for the aligner
-  int good [4];
-  int lock_word [4];
+  // A lane locks after 241 words in a row within 0.3 UI and takes the UI it then samples as its
+  // own. Every 241st word after that is its marker slot, missed when the sampling point lies 0.4 UI
+  // or more from that UI's centre (a slip included), and four misses in a row unlock it. A locked
+  // lane is error-free from the end of a run of 241 words within 0.3 UI of its UI and stops being
+  // so at any word 0.4 UI or more away.
+  int  good [4];
+  int  lock_word [4];
+  int  clean_from [4];
+  int  slot [4];
+  int  misses [4];
+  real reference [4];
   real worst [4];
-  bit track_check = 1'b0;
+  bit  track_check = 1'b0;
 
   always @(posedge clk) begin
+    real deviation;
     for (int n = 0; n < 4; n++) begin
       if (!rst_n) begin
         good[n] = 0;
-      end else if (error_now[n] < LOCK_ERROR && error_now[n] > -LOCK_ERROR) begin
-        good[n]++;
+        clean_from[n] = -1;
+      end else if (!locked[n]) begin
+        if (error_now[n] < LOCK_ERROR && error_now[n] > -LOCK_ERROR) begin
+          good[n]++;
+        end else begin
+          good[n] = 0;
+        end
+        if (good[n] >= 241) begin
+          locked[n] <= 1'b1;
+          lock_word[n] = words;
+          clean_from[n] = words;
+          reference[n] = unwrapped[n] - error_now[n];
+          slot[n] = 0;
+          misses[n] = 0;
+        end
       end else begin
-        good[n] = 0;
-      end
-      if (rst_n && !locked[n] && good[n] >= 241) begin
-        locked[n] <= 1'b1;
-        lock_word[n] = words;
-      end
-      if (locked[n] && track_check) begin
-        if (error_now[n] > worst[n]) worst[n] = error_now[n];
-        if (-error_now[n] > worst[n]) worst[n] = -error_now[n];
+        deviation = unwrapped[n] - reference[n];
+        if (deviation < LOCK_ERROR && deviation > -LOCK_ERROR) begin
+          good[n]++;
+        end else begin
+          good[n] = 0;
+        end
+        if (deviation >= BIT_ERROR || deviation <= -BIT_ERROR) begin
+          clean_from[n] = -1;
+        end else if (clean_from[n] < 0 && good[n] >= 241) begin
+          clean_from[n] = words;
+        end
+        slot[n]++;
+        if (slot[n] == 241) begin
+          slot[n] = 0;
+          misses[n] = (deviation >= BIT_ERROR || deviation <= -BIT_ERROR) ? misses[n] + 1 : 0;
+          if (misses[n] == 4) begin
+            locked[n] <= 1'b0;
+            good[n] = 0;
+            clean_from[n] = -1;
+          end
+        end
+        if (track_check) begin
+          if (error_now[n] > worst[n]) worst[n] = error_now[n];
+          if (-error_now[n] > worst[n]) worst[n] = -error_now[n];
+        end
       end
     end
   end
 
-  task automatic restart(input real rate, input real start_phase, input bit with_spread, input real offset);
+  // a delay of -1 selects the legacy PHY
+  task automatic phy_delay(input int delay);
+    if (delay < 0) begin
+      code_delay = 1;
+      freq_delay = 0;
+      noise_scale = 0.06;
+      double_votes = 1'b0;
+    end else begin
+      code_delay = delay;
+      freq_delay = delay;
+      noise_scale = 0.0693;
+      double_votes = 1'b1;
+    end
+  endtask
+
+  task automatic restart(input real rate, input real start_phase, input bit with_spread, input real offset,
+                         input int delay = -1);
     rst_n = 1'b0;
     locked = '0;
+    phy_delay(delay);
     word_rate = rate;
     spread_phase = start_phase;
     spread_on = with_spread;
     offset_fixed = offset;
     clock_phase = 0.0;
+    for (int k = 0; k < 5; k++) begin
+      freq_line[k] = '0;
+      for (int n = 0; n < 4; n++) begin
+        code_line[n][k] = '0;
+      end
+    end
     for (int n = 0; n < 4; n++) begin
       data_phase[n] = 0.5 + 0.13 * n;
       worst[n] = 0.0;
-      code_q[n] = '0;
+      unwrapped[n] = 0.0;
+      error_now[n] = 0.0;
+      vote_early[n] = 1'b0;
+      lock_word[n] = -1;
     end
     repeat (2) @(posedge clk);
     @(negedge clk);
@@ -175,12 +269,247 @@ module tb_lane_cdr;
     end
   endtask
 
+  // figures of the specification's table, slowest lane
+  int  table_lock_phase [6];
+  int  table_lock_offset [6];
+  int  table_lock_spread [6];
+  real table_track_full [6];
+  real table_track_low [6];
+
+  function automatic int slowest_lock();
+    int slowest;
+    slowest = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (lock_word[n] < 0) return -1;
+      if (lock_word[n] > slowest) slowest = lock_word[n];
+    end
+    return slowest;
+  endfunction
+
+  function automatic string lock_text(input int word);
+    return (word < 0) ? "no lock" : $sformatf("%0d words", word);
+  endfunction
+
+  function automatic real worst_lane();
+    real largest;
+    largest = 0.0;
+    for (int n = 0; n < 4; n++) begin
+      if (worst[n] > largest) largest = worst[n];
+    end
+    return largest;
+  endfunction
+
+  function automatic int us_words(input real us);
+    return int'(us * 1.0e-6 * word_rate);
+  endfunction
+
+  // the table's cases at one PHY delay, with their original word limits on the legacy PHY and the
+  // lock bound at the delays
+  task automatic table_cases(input int delay);
+    string label;
+    int    bound_full;
+    int    bound_low;
+    int    slot;
+    bit    legacy;
+    legacy = delay < 0;
+    slot = legacy ? 5 : delay;
+    label = legacy ? "legacy PHY: " : $sformatf("PHY delay %0d: ", delay);
+    bound_full = int'(LOCK_BOUND_US * 1.0e-6 * 78.75e6);
+    bound_low = int'(LOCK_BOUND_US * 1.0e-6 * 50.625e6);
+
+    // half a UI of phase error, no frequency error
+    restart(78.75e6, 0.0, 1'b0, 0.0, delay);
+    expect_lock(legacy ? 400 : bound_full, {label, "acquisition from 0.5 UI"});
+    table_lock_phase[slot] = slowest_lock();
+    track(2000, {label, "static phase"});
+
+    // pull-in from a fixed 0.2% offset
+    restart(78.75e6, 0.0, 1'b0, 0.002, delay);
+    expect_lock(legacy ? 1500 : bound_full, {label, "acquisition at 0.2% offset"});
+    table_lock_offset[slot] = slowest_lock();
+
+    // power-up at the deepest point of the spread, beyond pull-in
+    restart(78.75e6, 0.5, 1'b1, 0.0, delay);
+    expect_lock(legacy ? 2500 : bound_full, {label, "power-up at 0.5% offset"});
+    table_lock_spread[slot] = slowest_lock();
+
+    // full rate spread, three periods
+    restart(78.75e6, 0.0, 1'b1, 0.0, delay);
+    expect_lock(legacy ? 600 : bound_full, {label, "full rate spread"});
+    track(3 * 2500, {label, "full rate tracking"});
+    table_track_full[slot] = worst_lane();
+
+    // low rate spread, three periods
+    restart(50.625e6, 0.0, 1'b1, 0.0, delay);
+    expect_lock(legacy ? 600 : bound_low, {label, "low rate spread"});
+    track(3 * 1607, {label, "low rate tracking"});
+    table_track_low[slot] = worst_lane();
+  endtask
+
+  // pull-in after rst_link_n
+  // Every lane must be error-free from at most LOCK_BOUND_US after the release to the end of the
+  // window. The 40.96 us lock timer must also cover what follows the bench's lock: the aligner's
+  // second marker a frame later and the deskew and frame lock of the link, two frames (9.52 us at
+  // the low rate) and 11 clk_ref cycles in the rate switch budget, so 30 us leaves about 1 us.
+  localparam real LOCK_BOUND_US = 30.0;
+  localparam real WINDOW_US = 82.0;
+  localparam real UNWIND_BOUND_US = 20.0;
+
+  function automatic string clean_text(input int start);
+    string text;
+    text = "";
+    for (int n = 0; n < 4; n++) begin
+      if (clean_from[n] < 0) begin
+        text = {text, " never"};
+      end else begin
+        text = {text, $sformatf(" %.1f", real'(clean_from[n] - start) / word_rate * 1.0e6)};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic observe(input int start, input real window_us, input real limit_us, input string what, input bit quiet,
+                         output bit ok, output real slowest_us);
+    int limit;
+    limit = us_words(limit_us);
+    while (words - start < us_words(window_us)) begin
+      @(posedge clk);
+    end
+    ok = 1'b1;
+    slowest_us = 0.0;
+    for (int n = 0; n < 4; n++) begin
+      if (clean_from[n] < 0 || clean_from[n] - start > limit) begin
+        ok = 1'b0;
+      end else if (real'(clean_from[n] - start) / word_rate * 1.0e6 > slowest_us) begin
+        slowest_us = real'(clean_from[n] - start) / word_rate * 1.0e6;
+      end
+    end
+    if (!ok) begin
+      errors++;
+      $display("FAIL %s: lanes error-free from%s us, limit %.0f us, window %.0f us, freq_word %0d", what,
+               clean_text(start), limit_us, window_us, $signed(freq_word[15:0]));
+    end else if (!quiet) begin
+      $display("%s: lanes error-free from%s us", what, clean_text(start));
+    end
+  endtask
+
+  function automatic string rate_name(input real rate);
+    return (rate > 60.0e6) ? "full rate" : "low rate";
+  endfunction
+
+  // (a) steady offsets, every PHY delay, both rates
+  task automatic steady_offsets();
+    localparam int OFFSETS [6] = '{500, 1000, 2000, 3000, 4000, 5000};
+    real rates [2];
+    bit  ok;
+    real slowest;
+    int  failed;
+    rates = '{78.75e6, 50.625e6};
+    failed = 0;
+    foreach (rates[r]) begin
+      for (int delay = 0; delay <= 4; delay++) begin
+        foreach (OFFSETS[o]) begin
+          restart(rates[r], 0.0, 1'b0, real'(OFFSETS[o]) * 1.0e-6, delay);
+          observe(0, WINDOW_US, LOCK_BOUND_US, $sformatf("steady %0d ppm slow, %s, PHY delay %0d", OFFSETS[o],
+                  rate_name(rates[r]), delay), 1'b0, ok, slowest);
+          if (!ok) failed++;
+        end
+      end
+    end
+    $display("steady offsets: %0d of 60 points failed", failed);
+  endtask
+
+  // (b) releases at random points of the spread
+  task automatic spread_releases(input int count, input int targeted);
+    bit    ok;
+    real   slowest;
+    real   rate;
+    real   start_phase;
+    int    delay;
+    int    failed;
+    real   slowest_all;
+    string slowest_case;
+    failed = 0;
+    slowest_all = 0.0;
+    slowest_case = "";
+    for (int i = 0; i < count + targeted; i++) begin
+      if (i < count) begin
+        rate = $urandom_range(0, 1) ? 78.75e6 : 50.625e6;
+        start_phase = real'($urandom_range(0, 9999)) / 10000.0;
+        delay = $urandom_range(0, 4);
+      end else begin
+        // low rate, the longest delays, released near the 0.5% end
+        rate = 50.625e6;
+        start_phase = 0.45 + real'($urandom_range(0, 999)) / 10000.0;
+        delay = (i % 2 == 0) ? 3 : 4;
+      end
+      restart(rate, start_phase, 1'b1, 0.0, delay);
+      for (int n = 0; n < 4; n++) begin
+        data_phase[n] = real'($urandom_range(0, 999)) / 1000.0;
+      end
+      observe(0, WINDOW_US, LOCK_BOUND_US, $sformatf("spread release %0d at phase %.4f (offset %.3f%%), %s, PHY delay %0d",
+              i, start_phase, 100.0 * SPREAD * ((start_phase < 0.5) ? 2.0 * start_phase : 2.0 - 2.0 * start_phase),
+              rate_name(rate), delay), 1'b1, ok, slowest);
+      if (!ok) begin
+        failed++;
+      end else if (slowest > slowest_all) begin
+        slowest_all = slowest;
+        slowest_case = $sformatf("release %0d, %s, PHY delay %0d", i, rate_name(rate), delay);
+      end
+    end
+    $display("spread releases: %0d of %0d failed, slowest of the others error-free after %.1f us (%s)", failed,
+             count + targeted, slowest_all, slowest_case);
+  endtask
+
+  // (c) a data lane wound up by early votes while the link is locked
+  task automatic wound_up_lane();
+    real rates [2];
+    bit  ok;
+    real slowest;
+    int  held [4];
+    int  start;
+    rates = '{78.75e6, 50.625e6};
+    foreach (rates[r]) begin
+      for (int lane = 1; lane < 4; lane++) begin
+        // pull in at a delay of one word, then lengthen it to four
+        restart(rates[r], 0.0, 1'b0, 0.001, 1);
+        while (words < us_words(LOCK_BOUND_US) && (clean_from[0] < 0 || clean_from[1] < 0 || clean_from[2] < 0
+               || clean_from[3] < 0)) begin
+          @(posedge clk);
+        end
+        phy_delay(4);
+        repeat (us_words(10.0)) @(posedge clk);
+        if (clean_from[0] < 0 || clean_from[1] < 0 || clean_from[2] < 0 || clean_from[3] < 0) begin
+          $display("FAIL wind-up of lane %0d, %s: not error-free at 0.1%% offset and PHY delay 4 before it, lanes error-free from%s us",
+                   lane, rate_name(rates[r]), clean_text(0));
+          errors++;
+          continue;
+        end
+        held = clean_from;
+        vote_early[lane] = 1'b1;
+        repeat (300) @(posedge clk);
+        vote_early[lane] = 1'b0;
+        start = words;
+        $display("wind-up of lane %0d, %s, PHY delay 4: integral about %0d after 300 early votes", lane,
+                 rate_name(rates[r]), 64 * $signed(freq_word[16*lane +: 16]));
+        observe(start, 60.0, UNWIND_BOUND_US, $sformatf("wind-up of lane %0d, %s, PHY delay 4, after its eye votes again",
+                lane, rate_name(rates[r])), 1'b0, ok, slowest);
+        for (int n = 0; n < 4; n++) begin
+          if (n != lane && clean_from[n] != held[n]) begin
+            $display("FAIL wind-up of lane %0d, %s: lane %0d made errors", lane, rate_name(rates[r]), n);
+            errors++;
+          end
+        end
+      end
+    end
+  endtask
+
   // time limit, and no end before the verdict
   bit finished = 1'b0;
 
   initial begin
-    #750us;
-    $fatal(1, "FAIL lane_cdr: no end after 750 us");
+    #100ms;
+    $fatal(1, "FAIL lane_cdr: no end after 100 ms");
   end
 
   final begin
@@ -193,28 +522,8 @@ module tb_lane_cdr;
     logic [6:0] codes_held [4];
     logic [15:0] freq_held;
 
-    // half a UI of phase error, no frequency error
-    restart(78.75e6, 0.0, 1'b0, 0.0);
-    expect_lock(400, "acquisition from 0.5 UI");
-    track(2000, "static phase");
-
-    // pull-in from a fixed 0.2% offset
-    restart(78.75e6, 0.0, 1'b0, 0.002);
-    expect_lock(1500, "acquisition at 0.2% offset");
-
-    // power-up at the deepest point of the spread, beyond pull-in
-    restart(78.75e6, 0.5, 1'b1, 0.0);
-    expect_lock(2500, "power-up at 0.5% offset");
-
-    // full rate spread, three periods
-    restart(78.75e6, 0.0, 1'b1, 0.0);
-    expect_lock(600, "full rate spread");
-    track(3 * 2500, "full rate tracking");
-
-    // low rate spread, three periods
-    restart(50.625e6, 0.0, 1'b1, 0.0);
-    expect_lock(600, "low rate spread");
-    track(3 * 1607, "low rate tracking");
+    // the table on the legacy PHY, then the checks that follow from its last state
+    table_cases(-1);
 
     // hold freezes code and frequency
     hold = 1'b1;
@@ -277,6 +586,22 @@ module tb_lane_cdr;
     if (pi_code !== '0 || freq_word !== '0) begin
       $display("FAIL reset: loop state not cleared");
       errors++;
+    end
+
+    // the table at every PHY delay
+    for (int delay = 0; delay <= 4; delay++) begin
+      table_cases(delay);
+    end
+
+    steady_offsets();
+    spread_releases(600, 80);
+    wound_up_lane();
+
+    for (int slot = 0; slot <= 5; slot++) begin
+      $display("TABLE %s: lock from 0.5 UI %s, from 0.2%% %s, from the 0.5%% end of the spread %s, tracking %.3f UI full rate, %.3f UI low rate",
+               (slot == 5) ? "legacy PHY" : $sformatf("PHY delay %0d", slot), lock_text(table_lock_phase[slot]),
+               lock_text(table_lock_offset[slot]), lock_text(table_lock_spread[slot]), table_track_full[slot],
+               table_track_low[slot]);
     end
 
     finished = 1'b1;
