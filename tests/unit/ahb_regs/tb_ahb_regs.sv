@@ -243,6 +243,103 @@ module tb_ahb_regs;
     end
   endtask
 
+  // link read pending at a link datapath reset
+  // link_end_rst_n clears link_alive and answer_tag at one instant, and each crosses to hclk through
+  // a synchronizer of its own. The bench delays one of the two inputs by CROSSING_SKEW and asserts
+  // the reset half of that before an hclk edge, so the first stages take the two changes one hclk
+  // edge apart, as a late arrival or a first stage that resolves late can in the layout.
+  localparam realtime CROSSING_SKEW = 0.2;
+
+  // The bench re-forces each synchronizer input on every change, because the simulator does not
+  // follow a forced expression.
+  logic alive_late;
+  logic tag_late;
+  bit   alive_delayed = 1'b0;
+  bit   tag_delayed = 1'b0;
+  bit   skewing = 1'b0;
+  wire  alive_to_bus;
+  wire  tag_to_bus;
+
+  assign #(CROSSING_SKEW) alive_late = dut.link_alive;
+  assign #(CROSSING_SKEW) tag_late = dut.answer_tag;
+  assign alive_to_bus = alive_delayed ? alive_late : dut.link_alive;
+  assign tag_to_bus = tag_delayed ? tag_late : dut.answer_tag;
+
+  always @(alive_to_bus or skewing) begin
+    if (skewing) force dut.u_link_up.d = alive_to_bus;
+  end
+
+  always @(tag_to_bus or skewing) begin
+    if (skewing) force dut.u_answer_tag.d = tag_to_bus;
+  end
+
+  // X is read first, then Y waits for its answer when the reset comes. Y's answer is held back
+  // by a stopped link clock (a counter) or a slow history port (a HISTORY row).
+  task automatic pending_read_at_reset(input int order, input bit history);
+    string       label;
+    logic [11:0] address_y;
+    logic [31:0] answer_y;
+    logic [31:0] value;
+    logic        resp;
+    int          waits;
+    realtime     reset_time;
+    realtime     end_time;
+    string       skew;
+    skew = "no skew";
+    if (order == 0) skew = "answer_tag seen first";
+    if (order == 1) skew = "link_alive seen first";
+    label = $sformatf("pending %s read at link reset, %s", history ? "history" : "counter", skew);
+    address_y = history ? ADDR_HISTORY + 12'h0C8 : ADDR_CRC_FAILS;
+    answer_y = history ? history_value(9'h032) : crc_fail_count;
+
+    // both tags start from their reset value
+    @(negedge link_clk);
+    link_datapath_rst_n = 1'b0;
+    repeat (3) @(posedge hclk);
+    @(negedge link_clk);
+    link_datapath_rst_n = 1'b1;
+    wait_link_ready();
+    read_expect({label, ": read X"}, ADDR_CORRECTED, corrected_count, 20);
+
+    alive_delayed = order == 0;
+    tag_delayed = order == 1;
+    history_delay = 40;
+    fork
+      begin
+        transfer(1'b0, address_y, 3'b010, '0, value, resp, waits);
+        end_time = $realtime;
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        link_running = history;
+        repeat (2) @(posedge hclk);
+        #(20.0 - CROSSING_SKEW / 2.0);
+        reset_time = $realtime;
+        link_datapath_rst_n = 1'b0;
+      end
+    join
+    if (!resp && value !== answer_y) begin
+      fail($sformatf("%s: read of %h ended OKAY with %h, X's value %h, its own %h", label, address_y, value,
+                     corrected_count, answer_y));
+    end else if (end_time - reset_time > 8 * 20.0) begin
+      fail($sformatf("%s: response %0.1f hclk cycles after the reset", label, (end_time - reset_time) / 20.0));
+    end else begin
+      $display("%s: resp %b data %h, %0.1f hclk cycles after the reset", label, resp, value,
+               (end_time - reset_time) / 20.0);
+    end
+
+    // back to normal
+    alive_delayed = 1'b0;
+    tag_delayed = 1'b0;
+    history_delay = 3;
+    repeat (3) @(posedge hclk);
+    link_running = 1'b1;
+    @(negedge link_clk);
+    link_datapath_rst_n = 1'b1;
+    wait_link_ready();
+    read_expect({label, ": read after"}, ADDR_CRC_FAILS, crc_fail_count, 20);
+  endtask
+
   // outputs never unknown after reset
   always @(posedge hclk) begin
     if (ahb_hresetn === 1'b1 && $isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata, irq})) begin
@@ -574,6 +671,17 @@ module tb_ahb_regs;
     read_counts("first cycle after host reset", 16'h1ABC, 16'h1000, 1'b1);
     repeat (4) @(posedge hclk);
     read_counts("after host reset", 16'h1ABC, 16'h1000, 1'b0);
+
+    // link read pending at a link reset, the two crossings one hclk cycle apart in either order,
+    // and without skew
+    skewing = 1'b1;
+    for (int order = 0; order < 3; order++) begin
+      pending_read_at_reset(order, 1'b0);
+      pending_read_at_reset(order, 1'b1);
+    end
+    skewing = 1'b0;
+    release dut.u_link_up.d;
+    release dut.u_answer_tag.d;
 
     finished = 1'b1;
     if (errors == 0) begin
