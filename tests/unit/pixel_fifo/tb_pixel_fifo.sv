@@ -36,6 +36,40 @@ module tb_pixel_fifo #(
     .DEPTH (DEPTH)
   ) dut (.*);
 
+  // second copy, whose pix_rst_n lands RESET_SKEW later
+  // Both copies see the same clocks and inputs, so they hold the same state until pix_rst_n falls.
+  localparam realtime RESET_SKEW = 0.1;
+
+  wire         late_pix_rst_n;
+  logic [31:0] late_dropped_count;
+  logic        late_overflow_toggle;
+  logic        late_pix_valid;
+  logic [95:0] late_pix_data;
+  logic        late_pix_sof;
+
+  assign #(RESET_SKEW) late_pix_rst_n = pix_rst_n;
+
+  pixel_fifo #(
+    .DEPTH (DEPTH)
+  ) dut_late (
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .link_rst_n      (link_rst_n),
+    .pix_rst_n       (late_pix_rst_n),
+    .wr_clk          (wr_clk),
+    .wr_port_rst_n   (wr_port_rst_n),
+    .wr_valid        (wr_valid),
+    .wr_data         (wr_data),
+    .wr_sof          (wr_sof),
+    .dropped_count   (late_dropped_count),
+    .overflow_toggle (late_overflow_toggle),
+    .rd_clk          (rd_clk),
+    .pix_valid       (late_pix_valid),
+    .pix_data        (late_pix_data),
+    .pix_sof         (late_pix_sof),
+    .pix_ready       (pix_ready)
+  );
+
   function automatic logic [95:0] payload(input int id);
     logic [31:0] hash;
     hash = id * 32'h9E37_79B9;
@@ -52,6 +86,9 @@ module tb_pixel_fifo #(
   real write_rate = 0.9;
   int  ready_percent = 90;
   bit  writing = 1'b0;
+  int  valid_period = 0;
+  bit  valid_sparse = 1'b0;
+  int  valid_phase = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -60,9 +97,14 @@ module tb_pixel_fifo #(
     end
   endtask
 
-  // writer
+  // writer, random or one cycle in valid_period left out (or kept, when sparse)
   always @(negedge wr_clk) begin
-    wr_valid <= writing && ($urandom_range(0, 999) < int'(write_rate * 1000.0));
+    if (valid_period > 0) begin
+      wr_valid <= writing && ((valid_phase == 0) == valid_sparse);
+      valid_phase = (valid_phase + 1) % valid_period;
+    end else begin
+      wr_valid <= writing && ($urandom_range(0, 999) < int'(write_rate * 1000.0));
+    end
     wr_data <= payload(offered);
     wr_sof <= offered[0];
   end
@@ -165,12 +207,118 @@ module tb_pixel_fifo #(
     repeat (cycles) @(posedge wr_clk);
   endtask
 
+  // pix_rst_n lands just before a write edge at which a beat is dropped, in this copy, and just
+  // after it in the late copy. DROPPED and the overflow toggle must take the same step at that
+  // edge in both, or their data inputs change inside the edge's setup window and a register can
+  // load a mix of the two values (a torn count) or go metastable. Each copy's settled count must
+  // be every drop before that edge plus, in order, none, some or all of the drops offered at that
+  // edge and the two after it, which a write side whose reset assertion passes a two-stage
+  // synchronizer may still count. The copies can differ by such a drop after the case.
+  task automatic reset_at_drop(input string label, input int period, input bit sparse, input bit carry);
+    int          drops;
+    logic [31:0] base;
+    logic [31:0] late_base;
+    logic [31:0] step;
+    logic [31:0] late_step;
+    logic [31:0] count_start;
+    logic [31:0] late_count_start;
+    logic        toggle_start;
+    logic        late_toggle_start;
+    logic [31:0] mix;
+    logic [31:0] other;
+    int          counted;
+    int          offered_at [3];
+    int          maximum;
+
+    // fill with the reader stalled, then settle
+    ready_percent = 0;
+    valid_period = 15;
+    valid_sparse = 1'b0;
+    writing = 1'b1;
+    repeat (2 * DEPTH + 20) @(posedge wr_clk);
+    writing = 1'b0;
+    repeat (20) @(posedge wr_clk);
+    base = dropped_count;
+    late_base = late_dropped_count;
+    drops = carry ? int'(32'h0000_FFFF - base) : 40;
+
+    // drops up to the edge before the reset, counted by the bench
+    valid_period = period;
+    valid_sparse = sparse;
+    valid_phase = 0;
+    counted = 0;
+    writing = 1'b1;
+    forever begin
+      @(posedge wr_clk);
+      if (wr_valid) begin
+        if (!dut.full || !dut_late.full) fail($sformatf("%s: a beat was accepted with the reader stalled", label));
+        counted++;
+      end
+      @(negedge wr_clk);
+      #0.1;
+      if (counted >= drops && wr_valid) break;
+    end
+
+    // reset RESET_SKEW / 2 before the edge here, and as long after it in the late copy
+    #(6.349 - 0.1 - RESET_SKEW / 2.0);
+    step = dropped_count - base;
+    late_step = late_dropped_count - late_base;
+    if (step !== late_step) begin
+      fail($sformatf("%s: the copies counted %0d and %0d drops before the reset", label, step, late_step));
+    end
+    count_start = dropped_count;
+    late_count_start = late_dropped_count;
+    toggle_start = overflow_toggle;
+    late_toggle_start = late_overflow_toggle;
+    pix_rst_n = 1'b0;
+    offered_at = '{0, 0, 0};
+    for (int i = 0; i < 3; i++) begin
+      @(posedge wr_clk);
+      offered_at[i] = wr_valid;
+      if (i == 0) begin
+        #1;
+        if (dropped_count - count_start !== late_dropped_count - late_count_start) begin
+          other = count_start + late_dropped_count - late_count_start;
+          // the highest differing bit from one value, the rest from the other
+          mix = dropped_count;
+          for (int b = 0; b < 32; b++) begin
+            if (dropped_count[b] !== other[b]) mix = (dropped_count & ~(32'd1 << b)) | (other & (32'd1 << b));
+          end
+          fail($sformatf("%s: at the edge of the reset DROPPED loads %h or %h as pix_rst_n lands %0.2f ns before or after it, so its data input changes inside the setup window and a mix such as %h can be loaded",
+                         label, dropped_count, other, RESET_SKEW / 2.0, mix));
+        end
+        if ((overflow_toggle ^ toggle_start) !== (late_overflow_toggle ^ late_toggle_start)) begin
+          fail($sformatf("%s: at the edge of the reset the overflow toggle %s as pix_rst_n lands %0.2f ns before or after it, so its data input changes inside the setup window and the event can be lost or raised apart from the count",
+                         label, (overflow_toggle ^ toggle_start) ? "moves or stays" : "stays or moves", RESET_SKEW / 2.0));
+        end
+      end
+      if (i == 1) writing = 1'b0;
+    end
+    repeat (20) @(posedge wr_clk);
+    pix_rst_n = 1'b1;
+    repeat (20) @(posedge wr_clk);
+
+    maximum = counted + offered_at[0] + offered_at[1] + offered_at[2];
+    if (dropped_count - base < counted || dropped_count - base > maximum || late_dropped_count - late_base < counted
+        || late_dropped_count - late_base > maximum) begin
+      fail($sformatf("%s: DROPPED settles at %h and %h, %0d drops after %h and %h before the reset, at most %0d",
+                     label, dropped_count, late_dropped_count, counted, base, late_base, maximum));
+    end
+    $display("%s: DROPPED %h plus %0d drops before the reset, settles at %h (reset before the edge) and %h (after it)",
+             label, base, counted, dropped_count, late_dropped_count);
+
+    // the bench's tally takes the settled count, which this case has checked
+    dropped = int'(dropped_count);
+    valid_period = 0;
+    valid_sparse = 1'b0;
+  endtask
+
   // time limit, and no end before the verdict
   bit finished = 1'b0;
 
   initial begin
-    #3.5ms;
-    $fatal(1, "FAIL tb_pixel_fifo: no end after 3.5 ms");
+    #5ms;
+    $fatal(1, "FAIL tb_pixel_fifo: no end after 5 ms");
   end
 
   final begin
@@ -233,6 +381,17 @@ module tb_pixel_fifo #(
       traffic(400, 0.93, 95);
       drain_and_check($sformatf("reset round %0d", round));
     end
+
+    // pix_rst_n at a drop edge: 14 of 15 cycles drop and DROPPED goes from 0000ffff to 00010000 at
+    // that edge, then one drop in six, which moves the overflow toggle at its edge
+    reset_at_drop("pix_rst_n as DROPPED carries into bit 16", 15, 1'b0, 1'b1);
+    ready_percent = 100;
+    traffic(400, 0.93, 95);
+    drain_and_check("after pix_rst_n at a carry");
+    reset_at_drop("pix_rst_n at a lone drop", 6, 1'b1, 1'b0);
+    ready_percent = 100;
+    traffic(400, 0.93, 95);
+    drain_and_check("after pix_rst_n at a lone drop");
 
     $display("pixel_fifo depth %0d: offered %0d delivered %0d dropped %0d lost in reset %0d, %0d errors",
              DEPTH, offered, delivered, dropped, lost, errors);
