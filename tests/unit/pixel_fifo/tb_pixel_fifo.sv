@@ -152,36 +152,61 @@ module tb_pixel_fifo #(
     end
   end
 
-  // overflow toggle: every drop moves it at that edge or within the next three,
-  // moves lie four cycles apart at least, and no move comes without a drop
-  int   write_edge;
-  int   last_move = -100;
-  int   waiting_drop = -1;
-  logic overflow_previous = 1'b0;
+  // DROPPED counts every drop within DROP_LAG write edges and never a beat that was not dropped,
+  // and the overflow toggle moves at the edge of a count or within the next three. Moves lie four
+  // cycles apart at least, and no move comes without a count since the last one. A drop may reach
+  // the count and the event through a synchronizer, hence the lag.
+  localparam int DROP_LAG = 2;
+
+  int          write_edge;
+  int          last_move = -100;
+  int          waiting_count = -1;
+  int          uncounted [$];
+  bit          reset_window = 1'b0;
+  logic [31:0] count_previous = '0;
+  logic        overflow_previous = 1'b0;
 
   always @(posedge wr_clk) begin
     write_edge++;
-    if (wr_valid && dut.full && waiting_drop < 0) begin
-      waiting_drop = write_edge;
+    if (wr_valid && dut.wr_rst_n && dut.full) begin
+      uncounted.push_back(write_edge);
     end
   end
 
   always @(negedge wr_clk) begin
-    if (wr_port_rst_n && overflow_toggle !== overflow_previous) begin
-      overflow_events++;
-      if (write_edge - last_move < 4) begin
-        fail($sformatf("overflow toggle moved %0d cycles after the last move", write_edge - last_move));
+    if (wr_port_rst_n) begin
+      if (!reset_window && uncounted.size() > 0 && write_edge - uncounted[0] > DROP_LAG) begin
+        fail($sformatf("drop at write edge %0d not counted after %0d edges", uncounted[0], write_edge - uncounted[0]));
+        uncounted.delete();
+        count_previous = dropped_count;
       end
-      if (waiting_drop < 0) begin
-        fail("overflow toggle moved with no drop");
+      for (int i = 0; i < int'(dropped_count - count_previous); i++) begin
+        if (uncounted.size() > 0) begin
+          void'(uncounted.pop_front());
+        end else if (!reset_window) begin
+          fail("DROPPED counted a beat that was not dropped");
+        end
+        if (waiting_count < 0) begin
+          waiting_count = write_edge;
+        end
       end
-      last_move = write_edge;
-      waiting_drop = -1;
+      if (overflow_toggle !== overflow_previous) begin
+        overflow_events++;
+        if (write_edge - last_move < 4) begin
+          fail($sformatf("overflow toggle moved %0d cycles after the last move", write_edge - last_move));
+        end
+        if (waiting_count < 0) begin
+          fail("overflow toggle moved with no drop counted");
+        end
+        last_move = write_edge;
+        waiting_count = -1;
+      end
+      if (waiting_count >= 0 && write_edge - waiting_count >= 3) begin
+        fail("drop left unsignalled");
+        waiting_count = -1;
+      end
     end
-    if (waiting_drop >= 0 && write_edge - waiting_drop >= 3) begin
-      fail("drop left unsignalled");
-      waiting_drop = -1;
-    end
+    count_previous = dropped_count;
     overflow_previous = overflow_toggle;
   end
 
@@ -261,6 +286,7 @@ module tb_pixel_fifo #(
 
     // reset RESET_SKEW / 2 before the edge here, and as long after it in the late copy
     #(6.349 - 0.1 - RESET_SKEW / 2.0);
+    reset_window = 1'b1;
     step = dropped_count - base;
     late_step = late_dropped_count - late_base;
     if (step !== late_step) begin
@@ -309,6 +335,8 @@ module tb_pixel_fifo #(
 
     // the bench's tally takes the settled count, which this case has checked
     dropped = int'(dropped_count);
+    uncounted.delete();
+    reset_window = 1'b0;
     valid_period = 0;
     valid_sparse = 1'b0;
   endtask
