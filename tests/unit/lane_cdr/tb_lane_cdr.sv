@@ -1,7 +1,7 @@
 module tb_lane_cdr;
 
-  // default gains: kp_acq 12, ki_acq 12, kp_trk 10, ki_trk 11
-  localparam logic [15:0] GAINS = 16'hBACC;
+  // reset value of CDR_GAIN
+  localparam logic [15:0] GAINS = milbank_rx_pkg::CDR_GAIN_RESET;
   localparam real SPREAD = 0.005;
   localparam real SPREAD_RATE = 31.5e3;
   localparam real FREQ_UNIT = 0.5e-6;
