@@ -5,6 +5,8 @@ module milbank_rx_tb;
 
   // run settings
   string test;
+  string tests[$];
+  int unsigned base_seed;
   int unsigned seed;
   real hs_period;
   real ls_period;
@@ -299,6 +301,8 @@ module milbank_rx_tb;
   bit ls_run = 1;
   logic hs_stop_level = 0;
   logic ls_stop_level = 0;
+  real hs_shift = 0.0;
+  real ls_shift = 0.0;
   int unsigned ref_edges = 0;
   int unsigned hs_last_ref = 0;
   int unsigned ls_last_ref = 0;
@@ -314,7 +318,8 @@ module milbank_rx_tb;
     #(word_clock_start());
     edge_time = $realtime + start_phase[0];
     forever begin
-      edge_time += hs_period / 2.0;
+      edge_time += hs_period / 2.0 + hs_shift;
+      hs_shift = 0.0;
       #(edge_time - $realtime);
       if (hs_run || clk_hs !== hs_stop_level) begin
         clk_hs = ~clk_hs;
@@ -330,7 +335,8 @@ module milbank_rx_tb;
     #(word_clock_start());
     edge_time = $realtime + start_phase[1];
     forever begin
-      edge_time += ls_period / 2.0;
+      edge_time += ls_period / 2.0 + ls_shift;
+      ls_shift = 0.0;
       #(edge_time - $realtime);
       if (ls_run || clk_ls !== ls_stop_level) begin
         clk_ls = ~clk_ls;
@@ -416,6 +422,11 @@ module milbank_rx_tb;
   logic signed [15:0] freq_last;
   bit freq_known = 0;
   bit freq_steps_checked = 1;
+
+  // a link reset shorter than a word clears the frequency word between two steps
+  bit link_reset_pulsed = 0;
+  always @(negedge rst_link_n) link_reset_pulsed = 1;
+
   bit debug_cdr = 0;
   real cdr_reference[4];
   real cdr_worst = 0.0;
@@ -488,13 +499,14 @@ module milbank_rx_tb;
     end
 
     // a vote moves the frequency word by 2^(ki-6) LSB at most, and only rst_link_n clears it
-    if (freq_steps_checked && freq_known && rst_link_n === 1'b1) begin
+    if (freq_steps_checked && freq_known && !link_reset_pulsed && rst_link_n === 1'b1) begin
       delta = int'($signed(phy_freq_word)) - int'(freq_last);
       if (delta > 130 || delta < -130)
         fail(`__LINE__, $sformatf("frequency word jumped from %0d to %0d", freq_last, $signed(phy_freq_word)));
     end
     freq_last = phy_freq_word;
     freq_known = rst_link_n === 1'b1;
+    link_reset_pulsed = 0;
     if (debug_cdr && tx_word % 500 == 0)
       $display("cdr %0.1f ns spread %0.5f freq %0d codes %0d %0d error %0.3f %0.3f", $realtime, spread_now(),
                $signed(phy_freq_word), phy_pi_code[6:0], phy_pi_code[13:7], phase_error[0], phase_error[1]);
@@ -2023,20 +2035,86 @@ module milbank_rx_tb;
     expect_reg(`__LINE__, RETRAINS, '1, 0);
   endtask
 
-  // watchdog
+  // run of several tests
+  function automatic int unsigned seed_of(string name);
+    int unsigned value;
+    value = base_seed;
+    foreach (name[i]) value = value * 31 + int'(name[i]);
+    return value;
+  endfunction
+
+  function automatic real limit_of(string name);
+    case (name)
+      "workload": return 300.0;
+      "fallback": return 6500.0;
+      "cdr": return 600.0;
+      "nolock": return 400.0;
+      default: return 900.0;
+    endcase
+  endfunction
+
+  // bench state as a test finds it at the start of a run; the test's power-up resets the block
+  task automatic bench_restart();
+    rst_link_n = 0;
+    rst_ref_n = 0;
+    ahb_hresetn = 0;
+    pix_rst_n = 0;
+    #(100.0);
+    hs_run = 1;
+    ls_run = 1;
+    sparse = 0;
+    crc_inject = 0;
+    crc_from = 0;
+    crc_to = 0;
+    error_base = -1;
+    periodic_errors = 0;
+    noise_all = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      noise_until[lane] = 0;
+      marker_miss[lane] = 0;
+    end
+    cdr_check = 0;
+    cdr_lanes = 4'hF;
+    freq_steps_checked = 1;
+    hold_check = 0;
+    ready_percent = 100;
+    stall_left = 0;
+    gaps_ok = 0;
+    gap_credit = 0;
+    have_last = 0;
+    measure = 0;
+    block_index = -10;
+    beat_leads.delete();
+    lock_worst = 0.0;
+  endtask
+
+  // watchdog, moved on at the start of each test of a run
   real limit_us;
+  real deadline;
   initial begin
     wait (setup_done);
-    #(limit_us * 1000.0);
-    fail(`__LINE__, $sformatf("watchdog at %0.0f us", limit_us));
+    while ($realtime < deadline) #(deadline - $realtime);
+    fail(`__LINE__, $sformatf("watchdog at %0.0f us in test %s", limit_us, test));
     finish_bench();
   end
 
   initial begin
     real period;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    foreach (test[i]) seed = seed * 31 + int'(test[i]);
+    string listed;
+    int from;
+    if (!$value$plusargs("test=%s", listed)) listed = "workload";
+    if (!$value$plusargs("seed=%d", base_seed)) base_seed = 1;
+
+    // +test=A,B runs the tests in turn, each from a power-up of the block
+    from = 0;
+    for (int i = 0; i <= listed.len(); i++)
+      if (i == listed.len() || listed[i] == ",") begin
+        if (i > from) tests.push_back(listed.substr(from, i - 1));
+        from = i + 1;
+      end
+    if (tests.size() == 0) tests.push_back("workload");
+    test = tests[0];
+    seed = seed_of(test);
     void'($urandom(seed));
     hs_period = 12.698;
     if ($value$plusargs("period_ns=%f", period)) hs_period = period;
@@ -2079,13 +2157,8 @@ module milbank_rx_tb;
     tables_init();
     load_cases();
     check_model_cases();
-    case (test)
-      "workload": limit_us = 300.0;
-      "fallback": limit_us = 6500.0;
-      "cdr": limit_us = 600.0;
-      "nolock": limit_us = 400.0;
-      default: limit_us = 900.0;
-    endcase
+    limit_us = limit_of(test);
+    deadline = 1.0 + limit_us * 1000.0;
     debug_cdr = $test$plusargs("debug_cdr");
 
     // scan capture: every domain on scan_clk, the functional clocks stopped
@@ -2104,22 +2177,35 @@ module milbank_rx_tb;
     ahb_hresetn = 0;
     pix_rst_n = 0;
     setup_done = 1;
-    case (test)
-      "workload": run_workload();
-      "errors": run_errors();
-      "history": run_history();
-      "fallback": run_fallback();
-      "switch": run_switch();
-      "clockloss": run_clockloss();
-      "resets": run_resets();
-      "stalls": run_stalls();
-      "cdr": run_cdr();
-      "skew": run_skew();
-      "nolock": run_nolock();
-      "capture": run_capture();
-      default: fail(`__LINE__, {"unknown test ", test});
-    endcase
-    $display("run %s: %0d beats, %0d lost in %0d gaps, %0.1f us", test, beats, lost, gap_events, $realtime / 1000.0);
+    foreach (tests[k]) begin
+      if (k > 0) begin
+        test = tests[k];
+        seed = seed_of(test);
+        void'($urandom(seed));
+        limit_us = limit_of(test);
+        deadline = $realtime + limit_us * 1000.0;
+        bench_restart();
+      end
+      case (test)
+        "workload": run_workload();
+        "errors": run_errors();
+        "history": run_history();
+        "fallback": run_fallback();
+        "switch": run_switch();
+        "clockloss": run_clockloss();
+        "resets": run_resets();
+        "stalls": run_stalls();
+        "cdr": run_cdr();
+        "skew": run_skew();
+        "nolock": run_nolock();
+        "capture": begin
+          if (k == 0) run_capture();
+          else fail(`__LINE__, "capture runs only as the first test of a run");
+        end
+        default: fail(`__LINE__, {"unknown test ", test});
+      endcase
+      $display("run %s: %0d beats, %0d lost in %0d gaps, %0.1f us", test, beats, lost, gap_events, $realtime / 1000.0);
+    end
     finish_bench();
   end
 
