@@ -98,9 +98,9 @@
       "+test=errors",
       "+test=history",
       "+test=fallback",
-      "+test=switch",
-      "+test=clockloss",
-      "+test=resets",
+      "+test=switch,restart_glitch",
+      "+test=clockloss,force_switch_loss",
+      "+test=resets,short_link_reset",
       "+test=stalls",
       "+test=cdr",
       "+test=skew",

@@ -2086,6 +2086,399 @@ module milbank_rx_tb;
     block_index = -10;
     beat_leads.delete();
     lock_worst = 0.0;
+    edge_check = 0;
+  endtask
+
+  // last rise of each word clock
+  real hs_rise = -1.0;
+  real ls_rise = -1.0;
+  always @(posedge clk_hs) hs_rise = $realtime;
+  always @(posedge clk_ls) ls_rise = $realtime;
+
+  // clk_link seen at the PHY port: while edge_check is set, the codes, which come straight from
+  // clk_link registers, change only at a rise of the word clock in use (edge_full selects it). An
+  // extra pulse of clk_link moves them at another time.
+  bit edge_check = 0;
+  bit edge_full = 1;
+  int edge_faults = 0;
+  always @(phy_pi_code or phy_freq_word) begin
+    if (edge_check && $realtime != (edge_full ? hs_rise : ls_rise)) begin
+      edge_faults++;
+      if (edge_faults <= 4)
+        fail(`__LINE__, $sformatf("phy_pi_code %h phy_freq_word %h changed %0.3f ns after the last rise of %s, so clk_link pulsed off it",
+                                  phy_pi_code, phy_freq_word, $realtime - (edge_full ? hs_rise : ls_rise),
+                                  edge_full ? "clk_hs" : "clk_ls"));
+    end
+  end
+
+  function automatic string level_name(logic level);
+    if (level) return "high";
+    return "low";
+  endfunction
+
+  function automatic string rate_name(bit full);
+    if (full) return "full";
+    return "low";
+  endfunction
+
+  task automatic stop_clock(input bit full, input logic level);
+    if (full) begin
+      hs_stop_level = level;
+      hs_run = 0;
+    end else begin
+      ls_stop_level = level;
+      ls_run = 0;
+    end
+  endtask
+
+  // the clock starts again after delay, which the generator takes at its next half-period step
+  task automatic restart_clock(input bit full, input real delay);
+    if (full) begin
+      hs_shift = delay;
+      wait (hs_shift == 0.0);
+      hs_run = 1;
+    end else begin
+      ls_shift = delay;
+      wait (ls_shift == 0.0);
+      ls_run = 1;
+    end
+  endtask
+
+  task automatic wait_run(input int line, input bit full, input real limit_us, output bit locked);
+    logic [31:0] status;
+    real start;
+    start = $realtime;
+    locked = 0;
+    forever begin
+      read_reg(STATUS, status);
+      if (status[0] && status[1] == full && status[10:8] == 0 && !status[15] && phy_rate_sel === full) begin
+        locked = 1;
+        return;
+      end
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail(line, $sformatf("no frame lock in RUN at %s rate within %0.0f us (STATUS %h)", rate_name(full), limit_us,
+                             status));
+        return;
+      end
+      repeat (4) @(negedge bus_clk);
+    end
+  endtask
+
+  // forced rate whose word clock stops, then software forces the other rate
+  int forced_lock_worst = 0;
+
+  task automatic forced_loss_case(input int line, input bit full, input logic level);
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] counts;
+    logic [31:0] later;
+    int unsigned changes;
+    int unsigned declared_ref;
+    int unsigned written_ref;
+    int unsigned delay;
+    int cycles;
+    bit declared;
+    bit locked;
+    real start;
+    string clock;
+    clock = full ? "clk_hs" : "clk_ls";
+    gaps_ok = 1;
+    write_reg(IRQ_STATUS, 32'h7F);
+    repeat ($urandom_range(100, 0)) @(negedge bus_clk);
+    #($urandom_range(1000, 0) * 0.013);
+    changes = rate_changes;
+    stop_clock(full, level);
+
+    // the loss is declared and retrains at the forced rate
+    start = $realtime;
+    declared = 0;
+    while (!declared && $realtime - start < 8000.0) begin
+      read_reg(STATUS, status);
+      read_reg(IRQ_STATUS, events);
+      declared = status[15] && (events & 32'h42) == 32'h42;
+    end
+    if (!declared) fail(line, $sformatf("no loss declared within 8 us of stopping %s (STATUS %h, IRQ_STATUS %h)", clock,
+                                        status, events));
+    declared_ref = ref_edges;
+
+    // software forces the rate whose clock runs
+    delay = $urandom_range(400, 100);
+    wait (ref_edges >= declared_ref + delay);
+    read_reg(RETRAINS, counts);
+    write_reg(CTRL, full ? 32'h0F02 : 32'h0F01);
+    written_ref = ref_edges;
+    locked = 0;
+    while (!locked && ref_edges - written_ref < 1000) begin
+      read_reg(STATUS, status);
+      locked = status[0] && status[1] == !full && status[10:8] == 0 && !status[15] && phy_rate_sel === !full;
+    end
+    cycles = int'(ref_edges - written_ref);
+    read_reg(RETRAINS, later);
+    if (!locked)
+      fail(line, $sformatf("%s stopped %s, forced %s rate written %0d clk_ref cycles after the loss: no frame lock in RUN at it within %0d cycles, phy_rate_sel %b, STATUS %h, %0d retrains meanwhile",
+                           clock, level_name(level), rate_name(!full), delay, cycles, phy_rate_sel, status,
+                           later[15:0] - counts[15:0]));
+    else if (cycles > 400)
+      fail(line, $sformatf("frame lock %0d clk_ref cycles after forcing the %s rate, the limit is 400", cycles,
+                           rate_name(!full)));
+    if (locked && cycles > forced_lock_worst) forced_lock_worst = cycles;
+    if (rate_changes != changes + 1)
+      fail(line, $sformatf("phy_rate_sel moved %0d times, once expected", rate_changes - changes));
+    if (later[31:16] != counts[31:16])
+      fail(line, $sformatf("fallbacks %0d to %0d in forced modes", counts[31:16], later[31:16]));
+    $display("%s stopped %s, forced %s rate written %0d clk_ref cycles after the loss: %s after %0d cycles",
+             clock, level_name(level), rate_name(!full), delay, locked ? "frame lock" : "no lock", cycles);
+
+    // a clean stream at the new rate, then the stopped clock returns
+    if (locked) begin
+      wait_beats(line, 100);
+      gaps_ok = 0;
+      gap_credit = 0;
+      wait_beats(line, 300);
+      gaps_ok = 1;
+    end
+    restart_clock(full, $urandom_range(1000, 0) * 0.001 * (full ? hs_period : ls_period));
+    if (!locked) wait_run(line, !full, 60.0, locked);
+    wait_beats(line, 100);
+  endtask
+
+  task automatic run_force_switch_loss();
+    logic level;
+    sparse = 1;
+    ready_percent = 100;
+    start_link(`__LINE__);
+    gaps_ok = 1;
+    write_reg(CTRL, 32'h0F01);
+    wait_beats(`__LINE__, 100);
+    level = $urandom_range(1, 0);
+    forced_loss_case(`__LINE__, 1, level);
+    forced_loss_case(`__LINE__, 0, !level);
+    forced_loss_case(`__LINE__, 1, !level);
+    forced_loss_case(`__LINE__, 0, level);
+    $display("forced rate switch after a loss locked within %0d clk_ref cycles of the write", forced_lock_worst);
+    write_reg(CTRL, 32'h0F00);
+    gaps_ok = 0;
+    gap_credit = 0;
+    wait_beats(`__LINE__, 300);
+  endtask
+
+  // Stops the new side's word clock once its select and the shut of the old side's gate latch have
+  // crossed into it, before its enable rises. The edges follow the mux of the specification: the
+  // select moves on the clk_ref rise after phy_rate_sel, and reaches the new side on its second
+  // rise; the old enable falls on the old clock's third rise, its latch shuts in the low phase
+  // after it, and the new side holds that from its first rise after the shut and sees it on its
+  // second. The enable rises on the rise after both have crossed. last picks the latest rise of
+  // the window, otherwise the earliest.
+  task automatic stop_new_side(input int line, input bit full, input logic level, input bit last,
+                               output real after_select);
+    real moved;
+    real half;
+    int rises;
+    int rises_shut;
+    bit shut;
+    bit stopped;
+    wait (phy_rate_sel === full);
+    moved = $realtime;
+    @(posedge clk_ref);
+    shut = 0;
+    fork
+      begin
+        if (full) begin
+          repeat (3) @(posedge clk_ls);
+          @(negedge clk_ls);
+        end else begin
+          repeat (3) @(posedge clk_hs);
+          @(negedge clk_hs);
+        end
+        shut = 1;
+      end
+    join_none
+    rises = 0;
+    rises_shut = 0;
+    stopped = 0;
+    half = (full ? hs_period : ls_period) / 2.0;
+    while (!stopped) begin
+      if (full) @(posedge clk_hs);
+      else @(posedge clk_ls);
+      if (rises >= 2 && rises_shut >= 2) begin
+        fail(line, "the new enable rose before the clock was stopped");
+        return;
+      end
+      rises++;
+      if (shut) rises_shut++;
+      if (rises >= 2 && rises_shut >= 1 && (!last || rises_shut >= 2)) begin
+        if (level) #($urandom_range(1000, 0) * 0.001 * (half - 1.0));
+        else #($urandom_range(1000, 0) * 0.001 * (2.0 * half - 1.0));
+        stop_clock(full, level);
+        stopped = 1;
+      end
+    end
+    after_select = $realtime - moved;
+  endtask
+
+  // a switch whose new word clock stops in the window, undone by software, then a restart of that
+  // clock while the link runs on the other one
+  task automatic glitch_case(input int line, input bit full, input logic level, input bit last, input bit request);
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] fails_before;
+    logic [31:0] fails_after;
+    int unsigned changes;
+    int unsigned beats_before;
+    real after_select;
+    real phase;
+    real restarted;
+    bit locked;
+    string clock;
+    string which;
+    clock = full ? "clk_hs" : "clk_ls";
+    gaps_ok = 1;
+    write_reg(IRQ_STATUS, 32'h7F);
+    if (request) write_reg(CTRL, 32'h0F10);
+    else write_reg(CTRL, full ? 32'h0F01 : 32'h0F02);
+    stop_new_side(line, full, level, last, after_select);
+    if (!request) write_reg(CTRL, 32'h0F00);
+
+    // the wait for the new enable ends as a loss of its clock, and the link returns
+    wait_run(line, !full, 60.0, locked);
+    read_reg(IRQ_STATUS, events);
+    if (!events[6]) fail(line, $sformatf("IRQ_STATUS %h, no loss of %s declared", events, clock));
+    wait_beats(line, 100);
+
+    // the stopped clock restarts at a random phase
+    gaps_ok = 0;
+    gap_credit = 0;
+    write_reg(IRQ_STATUS, 32'h7F);
+    read_reg(CRC_FAILS, fails_before);
+    changes = rate_changes;
+    beats_before = beats;
+    edge_full = !full;
+    edge_check = 1;
+    #($urandom_range(1000, 0) * 1.0);
+    phase = $urandom_range(1000, 0) * 0.001 * (full ? hs_period : ls_period);
+    restart_clock(full, phase);
+    restarted = $realtime;
+    #(3000.0);
+    wait_beats(line, 300);
+    wait_frames(2);
+    edge_check = 0;
+    read_reg(CRC_FAILS, fails_after);
+    read_reg(IRQ_STATUS, events);
+    read_reg(STATUS, status);
+    if (fails_after != fails_before)
+      fail(line, $sformatf("%0d crc failures after %s restarted", fails_after - fails_before, clock));
+    if ((events & 32'h7F) != 0) fail(line, $sformatf("IRQ_STATUS %h after %s restarted", events, clock));
+    if (!status[0] || status[1] != !full || status[10:8] != 0 || rate_changes != changes)
+      fail(line, $sformatf("STATUS %h after %s restarted", status, clock));
+    which = last ? "last" : "first";
+    if (request) which = {which, " (return request)"};
+    $display("%s stopped %s %0.1f ns after phy_rate_sel moved, at the %s rise of the window, restarted at %0.1f ns: %0d beats after",
+             clock, level_name(level), after_select, which, restarted, beats - beats_before);
+    gaps_ok = 1;
+
+    // the link locked on the other clock for the next case
+    if (!status[0] || status[10:8] != 0) begin
+      relink_with(line);
+      wait_lock(line, 100.0);
+    end
+  endtask
+
+  task automatic run_restart_glitch();
+    bit level;
+    bit last;
+    sparse = 1;
+    ready_percent = 100;
+    start_link(`__LINE__);
+    gaps_ok = 1;
+    level = $urandom_range(1, 0);
+    last = $urandom_range(1, 0);
+    for (int round = 0; round < 3; round++) begin
+      bit locked;
+      if (phy_rate_sel !== 1'b1) begin
+        write_reg(CTRL, 32'h0F01);
+        wait_run(`__LINE__, 1, 60.0, locked);
+        write_reg(CTRL, 32'h0F00);
+      end
+      wait_beats(`__LINE__, 100);
+      glitch_case(`__LINE__, 0, level ^ round[0], last ^ round[0], 0);
+      if (phy_rate_sel !== 1'b0) begin
+        write_reg(CTRL, 32'h0F02);
+        wait_run(`__LINE__, 0, 60.0, locked);
+        write_reg(CTRL, 32'h0F00);
+      end
+      wait_beats(`__LINE__, 100);
+      glitch_case(`__LINE__, 1, level ^ round[1], last ^ round[0] ^ round[1], round == 1);
+    end
+    if (edge_faults > 4) $display("%0d code changes off the word clock in all", edge_faults);
+  endtask
+
+  // rst_link_n pulses of 2 to 1,000 ns at random phases of clk_ref, each one no event and no count
+  task automatic run_short_link_reset();
+    real widths[20];
+    logic [31:0] counts;
+    logic [31:0] later;
+    logic [31:0] events;
+    int unsigned changes;
+    int raised;
+    sparse = 1;
+    ready_percent = 100;
+    start_link(`__LINE__);
+    gaps_ok = 1;
+    widths[0] = 2.0;
+    widths[1] = 3.0;
+    widths[2] = 5.0;
+    widths[3] = 10.0;
+    widths[4] = 20.0;
+    widths[5] = 30.0;
+    widths[6] = 2.0 + $urandom_range(28000, 0) * 0.001;
+    widths[7] = 2.0 + $urandom_range(28000, 0) * 0.001;
+    for (int i = 8; i < 20; i++) widths[i] = 30.0 + $urandom_range(970000, 0) * 0.001;
+    for (int i = 19; i > 0; i--) begin
+      int other;
+      real width;
+      other = $urandom_range(i, 0);
+      width = widths[i];
+      widths[i] = widths[other];
+      widths[other] = width;
+    end
+    wait_beats(`__LINE__, 100);
+    read_reg(RETRAINS, counts);
+    write_reg(IRQ_STATUS, 32'h7F);
+    changes = rate_changes;
+    raised = 0;
+    foreach (widths[i]) begin
+      real phase;
+      @(posedge clk_ref);
+      phase = $urandom_range(39999, 0) * 0.001;
+      #(phase);
+      rst_link_n = 0;
+      #(widths[i]);
+      rst_link_n = 1;
+      #(200.0);
+      wait_lock(`__LINE__, 100.0);
+      wait_beats(`__LINE__, 100);
+      read_reg(IRQ_STATUS, events);
+      if ((events & 32'h7F) != 0) begin
+        raised++;
+        fail(`__LINE__, $sformatf("IRQ_STATUS %h after rst_link_n low for %0.3f ns from %0.3f ns after a clk_ref rise",
+                                  events, widths[i], phase));
+        write_reg(IRQ_STATUS, 32'h7F);
+      end
+      read_reg(RETRAINS, later);
+      if (later != counts) begin
+        fail(`__LINE__, $sformatf("RETRAINS %h after rst_link_n low for %0.3f ns, %h before", later, widths[i], counts));
+        counts = later;
+      end
+      if (rate_changes != changes) begin
+        fail(`__LINE__, $sformatf("phy_rate_sel moved at rst_link_n low for %0.3f ns", widths[i]));
+        changes = rate_changes;
+      end
+    end
+    $display("%0d of 20 rst_link_n pulses set an IRQ_STATUS bit", raised);
+    expect_reg(`__LINE__, STATUS, 32'h800F, 32'h0003);
+    gaps_ok = 0;
+    gap_credit = 0;
+    wait_beats(`__LINE__, 300);
   endtask
 
   // watchdog, moved on at the start of each test of a run
@@ -2202,6 +2595,9 @@ module milbank_rx_tb;
           if (k == 0) run_capture();
           else fail(`__LINE__, "capture runs only as the first test of a run");
         end
+        "force_switch_loss": run_force_switch_loss();
+        "restart_glitch": run_restart_glitch();
+        "short_link_reset": run_short_link_reset();
         default: fail(`__LINE__, {"unknown test ", test});
       endcase
       $display("run %s: %0d beats, %0d lost in %0d gaps, %0.1f us", test, beats, lost, gap_events, $realtime / 1000.0);
