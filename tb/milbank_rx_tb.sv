@@ -2331,6 +2331,7 @@ module milbank_rx_tb;
     bit locked;
     string clock;
     string which;
+    string cause;
     clock = full ? "clk_hs" : "clk_ls";
     gaps_ok = 1;
     write_reg(IRQ_STATUS, 32'h7F);
@@ -2371,9 +2372,9 @@ module milbank_rx_tb;
     if (!status[0] || status[1] != !full || status[10:8] != 0 || rate_changes != changes)
       fail(line, $sformatf("STATUS %h after %s restarted", status, clock));
     which = last ? "last" : "first";
-    if (request) which = {which, " (return request)"};
-    $display("%s stopped %s %0.1f ns after phy_rate_sel moved, at the %s rise of the window, restarted at %0.1f ns: %0d beats after",
-             clock, level_name(level), after_select, which, restarted, beats - beats_before);
+    cause = request ? "a return request" : "CTRL.rate_mode";
+    $display("%s stopped %s %0.1f ns after phy_rate_sel moved for %s, at the %s rise of the window, restarted at %0.1f ns: %0d beats after",
+             clock, level_name(level), after_select, cause, which, restarted, beats - beats_before);
     gaps_ok = 1;
 
     // the link locked on the other clock for the next case
