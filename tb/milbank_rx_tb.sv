@@ -1272,7 +1272,7 @@ module milbank_rx_tb;
     if (value == 0) fail(`__LINE__, "no corrected symbols before the resets");
 
     // register map
-    expect_reg(`__LINE__, ID, '1, 32'h4D52_0200);
+    expect_reg(`__LINE__, ID, '1, 32'h4D52_0201);
     if (answer_waits != 0) fail(`__LINE__, $sformatf("ID read took %0d wait states", answer_waits));
     expect_reg(`__LINE__, STATUS, 32'h0F, 32'h03);
     if (answer_waits != 0) fail(`__LINE__, $sformatf("STATUS read took %0d wait states", answer_waits));
@@ -2009,7 +2009,7 @@ module milbank_rx_tb;
     join_none
 
     // registers on scan_clk
-    expect_reg(`__LINE__, ID, '1, 32'h4D52_0200);
+    expect_reg(`__LINE__, ID, '1, 32'h4D52_0201);
     if (answer_waits != 0) fail(`__LINE__, $sformatf("ID read took %0d wait states", answer_waits));
     write_reg(IRQ_ENABLE, 32'h15);
     expect_reg(`__LINE__, IRQ_ENABLE, '1, 32'h15);
