@@ -157,6 +157,7 @@ module tb_link_ctrl;
   int fallbacks;
   int locks_lost;
   int clears;
+  int stuck_clear_start;
   logic retrain_previous = 1'b0;
   logic fallback_previous = 1'b0;
   logic lock_lost_previous = 1'b0;
@@ -639,11 +640,12 @@ module tb_link_ctrl;
     rate_mode = 2'd0;
 
     // the old clock stops at a fallback: its enable is cleared
+    stuck_clear_start = clears;
     stop_hs_on_switch = 1'b1;
     good_full = 1'b0;
     expect_lock("stuck enable", 1'b0, 2000);
-    if (clears != 1 || hs_enabled !== 1'b0) begin
-      fail($sformatf("stuck enable: %0d clears", clears));
+    if (clears != stuck_clear_start + 1 || hs_enabled !== 1'b0) begin
+      fail($sformatf("stuck enable: %0d clears", clears - stuck_clear_start));
     end
     expect_counts("stuck enable", 10, 3);
     stop_hs_on_switch = 1'b0;
