@@ -148,6 +148,11 @@ set after [lmap port $lane_ports {port_hold_slack $port}]
 puts [format "cts: %d delay cells on the lane inputs, hold now %.3f ns with the SDC's driving cell" \
   $added [tcl::mathfunc::min {*}$after]]
 
+# Setup repair in later stages would otherwise size a delay cell up into a buffer and give the
+# hold back (raw_q[2] of lane 3 lost 0.7 ns so at ss with a 0.5 ns edge).
+set lane_delay_cells [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^phy_rx_.*delay}]
+set_dont_touch [get_cells $lane_delay_cells]
+
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 
