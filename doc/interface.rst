@@ -368,7 +368,8 @@ declared. The link_ctrl state field is shown once two samples agree.
      - state: 0 RUN, 1 RETRAIN_ENTER, 2 RETRAIN_HOLD, 3 SWITCH_ENTER, 4 SWITCH_SELECT,
        5 SWITCH_WAIT, 6 RELEASE
    * - 11
-     - the clear of a stuck mux enable is being driven
+     - a side clear of the mux's old side is requested: its enable did not fall, it read low before
+       the select moved, or a link reset met the switch
    * - 12
      - the last retrain was caused by a lock-timer expiry and lock has not returned since
    * - 13
@@ -397,7 +398,7 @@ Interrupts
      - link_ctrl starts a retrain
    * - 2
      - fallback
-     - link_ctrl starts a fallback
+     - link_ctrl starts a fallback (a switch that a forced rate starts is not one)
    * - 3
      - lock lost
      - frame lock falls while link_ctrl is in RUN
@@ -440,7 +441,8 @@ Requests that meet
        in automatic mode. A request that arrives during a fallback therefore returns the link to
        full rate right after it. Otherwise the request is dropped.
    * - CTRL.rate_mode changed during a switch or a retrain
-     - The action completes, then a switch to the forced rate starts if it differs.
+     - The action completes, also when it ends by the time-out of a wait for a lost clock, then a
+       switch to the forced rate starts if it differs.
    * - link read during a retrain, a switch or rst_link_n
      - ERROR.
    * - link read pending when the link enters reset

@@ -511,7 +511,8 @@ word clock, at either rate, is never taken for lost.
 
 In automatic mode a loss starts a switch to the other rate: a fallback when full rate is lost,
 counted and reported as a fallback, and a switch back to full rate when the low-rate clock is lost.
-In a forced mode it starts a retrain at the current rate. Either way it sets STATUS.clock_lost,
+In a forced mode it starts a switch to the forced rate when that differs from the current rate, and
+otherwise a retrain at the current rate. Either way it sets STATUS.clock_lost,
 which stays set until the action ends in RUN with the datapath released, and raises the clock-loss
 event (IRQ_STATUS bit 6).
 
@@ -526,10 +527,12 @@ A switch or retrain that a loss started does not wait for edges of the lost cloc
 Every other wait that needs edges of a word clock is bounded as well. After the old side is seen
 low, SWITCH_WAIT allows 64 clk_ref cycles for the new side's enable and, where needed, the
 acknowledge. RELEASE allows 64 cycles for the release to be seen, and RETRAIN_HOLD 64 cycles in all
-for a late acknowledge. A time-out in any of these is a loss of the clock that was awaited and is
+for a late acknowledge. A time-out in any of these is a loss of the clock that was awaited, which
+is the clock of the current rate because phy_rate_sel has already moved in SWITCH_WAIT, and is
 handled as a loss in RUN. None of these counts runs while the link port is in reset. With both word
 clocks stopped the block keeps switching between them every 100 clk_ref cycles or so in automatic
-mode, or retraining in a forced mode, and reports each loss. It recovers when either clock returns.
+mode, or retraining at the forced rate in a forced mode, and reports each loss. In automatic mode it
+recovers when either clock returns, and in a forced mode when the forced rate's clock returns.
 
 Decisions
 ~~~~~~~~~
@@ -537,8 +540,9 @@ Decisions
 In RUN, with the link port out of reset, link_ctrl starts the first action that applies, in this
 order.
 
-#. A loss of the link clock starts a switch to the other rate in automatic mode and a retrain in a
-   forced mode.
+#. A loss of the link clock starts a switch to the other rate in automatic mode, a switch to the
+   forced rate in a forced mode whose rate differs from the current one, and otherwise a retrain at
+   the current rate.
 #. A forced rate (CTRL.rate_mode 1 or 2) that differs from the current rate starts a switch to it.
 #. In automatic mode at the low rate, a pending return request starts a switch to full rate.
 #. An early exceed event at full rate in automatic mode, after a retrain since the last switch,
@@ -548,7 +552,9 @@ order.
    that an expiry caused, starts a fallback.
 #. Any other lock-timer expiry starts a retrain at the current rate.
 
-A fallback is a switch to the low rate. At the low rate failures only ever retrain. After a
+A fallback is a switch to the low rate. A switch that a forced rate starts is not a fallback, and
+is neither counted in RETRAINS[31:16] nor reported in IRQ_STATUS bit 2. It is not a retrain either.
+At the low rate failures only ever retrain. After a
 fallback the link stays at the low rate until software requests a return or forces full rate.
 
 Retrain
@@ -574,10 +580,19 @@ Rate switch
 #. One cycle later move the mux select. The old side's enable falls on its third clock edge, and
    the new side's enable rises once its own select and the shut of the old side's gate latch have
    crossed into it.
+#. If the old enable already reads low when the select moves, clear the old side for one cycle
+   with the select move. A clock that stopped while its side had the select, before that side's
+   enable rose, has left the select in the side's synchronizers. A link reset seen before the old
+   enable is seen low also clears the old side, until its enable reads low.
 #. If the old enable is not seen low within 64 clk_ref cycles (8 after a loss), clear the old side
    while the link is still in reset.
-#. Once the old enable is seen low, give the old side's gate latch a one-cycle clear.
+#. Once the old enable is seen low and no side clear is pending, give the old side's gate latch a
+   one-cycle clear.
 #. When the new enable is seen high, release the datapath reset.
+
+A side whose enable is seen to fall after the select moved has refilled its synchronizers from its
+own clock and gets no side clear. The switch that follows power-up or rst_ref_n clears the clk_ls
+side once, since link_ctrl keeps no record of that side across rst_ref_n.
 
 A side is cleared in two steps. The clear first resets the side's enable flop and its select
 synchronizers, and the side's gate latch one clk_ref cycle later. A clock that is still running,
@@ -638,7 +653,9 @@ Software control
 ~~~~~~~~~~~~~~~~
 
 CTRL.rate_mode reaches clk_ref as a level, taken once two samples agree. A change during an action
-is acted on when the action ends. CTRL.return_full crosses as a toggle. It sets a pending request,
+is acted on when the action ends. An action on a lost clock ends by the time-out of its wait, up to
+74 clk_ref cycles after it started, and that time-out then starts the switch to a differing forced
+rate. CTRL.return_full crosses as a toggle. It sets a pending request,
 which a switch or fallback start clears and which RUN drops when the link is at full rate or not in
 automatic mode. A request that arrives during a fallback is therefore acted on as soon as the
 fallback ends.
@@ -822,7 +839,9 @@ IRQ_STATUS bit 0 at least once within three clk_link and four hclk cycles of its
 burst of writes sets the return request within four hclk and four clk_ref cycles).
 
 The glitch-free mux synchronizes the select into each side with two flip-flops. A side's enable
-rises only after the other side's gate latch has been seen shut in its own domain. rst_link_n
+rises only after the other side's gate latch has been seen shut in its own domain. A side whose
+clock stops while it has the select, before its enable rises, keeps that select in its
+synchronizers, and link_ctrl clears the side when the select leaves it (`Rate switch`_). rst_link_n
 resets the enables and synchronizers but not the latches, which shut at their source's next low
 phase. An assertion that reaches the selected enable just before its source rises can cut one
 pulse short (`Link reset assertion`_). The release reaches both sides unsynchronized, and
