@@ -58,14 +58,18 @@ module link_ctrl
   logic [1:0] mode_seen;
   logic toggle_seen;
 
-  // Levels that a link reset changes are cleared with it, so that a link reset shorter than
-  // a clk_ref cycle is still seen, and at the same instant as the changes that it causes.
-  sync_bit u_frame_lock (.clk(clk), .rst_n(link_event_rst_n), .d(frame_lock), .q(frame_lock_seen));
-  sync_bit u_link_up (.clk(clk), .rst_n(link_event_rst_n), .d(link_port_rst_n), .q(link_up_seen));
-  sync_bit u_datapath_up (.clk(clk), .rst_n(link_event_rst_n), .d(datapath_rst_n), .q(datapath_up_seen));
-  sync_bit u_link_toggle (.clk(clk), .rst_n(link_event_rst_n), .d(link_toggle), .q(toggle_seen));
-  sync_bit u_hs_enabled (.clk(clk), .rst_n(rst_n), .d(hs_enabled), .q(hs_seen));
-  sync_bit u_ls_enabled (.clk(clk), .rst_n(rst_n), .d(ls_enabled), .q(ls_seen));
+  // A link reset is caught at once by u_link_up, which link_event_rst_n clears, and reaches the
+  // sequencer only through two more flops, so it acts on clk_ref edges alone. The levels that a
+  // link reset changes take three stages, so that none of its effects is seen before it.
+  logic link_up_caught;
+
+  sync_bit u_link_up (.clk(clk), .rst_n(link_event_rst_n), .d(link_port_rst_n), .q(link_up_caught));
+  sync_bit u_link_up_seen (.clk(clk), .rst_n(rst_n), .d(link_up_caught), .q(link_up_seen));
+  sync_bit #(.STAGES(3)) u_frame_lock (.clk(clk), .rst_n(rst_n), .d(frame_lock), .q(frame_lock_seen));
+  sync_bit #(.STAGES(3)) u_datapath_up (.clk(clk), .rst_n(rst_n), .d(datapath_rst_n), .q(datapath_up_seen));
+  sync_bit #(.STAGES(3)) u_hs_enabled (.clk(clk), .rst_n(rst_n), .d(hs_enabled), .q(hs_seen));
+  sync_bit #(.STAGES(3)) u_ls_enabled (.clk(clk), .rst_n(rst_n), .d(ls_enabled), .q(ls_seen));
+  sync_bit u_link_toggle (.clk(clk), .rst_n(rst_n), .d(link_toggle), .q(toggle_seen));
   sync_bit u_mode_0 (.clk(clk), .rst_n(rst_n), .d(rate_mode[0]), .q(mode_seen[0]));
   sync_bit u_mode_1 (.clk(clk), .rst_n(rst_n), .d(rate_mode[1]), .q(mode_seen[1]));
 
@@ -98,50 +102,57 @@ module link_ctrl
   logic       exceed_event;
   logic       exceed_early_event;
 
-  sync_bit u_exceed (.clk(clk), .rst_n(link_event_rst_n), .d(exceed_toggle), .q(exceed_seen));
-  sync_bit u_exceed_early (.clk(clk), .rst_n(link_event_rst_n), .d(exceed_early_toggle), .q(exceed_early_seen));
+  sync_bit #(.STAGES(3)) u_exceed (.clk(clk), .rst_n(rst_n), .d(exceed_toggle), .q(exceed_seen));
+  sync_bit #(.STAGES(3)) u_exceed_early (.clk(clk), .rst_n(rst_n), .d(exceed_early_toggle), .q(exceed_early_seen));
 
-  // events are ignored until the synchronisers have refilled after a reset
-  always_ff @(posedge clk or negedge link_event_rst_n) begin
-    if (!link_event_rst_n) begin
+  // events are ignored while a link reset is seen and until the toggles it cleared have crossed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       exceed_previous <= 1'b0;
       exceed_early_previous <= 1'b0;
       link_settle <= '0;
     end else begin
       exceed_previous <= exceed_seen;
       exceed_early_previous <= exceed_early_seen;
-      if (!link_armed) begin
+      if (!link_up_seen) begin
+        link_settle <= '0;
+      end else if (!link_armed) begin
         link_settle <= link_settle + 2'd1;
       end
     end
   end
 
-  assign link_armed = link_settle == 2'd3;
+  assign link_armed = link_up_seen && link_settle == 2'd3;
   assign exceed_event = link_armed && (exceed_seen != exceed_previous);
   assign exceed_early_event = link_armed && (exceed_early_seen != exceed_early_previous);
 
   // return request from the host
+  // An AHB reset is caught by host_event_rst_n and resampled in the same way.
+  logic       host_up_seen;
   logic       return_seen;
   logic       return_previous;
   logic [1:0] host_settle;
   logic       host_armed;
   logic       return_event;
 
-  sync_bit u_return (.clk(clk), .rst_n(host_event_rst_n), .d(return_full_toggle), .q(return_seen));
+  sync_bit u_host_up (.clk(clk), .rst_n(rst_n), .d(host_event_rst_n), .q(host_up_seen));
+  sync_bit #(.STAGES(3)) u_return (.clk(clk), .rst_n(rst_n), .d(return_full_toggle), .q(return_seen));
 
-  always_ff @(posedge clk or negedge host_event_rst_n) begin
-    if (!host_event_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       return_previous <= 1'b0;
       host_settle <= '0;
     end else begin
       return_previous <= return_seen;
-      if (!host_armed) begin
+      if (!host_up_seen) begin
+        host_settle <= '0;
+      end else if (!host_armed) begin
         host_settle <= host_settle + 2'd1;
       end
     end
   end
 
-  assign host_armed = host_settle == 2'd3;
+  assign host_armed = host_up_seen && host_settle == 2'd3;
   assign return_event = host_armed && (return_seen != return_previous);
 
   // sequencer
@@ -154,7 +165,6 @@ module link_ctrl
   logic        retrained;
   logic        return_pending;
   logic        frame_lock_previous;
-  logic        lock_fall;
   logic [6:0]  wait_count;
   logic        clearing;
   logic        entered;
@@ -276,7 +286,6 @@ module link_ctrl
       retrained <= 1'b0;
       return_pending <= 1'b0;
       frame_lock_previous <= 1'b0;
-      lock_fall <= 1'b0;
       wait_count <= '0;
       clearing <= 1'b0;
       retrain_toggle <= 1'b0;
@@ -293,13 +302,6 @@ module link_ctrl
       fallback_count_gray <= '0;
     end else begin
       frame_lock_previous <= frame_lock_seen;
-
-      // A fall of frame lock in RUN is counted a cycle later, when a link reset that caused it
-      // has cleared link_up_seen whatever the skew between the two synchronisers' clears.
-      lock_fall <= state == RUN && link_up_seen && frame_lock_previous && !frame_lock_seen;
-      if (lock_fall && link_up_seen) begin
-        lock_lost_toggle <= !lock_lost_toggle;
-      end
       if (return_event) begin
         return_pending <= 1'b1;
       end
@@ -319,6 +321,9 @@ module link_ctrl
               lock_retry <= 1'b0;
             end else begin
               lock_timer <= lock_timer + 16'd1;
+            end
+            if (frame_lock_previous && !frame_lock_seen) begin
+              lock_lost_toggle <= !lock_lost_toggle;
             end
             if (!(automatic_mode && !full_rate)) begin
               return_pending <= return_event;
@@ -395,7 +400,7 @@ module link_ctrl
         SWITCH_WAIT: begin
           // an old enable that never falls has lost its clock, so it is cleared directly
           if (!old_down) begin
-            if (old_side_down && (!clearing || side_clear)) begin
+            if (old_side_down && (side_clear || (!clearing && link_up_seen))) begin
               old_down <= 1'b1;
               clearing <= 1'b0;
               wait_count <= '0;
