@@ -90,30 +90,49 @@ module ahb_regs
   assign host_rst_n = ahb_hresetn;
 
   // resets of the crossings
+  // A reset of another domain is caught at once by a reset synchronizer of the receiving clock
+  // and reaches the registers that it leaves running only through two more flops, as a
+  // synchronous clear on clock edges.
   logic link_end_rst_n;
-  logic link_event_rst_n;
-  logic ref_event_rst_n;
+  logic host_caught_n;
+  logic link_caught_n;
+  logic ref_caught_n;
+  logic host_in_reset;
+  logic link_in_reset;
+  logic ref_in_reset;
 
   reset_sync u_link_end_reset (
     .clk       (link_clk),
-    .arst_n    (link_datapath_rst_n && ahb_hresetn),
+    .arst_n    (link_datapath_rst_n),
     .scan_mode (scan_mode),
     .rst_n     (link_end_rst_n)
   );
 
+  reset_sync u_host_link_reset (
+    .clk       (link_clk),
+    .arst_n    (ahb_hresetn),
+    .scan_mode (scan_mode),
+    .rst_n     (host_caught_n)
+  );
+
+  sync_bit u_host_in_link (.clk(link_clk), .rst_n(link_end_rst_n), .d(!host_caught_n), .q(host_in_reset));
+
   reset_sync u_link_event_reset (
     .clk       (hclk),
-    .arst_n    (rst_link_n && ahb_hresetn),
+    .arst_n    (rst_link_n),
     .scan_mode (scan_mode),
-    .rst_n     (link_event_rst_n)
+    .rst_n     (link_caught_n)
   );
 
   reset_sync u_ref_event_reset (
     .clk       (hclk),
-    .arst_n    (rst_ref_n && ahb_hresetn),
+    .arst_n    (rst_ref_n),
     .scan_mode (scan_mode),
-    .rst_n     (ref_event_rst_n)
+    .rst_n     (ref_caught_n)
   );
+
+  sync_bit u_link_in_host (.clk(hclk), .rst_n(host_rst_n), .d(!link_caught_n), .q(link_in_reset));
+  sync_bit u_ref_in_host (.clk(hclk), .rst_n(host_rst_n), .d(!ref_caught_n), .q(ref_in_reset));
 
   // host end of the link handshake
   logic       link_alive;
@@ -318,12 +337,15 @@ module ahb_regs
   end
 
   // counts from the reference domain, gray coded
+  // rst_ref_n clears every bit at once, so the counts read zero until the cleared bits have
+  // crossed
   logic [15:0] retrain_gray_seen;
   logic [15:0] fallback_gray_seen;
+  logic [31:0] retrains;
 
   for (genvar i = 0; i < 16; i++) begin : g_counts
-    sync_bit u_retrain (.clk(hclk), .rst_n(ref_event_rst_n), .d(retrain_count_gray[i]), .q(retrain_gray_seen[i]));
-    sync_bit u_fallback (.clk(hclk), .rst_n(ref_event_rst_n), .d(fallback_count_gray[i]), .q(fallback_gray_seen[i]));
+    sync_bit #(.STAGES(3)) u_retrain (.clk(hclk), .rst_n(host_rst_n), .d(retrain_count_gray[i]), .q(retrain_gray_seen[i]));
+    sync_bit #(.STAGES(3)) u_fallback (.clk(hclk), .rst_n(host_rst_n), .d(fallback_count_gray[i]), .q(fallback_gray_seen[i]));
   end
 
   // event toggles
@@ -331,48 +353,56 @@ module ahb_regs
   logic [2:0] link_previous;
   logic [3:0] ref_seen;
   logic [3:0] ref_previous;
-  logic [1:0] link_settle;
-  logic [1:0] ref_settle;
+  logic [2:0] link_settle;
+  logic [2:0] ref_settle;
   logic       link_armed;
   logic       ref_armed;
   logic [2:0] link_events;
   logic [3:0] ref_events;
 
-  sync_bit u_overflow (.clk(hclk), .rst_n(link_event_rst_n), .d(overflow_toggle), .q(link_seen[0]));
-  sync_bit u_uncorrectable (.clk(hclk), .rst_n(link_event_rst_n), .d(uncorrectable_toggle), .q(link_seen[1]));
-  sync_bit u_crc_fail (.clk(hclk), .rst_n(link_event_rst_n), .d(crc_fail_toggle), .q(link_seen[2]));
-  sync_bit u_retrain (.clk(hclk), .rst_n(ref_event_rst_n), .d(retrain_toggle), .q(ref_seen[0]));
-  sync_bit u_fallback (.clk(hclk), .rst_n(ref_event_rst_n), .d(fallback_toggle), .q(ref_seen[1]));
-  sync_bit u_lock_lost (.clk(hclk), .rst_n(ref_event_rst_n), .d(lock_lost_toggle), .q(ref_seen[2]));
-  sync_bit u_clock_loss (.clk(hclk), .rst_n(ref_event_rst_n), .d(clock_loss_toggle), .q(ref_seen[3]));
+  // The toggles take three stages, so a change that a sending domain's reset causes is seen no
+  // earlier than that reset.
+  sync_bit #(.STAGES(3)) u_overflow (.clk(hclk), .rst_n(host_rst_n), .d(overflow_toggle), .q(link_seen[0]));
+  sync_bit #(.STAGES(3)) u_uncorrectable (.clk(hclk), .rst_n(host_rst_n), .d(uncorrectable_toggle), .q(link_seen[1]));
+  sync_bit #(.STAGES(3)) u_crc_fail (.clk(hclk), .rst_n(host_rst_n), .d(crc_fail_toggle), .q(link_seen[2]));
+  sync_bit #(.STAGES(3)) u_retrain (.clk(hclk), .rst_n(host_rst_n), .d(retrain_toggle), .q(ref_seen[0]));
+  sync_bit #(.STAGES(3)) u_fallback (.clk(hclk), .rst_n(host_rst_n), .d(fallback_toggle), .q(ref_seen[1]));
+  sync_bit #(.STAGES(3)) u_lock_lost (.clk(hclk), .rst_n(host_rst_n), .d(lock_lost_toggle), .q(ref_seen[2]));
+  sync_bit #(.STAGES(3)) u_clock_loss (.clk(hclk), .rst_n(host_rst_n), .d(clock_loss_toggle), .q(ref_seen[3]));
 
-  // events are ignored until the synchronisers have refilled after a reset
-  always_ff @(posedge hclk or negedge link_event_rst_n) begin
-    if (!link_event_rst_n) begin
+  // events are ignored while the sending domain's reset is seen, and until the synchronisers
+  // have refilled after it or after ahb_hresetn
+  always_ff @(posedge hclk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       link_previous <= '0;
       link_settle <= '0;
     end else begin
       link_previous <= link_seen;
-      if (!link_armed) begin
-        link_settle <= link_settle + 2'd1;
+      if (link_in_reset) begin
+        link_settle <= '0;
+      end else if (!link_armed) begin
+        link_settle <= link_settle + 3'd1;
       end
     end
   end
 
-  always_ff @(posedge hclk or negedge ref_event_rst_n) begin
-    if (!ref_event_rst_n) begin
+  always_ff @(posedge hclk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       ref_previous <= '0;
       ref_settle <= '0;
     end else begin
       ref_previous <= ref_seen;
-      if (!ref_armed) begin
-        ref_settle <= ref_settle + 2'd1;
+      if (ref_in_reset) begin
+        ref_settle <= '0;
+      end else if (!ref_armed) begin
+        ref_settle <= ref_settle + 3'd1;
       end
     end
   end
 
-  assign link_armed = link_settle == 2'd3;
-  assign ref_armed = ref_settle == 2'd3;
+  assign link_armed = !link_in_reset && link_settle == 3'd4;
+  assign ref_armed = !ref_in_reset && ref_settle == 3'd4;
+  assign retrains = ref_armed ? {gray_to_binary(fallback_gray_seen), gray_to_binary(retrain_gray_seen)} : '0;
   assign link_events = link_armed ? link_seen ^ link_previous : 3'd0;
   assign ref_events = ref_armed ? ref_seen ^ ref_previous : 4'd0;
 
@@ -420,7 +450,7 @@ module ahb_regs
       ADDR_FALLBACK_FRAMES: local_data = {22'd0, fallback_frames_next};
       ADDR_LOCK_TIMEOUT: local_data = {16'd0, lock_timeout_next};
       ADDR_CDR_GAIN: local_data = {16'd0, cdr_gain_next};
-      ADDR_RETRAINS: local_data = {gray_to_binary(fallback_gray_seen), gray_to_binary(retrain_gray_seen)};
+      ADDR_RETRAINS: local_data = retrains;
       default: local_data = '0;
     endcase
   end
@@ -505,11 +535,19 @@ module ahb_regs
 
   // link end of the handshake
   logic       request_tag_seen;
+  logic [9:0] link_word_seen;
   serve_t     serve;
   logic [8:0] serve_row;
   logic [31:0] counter_data;
 
-  sync_bit u_request_tag (.clk(link_clk), .rst_n(link_end_rst_n), .d(request_tag), .q(request_tag_seen));
+  // The word address crosses in two stages and the tag in three, so the word is settled when
+  // the tag is seen. An AHB reset clears both, and the tag's change is seen no earlier than
+  // the reset.
+  sync_bit #(.STAGES(3)) u_request_tag (.clk(link_clk), .rst_n(link_end_rst_n), .d(request_tag), .q(request_tag_seen));
+
+  for (genvar i = 0; i < 10; i++) begin : g_link_word
+    sync_bit u_sync (.clk(link_clk), .rst_n(link_end_rst_n), .d(link_word[i]), .q(link_word_seen[i]));
+  end
 
   always_comb begin
     case (serve_row[2:0])
@@ -532,6 +570,9 @@ module ahb_regs
     if (!link_end_rst_n) begin
       quiet_count <= '0;
       link_alive <= 1'b0;
+    end else if (host_in_reset) begin
+      quiet_count <= '0;
+      link_alive <= 1'b0;
     end else if (quiet_count != 3'd7) begin
       quiet_count <= quiet_count + 3'd1;
     end else begin
@@ -545,13 +586,18 @@ module ahb_regs
       serve <= SERVE_IDLE;
       serve_row <= '0;
       history_read_start <= 1'b0;
+    end else if (host_in_reset) begin
+      answer_tag <= 1'b0;
+      serve <= SERVE_IDLE;
+      serve_row <= '0;
+      history_read_start <= 1'b0;
     end else begin
       history_read_start <= 1'b0;
       case (serve)
         SERVE_IDLE: begin
           if (link_alive && request_tag_seen != answer_tag) begin
-            serve_row <= link_word[8:0];
-            if (link_word[9]) begin
+            serve_row <= link_word_seen[8:0];
+            if (link_word_seen[9]) begin
               serve <= SERVE_HISTORY;
               history_read_start <= 1'b1;
             end else begin
