@@ -37,23 +37,28 @@ set_max_delay $static_bound -ignore_clock_latency -from $link_static -to [get_cl
 # no hold check on static configuration
 set_false_path -hold -from $link_static -to [get_clocks clk_link]
 
-# the word address is held from the request toggle until its answer
+# the word address is held from the request toggle until its answer, and crosses in two flops
+# while the tag takes three
 set link_word [get_cells {u_regs.link_word[*]*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $link_word -to [get_clocks clk_link]
 # no hold check on the held word address
 set_false_path -hold -from $link_word -to [get_clocks clk_link]
 
-# AHB reset into the link end's reset synchronizer, within the hclk cycle in which it
-# arrives, since its budget already spends 45% of that cycle outside
-set link_end_reset [get_pins {u_regs.u_link_end_reset.stage[*]*/RESET_B}]
+# AHB reset into the clk_link reset synchronizer that the link end resamples, within the hclk
+# cycle in which it arrives, since its budget already spends 45% of that cycle outside
+set link_end_reset [get_pins {u_regs.u_host_link_reset.stage[*]*/RESET_B}]
 set_max_delay [get_property [get_clocks hclk] period] -ignore_clock_latency -from [get_ports ahb_hresetn] -to $link_end_reset
 # no hold check on the AHB reset into clk_link
 set_false_path -hold -from [get_ports ahb_hresetn] -to $link_end_reset
 
 # into clk_ref
 
-# lock, enables, datapath state, rate mode, event toggles and the link activity bit
-set ref_sync [get_pins {u_link_ctrl.u_*.stage[0]*/D}]
+# lock, enables, datapath state, rate mode, event toggles, the link activity bit and the link
+# port reset. The flops that resample the caught link and host resets are clk_ref paths.
+set ref_sync [get_pins {u_link_ctrl.u_frame_lock.stage[0]*/D u_link_ctrl.u_link_up.stage[0]*/D
+    u_link_ctrl.u_datapath_up.stage[0]*/D u_link_ctrl.u_hs_enabled.stage[0]*/D
+    u_link_ctrl.u_ls_enabled.stage[0]*/D u_link_ctrl.u_link_toggle.stage[0]*/D
+    u_link_ctrl.u_mode_*.stage[0]*/D u_link_ctrl.u_exceed*.stage[0]*/D u_link_ctrl.u_return.stage[0]*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -to $ref_sync
 # no hold check into the link_ctrl synchronizers
 set_false_path -hold -to $ref_sync

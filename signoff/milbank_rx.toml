@@ -132,7 +132,7 @@ scheme = "synchroniser"
 from = ["rst_link_n"]
 to = ["u_link_ctrl.u_link_up.*"]
 modes = ["full", "fallback"]
-reason = "link_ctrl samples the link port reset as a level; the synchroniser is also cleared by the clk_ref link reset synchroniser, so that a link reset shorter than a clk_ref cycle is seen"
+reason = "link_ctrl samples the link port reset as a level; the synchroniser is also cleared by the clk_ref link reset synchroniser, so that a link reset shorter than a clk_ref cycle is caught, and two more flops of clk_ref, which it does not clear, pass it to the sequencer on clock edges"
 
 [[crossing]]
 scheme = "reset"
@@ -143,9 +143,9 @@ reason = "asserted asynchronously and released through a two-flop synchroniser i
 [[crossing]]
 scheme = "reset"
 from = ["ahb_hresetn"]
-to = ["u_regs.u_link_end_reset.*", "u_ref_host_reset.*"]
+to = ["u_regs.u_host_link_reset.*", "u_ref_host_reset.*"]
 modes = ["full", "fallback"]
-reason = "the AHB reset reaches the link end of the handshake and the host event synchronisers in clk_ref through their own reset synchronisers"
+reason = "the AHB reset is caught by reset synchronisers of clk_link and clk_ref, and two flops of each clock that it does not clear pass it on clock edges to the link end of the handshake and to the return request receiver"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -182,7 +182,7 @@ reason = "rate select into two flops of each word clock, each side's gate latch 
 scheme = "synchroniser"
 from = ["u_link_ctrl.datapath_release", "u_regs.lane_enable", "u_regs.request_tag"]
 modes = ["full", "fallback"]
-reason = "release request, lane enables and the AHB request tag into clk_link"
+reason = "release request, lane enables and the AHB request tag into clk_link; the request tag takes three flops, one more than the caught AHB reset and the word address"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -195,7 +195,7 @@ scheme = "synchroniser"
 from = ["u_deskew.frame_lock", "datapath_run", "u_regs.rate_mode", "u_regs.u_return_event.toggle",
         "u_deframer.exceed_toggle", "u_deframer.exceed_early_toggle", "activity_count"]
 modes = ["full", "fallback"]
-reason = "frame lock, datapath state, rate mode, event toggles and the link activity bit into clk_ref; the two rate mode bits are taken once two samples agree, and the activity bit changes every 16 clk_link cycles"
+reason = "frame lock, datapath state, rate mode, event toggles and the link activity bit into clk_ref; the levels and toggles that a link or AHB reset changes take three flops, one more than the caught reset, so no change that a reset causes is seen before the reset; the two rate mode bits are taken once two samples agree, and the activity bit changes every 16 clk_link cycles"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -207,7 +207,7 @@ from = ["u_regs.link_alive", "u_regs.answer_tag", "u_deskew.lane_lock", "u_link_
         "u_pixel_fifo.u_overflow_event.toggle", "u_deframer.uncorrectable_toggle",
         "u_deframer.crc_fail_toggle"]
 modes = ["full", "fallback"]
-reason = "status levels, Gray counts and event toggles into hclk; the state bits are shown once two samples agree, and the answer tag takes three flops, one more than link_alive"
+reason = "status levels, Gray counts and event toggles into hclk; the state bits are shown once two samples agree, the answer tag takes three flops, one more than link_alive, and the Gray counts and event toggles take three flops, one more than the caught reset of their sending domain, so a change that this reset causes is seen only while the reset is"
 
 # crossings: held data
 
@@ -215,7 +215,7 @@ reason = "status levels, Gray counts and event toggles into hclk; the state bits
 scheme = "qualified"
 from = ["u_regs.link_word"]
 modes = ["full", "fallback"]
-reason = "the word address is held from the request toggle until its answer"
+reason = "the word address is held from the request toggle until its answer and crosses in two flops of clk_link, while the tag takes three, so the word has settled when the tag is seen"
 
 [[crossing]]
 scheme = "qualified"
