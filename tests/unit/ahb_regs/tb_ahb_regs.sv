@@ -523,6 +523,8 @@ module tb_ahb_regs;
     retrain_toggle = 1'b0;
     retrain_count_gray = 16'h0;
     fallback_count_gray = 16'h0;
+    // the count receivers see rst_ref_n through two hclk flops after its own synchronizer
+    repeat (4) @(posedge hclk);
     read_expect("retrains in reference reset", ADDR_RETRAINS, 32'h0);
     rst_ref_n = 1'b1;
     repeat (10) @(posedge hclk);

@@ -386,11 +386,12 @@ module tb_event_toggle #(
     $display("latency to the bits: single event %0.1f ns, first of a burst %0.1f ns, move %0.1f ns, any event %0.1f ns",
              single_latency, burst_latency, move_latency, event_latency);
 
-    // three hclk edges after the move, which comes at the pulse's own edge or within the hold
-    if (burst_latency > 3.0 * HCLK_PERIOD + 0.01 || move_latency > 3.0 * HCLK_PERIOD + 0.01) begin
-      fail("first event or move later than three hclk cycles");
+    // four hclk edges after the move (three receiver stages and the status register), which comes
+    // at the pulse's own edge or within the hold
+    if (burst_latency > 4.0 * HCLK_PERIOD + 0.01 || move_latency > 4.0 * HCLK_PERIOD + 0.01) begin
+      fail("first event or move later than four hclk cycles");
     end
-    if (event_latency > 3.0 * HCLK_PERIOD + real'(HOLD_CYCLES - 1) * source_period + 0.01) begin
+    if (event_latency > 4.0 * HCLK_PERIOD + real'(HOLD_CYCLES - 1) * source_period + 0.01) begin
       fail("an event later than its bound");
     end
     finished = 1'b1;
