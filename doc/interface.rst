@@ -338,7 +338,8 @@ cell. Bits 31:16 change only with the base layers.
 CORRECTED, UNCORRECTABLE, CRC_FAILS and DROPPED are 32-bit counters that saturate. Only rst_link_n
 clears them, HISTORY_PTR and FREQ_WORD, so they survive retrains and switches. FAIL_COUNT restarts
 at zero with the failure window, at rst_link_n, every retrain and every switch. RETRAINS counts on
-clk_ref, and only rst_ref_n clears it. The history SRAM is not cleared, so software reads the rows
+clk_ref, and only rst_ref_n clears it. After rst_ref_n is asserted, RETRAINS keeps its old value
+for up to three hclk cycles, then reads 0. The history SRAM is not cleared, so software reads the rows
 below HISTORY_PTR, or all 512 once bit 31 is set.
 
 rate_mode 0 is automatic, 1 forces full rate, 2 forces the low rate and 3 acts as 0. It reads back
@@ -413,7 +414,7 @@ Interrupts
      - link_ctrl declares the link clock lost, in RUN or at the time-out of a wait for a word
        clock
 
-Each event sets its bit in IRQ_STATUS within eight hclk cycles, also when several events come
+Each event sets its bit in IRQ_STATUS within nine hclk cycles, also when several events come
 closer together than an hclk cycle, and the bit stays set until software writes 1 to it. irq is a
 registered level that is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE, and it
 changes on the same hclk edge as those registers. A reset of the domain that sends an event sets no

@@ -420,8 +420,8 @@ read on pclk. Its pointers run through 2 x DEPTH states taken from the middle of
 sequence of the next power of two (the whole 4-bit sequence for 8 entries, states 4 to 27 of 32 for
 12), so one bit changes at every step, the wrap included. Each pointer is registered and crosses
 through two flip-flops, and a one-beat output register drives pix_data, pix_valid and pix_sof. When
-a beat arrives at a full FIFO it is dropped, DROPPED counts it and the overflow interrupt is
-raised.
+a beat arrives at a full FIFO it is dropped, and two clk_link cycles later DROPPED counts it and
+the overflow event is sent.
 
 The FIFO is reset as one unit. The link datapath reset and pix_rst_n each reach both pointer sets
 through a synchronizer, and pix_valid stays low until both sides are out of reset. Beats that arrive
@@ -467,8 +467,10 @@ the transmitter ensures by clearing the valid bit of spare words.
 Link control
 ------------
 
-``link_ctrl`` runs on clk_ref and sees frame lock, the link resets, the mux enables, the exceed
-events, the activity of clk_link and the software controls through synchronizers. It starts one
+``link_ctrl`` runs on clk_ref. It sees frame lock, the datapath reset, the mux enables, the exceed
+events and the return request through three-stage synchronizers, the activity of clk_link and the
+rate mode through two-stage ones, and the link and AHB resets through their reset synchronizers
+followed by two more flip-flops. It starts one
 action at a time from its RUN state and returns there when the action ends.
 
 =====  ==============  ====================================================================
@@ -491,7 +493,10 @@ of reset, after power-up as well. It clears when frame lock is present and when 
 or ends. It expires when it reaches LOCK_TIMEOUT, which must exceed the 400 cycles that a switch
 may take to lock. The default of 1024 cycles (41 us) leaves a factor of 2.5. A link
 that never finds two markers, or that loses a lane in traffic after four missed markers, therefore
-always reaches an expiry. A fall of frame lock in RUN raises the lock-lost event.
+always reaches an expiry. A fall of frame lock in RUN raises the lock-lost event. link_ctrl sees a
+link reset of any length within two clk_ref edges of its assertion, no later than any change that
+the reset causes, and until six edges after its release, so a fall that a link reset causes raises
+no event.
 
 Link clock loss
 ~~~~~~~~~~~~~~~
@@ -613,20 +618,20 @@ test measure every phase at the mux output in this way, this one included.
 =======================================================  ================
 Lock after a switch to the low rate                      clk_ref cycles
 =======================================================  ================
-request until the datapath reset is seen                 5
+request until the datapath reset is seen                 6
 phy_rate_sel, then mux select                            2
-old enable low and new enable high, seen on clk_ref      5
-release seen on clk_link and back on clk_ref             4
+old enable low and new enable high, seen on clk_ref      6
+release seen on clk_link and back on clk_ref             5
 CDR phase and frequency acquisition                      38
 two markers one frame apart (2 x 4.760 us)               238
 deskew start with lane skew up to 16 words               8
-frame lock seen on clk_ref                               3
-total                                                    303
+frame lock seen on clk_ref                               4
+total                                                    307
 limit                                                    400
 =======================================================  ================
 
-The margin is 97 cycles (3.9 us). With the largest lane skew that the deskew accepts (120 words)
-the total is 355 cycles. A switch to full rate is shorter, because its frames last 3.060 us.
+The margin is 93 cycles (3.7 us). With the largest lane skew that the deskew accepts (120 words)
+the total is 359 cycles. A switch to full rate is shorter, because its frames last 3.060 us.
 
 A switch that a loss of clk_hs starts runs from the cycle in which the loss is declared.
 
@@ -635,18 +640,18 @@ Lock after a loss of clk_hs                              clk_ref cycles
 =======================================================  ================
 acknowledge time-out                                     9
 phy_rate_sel, then mux select                            2
-old side cleared 8 cycles after the select, seen low     13
-new enable high and datapath reset seen on clk_ref       6
-release seen on clk_link and back on clk_ref             5
+old side cleared 8 cycles after the select, seen low     14
+new enable high and datapath reset seen on clk_ref       7
+release seen on clk_link and back on clk_ref             6
 CDR phase and frequency acquisition                      38
 two markers one frame apart (2 x 4.760 us)               238
 deskew start with lane skew up to 16 words               8
-frame lock seen on clk_ref                               3
-total                                                    322
+frame lock seen on clk_ref                               4
+total                                                    326
 limit                                                    400
 =======================================================  ================
 
-With the largest lane skew the total is 374 cycles. A loss of clk_ls switches back to full rate
+With the largest lane skew the total is 378 cycles. A loss of clk_ls switches back to full rate
 and locks sooner.
 
 Software control
@@ -672,6 +677,15 @@ on the registers that it resets. The link end of the read handshake and the even
 that it clears take it through reset synchronizers of their own. In scan mode every internal
 asynchronous reset comes straight from its port.
 
+A register that a reset of another domain leaves running sees that reset only through a reset
+synchronizer of its own clock followed by two flip-flops that the reset does not clear, so it sees
+the assertion on clock edges alone and never through logic that the reset clears. The
+synchronizers of the levels and toggles that such a reset changes have three stages, so no change
+that the reset causes is seen before the reset itself. In the pixel FIFO, DROPPED and the overflow
+event outlive the FIFO reset that clears the pointers behind the drop signal. The drop is therefore
+gated by that reset, so that an assertion can only lower it, and reaches them through two
+flip-flops that only the link port reset clears.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 86
@@ -683,7 +697,9 @@ asynchronous reset comes straight from its port.
        and phases (phy_pi_code and phy_freq_word go to zero), the link counters, the history write
        pointer and the failure window, and resets the pixel FIFO as a unit. link_ctrl keeps its
        rate, and its lock timer and link clock monitor rest at zero, so a link reset of any length
-       is never taken for a loss of the link clock. After release the mux enables the selected side, the
+       is never taken for a loss of the link clock. link_ctrl sees the link reset from its
+       assertion, however short, so it raises no lock-lost event and counts nothing. After release
+       the mux enables the selected side, the
        datapath follows link_ctrl's release request and the link locks again from zero frequency.
    * - rst_ref_n
      - Returns link_ctrl to its reset state, which requests the datapath reset, drives
@@ -691,17 +707,18 @@ asynchronous reset comes straight from its port.
        clk_link through synchronizers of equal length, so the datapath reset is asserted no later
        than one clk_link cycle after the last edge of the old clock, and the CDR can take at most
        one vote at the new rate before it is held. The sequence then completes as a switch to full
-       rate and the link locks again. CDR state, link counters and history are kept. RETRAINS
-       clears.
+       rate and the link locks again, and that switch clears the clk_ls side of the mux once. CDR
+       state, link counters and history are kept. RETRAINS clears.
    * - ahb_hresetn
      - Returns every AHB register to its reset value, which the link and link_ctrl see at once,
        or after their synchronizers for CTRL.rate_mode and lane_enable. Clears IRQ_STATUS,
-       IRQ_ENABLE and irq. Clears both ends of the link-read handshake and abandons a pending link
-       read. The link keeps running.
+       IRQ_ENABLE and irq. Clears both ends of the link-read handshake, the link end on clk_link
+       edges, and abandons a pending link read. The link keeps running.
    * - pix_rst_n
      - Resets the pixel FIFO as a unit. pix_valid stays low until both sides are out of reset,
        and beats that arrive meanwhile are discarded without being counted. The link, its records
-       and DROPPED are unaffected. Output resumes with the next beat written, which can lie in the
+       and DROPPED are unaffected. A beat dropped before the assertion is counted once, and the beat
+       that arrives in the clk_link cycle of the assertion at most once. Output resumes with the next beat written, which can lie in the
        middle of a frame.
 
 No port accepts a transfer while the logic behind it is in reset. The PHY inputs are ignored
@@ -835,8 +852,8 @@ phy_rate_sel is a static level launched on clk_ref and is bounded by set_max_del
 The FIFO overflow toggle moves at most once every four clk_link cycles and the CTRL.return_full
 toggle at most once every five hclk cycles, longer than two periods of the receiving clock plus the
 10 ns bound, so the receiving synchronizer samples every level, and a burst of drops sets
-IRQ_STATUS bit 0 at least once within three clk_link and four hclk cycles of its first drop (a
-burst of writes sets the return request within four hclk and four clk_ref cycles).
+IRQ_STATUS bit 0 at least once within five clk_link and five hclk cycles of its first drop (a
+burst of writes sets the return request within four hclk and five clk_ref cycles).
 
 The glitch-free mux synchronizes the select into each side with two flip-flops. A side's enable
 rises only after the other side's gate latch has been seen shut in its own domain. A side whose

@@ -664,6 +664,8 @@ module milbank_rx_tb;
   end
 
   // ahb master
+  bit show_waits = $test$plusargs("show_waits");
+
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, input bit immediate, output logic [31:0] rdata,
                             output bit error, output bit aborted);
@@ -714,6 +716,7 @@ module milbank_rx_tb;
     rdata = ahb_hrdata;
     error = ahb_hresp;
     answer_waits = waits;
+    if (show_waits && !write && !error && waits > 0) $display("link read %h: %0d wait states", address, waits);
     if (error && !first_error) fail(`__LINE__, $sformatf("ahb error to %h without its first cycle", address));
   endtask
 
