@@ -200,14 +200,14 @@ OKAY with no wait state and have no effect.
 
 ERROR is the two-cycle response, ahb_hresp high with ahb_hreadyout low, then both high. A read
 that follows a write of the same register returns the written value. A link read usually takes
-about 7 wait states for a counter and 9 for a HISTORY row at full rate, and about 9 and 12 at
+about 7 wait states for a counter and 10 for a HISTORY row at full rate, and about 9 and 13 at
 fallback. It can take up to two cycles longer when the deframer is writing a record.
 
 The link handshake runs when both its ends are out of reset and the synchronized request and answer
 tags agree. A reset of either domain (ahb_hresetn, or the link's port or datapath reset) clears both
 ends, and a request is issued only when both ends are seen out of reset again. After ahb_hresetn
-the local registers answer in the first cycle, and link reads answer ERROR for about 10 hclk
-cycles at full rate and 14 at fallback until the handshake runs.
+the local registers answer in the first cycle, and link reads answer ERROR for about 12 hclk
+cycles at full rate and 16 at fallback until the handshake runs.
 
 Registers
 ---------
