@@ -515,6 +515,7 @@ FORCE:
 -include tests/static_config/static_config.mk
 -include tests/id_ties/id_ties.mk
 -include tests/power_up/power_up.mk
+-include tests/reset_assertion/reset_assertion.mk
 
 # power-up trace: the revision bench on the routed netlist with one corner's SDF (POWER_UP_CORNER),
 # cut short at 1.2 us with every signal dumped, and the clock mux's latches, gates and root read

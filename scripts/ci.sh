@@ -62,6 +62,7 @@ early_checks() {
 step function function_checks
 step unit make unit
 step source_tests make revision-source static-config
+step reset_assertion make reset-assertion reset-assertion-bad
 step place make place
 step reset_release make reset-release reset-release-bad RESET_RELEASE_STAGE=place CHECKS=build/flow/checks_place
 step equivalence make equivalence

@@ -114,8 +114,7 @@ CLASSES = [
 REGISTER_RESETS = ["datapath_run"]
 
 
-def run_yosys(json_path):
-    rtl = os.path.join(ROOT, "rtl")
+def run_yosys(json_path, rtl):
     sources = [os.path.join(rtl, "milbank_rx_pkg.sv"), os.path.join(rtl, "rs_gf_pkg.sv")]
     sources += sorted(
         os.path.join(rtl, name) for name in os.listdir(rtl) if name.endswith(".sv") and not name.endswith("_pkg.sv")
@@ -506,11 +505,12 @@ def report(design, source, cleared, seeds, source_clock=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--json", help="yosys JSON of the flattened RTL, written first if missing")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL sources")
     arguments = parser.parse_args()
     path = arguments.json or os.path.join(ROOT, "build", "reset_assertion", "milbank_rx.json")
     if not arguments.json or not os.path.exists(path):
         os.makedirs(os.path.dirname(path), exist_ok=True)
-        run_yosys(path)
+        run_yosys(path, arguments.rtl)
     design = Design(path)
 
     failures = 0

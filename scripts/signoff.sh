@@ -76,6 +76,7 @@ step unit make unit
 step spares make spares
 step scan make scan-sim
 step xsim make xsim
+step reset_assertion make reset-assertion reset-assertion-bad
 step reset_release make -k reset-release reset-release-previous reset-release-bad
 step switch make switch-test
 step clockloss make clockloss-test
