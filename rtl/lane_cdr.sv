@@ -1,7 +1,7 @@
 module lane_cdr #(
   parameter bit                 FREQ_STEER = 1'b0,
   parameter logic signed [21:0] INTEGRAL_MIN = -22'sd65536,
-  parameter logic signed [21:0] INTEGRAL_MAX = 22'sd786431
+  parameter logic signed [21:0] INTEGRAL_MAX = FREQ_STEER ? 22'sd786431 : 22'sd65535
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,11 +25,14 @@ module lane_cdr #(
   logic [16:0]        phase_base;
   logic [16:0]        phase_up;
   logic [16:0]        phase_down;
-  logic signed [22:0] integral_step;
-  logic signed [22:0] integral_up_wide;
-  logic signed [22:0] integral_down_wide;
-  logic signed [21:0] integral_up;
-  logic signed [21:0] integral_down;
+  logic               searching;
+  logic               sweep_down;
+  logic signed [4:0]  eighths;
+  logic signed [25:0] integral_shifted;
+  logic signed [22:0] integral_wide;
+  logic               integral_above;
+  logic               integral_below;
+  logic signed [21:0] integral_next;
 
   // loop stops while held or unused
   clock_gate u_gate (
@@ -65,15 +68,50 @@ module lane_cdr #(
   assign phase_up = phase_base + phase_step;
   assign phase_down = phase_base - phase_step;
 
+  // frequency search
+  // From the link port reset until lane 0's aligner first locks, its integral also sweeps 3/8 of a
+  // vote's step a word between the bounds. Beyond about 0.1% of error the PHY's code delay can
+  // turn the vote-driven integral away from the transmitter. The sweep outruns that drift, and a
+  // loop that holds the phase outweighs the sweep. A retrain keeps the integral and does not search.
+  always_ff @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      searching <= FREQ_STEER;
+    end else if (locked) begin
+      searching <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (early_q && !late_q) begin
+      eighths = 5'sd8;
+    end else if (late_q && !early_q) begin
+      eighths = -5'sd8;
+    end else begin
+      eighths = 5'sd0;
+    end
+    if (searching && !locked) begin
+      eighths = sweep_down ? eighths - 5'sd3 : eighths + 5'sd3;
+    end
+  end
+
   // integral bounds
-  // The bounds cover a down-spread transmitter with crystal tolerance (frequency word -1024 to
-  // 12287). A loop that misses pull-in drifts away from the true frequency, and retrains keep the
-  // integral, so a wider range could leave a lane unable to lock until rst_link_n.
-  assign integral_step = 23'sd1 <<< ki;
-  assign integral_up_wide = 23'(integral) + integral_step;
-  assign integral_down_wide = 23'(integral) - integral_step;
-  assign integral_up = (integral_up_wide > 23'(INTEGRAL_MAX)) ? INTEGRAL_MAX : integral_up_wide[21:0];
-  assign integral_down = (integral_down_wide < 23'(INTEGRAL_MIN)) ? INTEGRAL_MIN : integral_down_wide[21:0];
+  // Lane 0's bounds cover the down-spread with crystal tolerance (frequency word -1024 to 12287).
+  // Lanes 1 to 3 carry only the residual to lane 0, so their narrow bounds keep a wound-up lane
+  // within reach of its own votes.
+  assign integral_shifted = 26'(eighths) <<< ki;
+  assign integral_wide = 23'(integral) + 23'(integral_shifted >>> 3);
+  assign integral_above = integral_wide > 23'(INTEGRAL_MAX);
+  assign integral_below = integral_wide < 23'(INTEGRAL_MIN);
+
+  always_comb begin
+    if (integral_above) begin
+      integral_next = INTEGRAL_MAX;
+    end else if (integral_below) begin
+      integral_next = INTEGRAL_MIN;
+    end else begin
+      integral_next = integral_wide[21:0];
+    end
+  end
 
   // loop state
   // Cleared by the link port reset only, so the frequency survives retrains and rate switches.
@@ -81,15 +119,20 @@ module lane_cdr #(
     if (!rst_n) begin
       phase <= '0;
       integral <= '0;
+      sweep_down <= 1'b1;
     end else begin
+      integral <= integral_next;
       if (early_q && !late_q) begin
         phase <= phase_up;
-        integral <= integral_up;
       end else if (late_q && !early_q) begin
         phase <= phase_down;
-        integral <= integral_down;
       end else begin
         phase <= phase_base;
+      end
+      if (integral_above) begin
+        sweep_down <= 1'b1;
+      end else if (integral_below) begin
+        sweep_down <= 1'b0;
       end
     end
   end
