@@ -158,6 +158,10 @@ module tb_link_ctrl;
   int locks_lost;
   int clears;
   int stuck_clear_start;
+  int clear_run = 0;
+  bit clear_run_ls;
+  int first_clear_cycles = -1;
+  bit first_clear_ls;
   logic retrain_previous = 1'b0;
   logic fallback_previous = 1'b0;
   logic lock_lost_previous = 1'b0;
@@ -179,6 +183,16 @@ module tb_link_ctrl;
     end
     if ((clear_hs || clear_ls) && !clear_previous) begin
       clears++;
+    end
+    if (clear_hs || clear_ls) begin
+      clear_run++;
+      clear_run_ls = clear_ls && !clear_hs;
+    end else if (clear_previous && first_clear_cycles < 0) begin
+      first_clear_cycles = clear_run;
+      first_clear_ls = clear_run_ls;
+    end
+    if (!(clear_hs || clear_ls)) begin
+      clear_run = 0;
     end
   end
 
@@ -638,6 +652,12 @@ module tb_link_ctrl;
     expect_lock("forced, lock back", 1'b1, 700);
     expect_counts("forced", 9, 2);
     rate_mode = 2'd0;
+
+    // the switch after power-up clears the clk_ls side once, for one cycle with the select move
+    if (first_clear_cycles != 1 || !first_clear_ls) begin
+      fail($sformatf("power-up: first side clear %0d cycles on the %s side", first_clear_cycles,
+                     first_clear_ls ? "clk_ls" : "clk_hs"));
+    end
 
     // the old clock stops at a fallback: its enable is cleared
     stuck_clear_start = clears;
