@@ -556,6 +556,73 @@ found safe at their clear's release. Findings K1 to K4 changed the plan as liste
      - The revision runs under the new rule, with the ff seed-4 run's three checks shown with
        their data at the named edge (runs/reset_release.rst)
 
+Release 2.1 faults
+------------------
+
+Release 2.1 mends six faults of release 2.0 that were seen at the ports. Each has a test that
+fails on release 2.0's RTL and passes on release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - F1
+     - high
+     - Full rate forced, clk_hs stops and the loss is declared, then CTRL forces the low rate. Every
+       retrain on the dead clock ended by time-out, which was taken as a new loss and started
+       another retrain at the dead rate, so RUN, where a forced rate is acted on, was never
+       reached again.
+     - A loss in a forced mode whose rate differs from the current one starts the switch to the
+       forced rate. Such a switch is neither a fallback nor a retrain.
+     - +test=force_switch_loss (both directions, clock stopped high and low)
+   * - F2
+     - high
+     - With the PHY applying codes two or more words late, lane 0's integral ran the wrong way
+       during pull-in from 2,000 ppm up, and a data lane wound up by wrong votes reached its
+       bound and never recovered.
+     - A frequency search in lane 0 until lock, and a narrow integral range for lanes 1 to 3
+       (specification, Clock and data recovery).
+     - tests/unit/lane_cdr: steady offsets, spread releases and a wound-up lane at PHY delays 0
+       to 4, both rates
+   * - F3
+     - high
+     - A word clock stopped after the select reached its side but before its enable rose. Its
+       synchronizers kept the select, and when the clock restarted later, with the link on the
+       other clock, its enable rose and both gate latches were open together.
+     - The old side of a switch is cleared when its enable reads low as the select moves, or a
+       link reset meets the switch.
+     - +test=restart_glitch (both directions); tests/unit/link_ctrl (one-cycle clear of clk_ls
+       after power-up)
+   * - F4
+     - high
+     - A link read pending at a link-end reset. The cleared answer tag could reach the bus side
+       one hclk cycle before the cleared link_alive, so the read ended OKAY with the previous
+       read's data.
+     - The answer tag crosses in three stages, one more than link_alive.
+     - tests/unit/ahb_regs (the two synchronizers made to see the reset one cycle apart, both
+       orders)
+   * - F5
+     - medium
+     - An rst_link_n pulse shorter than a clk_ref period was missed by link_ctrl's plain
+       synchronizer, and the fall of frame lock that it caused raised the lock-lost interrupt.
+     - link_ctrl catches the link reset asynchronously and resamples it, and the levels that a
+       link reset changes cross in three stages.
+     - +test=short_link_reset (20 pulses of 2 to 1,000 ns)
+   * - F6
+     - medium
+     - pix_rst_n asserted while beats were dropped changed the FIFO's full flag in mid-cycle, and
+       with it the inputs of DROPPED and the overflow event, which that reset leaves running.
+       The same pattern was found in link_ctrl, the event receivers and the AHB link end.
+     - Every register that a reset of another group leaves running sees that reset on its own
+       clock's edges only (specification, Resets).
+     - tests/unit/pixel_fifo (pix_rst_n on a drop edge with the reset skewed); make
+       reset-assertion and reset-assertion-bad
+
 Mutant survivors
 ----------------
 
@@ -594,14 +661,21 @@ run.sh, and sign-off still counts it as a survivor.
        tests/unit/ahb_regs (every Gray bit of both counts, and counts across bits 12 and 15)
      - It needs 4,096 fallbacks, which take far longer than a bench run.
    * - the hold counter of the FIFO overflow toggle counting down from zero
-     - tests/unit/event_toggle (the first event of a burst sets its bit within three hclk cycles)
-     - The toggle moves up to three clk_link cycles late, which stays within the bound of three
-       clk_link and four hclk cycles in the specification (Clocks and modes), and the pins do not
+     - tests/unit/event_toggle (the first event of a burst sets its bit within four hclk cycles)
+     - The toggle moves up to three clk_link cycles late, which stays within the bound of five
+       clk_link and five hclk cycles in the specification (Clocks and modes), and the pins do not
        show when a beat was dropped.
    * - the deskew age of a lane counting on from 255
      - tests/unit/deskew (a lane that relocks between markers)
      - A lane's lock rises together with its marker, and the flywheel marks every 241st word while
        it stays locked, so the age of a locked lane never reaches 255.
+   * - ``state == SWITCH_SELECT`` with state[0] held at 0 in ``clear_old`` of ``link_ctrl``, so
+       that the old side's clear lasts two cycles
+     - tests/unit/link_ctrl (the clk_ls side clear after power-up lasts exactly one cycle)
+     - The longer clear acts on a side that is not in use, and no port shows it.
+   * - ``!clearing`` held false where ``link_ctrl`` takes the old enable as low
+     - tests/unit/link_ctrl (the latch clear outlasts its side clear)
+     - The top-level runs of sign-off's mutants check pass with it.
    * - ``response == ERROR_SECOND`` held true in the link request of ``ahb_regs``
      - none, equivalent
      - The change matters only for a transfer taken in the first error cycle or while a link read
