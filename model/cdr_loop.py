@@ -64,7 +64,7 @@ def run(loop, rate, delay, words, offset=None, spread_start=None, seed=1, data_p
     rate = np.asarray(rate, dtype=float)
     batch = rate.shape[0]
     delay = np.broadcast_to(np.asarray(delay, dtype=np.int64), (batch,))
-    depth = int(delay.max()) + 1
+    depth = int(delay.max()) + 2
     lanes = np.arange(LANES)
 
     kp_acq = field(loop.gains, 0)
@@ -113,10 +113,11 @@ def run(loop, rate, delay, words, offset=None, spread_start=None, seed=1, data_p
     rows = np.arange(batch)
 
     for word in range(words):
-        # phy applies what left the block delay words ago
-        tap = (word - delay) % depth
-        code = code_line[tap, rows]
-        freq = freq_line[tap, rows]
+        # phy samples with the code that left the block delay + 1 words ago
+        # The vote of this word reaches the block's port register at the next word, so a vote
+        # meets its own effect delay + 3 words later, as in the unit bench.
+        code = code_line[(word - delay - 1) % depth, rows]
+        freq = freq_line[(word - delay) % depth, rows]
         error = wrap(clock[:, None] + code / CODES_PER_UI - data)
         if spread_start is not None:
             tx = SPREAD * triangle(spread_phase)
@@ -337,14 +338,14 @@ def run_votes(loop, delay, words, offset, seeds):
     rng = np.random.default_rng(5)
     kp = field(loop.gains, 0)
     ki = field(loop.gains, 4)
-    depth = delay + 1
+    depth = delay + 2
     phase = np.zeros(seeds, dtype=np.int64)
     vote_q = np.zeros(seeds, dtype=np.int64)
     line = np.zeros((depth, seeds), dtype=np.int64)
     data = rng.random(seeds)
     total = 0
     for word in range(words):
-        code = line[(word - delay) % depth]
+        code = line[(word - delay - 1) % depth]
         error = wrap(code / CODES_PER_UI - data)
         noisy = error + NOISE * rng.standard_normal(seeds)
         vote = np.where(noisy < 0.0, 1, -1)
