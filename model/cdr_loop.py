@@ -32,10 +32,11 @@ class Loop:
     search_eighths: int = 2
     search_any: bool = False
     search_sticky: bool = False
+    search_up: bool = False
 
 
 CURRENT = Loop()
-MENDED = Loop(gains=0xCBDC, data_min=-65536, data_max=65535, search=True, search_eighths=3, search_sticky=True)
+MENDED = Loop(gains=0xBACB, data_min=-65536, data_max=65535, search=True, search_eighths=3, search_sticky=True)
 LOOPS = {"current": CURRENT, "mended": MENDED}
 
 
@@ -81,7 +82,7 @@ def run(loop, rate, delay, words, offset=None, spread_start=None, seed=1, data_p
         integral[:] = np.asarray(start_integral, dtype=np.int64).reshape(batch, -1)
     vote_q = np.zeros((batch, LANES), dtype=np.int64)
     found = np.zeros(batch, dtype=bool)
-    sweep_down = np.ones(batch, dtype=bool)
+    sweep_down = np.full(batch, not loop.search_up)
 
     # phy state
     code_line = np.zeros((depth, batch, LANES), dtype=np.int64)

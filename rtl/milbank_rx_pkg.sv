@@ -74,7 +74,7 @@ package milbank_rx_pkg;
   localparam logic [9:0] FAIL_THRESHOLD_RESET = 10'd16;
   localparam logic [9:0] FALLBACK_FRAMES_RESET = 10'd64;
   localparam logic [15:0] LOCK_TIMEOUT_RESET = 16'd1024;
-  localparam logic [3:0] KP_ACQ_RESET = 4'd12;
+  localparam logic [3:0] KP_ACQ_RESET = 4'd11;
   localparam logic [3:0] KI_ACQ_RESET = 4'd12;
   localparam logic [3:0] KP_TRK_RESET = 4'd10;
   localparam logic [3:0] KI_TRK_RESET = 4'd11;
