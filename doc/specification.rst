@@ -208,11 +208,14 @@ Clock and data recovery
 Each lane has a second-order bang-bang loop that runs once a word. The early and late votes enter
 port registers, and the registered vote is v = early - late, with v = 0 when both or neither are
 set. Early means that the sampling point lies ahead of the eye centre, so the code must increase.
-The loop state is a signed 22-bit integral I and a 17-bit phase P that wraps.
+The loop state is a signed 22-bit integral I and a 17-bit phase P that wraps. Lane 0 also has a
+search flag and a sweep direction d (+1 or -1), and its integral takes s = 3d/8 of a step on top
+of each word's vote while it searches, and s = 0 otherwise.
 
 .. code-block:: text
 
-   I  <= I + (v << ki)                     bounded to -65,536 and 786,431
+   I  <= I + ((v + s) << ki)               lane 0, bounded to -65,536 and 786,431
+   I  <= I + (v << ki)                     lanes 1 to 3, bounded to -65,536 and 65,535
    P  <= P + (v << kp) + (I >>> 6)         lanes 1 to 3, modulo 2^17
    P  <= P + (v << kp)                     lane 0, modulo 2^17
    pi_code   = P[16:10]
@@ -236,71 +239,84 @@ its clock gate. lane_enable reaches clk_link through a two-stage synchronizer. O
 clears P and I, so the PHY never restarts away from the transmitter's frequency after a retrain or
 a rate switch.
 
+Lane 0 searches from rst_link_n until its aligner first locks. The sweep starts downward and
+turns at each bound of the integral. A retrain or a switch keeps the integral and does not search
+again, and hold and lane_enable stop the sweep with the rest of the loop.
+
 Gains
 ~~~~~
 
 =========  =====  ==========================================
 Field      Value  Effect
 =========  =====  ==========================================
-kp_acq     12     4 codes (1/32 UI) a vote
+kp_acq     11     2 codes (1/64 UI) a vote
 ki_acq     12     64 LSB (32 ppm) of frequency word a vote
 kp_trk     10     1 code a vote
 ki_trk     11     32 LSB (16 ppm) of frequency word a vote
 =========  =====  ==========================================
 
-These are the reset values of CDR_GAIN (0x0000BACC). The values follow from five conditions.
+These are the reset values of CDR_GAIN (0x0000BACB). The values and the search follow from the
+conditions below.
 
-Range. The transmitter's down-spread of 0.5% is 5,000 ppm, or 10,000 LSB of frequency word. The
-integral is bounded so that the frequency word stays within -1,024 and 12,287 (-512 and
-6,144 ppm), which covers the spread with about 0.05% of crystal error below it and 0.11% above. A
-loop that misses pull-in drifts away from the true frequency, and retrains keep the integral, so a
-wider range could leave a lane unable to lock until rst_link_n.
+Loop delay. A vote changes the code two words later in the block (the port register and the loop
+register), the PHY applies a code up to four words after it leaves the block, and it samples a
+word with that code before it votes on it. A vote therefore meets its own effect L = N + 3 words
+later, where N is the PHY's delay, so L <= 7.
+
+Range. The transmitter's down-spread of 0.5% is 5,000 ppm, or 10,000 LSB of frequency word. Lane
+0's integral is bounded so that the frequency word stays within -1,024 and 12,287 (-512 and
+6,144 ppm), which covers the spread with about 0.05% of crystal error below it and 0.11% above.
+Lanes 1 to 3 carry only their residual to lane 0, about 93 ppm while lane 0 tracks the spread at
+fallback and short lags while it pulls in. Their bound of 65,536 is 1,024 LSB of P a word
+(244 ppm), so a lane wound up to it by wrong votes is still within its own pull-in range.
 
 Tracking. A 31.5 kHz triangle sweeps 0.5% in half a period (15.87 us), which is 315 ppm/us or
 630 LSB/us. The frequency word must therefore move 8.0 LSB a word at full rate and 12.4 LSB a word
 at fallback, that is 512 and 796 LSB of I a word. With all votes of one sign the integral moves
 2^ki a word, and the loop follows the slope with the votes near balance only if 2^ki exceeds twice
 the need. This gives ki >= 11 at fallback (2,048 against 1,592), and ki_trk = 11 leaves a factor of
-4.0 at full rate and 2.6 at fallback. ki_acq = 12 doubles both, so the frequency is pulled in
-faster before lock.
+4.0 at full rate and 2.6 at fallback. ki_acq = 12 doubles both.
 
-Stability. The loop delay D from a vote at the port to the new code at the sampler is two words in
-the block (the port register and the loop register) and at most four in the PHY, so D <= 6. One
-vote changes lane 0's phase slope by 2^(ki-6) x 2.1 LSB of P a word, which is 67 at ki = 11 and
-134 at ki = 12, and over D words it moves the phase by 402 and 805 LSB of P. This must stay below
-the proportional step, which kp_trk = 10 (1,024) exceeds 2.5 times and kp_acq = 12 (4,096)
-5.1 times. In lanes 1 to 3 a vote changes the phase slope by 2^(ki-6) LSB of P a word, half of
-lane 0's figure.
+Stability. One vote changes lane 0's phase slope by 2^(ki-6) x 2.1 LSB of P a word, which is 67 at
+ki = 11 and 134 at ki = 12, and over L = 7 words it moves the phase by 470 and 940 LSB of P. This
+must stay below the proportional step, which kp_trk = 10 (1,024) and kp_acq = 11 (2,048) each
+exceed 2.2 times. In lanes 1 to 3 a vote changes the phase slope by 2^(ki-6) LSB of P a word,
+half of lane 0's figure.
 
-Dither. After each crossing of the eye centre the phase runs on for D words before the votes turn,
-so the proportional path dithers by about D steps, 6 codes (0.05 UI) at kp_trk and 24 codes
-(0.19 UI) at kp_acq. The port register doubles the block's share of D, from one word to two, and
-with it the block's share of the dither, so kp_acq is one step lower than it would be without the
-register. At 13 the dither would reach 0.38 UI.
-
-Acquisition. After a switch or a retrain the phase error can be up to 0.5 UI, which is 16 votes at
-kp_acq. With a vote on about nine words in ten this takes about 18 words plus the loop delay,
-0.30 us at full rate and 0.47 us at fallback. The frequency is held, but the spread moves on while
-the loop is frozen for the switch (about 0.64 us), by at most 200 ppm or 400 LSB, which ki_acq
-recovers in 7 votes. The lock budget allows 1.5 us for both.
+Dither. After each crossing of the eye centre the phase runs on for L words before the votes
+turn, so the proportional path dithers by about L steps, 7 codes (0.055 UI) at kp_trk and 14 codes
+(0.11 UI) at kp_acq. At kp_acq = 12 the dither would reach 0.22 UI, too close to the 0.3 UI that
+the aligner's lock needs.
 
 Capture. A steady offset df slips 32 x df UI a word, and the proportional path alone holds a slip
-of one step a vote, about 0.1% at kp_acq. The integral pulls the loop in from beyond that. After
-rst_link_n the integral starts at zero and the loop pulls in from anywhere in the spread, well
-within the lock timer (Link control).
+of one step a vote, about 0.05% at kp_acq. Beyond that the phase slips through the eye, and the
+loop learns the frequency only from the time that its proportional steps make it dwell on each
+side of the eye centre. When L is comparable to half a slip period, those steps land on the wrong
+side and the vote-driven integral runs away from the transmitter, by up to 0.18 of a step a word
+at L = 7. The search adds 0.375 of a step a word, 24 LSB of frequency word, which outruns that
+drift and the spread's ramp (8.0 and 12.4 LSB a word), so the sweep always crosses the
+transmitter's frequency. A loop that holds the phase moves its integral by up to 0.9 of a step a
+word, so once captured it outweighs the sweep until the aligner locks and the search ends.
 
-=================================================  ====================
-Unit bench (tests/unit/lane_cdr), four lanes       Result
-=================================================  ====================
-lock from 0.5 UI of phase error                    about 250 words
-lock from a steady offset of 0.2%                  about 540 words
-lock from power-up at the 0.5% end of the spread   about 1,145 words
-tracking error over the spread at full rate        at most 0.13 UI
-tracking error over the spread at low rate         at most 0.21 UI
-=================================================  ====================
+Acquisition. After a switch or a retrain the frequency is kept and the phase error can be up to
+0.5 UI, which is 32 votes at kp_acq. The phase is in within about 17 to 69 words in the loop model
+(model/cdr_loop.py), 0.9 us at full rate and 1.4 us at fallback at most, inside the 1.5 us that
+the lock budget allows.
+
+=================================================  ===========  ===========
+Unit bench (tests/unit/lane_cdr), four lanes       PHY delay 0  PHY delay 4
+=================================================  ===========  ===========
+lock from 0.5 UI of phase error                    261 words    256 words
+lock from a steady offset of 0.2%                  380 words    1,149 words
+lock from power-up at the 0.5% end of the spread   581 words    673 words
+tracking error over the spread at full rate        0.089 UI     0.156 UI
+tracking error over the spread at fallback         0.101 UI     0.180 UI
+=================================================  ===========  ===========
 
 The bench counts a lane as locked after 241 words in a row within 0.3 UI, the frame that its
-aligner needs, so the first figure is mostly that frame. 1,145 words take 14.5 us at full rate.
+aligner needs, so the first figure is mostly that frame. Its PHY applies each code and frequency
+word N words after they leave the block and votes from the phase error with 0.04 UI rms of noise,
+on nine words in ten, with both votes set on 2% of those.
 
 Deskew
 ------
