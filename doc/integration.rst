@@ -334,7 +334,7 @@ tests/static_config shows on the released design.
   retrain came 65,234 clk_ref cycles (2.61 ms) after the write. It can come up to 65,536 cycles
   late.
 * ahb_hresetn alone, with the link running, returns all four registers to their reset values at
-  once (16, 64, 1024 and 0x0000BACC, seen by the link 1 ns after the reset fell). Frame lock
+  once (16, 64, 1024 and 0x0000BACB, seen by the link 1 ns after the reset fell). Frame lock
   holds, pixels keep flowing and the link runs on the reset values. A single CRC failure that had
   retrained the link at a threshold of 0 caused no action after the reset. A write in the first
   cycle after the reset ends gets OKAY with no wait state and takes effect on the same edge, so

@@ -268,7 +268,7 @@ registers are read through the handshake, and their values are taken in one clk_
    * - 0x020
      - CDR_GAIN
      - RW
-     - 0x0000BACC
+     - 0x0000BACB
      - [3:0] kp_acq, [7:4] ki_acq, [11:8] kp_trk, [15:12] ki_trk
    * - 0x040
      - FAIL_COUNT
@@ -468,7 +468,7 @@ Requests that meet
        order is otherwise free.
    * - ahb_hresetn alone while the link runs
      - FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN return to 16, 64, 1024 and
-       0x0000BACC at once, with the hazards of the row above. Frame lock holds, pixels keep flowing
+       0x0000BACB at once, with the hazards of the row above. Frame lock holds, pixels keep flowing
        and the link runs on the reset values. A write in the first cycle after the reset ends gets
        OKAY with no wait state and applies at once, so restoring the values then is again a write
        while the link runs.

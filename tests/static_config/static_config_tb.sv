@@ -26,7 +26,7 @@ module static_config_tb;
   localparam logic [31:0] THRESHOLD_RESET = 32'd16;
   localparam logic [31:0] FALLBACK_RESET = 32'd64;
   localparam logic [31:0] TIMEOUT_RESET = 32'd1024;
-  localparam logic [31:0] GAIN_RESET = 32'h0000_BACC;
+  localparam logic [31:0] GAIN_RESET = 32'h0000_BACB;
 
   logic clk_hs = 0;
   logic clk_ls = 0;
