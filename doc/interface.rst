@@ -227,7 +227,7 @@ registers are read through the handshake, and their values are taken in one clk_
    * - 0x000
      - ID
      - RO
-     - 0x4D520200
+     - 0x4D520201
      - [31:16] design code 0x4D52, [15:8] major release, [7:0] minor release
    * - 0x004
      - CTRL
@@ -321,6 +321,7 @@ ID is a constant of the layout. Its value in each release is given below.
 =======  ===========
 Release  ID
 =======  ===========
+2.1      0x4D520201
 2.0      0x4D520200
 1.2      0x4D520102
 1.1      0x4D520100

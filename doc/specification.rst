@@ -1180,6 +1180,15 @@ of 0.48 um in a band). The met4 straps and met1 rails between straps add under 1
 estimate leaves 11 mV of the 54 mV. These figures are estimates, because the SRAM power is a fixed
 figure and their view is typical only.
 
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of release 2.0's sources with six faults mended (design review, F1 to
+F6) and the ID 0x4D520201. It keeps release 1.2's outline, pins and pin order, and the layout
+scripts of release 2.0, so it replaces release 2.0 or 1.2 in the chip without a change to the
+chip's floorplan. The sections above describe release 2.1. Bit 0 of the ID now takes its tie
+cell's high output, as bit 9 does (`Identification`_).
+
 Release 2.0
 -----------
 
@@ -1200,18 +1209,19 @@ block is closed at each corner.
 Identification
 ~~~~~~~~~~~~~~
 
-=======  =============  ===========
-Bits     ID field       Release 2.0
-=======  =============  ===========
-31:16    design code    0x4D52
-15:8     major release  0x02
-7:0      minor release  0x00
-=======  =============  ===========
+=======  =============  ===========  ===========
+Bits     ID field       Release 2.0  Release 2.1
+=======  =============  ===========  ===========
+31:16    design code    0x4D52       0x4D52
+15:8     major release  0x02         0x02
+7:0      minor release  0x00         0x01
+=======  =============  ===========  ===========
 
 Each of ID bits 15:0 comes from a sky130_fd_sc_hd__conb_1 tie cell of its own, instanced in
 ``ahb_regs`` by the generate block ``g_id_tie`` beside the register bank's read mux (cells
 ``u_regs.g_id_tie[N].u_tie``). Bit N takes the cell's high output when it is 1 and its low output
-when it is 0, so in release 2.0 bit 9 uses a high output and the other fifteen bits low outputs. A
+when it is 0, so in release 2.0 bit 9 uses a high output and the other fifteen bits low outputs,
+and in release 2.1 bits 9 and 0. A
 later revision changes bit N by moving one contact to the other output of its tie cell, in metal
 alone. Bits 31:16 are constants in the logic.
 
