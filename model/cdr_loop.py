@@ -33,10 +33,13 @@ class Loop:
     search_any: bool = False
     search_sticky: bool = False
     search_up: bool = False
+    search_table: tuple = ()
+    search_turning: int = 0
 
 
 CURRENT = Loop()
-MENDED = Loop(gains=0xBACB, data_min=-65536, data_max=65535, search=True, search_eighths=3, search_sticky=True)
+MENDED = Loop(gains=0xBACB, data_min=-65536, data_max=65535, search=True, search_sticky=True, search_table=(3, 5, 1),
+              search_turning=11)
 LOOPS = {"current": CURRENT, "mended": MENDED}
 
 
@@ -82,6 +85,7 @@ def run(loop, rate, delay, words, offset=None, spread_start=None, seed=1, data_p
         integral[:] = np.asarray(start_integral, dtype=np.int64).reshape(batch, -1)
     vote_q = np.zeros((batch, LANES), dtype=np.int64)
     found = np.zeros(batch, dtype=bool)
+    opposed_q = np.zeros(batch, dtype=bool)
     sweep_down = np.full(batch, not loop.search_up)
 
     # phy state
@@ -162,7 +166,17 @@ def run(loop, rate, delay, words, offset=None, spread_start=None, seed=1, data_p
             searching = ~found & loop.search
         else:
             searching = ~(locked.any(axis=1) if loop.search_any else locked[:, 0]) & loop.search
-        if loop.search:
+        if loop.search and loop.search_table:
+            # eighths of a vote's step: back for a vote against the sweep, on for one along it (more
+            # after a vote against it) or for no vote
+            against, along, idle = loop.search_table
+            toward = np.where(sweep_down, -vote_q[:, 0], vote_q[:, 0])
+            turning = loop.search_turning or along
+            eighths = np.where(toward > 0, np.where(opposed_q, turning, along), np.where(toward < 0, -against, idle))
+            eighths = np.where(sweep_down, -eighths, eighths)
+            delta[:, 0] = np.where(searching, (eighths << ki[:, 0]) >> 3, delta[:, 0])
+            opposed_q = toward < 0
+        elif loop.search:
             sweep = ((np.int64(1) << ki[:, 0]) * loop.search_eighths) >> 3
             delta[:, 0] += np.where(searching, np.where(sweep_down, -sweep, sweep), 0)
         wide = integral + delta

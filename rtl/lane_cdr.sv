@@ -27,6 +27,12 @@ module lane_cdr #(
   logic [16:0]        phase_down;
   logic               searching;
   logic               sweep_down;
+  logic               vote_up;
+  logic               vote_down;
+  logic               opposed;
+  logic               along;
+  logic               opposed_q;
+  logic signed [4:0]  sweep_eighths;
   logic signed [4:0]  eighths;
   logic signed [25:0] integral_shifted;
   logic signed [22:0] integral_wide;
@@ -69,10 +75,13 @@ module lane_cdr #(
   assign phase_down = phase_base - phase_step;
 
   // frequency search
-  // From the link port reset until lane 0's aligner first locks, its integral also sweeps 3/8 of a
-  // vote's step a word between the bounds. Beyond about 0.1% of error the PHY's code delay can
-  // turn the vote-driven integral away from the transmitter. The sweep outruns that drift, and a
-  // loop that holds the phase outweighs the sweep. A retrain keeps the integral and does not search.
+  // From the link port reset until lane 0's aligner first locks, its integral sweeps between the
+  // bounds. Each word moves it by eighths of a vote's step: 5 on with a vote along the sweep, 11 on
+  // with one that follows a vote against it, 1 on with no vote, 3 back with a vote against it.
+  // Beyond about 0.1% of error the PHY's code delay can turn the vote-driven integral away from the
+  // transmitter. Far from it the votes turn every few words and the sweep outruns that drift; near
+  // it they run long, the sweep slows, and a loop that holds the phase outweighs it. A retrain keeps
+  // the integral and does not search.
   always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       searching <= FREQ_STEER;
@@ -81,16 +90,30 @@ module lane_cdr #(
     end
   end
 
+  // search steps
+  assign vote_up = early_q && !late_q;
+  assign vote_down = late_q && !early_q;
+  assign opposed = sweep_down ? vote_up : vote_down;
+  assign along = sweep_down ? vote_down : vote_up;
+
   always_comb begin
-    if (early_q && !late_q) begin
+    if (opposed) begin
+      sweep_eighths = 5'sd3;
+    end else if (along && opposed_q) begin
+      sweep_eighths = 5'sd11;
+    end else if (along) begin
+      sweep_eighths = 5'sd5;
+    end else begin
+      sweep_eighths = 5'sd1;
+    end
+    if (searching && !locked) begin
+      eighths = (sweep_down != opposed) ? -sweep_eighths : sweep_eighths;
+    end else if (vote_up) begin
       eighths = 5'sd8;
-    end else if (late_q && !early_q) begin
+    end else if (vote_down) begin
       eighths = -5'sd8;
     end else begin
       eighths = 5'sd0;
-    end
-    if (searching && !locked) begin
-      eighths = sweep_down ? eighths - 5'sd3 : eighths + 5'sd3;
     end
   end
 
@@ -120,8 +143,10 @@ module lane_cdr #(
       phase <= '0;
       integral <= '0;
       sweep_down <= 1'b1;
+      opposed_q <= 1'b0;
     end else begin
       integral <= integral_next;
+      opposed_q <= opposed;
       if (early_q && !late_q) begin
         phase <= phase_up;
       end else if (late_q && !early_q) begin
