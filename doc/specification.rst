@@ -209,13 +209,14 @@ Each lane has a second-order bang-bang loop that runs once a word. The early and
 port registers, and the registered vote is v = early - late, with v = 0 when both or neither are
 set. Early means that the sampling point lies ahead of the eye centre, so the code must increase.
 The loop state is a signed 22-bit integral I and a 17-bit phase P that wraps. Lane 0 also has a
-search flag and a sweep direction d (+1 or -1), and its integral takes s = 3d/8 of a step on top
-of each word's vote while it searches, and s = 0 otherwise.
+search flag, a sweep direction and the previous word's vote against the sweep. While it searches,
+its integral moves by m/8 of a step a word, with m from the table below, in place of v.
 
 .. code-block:: text
 
-   I  <= I + ((v + s) << ki)               lane 0, bounded to -65,536 and 786,431
-   I  <= I + (v << ki)                     lanes 1 to 3, bounded to -65,536 and 65,535
+   I  <= I + (v << ki)                     bounded to -65,536 and 786,431 in lane 0,
+                                           and to -65,536 and 65,535 in lanes 1 to 3
+   I  <= I + ((m << ki) >>> 3)             lane 0 while it searches
    P  <= P + (v << kp) + (I >>> 6)         lanes 1 to 3, modulo 2^17
    P  <= P + (v << kp)                     lane 0, modulo 2^17
    pi_code   = P[16:10]
@@ -242,6 +243,15 @@ a rate switch.
 Lane 0 searches from rst_link_n until its aligner first locks. The sweep starts downward and
 turns at each bound of the integral. A retrain or a switch keeps the integral and does not search
 again, and hold and lane_enable stop the sweep with the rest of the loop.
+
+=============================================================  ==========================
+Vote of the word                                               m (eighths of a step)
+=============================================================  ==========================
+against the sweep                                              3 against the sweep
+along the sweep, after a vote against it in the word before    11 along the sweep
+along the sweep, otherwise                                     5 along the sweep
+none, or both votes set                                        1 along the sweep
+=============================================================  ==========================
 
 Gains
 ~~~~~
@@ -293,10 +303,13 @@ of one step a vote, about 0.05% at kp_acq. Beyond that the phase slips through t
 loop learns the frequency only from the time that its proportional steps make it dwell on each
 side of the eye centre. When L is comparable to half a slip period, those steps land on the wrong
 side and the vote-driven integral runs away from the transmitter, by up to 0.18 of a step a word
-at L = 7. The search adds 0.375 of a step a word, 24 LSB of frequency word, which outruns that
-drift and the spread's ramp (8.0 and 12.4 LSB a word), so the sweep always crosses the
-transmitter's frequency. A loop that holds the phase moves its integral by up to 0.9 of a step a
-word, so once captured it outweighs the sweep until the aligner locks and the search ends.
+at L = 7. The search replaces that drift by a sweep. Far from the transmitter the votes change
+sign every few words, and the large step on the first vote along the sweep after one against it
+carries the sweep past the spread's ramp (8.0 and 12.4 LSB of frequency word a word) to the
+transmitter's frequency. Near it the votes come in long runs, the sweep falls to 5 on and 3 back,
+and a loop that holds the phase outweighs it until the aligner locks and the search ends. A sweep
+at a fixed rate could not do both: slow enough to capture a spread that meets it head on, it
+reached the 0.5% end too late at fallback.
 
 Acquisition. After a switch or a retrain the frequency is kept and the phase error can be up to
 0.5 UI, which is 32 votes at kp_acq. The phase is in within about 17 to 69 words in the loop model
@@ -306,11 +319,11 @@ the lock budget allows.
 =================================================  ===========  ===========
 Unit bench (tests/unit/lane_cdr), four lanes       PHY delay 0  PHY delay 4
 =================================================  ===========  ===========
-lock from 0.5 UI of phase error                    261 words    256 words
-lock from a steady offset of 0.2%                  380 words    1,149 words
-lock from power-up at the 0.5% end of the spread   581 words    673 words
-tracking error over the spread at full rate        0.089 UI     0.156 UI
-tracking error over the spread at fallback         0.101 UI     0.180 UI
+lock from 0.5 UI of phase error                    259 words    259 words
+lock from a steady offset of 0.2%                  626 words    737 words
+lock from power-up at the 0.5% end of the spread   756 words    825 words
+tracking error over the spread at full rate        0.089 UI     0.146 UI
+tracking error over the spread at fallback         0.097 UI     0.236 UI
 =================================================  ===========  ===========
 
 The bench counts a lane as locked after 241 words in a row within 0.3 UI, the frame that its
