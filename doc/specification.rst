@@ -236,7 +236,9 @@ carries the small residual between their lane and lane 0. Their frequency words 
 The acquisition gains (kp_acq, ki_acq) apply while the lane's aligner is not locked and the
 tracking gains (kp_trk, ki_trk) once it is. The hold input freezes P, I and the vote registers
 while the link datapath is in reset, and a lane whose lane_enable bit is 0 stops its loop through
-its clock gate. lane_enable reaches clk_link through a two-stage synchronizer. Only rst_link_n
+its clock gate. lane_enable reaches clk_link through a two-stage synchronizer. While lane 0 is
+disabled the frequency word stands, and lanes 1 to 3 follow a moving transmitter only within their
+integral's bound (244 ppm, which the spread covers in 0.77 us). Only rst_link_n
 clears P and I, so the PHY never restarts away from the transmitter's frequency after a retrain or
 a rate switch.
 

@@ -148,13 +148,6 @@ modes = ["full", "fallback"]
 reason = "the AHB reset is caught by reset synchronisers of clk_link and clk_ref, and two flops of each clock that it does not clear pass it on clock edges to the link end of the handshake and to the return request receiver"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["pix_rst_n"]
-to = ["u_pixel_fifo.u_drop_sync.*"]
-modes = ["full", "fallback"]
-reason = "the fifo reset cuts the drop, which two flops of clk_link resample before DROPPED and the overflow event"
-
-[[crossing]]
 scheme = "reset"
 from = ["datapath_run"]
 to = ["u_pixel_fifo.u_rd_reset.*"]
@@ -212,7 +205,7 @@ reason = "status levels, Gray counts and event toggles into hclk; the state bits
 # crossings: held data
 
 [[crossing]]
-scheme = "qualified"
+scheme = "synchroniser"
 from = ["u_regs.link_word"]
 modes = ["full", "fallback"]
 reason = "the word address is held from the request toggle until its answer and crosses in two flops of clk_link, while the tag takes three, so the word has settled when the tag is seen"

@@ -1588,7 +1588,8 @@ module milbank_rx_tb;
     end
 
     // lane 0 disabled, so phy_freq_word stands while the spread rises from its minimum, and lanes 1
-    // to 3 follow through their own integrals; 6 us keeps the need within their integral's range
+    // to 3 follow through their own integrals; 0.6 us (190 ppm) keeps the need within their bound
+    // of 244 ppm
     begin
       logic [15:0] held;
       real rise;
@@ -1599,7 +1600,7 @@ module milbank_rx_tb;
       held = phy_freq_word;
       cdr_lanes = 4'hE;
       cdr_start();
-      #(6000.0);
+      #(600.0);
       cdr_check = 0;
       $display("cdr phase error of lanes 1 to 3 with lane 0 disabled at most %0.3f UI", cdr_worst);
       if (cdr_worst >= 0.5)
@@ -2034,7 +2035,14 @@ module milbank_rx_tb;
                                   full ? "full" : "low"));
     end
     expect_reg(`__LINE__, HISTORY_PTR, '1, 0);
-    expect_reg(`__LINE__, FREQ_WORD, '1, 0);
+
+    // with no votes lane 0's search moves the frequency word down from zero by 8 a word
+    begin
+      logic [31:0] value;
+      read_reg(FREQ_WORD, value);
+      if (value[31:16] !== 16'd0 || value[2:0] !== 3'd0 || $signed(value[15:0]) > 0 || $signed(value[15:0]) < -1024)
+        fail(`__LINE__, $sformatf("FREQ_WORD %h is not a step of the search from zero", value));
+    end
     expect_reg(`__LINE__, RETRAINS, '1, 0);
   endtask
 
