@@ -676,6 +676,12 @@ run.sh, and sign-off still counts it as a survivor.
    * - ``!clearing`` held false where ``link_ctrl`` takes the old enable as low
      - tests/unit/link_ctrl (the latch clear outlasts its side clear)
      - The top-level runs of sign-off's mutants check pass with it.
+   * - ``vote_down`` of lane 3's CDR held at 1, so that a word without a vote moves its integral
+       down
+     - tests/unit/lane_cdr (a copy with the mutant in lanes 1 to 3 made five spread releases at
+       fallback lock after 30 us)
+     - The loop takes the bias of one word in ten as a small phase offset, and the top-level
+       runs stay locked.
    * - ``response == ERROR_SECOND`` held true in the link request of ``ahb_regs``
      - none, equivalent
      - The change matters only for a transfer taken in the first error cycle or while a link read

@@ -398,6 +398,8 @@ module tb_lane_cdr;
   endfunction
 
   // (a) steady offsets, every PHY delay, both rates
+  int widest_residual = 0;
+
   task automatic steady_offsets();
     localparam int OFFSETS [6] = '{500, 1000, 2000, 3000, 4000, 5000};
     real rates [2];
@@ -413,10 +415,21 @@ module tb_lane_cdr;
           observe(0, WINDOW_US, LOCK_BOUND_US, $sformatf("steady %0d ppm slow, %s, PHY delay %0d", OFFSETS[o],
                   rate_name(rates[r]), delay), 1'b0, ok, slowest);
           if (!ok) failed++;
+          // lanes 1 to 3 share lane 0's clock here, so their integral carries no residual
+          for (int n = 1; n < 4; n++) begin
+            if ($signed(freq_word[16*n +: 16]) > 768 || $signed(freq_word[16*n +: 16]) < -768) begin
+              $display("FAIL steady %0d ppm slow, %s, PHY delay %0d: lane %0d integral at %0d LSB of frequency word",
+                       OFFSETS[o], rate_name(rates[r]), delay, n, $signed(freq_word[16*n +: 16]));
+              errors++;
+            end
+            if ($signed(freq_word[16*n +: 16]) > widest_residual) widest_residual = $signed(freq_word[16*n +: 16]);
+            if (-$signed(freq_word[16*n +: 16]) > widest_residual) widest_residual = -$signed(freq_word[16*n +: 16]);
+          end
         end
       end
     end
-    $display("steady offsets: %0d of 60 points failed", failed);
+    $display("steady offsets: %0d of 60 points failed, lanes 1 to 3 integral within %0d LSB of frequency word", failed,
+             widest_residual);
   endtask
 
   // (b) releases at random points of the spread
