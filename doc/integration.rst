@@ -214,25 +214,25 @@ layout). The specification's limit on the latest sink is 3.5 ns at ss, and on ev
      - Shortest phase, full (ns)
      - Shortest phase, fallback (ns)
    * - ss, modelled driver
-     - 3.271
-     - 3.313
+     - 3.152
+     - 3.213
      - 6.332
      - 9.857
    * - ss, 0.5 ns
-     - 3.443
-     - 3.477
+     - 3.325
+     - 3.390
      - 6.305
-     - 9.844
+     - 9.846
    * - ff, modelled driver
-     - 1.320
-     - 1.341
-     - 6.346
-     - 9.869
+     - 1.269
+     - 1.297
+     - 6.347
+     - 9.868
    * - ff, slow end (0.15 ns)
-     - 1.341
-     - 1.357
-     - 6.328
-     - 9.860
+     - 1.289
+     - 1.318
+     - 6.327
+     - 9.861
 
 The next table gives the worst slack of the PHY ports against their budgets at both ends of each
 range, the worse of the two rate modes, in the flow's extraction of the release layout

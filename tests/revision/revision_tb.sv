@@ -516,10 +516,20 @@ module revision_tb;
 
   // a counter read through the link, with an ID read in its wait states; the traffic is clean and
   // the votes are zero, so both counters read 0
+  // FREQ_WORD follows phy_freq_word, which lane 0's frequency search leaves wherever it locked;
+  // the counters stay at 0
+  function automatic logic [31:0] counter_value(input logic [11:0] address);
+    return (address == FREQ_WORD) ? {16'd0, phy_freq_word} : 32'd0;
+  endfunction
+
   task automatic counter_pair(input logic [11:0] address, input string name);
     logic [31:0] alone;
+    logic [31:0] expected;
+    expected = counter_value(address);
     read_reg(address, alone);
-    check(alone === 0, $sformatf("%s reads %h alone, 0 expected", name, alone));
+    check(alone === expected || alone === counter_value(address),
+          $sformatf("%s reads %h alone, %h expected", name, alone, expected));
+    expected = counter_value(address);
     for (int tries = 0; tries < 20; tries++) begin
       run_transfers('{read_of(address), read_of(ID)});
       if (!answer_error[0]) break;
@@ -527,7 +537,8 @@ module revision_tb;
     end
     check(!answer_error[0] && !answer_error[1], $sformatf("pair answered error %b %b", answer_error[0], answer_error[1]));
     check(answer_waits[0] >= 3, $sformatf("the %s read took only %0d wait states", name, answer_waits[0]));
-    check(answer_data[0] === 0, $sformatf("%s reads %h before ID, 0 alone", name, answer_data[0]));
+    check(answer_data[0] === expected || answer_data[0] === counter_value(address),
+          $sformatf("%s reads %h before ID, %h expected", name, answer_data[0], expected));
     check(answer_data[1] === EXPECTED_ID, $sformatf("ID reads %h after the %s read", answer_data[1], name));
     report_case({"c   ", name, ", then ID"}, $sformatf("%h, %0d waits, then %h", answer_data[0], answer_waits[0],
                                                       answer_data[1]));
