@@ -82,8 +82,15 @@ proc limit_violations {} {
 }
 set violations [limit_violations]
 puts "eco: $violations slew, load and fanout violations on the extracted wires"
-if {$violations > 0} {
-  set block [ord::get_db_block]
+
+# Each round can leave new edges over the limit on nets that it routed again, so up to three
+# rounds run while any is left, and a round that changes no count ends them.
+set rounds 0
+set previous_violations -1
+set block [ord::get_db_block]
+while {$violations > 0 && $rounds < 3 && $violations != $previous_violations} {
+  incr rounds
+  set previous_violations $violations
   foreach inst [$block getInsts] {
     if {[regexp {^scan_(en|mode)_(tree|chain|port_buffer)} [$inst getName]]} {
       $inst setDoNotTouch 0
@@ -128,7 +135,7 @@ if {$violations > 0} {
     }
   }
   close $channel
-  puts "eco: [llength $resized] drivers of nets still over the limit sized up"
+  puts "eco: round $rounds, [llength $resized] drivers of nets still over the limit sized up"
   puts "eco: [join_far_corner] new cells joined the far-corner fence"
   detailed_placement
   global_route -end_incremental
