@@ -24,9 +24,12 @@ set_false_path -hold -from [get_clocks clk_ref] -to $mux_clear
 
 # into clk_link
 
-# release request, lane enables, AHB request tag and the fifo's read pointer
+# release request, lane enables, AHB request tag, the word address of a link read and the fifo's
+# read pointer. The word address is held from the request toggle until its answer, and crosses in
+# two flops while the tag takes three.
 set link_sync [get_pins {u_release.stage[0]*/D g_lane_enable[*].u_sync.stage[0]*/D
-    u_regs.u_request_tag.stage[0]*/D u_pixel_fifo.g_rd_sync[*].u_sync.stage[0]*/D}]
+    u_regs.u_request_tag.stage[0]*/D u_regs.g_link_word[*].u_sync.stage[0]*/D
+    u_pixel_fifo.g_rd_sync[*].u_sync.stage[0]*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -to $link_sync
 # no hold check into the link synchronizers
 set_false_path -hold -to $link_sync
@@ -36,13 +39,6 @@ set link_static [get_cells {u_regs.cdr_gain[*]* u_regs.fail_threshold[*]* u_regs
 set_max_delay $static_bound -ignore_clock_latency -from $link_static -to [get_clocks clk_link]
 # no hold check on static configuration
 set_false_path -hold -from $link_static -to [get_clocks clk_link]
-
-# the word address is held from the request toggle until its answer, and crosses in two flops
-# while the tag takes three
-set link_word [get_cells {u_regs.link_word[*]*}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $link_word -to [get_clocks clk_link]
-# no hold check on the held word address
-set_false_path -hold -from $link_word -to [get_clocks clk_link]
 
 # AHB reset into the clk_link reset synchronizer that the link end resamples, within the hclk
 # cycle in which it arrives, since its budget already spends 45% of that cycle outside
