@@ -4,16 +4,16 @@ Milbank-RX integration notes
 Milbank-RX is a flat sky130hd hard block of 2,850.62 by 1,781.60 um. It uses every metal layer
 from met1 to met5, so the chip routes around it and not across it. Its ports and registers are
 specified in the interface document, and its behaviour, sequences and budgets in the
-specification. Release 2.0 (commit 6602f2e) is the release for the chip, in place of release 1.2 (commit
-3881ad6). It passed sign-off with the release bars and every own check in run 7 of
-runs/release_2.0.rst, on the layout of runs 3 to 7 (the same final DEF and netlist), and the
-figures below are of that layout. These notes describe release 2.0, a new layout of release
-1.2's function with the same outline, pins, pin order and supply points, so it replaces release
-1.2 in the chip without a change to the chip's floorplan. Release 2.0 builds the clock tree again,
-so that the block is closed for a stated range of word clock edges at each corner (`Word clock
-edges`_), and its ID reads 0x4D520200. The antenna figures of the pins and all of the block's
-timing change with the new layout, so the chip must run its antenna check and its timing again
-with release 2.0's LEF and Liberty. The tables at the end of these notes are generated from the
+specification. Release 2.1 (commit 52e6a05) is the release for the chip, in place of release 2.0
+(commit 6602f2e) or 1.2 (commit 3881ad6). RELEASE_RUN_SENTENCE The figures below are of its
+layout. Release 2.1 is a new layout of release 2.0's flow on RTL that mends six faults of release
+2.0 (specification, Release 2.1), with the outline, pins, pin order and supply points of release
+1.2, so it replaces release 2.0 or 1.2 in the chip without a change to the chip's floorplan. The
+block is closed for a stated range of word clock edges at each corner (`Word clock edges`_), and
+its ID reads 0x4D520201. The antenna figures of the pins and all of the block's timing change
+with the new layout, so the chip must run its antenna check and its timing again with release
+2.1's LEF and Liberty. Software that polls link registers sees one more wait state than in release
+2.0, an interrupt up to one hclk cycle later, and a CDR_GAIN reset value of 0x0000BACB. The tables at the end of these notes are generated from the
 release run that their heading names (see `Tables from the release run`_). The prose states the
 rules that they follow.
 
@@ -39,6 +39,9 @@ Releases
    * - 2.0
      - 6602f2e (run 7)
      - 0x4D520200
+   * - 2.1
+     - 52e6a05 (run C)
+     - 0x4D520201
 
 Release 1.1 reads the ID of release 1.0, so ID alone cannot show whether the block reports a loss
 of the link clock. Software that reads 0x4D520100 tells release 1.1 from release 1.0 by IRQ_ENABLE
@@ -58,7 +61,7 @@ the restore.
 Hand-off views
 --------------
 
-``make views`` writes every view of release 2.0 into ``build/handoff/`` from its final layout.
+``make views`` writes every view of release 2.1 into ``build/handoff/`` from its final layout.
 ``make views-before`` writes release 1.2's views into ``build/handoff_1.2/`` with the make of
 release 1.2's commit, and ``make views-compare`` compares the two. Names carry the mode and the
 corner where they apply.
@@ -130,13 +133,11 @@ hclk, pclk and clk_ref a clkbuf_8 beside their pins, the scan ports a buf_2, and
 scan_mode a buf_16 at the root of their trees.
 The table `Pins by edge`_ gives every pin's edge, layer and position.
 
-Release 2.0 keeps release 1.2's outline, pins, pin order and supply pins (at the head, whose
-floorplan puts each pin on release 1.2's layer and rectangle). Its LEF must equal release 1.2's
+Release 2.1, like release 2.0, keeps release 1.2's outline, pins, pin order and supply pins (at
+the head, whose floorplan puts each pin on release 1.2's layer and rectangle). Its LEF must equal release 1.2's
 in size, pins, shapes, layers, supply pins and obstructions. Only the antenna figures of the pins
 may differ, because they follow the routing inside the block, which is new; ``make views-compare``
-lists them, and the chip must run its antenna check again with the new LEF. In run 3 of release 2.0
-(commit d66d9e1, runs/release_2.0.rst) the LEF equalled release 1.2's in all of these, and its
-antenna figures differed on 376 of 405 pins (runs/lef_compare_d66d9e1.txt). Every cell is placed anew,
+lists them, and the chip must run its antenna check again with the new LEF. LEF_SENTENCE Every cell is placed anew,
 and the layout carries 65 clusters of spare cells, tied off, for fixes in
 metal alone, none of them in use. The specification gives the plan, and doc/spare_cells.rst each
 cell's place.
@@ -214,25 +215,25 @@ layout). The specification's limit on the latest sink is 3.5 ns at ss, and on ev
      - Shortest phase, full (ns)
      - Shortest phase, fallback (ns)
    * - ss, modelled driver
-     - 3.152
-     - 3.213
-     - 6.332
-     - 9.857
+     - 3.287
+     - 3.324
+     - 6.331
+     - 9.853
    * - ss, 0.5 ns
-     - 3.325
-     - 3.390
-     - 6.305
-     - 9.846
+     - 3.457
+     - 3.492
+     - 6.303
+     - 9.840
    * - ff, modelled driver
-     - 1.269
-     - 1.297
-     - 6.347
-     - 9.868
+     - 1.321
+     - 1.341
+     - 6.346
+     - 9.869
    * - ff, slow end (0.15 ns)
-     - 1.289
-     - 1.318
+     - 1.340
+     - 1.358
      - 6.327
-     - 9.861
+     - 9.859
 
 The next table gives the worst slack of the PHY ports against their budgets at both ends of each
 range, the worse of the two rate modes, in the flow's extraction of the release layout
@@ -282,9 +283,9 @@ Power-up
 At power-up the PHY must keep clk_hs and clk_ls low for at least 20 ns after
 rst_link_n and rst_ref_n are asserted, and start them only then. The assertion reaches the clock
 mux's gate latches through the mux's enable flops (from rst_link_n) and through link_ctrl's
-latch-clear flops (from rst_ref_n, through its synchronizer). On release 2.0's layout the latest
-arrival is 12.0 ns at ss, at the clk_ls latch's clear, and the 20 ns leave a margin of 8.0 ns
-(``make power-up-reset``, runs/power_up.rst). Every bench of the block starts the word clocks
+latch-clear flops (from rst_ref_n, through its synchronizer). On release 2.1's layout the latest
+arrival is 14.5 ns at ss, at the clk_hs latch's clear, and the 20 ns leave a margin of 5.5 ns
+(``make power-up-reset`` in run C of runs/release_2.1.rst). Every bench of the block starts the word clocks
 20 ns after the resets.
 
 A word clock edge that comes earlier can close a gate latch before the reset has set its input.
@@ -302,10 +303,15 @@ Link reset
 rst_link_n may be released at any time relative to the word clocks. The clock mux's two sides take
 its release without a synchronizer, and the reset-release check proves on the routed netlist
 that the release can change only a synchronizer's first stage, which resolves as any
-synchronizer stage does (specification, Reset releases). rst_link_n must be held low for at
-least 2 ns. The worst register is a first stage of the clk_ls side, which needs 1.363 ns at ss
-for its own minimum pulse width and for the pulse's shrinkage along the reset buffers
-(``make reset-width``, runs/reset_release.rst).
+synchronizer stage does (specification, Reset releases).
+
+Each reset port must be held low for its minimum assertion width below. The width at a corner is
+the most that any reset pin behind logic gates alone needs at the port, that is its own minimum
+pulse width plus the pulse's shrinkage along the reset buffers (latest assertion less earliest
+release), by STA of the routed layout (``make reset-width`` in run C of runs/release_2.1.rst).
+The requirement is the larger of the two corners, rounded up to the next whole nanosecond.
+
+RESET_WIDTH_TABLE
 
 One clk_link pulse may be cut short at a link reset in traffic. The assertion clears the
 selected side's enable asynchronously, and when it reaches the enable just before the word
@@ -344,8 +350,8 @@ Scan
 ----
 
 Every register is on one of 12 chains, scan_in[k] to scan_out[k]; `Scan chains`_ gives each
-chain's length and clock domain. Release 2.0 stitches every register anew, so its chain lengths
-differ from release 1.2's, where release 1.1's 26 flops sat at the ends of chains 2, 3 and 5. The
+chain's length and clock domain. Releases 2.0 and 2.1 stitch every register anew, so their chain
+lengths differ from release 1.2's, where release 1.1's 26 flops sat at the ends of chains 2, 3 and 5. The
 two gate latches of the clock mux and the spare flip-flops are on no chain. Shift runs at up to
 20 MHz (scan_clk at 50 ns, closed at ss and ff), with 30% of the period on each scan port.
 
@@ -372,8 +378,8 @@ Rate-switch results
 
 `Rate-switch runs`_ summarises the switch test of the release run; the full report is
 ``milbank_rx_switch_test.rst`` in the hand-off. Every clk_link phase must last at least 6.3 ns
-and every switch must lock within 400 clk_ref cycles. In runs 1 and 3 to 5 of release 2.0 the shortest
-phase was 6.335 ns (SDF at ss) and the slowest lock took 254 clk_ref cycles.
+and every switch must lock within 400 clk_ref cycles. In run C of release 2.1 the shortest phase
+was 6.333 ns (SDF at ss) and the slowest lock took 254 clk_ref cycles.
 
 Open items
 ----------
@@ -381,8 +387,15 @@ Open items
 * The SRAMs have a typical view only: SRAM read-path slack, block power and IR drop are estimates.
 * FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT and CDR_GAIN stay static by a written rule only
   (see `Configuration registers`_), and ahb_hresetn alone changes them while the link runs.
-* A link reset in traffic can cut one clk_link pulse short (`Link reset`_). The next release that
-  may change the netlist can remove this by clearing each side's enable on an edge of its own
-  clock, keeping the latch clear for a stopped clock.
+* A link reset in traffic can cut one clk_link pulse short (`Link reset`_). A later release that
+  changes the netlist can remove this by clearing each side's enable on an edge of its own clock,
+  keeping the latch clear for a stopped clock.
+* Lane 0's frequency search leaves a few releases in the spread with a slow PHY (a PHY delay of
+  3 or 4 words, at fallback) locking after the unit bench's 30 us in the loop model, about 0.75%
+  of them, and runs once after rst_link_n. A PHY that applies its codes within two words of the
+  port is inside every bound measured.
+* Thin margins at ss on this layout: clk_link skew 0.592 ns against 0.6 ns, the shortest
+  full-rate phase with a 0.5 ns edge 6.303 ns against 6.3 ns, and the low rate's insertion with a
+  0.5 ns edge 3.492 ns against 3.5 ns.
 
 .. include:: integration_tables.rst

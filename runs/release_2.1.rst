@@ -64,3 +64,34 @@ crossings check passed 19 of 19 on the third probe's layout, and every bench run
 (commit 7164fae). Run A's own checks up to the stop had passed: the range reports, equivalence, spares, scan
 shift, four-state reset, the reset-assertion audit with its bad copy, and the reset-release check
 on both layouts with its bad input.
+
+Run B (commit 7164fae)
+----------------------
+
+Run B had the mended RTL of release 2.1 and was stopped by hand before sign-off's DRC and LVS
+had ended, once three faults had shown. Its layout met the clock and timing targets (range reports: insertion at
+most 3.390 ns at ss with a 0.5 ns edge, skew 0.473 ns, shortest phase 6.305 ns), and the
+switch, clock-loss, reset-assertion, reset-release and link reset tests passed. Sign-off failed
+one group::
+
+    FAIL  electrical   25 of 28 items passed, 608 s
+            fail slew/full/ss_100C_1v60: 3 pins over; worst load_slew41430/A 0.7005 ns (at most
+            0.5), _076728_/D 0.6379 ns (at most 0.5)
+
+The ECO round had left both nets over the flow's own limit of 0.36 ns (0.49 and 0.62 ns in its
+extraction): a buf_16 that drives one buffer 480 um away, and an a21boi_1 that drives a nor4_4
+input. Its second repair sized drivers up once, on the nets that were over the limit before that
+repair routed them again. Commit 58e743d repeats the repair up to three times while any edge is
+left over the limit, and on the same RTL the working build then passed electrical 28 of 28 and
+slack 84 of 84 (``signoff run --only slack,electrical``).
+
+The revision test and the five-seed revision runs failed on their FREQ_WORD case, which expected
+0 where lane 0's search leaves the word where it locked (0x04C0); commit dc55a1d reads it against
+phy_freq_word. The same runs refused one check under the timing-check rule, at ff with seed 5::
+
+    ff 5  $setup    u_regs.g_link_word[0].u_sync.stage[0]$_DFF_PP0_      ref 79841534.000
+          event 79841404.000  limit 167 ps  $setup outside a crossing's first stage and class (a)
+
+The word address of a link read now crosses through synchronizers of its own, which the
+constraints bounded from its registers but did not list among the clk_link synchronizers that the
+rule reads. Commit 52e6a05 lists them.
