@@ -66,7 +66,8 @@ id-ties: $(ID_TIES_NETLIST) $(ID_TIES_SCRIPT) $(REVISION_BENCH)
 
 # Bad inputs, each of which must fail the test for its own reason: tie 4's load joined onto
 # tie 3's net, which leaves the ID as it was but gives one tie two loads; an expected ID with
-# bit 0 wrong, which the ties contradict; and one with bit 16 wrong, which only the read shows.
+# bit 0 wrong, which the ties contradict (its load sits on the output that the release ID
+# selects); and one with bit 16 wrong, which only the read shows.
 ID_TIES_BAD_DIR := $(CHECKS)/id_ties_bad
 id_ties_value = $(shell echo "$(ID_TIES_ID)" | sed "s/^32'h//; s/^0x//; s/_//g")
 id_ties_flip = $(shell printf '%08X' $$(( 0x$(id_ties_value) ^ $(1) )))
@@ -83,7 +84,7 @@ id-ties-bad: $(ID_TIES_NETLIST) $(ID_TIES_SCRIPT) $(REVISION_BENCH)
 	  ID_TIES_BITS="0 9" ID_TIES_DIR=$(ID_TIES_BAD_DIR)/high_bit ID_TIES_REPORT=$(ID_TIES_BAD_DIR)/high_bit.rst
 	@missed=""; \
 	grep -q '^fault: tie 3: LO net .* has 2 loads' $(ID_TIES_BAD_DIR)/joined/ties.log || missed="$$missed joined"; \
-	grep -q '^fault: tie 0: LO net .* has 1 load ' $(ID_TIES_BAD_DIR)/low_bit/ties.log || missed="$$missed low_bit"; \
+	grep -qE '^fault: tie 0: (LO|HI) net .* has 1 load ' $(ID_TIES_BAD_DIR)/low_bit/ties.log || missed="$$missed low_bit"; \
 	[ "$$(grep -c '  [0-9a-f]\{8\}  [0-9a-f]\{8\}  FAIL  ' $(ID_TIES_BAD_DIR)/high_bit.rst)" = 2 ] || missed="$$missed high_bit"; \
 	for name in joined low_bit high_bit; do \
 	  tail -1 $(ID_TIES_BAD_DIR)/$$name.rst | grep -q '^ID TIES FAIL$$' || missed="$$missed $$name"; \

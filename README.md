@@ -36,7 +36,23 @@ TABLE
 
 ## Status
 
-STATUS
+Release 2.1 has had three release runs ([runs/release_2.1.rst](runs/release_2.1.rst)). Run A
+(commit b0cf83a) carried a first CDR mend that left 42 of the lane_cdr bench's 680 spread
+releases locking late at fallback, and its sign-off found a crossing entry that matched nothing
+and the word address of a link read listed as qualified data; the top bench's cdr run also
+expected lanes 1 to 3 to follow the spread for 6 us with lane 0 disabled. It was stopped once the
+search of commit a26d934 had passed the bench. Run B (commit 7164fae) failed sign-off's
+electrical group on two slow edges (0.70 and 0.64 ns against 0.5 ns) that the ECO stage's single
+round of limit repair had left, its revision test expected FREQ_WORD to read 0, and the
+timing-check rule refused a setup check on a first stage of the new word-address synchronizers,
+which the constraints had not yet listed. Run C (commit 52e6a05) RUN_C_RESULT
+
+Each fault has a test that fails on release 2.0's RTL and passes on release 2.1's: the top bench's
+force_switch_loss, restart_glitch and short_link_reset, and the unit benches of lane_cdr (PHY
+delays 0 to 4), ahb_regs (the two link-end synchronizers one cycle apart) and pixel_fifo (pix_rst_n
+at a drop edge with its path skewed). `make reset-assertion` audits the RTL for every other reset
+assertion that could reach a running register through logic, and fails on release 2.0's RTL and
+on its bad copy.
 
 ## Release 2.1
 
@@ -99,7 +115,11 @@ Open items:
 - The sign-off's RTL reader gave a netlist without one memory in one run and crashed in another,
   on unchanged sources (runs/release_2.0.rst); a sign-off run can therefore fail its mutants
   check for a reason outside the design.
-- CLOCK_MARGINS
+- The layout keeps thin margins at ss: clk_link skew 0.592 ns against 0.6 ns, the shortest
+  full-rate phase with a 0.5 ns edge 6.303 ns against 6.3 ns, the low rate's insertion with a
+  0.5 ns edge 3.492 ns against 3.5 ns, and the reset's arrival at the mux latches 5.5 ns before
+  the word clocks start (at least 5 ns). Run B's layout, with one round of the ECO stage's limit
+  repair and the constraints before commit 52e6a05, had 0.473 ns of skew.
 - The four configuration registers (FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT, CDR_GAIN) stay
   static while the link runs by a written rule only (tests/static_config shows what breaking it
   does).
@@ -150,18 +170,19 @@ and signs it off alone with `make signoff`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI run (`.ci/run` calls it): function checks with coverage and mutants, the unit benches, the revision and static-configuration tests on the source, the flow through placement, the reset-release check on the placed layout with its bad input, equivalence, early sign-off, floorplan and scan targets |
-| `make place`, `make cts`, `make route`, `make eco`, `make finish` | the layout stages of release 2.0 into `build/flow`, each from the last saved database |
-| `make signoff` | releases 1.0 to 1.2 rebuilt and checked (`make release-1.2`) beside release 2.0's layout, `signoff run signoff/milbank_rx.toml` (`SIGNOFF_FLAGS=--release` adds the release bars) beside the project's own checks, and the hand-off views with their comparison with release 1.2's (`scripts/signoff.sh`) |
+| `make ci` | the CI run (`.ci/run` calls it): function checks with coverage and mutants, the unit benches, the revision and static-configuration tests on the source, the reset-assertion audit of the RTL with its bad copy, the flow through placement, the reset-release check on the placed layout with its bad input, equivalence, early sign-off, floorplan and scan targets |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish` | the layout stages of release 2.1 into `build/flow`, each from the last saved database |
+| `make signoff` | releases 1.0 to 1.2 rebuilt and checked (`make release-1.2`) beside release 2.1's layout, `signoff run signoff/milbank_rx.toml` (`SIGNOFF_FLAGS=--release` adds the release bars) beside the project's own checks, and the hand-off views with their comparison with release 1.2's (`scripts/signoff.sh`) |
 | `make range-insertion`, `make range-duty`, `make range-timing`, `make range-ports` | clk_link insertion and skew, the phases and rise and fall at the mux output, setup and hold, and the PHY ports' slack against their budgets, at both ends of each corner's range of word clock edges |
 | `make id-ties`, `make id-ties-bad` | the 16-case ID tie test on the routed netlist, and its bad inputs, which must fail |
-| `make power-up-reset`, `make power-up-revision`, `make power-up-previous`, `make power-up-bad`, `make power-up-trace` | the reset's arrival at the mux latches against the benches' word clock start, the revision test at five seeds on release 2.0's and 1.2's layouts, the inputs that must fail its rule, and a trace of the mux at power-up (`POWER_UP_CORNER=ss` or `ff`) |
-| `make reset-release`, `make reset-release-previous`, `make reset-release-bad` | the reset-release check on release 2.0's and 1.2's routed netlists (every unsynchronized reset release by group, class and skew), and its bad input, which must fail |
-| `make link-reset-test`, `make reset-width` | rst_link_n's assertion stepped across the gate latch's closing edge (SDF at ss and ff, full rate and fallback), and its minimum assertion width from STA |
+| `make power-up-reset`, `make power-up-revision`, `make power-up-previous`, `make power-up-bad`, `make power-up-trace` | the reset's arrival at the mux latches against the benches' word clock start, the revision test at five seeds on release 2.1's and 1.2's layouts, the inputs that must fail its rule, and a trace of the mux at power-up (`POWER_UP_CORNER=ss` or `ff`) |
+| `make reset-assertion`, `make reset-assertion-bad` | the audit of reset assertions that reach, through logic, registers that the reset leaves running (RTL), and a bad copy that must fail |
+| `make reset-release`, `make reset-release-previous`, `make reset-release-bad` | the reset-release check on release 2.1's and 1.2's routed netlists (every unsynchronized reset release by group, class and skew), and its bad input, which must fail |
+| `make link-reset-test`, `make reset-width` | rst_link_n's assertion stepped across the gate latch's closing edge (SDF at ss and ff, full rate and fallback), and the minimum assertion width of each reset port from STA |
 | `make switch-test`, `make clockloss-test`, `make revision-test`, `make static-config` | the rate-switch, clock-loss and revision tests on the routed netlist (zero delay, SDF at ss and ff, every check judged by the timing-check rule), and the static-configuration runs |
 | `make scan-sim`, `make xsim`, `make spares`, `make utilization`, `make unit` | scan shift, four-state reset, spare cells, utilization, and every unit bench |
 | `make equivalence`, `make equivalence EQ_STAGE=final` | equivalence of the placed or the routed netlist with the RTL |
-| `make views`, `make views-before`, `make views-compare` | release 2.0's hand-off views into `build/handoff` (GDS, netlists, LEF, SPEF for each extraction corner, SDC for each mode and corner, Liberty for each rate mode at ss and ff, the switch report, and their read-back against the sign-off run's slacks), release 1.2's into `build/handoff_1.2`, and what changed in each view but the GDS |
+| `make views`, `make views-before`, `make views-compare` | release 2.1's hand-off views into `build/handoff` (GDS, netlists, LEF, SPEF for each extraction corner, SDC for each mode and corner, Liberty for each rate mode at ss and ff, the switch report, and their read-back against the sign-off run's slacks), release 1.2's into `build/handoff_1.2`, and what changed in each view but the GDS |
 | `make release-1.2` | releases 1.0, 1.1 and 1.2 rebuilt from commit 3881ad6 and held to their digests |
 | `make integration-tables`, `make spare-list` | rewrite `doc/integration_tables.rst` from the views and the sign-off run, and `doc/spare_cells.rst` from the layout |
 | `python3 model/gen_cases.py` | rewrites the generated test inputs in `tests/cases/` from the reference model |
