@@ -311,7 +311,30 @@ pulse width plus the pulse's shrinkage along the reset buffers (latest assertion
 release), by STA of the routed layout (``make reset-width`` in run C of runs/release_2.1.rst).
 The requirement is the larger of the two corners, rounded up to the next whole nanosecond.
 
-RESET_WIDTH_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Port
+     - Width at ss (ns)
+     - Width at ff (ns)
+     - Minimum assertion, and the worst pin at ss
+   * - rst_link_n
+     - 1.127
+     - 0.411
+     - 2 ns, ``u_ref_link_reset.stage[1]``
+   * - rst_ref_n
+     - 1.284
+     - 0.370
+     - 2 ns, ``u_regs.u_ref_event_reset.stage[1]``
+   * - pix_rst_n
+     - 0.848
+     - 0.331
+     - 1 ns, ``u_pixel_fifo.u_rd_reset.stage[0]``
+   * - ahb_hresetn
+     - 1.293
+     - 0.356
+     - 2 ns, ``u_regs.cdr_gain[5]``
 
 One clk_link pulse may be cut short at a link reset in traffic. The assertion clears the
 selected side's enable asynchronously, and when it reaches the enable just before the word
@@ -319,9 +342,9 @@ clock rises, the gate latch shuts late and the gate can pass a pulse of a few hu
 latch can go metastable for a moment. Every clk_link register is reset by the same assertion,
 but an SRAM row written in that cycle is undefined, so software must not rely on a history row
 written at the moment of a link reset.
-In simulation with SDF the shortest high pulse at the mux output was 0.398 ns at ss and
-0.118 ns at ff, and the link locked again after every step (``make link-reset-test``). Releases
-1.0 to 1.2 behave in the same way.
+In simulation with SDF on release 2.1's layout the shortest high pulse at the mux output was
+0.394 ns at ss and 0.116 ns at ff, and the link locked again after every step
+(``make link-reset-test`` in run C). Releases 1.0 to 2.0 behave in the same way.
 
 Configuration registers
 -----------------------

@@ -708,6 +708,12 @@ on the registers that it resets. The link end of the read handshake and the even
 that it clears take it through reset synchronizers of their own. In scan mode every internal
 asynchronous reset comes straight from its port.
 
+Each reset must be held low long enough that every register that it reaches is reset: 2 ns for
+rst_link_n, rst_ref_n and ahb_hresetn, and 1 ns for pix_rst_n. ``make reset-width`` derives
+each from STA of the routed layout as the pin's own minimum pulse width plus the pulse's
+shrinkage along the reset buffers, rounded up to a whole nanosecond (integration notes, Link
+reset).
+
 A register that a reset of another domain leaves running sees that reset only through a reset
 synchronizer of its own clock followed by two flip-flops that the reset does not clear, so it sees
 the assertion on clock edges alone and never through logic that the reset clears. The
@@ -825,12 +831,12 @@ or the latch can go metastable for a moment. One clk_link pulse may therefore be
 link reset in traffic. The same assertion resets every clk_link register, so the short pulse
 meets registers that are already being reset, but an SRAM row written in that cycle is undefined.
 A side clear that meets a clock restarting at that instant does the same. rst_link_n must be held
-low for at least 2 ns, so that every register that it reaches is reset (runs/reset_release.rst
-derives the figure from STA). The link reset test (``make link-reset-test``) steps the assertion
-across that window at ss and ff, at full rate and at fallback, in steps of 20 ps, and requires the
-link to lock again after every release. The shortest high pulse at the mux output was 0.398 ns
-at ss and 0.118 ns at ff, and the link locked again after every step (runs/reset_release.rst).
-Releases 1.0 to 1.2 share this behaviour. A later release that may change the netlist can remove
+low for at least 2 ns, so that every register that it reaches is reset (`Resets`_). The link
+reset test (``make link-reset-test``) steps the assertion across that window at ss and ff, at full
+rate and at fallback, in steps of 20 ps, and requires the link to lock again after every release.
+The shortest high pulse at the mux output was 0.394 ns at ss and 0.116 ns at ff on release 2.1's
+layout, and the link locked again after every step (run C of runs/release_2.1.rst). Releases 1.0
+to 2.0 share this behaviour. A later release that may change the netlist can remove
 it by clearing each side's enable on an edge of its own clock, keeping the latch clear for a
 stopped clock.
 
@@ -1201,8 +1207,10 @@ Release 2.1
 Release 2.1 is a new layout of release 2.0's sources with six faults mended (design review, F1 to
 F6) and the ID 0x4D520201. It keeps release 1.2's outline, pins and pin order, and the layout
 scripts of release 2.0, so it replaces release 2.0 or 1.2 in the chip without a change to the
-chip's floorplan. The sections above describe release 2.1. Bit 0 of the ID now takes its tie
-cell's high output, as bit 9 does (`Identification`_).
+chip's floorplan. The sections above describe release 2.1's function. The built figures of
+`Clock tree`_ are those of release 2.0's layout; release 2.1's layout, from the same scripts,
+gives its own in the integration notes and in runs/release_2.1.rst. Bit 0 of the ID now takes its
+tie cell's high output, as bit 9 does (`Identification`_).
 
 Release 2.0
 -----------

@@ -44,8 +44,13 @@ release run 3 of 2.0       d66d9e1       views [26]      +0.647     0          +
 2.0 mux clears trial       [27]          ECO final [28]  +0.471     0          +0.177     -         -      -      power_up.rst
 release run 4 of 2.0       c12df64       views [29]      +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
 release run 5 of 2.0       9ea14fb       views [30]      +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
-release run 6 of 2.0       b2c65aa       own checks [31] -          -          -          -         -      -      release_2.0.rst
+release run 6 of 2.0       b2c65aa       checks [31]     -          -          -          -         -      -      release_2.0.rst
 release run 7 of 2.0       6602f2e       views [32]      +0.647     0          +0.160     -         0      50.2%  release_2.0.rst
+2.1 layout probe 1         cbd5b87       ECO final [33]  +1.029     0          -0.247     -         -      -      release_2.1.rst
+2.1 layout probe 2         9f4424b       ECO final [34]  +0.810     0          +0.604     -         -      -      release_2.1.rst
+release run A of 2.1       b0cf83a       checks [35]     -          -          -          -         -      -      release_2.1.rst
+release run B of 2.1       7164fae       sign-off [36]   -          -          -          -         -      -      release_2.1.rst
+release run C of 2.1       52e6a05       sign-off [37]   +0.674     0          +0.112     -         0      50.2%  release_2.1.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -156,3 +161,19 @@ monitor, and the run was stopped by hand during sign-off's DRC (runs/release_2.0
 the reset-release check and the link reset case included, with signoff/pending empty; the
 layout of runs 3 to 5 (final DEF and netlist equal), the views read back against sign-off
 (runs/reset_release.rst).
+
+[33] The working build on the RTL of faults 1 and 3 to 6; WNS and hold are the range reports at
+ss with a 0.5 ns edge (hold in fallback), where a lane-input delay cell resized by setup repair
+missed hold.
+
+[34] The same RTL with the lane-input delay cells kept from resizing.
+
+[35] Stopped by hand at the rate-switch test once the CDR search had been replaced; its unit
+step failed on the lane_cdr bench, and sign-off had failed crossings and the coverage's cdr run.
+
+[36] Stopped by hand before DRC and LVS had ended: electrical 25 of 28 (two slow edges), and
+the revision runs failed on FREQ_WORD and one check that the timing-check rule refused.
+
+[37] SIGNOFF FAIL on record alone (no row for the new configuration name), 30 checks passed;
+every own check passed but the bad inputs of power-up-bad and id-ties-bad, which were corrected
+and run again on its layout.

@@ -23,16 +23,57 @@ failed to pull in with a slow PHY, a clk_link glitch when a stopped word clock r
 read that could end OKAY with another read's data, a short rst_link_n pulse that raised an
 interrupt, and reset assertions that reached running registers through logic
 ([doc/design_review.rst](doc/design_review.rst), Release 2.1 faults). It keeps release 1.2's
-outline, pins and pin order. RELEASE_STATE
+outline, pins and pin order. In release run C (commit 52e6a05) the sign-off
+command passed 30 of its 31 checks with the release bars, DRC, LVS and slack included, and every
+own check passed, two of them after their bad inputs were corrected. It failed only its record
+check, because runs/signoff.csv had no row for the new configuration name milbank_rx-2.1; the row
+is now recorded from run C's layout, and **release 2.1 is not yet signed off** until a whole run
+gives SIGNOFF PASS (Status).
 
 The chip must keep two rules that the block cannot check itself: at power-up the PHY holds the
 word clocks low for 20 ns after the resets are asserted, and each reset is held low for its
 minimum assertion width, 2 ns for rst_link_n ([doc/integration.rst](doc/integration.rst),
 Power-up and Link reset).
 
-TABLE_INTRO
+The table gives release run C on commit 52e6a05 (`SIGNOFF_FLAGS=--release make signoff` on a
+clean clone, [runs/release_2.1.rst](runs/release_2.1.rst)). Later commits change documents, run
+records and the bad inputs of two own checks, which were run again on run C's layout (Status).
+"Slow end" is the slowest word clock edge at the clk_hs or clk_ls pin for which the hand-off
+states the block closed: 0.5 ns at ss and 0.15 ns at ff.
 
-TABLE
+| Target | Limit | Release 2.1, run C (52e6a05) | State |
+|---|---|---|---|
+| The six faults of release 2.0 | a test that fails on 2.0's RTL and passes on 2.1's | top bench force_switch_loss, restart_glitch, short_link_reset; unit benches lane_cdr, ahb_regs, pixel_fifo; sign-off bench 20 of 20, unit benches 14 of 14 | met |
+| CDR pull-in, PHY delay 0 to 4 words, both rates (unit bench) | every lane error-free within 30 us and after | 60 of 60 steady offsets (0.05% to 0.5%) and 680 of 680 spread releases, the slowest release error-free after 26.4 us; a wound-up data lane back within 17.4 us | met |
+| Reset assertions reaching running registers (`make reset-assertion`) | none outside a stated class | pass; release 2.0's RTL lists 27 registers and the bad copy 4 | met |
+| Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | 3 of 3 items; LEF compared in run C's views (VIEWS_NOTE) | met |
+| clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns, recorded | 3.287 ns full, 3.324 ns fallback (release 2.0: 3.271, 3.313) | recorded |
+| clk_link insertion at ss with a 0.5 ns edge at the pin | <= 3.5 ns | 3.457 ns full, 3.492 ns fallback (release 2.0: 3.443, 3.477) | met |
+| clk_link skew at both ends of each corner's range | <= 0.6 ns | 0.592 ns at ss, 0.271 ns at ff | met |
+| Shortest clk_link phase at the mux output (STA), both ends of each range | >= 6.3 ns | full 6.331 / 6.303 ns at ss, 6.346 / 6.327 ns at ff; fallback at least 9.840 ns | met |
+| Rise and fall at the mux output, modelled driver | within 30 ps | full 18 ps at ss, 3 ps at ff; fallback 24 / 7 ps | met |
+| Setup at ss, hold at ss and ff, all modes (sign-off, modelled driver) | slack >= 0 | 84 of 84; setup +0.454 ns (fallback, ss), hold +0.112 ns (shift, ff) | met |
+| Setup and hold at the slow end of each range (own STA) | slack >= 0 | full +0.678 / +0.636 ns at ss, +4.713 / +0.174 ns at ff; every mode met | met |
+| PHY port slack at both ends of each range | >= 0 | PORT_NOTE | met |
+| clk_link phases, 8 switches each way under traffic, SDF at ss and ff | none under 6.3 ns | shortest 6.333 ns (SDF at ss) | met |
+| Frame lock after each switch | <= 400 clk_ref cycles | at most 254 cycles | met |
+| Loss of the link clock declared, lock after it | <= 36 and <= 400 clk_ref cycles | at most 36 cycles, lock at most 324 | met |
+| Word clocks held low at power-up (benches, integration notes) | latest reset arrival at the mux latches at ss + at least 5 ns | 20 ns; arrival 14.499 ns (rst_ref_n to the clk_hs latch's clear), margin 5.501 ns | met |
+| ID | 0x4D520201 | read on the source and the routed netlist (zero delay, SDF at ss and ff); release 1.2's netlist fails the ID reads and passes the probes | met |
+| Revision test, every own check passing | every case; every timing check under SDF allowed by the timing-check rule, five seeds, on 2.1's and 1.2's layouts | every case passes, every check allowed in 15 of 15 runs on each layout; the raised hold and the run with the mux's sides left out of the classes fail the rule | met |
+| Reset releases (`make reset-release`) | every unsynchronized release in class (a), (b) or (c); skew under half a period | 30 registers in 13 groups on 2.1 and on 1.2, 13 (a), 15 (b), 2 (c); skew at most 0.958 ns at ss; the bad netlist fails | met |
+| Link reset assertion, 20 ps steps, ss and ff, full rate and fallback | lock again after every step, <= 400 clk_ref cycles | every step; shortest clk_link high pulse 0.394 ns at ss and 0.116 ns at ff (a listed property) | met |
+| Reset ports' minimum assertion width (STA) | stated | rst_link_n 2 ns (1.127 at ss), rst_ref_n 2 ns (1.284), pix_rst_n 1 ns (0.848), ahb_hresetn 2 ns (1.293) | recorded |
+| ID tie cells: moving bit b's contact changes bit b alone | 16 cases | 16 of 16; three bad inputs fail | met |
+| Releases 1.0 to 1.2 rebuilt from commit 3881ad6 | final DEF and netlist equal to the releases' | all six equal (sha256) | met |
+| Equivalence of the routed netlist with the RTL | every compare point proved | EQUIVALENT, 741 of 741 | met |
+| Whole sign-off with the release bars | SIGNOFF PASS | `SIGNOFF FAIL milbank_rx-2.1 (not signed off): 30 passed; failed: record` (run C): no recorded row for the new name; runs A and B were stopped (Status) | open |
+| Static IR drop per rail, SRAMs at 3 mW | <= 3% (54 mV) | 17.1 mV (0.95%) | met |
+| Slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.5 ns; a buffer at every port | 28 of 28 | met |
+| DRC, LVS, antennas, routing, structure, crossings, gate-level simulation, coverage | sign-off | pass (DRC 3 of 3, LVS 11 of 11, gatesim 24 of 24) | met |
+| Mutants (sign-off) | 26 of 30 and 14 of 20 caught, every run passes with no mutant on | 2 of 2 items; seven survivors, each caught by a unit bench or shown equivalent | met |
+| Spare cells, scan shift, four-state reset, utilization | about 1%; every chain; no unknown; <= 60% | 768 + 64 ties in 64 clusters (1.05%); 12 chains, 0 mismatches; 0 unknown; 50.2% | met |
+| Power (workload, tt), cell area | recorded | 107.6 mW (release 2.0: 107.1), 639,060 um2 (642,130) | recorded |
 
 ## Status
 
@@ -45,7 +86,15 @@ search of commit a26d934 had passed the bench. Run B (commit 7164fae) failed sig
 electrical group on two slow edges (0.70 and 0.64 ns against 0.5 ns) that the ECO stage's single
 round of limit repair had left, its revision test expected FREQ_WORD to read 0, and the
 timing-check rule refused a setup check on a first stage of the new word-address synchronizers,
-which the constraints had not yet listed. Run C (commit 52e6a05) RUN_C_RESULT
+which the constraints had not yet listed. Run C (commit 52e6a05) passed every own check but two, and the sign-off
+command's 30 checks but record. The two own checks failed on their bad inputs, not on the design:
+power-up-bad judged release 2.0's ff seed-4 run and power-up, which on 2.1's layout give no
+refused check, and id-ties-bad expected the wrong bit 0 on the LO output, where 2.1's ID takes
+the HI output. With the bad inputs chosen from the layout (commits c3c0a6f and 513fed6) both passed
+on run C's layout. The record check failed because no row for milbank_rx-2.1 existed in
+runs/signoff.csv; `signoff run --record` over the checks that give the recorded figures wrote
+it from run C's layout. A whole run of the head is the next step, and release 2.1 is signed off
+only when it gives SIGNOFF PASS.
 
 Each fault has a test that fails on release 2.0's RTL and passes on release 2.1's: the top bench's
 force_switch_loss, restart_glitch and short_link_reset, and the unit benches of lane_cdr (PHY
