@@ -120,7 +120,7 @@ $(POWER_UP_DIR)/raised_hold_ff_$(POWER_UP_HOLD_VALUE).sdf: $(REVISION_DIR)/final
 # mux's sides, judged with the mux's two side groups left out of the class list.
 POWER_UP_BAD_WITHOUT := 'u_clock_mux.u_sync_*' 'u_clock_mux.enable_*'
 POWER_UP_SDF_RUNS := $(foreach corner,$(CORNERS),$(POWER_UP_SEEDS:%=$(corner)_%))
-power-up-bad: $(LAYOUT)/final.v $(REVISION_BENCH) $(REVISION_DIR)/final_ff.sdf $(RESET_MONITOR) \
+power-up-bad: $(LAYOUT)/final.v $(REVISION_BENCH) $(CORNERS:%=$(REVISION_DIR)/final_%.sdf) $(RESET_MONITOR) \
   $(POWER_UP_DIR)/raised_hold_ff_$(POWER_UP_HOLD_VALUE).sdf $(POWER_UP_SDF_RUNS:%=$(POWER_UP_DIR)/%.result)
 	@mkdir -p $(POWER_UP_DIR)
 	@rm -f $(POWER_UP_BAD_REPORT) $(POWER_UP_DIR)/bad_*.tsv $(POWER_UP_DIR)/bad_*.rst
@@ -150,8 +150,12 @@ power-up-bad: $(LAYOUT)/final.v $(REVISION_BENCH) $(REVISION_DIR)/final_ff.sdf $
 	[ $$? -le 1 ] || missed="$$missed start-not-judged"; \
 	$(call timing_rule,$(POWER_UP_DIR)/bad_hold.tsv,$(POWER_UP_DIR)/bad_hold.log,$(POWER_UP_DIR)/raised_hold_ff_$(POWER_UP_HOLD_VALUE).sdf,ff,revision_tb.dut,bad input 1: raised hold,$(POWER_UP_DIR)/bad_hold.rst) > /dev/null; \
 	[ $$? = 1 ] || missed="$$missed hold-not-refused"; \
-	$(call timing_rule,$(POWER_UP_DIR)/timing_checks_$$side_run.tsv,$(POWER_UP_DIR)/$$side_run.log,$(REVISION_DIR)/final_$$side_corner.sdf,$$side_corner,revision_tb.dut,bad input 2: $$side_run without the mux's sides,$(POWER_UP_DIR)/bad_classes.rst,$(POWER_UP_BAD_WITHOUT:%=--without %)) > /dev/null; \
-	[ $$? = 1 ] || missed="$$missed classes-not-refused"; \
+	side_status=2; \
+	$(foreach corner,$(CORNERS),if [ "$$side_corner" = $(corner) ]; then \
+	  $(call timing_rule,$(POWER_UP_DIR)/timing_checks_$$side_run.tsv,$(POWER_UP_DIR)/$$side_run.log,$(REVISION_DIR)/final_$(corner).sdf,$(corner),revision_tb.dut,bad input 2: $$side_run without the mux's sides,$(POWER_UP_DIR)/bad_classes.rst,$(POWER_UP_BAD_WITHOUT:%=--without %)) > /dev/null; \
+	  side_status=$$?; \
+	fi; ) \
+	[ $$side_status = 1 ] || missed="$$missed classes-not-refused"; \
 	held=$$(tail -n +2 $(POWER_UP_DIR)/bad_hold.tsv 2>/dev/null | grep -F '$(POWER_UP_HOLD_INSTANCE)' | grep -c hold); \
 	first=$$(tail -n +2 $(POWER_UP_DIR)/bad_hold.tsv 2>/dev/null | grep -F '$(POWER_UP_HOLD_INSTANCE)' | head -1 | cut -f1); \
 	[ "$$held" -gt 0 ] && grep -qF '$(POWER_UP_HOLD_INSTANCE)' $(POWER_UP_DIR)/bad_hold.rst \
