@@ -5,7 +5,7 @@ Milbank-RX is a flat sky130hd hard block of 2,850.62 by 1,781.60 um. It uses eve
 from met1 to met5, so the chip routes around it and not across it. Its ports and registers are
 specified in the interface document, and its behaviour, sequences and budgets in the
 specification. Release 2.1 (commit 52e6a05) is the release for the chip, in place of release 2.0
-(commit 6602f2e) or 1.2 (commit 3881ad6). RELEASE_RUN_SENTENCE The figures below are of its
+(commit 6602f2e) or 1.2 (commit 3881ad6). In release run C of runs/release_2.1.rst it passed every own check, two after their bad inputs were corrected, and 30 of the sign-off command's 31 checks, failing only the record check for want of a recorded row, which is now recorded; it is not signed off until a whole run gives SIGNOFF PASS. The figures below are of its
 layout. Release 2.1 is a new layout of release 2.0's flow on RTL that mends six faults of release
 2.0 (specification, Release 2.1), with the outline, pins, pin order and supply points of release
 1.2, so it replaces release 2.0 or 1.2 in the chip without a change to the chip's floorplan. The
@@ -137,7 +137,7 @@ Release 2.1, like release 2.0, keeps release 1.2's outline, pins, pin order and 
 the head, whose floorplan puts each pin on release 1.2's layer and rectangle). Its LEF must equal release 1.2's
 in size, pins, shapes, layers, supply pins and obstructions. Only the antenna figures of the pins
 may differ, because they follow the routing inside the block, which is new; ``make views-compare``
-lists them, and the chip must run its antenna check again with the new LEF. LEF_SENTENCE Every cell is placed anew,
+lists them, and the chip must run its antenna check again with the new LEF. In run C of release 2.1 the LEF equalled release 1.2's in all of these, and its antenna figures differed on 383 of 405 pins. Every cell is placed anew,
 and the layout carries 65 clusters of spare cells, tied off, for fixes in
 metal alone, none of them in use. The specification gives the plan, and doc/spare_cells.rst each
 cell's place.
@@ -236,8 +236,9 @@ layout). The specification's limit on the latest sink is 3.5 ns at ss, and on ev
      - 9.859
 
 The next table gives the worst slack of the PHY ports against their budgets at both ends of each
-range, the worse of the two rate modes, in the flow's extraction of the release layout
-(``make range-ports``).
+range, the worse of the two rate modes, in the flow's extraction of release 2.0's layout
+(``make range-ports``). It was not run on release 2.1's layout, where sign-off's port budgets
+pass with the modelled driver.
 
 .. list-table::
    :header-rows: 1

@@ -147,7 +147,7 @@ check on the sides (ss seed 3 and ff seed 2 have), and it required the word cloc
 resets to be refused, where the rule allowed all 34 of that run's checks. id-ties-bad expected the
 fault of a wrong bit 0 on tie 0's LO output, where release 2.1's ID takes the HI output. Commits
 c3c0a6f and 513fed6 take the run from the layout, keep the early power-up as a recorded run, and
-accept the fault on either output; RECHECK_SENTENCE
+accept the fault on either output; ``make power-up-bad id-ties id-ties-bad`` with LAYOUT and CHECKS naming run C's layout and a folder of their own then passed: the raised hold refused 5,747 of 5,777 checks, run ff_2 judged without the mux's sides refused 5 of 23, the early power-up had 0 of 34 refused (recorded), and each ID tie bad input failed as it must. After the sign-off, the hand-off views were written and read back 18 of 18, and the LEF equalled release 1.2's but for the antenna figures of 383 of 405 pins.
 
 ==========================================  ==============================================
 Figure (run C)                              Value

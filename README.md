@@ -46,7 +46,7 @@ states the block closed: 0.5 ns at ss and 0.15 ns at ff.
 | The six faults of release 2.0 | a test that fails on 2.0's RTL and passes on 2.1's | top bench force_switch_loss, restart_glitch, short_link_reset; unit benches lane_cdr, ahb_regs, pixel_fifo; sign-off bench 20 of 20, unit benches 14 of 14 | met |
 | CDR pull-in, PHY delay 0 to 4 words, both rates (unit bench) | every lane error-free within 30 us and after | 60 of 60 steady offsets (0.05% to 0.5%) and 680 of 680 spread releases, the slowest release error-free after 26.4 us; a wound-up data lane back within 17.4 us | met |
 | Reset assertions reaching running registers (`make reset-assertion`) | none outside a stated class | pass; release 2.0's RTL lists 27 registers and the bad copy 4 | met |
-| Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | 3 of 3 items; LEF compared in run C's views (VIEWS_NOTE) | met |
+| Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | 3 of 3 items; LEF equal in size, pins, shapes, layers, supply pins, obstructions; antenna figures differ on 383 of 405 pins; views read back 18 of 18 | met |
 | clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns, recorded | 3.287 ns full, 3.324 ns fallback (release 2.0: 3.271, 3.313) | recorded |
 | clk_link insertion at ss with a 0.5 ns edge at the pin | <= 3.5 ns | 3.457 ns full, 3.492 ns fallback (release 2.0: 3.443, 3.477) | met |
 | clk_link skew at both ends of each corner's range | <= 0.6 ns | 0.592 ns at ss, 0.271 ns at ff | met |
@@ -54,7 +54,7 @@ states the block closed: 0.5 ns at ss and 0.15 ns at ff.
 | Rise and fall at the mux output, modelled driver | within 30 ps | full 18 ps at ss, 3 ps at ff; fallback 24 / 7 ps | met |
 | Setup at ss, hold at ss and ff, all modes (sign-off, modelled driver) | slack >= 0 | 84 of 84; setup +0.454 ns (fallback, ss), hold +0.112 ns (shift, ff) | met |
 | Setup and hold at the slow end of each range (own STA) | slack >= 0 | full +0.678 / +0.636 ns at ss, +4.713 / +0.174 ns at ff; every mode met | met |
-| PHY port slack at both ends of each range | >= 0 | PORT_NOTE | met |
+| PHY port slack at both ends of each range | >= 0 | not measured on run C's layout (`make range-ports` was not run); sign-off's port budgets pass in slack 84 of 84 | open |
 | clk_link phases, 8 switches each way under traffic, SDF at ss and ff | none under 6.3 ns | shortest 6.333 ns (SDF at ss) | met |
 | Frame lock after each switch | <= 400 clk_ref cycles | at most 254 cycles | met |
 | Loss of the link clock declared, lock after it | <= 36 and <= 400 clk_ref cycles | at most 36 cycles, lock at most 324 | met |
@@ -139,6 +139,8 @@ Open items:
   with 3.4 us to spare, the tracking error at fallback with a PHY delay of 1 reached 0.303 UI, and
   the search runs once after rst_link_n, so a lane 0 that lost its frequency later would need
   rst_link_n. With lane 0 disabled, lanes 1 to 3 follow the spread only within 244 ppm.
+- `make range-ports` (the PHY port slack at the slow end of each range) was not run on release
+  2.1's layout; the integration notes give release 2.0's figures.
 - A forced rate written after a clock loss takes effect when the retrain on the dead clock ends,
   up to 74 clk_ref cycles later; with the largest lane skew that the deskew accepts the lock can
   come about 452 clk_ref cycles after the write (computed; the bench measured 201 to 307 at its
