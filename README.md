@@ -140,7 +140,9 @@ Open items:
   the search runs once after rst_link_n, so a lane 0 that lost its frequency later would need
   rst_link_n. With lane 0 disabled, lanes 1 to 3 follow the spread only within 244 ppm.
 - `make range-ports` (the PHY port slack at the slow end of each range) was not run on release
-  2.1's layout; the integration notes give release 2.0's figures.
+  2.1's layout, and doc/integration_tables.rst, which `make integration-tables` writes from a
+  release run's views and reports, still holds release 2.0's tables; the integration notes'
+  prose gives release 2.1's figures. doc/spare_cells.rst is written from run C's layout.
 - A forced rate written after a clock loss takes effect when the retrain on the dead clock ends,
   up to 74 clk_ref cycles later; with the largest lane skew that the deskew accepts the lock can
   come about 452 clk_ref cycles after the write (computed; the bench measured 201 to 307 at its
