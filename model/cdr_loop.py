@@ -38,7 +38,7 @@ class Loop:
 
 
 CURRENT = Loop()
-MENDED = Loop(gains=0xBACB, data_min=-65536, data_max=65535, search=True, search_sticky=True, search_table=(3, 5, 1),
+MENDED = Loop(gains=0xBACB, data_min=-65536, data_max=65535, search=True, search_table=(3, 5, 1),
               search_turning=11)
 LOOPS = {"current": CURRENT, "mended": MENDED}
 
@@ -321,11 +321,15 @@ def figures(loop, delays, seeds):
             print("N=%d D=%d  %-40s %s" % (n, n + 2, what, text))
         start = np.zeros((seeds, LANES), dtype=np.int64)
         start[:, 0] = 2000e-6 / FREQ_UNIT * 64
-        result = run(replace(loop, search=False), np.full(seeds, full), n, 3000, offset=np.full(seeds, 2000e-6),
-                     seed=31 + n, start_integral=start)
-        settle, micro = lock_time(result, full, 3000)
-        text = "no lock" if (settle < 0).any() else "%d words (%.1f us)" % (settle.max(), micro.max())
-        print("N=%d D=%d  %-40s %s" % (n, n + 2, "retrain: 0.5 UI, frequency kept, no search", text))
+        for name in ("full", "low"):
+            rate = RATES[name]
+            result = run(loop, np.full(seeds, rate), n, 3000, offset=np.full(seeds, 2000e-6), seed=31 + n,
+                         start_integral=start)
+            settle, micro = lock_time(result, rate, 3000)
+            phase_in = result["all_locked"].max() - LOCK_WORDS
+            text = "no lock" if (settle < 0).any() else "%d words (%.1f us), phase in %d words (%.2f us)" % (
+                settle.max(), micro.max(), phase_in, phase_in / rate * 1e6)
+            print("N=%d D=%d  %-40s %s" % (n, n + 2, "retrain at %s rate: frequency kept, 0.5 UI" % name, text))
         for name in ("full", "low"):
             rate = RATES[name]
             period = int(round(rate / SPREAD_RATE))

@@ -25,7 +25,6 @@ module lane_cdr #(
   logic [16:0]        phase_base;
   logic [16:0]        phase_up;
   logic [16:0]        phase_down;
-  logic               searching;
   logic               sweep_down;
   logic               vote_up;
   logic               vote_down;
@@ -75,21 +74,13 @@ module lane_cdr #(
   assign phase_down = phase_base - phase_step;
 
   // frequency search
-  // From the link port reset until lane 0's aligner first locks, its integral sweeps between the
-  // bounds. Each word moves it by eighths of a vote's step: 5 on with a vote along the sweep, 11 on
-  // with one that follows a vote against it, 1 on with no vote, 3 back with a vote against it.
-  // Beyond about 0.1% of error the PHY's code delay can turn the vote-driven integral away from the
-  // transmitter. Far from it the votes turn every few words and the sweep outruns that drift; near
-  // it they run long, the sweep slows, and a loop that holds the phase outweighs it. A retrain keeps
-  // the integral and does not search.
-  always_ff @(posedge loop_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      searching <= FREQ_STEER;
-    end else if (locked) begin
-      searching <= 1'b0;
-    end
-  end
-
+  // While lane 0's aligner is not locked, its integral sweeps between the bounds: after rst_link_n,
+  // and after every loss of lock, retrain or rate switch. Each word moves it by eighths of a vote's
+  // step: 5 on with a vote along the sweep, 11 on with one that follows a vote against it, 1 on with
+  // no vote, 3 back with a vote against it. Beyond about 0.1% of error the PHY's code delay can turn
+  // the vote-driven integral away from the transmitter. Far from it the votes turn every few words
+  // and the sweep outruns that drift; near it they run long, the sweep slows, and a loop that holds
+  // the phase outweighs it. Once locked, the integral follows the votes.
   // search steps
   assign vote_up = early_q && !late_q;
   assign vote_down = late_q && !early_q;
@@ -106,7 +97,7 @@ module lane_cdr #(
     end else begin
       sweep_eighths = 5'sd1;
     end
-    if (searching && !locked) begin
+    if (FREQ_STEER && !locked) begin
       eighths = (sweep_down != opposed) ? -sweep_eighths : sweep_eighths;
     end else if (vote_up) begin
       eighths = 5'sd8;
