@@ -209,8 +209,8 @@ Each lane has a second-order bang-bang loop that runs once a word. The early and
 port registers, and the registered vote is v = early - late, with v = 0 when both or neither are
 set. Early means that the sampling point lies ahead of the eye centre, so the code must increase.
 The loop state is a signed 22-bit integral I and a 17-bit phase P that wraps. Lane 0 also has a
-search flag, a sweep direction and the previous word's vote against the sweep. While it searches,
-its integral moves by m/8 of a step a word, with m from the table below, in place of v.
+sweep direction and the previous word's vote against the sweep. While it searches, its integral
+moves by m/8 of a step a word, with m from the table below, in place of v.
 
 .. code-block:: text
 
@@ -242,9 +242,10 @@ integral's bound (244 ppm, which the spread covers in 0.77 us). Only rst_link_n
 clears P and I, so the PHY never restarts away from the transmitter's frequency after a retrain or
 a rate switch.
 
-Lane 0 searches from rst_link_n until its aligner first locks. The sweep starts downward and
-turns at each bound of the integral. A retrain or a switch keeps the integral and does not search
-again, and hold and lane_enable stop the sweep with the rest of the loop.
+Lane 0 searches whenever its aligner is not locked: after rst_link_n, and after every loss of
+lock, retrain or rate switch, from the integral that it holds. The sweep starts downward at
+rst_link_n, turns at each bound of the integral and keeps its direction while the aligner is
+locked. hold and lane_enable stop the sweep with the rest of the loop.
 
 =============================================================  ==========================
 Vote of the word                                               m (eighths of a step)
@@ -313,10 +314,11 @@ and a loop that holds the phase outweighs it until the aligner locks and the sea
 at a fixed rate could not do both: slow enough to capture a spread that meets it head on, it
 reached the 0.5% end too late at fallback.
 
-Acquisition. After a switch or a retrain the frequency is kept and the phase error can be up to
-0.5 UI, which is 32 votes at kp_acq. The phase is in within about 17 to 69 words in the loop model
-(model/cdr_loop.py), 0.9 us at full rate and 1.4 us at fallback at most, inside the 1.5 us that
-the lock budget allows.
+Acquisition. After a switch or a retrain the frequency is kept, the phase error can be up to
+0.5 UI, which is 32 votes at kp_acq, and lane 0 searches from the kept frequency until its aligner
+locks. In the loop model (model/cdr_loop.py figures, worst of 64 seeds, a 0.2% offset kept) every
+lane's phase is in within 26 words with N = 0 and 93 words with N = 4: at most 1.18 us at full
+rate and 1.84 us (46 clk_ref cycles) at fallback, as the lock tables of `Rate switch`_ allow.
 
 =================================================  ===========  ===========
 Unit bench (tests/unit/lane_cdr), four lanes       PHY delay 0  PHY delay 4
@@ -653,16 +655,16 @@ request until the datapath reset is seen                 6
 phy_rate_sel, then mux select                            2
 old enable low and new enable high, seen on clk_ref      6
 release seen on clk_link and back on clk_ref             5
-CDR phase and frequency acquisition                      38
+CDR phase and frequency acquisition                      46
 two markers one frame apart (2 x 4.760 us)               238
 deskew start with lane skew up to 16 words               8
 frame lock seen on clk_ref                               4
-total                                                    307
+total                                                    315
 limit                                                    400
 =======================================================  ================
 
-The margin is 93 cycles (3.7 us). With the largest lane skew that the deskew accepts (120 words)
-the total is 359 cycles. A switch to full rate is shorter, because its frames last 3.060 us.
+The margin is 85 cycles (3.4 us). With the largest lane skew that the deskew accepts (120 words)
+the total is 367 cycles. A switch to full rate is shorter, because its frames last 3.060 us.
 
 A switch that a loss of clk_hs starts runs from the cycle in which the loss is declared.
 
@@ -674,15 +676,15 @@ phy_rate_sel, then mux select                            2
 old side cleared 8 cycles after the select, seen low     14
 new enable high and datapath reset seen on clk_ref       7
 release seen on clk_link and back on clk_ref             6
-CDR phase and frequency acquisition                      38
+CDR phase and frequency acquisition                      46
 two markers one frame apart (2 x 4.760 us)               238
 deskew start with lane skew up to 16 words               8
 frame lock seen on clk_ref                               4
-total                                                    326
+total                                                    334
 limit                                                    400
 =======================================================  ================
 
-With the largest lane skew the total is 378 cycles. A loss of clk_ls switches back to full rate
+With the largest lane skew the total is 386 cycles. A loss of clk_ls switches back to full rate
 and locks sooner.
 
 Software control
