@@ -262,7 +262,7 @@ $(HO)_switch_test.rst: $(VIEW_LAYOUT)/final.v
 # the tables of the integration notes, from the hand-off views and the sign-off run of this
 # checkout (RUN names that run in the generated file's header)
 .PHONY: integration-tables
-integration-tables: views
+integration-tables: views $(BUILD)/reports/eco_insertion.rpt
 	python3 scripts/integration_tables.py --handoff $(HANDOFF) --signoff $(SIGNOFF_REPORT) \
 	  --reports $(BUILD)/reports --chains $(BUILD)/scan_chains.rpt \
 	  --run "$(or $(RUN),the sign-off run of commit $$(git rev-parse --short HEAD))" \

@@ -3,8 +3,9 @@
 # held to their digests, beside release 2.1's layout; the sign-off command on the 2.1
 # configuration, whose [frozen] table starts from 1.2's final layout (SIGNOFF_FLAGS adds
 # --release or --record), beside the project's own checks of the 2.1 layout; then the views,
-# read back against the sign-off run and compared with release 1.2's. Each step's log is in
-# build/signoff_steps/.
+# read back against the sign-off run and compared with release 1.2's; then the integration
+# tables and the spare cell list of this layout (doc/integration_tables.rst, doc/spare_cells.rst).
+# Each step's log is in build/signoff_steps/.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -71,6 +72,7 @@ signoff_job=$!
 step insertion make range-insertion
 step duty make range-duty
 step timing make range-timing
+step ports make range-ports
 step equivalence make equivalence EQ_STAGE=final
 step unit make unit
 step spares make spares
@@ -94,6 +96,9 @@ step views_1.2 make views-before
 collect signoff $signoff_job
 step views make views SIGNOFF_REPORT=build/signoff/milbank_rx-2.1/report.json
 step views_compare make views-compare
+step tables make integration-tables SIGNOFF_REPORT=build/signoff/milbank_rx-2.1/report.json \
+  RUN="the release run of commit $(git rev-parse --short HEAD)"
+step spare_list make spare-list
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
