@@ -45,7 +45,8 @@ module tb_lane_cdr;
   // each word with them and reports its votes a word later. With both delays at N the loop delay D
   // is N + 2 words. The bench's original PHY (legacy) applies the code a word late and the
   // frequency word at once, with 0.035 UI rms noise and no double votes. The PHY of the delay cases
-  // has 0.04 UI rms noise and sets both votes on 2% of the words that vote.
+  // has 0.04 UI rms noise and sets both votes on 2% of the words that vote. While the signal is lost
+  // the PHY votes on random bits, or not at all.
   real    word_rate = 78.75e6;
   real    spread_phase = 0.0;
   bit     spread_on = 1'b0;
@@ -55,6 +56,9 @@ module tb_lane_cdr;
   real    error_now [4];
   real    unwrapped [4];
   real    tx_offset = 0.0;
+  real    crystal = 0.0;
+  bit     signal_lost = 1'b0;
+  bit     random_votes = 1'b0;
   int     code_delay = 1;
   int     freq_delay = 0;
   real    noise_scale = 0.06;
@@ -96,7 +100,7 @@ module tb_lane_cdr;
     end
     if (spread_on) begin
       frac = spread_phase - $floor(spread_phase);
-      tx_offset = SPREAD * ((frac < 0.5) ? 2.0 * frac : 2.0 - 2.0 * frac);
+      tx_offset = SPREAD * ((frac < 0.5) ? 2.0 * frac : 2.0 - 2.0 * frac) + crystal;
       spread_phase += SPREAD_RATE / word_rate;
     end else begin
       tx_offset = offset_fixed;
@@ -108,10 +112,13 @@ module tb_lane_cdr;
       unwrapped[n] += wrap(e - error_now[n]);
       error_now[n] = e;
       e += noise();
+      if (signal_lost) begin
+        e = real'($urandom_range(0, 65535)) / 65535.0 - 0.5;
+      end
       if (vote_early[n]) begin
         early[n] <= 1'b1;
         late[n] <= 1'b0;
-      end else if ($urandom_range(0, 9) == 0) begin
+      end else if ((signal_lost && !random_votes) || $urandom_range(0, 9) == 0) begin
         early[n] <= 1'b0;
         late[n] <= 1'b0;
       end else if (double_votes && $urandom_range(0, 49) == 0) begin
@@ -130,7 +137,8 @@ module tb_lane_cdr;
   // own. Every 241st word after that is its marker slot, missed when the sampling point lies 0.4 UI
   // or more from that UI's centre (a slip included), and four misses in a row unlock it. A locked
   // lane is error-free from the end of a run of 241 words within 0.3 UI of its UI and stops being
-  // so at any word 0.4 UI or more away.
+  // so at any word 0.4 UI or more away. While the signal is lost the data carry no markers, so no
+  // lane locks or is error-free and every marker slot is missed.
   int  good [4];
   int  lock_word [4];
   int  clean_from [4];
@@ -147,7 +155,7 @@ module tb_lane_cdr;
         good[n] = 0;
         clean_from[n] = -1;
       end else if (!locked[n]) begin
-        if (error_now[n] < LOCK_ERROR && error_now[n] > -LOCK_ERROR) begin
+        if (!signal_lost && error_now[n] < LOCK_ERROR && error_now[n] > -LOCK_ERROR) begin
           good[n]++;
         end else begin
           good[n] = 0;
@@ -162,12 +170,12 @@ module tb_lane_cdr;
         end
       end else begin
         deviation = unwrapped[n] - reference[n];
-        if (deviation < LOCK_ERROR && deviation > -LOCK_ERROR) begin
+        if (!signal_lost && deviation < LOCK_ERROR && deviation > -LOCK_ERROR) begin
           good[n]++;
         end else begin
           good[n] = 0;
         end
-        if (deviation >= BIT_ERROR || deviation <= -BIT_ERROR) begin
+        if (signal_lost || deviation >= BIT_ERROR || deviation <= -BIT_ERROR) begin
           clean_from[n] = -1;
         end else if (clean_from[n] < 0 && good[n] >= 241) begin
           clean_from[n] = words;
@@ -175,7 +183,7 @@ module tb_lane_cdr;
         slot[n]++;
         if (slot[n] == 241) begin
           slot[n] = 0;
-          misses[n] = (deviation >= BIT_ERROR || deviation <= -BIT_ERROR) ? misses[n] + 1 : 0;
+          misses[n] = (signal_lost || deviation >= BIT_ERROR || deviation <= -BIT_ERROR) ? misses[n] + 1 : 0;
           if (misses[n] == 4) begin
             locked[n] <= 1'b0;
             good[n] = 0;
@@ -397,6 +405,10 @@ module tb_lane_cdr;
     return (rate > 60.0e6) ? "full rate" : "low rate";
   endfunction
 
+  function automatic string vote_name(input bit random);
+    return random ? "random votes" : "no votes";
+  endfunction
+
   // (a) steady offsets, every PHY delay, both rates
   int widest_residual = 0;
 
@@ -517,12 +529,98 @@ module tb_lane_cdr;
     end
   endtask
 
+  // (d) loss of the signal after lock
+  // Every lane must be error-free within two lock-timer spans of the signal's return. An expiry can
+  // fall at the return and retrain, and a second one without lock would fall back to the low rate.
+  localparam real LOCK_TIMER_US = 40.96;
+  localparam real RETURN_BOUND_US = 2.0 * LOCK_TIMER_US;
+  localparam real RETURN_WINDOW_US = 100.0;
+  localparam real LOCKED_RUN_US = 41.0;
+
+  // words since every lane became error-free, -1 while one is not
+  function automatic int clean_words();
+    int latest;
+    latest = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (clean_from[n] < 0) return -1;
+      if (clean_from[n] > latest) latest = clean_from[n];
+    end
+    return words - latest;
+  endfunction
+
+  task automatic signal_losses(input int count);
+    bit    ok;
+    real   slowest;
+    real   rate;
+    real   start_phase;
+    int    delay;
+    real   loss_us;
+    real   offset_lost;
+    int    start;
+    int    failed;
+    real   slowest_all;
+    string slowest_case;
+    string label;
+    failed = 0;
+    slowest_all = 0.0;
+    slowest_case = "";
+    for (int i = 0; i < count; i++) begin
+      rate = $urandom_range(0, 1) ? 78.75e6 : 50.625e6;
+      start_phase = real'($urandom_range(0, 9999)) / 10000.0;
+      delay = ($urandom_range(0, 3) == 0) ? 3 : 4;
+      crystal = (real'($urandom_range(0, 200)) - 100.0) * 1.0e-6;
+      random_votes = $urandom_range(0, 1);
+      loss_us = real'($urandom_range(13000, 39000)) / 1000.0;
+      restart(rate, start_phase, 1'b1, 0.0, delay);
+      for (int n = 0; n < 4; n++) begin
+        data_phase[n] = real'($urandom_range(0, 999)) / 1000.0;
+      end
+
+      // lock, then run error-free for 41 us
+      while (clean_words() < us_words(LOCKED_RUN_US) && words < us_words(2.0 * LOCK_BOUND_US + LOCKED_RUN_US)) begin
+        @(posedge clk);
+      end
+      if (clean_words() < us_words(LOCKED_RUN_US)) begin
+        $display("FAIL signal loss %0d, %s, PHY delay %0d: no error-free run of %.0f us that starts within %.0f us of the release, lanes error-free from%s us",
+                 i, rate_name(rate), delay, LOCKED_RUN_US, 2.0 * LOCK_BOUND_US, clean_text(0));
+        errors++;
+        ok = 1'b0;
+      end else begin
+        // loss, with the transmitter sweeping on
+        offset_lost = tx_offset;
+        signal_lost = 1'b1;
+        repeat (us_words(loss_us)) @(posedge clk);
+        signal_lost = 1'b0;
+        if (us_words(loss_us) >= 5 * 241 && locked != '0) begin
+          $display("FAIL signal loss %0d: locked %b after %.1f us without markers", i, locked, loss_us);
+          errors++;
+        end
+
+        start = words;
+        label = $sformatf("signal loss %0d, %s, PHY delay %0d, %s, %.1f us from offset %.3f%% to %.3f%%, crystal %.0f ppm",
+                          i, rate_name(rate), delay, vote_name(random_votes), loss_us, offset_lost * 100.0,
+                          tx_offset * 100.0, crystal * 1.0e6);
+        observe(start, RETURN_WINDOW_US, RETURN_BOUND_US, label, 1'b1, ok, slowest);
+      end
+      if (!ok) begin
+        failed++;
+      end else if (slowest > slowest_all) begin
+        slowest_all = slowest;
+        slowest_case = $sformatf("loss %0d, %s, PHY delay %0d, %s", i, rate_name(rate), delay,
+                                 vote_name(random_votes));
+      end
+    end
+    crystal = 0.0;
+    $display("signal loss: %0d of %0d failed, slowest of the others error-free after %.1f us (%s)", failed, count,
+             slowest_all, slowest_case);
+  endtask
+
   // time limit, and no end before the verdict
   bit finished = 1'b0;
 
   initial begin
-    #100ms;
-    $fatal(1, "FAIL lane_cdr: no end after 100 ms");
+    #200ms;
+    $fatal(1, "FAIL lane_cdr: no end after 200 ms");
   end
 
   final begin
@@ -609,6 +707,7 @@ module tb_lane_cdr;
     steady_offsets();
     spread_releases(600, 80);
     wound_up_lane();
+    signal_losses(400);
 
     for (int slot = 0; slot <= 5; slot++) begin
       $display("TABLE %s: lock from 0.5 UI %s, from 0.2%% %s, from the 0.5%% end of the spread %s, tracking %.3f UI full rate, %.3f UI low rate",
