@@ -49,6 +49,53 @@ read_sdc $::env(SDC_MAIN)
 
 # near taps slowed by their own chains, then the trunk kept as built
 balance_taps 5
+
+# A leaf tree can hang an SRAM's clock pin next to its tap driver, well before every register
+# of the tap: on one layout two SRAM pins came 0.11 ns before the earliest register and set
+# the clk_link skew to 0.647 ns. Such a pin gets clkbuf_1 cells ahead of it, about 0.2 ns each
+# at ss, until it comes no earlier than the earliest register. The SRAM paths had 3.5 ns of
+# setup and 0.6 ns of hold slack or more at ss on that layout.
+proc sram_clock_leads {} {
+  set registers {}
+  foreach pin [all_registers -clock clk_link -clock_pins] {
+    if {![string match *u_macro/* [get_full_name $pin]]} {
+      lappend registers [get_property $pin arrival_max_rise]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$registers]
+  set leads {}
+  foreach pin [get_pins *u_macro/clk*] {
+    lappend leads $pin [expr {$earliest - [get_property $pin arrival_max_rise]}]
+  }
+  return $leads
+}
+set sram_delay_cell sky130_fd_sc_hd__clkbuf_1
+set sram_delays 0
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach {pin lead} [sram_clock_leads] {
+    if {$lead > 0.0} {
+      puts [format "cts: %s %.3f ns before the earliest register" [get_full_name $pin] $lead]
+      insert_buffer -load_pins $pin -buffer_cell $sram_delay_cell -buffer_name sram_clk_delay_$sram_delays \
+        -net_name sram_clk_delayed_$sram_delays
+      incr sram_delays
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set sram_delay_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] sram_clk_delay_*]
+if {[llength $sram_delay_cells] > 0} {
+  set_dont_touch [get_cells $sram_delay_cells]
+  foreach name $sram_delay_cells {
+    set_dont_touch [get_nets -of_objects [get_pins $name/X]]
+  }
+}
+puts "cts: $sram_delays delay cells ahead of SRAM clock pins"
 report_chains
 set trunk_cells {}
 foreach inst [$block getInsts] {
