@@ -559,8 +559,9 @@ found safe at their clear's release. Findings K1 to K4 changed the plan as liste
 Release 2.1 faults
 ------------------
 
-Release 2.1 mends six faults of release 2.0 that were seen at the ports. Each has a test that
-fails on release 2.0's RTL and passes on release 2.1's.
+Release 2.1 mends six faults of release 2.0 that were seen at the ports (F1 to F6), and a case
+of F2 that its first mend left (F7). Each has a test that fails on the RTL before its mend and
+passes on release 2.1's: release 2.0's RTL for F1 to F6, commit 52e6a05's for F7.
 
 .. list-table::
    :header-rows: 1
@@ -622,6 +623,16 @@ fails on release 2.0's RTL and passes on release 2.1's.
        clock's edges only (specification, Resets).
      - tests/unit/pixel_fifo (pix_rst_n on a drop edge with the reset skewed); make
        reset-assertion and reset-assertion-bad
+   * - F7
+     - high
+     - With the PHY applying codes three or four words late, the link lost its signal for 13 to
+       39 us after its first lock. Lane 0 searched only from rst_link_n to its first lock, so the
+       pull-in after the loss rested on the vote-driven integral, which ran to near its upper bound
+       while the transmitter swept, and the link retrained every lock timer span.
+     - Lane 0 searches whenever its aligner is not locked (specification, Clock and data
+       recovery).
+     - tests/unit/lane_cdr, signal loss: 400 losses at PHY delays 3 and 4, both rates, votes
+       absent or random; 68 of 400 failed on commit 52e6a05's RTL, 0 after the mend
 
 Mutant survivors
 ----------------

@@ -1151,6 +1151,11 @@ head and two more stations a step, until they come as close to the latest tap th
 as the steps allow. The latest registers are those behind clock gates and under taps with the
 most sinks.
 
+The tree under a tap can reach an SRAM clock pin next to the tap's driver, well before every
+register. Such a pin gets clkbuf_1 cells ahead of it, about 0.2 ns each at ss, until it comes no
+earlier than the clock's earliest register, so that no SRAM sets the skew; the tree stage's log
+names each pin. SRAM paths have setup and hold slack to spare for it (`SRAM reads`_).
+
 In releases 1.0 to 1.2 the latest sink was a pixel FIFO entry under the north band's east tap,
 whose tree with its clock gates took 0.73 ns for 1,074 sinks. The FIFO's storage is written on
 clk_link and read on pclk, with a whole pclk budget to the east pins. With six channel taps and
@@ -1206,12 +1211,15 @@ figure and their view is typical only.
 Release 2.1
 -----------
 
-Release 2.1 is a new layout of release 2.0's sources with six faults mended (design review, F1 to
-F6) and the ID 0x4D520201. It keeps release 1.2's outline, pins and pin order, and the layout
-scripts of release 2.0, so it replaces release 2.0 or 1.2 in the chip without a change to the
-chip's floorplan. The sections above describe release 2.1's function. The built figures of
-`Clock tree`_ are those of release 2.0's layout; release 2.1's layout, from the same scripts,
-gives its own in the integration notes and in runs/release_2.1.rst. Bit 0 of the ID now takes its
+Release 2.1 is a new layout of release 2.0's sources with seven faults mended (design review, F1
+to F7), SRAM clock pins kept from arriving before the registers (`Taps, gates and leaves`_), and
+the ID 0x4D520201. It keeps release 1.2's outline, pins and pin order, and release 2.0's
+floorplan and layout scripts with three changes: the lane-input delay cells are kept from
+resizing, the ECO stage repeats its limit repair up to three times, and the SRAM clock pins get
+their delay cells. It replaces release 2.0 or 1.2 in the chip without a change to the chip's
+floorplan. The sections above describe release 2.1's function. The built figures of `Clock
+tree`_ are those of release 2.0's layout; release 2.1's layout gives its own in the integration
+notes and in runs/release_2.1.rst. Bit 0 of the ID now takes its
 tie cell's high output, as bit 9 does (`Identification`_).
 
 Release 2.0
