@@ -163,3 +163,47 @@ reset releases                              30 registers, 13 groups, skew at mos
 IR drop                                     17.1 mV (0.95%)
 power (tt, workload), cell area             107.6 mW, 639,060 um2
 ==========================================  ==============================================
+
+Search after the first lock
+---------------------------
+
+After run C, lane 0's frequency search was found to run only from rst_link_n to its first lock:
+with a PHY that applies its codes three or four words late, a link that lost its signal for 13
+to 39 us after lock did not pull in again, since the vote-driven integral ran to near its upper
+bound while the transmitter swept. The lane_cdr bench's signal-loss test (commit f2aef70: 400
+losses at PHY delays 3 and 4, both rates, votes absent or random, up to 100 ppm of crystal error)
+failed 68 of 400 on run C's RTL, 60 of them with the lanes never error-free again in the 100 us
+window. With the search taken whenever lane 0's aligner is not locked (commit 87c9c61) it passed
+400 of 400, the slowest error-free 34.8 us after the signal returned, and the bench's other
+tests gave the same figures as before (``sh tests/unit/lane_cdr/run.sh``). The sign-off bench
+and coverage passed 20 of 20 and 3 of 3 on that RTL (``signoff run --only bench,coverage``).
+
+The working build laid the new RTL out with run C's scripts (probe 4, commit a15ef59). It failed
+the skew limit::
+
+    clk_link full ss, 0.5 ns edge: insertion 3.373 ns (limit 3.50), skew 0.647 ns (limit 0.60), 5130 sinks: FAIL
+
+The two earliest sinks were SRAM clock pins under ``channel_3`` at 2.558 ns, which the tree
+under that tap reached 0.27 ns after its driver, 0.11 ns before the earliest register (2.672
+ns); without them the skew would have been 0.533 ns. Their paths had 4.5 ns of read setup and
+0.9 ns of input hold slack at ss (an STA probe of every SRAM clock pin: at least 3.5 ns and
+0.6 ns). Commit 905da75 gives such a pin clkbuf_1 cells in the tree stage until it comes no
+earlier than the earliest register; one cell each served both pins, and probe 5 met every range
+report::
+
+    clk_link full ss, 0.5 ns edge: insertion 3.370 ns (limit 3.50), skew 0.563 ns (limit 0.60), 5130 sinks: pass
+    clk_link fallback ss, 0.5 ns edge: insertion 3.426 ns (limit 3.50), skew 0.563 ns (limit 0.60), 5130 sinks: pass
+    0.5 ns edge: clk_link duty full ss: high 6.396 ns, low 6.302 ns (limit 6.30), rise and fall 0.047 ns apart (limit 9.000): pass
+    final full ss: setup wns 1.084 ns, tns 0.000 ns, hold wns 0.632 ns, tns 0.000 ns
+    final full ff: setup wns 4.778 ns, tns 0.000 ns, hold wns 0.166 ns, tns 0.000 ns
+    phy ports: pass at both ends of each range, both rate modes
+
+The own checks that had thin margins on run C passed on probe 5 in the working build: the switch
+and clock-loss tests, the power-up reset margin (8.514 ns, at least 5 ns), the link reset case
+and the reset widths. Sign-off's structure, equivalence, crossings (19 of 19), electrical (28 of
+28), clocks (27 of 27) and gatesim (24 of 24) passed on it (``signoff run --only``). The record
+row for milbank_rx-2.1 was written again from probe 5 (``signoff run --record`` over bench, size,
+placement, routing, exceptions, constrained, slack and power, all passing): setup slack 1.296 ns
+(full, ss, lane 0's vote register to its integral) where run C had 0.454 ns (fallback, ss, the
+pix_ready input to the pixel FIFO's output register, which has 3.164 ns here), hold 0.134 ns,
+50,408 cells after synthesis (50,727), 107.9 mW.
