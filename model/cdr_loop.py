@@ -262,8 +262,8 @@ def spread_table(loop, count, words, seed):
     result = run(loop, rate, delay, words, spread_start=start, seed=seed)
     settle, micro = lock_time(result, rate, words)
     print("spread 0 to 5000 ppm at 31.5 kHz, %d releases at random points, N random 0 to 4" % count)
-    print("%-5s %-3s %8s %8s %14s %14s %8s" % ("rate", "N", "runs", "missed", "worst words", "worst us",
-                                               "median us"))
+    print("%-5s %-3s %8s %8s %8s %14s %14s %8s" % ("rate", "N", "runs", "missed", "> 30 us", "worst words",
+                                                    "worst us", "median us"))
     misses = 0
     for k, name in enumerate(("full", "low")):
         for n in range(5):
@@ -271,10 +271,11 @@ def spread_table(loop, count, words, seed):
             if not pick.any():
                 continue
             failed = int((settle[pick] < 0).sum() + (micro[pick] > LOCK_TIMER * 1e6).sum())
+            late = int((settle[pick] < 0).sum() + (micro[pick] > 30.0).sum())
             misses += failed
             good = settle[pick][settle[pick] >= 0]
             worst = good.max() if good.size else -1
-            print("%-5s %-3d %8d %8d %14d %14.1f %8.1f" % (name, n, pick.sum(), failed, worst,
+            print("%-5s %-3d %8d %8d %8d %14d %14.1f %8.1f" % (name, n, pick.sum(), failed, late, worst,
                                                             worst / RATES[name] * 1e6,
                                                             np.nanmedian(micro[pick])))
     return misses
