@@ -6,7 +6,7 @@ folder, as for release 2.0 (runs/release_2.0.rst): releases 1.0 to 1.2 rebuilt f
 1.2's commit beside the release 2.1 layout, the sign-off command with the release bars beside the
 project's own checks, and the hand-off views with their read-back and their comparison with
 release 1.2's. Release 2.1 is a new layout of release 2.0's flow on the mended RTL (design review,
-F1 to F6).
+F1 to F7). Run D signed it off.
 
 Layout probes
 -------------
@@ -207,3 +207,67 @@ placement, routing, exceptions, constrained, slack and power, all passing): setu
 (full, ss, lane 0's vote register to its integral) where run C had 0.454 ns (fallback, ss, the
 pix_ready input to the pixel FIFO's output register, which has 3.164 ns here), hold 0.134 ns,
 50,408 cells after synthesis (50,727), 107.9 mW.
+
+Run D (commit eb614ae)
+----------------------
+
+From 08:27, on a clean clone with an empty build folder. Its final DEF and netlist equal probe
+5's (sha256). Every step passed::
+
+    == layout: make finish                                          pass (360 s)
+    == release_1.2: make release-1.2                                pass (706 s)
+    == insertion: make range-insertion                              pass (75 s)
+    == duty: make range-duty                                        pass (53 s)
+    == timing: make range-timing                                    pass (50 s)
+    == ports: make range-ports                                      pass (68 s)
+    == equivalence: make equivalence EQ_STAGE=final                 pass (26 s)
+    == unit: make unit                                              pass (301 s)
+    == spares, scan, xsim                                           pass
+    == reset_assertion: make reset-assertion reset-assertion-bad    pass (74 s)
+    == reset_release: make -k reset-release ...                     pass (166 s)
+    == switch: make switch-test                                     pass (164 s)
+    == clockloss: make clockloss-test                               pass (340 s)
+    == revision: make -k revision-test revision-previous ...        pass (136 s)
+    == power_up: make -k power-up-reset power-up-revision           pass (295 s)
+    == power_up_1.2: make power-up-previous                         pass (292 s)
+    == power_up_bad: make power-up-bad                              pass (98 s)
+    == power_up_trace                                               pass (17 s)
+    == link_reset: make -k link-reset-test reset-width              pass (496 s)
+    == static_config: make static-config                            pass (3 s)
+    == id_ties: make id-ties id-ties-bad                            pass (123 s)
+    == utilization: make utilization                                pass (3 s)
+    == views_1.2: make views-before                                 pass (262 s)
+    == signoff: pass (3359 s)
+    == views: make views SIGNOFF_REPORT=...                         pass (461 s)
+    == views_compare: make views-compare                            pass (32 s)
+    == tables: make integration-tables ...                          pass (29 s)
+    == spare_list: make spare-list                                  pass (8 s)
+    failed steps: none
+    30 passed, 0 failed
+
+Sign-off (runs/release_2.1_runD_signoff.txt) ended ``SIGNOFF PASS milbank_rx-2.1: 31 passed;
+not applicable: rebuilt, levels, faults``, with the record check's 18 figures within 2% of the row
+written from probe 5, DRC 3 of 3 (3,341 s), LVS 11 of 11, slack 84 of 84, electrical 28 of 28,
+crossings 19 of 19, gatesim 24 of 24 and mutants 2 of 2 (26 of 30 and 17 of 20 caught, the same
+seven survivors as run C). The views were read back 18 of 18, and the LEF equalled release 1.2's
+but for the antenna figures of 384 of 405 pins. doc/integration_tables.rst and doc/spare_cells.rst
+are the files that the run's last two steps wrote.
+
+==========================================  ==============================================
+Figure (run D)                              Value
+==========================================  ==============================================
+setup slack (sign-off)                      +1.296 ns (full, ss)
+hold slack (sign-off)                       +0.134 ns (shift, ff)
+clk_link insertion at ss, 0.5 ns edge       3.370 ns full, 3.426 ns fallback
+clk_link skew                               0.563 ns at ss, 0.238 ns at ff
+shortest full-rate phase, ss, 0.5 ns edge   6.302 ns
+PHY ports, worst slack                      lane-input hold +0.789 ns, code setup +1.593 ns
+rate switch                                 shortest phase 6.333 ns, lock at most 254 cycles
+clock loss                                  declared within 36 cycles, lock at most 324
+power-up reset margin                       8.514 ns (arrival 11.486 ns at ss)
+reset releases                              30 registers, 13 groups, skew at most 1.023 ns
+link reset                                  shortest high pulse 0.389 ns at ss, 0.123 ns at ff
+reset widths                                rst_link_n 2 ns, rst_ref_n 1, pix_rst_n 2, ahb_hresetn 1
+IR drop                                     16.8 mV (0.93%)
+power (tt, workload), cell area             107.9 mW, 646,870 um2
+==========================================  ==============================================

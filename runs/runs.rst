@@ -51,6 +51,9 @@ release run 7 of 2.0       6602f2e       views [32]      +0.647     0          +
 release run A of 2.1       b0cf83a       checks [35]     -          -          -          -         -      -      release_2.1.rst
 release run B of 2.1       7164fae       sign-off [36]   -          -          -          -         -      -      release_2.1.rst
 release run C of 2.1       52e6a05       sign-off [37]   +0.674     0          +0.112     -         0      50.2%  release_2.1.rst
+2.1 layout probe 4         a15ef59       ECO final [38]  -          -          -          -         -      -      release_2.1.rst
+2.1 layout probe 5         905da75       ECO final [39]  +1.084     0          +0.166     -         -      -      release_2.1.rst
+release run D of 2.1       eb614ae       views [40]      +1.296     0          +0.134     -         0      50.3%  release_2.1.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -177,3 +180,13 @@ the revision runs failed on FREQ_WORD and one check that the timing-check rule r
 [37] SIGNOFF FAIL on record alone (no row for the new configuration name), 30 checks passed;
 every own check passed but the bad inputs of power-up-bad and id-ties-bad, which were corrected
 and run again on its layout.
+
+[38] The working build on the RTL with lane 0's search after every loss of lock: the range
+report failed skew (0.647 ns at ss), set by two SRAM clock pins under channel_3.
+
+[39] The same RTL with clkbuf_1 cells ahead of SRAM clock pins that come before the earliest
+register; WNS and hold from the range reports (setup at ss with a 0.5 ns edge, hold the worst,
+at ff). Its final DEF and netlist equal run D's.
+
+[40] SIGNOFF PASS (31 passed) with the release bars, every own check, range-ports, the views
+read back, the integration tables and the spare list; WNS and hold are sign-off's.
