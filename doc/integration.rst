@@ -4,10 +4,11 @@ Milbank-RX integration notes
 Milbank-RX is a flat sky130hd hard block of 2,850.62 by 1,781.60 um. It uses every metal layer
 from met1 to met5, so the chip routes around it and not across it. Its ports and registers are
 specified in the interface document, and its behaviour, sequences and budgets in the
-specification. Release 2.1 (commit 52e6a05) is the release for the chip, in place of release 2.0
-(commit 6602f2e) or 1.2 (commit 3881ad6). In release run C of runs/release_2.1.rst it passed every own check, two after their bad inputs were corrected, and 30 of the sign-off command's 31 checks, failing only the record check for want of a recorded row, which is now recorded; it is not signed off until a whole run gives SIGNOFF PASS. The figures below are of its
-layout. Release 2.1 is a new layout of release 2.0's flow on RTL that mends six faults of release
-2.0 (specification, Release 2.1), with the outline, pins, pin order and supply points of release
+specification. Release 2.1 (commit eb614ae) is the release for the chip, in place of release 2.0
+(commit 6602f2e) or 1.2 (commit 3881ad6). Its release run D (runs/release_2.1.rst) gave
+SIGNOFF PASS with the release bars and passed every own check; the figures below are of its
+layout. Release 2.1 is a new layout of release 2.0's flow on RTL that mends seven faults
+(specification, Release 2.1), with the outline, pins, pin order and supply points of release
 1.2, so it replaces release 2.0 or 1.2 in the chip without a change to the chip's floorplan. The
 block is closed for a stated range of word clock edges at each corner (`Word clock edges`_), and
 its ID reads 0x4D520201. The antenna figures of the pins and all of the block's timing change
@@ -40,7 +41,7 @@ Releases
      - 6602f2e (run 7)
      - 0x4D520200
    * - 2.1
-     - 52e6a05 (run C)
+     - eb614ae (run D)
      - 0x4D520201
 
 Release 1.1 reads the ID of release 1.0, so ID alone cannot show whether the block reports a loss
@@ -137,9 +138,10 @@ Release 2.1, like release 2.0, keeps release 1.2's outline, pins, pin order and 
 the head, whose floorplan puts each pin on release 1.2's layer and rectangle). Its LEF must equal release 1.2's
 in size, pins, shapes, layers, supply pins and obstructions. Only the antenna figures of the pins
 may differ, because they follow the routing inside the block, which is new; ``make views-compare``
-lists them, and the chip must run its antenna check again with the new LEF. In run C of release 2.1 the LEF equalled release 1.2's in all of these, and its antenna figures differed on 383 of 405 pins. Every cell is placed anew,
-and the layout carries 65 clusters of spare cells, tied off, for fixes in
-metal alone, none of them in use. The specification gives the plan, and doc/spare_cells.rst each
+lists them, and the chip must run its antenna check again with the new LEF. In run D of release 2.1 the LEF equalled release 1.2's in all of these, and its antenna figures
+differed on 384 of 405 pins. Every cell is placed anew,
+and the layout carries 64 clusters of spare cells (768 cells and 64 ties in run D), tied off,
+for fixes in metal alone, none of them in use. The specification gives the plan, and doc/spare_cells.rst each
 cell's place.
 
 Release 1.1 keeps release 1.0's outline, pins and pin order, and every cell of release 1.0 that
@@ -215,30 +217,29 @@ layout). The specification's limit on the latest sink is 3.5 ns at ss, and on ev
      - Shortest phase, full (ns)
      - Shortest phase, fallback (ns)
    * - ss, modelled driver
-     - 3.287
-     - 3.324
-     - 6.331
-     - 9.853
+     - 3.205
+     - 3.255
+     - 6.330
+     - 9.854
    * - ss, 0.5 ns
-     - 3.457
-     - 3.492
-     - 6.303
-     - 9.840
+     - 3.370
+     - 3.426
+     - 6.302
+     - 9.842
    * - ff, modelled driver
-     - 1.321
-     - 1.341
-     - 6.346
-     - 9.869
+     - 1.289
+     - 1.314
+     - 6.347
+     - 9.870
    * - ff, slow end (0.15 ns)
-     - 1.340
-     - 1.358
-     - 6.327
+     - 1.307
+     - 1.332
+     - 6.326
      - 9.859
 
 The next table gives the worst slack of the PHY ports against their budgets at both ends of each
-range, the worse of the two rate modes, in the flow's extraction of release 2.0's layout
-(``make range-ports``). It was not run on release 2.1's layout, where sign-off's port budgets
-pass with the modelled driver.
+range, the worse of the two rate modes, in the flow's extraction of release 2.1's layout
+(``make range-ports`` in run D).
 
 .. list-table::
    :header-rows: 1
@@ -250,25 +251,25 @@ pass with the modelled driver.
      - Codes out, setup (ns)
      - Codes out, hold (ns)
    * - ss, modelled driver
-     - +5.540
-     - +0.725
-     - +0.869
-     - +4.980
+     - +5.681
+     - +0.960
+     - +1.757
+     - +4.599
    * - ss, 0.5 ns
-     - +5.696
-     - +0.561
-     - +0.696
-     - +5.136
+     - +5.830
+     - +0.789
+     - +1.593
+     - +4.748
    * - ff, modelled driver
-     - +6.473
-     - +1.352
-     - +4.790
-     - +1.911
+     - +6.452
+     - +1.442
+     - +5.093
+     - +1.753
    * - ff, slow end (0.15 ns)
-     - +6.492
-     - +1.336
-     - +4.770
-     - +1.929
+     - +6.467
+     - +1.423
+     - +5.075
+     - +1.768
 
 Lane inputs are phy_rx_data, phy_rx_early and phy_rx_late, and the codes are phy_pi_code and
 phy_freq_word.
@@ -285,8 +286,8 @@ At power-up the PHY must keep clk_hs and clk_ls low for at least 20 ns after
 rst_link_n and rst_ref_n are asserted, and start them only then. The assertion reaches the clock
 mux's gate latches through the mux's enable flops (from rst_link_n) and through link_ctrl's
 latch-clear flops (from rst_ref_n, through its synchronizer). On release 2.1's layout the latest
-arrival is 14.5 ns at ss, at the clk_hs latch's clear, and the 20 ns leave a margin of 5.5 ns
-(``make power-up-reset`` in run C of runs/release_2.1.rst). Every bench of the block starts the word clocks
+arrival is 11.5 ns at ss, at the clk_hs latch's clear, and the 20 ns leave a margin of 8.5 ns
+(``make power-up-reset`` in run D of runs/release_2.1.rst). Every bench of the block starts the word clocks
 20 ns after the resets.
 
 A word clock edge that comes earlier can close a gate latch before the reset has set its input.
@@ -309,8 +310,9 @@ synchronizer stage does (specification, Reset releases).
 Each reset port must be held low for its minimum assertion width below. The width at a corner is
 the most that any reset pin behind logic gates alone needs at the port, that is its own minimum
 pulse width plus the pulse's shrinkage along the reset buffers (latest assertion less earliest
-release), by STA of the routed layout (``make reset-width`` in run C of runs/release_2.1.rst).
-The requirement is the larger of the two corners, rounded up to the next whole nanosecond.
+release), by STA of the routed layout (``make reset-width`` in run D of runs/release_2.1.rst).
+The requirement is the larger of the two corners, rounded up to the next whole nanosecond. A
+chip that holds each of the four resets low for at least 2 ns meets every one of them.
 
 .. list-table::
    :header-rows: 1
@@ -321,21 +323,21 @@ The requirement is the larger of the two corners, rounded up to the next whole n
      - Width at ff (ns)
      - Minimum assertion, and the worst pin at ss
    * - rst_link_n
-     - 1.127
-     - 0.411
-     - 2 ns, ``u_ref_link_reset.stage[1]``
+     - 1.086
+     - 0.438
+     - 2 ns, ``u_ref_link_reset.stage[0]``
    * - rst_ref_n
-     - 1.284
-     - 0.370
-     - 2 ns, ``u_regs.u_ref_event_reset.stage[1]``
+     - 0.968
+     - 0.324
+     - 1 ns, ``u_regs.u_ref_event_reset.stage[1]``
    * - pix_rst_n
-     - 0.848
-     - 0.331
-     - 1 ns, ``u_pixel_fifo.u_rd_reset.stage[0]``
+     - 1.075
+     - 0.403
+     - 2 ns, ``u_pixel_fifo.u_rd_reset.stage[1]``
    * - ahb_hresetn
-     - 1.293
-     - 0.356
-     - 2 ns, ``u_regs.cdr_gain[5]``
+     - 0.929
+     - 0.329
+     - 1 ns, ``u_regs.lock_timeout[1]``
 
 One clk_link pulse may be cut short at a link reset in traffic. The assertion clears the
 selected side's enable asynchronously, and when it reaches the enable just before the word
@@ -344,8 +346,8 @@ latch can go metastable for a moment. Every clk_link register is reset by the sa
 but an SRAM row written in that cycle is undefined, so software must not rely on a history row
 written at the moment of a link reset.
 In simulation with SDF on release 2.1's layout the shortest high pulse at the mux output was
-0.394 ns at ss and 0.116 ns at ff, and the link locked again after every step
-(``make link-reset-test`` in run C). Releases 1.0 to 2.0 behave in the same way.
+0.389 ns at ss and 0.123 ns at ff, and the link locked again after every step
+(``make link-reset-test`` in run D). Releases 1.0 to 2.0 behave in the same way.
 
 Configuration registers
 -----------------------
@@ -402,7 +404,7 @@ Rate-switch results
 
 `Rate-switch runs`_ summarises the switch test of the release run; the full report is
 ``milbank_rx_switch_test.rst`` in the hand-off. Every clk_link phase must last at least 6.3 ns
-and every switch must lock within 400 clk_ref cycles. In run C of release 2.1 the shortest phase
+and every switch must lock within 400 clk_ref cycles. In run D of release 2.1 the shortest phase
 was 6.333 ns (SDF at ss) and the slowest lock took 254 clk_ref cycles.
 
 Open items
@@ -414,12 +416,14 @@ Open items
 * A link reset in traffic can cut one clk_link pulse short (`Link reset`_). A later release that
   changes the netlist can remove this by clearing each side's enable on an edge of its own clock,
   keeping the latch clear for a stopped clock.
-* Lane 0's frequency search leaves a few releases in the spread with a slow PHY (a PHY delay of
-  3 or 4 words, at fallback) locking after the unit bench's 30 us in the loop model, about 0.75%
-  of them, and runs once after rst_link_n. A PHY that applies its codes within two words of the
-  port is inside every bound measured.
-* Thin margins at ss on this layout: clk_link skew 0.592 ns against 0.6 ns, the shortest
-  full-rate phase with a 0.5 ns edge 6.303 ns against 6.3 ns, and the low rate's insertion with a
-  0.5 ns edge 3.492 ns against 3.5 ns.
+* Lane 0's frequency search runs whenever its aligner is not locked, so the link pulls in again
+  after a loss of its signal. With a slow PHY (a PHY delay of 4 words, at fallback) the loop
+  model still locks 4 of its 242 such releases after the unit bench's 30 us and after the 41 us
+  lock timer. The unit bench's spread releases carry no crystal error; a trial with up to
+  100 ppm of it added (not part of the bench) had 2 of 400 releases at fallback with a PHY delay
+  of 4 error-free only after 33 and 36 us. A PHY that applies its codes within three
+  words of the port is inside every bound measured.
+* Thin margins at ss on this layout: the shortest full-rate phase with a 0.5 ns edge 6.302 ns
+  against 6.3 ns, and clk_link skew 0.563 ns against 0.6 ns.
 
 .. include:: integration_tables.rst

@@ -710,11 +710,11 @@ on the registers that it resets. The link end of the read handshake and the even
 that it clears take it through reset synchronizers of their own. In scan mode every internal
 asynchronous reset comes straight from its port.
 
-Each reset must be held low long enough that every register that it reaches is reset: 2 ns for
-rst_link_n, rst_ref_n and ahb_hresetn, and 1 ns for pix_rst_n. ``make reset-width`` derives
-each from STA of the routed layout as the pin's own minimum pulse width plus the pulse's
-shrinkage along the reset buffers, rounded up to a whole nanosecond (integration notes, Link
-reset).
+Each reset must be held low long enough that every register that it reaches is reset: on
+release 2.1's layout 2 ns for rst_link_n and pix_rst_n, and 1 ns for rst_ref_n and ahb_hresetn,
+so 2 ns serves all four. ``make reset-width`` derives each from STA of the routed layout as the
+pin's own minimum pulse width plus the pulse's shrinkage along the reset buffers, rounded up to a
+whole nanosecond (integration notes, Link reset).
 
 A register that a reset of another domain leaves running sees that reset only through a reset
 synchronizer of its own clock followed by two flip-flops that the reset does not clear, so it sees
@@ -836,8 +836,8 @@ A side clear that meets a clock restarting at that instant does the same. rst_li
 low for at least 2 ns, so that every register that it reaches is reset (`Resets`_). The link
 reset test (``make link-reset-test``) steps the assertion across that window at ss and ff, at full
 rate and at fallback, in steps of 20 ps, and requires the link to lock again after every release.
-The shortest high pulse at the mux output was 0.394 ns at ss and 0.116 ns at ff on release 2.1's
-layout, and the link locked again after every step (run C of runs/release_2.1.rst). Releases 1.0
+The shortest high pulse at the mux output was 0.389 ns at ss and 0.123 ns at ff on release 2.1's
+layout, and the link locked again after every step (run D of runs/release_2.1.rst). Releases 1.0
 to 2.0 share this behaviour. A later release that may change the netlist can remove
 it by clearing each side's enable on an edge of its own clock, keeping the latch clear for a
 stopped clock.
@@ -1349,7 +1349,8 @@ Spare cells let later fixes be made in metal alone. Placement adds them at its e
 (flow/spares.tcl), as release 1.1's change did on release 1.0's layout. They make up about 1% of
 the logic cells (fill, decap, tap and antenna cells not counted), in clusters of 13 cells: the
 twelve below and a tie cell of the cluster's own. Release 2.0 has 65 clusters
-(780 spare cells and 65 ties) for 74,942 logic cells, 1.04%. The tie cell's low output drives every spare
+(780 spare cells and 65 ties) for 74,942 logic cells, 1.04%; release 2.1 has 64 (768 and 64
+ties) for 74,189, 1.04% (``make spares`` in run D of runs/release_2.1.rst). The tie cell's low output drives every spare
 input, including the clock and reset of the spare flip-flops, so the flip-flops hold 0 and no spare
 cell switches. Spare outputs are left open.
 

@@ -10,107 +10,101 @@ sky130hd block (top `milbank_rx`) closed in two link-rate modes (full, 78.75 MHz
 
 ![routed layout](runs/layout.png)
 
-The routed layout of release 2.1 (release 2.0's flow on the mended RTL, 2,851 x 1,782 um,
+The routed layout of release 2.1 in release run D (release 2.0's flow on the mended RTL, 2,851 x 1,782 um,
 release 1.2's outline and pins): deskew SRAMs in the lower row above the lane band, the block
 buffer SRAMs in the upper row, the history SRAM at the east end of the lower row, the decoder
 between the rows and in the north band, and the PHY with the clock mux at the south-west corner.
 
 ## Targets and results
 
-Release 2.1 (ID 0x4D520201) is a new layout of release 2.0's sources with six faults mended that
-were seen at the ports: a forced rate that could not be left after a clock loss, CDR loops that
-failed to pull in with a slow PHY, a clk_link glitch when a stopped word clock restarted, a link
-read that could end OKAY with another read's data, a short rst_link_n pulse that raised an
-interrupt, and reset assertions that reached running registers through logic
-([doc/design_review.rst](doc/design_review.rst), Release 2.1 faults). It keeps release 1.2's
-outline, pins and pin order. In release run C (commit 52e6a05) the sign-off
-command passed 30 of its 31 checks with the release bars, DRC, LVS and slack included, and every
-own check passed, two of them after their bad inputs were corrected. It failed only its record
-check, because runs/signoff.csv had no row for the new configuration name milbank_rx-2.1; the row
-is now recorded from run C's layout, and **release 2.1 is not yet signed off** until a whole run
-gives SIGNOFF PASS (Status).
+Release 2.1 (ID 0x4D520201) is a new layout of release 2.0's sources with seven faults mended
+that were seen at the ports: a forced rate that could not be left after a clock loss, CDR loops
+that failed to pull in with a slow PHY, both after rst_link_n and after a loss of the signal, a
+clk_link glitch when a stopped word clock restarted, a link read that could end OKAY with another
+read's data, a short rst_link_n pulse that raised an interrupt, and reset assertions that reached
+running registers through logic ([doc/design_review.rst](doc/design_review.rst), Release 2.1
+faults). It keeps release 1.2's outline, pins and pin order. Release run D (commit eb614ae) signed
+it off: `SIGNOFF PASS milbank_rx-2.1: 31 passed` with the release bars, and every own check
+passed (Status).
 
 The chip must keep two rules that the block cannot check itself: at power-up the PHY holds the
 word clocks low for 20 ns after the resets are asserted, and each reset is held low for its
-minimum assertion width, 2 ns for rst_link_n ([doc/integration.rst](doc/integration.rst),
-Power-up and Link reset).
+minimum assertion width, 2 ns for rst_link_n and pix_rst_n and 1 ns for rst_ref_n and
+ahb_hresetn, so 2 ns serves all four ([doc/integration.rst](doc/integration.rst), Power-up and
+Link reset).
 
-The table gives release run C on commit 52e6a05 (`SIGNOFF_FLAGS=--release make signoff` on a
+The table gives release run D on commit eb614ae (`SIGNOFF_FLAGS=--release make signoff` on a
 clean clone, [runs/release_2.1.rst](runs/release_2.1.rst)). Later commits change documents, run
-records and the bad inputs of two own checks, which were run again on run C's layout (Status).
-"Slow end" is the slowest word clock edge at the clk_hs or clk_ls pin for which the hand-off
-states the block closed: 0.5 ns at ss and 0.15 ns at ff.
+records and the loop model's report only. "Slow end" is the slowest word clock edge at the
+clk_hs or clk_ls pin for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at
+ff.
 
-| Target | Limit | Release 2.1, run C (52e6a05) | State |
+| Target | Limit | Release 2.1, run D (eb614ae) | State |
 |---|---|---|---|
-| The six faults of release 2.0 | a test that fails on 2.0's RTL and passes on 2.1's | top bench force_switch_loss, restart_glitch, short_link_reset; unit benches lane_cdr, ahb_regs, pixel_fifo; sign-off bench 20 of 20, unit benches 14 of 14 | met |
-| CDR pull-in, PHY delay 0 to 4 words, both rates (unit bench) | every lane error-free within 30 us and after | 60 of 60 steady offsets (0.05% to 0.5%) and 680 of 680 spread releases, the slowest release error-free after 26.4 us; a wound-up data lane back within 17.4 us | met |
-| Reset assertions reaching running registers (`make reset-assertion`) | none outside a stated class | pass; release 2.0's RTL lists 27 registers and the bad copy 4 | met |
-| Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | 3 of 3 items; LEF equal in size, pins, shapes, layers, supply pins, obstructions; antenna figures differ on 383 of 405 pins; views read back 18 of 18 | met |
-| clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns, recorded | 3.287 ns full, 3.324 ns fallback (release 2.0: 3.271, 3.313) | recorded |
-| clk_link insertion at ss with a 0.5 ns edge at the pin | <= 3.5 ns | 3.457 ns full, 3.492 ns fallback (release 2.0: 3.443, 3.477) | met |
-| clk_link skew at both ends of each corner's range | <= 0.6 ns | 0.592 ns at ss, 0.271 ns at ff | met |
-| Shortest clk_link phase at the mux output (STA), both ends of each range | >= 6.3 ns | full 6.331 / 6.303 ns at ss, 6.346 / 6.327 ns at ff; fallback at least 9.840 ns | met |
-| Rise and fall at the mux output, modelled driver | within 30 ps | full 18 ps at ss, 3 ps at ff; fallback 24 / 7 ps | met |
-| Setup at ss, hold at ss and ff, all modes (sign-off, modelled driver) | slack >= 0 | 84 of 84; setup +0.454 ns (fallback, ss), hold +0.112 ns (shift, ff) | met |
-| Setup and hold at the slow end of each range (own STA) | slack >= 0 | full +0.678 / +0.636 ns at ss, +4.713 / +0.174 ns at ff; every mode met | met |
-| PHY port slack at both ends of each range | >= 0 | not measured on run C's layout (`make range-ports` was not run); sign-off's port budgets pass in slack 84 of 84 | open |
+| The seven faults (F1 to F7) | a test that fails on the RTL before the mend and passes on 2.1's | top bench force_switch_loss, restart_glitch, short_link_reset; unit benches lane_cdr (PHY delays, signal loss), ahb_regs, pixel_fifo; sign-off bench 20 of 20, unit benches 14 of 14 | met |
+| CDR pull-in, PHY delay 0 to 4 words, both rates (unit bench) | every lane error-free within 30 us of rst_link_n, and within two lock timer spans (81.92 us) of the signal's return after a loss | 60 of 60 steady offsets (0.05% to 0.5%) and 680 of 680 spread releases, the slowest error-free after 26.4 us; 400 of 400 losses of 13 to 39 us (PHY delay 3 or 4), the slowest error-free 34.8 us after the return; a wound-up data lane back within 17.4 us | met |
+| Reset assertions reaching running registers (`make reset-assertion`) | none outside a stated class | pass; the bad copy fails with 4 registers (release 2.0's RTL, audited before the mends, lists 27) | met |
+| Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | 3 of 3 items; LEF equal in size, pins, shapes, layers, supply pins, obstructions; antenna figures differ on 384 of 405 pins; views read back 18 of 18 | met |
+| clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns, recorded | 3.205 ns full, 3.255 ns fallback (release 2.0: 3.271, 3.313) | recorded |
+| clk_link insertion at ss with a 0.5 ns edge at the pin | <= 3.5 ns | 3.370 ns full, 3.426 ns fallback (release 2.0: 3.443, 3.477) | met |
+| clk_link skew at both ends of each corner's range | <= 0.6 ns | 0.563 ns at ss, 0.238 ns at ff | met |
+| Shortest clk_link phase at the mux output (STA), both ends of each range | >= 6.3 ns | full 6.330 / 6.302 ns at ss, 6.347 / 6.326 ns at ff; fallback at least 9.842 ns | met |
+| Rise and fall at the mux output, modelled driver | within 30 ps | full 19 ps at ss, 2 ps at ff; fallback 22 / 6 ps | met |
+| Setup at ss, hold at ss and ff, all modes (sign-off, modelled driver) | slack >= 0 | 84 of 84; setup +1.296 ns (full, ss), hold +0.134 ns (shift, ff) | met |
+| Setup and hold at the slow end of each range (own STA) | slack >= 0 | full +1.084 / +0.632 ns at ss, +4.778 / +0.166 ns at ff; every mode met | met |
+| PHY port slack at both ends of each range (`make range-ports`) | >= 0 | lane inputs: setup at least +5.681 ns, hold at least +0.789 ns (fallback, ss, 0.5 ns edge); codes out: setup at least +1.593 ns (full, ss, 0.5 ns edge), hold at least +1.753 ns | met |
 | clk_link phases, 8 switches each way under traffic, SDF at ss and ff | none under 6.3 ns | shortest 6.333 ns (SDF at ss) | met |
 | Frame lock after each switch | <= 400 clk_ref cycles | at most 254 cycles | met |
 | Loss of the link clock declared, lock after it | <= 36 and <= 400 clk_ref cycles | at most 36 cycles, lock at most 324 | met |
-| Word clocks held low at power-up (benches, integration notes) | latest reset arrival at the mux latches at ss + at least 5 ns | 20 ns; arrival 14.499 ns (rst_ref_n to the clk_hs latch's clear), margin 5.501 ns | met |
+| Word clocks held low at power-up (benches, integration notes) | latest reset arrival at the mux latches at ss + at least 5 ns | 20 ns; arrival 11.486 ns (rst_ref_n to the clk_hs latch's clear), margin 8.514 ns | met |
 | ID | 0x4D520201 | read on the source and the routed netlist (zero delay, SDF at ss and ff); release 1.2's netlist fails the ID reads and passes the probes | met |
 | Revision test, every own check passing | every case; every timing check under SDF allowed by the timing-check rule, five seeds, on 2.1's and 1.2's layouts | every case passes, every check allowed in 15 of 15 runs on each layout; the raised hold and the run with the mux's sides left out of the classes fail the rule | met |
-| Reset releases (`make reset-release`) | every unsynchronized release in class (a), (b) or (c); skew under half a period | 30 registers in 13 groups on 2.1 and on 1.2, 13 (a), 15 (b), 2 (c); skew at most 0.958 ns at ss; the bad netlist fails | met |
-| Link reset assertion, 20 ps steps, ss and ff, full rate and fallback | lock again after every step, <= 400 clk_ref cycles | every step; shortest clk_link high pulse 0.394 ns at ss and 0.116 ns at ff (a listed property) | met |
-| Reset ports' minimum assertion width (STA) | stated | rst_link_n 2 ns (1.127 at ss), rst_ref_n 2 ns (1.284), pix_rst_n 1 ns (0.848), ahb_hresetn 2 ns (1.293) | recorded |
+| Reset releases (`make reset-release`) | every unsynchronized release in class (a), (b) or (c); skew under half a period | 30 registers in 13 groups on 2.1 and on 1.2, 13 (a), 15 (b), 2 (c); skew at most 1.023 ns at ss; the bad netlist fails | met |
+| Link reset assertion, 20 ps steps, ss and ff, full rate and fallback | lock again after every step, <= 400 clk_ref cycles | every step; shortest clk_link high pulse 0.389 ns at ss and 0.123 ns at ff (a listed property) | met |
+| Reset ports' minimum assertion width (STA) | stated | rst_link_n 2 ns (1.086 at ss), rst_ref_n 1 ns (0.968), pix_rst_n 2 ns (1.075), ahb_hresetn 1 ns (0.929) | recorded |
 | ID tie cells: moving bit b's contact changes bit b alone | 16 cases | 16 of 16; three bad inputs fail | met |
 | Releases 1.0 to 1.2 rebuilt from commit 3881ad6 | final DEF and netlist equal to the releases' | all six equal (sha256) | met |
 | Equivalence of the routed netlist with the RTL | every compare point proved | EQUIVALENT, 741 of 741 | met |
-| Whole sign-off with the release bars | SIGNOFF PASS | `SIGNOFF FAIL milbank_rx-2.1 (not signed off): 30 passed; failed: record` (run C): no recorded row for the new name; runs A and B were stopped (Status) | open |
-| Static IR drop per rail, SRAMs at 3 mW | <= 3% (54 mV) | 17.1 mV (0.95%) | met |
+| Whole sign-off with the release bars | SIGNOFF PASS | `SIGNOFF PASS milbank_rx-2.1: 31 passed; not applicable: rebuilt, levels, faults` | met |
+| Static IR drop per rail, SRAMs at 3 mW | <= 3% (54 mV) | 16.8 mV (0.93%) | met |
 | Slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.5 ns; a buffer at every port | 28 of 28 | met |
-| DRC, LVS, antennas, routing, structure, crossings, gate-level simulation, coverage | sign-off | pass (DRC 3 of 3, LVS 11 of 11, gatesim 24 of 24) | met |
-| Mutants (sign-off) | 26 of 30 and 14 of 20 caught, every run passes with no mutant on | 2 of 2 items; seven survivors, each caught by a unit bench or shown equivalent | met |
-| Spare cells, scan shift, four-state reset, utilization | about 1%; every chain; no unknown; <= 60% | 768 + 64 ties in 64 clusters (1.05%); 12 chains, 0 mismatches; 0 unknown; 50.2% | met |
-| Power (workload, tt), cell area | recorded | 107.6 mW (release 2.0: 107.1), 639,060 um2 (642,130) | recorded |
+| DRC, LVS, antennas, routing, structure, crossings, gate-level simulation, coverage | sign-off | pass (DRC 3 of 3, LVS 11 of 11, gatesim 24 of 24, crossings 19 of 19) | met |
+| Mutants (sign-off) | 26 of 30 and 14 of 20 caught, every run passes with no mutant on | 2 of 2 items (26 of 30, 17 of 20); seven survivors, each caught by a unit bench or shown equivalent | met |
+| Spare cells, scan shift, four-state reset, utilization | about 1%; every chain; no unknown; <= 60% | 768 + 64 ties in 64 clusters (1.04%); 12 chains, 0 mismatches; 0 unknown; 50.3% | met |
+| Power (workload, tt), cell area | recorded | 107.9 mW (release 2.0: 107.1), 646,870 um2 (642,130) | recorded |
 
 ## Status
 
-Release 2.1 has had three release runs ([runs/release_2.1.rst](runs/release_2.1.rst)). Run A
-(commit b0cf83a) carried a first CDR mend that left 42 of the lane_cdr bench's 680 spread
-releases locking late at fallback, and its sign-off found a crossing entry that matched nothing
-and the word address of a link read listed as qualified data; the top bench's cdr run also
-expected lanes 1 to 3 to follow the spread for 6 us with lane 0 disabled. It was stopped once the
-search of commit a26d934 had passed the bench. Run B (commit 7164fae) failed sign-off's
-electrical group on two slow edges (0.70 and 0.64 ns against 0.5 ns) that the ECO stage's single
-round of limit repair had left, its revision test expected FREQ_WORD to read 0, and the
-timing-check rule refused a setup check on a first stage of the new word-address synchronizers,
-which the constraints had not yet listed. Run C (commit 52e6a05) passed every own check but two, and the sign-off
-command's 30 checks but record. The two own checks failed on their bad inputs, not on the design:
-power-up-bad judged release 2.0's ff seed-4 run and power-up, which on 2.1's layout give no
-refused check, and id-ties-bad expected the wrong bit 0 on the LO output, where 2.1's ID takes
-the HI output. With the bad inputs chosen from the layout (commits c3c0a6f and 513fed6) both passed
-on run C's layout. The record check failed because no row for milbank_rx-2.1 existed in
-runs/signoff.csv; `signoff run --record` over the checks that give the recorded figures wrote
-it from run C's layout. A whole run of the head is the next step, and release 2.1 is signed off
-only when it gives SIGNOFF PASS.
+Release 2.1 is signed off. Release run D (commit eb614ae, `SIGNOFF_FLAGS=--release make signoff`
+on a clean clone with an empty build folder) gave `SIGNOFF PASS milbank_rx-2.1: 31 passed;
+not applicable: rebuilt, levels, faults`, the record check included, and passed every own step,
+30 of 30: releases 1.0 to 1.2 rebuilt to their digests, the layout, the range reports and
+`make range-ports`, equivalence, the unit benches, spares, scan, four-state reset, the
+reset-assertion and reset-release checks with their bad inputs, the switch, clock-loss,
+revision, power-up, link reset, static-configuration and ID tie tests, utilization, the views of
+both releases, their read-back (18 of 18) and comparison, the integration tables
+([doc/integration_tables.rst](doc/integration_tables.rst)) and the spare cell list
+([doc/spare_cells.rst](doc/spare_cells.rst)). The run records in
+[runs/release_2.1.rst](runs/release_2.1.rst) give the probes and the earlier runs A to C.
 
-Each fault has a test that fails on release 2.0's RTL and passes on release 2.1's: the top bench's
-force_switch_loss, restart_glitch and short_link_reset, and the unit benches of lane_cdr (PHY
-delays 0 to 4), ahb_regs (the two link-end synchronizers one cycle apart) and pixel_fifo (pix_rst_n
-at a drop edge with its path skewed). `make reset-assertion` audits the RTL for every other reset
-assertion that could reach a running register through logic, and fails on release 2.0's RTL and
-on its bad copy.
+Each fault has a test that fails on the RTL before its mend and passes on release 2.1's: the top
+bench's force_switch_loss, restart_glitch and short_link_reset, and the unit benches of lane_cdr
+(PHY delays 0 to 4, and losses of the signal after lock), ahb_regs (the two link-end
+synchronizers one cycle apart) and pixel_fifo (pix_rst_n at a drop edge with its path skewed).
+`make reset-assertion` audits the RTL for every other reset assertion that could reach a running
+register through logic, and fails on release 2.0's RTL and on its bad copy.
 
 ## Release 2.1
 
-Release 2.1 is release 2.0's flow and floorplan on the mended RTL. The clock mux entry has five
+Release 2.1 is release 2.0's flow and floorplan on the mended RTL. Lane 0's frequency search runs
+whenever its aligner is not locked. The clock mux entry has five
 levels (port buffer, and2_4 gate, nor2_8 combine, nand2_4 root), and the ECO round puts clk_hs's
 gate on the combine's faster input and gives clk_ls a clkbuf_2 port buffer so that rise and fall
 match (flow/trim_entry.tcl); three clkinv_8 hubs drive six channel and four north taps, the
-root's net is kept from repair, long chains are slowed by stations alone, and the lane-input
-delay cells are sized for a 0.5 ns edge at ss and kept from resizing. Spare clusters and decap
+root's net is kept from repair, long chains are slowed by stations alone, an SRAM clock pin that
+its tap's tree reaches before the earliest register gets clkbuf_1 cells until it does not (two
+pins, flow/cts.tcl), and the lane-input delay cells are sized for a 0.5 ns edge at ss and kept
+from resizing. Spare clusters and decap
 are in the main flow, and every pin sits on release 1.2's layer and rectangle. ID bits 15:0 each
 come from a tie cell of their own (u_regs.g_id_tie[N].u_tie, listed in
 [doc/spare_cells.rst](doc/spare_cells.rst)), so that a later revision can change any of them by
@@ -132,20 +126,21 @@ and the mended behaviour do ([runs/bench_diff_1.2.txt](runs/bench_diff_1.2.txt),
 
 Open items:
 
-- Lane 0's frequency search passes the unit bench's 680 spread releases and 60 steady offsets
-  at PHY delays 0 to 4, but the loop model (model/cdr_loop.py) still puts about 0.75% of releases
-  at fallback with a PHY delay of 3 or 4 beyond the bench's 30 us (18 of 2,400), about half of
-  them after lock while tracking. The steady 0.5% offset at fallback with a PHY delay of 4 locks
-  with 3.4 us to spare, the tracking error at fallback with a PHY delay of 1 reached 0.303 UI, and
-  the search runs once after rst_link_n, so a lane 0 that lost its frequency later would need
-  rst_link_n. With lane 0 disabled, lanes 1 to 3 follow the spread only within 244 ppm.
-- `make range-ports` (the PHY port slack at the slow end of each range) was not run on release
-  2.1's layout, and doc/integration_tables.rst, which `make integration-tables` writes from a
-  release run's views and reports, still holds release 2.0's tables; the integration notes'
-  prose gives release 2.1's figures. doc/spare_cells.rst is written from run C's layout.
+- Lane 0's frequency search runs whenever its aligner is not locked. The unit bench passes its
+  680 spread releases, 60 steady offsets and 400 losses of the signal at PHY delays up to 4, but
+  the loop model (`python3 model/cdr_loop.py spread --releases 2400`) still locks 4 of its 242
+  releases at fallback with a PHY delay of 4 after 30 us, and after the 41 us lock timer, the
+  slowest after 102 us; the steady 0.5% offset at fallback with a PHY delay of 4 locks with 3.4 us
+  to spare in the bench; the tracking error at fallback with a PHY delay of 1 reached 0.303 UI.
+  The bench's spread releases carry no crystal error: a trial with up to 100 ppm of it added (not
+  part of the bench) had 2 of 400 releases at fallback with a PHY delay of 4 error-free only after
+  33 and 36 us. The signal-loss test models no retrain, fallback or frame lock (the loops run on
+  through the loss, and the lock monitor's markers are flags), and on the RTL before the mend it
+  failed more often (68 of 400) than the 10 of 400 seen at the ports. With lane 0 disabled,
+  lanes 1 to 3 follow the spread only within 244 ppm.
 - A forced rate written after a clock loss takes effect when the retrain on the dead clock ends,
   up to 74 clk_ref cycles later; with the largest lane skew that the deskew accepts the lock can
-  come about 452 clk_ref cycles after the write (computed; the bench measured 201 to 307 at its
+  come about 460 clk_ref cycles after the write (computed; the bench measured 201 to 307 at its
   skew).
 - The mends of the reset crossings rest on edge counts and on each crossing's 10 ns bound, argued
   and simulated at zero delay; the simulator models no metastability. The pixel FIFO's drop
@@ -168,11 +163,11 @@ Open items:
 - The sign-off's RTL reader gave a netlist without one memory in one run and crashed in another,
   on unchanged sources (runs/release_2.0.rst); a sign-off run can therefore fail its mutants
   check for a reason outside the design.
-- The layout keeps thin margins at ss: clk_link skew 0.592 ns against 0.6 ns, the shortest
-  full-rate phase with a 0.5 ns edge 6.303 ns against 6.3 ns, the low rate's insertion with a
-  0.5 ns edge 3.492 ns against 3.5 ns, and the reset's arrival at the mux latches 5.5 ns before
-  the word clocks start (at least 5 ns). Run B's layout, with one round of the ECO stage's limit
-  repair and the constraints before commit 52e6a05, had 0.473 ns of skew.
+- The layout keeps thin margins at ss: the shortest full-rate phase with a 0.5 ns edge 6.302 ns
+  against 6.3 ns, and clk_link skew 0.563 ns against 0.6 ns. The skew limit was met only once two
+  SRAM clock pins got their delay cells; without them the same tree gave 0.647 ns.
+- Sign-off's rtl check rests 148 of its 17,930 compare points (the Chien search's inverted roots
+  and others) on 20,000 random cycles, not on a proof (its note in run D).
 - The four configuration registers (FAIL_THRESHOLD, FALLBACK_FRAMES, LOCK_TIMEOUT, CDR_GAIN) stay
   static while the link runs by a written rule only (tests/static_config shows what breaking it
   does).
