@@ -586,7 +586,7 @@ passes on release 2.1's: release 2.0's RTL for F1 to F6, commit 52e6a05's for F7
      - With the PHY applying codes two or more words late, lane 0's integral ran the wrong way
        during pull-in from 2,000 ppm up, and a data lane wound up by wrong votes reached its
        bound and never recovered.
-     - A frequency search in lane 0 until lock, and a narrow integral range for lanes 1 to 3
+     - A frequency search in lane 0, and a narrow integral range for lanes 1 to 3
        (specification, Clock and data recovery).
      - tests/unit/lane_cdr: steady offsets, spread releases and a wound-up lane at PHY delays 0
        to 4, both rates
