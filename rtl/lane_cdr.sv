@@ -25,6 +25,9 @@ module lane_cdr #(
   logic [16:0]        phase_base;
   logic [16:0]        phase_up;
   logic [16:0]        phase_down;
+  logic               lock_seen;
+  logic [10:0]        unlocked_words;
+  logic               searching;
   logic               sweep_down;
   logic               vote_up;
   logic               vote_down;
@@ -74,13 +77,51 @@ module lane_cdr #(
   assign phase_down = phase_base - phase_step;
 
   // frequency search
-  // While lane 0's aligner is not locked, its integral sweeps between the bounds: after rst_link_n,
-  // and after every loss of lock, retrain or rate switch. Each word moves it by eighths of a vote's
-  // step: 5 on with a vote along the sweep, 11 on with one that follows a vote against it, 1 on with
-  // no vote, 3 back with a vote against it. Beyond about 0.1% of error the PHY's code delay can turn
-  // the vote-driven integral away from the transmitter. Far from it the votes turn every few words
-  // and the sweep outruns that drift; near it they run long, the sweep slows, and a loop that holds
-  // the phase outweighs it. Once locked, the integral follows the votes.
+  // Lane 0's integral sweeps between the bounds from rst_link_n until its aligner locks, and again
+  // from a loss of that lock while the datapath runs, or after 1,536 running words without lock,
+  // until the aligner locks. A retrain, fallback or rate switch resets the aligner with hold set and
+  // keeps the frequency, which was the transmitter's, so that loss starts no search. The word count
+  // catches a pull-in by the votes that fails, as after a signal loss that meets a datapath reset.
+  // 1,536 words (19.5 us at full rate, 30.3 us at fallback) lie beyond the 400 clk_ref cycles of a
+  // switch's lock and ahead of the 41 us lock timer.
+  // Each word moves the integral by eighths of a vote's step: 5 on with a vote along the sweep, 11
+  // on with one that follows a vote against it, 1 on with no vote, 3 back with a vote against it.
+  // Beyond about 0.1% of error the PHY's code delay can turn the vote-driven integral away from the
+  // transmitter. Far from it the votes turn every few words and the sweep outruns that drift; near
+  // it they run long, the sweep slows, and a loop that holds the phase outweighs it.
+
+  // lock as the loop last saw it running: cleared while held, kept while the lane is disabled
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_seen <= 1'b0;
+    end else if (hold) begin
+      lock_seen <= 1'b0;
+    end else if (enable) begin
+      lock_seen <= locked;
+    end
+  end
+
+  // running words without lock
+  always_ff @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unlocked_words <= '0;
+    end else if (locked) begin
+      unlocked_words <= '0;
+    end else if (unlocked_words != 11'd1536) begin
+      unlocked_words <= unlocked_words + 11'd1;
+    end
+  end
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      searching <= FREQ_STEER;
+    end else if (locked) begin
+      searching <= 1'b0;
+    end else if (lock_seen || unlocked_words == 11'd1536) begin
+      searching <= FREQ_STEER;
+    end
+  end
+
   // search steps
   assign vote_up = early_q && !late_q;
   assign vote_down = late_q && !early_q;
@@ -97,7 +138,7 @@ module lane_cdr #(
     end else begin
       sweep_eighths = 5'sd1;
     end
-    if (FREQ_STEER && !locked) begin
+    if (searching && !locked) begin
       eighths = (sweep_down != opposed) ? -sweep_eighths : sweep_eighths;
     end else if (vote_up) begin
       eighths = 5'sd8;
