@@ -138,7 +138,8 @@ module tb_lane_cdr;
   // or more from that UI's centre (a slip included), and four misses in a row unlock it. A locked
   // lane is error-free from the end of a run of 241 words within 0.3 UI of its UI and stops being
   // so at any word 0.4 UI or more away. While the signal is lost the data carry no markers, so no
-  // lane locks or is error-free and every marker slot is missed.
+  // lane locks or is error-free and every marker slot is missed. An unlocked lane does not lock while
+  // hold is set, because the aligner is then in reset with the datapath.
   int  good [4];
   int  lock_word [4];
   int  clean_from [4];
@@ -155,7 +156,7 @@ module tb_lane_cdr;
         good[n] = 0;
         clean_from[n] = -1;
       end else if (!locked[n]) begin
-        if (!signal_lost && error_now[n] < LOCK_ERROR && error_now[n] > -LOCK_ERROR) begin
+        if (!hold && !signal_lost && error_now[n] < LOCK_ERROR && error_now[n] > -LOCK_ERROR) begin
           good[n]++;
         end else begin
           good[n] = 0;
@@ -615,12 +616,256 @@ module tb_lane_cdr;
              slowest_all, slowest_case);
   endtask
 
+  // (e) forced rate switches in the spread
+  // A switch resets the datapath: hold rises and every aligner unlocks in the same word, the rate
+  // changes at the mux select 0.32 us later, and hold falls at 0.76 us (the first four lines of the
+  // rate switch lock table, 19 clk_ref cycles). Frame lock must follow within 400 clk_ref cycles
+  // (16 us) of the write. After the bench's lock the aligner can wait up to a frame for its second
+  // marker, and deskew and frame lock take 0.48 us, so every lane must lock within 14.76 us less one
+  // frame of the release (10.0 us at the low rate, 11.7 us at full rate) and stay locked and
+  // error-free until the next write. At its lock lane 0's frequency word must lie within 0.05% of
+  // the transmitter, the offset that the proportional path holds at kp_acq.
+  localparam real SWITCH_LIMIT_US = 16.0;
+  localparam real SWITCH_SELECT_US = 0.32;
+  localparam real SWITCH_HOLD_US = 0.76;
+  localparam real FRAME_LOCK_US = 0.48;
+  localparam int  FRAME_WORDS = 241;
+  localparam real CAPTURE = 0.0005;
+  localparam int  TRACE_STEP = 64;
+
+  function automatic string slope_name(input bit falling);
+    return falling ? "falling" : "rising";
+  endfunction
+
+  function automatic string lane_words(input int word [4], input int start);
+    string text;
+    text = "";
+    for (int n = 0; n < 4; n++) begin
+      text = {text, (word[n] < 0) ? " -" : $sformatf(" %0d", word[n] - start)};
+    end
+    return text;
+  endfunction
+
+  task automatic rate_switches(input int count, input int switches);
+    real   rate;
+    int    delay;
+    int    bound;
+    int    start;
+    int    write_word;
+    int    next_write;
+    int    latest;
+    bit    late;
+    bit    done;
+    int    first_lock [4];
+    int    lost_word [4];
+    int    error_word [4];
+    real   frequency_error;
+    real   written_offset;
+    bit    written_falling;
+    int    written_word;
+    bit    ok;
+    string label;
+    int    traces;
+    int    trace_count;
+    int    trace_at [64];
+    int    trace_word [64];
+    int    trace_offset [64];
+    int    run;
+    int    failed;
+    int    failed_runs;
+    int    late_count;
+    int    missing;
+    int    lost_count;
+    int    error_count;
+    int    far_count;
+    int    beyond_share;
+    int    count_by [2][5];
+    int    slowest_by [2][5];
+    real   worst_frequency;
+    string worst_frequency_case;
+    traces = 0;
+    run = 0;
+    failed = 0;
+    failed_runs = 0;
+    late_count = 0;
+    missing = 0;
+    lost_count = 0;
+    error_count = 0;
+    far_count = 0;
+    beyond_share = 0;
+    for (int r = 0; r < 2; r++) begin
+      for (int d = 0; d <= 4; d++) begin
+        count_by[r][d] = 0;
+        slowest_by[r][d] = 0;
+      end
+    end
+    worst_frequency = 0.0;
+    worst_frequency_case = "";
+    for (int i = 0; i < count; i++) begin
+      case ($urandom_range(0, 11))
+        0: delay = 0;
+        1: delay = 1;
+        2: delay = 2;
+        3, 4, 5: delay = 3;
+        default: delay = 4;
+      endcase
+      crystal = (real'($urandom_range(0, 200)) - 100.0) * 1.0e-6;
+      restart(78.75e6, real'($urandom_range(0, 9999)) / 10000.0, 1'b1, 0.0, delay);
+      for (int n = 0; n < 4; n++) begin
+        data_phase[n] = real'($urandom_range(0, 999)) / 1000.0;
+      end
+
+      // lock, then run error-free for 41 us and two frames
+      while (clean_words() < us_words(LOCKED_RUN_US) + 2 * FRAME_WORDS
+             && words < us_words(2.0 * LOCK_BOUND_US + LOCKED_RUN_US) + 2 * FRAME_WORDS) begin
+        @(posedge clk);
+      end
+      if (clean_words() < us_words(LOCKED_RUN_US) + 2 * FRAME_WORDS) begin
+        $display("FAIL rate switch run %0d, PHY delay %0d: no error-free run before the first switch, lanes error-free from%s us",
+                 i, delay, clean_text(0));
+        errors++;
+        failed_runs++;
+        ok = 1'b0;
+      end else begin
+        ok = 1'b1;
+        next_write = words + $urandom_range(0, 3 * FRAME_WORDS);
+      end
+
+      for (int s = 0; s < switches && ok; s++) begin
+        rate = (s % 2 == 0) ? 50.625e6 : 78.75e6;
+
+        while (words < next_write) begin
+          @(posedge clk);
+        end
+
+        // datapath reset, the rate changing while held
+        @(negedge clk);
+        write_word = words;
+        written_offset = tx_offset;
+        written_falling = (spread_phase - $floor(spread_phase)) >= 0.5;
+        written_word = $signed(freq_word[15:0]);
+        hold = 1'b1;
+        locked = '0;
+        for (int n = 0; n < 4; n++) begin
+          good[n] = 0;
+          clean_from[n] = -1;
+          lock_word[n] = -1;
+          first_lock[n] = -1;
+          lost_word[n] = -1;
+          error_word[n] = -1;
+        end
+        trace_count = 0;
+        repeat (us_words(SWITCH_SELECT_US)) @(posedge clk);
+        word_rate = rate;
+        for (int n = 0; n < 4; n++) begin
+          data_phase[n] = real'($urandom_range(0, 999)) / 1000.0;
+        end
+        repeat (us_words(SWITCH_HOLD_US - SWITCH_SELECT_US)) @(posedge clk);
+        @(negedge clk);
+        hold = 1'b0;
+        start = words;
+        bound = us_words(SWITCH_LIMIT_US - SWITCH_HOLD_US - FRAME_LOCK_US) - FRAME_WORDS;
+        label = $sformatf("rate switch %0d.%0d to %s, PHY delay %0d, written at %.3f%% %s with freq_word %0d, crystal %.0f ppm",
+                          i, s, rate_name(rate), delay, written_offset * 100.0, slope_name(written_falling),
+                          written_word, crystal * 1.0e6);
+
+        // lock, then locked and error-free up to the next write
+        next_write = -1;
+        late = 1'b0;
+        done = 1'b0;
+        frequency_error = 0.0;
+        while (!done) begin
+          @(negedge clk);
+          if ((words - start) % TRACE_STEP == 0 && trace_count < 64) begin
+            trace_at[trace_count] = words - start;
+            trace_word[trace_count] = $signed(freq_word[15:0]);
+            trace_offset[trace_count] = int'(tx_offset / FREQ_UNIT);
+            trace_count++;
+          end
+          for (int n = 0; n < 4; n++) begin
+            if (first_lock[n] < 0 && locked[n]) begin
+              first_lock[n] = lock_word[n];
+              if (n == 0) frequency_error = real'($signed(freq_word[15:0])) - tx_offset / FREQ_UNIT;
+            end else if (first_lock[n] >= 0 && lost_word[n] < 0 && !locked[n]) begin
+              lost_word[n] = words;
+            end
+            if (first_lock[n] >= 0 && error_word[n] < 0 && clean_from[n] != first_lock[n]) begin
+              error_word[n] = words;
+            end
+          end
+          if (next_write < 0 && first_lock[0] >= 0 && first_lock[1] >= 0 && first_lock[2] >= 0 && first_lock[3] >= 0) begin
+            latest = 0;
+            for (int n = 0; n < 4; n++) begin
+              if (first_lock[n] > latest) latest = first_lock[n];
+            end
+            next_write = latest + FRAME_WORDS + $urandom_range(0, 3 * FRAME_WORDS);
+          end
+          if (next_write < 0 && words - start > bound) late = 1'b1;
+          done = late ? next_write >= 0 || words - start >= us_words(LOCK_TIMER_US) : next_write >= 0 && words >= next_write;
+        end
+
+        // verdict
+        run++;
+        ok = !late && lost_word[0] < 0 && lost_word[1] < 0 && lost_word[2] < 0 && lost_word[3] < 0
+             && error_word[0] < 0 && error_word[1] < 0 && error_word[2] < 0 && error_word[3] < 0
+             && frequency_error <= CAPTURE / FREQ_UNIT && frequency_error >= -CAPTURE / FREQ_UNIT;
+        if (next_write >= 0) begin
+          if (latest - start > slowest_by[rate > 60.0e6][delay]) slowest_by[rate > 60.0e6][delay] = latest - start;
+          count_by[rate > 60.0e6][delay]++;
+          if (latest - start > us_words(46 * 0.04) + FRAME_WORDS) beyond_share++;
+          if (frequency_error > worst_frequency || -frequency_error > worst_frequency) begin
+            worst_frequency = (frequency_error < 0.0) ? -frequency_error : frequency_error;
+            worst_frequency_case = label;
+          end
+        end
+        if (!ok) begin
+          failed++;
+          errors++;
+          if (late) late_count++;
+          if (next_write < 0) missing++;
+          if (lost_word[0] >= 0 || lost_word[1] >= 0 || lost_word[2] >= 0 || lost_word[3] >= 0) lost_count++;
+          if (error_word[0] >= 0 || error_word[1] >= 0 || error_word[2] >= 0 || error_word[3] >= 0) error_count++;
+          if (frequency_error > CAPTURE / FREQ_UNIT || frequency_error < -CAPTURE / FREQ_UNIT) far_count++;
+          $display("FAIL %s: lanes locked at words%s after the release (bound %0d), lost lock at%s, first error at%s",
+                   label, lane_words(first_lock, start), bound, lane_words(lost_word, start), lane_words(error_word, start));
+          $display("  lane 0 frequency error at lock %s, freq_word %0d and transmitter %.0f LSB at word %0d",
+                   (first_lock[0] < 0) ? "none" : $sformatf("%.0f LSB", frequency_error), $signed(freq_word[15:0]),
+                   tx_offset / FREQ_UNIT, words - start);
+          if (traces < 4) begin
+            traces++;
+            for (int k = 0; k < trace_count; k += 4) begin
+              string line;
+              line = "";
+              for (int j = k; j < k + 4 && j < trace_count; j++) begin
+                line = {line, $sformatf("  %5d: %6d %6d", trace_at[j], trace_word[j], trace_offset[j])};
+              end
+              $display("  trace (words from release: freq_word, transmitter)%s", line);
+            end
+          end
+        end
+      end
+    end
+    crystal = 0.0;
+    for (int r = 0; r < 2; r++) begin
+      for (int d = 0; d <= 4; d++) begin
+        $display("rate switches to %s, PHY delay %0d: %0d locked, slowest %0d words (%.2f us) after the release",
+                 rate_name((r == 1) ? 78.75e6 : 50.625e6), d, count_by[r][d], slowest_by[r][d],
+                 real'(slowest_by[r][d]) / ((r == 1) ? 78.75 : 50.625));
+      end
+    end
+    $display("rate switches: %0d of %0d switches failed (%0d locked late, %0d of them not within %.2f us, %0d lost lock, %0d made errors, %0d locked beyond %.0f LSB), %0d of %0d runs without their first switch",
+             failed, run, late_count, missing, LOCK_TIMER_US, lost_count, error_count, far_count, CAPTURE / FREQ_UNIT, failed_runs,
+             count);
+    $display("rate switches: %0d locks later than 46 clk_ref cycles and a frame, worst lane 0 frequency error at lock %.0f LSB (%s)",
+             beyond_share, worst_frequency, worst_frequency_case);
+  endtask
+
   // time limit, and no end before the verdict
   bit finished = 1'b0;
 
   initial begin
-    #200ms;
-    $fatal(1, "FAIL lane_cdr: no end after 200 ms");
+    #300ms;
+    $fatal(1, "FAIL lane_cdr: no end after 300 ms");
   end
 
   final begin
@@ -708,6 +953,7 @@ module tb_lane_cdr;
     spread_releases(600, 80);
     wound_up_lane();
     signal_losses(400);
+    rate_switches(500, 16);
 
     for (int slot = 0; slot <= 5; slot++) begin
       $display("TABLE %s: lock from 0.5 UI %s, from 0.2%% %s, from the 0.5%% end of the spread %s, tracking %.3f UI full rate, %.3f UI low rate",
