@@ -32,14 +32,16 @@ class Loop:
     search_eighths: int = 2
     search_any: bool = False
     search_sticky: bool = False
+    search_rearm: bool = False
+    search_grace: int = 0
     search_up: bool = False
     search_table: tuple = ()
     search_turning: int = 0
 
 
 CURRENT = Loop()
-MENDED = Loop(gains=0xBACB, data_min=-65536, data_max=65535, search=True, search_table=(3, 5, 1),
-              search_turning=11)
+MENDED = Loop(gains=0xBACB, data_min=-65536, data_max=65535, search=True, search_rearm=True,
+              search_grace=1536, search_table=(3, 5, 1), search_turning=11)
 LOOPS = {"current": CURRENT, "mended": MENDED}
 
 
@@ -57,12 +59,14 @@ def wrap(x):
 
 
 def run(loop, rate, delay, words, offset=None, spread_start=None, seed=1, data_phase=None,
-        windup=None, start_locked=False, start_integral=None, trace=False):
+        windup=None, start_locked=False, start_integral=None, search_start=True, trace=False):
     """one batch of links, every array has one row per link
 
     offset: steady transmitter offset per link (fraction, positive is slow)
     spread_start: spread triangle phase per link at release, replaces offset
     windup: (lane, first word, words) of forced early votes
+    search_start: lane 0 searches from the start (rst_link_n); False for a retrain or switch, which
+    keeps the frequency, with search_rearm
     returns a dict of per-link results"""
     rng = np.random.default_rng(seed)
     rate = np.asarray(rate, dtype=float)
@@ -85,6 +89,9 @@ def run(loop, rate, delay, words, offset=None, spread_start=None, seed=1, data_p
         integral[:] = np.asarray(start_integral, dtype=np.int64).reshape(batch, -1)
     vote_q = np.zeros((batch, LANES), dtype=np.int64)
     found = np.zeros(batch, dtype=bool)
+    armed = np.full(batch, search_start)
+    seen = np.zeros(batch, dtype=bool)
+    unlocked = np.zeros(batch, dtype=np.int64)
     opposed_q = np.zeros(batch, dtype=bool)
     sweep_down = np.full(batch, not loop.search_up)
 
@@ -162,7 +169,15 @@ def run(loop, rate, delay, words, offset=None, spread_start=None, seed=1, data_p
         phase = (base + step) & PHASE_MASK
         delta = vote_q << ki
         found = found | locked[:, 0]
-        if loop.search_sticky:
+        if loop.search_rearm:
+            # from the start until lane 0 locks, and from a loss of its lock until it locks again
+            # or from search_grace running words without lock
+            late = (unlocked >= loop.search_grace) if loop.search_grace else np.zeros(batch, dtype=bool)
+            armed = (armed | seen | late) & ~locked[:, 0]
+            seen = locked[:, 0].copy()
+            unlocked = np.where(locked[:, 0], 0, np.minimum(unlocked + 1, max(loop.search_grace, 1)))
+            searching = armed & loop.search
+        elif loop.search_sticky:
             searching = ~found & loop.search
         else:
             searching = ~(locked.any(axis=1) if loop.search_any else locked[:, 0]) & loop.search
@@ -325,7 +340,7 @@ def figures(loop, delays, seeds):
         for name in ("full", "low"):
             rate = RATES[name]
             result = run(loop, np.full(seeds, rate), n, 3000, offset=np.full(seeds, 2000e-6), seed=31 + n,
-                         start_integral=start)
+                         start_integral=start, search_start=False)
             settle, micro = lock_time(result, rate, 3000)
             phase_in = result["all_locked"].max() - LOCK_WORDS
             text = "no lock" if (settle < 0).any() else "%d words (%.1f us), phase in %d words (%.2f us)" % (
@@ -390,16 +405,20 @@ def main():
     parser.add_argument("--search-eighths", type=int)
     parser.add_argument("--search-any", action="store_true")
     parser.add_argument("--search-sticky", action="store_true")
+    parser.add_argument("--search-always", action="store_true")
+    parser.add_argument("--search-grace", type=int)
     args = parser.parse_args()
     loop = LOOPS[args.loop]
     if args.gains is not None:
         loop = replace(loop, gains=args.gains)
     if args.data_range is not None:
         loop = replace(loop, data_min=-args.data_range, data_max=args.data_range - 1)
-    if args.search_any:
-        loop = replace(loop, search_any=True)
+    if args.search_any or args.search_always:
+        loop = replace(loop, search_any=args.search_any, search_rearm=False)
     if args.search_sticky:
-        loop = replace(loop, search_sticky=True)
+        loop = replace(loop, search_sticky=True, search_rearm=False)
+    if args.search_grace is not None:
+        loop = replace(loop, search_grace=args.search_grace)
     if args.search_eighths is not None:
         loop = replace(loop, search_eighths=args.search_eighths)
     print("loop %s: %s" % (args.loop, loop))
