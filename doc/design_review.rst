@@ -559,9 +559,10 @@ found safe at their clear's release. Findings K1 to K4 changed the plan as liste
 Release 2.1 faults
 ------------------
 
-Release 2.1 mends six faults of release 2.0 that were seen at the ports (F1 to F6), and a case
-of F2 that its first mend left (F7). Each has a test that fails on the RTL before its mend and
-passes on release 2.1's: release 2.0's RTL for F1 to F6, commit 52e6a05's for F7.
+Release 2.1 mends six faults of release 2.0 that were seen at the ports (F1 to F6), a case of F2
+that its first mend left (F7), and a fault that the first mend of F7 brought (F8). Each has a test
+that fails on the RTL before its mend and passes on release 2.1's: release 2.0's RTL for F1 to F6,
+commit 52e6a05's for F7 and commit 05f2ce7's for F8.
 
 .. list-table::
    :header-rows: 1
@@ -629,10 +630,25 @@ passes on release 2.1's: release 2.0's RTL for F1 to F6, commit 52e6a05's for F7
        39 us after its first lock. Lane 0 searched only from rst_link_n to its first lock, so the
        pull-in after the loss rested on the vote-driven integral, which ran to near its upper bound
        while the transmitter swept, and the link retrained every lock timer span.
-     - Lane 0 searches whenever its aligner is not locked (specification, Clock and data
-       recovery).
+     - Lane 0 searches again when its aligner loses lock while the datapath runs, and after
+       1,536 running words without lock (specification, Clock and data recovery).
      - tests/unit/lane_cdr, signal loss: 400 losses at PHY delays 3 and 4, both rates, votes
        absent or random; 68 of 400 failed on commit 52e6a05's RTL, 0 after the mend
+   * - F8
+     - high
+     - Forced rate switches while the transmitter spreads, PHY delay 4. The first mend of F7 made
+       lane 0 search after every switch, retrain and fallback, from a frequency that was already
+       the transmitter's and in the sweep's last direction. A sweep that met the spread's turn
+       ran to a bound and back, and lock came 553 clk_ref cycles after the write. A sweep that
+       passed the transmitter locked several hundred ppm from it, and a lane lost lock 14 to
+       19 us later with CRC failures.
+     - A retrain, fallback or switch resets the aligner with hold set and starts no search
+       (specification, Clock and data recovery). The pull-in by the votes that follows still
+       misses the lock limit in some switches with a PHY delay of 2 to 4 words (README, open
+       items).
+     - tests/unit/lane_cdr, rate switches: 500 runs of 16 switches in the spread, PHY delay 0 to
+       4; on commit 05f2ce7's RTL 23 of 1,014 switches at delay 0 and 1 failed and 295 of 4,147
+       at delay 2 to 4 missed, after the mend 0 of 1,552 and 156 of 5,072
 
 Mutant survivors
 ----------------

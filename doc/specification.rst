@@ -242,10 +242,16 @@ integral's bound (244 ppm, which the spread covers in 0.77 us). Only rst_link_n
 clears P and I, so the PHY never restarts away from the transmitter's frequency after a retrain or
 a rate switch.
 
-Lane 0 searches whenever its aligner is not locked: after rst_link_n, and after every loss of
-lock, retrain or rate switch, from the integral that it holds. The sweep starts downward at
+Lane 0 searches from rst_link_n until its aligner locks. It searches again, from the integral
+that it holds, when its aligner loses lock while the datapath runs, and when the aligner has not
+locked within 1,536 running words, until the aligner locks. A retrain, fallback or rate switch
+resets the aligner while hold is set and starts no search, because the frequency that lane 0 kept
+was the transmitter's. The 1,536 words (19.5 us at full rate, 30.3 us at fallback) lie beyond a
+switch's lock limit of 400 clk_ref cycles at both rates and ahead of the 41 us lock timer, so they
+end a pull-in by the votes that has failed, for example after a loss of the signal that meets a
+datapath reset, without reaching into a switch that locks in time. The sweep starts downward at
 rst_link_n, turns at each bound of the integral and keeps its direction while the aligner is
-locked. hold and lane_enable stop the sweep with the rest of the loop.
+locked. hold and lane_enable stop the sweep and the word count with the rest of the loop.
 
 =============================================================  ==========================
 Vote of the word                                               m (eighths of a step)
@@ -315,10 +321,16 @@ at a fixed rate could not do both: slow enough to capture a spread that meets it
 reached the 0.5% end too late at fallback.
 
 Acquisition. After a switch or a retrain the frequency is kept, the phase error can be up to
-0.5 UI, which is 32 votes at kp_acq, and lane 0 searches from the kept frequency until its aligner
-locks. In the loop model (model/cdr_loop.py figures, worst of 64 seeds, a 0.2% offset kept) every
-lane's phase is in within 26 words with N = 0 and 93 words with N = 4: at most 1.18 us at full
-rate and 1.84 us (46 clk_ref cycles) at fallback, as the lock tables of `Rate switch`_ allow.
+0.5 UI, which is 32 votes at kp_acq, and lane 0 pulls in by its votes alone. In the loop model
+(model/cdr_loop.py figures, worst of 64 seeds, a 0.2% offset kept) every lane's phase is in within
+41 words with N = 0 and 148 words with N = 4: at most 1.88 us at full rate and 2.92 us
+(74 clk_ref cycles) at fallback, as the lock tables of `Rate switch`_ allow. The 32 votes of the
+pull-in also move lane 0's frequency, by up to 1,024 ppm at ki_acq, and with N = 2 to 4 that kick
+can carry it beyond what the loop captures while the spread moves on. In the unit bench's rate
+switches in the spread (500 runs of 16 forced switches, PHY delay 0 to 4, hold for 0.76 us)
+every switch at N = 0 and 1 locks within 311 words, and 156 of 5,072 switches at N = 2 to 4 miss
+the lock limit, 33 of them locking only after the word count has started the search. These misses
+are an open item of release 2.1.
 
 =================================================  ===========  ===========
 Unit bench (tests/unit/lane_cdr), four lanes       PHY delay 0  PHY delay 4
@@ -655,16 +667,16 @@ request until the datapath reset is seen                 6
 phy_rate_sel, then mux select                            2
 old enable low and new enable high, seen on clk_ref      6
 release seen on clk_link and back on clk_ref             5
-CDR phase and frequency acquisition                      46
+CDR phase and frequency acquisition                      74
 two markers one frame apart (2 x 4.760 us)               238
 deskew start with lane skew up to 16 words               8
 frame lock seen on clk_ref                               4
-total                                                    315
+total                                                    343
 limit                                                    400
 =======================================================  ================
 
-The margin is 85 cycles (3.4 us). With the largest lane skew that the deskew accepts (120 words)
-the total is 367 cycles. A switch to full rate is shorter, because its frames last 3.060 us.
+The margin is 57 cycles (2.3 us). With the largest lane skew that the deskew accepts (120 words)
+the total is 395 cycles. A switch to full rate is shorter, because its frames last 3.060 us.
 
 A switch that a loss of clk_hs starts runs from the cycle in which the loss is declared.
 
@@ -676,16 +688,16 @@ phy_rate_sel, then mux select                            2
 old side cleared 8 cycles after the select, seen low     14
 new enable high and datapath reset seen on clk_ref       7
 release seen on clk_link and back on clk_ref             6
-CDR phase and frequency acquisition                      46
+CDR phase and frequency acquisition                      74
 two markers one frame apart (2 x 4.760 us)               238
 deskew start with lane skew up to 16 words               8
 frame lock seen on clk_ref                               4
-total                                                    334
+total                                                    362
 limit                                                    400
 =======================================================  ================
 
-With the largest lane skew the total is 386 cycles. A loss of clk_ls switches back to full rate
-and locks sooner.
+With the largest lane skew the total is 414 cycles, 14 over the limit, an open item of release
+2.1. A loss of clk_ls switches back to full rate and locks sooner.
 
 Software control
 ~~~~~~~~~~~~~~~~
@@ -1211,8 +1223,8 @@ figure and their view is typical only.
 Release 2.1
 -----------
 
-Release 2.1 is a new layout of release 2.0's sources with seven faults mended (design review, F1
-to F7), SRAM clock pins kept from arriving before the registers (`Taps, gates and leaves`_), and
+Release 2.1 is a new layout of release 2.0's sources with eight faults mended (design review, F1
+to F8), SRAM clock pins kept from arriving before the registers (`Taps, gates and leaves`_), and
 the ID 0x4D520201. It keeps release 1.2's outline, pins and pin order, and release 2.0's
 floorplan and layout scripts with three changes: the lane-input delay cells are kept from
 resizing, the ECO stage repeats its limit repair up to three times, and the SRAM clock pins get
