@@ -138,7 +138,7 @@ module lane_cdr #(
     end else begin
       sweep_eighths = 5'sd1;
     end
-    if (searching && !locked) begin
+    if (FREQ_STEER && searching && !locked) begin
       eighths = (sweep_down != opposed) ? -sweep_eighths : sweep_eighths;
     end else if (vote_up) begin
       eighths = 5'sd8;
