@@ -36,11 +36,6 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.22
 repair_timing -hold -hold_margin $hold_margin
 
-# shift mode holds on its own arrivals, as at the tree; its constraints replace the full
-# ones from here on
-read_sdc -mode shift $::env(SDC_SHIFT)
-repair_timing -hold -hold_margin $hold_margin
-
 # hold cells on long nets can leave slow edges behind them
 repair_design -slew_margin 10 -cap_margin 10
 puts "eco: [join_far_corner] new cells joined the far-corner fence"
@@ -153,6 +148,33 @@ while {$violations > 0 && $rounds < 3 && $violations != $previous_violations} {
   set violations [limit_violations]
   puts "eco: $violations slew, load and fanout violations after the last repair"
 }
+
+# The limit rounds buffer long nets after the first setup repair, and on one layout their
+# buffers took 1.2 ns from a lane's integral path, so setup is repaired again on their wires.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
+
+# shift mode holds on its own arrivals, as at the tree; its constraints replace the full
+# ones from here on
+read_sdc -mode shift $::env(SDC_SHIFT)
+repair_timing -hold -hold_margin $hold_margin
+remove_fillers
+global_route -start_incremental
+puts "eco: [join_far_corner] new cells joined the far-corner fence"
+detailed_placement
+global_route -end_incremental
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+detailed_placement
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+  -verbose 1
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement -verbose
+check_supplies
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
 file delete $spef
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 puts "eco: shift mode"
