@@ -7,7 +7,9 @@ specified in the interface document, and its behaviour, sequences and budgets in
 specification. Release 2.1 (commit eb614ae) is the release for the chip, in place of release 2.0
 (commit 6602f2e) or 1.2 (commit 3881ad6). Its release run D (runs/release_2.1.rst) gave
 SIGNOFF PASS with the release bars and passed every own check; the figures below are of its
-layout. Release 2.1 is a new layout of release 2.0's flow on RTL that mends seven faults
+layout. Its lane 0 still searches after every rate switch, which can make a switch in the
+down-spread miss its lock (design review, F8). The repository's head mends that, and its layout,
+release run E (commit dcc341f), is not signed off (runs/release_2.1.rst). Release 2.1 is a new layout of release 2.0's flow on RTL that mends seven faults
 (specification, Release 2.1), with the outline, pins, pin order and supply points of release
 1.2, so it replaces release 2.0 or 1.2 in the chip without a change to the chip's floorplan. The
 block is closed for a stated range of word clock edges at each corner (`Word clock edges`_), and
@@ -416,13 +418,14 @@ Open items
 * A link reset in traffic can cut one clk_link pulse short (`Link reset`_). A later release that
   changes the netlist can remove this by clearing each side's enable on an edge of its own clock,
   keeping the latch clear for a stopped clock.
-* Lane 0's frequency search runs whenever its aligner is not locked, so the link pulls in again
-  after a loss of its signal. With a slow PHY (a PHY delay of 4 words, at fallback) the loop
-  model still locks 4 of its 242 such releases after the unit bench's 30 us and after the 41 us
-  lock timer. The unit bench's spread releases carry no crystal error; a trial with up to
-  100 ppm of it added (not part of the bench) had 2 of 400 releases at fallback with a PHY delay
-  of 4 error-free only after 33 and 36 us. A PHY that applies its codes within three
-  words of the port is inside every bound measured.
+* A rate switch, retrain or fallback keeps lane 0's frequency, and its pull-in by the votes can
+  miss the 400 clk_ref-cycle lock limit in the spread with a PHY that applies its codes two or
+  more words after the port: in the unit bench 156 of 5,072 such switches locked late, 33 of them
+  only after the search that 1,536 running words without lock start. Lane 0 searches after
+  rst_link_n and after a loss of lock, so the link pulls in again after a loss of its signal.
+  With a PHY delay of 4 words at fallback the loop model still locks 4 of its 242 releases
+  after rst_link_n after the unit bench's 30 us and after the 41 us lock timer. A PHY that applies
+  its codes within one word of the port is inside every bound measured.
 * Thin margins at ss on this layout: the shortest full-rate phase with a 0.5 ns edge 6.302 ns
   against 6.3 ns, and clk_link skew 0.563 ns against 0.6 ns.
 

@@ -6,7 +6,8 @@ folder, as for release 2.0 (runs/release_2.0.rst): releases 1.0 to 1.2 rebuilt f
 1.2's commit beside the release 2.1 layout, the sign-off command with the release bars beside the
 project's own checks, and the hand-off views with their read-back and their comparison with
 release 1.2's. Release 2.1 is a new layout of release 2.0's flow on the mended RTL (design review,
-F1 to F7). Run D signed it off.
+F1 to F7). Run D signed off the layout of the first seven mends; run E, with the mend of F8, is
+not signed off.
 
 Layout probes
 -------------
@@ -271,3 +272,136 @@ reset widths                                rst_link_n 2 ns, rst_ref_n 1, pix_rs
 IR drop                                     16.8 mV (0.93%)
 power (tt, workload), cell area             107.9 mW, 646,870 um2
 ==========================================  ==============================================
+
+Search after a rate switch
+--------------------------
+
+After run D, lane 0 was found to search after every forced rate switch, retrain and fallback,
+since each resets its aligner with the datapath. The search started from a frequency that was
+already the transmitter's and went on in its last direction. With the transmitter spreading and
+a PHY delay of four words, a sweep that met the spread's turn ran to a bound and back (lock 553
+clk_ref cycles after the write), and one that passed the transmitter locked several hundred ppm
+from it and lost lock 14 to 19 us later.
+
+Commit 1afa4ac searches from rst_link_n until the aligner locks, and again after a loss of lock
+while the datapath runs (a lock_seen flop on the ungated clock, cleared while hold is set) or
+after 1,536 running words without lock. Commit 1441f36 takes the search step in lane 0 alone, so
+that synthesis drops the search registers from lanes 1 to 3: the first layout of the mend
+(probe 6) had 58 such registers, 5,188 clk_link sinks against run D's 5,130.
+
+The lane_cdr bench's rate-switch test (commits 66ccacc and 6a92779) runs 500 links, each locked
+at full rate at a random point of the spread with up to 100 ppm of crystal error and then forced
+through 16 switches between the rates, with hold for 0.76 us and a new data phase at each. Every
+lane must lock within the 400 clk_ref cycles of the switch lock limit less the table's other
+entries and a frame, and stay locked and error-free up to the next write
+(``sh tests/unit/lane_cdr/run.sh``)::
+
+    05f2ce7: rate switches: 23 of 1014 switches at PHY delay 0 and 1 failed, 295 of 4147 at PHY delay 2 to 4 missed (listed, bound 5%)
+    1441f36: rate switches: 0 of 1552 switches at PHY delay 0 and 1 failed, 156 of 5072 at PHY delay 2 to 4 missed (listed, bound 5%)
+
+The misses after the mend lock late: the 0.5 UI phase pull-in at the acquisition gains moves lane
+0's frequency by up to 1,024 ppm, and with a loop delay of 5 to 7 words that kick can carry it
+beyond capture while the spread moves on. 33 lock only after the 1,536-word count has started the
+search (without the count, in the first form of the mend, 52 of 6,751 did not lock within the
+bench's 40.96 us window). Trials in scratch copies of the RTL, none of them adopted, missed too:
+holding lane 0's integral for the first 24 words after the release missed 29 of 7,755 switches,
+the tracking ki for lane 0 until the first lock 65 of 7,493, and a search after each switch in
+the direction of the last locked trend 190 of 6,347. Without the spread the first form of the
+mend missed none of 8,000 switches. The other tests of the bench pass on the mend as on run D's
+RTL; the slowest return after a loss of the signal is 52.1 us (34.8 us on run D's RTL, limit
+81.92 us). Over four seeds, on run D's RTL and on the first form of the mend, the return's median
+(10.6 to 11.7 us) and 99th percentile (23.9 to 26.8 us) were alike. With seeds 2 to 4 (the
+bench's seed is 1) one to three of the 680 spread releases locked after 30 us, at most 38.0 us,
+on both RTLs, and with seed 3 one release of the signal-loss test on run D's RTL was not
+error-free for 41 us before its loss.
+
+The loop model (commit 599f6db) keeps the frequency after a retrain: phase in within 41 words
+at N = 0 and 148 at N = 4 (worst of 64 seeds), 2.92 us or 74 clk_ref cycles at fallback, in
+place of the 46 cycles that the search had given. The switch lock tables of the specification
+grow by 28 cycles, to 343 and 362, and 395 and 414 at the largest lane skew; the last is over the
+limit and stands in signoff/pending.
+
+The working build laid the mend out with run D's scripts. Probe 6 (commit 1afa4ac) carried the
+search registers in lanes 1 to 3 and was not taken further. Probe 7 (commit 1441f36) met the
+range reports but setup at ss::
+
+    clk_link full ss, 0.5 ns edge: insertion 3.359 ns (limit 3.50), skew 0.490 ns (limit 0.60), 5143 sinks: pass
+    final full ss: setup wns -0.012 ns, tns -0.012 ns, hold wns 0.662 ns, tns 0.000 ns
+
+The path ran from lane 1's aligner lock to its CDR integral, through four slew buffers on one
+long net (0.9 ns) that the ECO stage's limit rounds had put in after its setup repair: the route
+stage's report of the same layout had +1.232 ns at ss. A setup repair at the 0.5 ns edge in the
+ECO session (probe 8) found no violation there, because the driving cell of the SDC holds the
+clock ports against set_input_transition and the repair ran before the limit rounds. Commit
+0936423 repairs setup again after the limit rounds, before the shift constraints replace the
+full ones, and routes the changed nets again. In probe 10 that repair resized two cells on 9
+failing endpoints (WNS -0.040 to +0.218 ns by the repair's own measure)::
+
+    clk_link full ss, 0.5 ns edge: insertion 3.360 ns (limit 3.50), skew 0.491 ns (limit 0.60), 5143 sinks: pass
+    clk_link fallback ss, 0.5 ns edge: insertion 3.428 ns (limit 3.50), skew 0.491 ns (limit 0.60), 5143 sinks: pass
+    0.5 ns edge: clk_link duty full ss: high 6.393 ns, low 6.305 ns (limit 6.30), rise and fall 0.044 ns apart (limit 9.000): pass
+    final full ss: setup wns 0.225 ns, tns 0.000 ns, hold wns 0.660 ns, tns 0.000 ns
+    final full ff: setup wns 4.672 ns, tns 0.000 ns, hold wns 0.177 ns, tns 0.000 ns
+
+Probe 10 also had the 0.5 ns edge setting in its ECO script, which did nothing (a warning said
+that the driving cell held the ports), and commit 0936423 leaves it out. Before the layouts, the
+sign-off function checks passed on commit 1afa4ac's RTL (``signoff run --only
+lock,design,bench,coverage,mutants``: bench 20 of 20, coverage 3 of 3, mutants 2 of 2 with the
+same seven survivors).
+
+Run E (commit dcc341f)
+----------------------
+
+From 18:45, on a clean clone with an empty build folder. Its final DEF and netlist equal probe
+10's (sha256). Sign-off (runs/release_2.1_runE_signoff.txt) ended ``SIGNOFF FAIL milbank_rx-2.1
+(not signed off): 30 passed; failed: electrical``::
+
+    FAIL  electrical   19 of 28 items passed, 748 s
+            fail slew/full/ss_100C_1v60: 17 pins over; worst load_slew49265/A 1.215 ns (at most 0.5), scan_in_buffer_115/X 1.208 ns (at most 0.5)
+            fail slew/full/ff_n40C_1v95: 2 pins over; worst load_slew50366/A 0.5093 ns (at most 0.5), load_slew49265/A 0.5031 ns (at most 0.5)
+    PASS  slack        84 of 84 items passed, 758 s
+    PASS  drc          3 of 3 items passed, 3909 s
+
+The slow edges are on nets that the ECO stage's second setup repair and its route round changed
+after the limit rounds had last measured them (commit 0936423); that repair is what met setup.
+The record check passed 18 of 18 against the row written from probe 10, LVS 11 of 11, crossings
+19 of 19, gatesim 24 of 24 and mutants 2 of 2 (the same seven survivors). The own steps::
+
+    == switch: make switch-test                                     FAIL (217 s)
+    == power_up_bad: make power-up-bad                              FAIL (148 s)
+    == link_reset: make -k link-reset-test reset-width              FAIL (650 s)
+    == signoff: FAIL (3927 s)
+    == tables: make integration-tables ...                          FAIL (27 s)
+    failed steps: switch power_up_bad link_reset signoff tables
+    25 passed, 5 failed
+
+The switch test locked every switch within 254 clk_ref cycles with no clk_link phase under
+6.338 ns, but the timing-check rule refused one of the 93 checks of the SDF run at ss::
+
+    $setup    g_lane[1].u_cdr.u_gate.u_cell_copy0                  ref 197237093.000  event 197236701.000  limit 435 ps
+
+The event lies where the bench asserts rst_link_n in traffic (the step 'rst_link_n at low'),
+and the rule classes reset releases only. The link reset case passed, but the reset-width script
+stopped with STA-2200 on ahb_hresetn at ss, and two bad inputs of power-up-bad (the run without
+the mux's sides and the classes not refused) did not fail the rule as required on this layout.
+The integration tables refuse a switch report with a failed run, so doc/integration_tables.rst
+and doc/spare_cells.rst stay run D's. None of the three was analysed further.
+
+==========================================  ==============================================
+Figure (run E)                              Value
+==========================================  ==============================================
+setup slack (sign-off)                      +0.304 ns
+hold slack (sign-off)                       +0.149 ns
+clk_link insertion at ss, 0.5 ns edge       3.360 ns full, 3.428 ns fallback
+clk_link skew                               0.491 ns at ss, 0.229 ns at ff
+shortest full-rate phase, ss, 0.5 ns edge   6.305 ns
+setup at ss with a 0.5 ns edge              +0.225 ns (full), +1.782 ns (fallback)
+PHY ports, worst slack                      lane-input hold +0.749 ns, code setup +1.581 ns
+rate switch                                 shortest phase 6.338 ns, lock at most 254 cycles
+clock loss                                  declared within 34 cycles, lock at most 257
+power-up reset margin                       8.401 ns (arrival 11.599 ns at ss)
+spares                                      780 cells and 65 ties in 65 clusters (1.05%)
+utilization                                 50.4%
+power (tt, workload), cell area             108.1 mW, 651,370 um2
+==========================================  ==============================================
+

@@ -54,6 +54,10 @@ release run C of 2.1       52e6a05       sign-off [37]   +0.674     0          +
 2.1 layout probe 4         a15ef59       ECO final [38]  -          -          -          -         -      -      release_2.1.rst
 2.1 layout probe 5         905da75       ECO final [39]  +1.084     0          +0.166     -         -      -      release_2.1.rst
 release run D of 2.1       eb614ae       views [40]      +1.296     0          +0.134     -         0      50.3%  release_2.1.rst
+2.1 layout probe 6         1afa4ac       ECO final [41]  -          -          -          -         -      -      release_2.1.rst
+2.1 layout probe 7         1441f36       ECO final [42]  -0.012     -0.012     +0.177     -         -      -      release_2.1.rst
+2.1 layout probe 10        1441f36       ECO final [43]  +0.225     0          +0.177     -         -      -      release_2.1.rst
+release run E of 2.1       dcc341f       views [44]      +0.304     0          +0.149     -         0      50.4%  release_2.1.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -190,3 +194,18 @@ at ff). Its final DEF and netlist equal run D's.
 
 [40] SIGNOFF PASS (31 passed) with the release bars, every own check, range-ports, the views
 read back, the integration tables and the spare list; WNS and hold are sign-off's.
+
+[41] The working build on the RTL of the switch mend: the search registers stayed in lanes 1 to 3
+(5,188 clk_link sinks); not taken further.
+
+[42] The search step in lane 0 alone; WNS and hold from the range reports (setup at ss with a
+0.5 ns edge, hold the worst, at ff). Lane 1's integral path lost 1.2 ns to slew buffers that the
+ECO stage's limit rounds put in after its setup repair.
+
+[43] Commit 1441f36 with the ECO stage's second setup repair after its limit rounds (the script that
+became commit 0936423, with a 0.5 ns edge setting that did nothing); figures as in [42].
+
+[44] SIGNOFF FAIL on electrical (17 pins over the slew limit at ss) with 30 checks passed; 25
+of 30 own steps passed (switch test's timing-check rule, reset width, power-up bad inputs and
+the integration tables failed); WNS and hold are sign-off's.
+

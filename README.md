@@ -17,15 +17,18 @@ between the rows and in the north band, and the PHY with the clock mux at the so
 
 ## Targets and results
 
-Release 2.1 (ID 0x4D520201) is a new layout of release 2.0's sources with seven faults mended
+Release 2.1 (ID 0x4D520201) is a new layout of release 2.0's sources with eight faults mended
 that were seen at the ports: a forced rate that could not be left after a clock loss, CDR loops
 that failed to pull in with a slow PHY, both after rst_link_n and after a loss of the signal, a
+frequency search after every rate switch that made switches in the spread miss their lock, a
 clk_link glitch when a stopped word clock restarted, a link read that could end OKAY with another
 read's data, a short rst_link_n pulse that raised an interrupt, and reset assertions that reached
 running registers through logic ([doc/design_review.rst](doc/design_review.rst), Release 2.1
 faults). It keeps release 1.2's outline, pins and pin order. Release run D (commit eb614ae) signed
-it off: `SIGNOFF PASS milbank_rx-2.1: 31 passed` with the release bars, and every own check
-passed (Status).
+off the layout of the first seven mends: `SIGNOFF PASS milbank_rx-2.1: 31 passed` with the release
+bars, and every own check passed. The head adds the mend of F8 (lane 0 no longer searches after a
+switch, retrain or fallback), and its layout, release run E (commit dcc341f), is not signed off:
+`SIGNOFF FAIL` on 17 pins over the slew limit, and 25 of 30 own steps passed (Status).
 
 The chip must keep two rules that the block cannot check itself: at power-up the PHY holds the
 word clocks low for 20 ns after the resets are asserted, and each reset is held low for its
@@ -34,15 +37,17 @@ ahb_hresetn, so 2 ns serves all four ([doc/integration.rst](doc/integration.rst)
 Link reset).
 
 The table gives release run D on commit eb614ae (`SIGNOFF_FLAGS=--release make signoff` on a
-clean clone, [runs/release_2.1.rst](runs/release_2.1.rst)). Later commits change documents, run
-records and the loop model's report only. "Slow end" is the slowest word clock edge at the
+clean clone, [runs/release_2.1.rst](runs/release_2.1.rst)), the signed-off layout, whose RTL
+searches after every switch (F8). The two CDR rows and the F1 to F8 row give the unit benches on
+the head (commit 6a92779 onwards). Status gives release run E, the head's layout. "Slow end" is the slowest word clock edge at the
 clk_hs or clk_ls pin for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at
 ff.
 
 | Target | Limit | Release 2.1, run D (eb614ae) | State |
 |---|---|---|---|
-| The seven faults (F1 to F7) | a test that fails on the RTL before the mend and passes on 2.1's | top bench force_switch_loss, restart_glitch, short_link_reset; unit benches lane_cdr (PHY delays, signal loss), ahb_regs, pixel_fifo; sign-off bench 20 of 20, unit benches 14 of 14 | met |
-| CDR pull-in, PHY delay 0 to 4 words, both rates (unit bench) | every lane error-free within 30 us of rst_link_n, and within two lock timer spans (81.92 us) of the signal's return after a loss | 60 of 60 steady offsets (0.05% to 0.5%) and 680 of 680 spread releases, the slowest error-free after 26.4 us; 400 of 400 losses of 13 to 39 us (PHY delay 3 or 4), the slowest error-free 34.8 us after the return; a wound-up data lane back within 17.4 us | met |
+| The eight faults (F1 to F8) | a test that fails on the RTL before the mend and passes on 2.1's | top bench force_switch_loss, restart_glitch, short_link_reset; unit benches lane_cdr (PHY delays, signal loss, rate switches), ahb_regs, pixel_fifo; sign-off bench 20 of 20, unit benches 14 of 14 | met |
+| CDR pull-in, PHY delay 0 to 4 words, both rates (unit bench) | every lane error-free within 30 us of rst_link_n, and within two lock timer spans (81.92 us) of the signal's return after a loss | 60 of 60 steady offsets (0.05% to 0.5%) and 680 of 680 spread releases, the slowest error-free after 26.4 us; 400 of 400 losses of 13 to 39 us (PHY delay 3 or 4), the slowest error-free 52.1 us after the return; a wound-up data lane back within 17.4 us | met |
+| Lock after a forced rate switch in the spread (unit bench, 500 links of 16 switches) | every lane locked within 400 clk_ref cycles of the write, less the lock table's other entries | PHY delay 0 and 1: 1,552 of 1,552; PHY delay 2 to 4: 4,916 of 5,072; 153 locked late and 3 made errors after lock (listed miss, signoff/pending) | open |
 | Reset assertions reaching running registers (`make reset-assertion`) | none outside a stated class | pass; the bad copy fails with 4 registers (release 2.0's RTL, audited before the mends, lists 27) | met |
 | Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | 3 of 3 items; LEF equal in size, pins, shapes, layers, supply pins, obstructions; antenna figures differ on 384 of 405 pins; views read back 18 of 18 | met |
 | clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns, recorded | 3.205 ns full, 3.255 ns fallback (release 2.0: 3.271, 3.313) | recorded |
@@ -75,36 +80,61 @@ ff.
 
 ## Status
 
-Release 2.1 is signed off. Release run D (commit eb614ae, `SIGNOFF_FLAGS=--release make signoff`
-on a clean clone with an empty build folder) gave `SIGNOFF PASS milbank_rx-2.1: 31 passed;
-not applicable: rebuilt, levels, faults`, the record check included, and passed every own step,
-30 of 30: releases 1.0 to 1.2 rebuilt to their digests, the layout, the range reports and
-`make range-ports`, equivalence, the unit benches, spares, scan, four-state reset, the
-reset-assertion and reset-release checks with their bad inputs, the switch, clock-loss,
-revision, power-up, link reset, static-configuration and ID tie tests, utilization, the views of
-both releases, their read-back (18 of 18) and comparison, the integration tables
-([doc/integration_tables.rst](doc/integration_tables.rst)) and the spare cell list
-([doc/spare_cells.rst](doc/spare_cells.rst)). The run records in
-[runs/release_2.1.rst](runs/release_2.1.rst) give the probes and the earlier runs A to C.
+Release 2.1 at the head is not signed off. Release run E (commit dcc341f,
+`SIGNOFF_FLAGS=--release make signoff` on a clean clone with an empty build folder, from 18:45)
+laid out the mend of F8 (its final DEF and netlist equal to probe 10's) and gave `SIGNOFF FAIL
+milbank_rx-2.1 (not signed off): 30 passed; failed: electrical`. Electrical passed 19 of 28: 17
+pins at ss (10 at tt, 2 at ff) are over the 0.5 ns slew limit, worst load_slew49265/A at
+1.215 ns, left by the ECO stage's second setup repair and its route round (commit 0936423),
+which came after the limit rounds. Without that repair the same RTL missed setup at ss by
+0.012 ns (probe 7). Every other check passed: slack 84 of 84 (setup +0.304 ns, hold +0.149 ns),
+DRC 3 of 3, LVS 11 of 11, crossings 19 of 19, gatesim 24 of 24, mutants 2 of 2 with the same
+seven survivors, record 18 of 18, IR drop and power.
 
-Each fault has a test that fails on the RTL before its mend and passes on release 2.1's: the top
+Of the 30 own steps 25 passed, among them the range reports (insertion at most 3.428 ns with a
+0.5 ns edge, skew 0.491 ns at ss and 0.229 ns at ff, shortest full-rate phase 6.305 ns, setup
++0.225 ns at ss with a 0.5 ns edge), range-ports (lane-input hold at least +0.749 ns, code setup
+at least +1.581 ns), equivalence (741 of 741), the unit benches, the clock-loss test (detect at
+most 34 clk_ref cycles, lock at most 257), the power-up margin (8.401 ns) and the views with their comparison. Five
+failed:
+
+- switch: every switch locked within 254 clk_ref cycles with no phase under 6.338 ns, but the
+  timing-check rule refused one setup check of the SDF run at ss, 43 ps short at lane 1's CDR
+  clock gate when rst_link_n is asserted in traffic; the rule classes reset releases only.
+- link_reset: the link reset case passed, but the reset-width script stopped on ahb_hresetn
+  (STA-2200, get_property of no object), so the reset widths of this layout are not measured.
+- power_up_bad: two of its bad inputs did not fail the timing-check rule as required on this
+  layout (the run without the mux's sides, and the classes not refused), as happened on run C's
+  layout before its bad inputs were corrected; not analysed further.
+- signoff: electrical, above.
+- tables: the integration tables refuse a switch report with a failed run, so
+  doc/integration_tables.rst and doc/spare_cells.rst are still run D's.
+
+These stand in signoff/pending. Run D's figures, in the table above, remain those of the
+signed-off layout; the run records in [runs/release_2.1.rst](runs/release_2.1.rst) give runs A
+to E and the probes.
+
+Each fault has a test that fails on the RTL before its mend and passes on the head's: the top
 bench's force_switch_loss, restart_glitch and short_link_reset, and the unit benches of lane_cdr
-(PHY delays 0 to 4, and losses of the signal after lock), ahb_regs (the two link-end
-synchronizers one cycle apart) and pixel_fifo (pix_rst_n at a drop edge with its path skewed).
-`make reset-assertion` audits the RTL for every other reset assertion that could reach a running
-register through logic, and fails on release 2.0's RTL and on its bad copy.
+(PHY delays 0 to 4, losses of the signal after lock, and forced rate switches in the spread, the
+last with a listed miss at PHY delay 2 to 4), ahb_regs (the two link-end synchronizers one cycle
+apart) and pixel_fifo (pix_rst_n at a drop edge with its path skewed). `make reset-assertion`
+audits the RTL for every other reset assertion that could reach a running register through
+logic, and fails on release 2.0's RTL and on its bad copy.
 
 ## Release 2.1
 
 Release 2.1 is release 2.0's flow and floorplan on the mended RTL. Lane 0's frequency search runs
-whenever its aligner is not locked. The clock mux entry has five
+from rst_link_n and after a loss of lock until its aligner locks, and a switch, retrain or
+fallback keeps its frequency. The clock mux entry has five
 levels (port buffer, and2_4 gate, nor2_8 combine, nand2_4 root), and the ECO round puts clk_hs's
 gate on the combine's faster input and gives clk_ls a clkbuf_2 port buffer so that rise and fall
 match (flow/trim_entry.tcl); three clkinv_8 hubs drive six channel and four north taps, the
 root's net is kept from repair, long chains are slowed by stations alone, an SRAM clock pin that
 its tap's tree reaches before the earliest register gets clkbuf_1 cells until it does not (two
 pins, flow/cts.tcl), and the lane-input delay cells are sized for a 0.5 ns edge at ss and kept
-from resizing. Spare clusters and decap
+from resizing. The ECO stage repairs setup a second time after its limit rounds (commit 0936423,
+which leaves the slew misses of run E). Spare clusters and decap
 are in the main flow, and every pin sits on release 1.2's layer and rectangle. ID bits 15:0 each
 come from a tie cell of their own (u_regs.g_id_tie[N].u_tie, listed in
 [doc/spare_cells.rst](doc/spare_cells.rst)), so that a later revision can change any of them by
@@ -126,18 +156,30 @@ and the mended behaviour do ([runs/bench_diff_1.2.txt](runs/bench_diff_1.2.txt),
 
 Open items:
 
-- Lane 0's frequency search runs whenever its aligner is not locked. The unit bench passes its
-  680 spread releases, 60 steady offsets and 400 losses of the signal at PHY delays up to 4, but
-  the loop model (`python3 model/cdr_loop.py spread --releases 2400`) still locks 4 of its 242
-  releases at fallback with a PHY delay of 4 after 30 us, and after the 41 us lock timer, the
-  slowest after 102 us; the steady 0.5% offset at fallback with a PHY delay of 4 locks with 3.4 us
+- Rate switches in the spread can miss their lock with a slow PHY. A switch, retrain or fallback
+  keeps lane 0's frequency and pulls in by the votes alone. In the lane_cdr unit bench's rate
+  switches (500 links, 16 forced switches each, hold for 0.76 us, a new data phase at each),
+  every switch at PHY delay 0 and 1 locks in time, but 156 of 5,072 at PHY delay 2 to 4 lock
+  after the 400 clk_ref-cycle limit less the lock table's other entries, 33 of them only after
+  the search that 1,536 running words without lock start. The bench reports these as a listed
+  miss and fails only beyond 5% of those switches. With the loop model's acquisition at PHY
+  delay 4 (74 clk_ref cycles) the computed lock after a loss of clk_hs at the largest lane skew
+  is 414 clk_ref cycles against 400. Both stand in signoff/pending. The netlist switch test, at
+  PHY delay 0, meets the limit.
+- With lane 0's search from rst_link_n and after a loss of lock, the unit bench passes its 680
+  spread releases, 60 steady offsets and 400 losses of the signal at PHY delays up to 4 (the
+  slowest error-free 52.1 us after the signal returns), but the loop model
+  (`python3 model/cdr_loop.py spread --releases 2400`) still locks 4 of its 242 releases at
+  fallback with a PHY delay of 4 after 30 us, and after the 41 us lock timer, the slowest after
+  102 us; with the bench's seeds 2 to 4 one to three of its 680 spread releases lock after 30 us
+  (at most 38.0 us); the steady 0.5% offset at fallback with a PHY delay of 4 locks with 3.4 us
   to spare in the bench; the tracking error at fallback with a PHY delay of 1 reached 0.303 UI.
   The bench's spread releases carry no crystal error: a trial with up to 100 ppm of it added (not
   part of the bench) had 2 of 400 releases at fallback with a PHY delay of 4 error-free only after
   33 and 36 us. The signal-loss test models no retrain, fallback or frame lock (the loops run on
-  through the loss, and the lock monitor's markers are flags), and on the RTL before the mend it
-  failed more often (68 of 400) than the 10 of 400 seen at the ports. With lane 0 disabled,
-  lanes 1 to 3 follow the spread only within 244 ppm.
+  through the loss, and the lock monitor's markers are flags), so a loss that meets a datapath
+  reset is not tested; the 1,536-word count that starts the search then is argued, not
+  measured. With lane 0 disabled, lanes 1 to 3 follow the spread only within 244 ppm.
 - A forced rate written after a clock loss takes effect when the retrain on the dead clock ends,
   up to 74 clk_ref cycles later; with the largest lane skew that the deskew accepts the lock can
   come about 460 clk_ref cycles after the write (computed; the bench measured 201 to 307 at its
@@ -163,8 +205,8 @@ Open items:
 - The sign-off's RTL reader gave a netlist without one memory in one run and crashed in another,
   on unchanged sources (runs/release_2.0.rst); a sign-off run can therefore fail its mutants
   check for a reason outside the design.
-- The layout keeps thin margins at ss: the shortest full-rate phase with a 0.5 ns edge 6.302 ns
-  against 6.3 ns, and clk_link skew 0.563 ns against 0.6 ns. The skew limit was met only once two
+- The layouts keep thin margins at ss: the shortest full-rate phase with a 0.5 ns edge 6.302 ns
+  (run D) and 6.305 ns (run E) against 6.3 ns, and clk_link skew 0.563 ns (run D) against 0.6 ns. The skew limit was met only once two
   SRAM clock pins got their delay cells; without them the same tree gave 0.647 ns.
 - Sign-off's rtl check rests 148 of its 17,930 compare points (the Chien search's inverted roots
   and others) on 20,000 random cycles, not on a proof (its note in run D).
