@@ -100,7 +100,7 @@
       "+test=fallback",
       "+test=switch,restart_glitch",
       "+test=clockloss,force_switch_loss",
-      "+test=resets,short_link_reset",
+      "+test=resets,short_link_reset,bus_pipeline",
       "+test=stalls",
       "+test=cdr",
       "+test=skew",

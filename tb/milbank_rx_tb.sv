@@ -799,6 +799,229 @@ module milbank_rx_tb;
     if (!error) fail(line, $sformatf("access to %h size %0d answered okay, expected error", address, size));
   endtask
 
+  // pipelined ahb master
+  // The next transfer is on the bus in the last cycle of each data phase, so the slave takes it on
+  // the edge that ends that phase, also in the second cycle of an ERROR, which the master does not
+  // cancel. With late set the bus shows IDLE during wait states and the next transfer in the last
+  // cycle alone, otherwise the next transfer stands from the first data cycle on.
+  localparam int PIPE_LOCAL = 0;
+  localparam int PIPE_WRITE = 1;
+  localparam int PIPE_LINK = 2;
+  localparam int PIPE_ERROR = 3;
+
+  localparam int CAUSE_NONE = 0;
+  localparam int CAUSE_UNALIGNED = 1;
+  localparam int CAUSE_SIZE = 2;
+  localparam int CAUSE_READ_ONLY = 3;
+  localparam int CAUSE_LINK_WRITE = 4;
+  localparam int CAUSE_HISTORY_WRITE = 5;
+  localparam int CAUSE_UNMAPPED = 6;
+
+  int pipe_kind[$];
+  int pipe_cause[$];
+  bit pipe_write[$];
+  logic [11:0] pipe_address[$];
+  logic [2:0] pipe_size[$];
+  logic [31:0] pipe_value[$];
+
+  // cases run: link reads after each error cause, after a link read, a local read and a write,
+  // and local reads and writes after an error
+  int link_after_error[7] = '{0, 0, 0, 0, 0, 0, 0};
+  int link_after_link = 0;
+  int link_after_local = 0;
+  int link_after_write = 0;
+  int local_after_error = 0;
+  int write_after_error = 0;
+  int pipe_transfers = 0;
+  int link_waits_most = 0;
+
+  function automatic string cause_name(int cause);
+    case (cause)
+      CAUSE_UNALIGNED: return "unaligned";
+      CAUSE_SIZE: return "wrong size";
+      CAUSE_READ_ONLY: return "write to read-only";
+      CAUSE_LINK_WRITE: return "write to link";
+      CAUSE_HISTORY_WRITE: return "write to HISTORY";
+      CAUSE_UNMAPPED: return "unmapped";
+      default: return "none";
+    endcase
+  endfunction
+
+  function automatic string pipe_name(int index);
+    string direction;
+    direction = "read";
+    if (pipe_write[index]) direction = "write";
+    case (pipe_kind[index])
+      PIPE_LOCAL: return $sformatf("local read of %h", pipe_address[index]);
+      PIPE_WRITE: return $sformatf("write of %h", pipe_address[index]);
+      PIPE_LINK: return $sformatf("link read of %h", pipe_address[index]);
+      default: return $sformatf("ERROR (%s, %s of %h size %0d)", cause_name(pipe_cause[index]), direction,
+                                pipe_address[index], pipe_size[index]);
+    endcase
+  endfunction
+
+  task automatic pipe_add(input int kind, input bit write, input logic [11:0] address, input logic [2:0] size,
+                          input logic [31:0] value, input int cause);
+    pipe_kind.push_back(kind);
+    pipe_write.push_back(write);
+    pipe_address.push_back(address);
+    pipe_size.push_back(size);
+    pipe_value.push_back(value);
+    pipe_cause.push_back(cause);
+  endtask
+
+  task automatic pipe_link(input logic [11:0] address, input logic [31:0] value);
+    pipe_add(PIPE_LINK, 0, address, 3'b010, value, CAUSE_NONE);
+  endtask
+
+  task automatic pipe_local(input logic [11:0] address, input logic [31:0] value);
+    pipe_add(PIPE_LOCAL, 0, address, 3'b010, value, CAUSE_NONE);
+  endtask
+
+  task automatic pipe_store(input logic [11:0] address, input logic [31:0] value);
+    pipe_add(PIPE_WRITE, 1, address, 3'b010, value, CAUSE_NONE);
+  endtask
+
+  task automatic pipe_error(input int cause, input bit write, input logic [11:0] address, input logic [2:0] size);
+    pipe_add(PIPE_ERROR, write, address, size, 32'h0, cause);
+  endtask
+
+  task automatic pipe_drive(input int index, input bit idle);
+    if (index >= pipe_kind.size()) begin
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+      return;
+    end
+    ahb_hsel = 1;
+    ahb_htrans = idle ? 2'b00 : 2'b10;
+    ahb_haddr = pipe_address[index];
+    ahb_hwrite = pipe_write[index];
+    ahb_hsize = pipe_size[index];
+  endtask
+
+  task automatic ahb_pipeline(input int line, input bit late);
+    int count;
+    int waits;
+    bit first_error;
+    bit wait_error;
+    bit stopped;
+    int previous_link;
+    string mode;
+    string preceding;
+    mode = "next address held";
+    if (late) mode = "next address late";
+    count = pipe_kind.size();
+
+    // each link read must differ from the link read before it, or a stale answer would pass
+    previous_link = -1;
+    for (int i = 0; i < count; i++)
+      if (pipe_kind[i] == PIPE_LINK) begin
+        if (previous_link >= 0 && pipe_value[i] === pipe_value[previous_link])
+          fail(line, $sformatf("link reads %0d and %0d of the sequence expect the same value %h, so a stale answer would pass",
+                               previous_link, i, pipe_value[i]));
+        previous_link = i;
+      end
+    if (count == 0 || pipe_kind[0] != PIPE_LINK) fail(line, "a pipelined sequence must open with a link read");
+
+    stopped = 0;
+    @(negedge bus_clk);
+    pipe_drive(0, 0);
+    for (int i = 0; i < count && !stopped; i++) begin
+      @(negedge bus_clk);
+      ahb_hwdata = pipe_write[i] ? pipe_value[i] : 32'hFFFF_FFFF;
+      pipe_drive(i + 1, late);
+      waits = 0;
+      first_error = 0;
+      wait_error = 0;
+      while (ahb_hreadyout !== 1'b1) begin
+        if (ahb_hresp === 1'b1) begin
+          if (waits == 0) first_error = 1;
+          else wait_error = 1;
+        end
+        @(negedge bus_clk);
+        waits++;
+        if (waits > 100) begin
+          fail(line, $sformatf("pipelined %s, %s: no answer", pipe_name(i), mode));
+          stopped = 1;
+          break;
+        end
+      end
+      if (stopped) break;
+
+      // last cycle of this data phase
+      if (late) pipe_drive(i + 1, 0);
+      pipe_transfers++;
+      preceding = "an idle bus";
+      if (i > 0) preceding = pipe_name(i - 1);
+      case (pipe_kind[i])
+        PIPE_ERROR: begin
+          if (ahb_hresp !== 1'b1 || !first_error || waits != 1)
+            fail(line, $sformatf("pipelined %s after %s, %s: hresp %b after %0d wait states, first cycle hresp %b, expected a two-cycle ERROR",
+                                 pipe_name(i), preceding, mode, ahb_hresp, waits, first_error));
+        end
+        PIPE_LINK: begin
+          if (ahb_hresp !== 1'b0 || first_error || wait_error || waits < 1 || waits > 64)
+            fail(line, $sformatf("pipelined %s after %s, %s: hresp %b after %0d wait states, expected OKAY after 1 to 64",
+                                 pipe_name(i), preceding, mode, ahb_hresp, waits));
+          else if (ahb_hrdata !== pipe_value[i]) begin
+            string source;
+            source = "";
+            for (int j = i - 1; j >= 0 && source == ""; j--)
+              if (pipe_kind[j] == PIPE_LINK && pipe_value[j] === ahb_hrdata)
+                source = $sformatf(", the value of the earlier link read of %h", pipe_address[j]);
+            fail(line, $sformatf("pipelined %s after %s, %s: OKAY with %h instead of its own %h%s",
+                                 pipe_name(i), preceding, mode, ahb_hrdata, pipe_value[i], source));
+          end
+          if (waits > link_waits_most) link_waits_most = waits;
+          if (i > 0)
+            case (pipe_kind[i - 1])
+              PIPE_ERROR: link_after_error[pipe_cause[i - 1]]++;
+              PIPE_LINK: link_after_link++;
+              PIPE_LOCAL: link_after_local++;
+              default: link_after_write++;
+            endcase
+        end
+        PIPE_LOCAL: begin
+          if (ahb_hresp !== 1'b0 || waits != 0 || ahb_hrdata !== pipe_value[i])
+            fail(line, $sformatf("pipelined %s after %s, %s: hresp %b, %0d wait states, data %h, expected OKAY with no wait state and %h",
+                                 pipe_name(i), preceding, mode, ahb_hresp, waits, ahb_hrdata, pipe_value[i]));
+          if (i > 0 && pipe_kind[i - 1] == PIPE_ERROR) local_after_error++;
+        end
+        default: begin
+          if (ahb_hresp !== 1'b0 || waits != 0)
+            fail(line, $sformatf("pipelined %s after %s, %s: hresp %b after %0d wait states, expected OKAY with no wait state",
+                                 pipe_name(i), preceding, mode, ahb_hresp, waits));
+          if (i > 0 && pipe_kind[i - 1] == PIPE_ERROR) write_after_error++;
+        end
+      endcase
+    end
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    pipe_kind.delete();
+    pipe_cause.delete();
+    pipe_write.delete();
+    pipe_address.delete();
+    pipe_size.delete();
+    pipe_value.delete();
+  endtask
+
+  // address phases that the slave takes on the edge that ends a data phase, seen in the second
+  // half of each cycle, when the master has driven and the slave's outputs have settled
+  bit monitor_data_phase = 0;
+  int unsigned overlapped_phases = 0;
+  int unsigned phases_after_error = 0;
+  always @(negedge bus_clk) begin
+    bit taken;
+    #1.0;
+    taken = ahb_hresetn === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hreadyout === 1'b1;
+    if (taken && monitor_data_phase) begin
+      overlapped_phases++;
+      if (ahb_hresp === 1'b1) phases_after_error++;
+    end
+    if (ahb_hresetn !== 1'b1) monitor_data_phase = 0;
+    else if (ahb_hreadyout === 1'b1) monitor_data_phase = taken;
+  end
+
   // waits
   task automatic wait_frames(int count);
     int unsigned target;
@@ -2493,6 +2716,203 @@ module milbank_rx_tb;
     wait_beats(`__LINE__, 300);
   endtask
 
+  // pipelined sequences, each opening with a link read
+  task automatic pipeline_sequence(input int sequence_number, input logic [11:0] rows[8], input logic [31:0] records[8],
+                                   input logic [31:0] corrected, input logic [31:0] uncorrectable,
+                                   input logic [31:0] crc_fails);
+    case (sequence_number)
+      // link reads after each error cause
+      0: begin
+        pipe_link(rows[0], records[0]);
+        pipe_error(CAUSE_UNALIGNED, 0, CTRL + 12'h2, 3'b010);
+        pipe_link(rows[1], records[1]);
+        pipe_error(CAUSE_SIZE, 0, ID, 3'b000);
+        pipe_link(rows[2], records[2]);
+        pipe_error(CAUSE_READ_ONLY, 1, ID, 3'b010);
+        pipe_link(CORRECTED, corrected);
+        pipe_error(CAUSE_LINK_WRITE, 1, CORRECTED, 3'b010);
+        pipe_link(rows[3], records[3]);
+        pipe_error(CAUSE_HISTORY_WRITE, 1, rows[4], 3'b010);
+        pipe_link(UNCORRECTABLE, uncorrectable);
+        pipe_error(CAUSE_UNMAPPED, 0, 12'h024, 3'b010);
+        pipe_link(rows[4], records[4]);
+        pipe_error(CAUSE_UNMAPPED, 1, 12'h7FC, 3'b010);
+        pipe_link(CRC_FAILS, crc_fails);
+        pipe_error(CAUSE_UNALIGNED, 0, rows[5] + 12'h1, 3'b010);
+        pipe_link(rows[5], records[5]);
+        pipe_error(CAUSE_SIZE, 0, CORRECTED, 3'b001);
+        pipe_link(rows[6], records[6]);
+        pipe_error(CAUSE_READ_ONLY, 1, STATUS, 3'b010);
+        pipe_link(DROPPED, 0);
+        pipe_error(CAUSE_UNMAPPED, 0, 12'h060, 3'b010);
+        pipe_link(rows[7], records[7]);
+        pipe_error(CAUSE_READ_ONLY, 1, RETRAINS, 3'b010);
+        pipe_error(CAUSE_UNMAPPED, 0, 12'h03C, 3'b010);
+        pipe_link(rows[0], records[0]);
+        pipe_error(CAUSE_SIZE, 0, rows[1] + 12'h3, 3'b000);
+        pipe_link(rows[1], records[1]);
+        pipe_error(CAUSE_HISTORY_WRITE, 1, rows[2], 3'b010);
+        pipe_link(CORRECTED, corrected);
+      end
+
+      // link reads after link reads
+      1: begin
+        pipe_link(rows[0], records[0]);
+        pipe_link(rows[1], records[1]);
+        pipe_link(CORRECTED, corrected);
+        pipe_link(rows[2], records[2]);
+        pipe_link(UNCORRECTABLE, uncorrectable);
+        pipe_link(rows[3], records[3]);
+        pipe_link(CRC_FAILS, crc_fails);
+        pipe_link(rows[4], records[4]);
+        pipe_link(DROPPED, 0);
+        pipe_link(rows[5], records[5]);
+        pipe_link(rows[6], records[6]);
+        pipe_link(rows[7], records[7]);
+        pipe_link(rows[0], records[0]);
+      end
+
+      // link reads after local reads and writes, local reads after link reads
+      2: begin
+        pipe_link(rows[0], records[0]);
+        pipe_local(ID, 32'h4D52_0201);
+        pipe_link(rows[1], records[1]);
+        pipe_local(CTRL, 32'h0000_0F00);
+        pipe_link(CORRECTED, corrected);
+        pipe_store(IRQ_ENABLE, 32'h15);
+        pipe_link(rows[2], records[2]);
+        pipe_local(IRQ_ENABLE, 32'h15);
+        pipe_link(rows[3], records[3]);
+        pipe_store(IRQ_STATUS, 32'h0);
+        pipe_link(UNCORRECTABLE, uncorrectable);
+        pipe_local(RETRAINS, 32'h0);
+        pipe_link(rows[4], records[4]);
+        pipe_store(IRQ_ENABLE, 32'h2A);
+        pipe_local(IRQ_ENABLE, 32'h2A);
+        pipe_link(rows[5], records[5]);
+        pipe_local(LOCK_TIMEOUT, 32'd1024);
+        pipe_link(rows[6], records[6]);
+        pipe_store(IRQ_ENABLE, 32'h0);
+        pipe_link(CRC_FAILS, crc_fails);
+        pipe_local(ID, 32'h4D52_0201);
+      end
+
+      // local reads and writes after errors
+      default: begin
+        pipe_link(rows[7], records[7]);
+        pipe_error(CAUSE_UNMAPPED, 0, 12'h030, 3'b010);
+        pipe_local(ID, 32'h4D52_0201);
+        pipe_error(CAUSE_UNALIGNED, 0, CTRL + 12'h1, 3'b010);
+        pipe_store(IRQ_ENABLE, 32'h11);
+        pipe_error(CAUSE_READ_ONLY, 1, ID, 3'b010);
+        pipe_local(IRQ_ENABLE, 32'h11);
+        pipe_error(CAUSE_LINK_WRITE, 1, CRC_FAILS, 3'b010);
+        pipe_store(IRQ_ENABLE, 32'h0);
+        pipe_error(CAUSE_HISTORY_WRITE, 1, rows[3], 3'b010);
+        pipe_local(CTRL, 32'h0000_0F00);
+        pipe_error(CAUSE_SIZE, 0, FAIL_THRESHOLD, 3'b000);
+        pipe_local(FAIL_THRESHOLD, 32'd16);
+        pipe_error(CAUSE_UNMAPPED, 1, 12'h400, 3'b010);
+        pipe_local(IRQ_ENABLE, 32'h0);
+        pipe_link(rows[2], records[2]);
+      end
+    endcase
+  endtask
+
+  // back-to-back transfers with the link running, each link read checked against its own value
+  task automatic run_bus_pipeline();
+    logic [31:0] pointer;
+    logic [11:0] rows[8];
+    logic [31:0] records[8];
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    logic [31:0] crc_fails;
+    int unsigned overlapped_before;
+    int unsigned after_error_before;
+    int phases_expected;
+    int errors_followed;
+    int symbols;
+    int unc;
+    int bad;
+    sparse = 0;
+    ready_percent = 100;
+    start_link(`__LINE__);
+
+    // counters given known values by errors in frames 0 to 6 after error_base, then left quiet
+    error_base = int'(tx_frame) + 2;
+    wait_frames(12);
+    wait_beats(`__LINE__, 2 * 223);
+    symbols = 0;
+    unc = 0;
+    for (int v = 0; v < vector_count; v++) begin
+      if (vector_fail[v]) unc++;
+      else symbols += vector_symbols[v];
+    end
+    bad = 0;
+    for (int f = 0; f < 8; f++) bad += int'(record_expected[(error_base+f)%1024][31]);
+    read_reg(CORRECTED, corrected);
+    read_reg(UNCORRECTABLE, uncorrectable);
+    read_reg(CRC_FAILS, crc_fails);
+    if (corrected !== symbols || uncorrectable !== unc || crc_fails !== bad)
+      fail(`__LINE__, $sformatf("counters %0d, %0d, %0d before the pipelined transfers, expected %0d, %0d, %0d", corrected,
+                                uncorrectable, crc_fails, symbols, unc, bad));
+    expect_reg(`__LINE__, DROPPED, '1, 0);
+    expect_reg(`__LINE__, RETRAINS, '1, 0);
+
+    // eight history rows well behind the write pointer, each of its own frame
+    read_reg(HISTORY_PTR, pointer);
+    if (!pointer[31] && pointer[8:0] < 12) fail(`__LINE__, $sformatf("history pointer %h, too few rows written", pointer));
+    for (int k = 0; k < 8; k++) begin
+      rows[k] = HISTORY + 12'(((int'(pointer[8:0]) - 2 - k) & 511) * 4);
+      read_reg(rows[k], records[k]);
+      check_record(`__LINE__, records[k]);
+      for (int j = 0; j < k; j++)
+        if (records[j] === records[k]) fail(`__LINE__, $sformatf("history rows %h and %h alike, %h", rows[j], rows[k], records[k]));
+    end
+
+    // every sequence with the next address held through wait states, then shown late
+    overlapped_before = overlapped_phases;
+    after_error_before = phases_after_error;
+    phases_expected = 0;
+    errors_followed = 0;
+    for (int late = 0; late < 2; late++)
+      for (int sequence_number = 0; sequence_number < 4; sequence_number++) begin
+        pipeline_sequence(sequence_number, rows, records, corrected, uncorrectable, crc_fails);
+        phases_expected += pipe_kind.size() - 1;
+        for (int i = 0; i + 1 < pipe_kind.size(); i++) errors_followed += int'(pipe_kind[i] == PIPE_ERROR);
+        ahb_pipeline(`__LINE__, late);
+        repeat (3) @(negedge bus_clk);
+      end
+
+    // the bus really overlapped, and the values stood still
+    if (overlapped_phases - overlapped_before != phases_expected ||
+        phases_after_error - after_error_before != errors_followed)
+      fail(`__LINE__, $sformatf("%0d address phases taken at a data phase's end, %0d of them in an ERROR, expected %0d and %0d",
+                                overlapped_phases - overlapped_before, phases_after_error - after_error_before,
+                                phases_expected, errors_followed));
+    for (int k = 0; k < 8; k++) expect_reg(`__LINE__, rows[k], '1, records[k]);
+    expect_reg(`__LINE__, CORRECTED, '1, corrected);
+    expect_reg(`__LINE__, UNCORRECTABLE, '1, uncorrectable);
+    expect_reg(`__LINE__, CRC_FAILS, '1, crc_fails);
+    expect_reg(`__LINE__, IRQ_ENABLE, '1, 0);
+
+    // every case run, in both forms
+    $display("bus_pipeline: %0d transfers, %0d address phases at a data phase's end, %0d in an ERROR's second cycle, link reads at most %0d wait states",
+             pipe_transfers, overlapped_phases - overlapped_before, phases_after_error - after_error_before,
+             link_waits_most);
+    $display("bus_pipeline: link reads after ERROR: unaligned %0d, wrong size %0d, write to read-only %0d, write to link %0d, write to HISTORY %0d, unmapped %0d",
+             link_after_error[CAUSE_UNALIGNED], link_after_error[CAUSE_SIZE], link_after_error[CAUSE_READ_ONLY],
+             link_after_error[CAUSE_LINK_WRITE], link_after_error[CAUSE_HISTORY_WRITE], link_after_error[CAUSE_UNMAPPED]);
+    $display("bus_pipeline: link reads after a link read %0d, a local read %0d, a write %0d; after ERROR local reads %0d, writes %0d",
+             link_after_link, link_after_local, link_after_write, local_after_error, write_after_error);
+    for (int cause = CAUSE_UNALIGNED; cause <= CAUSE_UNMAPPED; cause++)
+      if (link_after_error[cause] < 2) fail(`__LINE__, $sformatf("%0d link reads after an ERROR (%s)", link_after_error[cause],
+                                                                   cause_name(cause)));
+    if (link_after_link < 2 || link_after_local < 2 || link_after_write < 2 || local_after_error < 2 || write_after_error < 2)
+      fail(`__LINE__, "a case of the pipelined transfers did not run");
+    wait_beats(`__LINE__, 300);
+  endtask
+
   // watchdog, moved on at the start of each test of a run
   real limit_us;
   real deadline;
@@ -2610,6 +3030,7 @@ module milbank_rx_tb;
         "force_switch_loss": run_force_switch_loss();
         "restart_glitch": run_restart_glitch();
         "short_link_reset": run_short_link_reset();
+        "bus_pipeline": run_bus_pipeline();
         default: fail(`__LINE__, {"unknown test ", test});
       endcase
       $display("run %s: %0d beats, %0d lost in %0d gaps, %0.1f us", test, beats, lost, gap_events, $realtime / 1000.0);

@@ -340,6 +340,184 @@ module tb_ahb_regs;
     read_expect({label, ": read after"}, ADDR_CRC_FAILS, crc_fail_count, 20);
   endtask
 
+  // back-to-back transfers: each address phase is on the bus in the last cycle of the data phase
+  // before it, and an ERROR response is continued. With late set the bus shows IDLE during wait
+  // states and the next transfer only in the last cycle.
+  localparam int CHAIN_LOCAL = 0;
+  localparam int CHAIN_WRITE = 1;
+  localparam int CHAIN_LINK = 2;
+  localparam int CHAIN_ERROR = 3;
+
+  int          chain_kind[$];
+  bit          chain_write[$];
+  logic [11:0] chain_address[$];
+  logic [2:0]  chain_size[$];
+  logic [31:0] chain_value[$];
+  int          link_after_error = 0;
+  int          link_after_link = 0;
+
+  task automatic chain_add(input int kind, input bit write, input logic [11:0] address, input logic [2:0] size,
+                           input logic [31:0] value);
+    chain_kind.push_back(kind);
+    chain_write.push_back(write);
+    chain_address.push_back(address);
+    chain_size.push_back(size);
+    chain_value.push_back(value);
+  endtask
+
+  function automatic string chain_name(input int index);
+    string direction;
+    if (index < 0) begin
+      return "an idle bus";
+    end
+    direction = "read";
+    if (chain_write[index]) begin
+      direction = "write";
+    end
+    case (chain_kind[index])
+      CHAIN_LOCAL: return $sformatf("local read of %h", chain_address[index]);
+      CHAIN_WRITE: return $sformatf("write of %h", chain_address[index]);
+      CHAIN_LINK: return $sformatf("link read of %h", chain_address[index]);
+      default: return $sformatf("ERROR of a %s of %h size %0d", direction, chain_address[index], chain_size[index]);
+    endcase
+  endfunction
+
+  task automatic chain_drive(input int index, input bit idle);
+    if (index < chain_kind.size()) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = idle ? 2'b00 : 2'b10;
+      ahb_haddr = chain_address[index];
+      ahb_hwrite = chain_write[index];
+      ahb_hsize = chain_size[index];
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+    end
+  endtask
+
+  task automatic run_chain(input bit late);
+    string mode;
+    int    previous_link;
+    int    waits;
+    bit    error_first;
+    bit    wait_error;
+    mode = "next address held";
+    if (late) begin
+      mode = "next address in the last cycle";
+    end
+
+    // each link read must differ from the one before it, or a stale answer would pass
+    previous_link = -1;
+    foreach (chain_kind[i]) begin
+      if (chain_kind[i] == CHAIN_LINK) begin
+        if (previous_link >= 0 && chain_value[i] === chain_value[previous_link]) begin
+          fail($sformatf("chain: link reads %0d and %0d expect the same value %h", previous_link, i, chain_value[i]));
+        end
+        previous_link = i;
+      end
+    end
+
+    @(negedge hclk);
+    chain_drive(0, 1'b0);
+    @(posedge hclk);
+    foreach (chain_kind[i]) begin
+      #1;
+      ahb_hwdata = chain_write[i] ? chain_value[i] : '1;
+      chain_drive(i + 1, late);
+      waits = 0;
+      error_first = 1'b0;
+      wait_error = 1'b0;
+      forever begin
+        if (late && ahb_hreadyout) begin
+          chain_drive(i + 1, 1'b0);
+        end
+        @(posedge hclk);
+        if (ahb_hreadyout || waits > 100) begin
+          break;
+        end
+        if (ahb_hresp && waits == 0) begin
+          error_first = 1'b1;
+        end else if (ahb_hresp) begin
+          wait_error = 1'b1;
+        end
+        waits++;
+        #1;
+      end
+      case (chain_kind[i])
+        CHAIN_ERROR: begin
+          if (!ahb_hresp || !error_first || waits != 1) begin
+            fail($sformatf("chain (%s): %s after %s gave resp %b after %0d waits, not a two-cycle ERROR", mode,
+                           chain_name(i), chain_name(i - 1), ahb_hresp, waits));
+          end
+        end
+        CHAIN_LINK: begin
+          if (ahb_hresp || error_first || wait_error || waits < 1 || waits > 64) begin
+            fail($sformatf("chain (%s): %s after %s gave resp %b after %0d waits", mode, chain_name(i),
+                           chain_name(i - 1), ahb_hresp, waits));
+          end else if (ahb_hrdata !== chain_value[i]) begin
+            string source;
+            source = "";
+            for (int j = i - 1; j >= 0 && source == ""; j--) begin
+              if (chain_kind[j] == CHAIN_LINK && chain_value[j] === ahb_hrdata) begin
+                source = $sformatf(", the value of the earlier link read of %h", chain_address[j]);
+              end
+            end
+            fail($sformatf("chain (%s): %s after %s ended OKAY with %h%s, its own value is %h", mode, chain_name(i),
+                           chain_name(i - 1), ahb_hrdata, source, chain_value[i]));
+          end
+          if (i > 0 && chain_kind[i-1] == CHAIN_ERROR) begin
+            link_after_error++;
+          end
+          if (i > 0 && chain_kind[i-1] == CHAIN_LINK) begin
+            link_after_link++;
+          end
+        end
+        default: begin
+          if (ahb_hresp || waits != 0 || (chain_kind[i] == CHAIN_LOCAL && ahb_hrdata !== chain_value[i])) begin
+            fail($sformatf("chain (%s): %s after %s gave resp %b after %0d waits, data %h", mode, chain_name(i),
+                           chain_name(i - 1), ahb_hresp, waits, ahb_hrdata));
+          end
+        end
+      endcase
+    end
+    #1;
+    chain_drive(chain_kind.size(), 1'b0);
+    chain_kind.delete();
+    chain_write.delete();
+    chain_address.delete();
+    chain_size.delete();
+    chain_value.delete();
+  endtask
+
+  // link reads in the second cycle of each kind of ERROR and after OKAY link reads
+  task automatic link_chain(input bit late);
+    chain_add(CHAIN_LINK, 1'b0, ADDR_CORRECTED, 3'b010, corrected_count);
+    chain_add(CHAIN_ERROR, 1'b0, ADDR_CTRL + 12'd2, 3'b010, '0);
+    chain_add(CHAIN_LINK, 1'b0, ADDR_HISTORY + 12'h014, 3'b010, history_value(9'd5));
+    chain_add(CHAIN_ERROR, 1'b0, ADDR_ID, 3'b000, '0);
+    chain_add(CHAIN_LINK, 1'b0, ADDR_CRC_FAILS, 3'b010, crc_fail_count);
+    chain_add(CHAIN_ERROR, 1'b1, ADDR_ID, 3'b010, '0);
+    chain_add(CHAIN_LINK, 1'b0, ADDR_HISTORY + 12'h018, 3'b010, history_value(9'd6));
+    chain_add(CHAIN_ERROR, 1'b1, ADDR_CORRECTED, 3'b010, '0);
+    chain_add(CHAIN_LINK, 1'b0, ADDR_DROPPED, 3'b010, dropped_count);
+    chain_add(CHAIN_ERROR, 1'b1, ADDR_HISTORY + 12'h020, 3'b010, '0);
+    chain_add(CHAIN_LINK, 1'b0, ADDR_HISTORY + 12'h01C, 3'b010, history_value(9'd7));
+    chain_add(CHAIN_ERROR, 1'b0, 12'h030, 3'b010, '0);
+    chain_add(CHAIN_LINK, 1'b0, ADDR_UNCORRECTABLE, 3'b010, uncorrectable_count);
+    chain_add(CHAIN_ERROR, 1'b1, 12'h600, 3'b010, '0);
+    chain_add(CHAIN_LINK, 1'b0, ADDR_FREQ_WORD, 3'b010, {16'd0, freq_word});
+    chain_add(CHAIN_ERROR, 1'b0, ADDR_HISTORY + 12'h021, 3'b010, '0);
+    chain_add(CHAIN_LINK, 1'b0, ADDR_HISTORY + 12'h020, 3'b010, history_value(9'd8));
+    chain_add(CHAIN_LINK, 1'b0, ADDR_HISTORY + 12'h024, 3'b010, history_value(9'd9));
+    chain_add(CHAIN_LINK, 1'b0, ADDR_FAIL_COUNT, 3'b010, {6'd0, window_fill, 6'd0, window_count});
+    chain_add(CHAIN_LINK, 1'b0, ADDR_HISTORY_PTR, 3'b010, {history_wrapped, 22'd0, history_pointer});
+    chain_add(CHAIN_LOCAL, 1'b0, ADDR_ID, 3'b010, ID_VALUE);
+    chain_add(CHAIN_LINK, 1'b0, ADDR_CORRECTED, 3'b010, corrected_count);
+    chain_add(CHAIN_WRITE, 1'b1, ADDR_IRQ_ENABLE, 3'b010, 32'h0000_003F);
+    chain_add(CHAIN_LINK, 1'b0, ADDR_HISTORY + 12'h028, 3'b010, history_value(9'd10));
+    run_chain(late);
+  endtask
+
   // outputs never unknown after reset
   always @(posedge hclk) begin
     if (ahb_hresetn === 1'b1 && $isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata, irq})) begin
@@ -441,6 +619,16 @@ module tb_ahb_regs;
     // link reads
     wait_link_ready();
     check_link_counters("running");
+
+    // back-to-back transfers, link reads in the second ERROR cycle
+    link_chain(1'b0);
+    link_chain(1'b1);
+    if (link_after_error != 16 || link_after_link != 6) begin
+      fail($sformatf("chain: %0d link reads after an ERROR and %0d after a link read, expected 16 and 6", link_after_error,
+                     link_after_link));
+    end
+    $display("chain: %0d link reads in the second cycle of an ERROR, %0d after a link read", link_after_error,
+             link_after_link);
 
     // link datapath reset: error at once, readable again after it ends
     @(negedge link_clk);
