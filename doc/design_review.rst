@@ -653,8 +653,9 @@ commit 52e6a05's for F7 and commit 05f2ce7's for F8.
 Mutant survivors
 ----------------
 
-Sign-off counts only the top-level runs. The mutants that those runs left are listed below with the
-test that catches each one now. Where no top-level run can catch a mutant, the last column gives the
+Sign-off counts only the top-level runs. The mutants that those runs left, and a one-line fault
+that passed every test before its test was added, are listed below with the test that catches each
+one now. Where no top-level run can catch a mutant, the last column gives the
 reason. Such a mutant is caught only by a unit bench under tests/unit, which is run by its own
 run.sh, and sign-off still counts it as a survivor.
 
@@ -714,3 +715,9 @@ run.sh, and sign-off still counts it as a survivor.
      - The change matters only for a transfer taken in the first error cycle or while a link read
        waits. Both are this slave's own data phase with ahb_hreadyout low, and AHB-Lite then drives
        ahb_hready low, so no transfer can be taken.
+   * - ``response == ERROR_SECOND`` changed to ``response != ERROR_SECOND`` in the link request of
+       ``ahb_regs``, so that a link read taken in the second cycle of an ERROR sends no request
+     - +test=bus_pipeline (160 pipelined transfers, among them link reads taken in the second
+       cycle of each kind of ERROR), tests/unit/ahb_regs (the same case, 16 reads)
+     - The read ends OKAY with the previous link read's data. The other runs' master idles the bus
+       in every data phase, so none of them takes a transfer in an ERROR's second cycle.
