@@ -9,7 +9,9 @@ specification. Release 2.1 (commit eb614ae) is the release for the chip, in plac
 SIGNOFF PASS with the release bars and passed every own check; the figures below are of its
 layout. Its lane 0 still searches after every rate switch, which can make a switch in the
 down-spread miss its lock (design review, F8). The repository's head mends that, and its layout,
-release run E (commit dcc341f), is not signed off (runs/release_2.1.rst). Release 2.1 is a new layout of release 2.0's flow on RTL that mends seven faults
+release run F (commit 1b0b0ba), passes the sign-off command with the release bars, but five of
+the project's own steps fail on it (runs/release_2.1.rst), so the tables and figures here stay
+run D's. Release 2.1 is a new layout of release 2.0's flow on RTL that mends seven faults
 (specification, Release 2.1), with the outline, pins, pin order and supply points of release
 1.2, so it replaces release 2.0 or 1.2 in the chip without a change to the chip's floorplan. The
 block is closed for a stated range of word clock edges at each corner (`Word clock edges`_), and

@@ -6,8 +6,9 @@ folder, as for release 2.0 (runs/release_2.0.rst): releases 1.0 to 1.2 rebuilt f
 1.2's commit beside the release 2.1 layout, the sign-off command with the release bars beside the
 project's own checks, and the hand-off views with their read-back and their comparison with
 release 1.2's. Release 2.1 is a new layout of release 2.0's flow on the mended RTL (design review,
-F1 to F7). Run D signed off the layout of the first seven mends; run E, with the mend of F8, is
-not signed off.
+F1 to F7). Run D signed off the layout of the first seven mends with every own check passing.
+Run E, with the mend of F8, failed sign-off on slew; run F, with the ECO stage's limit rounds
+mended, passed sign-off with five own steps failed.
 
 Layout probes
 -------------
@@ -405,3 +406,72 @@ utilization                                 50.4%
 power (tt, workload), cell area             108.1 mW, 651,370 um2
 ==========================================  ==============================================
 
+Run F (commit 1b0b0ba)
+----------------------
+
+Run E's slow edges were on two kinds of net. Since commit 0936423 the ECO stage's limit rounds
+ran under the full constraints, which hold scan_in[*] at 0, so the scan-in port nets were never
+measured there; before that commit the rounds had run under the shift constraints. The rest lay
+on nets from above the history SRAM to below it, which route 2 mm round its west end because the
+SRAM blocks met1 to met4 and reaches the core's east edge, so that repair's buffers landed on the
+SRAM and were legalized to its ends. Commit c6b1cd3 frees every input that the constraints hold
+by case analysis during the rounds, runs them again under the shift constraints after the last
+repairs, and puts a buffer beside each west corner of the SRAM on such a net. On run E's route
+database sign-off's electrical check went from 19 to 28 of 28 items::
+
+    before: fail slew/full/ss_100C_1v60: 17 pins over; worst load_slew49265/A 1.215 ns (at most 0.5)
+    limit rounds free of case analysis: fail slew/full/ss_100C_1v60: 2 pins over; worst load_slew50387/A 1.035 ns (at most 0.5), load_slew50373/A 0.536 ns (at most 0.5)
+    with the corner buffers: PASS  electrical   28 of 28 items passed
+
+The bench gained +test=bus_pipeline (pipelined AHB-Lite transfers, commit c2afbcd), and the
+record row was written again from this layout (commit 1b0b0ba).
+
+Run F ran on a clean clone with an empty build folder. Its final DEF equals the working build's
+(sha256). Sign-off (runs/release_2.1_runF_signoff.txt) ended ``SIGNOFF PASS milbank_rx-2.1: 31
+passed; not applicable: rebuilt, levels, faults`` with the release bars: electrical 28 of 28,
+slack 84 of 84, DRC 3 of 3, LVS 11 of 11, gatesim 24 of 24, mutants 2 of 2 (the same seven
+survivors) and record 18 of 18. The own steps::
+
+    == switch: make switch-test                                     FAIL (74 s)
+    == clockloss: make clockloss-test                               FAIL (133 s)
+    == power_up_bad: make power-up-bad                              FAIL (45 s)
+    == link_reset: make -k link-reset-test reset-width              FAIL (252 s)
+    == tables: make integration-tables ...                          FAIL
+    failed steps: switch clockloss power_up_bad link_reset tables
+    25 passed, 5 failed
+
+Every switch and clock-loss case passed, but the timing-check rule refused four setup checks of
+the SDF runs at ss: lane 1's CDR clock gate when rst_link_n is asserted (as in run E), and three
+on the history SRAM, during the datapath resets of two switches and one clock loss::
+
+    $setup    u_deframer.u_history.u_macro    ref 79059350.000  event 79059278.000  limit 103 ps
+    $setup    u_deframer.u_history.u_macro    ref 146241462.000  event 146241402.000  limit 103 ps
+    $setup    u_deframer.u_history.u_macro    ref 205277874.000  event 205277805.000  limit 103 ps
+
+A copy of the switch run with a monitor on the SRAM's pins (not part of the flow) showed, for
+both switch events, datapath_run falling 12 ns before the edge, csb0 high from 11 ns before it,
+and din0[10] reaching its reset value 15 ps before clk0 rose, through the long path round the
+SRAM. The SRAM is deselected then and ignores din0. The clock-loss event was not probed. The
+rule classes reset releases only, not assertions in traffic. The reset-width script stopped with
+STA-2200 on ahb_hresetn as in run E, power-up-bad again found no power-up run with checks on the
+mux's sides to form its second bad input, and the integration tables refused the failed switch
+report. doc/integration_tables.rst and doc/spare_cells.rst stay run D's. These stand in
+signoff/pending.
+
+==========================================  ==============================================
+Figure (run F)                              Value
+==========================================  ==============================================
+setup slack (sign-off)                      +0.292 ns
+hold slack (sign-off)                       +0.156 ns
+clk_link insertion at ss, 0.5 ns edge       3.360 ns full, 3.428 ns fallback
+clk_link skew                               0.490 ns at ss, 0.229 ns at ff
+shortest full-rate phase, ss, 0.5 ns edge   6.305 ns
+setup at ss with a 0.5 ns edge              +0.212 ns (full), +1.783 ns (fallback)
+PHY ports, worst slack                      lane-input hold +0.817 ns, code setup +1.581 ns
+rate switch                                 shortest phase 6.337 ns, lock at most 254 cycles
+clock loss (source and netlist runs)        declared within 36 cycles, lock at most 324
+power-up reset margin                       8.401 ns (arrival 11.599 ns at ss)
+spares                                      780 cells and 65 ties in 65 clusters (1.04%)
+utilization                                 50.4%
+power (tt, workload), cell area             108.1 mW, 651,464 um2
+==========================================  ==============================================

@@ -10,7 +10,7 @@ sky130hd block (top `milbank_rx`) closed in two link-rate modes (full, 78.75 MHz
 
 ![routed layout](runs/layout.png)
 
-The routed layout of release 2.1 in release run D (release 2.0's flow on the mended RTL, 2,851 x 1,782 um,
+The routed layout of release 2.1 in release run F (commit 1b0b0ba, release 2.0's flow on the mended RTL, 2,851 x 1,782 um,
 release 1.2's outline and pins): deskew SRAMs in the lower row above the lane band, the block
 buffer SRAMs in the upper row, the history SRAM at the east end of the lower row, the decoder
 between the rows and in the north band, and the PHY with the clock mux at the south-west corner.
@@ -27,8 +27,8 @@ running registers through logic ([doc/design_review.rst](doc/design_review.rst),
 faults). It keeps release 1.2's outline, pins and pin order. Release run D (commit eb614ae) signed
 off the layout of the first seven mends: `SIGNOFF PASS milbank_rx-2.1: 31 passed` with the release
 bars, and every own check passed. The head adds the mend of F8 (lane 0 no longer searches after a
-switch, retrain or fallback), and its layout, release run E (commit dcc341f), is not signed off:
-`SIGNOFF FAIL` on 17 pins over the slew limit, and 25 of 30 own steps passed (Status).
+switch, retrain or fallback), and its layout, release run F (commit 1b0b0ba), gave `SIGNOFF PASS
+milbank_rx-2.1: 31 passed` with the release bars, but 5 of the 30 own steps failed (Status).
 
 The chip must keep two rules that the block cannot check itself: at power-up the PHY holds the
 word clocks low for 20 ns after the resets are asserted, and each reset is held low for its
@@ -39,7 +39,7 @@ Link reset).
 The table gives release run D on commit eb614ae (`SIGNOFF_FLAGS=--release make signoff` on a
 clean clone, [runs/release_2.1.rst](runs/release_2.1.rst)), the signed-off layout, whose RTL
 searches after every switch (F8). The two CDR rows and the F1 to F8 row give the unit benches on
-the head (commit 6a92779 onwards). Status gives release run E, the head's layout. "Slow end" is the slowest word clock edge at the
+the head (commit 6a92779 onwards). Status gives release run F, the head's layout. "Slow end" is the slowest word clock edge at the
 clk_hs or clk_ls pin for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at
 ff.
 
@@ -80,39 +80,37 @@ ff.
 
 ## Status
 
-Release 2.1 at the head is not signed off. Release run E (commit dcc341f,
-`SIGNOFF_FLAGS=--release make signoff` on a clean clone with an empty build folder, from 18:45)
-laid out the mend of F8 (its final DEF and netlist equal to probe 10's) and gave `SIGNOFF FAIL
-milbank_rx-2.1 (not signed off): 30 passed; failed: electrical`. Electrical passed 19 of 28: 17
-pins at ss (10 at tt, 2 at ff) are over the 0.5 ns slew limit, worst load_slew49265/A at
-1.215 ns, left by the ECO stage's second setup repair and its route round (commit 0936423),
-which came after the limit rounds. Without that repair the same RTL missed setup at ss by
-0.012 ns (probe 7). Every other check passed: slack 84 of 84 (setup +0.304 ns, hold +0.149 ns),
-DRC 3 of 3, LVS 11 of 11, crossings 19 of 19, gatesim 24 of 24, mutants 2 of 2 with the same
-seven survivors, record 18 of 18, IR drop and power.
+Release 2.1 at the head passes the sign-off command; five of the project's own steps fail.
+Release run F (commit 1b0b0ba, `SIGNOFF_FLAGS=--release make signoff` on a clean clone with an
+empty build folder) gave `SIGNOFF PASS milbank_rx-2.1: 31 passed; not applicable: rebuilt,
+levels, faults`: electrical 28 of 28, slack 84 of 84 (setup +0.292 ns, hold +0.156 ns), DRC 3 of
+3, LVS 11 of 11, crossings 19 of 19, gatesim 24 of 24, mutants 2 of 2 with the same seven
+survivors, record 18 of 18, IR drop and power (108.1 mW). Run E's 17 pins over the slew limit are
+gone: its ECO stage's limit rounds had run under constraints that hold the scan inputs by case
+analysis, and two nets ran round the history SRAM (commit c6b1cd3, runs/release_2.1.rst).
 
 Of the 30 own steps 25 passed, among them the range reports (insertion at most 3.428 ns with a
-0.5 ns edge, skew 0.491 ns at ss and 0.229 ns at ff, shortest full-rate phase 6.305 ns, setup
-+0.225 ns at ss with a 0.5 ns edge), range-ports (lane-input hold at least +0.749 ns, code setup
-at least +1.581 ns), equivalence (741 of 741), the unit benches, the clock-loss test (detect at
-most 34 clk_ref cycles, lock at most 257), the power-up margin (8.401 ns) and the views with their comparison. Five
-failed:
+0.5 ns edge, skew 0.490 ns at ss and 0.229 ns at ff, shortest full-rate phase 6.305 ns, setup
++0.212 ns at ss with a 0.5 ns edge), range-ports (lane-input hold at least +0.817 ns, code setup
+at least +1.581 ns), equivalence (741 of 741), the unit benches, the power-up margin (8.401 ns),
+the revision test and the views with their comparison. Five failed:
 
-- switch: every switch locked within 254 clk_ref cycles with no phase under 6.338 ns, but the
-  timing-check rule refused one setup check of the SDF run at ss, 43 ps short at lane 1's CDR
-  clock gate when rst_link_n is asserted in traffic; the rule classes reset releases only.
+- switch and clockloss: every case passed (switch lock at most 254 clk_ref cycles, no phase
+  under 6.337 ns), but the timing-check rule refused four setup checks of the SDF runs at ss:
+  three on din0 of the history SRAM during the datapath resets of two switches and a clock loss
+  (31 to 43 ps short of 103 ps; in the two that were probed the SRAM had been deselected for
+  11 ns), and one at lane 1's CDR clock gate, 42 ps short, when rst_link_n is asserted in
+  traffic. The rule classes reset releases only, not assertions.
 - link_reset: the link reset case passed, but the reset-width script stopped on ahb_hresetn
   (STA-2200, get_property of no object), so the reset widths of this layout are not measured.
-- power_up_bad: two of its bad inputs did not fail the timing-check rule as required on this
-  layout (the run without the mux's sides, and the classes not refused), as happened on run C's
-  layout before its bad inputs were corrected; not analysed further.
-- signoff: electrical, above.
+- power_up_bad: no power-up run of this layout has checks on the clock mux's sides, so its
+  second bad input cannot be formed; the first (raised hold) failed the rule as required.
 - tables: the integration tables refuse a switch report with a failed run, so
   doc/integration_tables.rst and doc/spare_cells.rst are still run D's.
 
 These stand in signoff/pending. Run D's figures, in the table above, remain those of the
-signed-off layout; the run records in [runs/release_2.1.rst](runs/release_2.1.rst) give runs A
-to E and the probes.
+layout that passed every own check; the run records in [runs/release_2.1.rst](runs/release_2.1.rst)
+give runs A to F and the probes.
 
 Each fault has a test that fails on the RTL before its mend and passes on the head's: the top
 bench's force_switch_loss, restart_glitch and short_link_reset, and the unit benches of lane_cdr
@@ -120,7 +118,10 @@ bench's force_switch_loss, restart_glitch and short_link_reset, and the unit ben
 last with a listed miss at PHY delay 2 to 4), ahb_regs (the two link-end synchronizers one cycle
 apart) and pixel_fifo (pix_rst_n at a drop edge with its path skewed). `make reset-assertion`
 audits the RTL for every other reset assertion that could reach a running register through
-logic, and fails on release 2.0's RTL and on its bad copy.
+logic, and fails on release 2.0's RTL and on its bad copy. The top bench's bus_pipeline run and
+the ahb_regs unit bench take AHB-Lite transfers in the last cycle of each data phase, the second
+cycle of an ERROR included; both fail on a copy of the RTL whose link read taken there ends OKAY
+with the previous read's data, which passed every other run (design review, Mutant survivors).
 
 ## Release 2.1
 
@@ -133,8 +134,10 @@ match (flow/trim_entry.tcl); three clkinv_8 hubs drive six channel and four nort
 root's net is kept from repair, long chains are slowed by stations alone, an SRAM clock pin that
 its tap's tree reaches before the earliest register gets clkbuf_1 cells until it does not (two
 pins, flow/cts.tcl), and the lane-input delay cells are sized for a 0.5 ns edge at ss and kept
-from resizing. The ECO stage repairs setup a second time after its limit rounds (commit 0936423,
-which leaves the slew misses of run E). Spare clusters and decap
+from resizing. The ECO stage repairs setup a second time after its limit rounds and then runs the rounds again
+under the shift constraints, with every input that the constraints hold by case analysis free,
+and a net over the limit that routes round an SRAM gets a buffer beside each corner of its route
+(flow/eco.tcl). Spare clusters and decap
 are in the main flow, and every pin sits on release 1.2's layer and rectangle. ID bits 15:0 each
 come from a tie cell of their own (u_regs.g_id_tie[N].u_tie, listed in
 [doc/spare_cells.rst](doc/spare_cells.rst)), so that a later revision can change any of them by
@@ -206,7 +209,7 @@ Open items:
   on unchanged sources (runs/release_2.0.rst); a sign-off run can therefore fail its mutants
   check for a reason outside the design.
 - The layouts keep thin margins at ss: the shortest full-rate phase with a 0.5 ns edge 6.302 ns
-  (run D) and 6.305 ns (run E) against 6.3 ns, and clk_link skew 0.563 ns (run D) against 0.6 ns. The skew limit was met only once two
+  (run D) and 6.305 ns (runs E and F) against 6.3 ns, and clk_link skew 0.563 ns (run D) against 0.6 ns. The skew limit was met only once two
   SRAM clock pins got their delay cells; without them the same tree gave 0.647 ns.
 - Sign-off's rtl check rests 148 of its 17,930 compare points (the Chien search's inverted roots
   and others) on 20,000 random cycles, not on a proof (its note in run D).
