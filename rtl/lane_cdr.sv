@@ -41,6 +41,9 @@ module lane_cdr #(
   logic               integral_above;
   logic               integral_below;
   logic signed [21:0] integral_next;
+  logic               settling;
+  logic [6:0]         settle_words;
+  logic               capture;
 
   // loop stops while held or unused
   clock_gate u_gate (
@@ -50,9 +53,34 @@ module lane_cdr #(
     .gclk        (loop_clk)
   );
 
+  // settling after a hold
+  // For 96 running words after a hold the phase steps twice and the integral half as far as at
+  // acquisition. Pulling in 0.5 UI of phase then moves lane 0's frequency by 256 ppm, not 1,024,
+  // and the doubled step holds twice the offset while the spread moves on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settling <= 1'b0;
+    end else if (hold) begin
+      settling <= 1'b1;
+    end else if (enable && settle_words == 7'd96) begin
+      settling <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_words <= '0;
+    end else if (!settling) begin
+      settle_words <= '0;
+    end else if (settle_words != 7'd96) begin
+      settle_words <= settle_words + 7'd1;
+    end
+  end
+
   // gain set
-  assign kp = locked ? gains[11:8] : gains[3:0];
-  assign ki = locked ? gains[15:12] : gains[7:4];
+  assign capture = settling && !locked && !(FREQ_STEER && searching);
+  assign kp = locked ? gains[11:8] : capture ? gains[3:0] + 4'd1 : gains[3:0];
+  assign ki = locked ? gains[15:12] : capture ? gains[7:4] - 4'd1 : gains[7:4];
 
   // port registers for the votes
   logic early_q;
