@@ -48,19 +48,19 @@ milbank_rx-2.0,wire_length_um,3.58031e+06
 milbank_rx-2.1,bench_block_cycles,15
 milbank_rx-2.1,bench_loss_detect_cycles,36
 milbank_rx-2.1,bench_loss_lock_cycles,221
-milbank_rx-2.1,cell_area_um2,651464
+milbank_rx-2.1,cell_area_um2,645037
 milbank_rx-2.1,core_area_um2,4.98102e+06
 milbank_rx-2.1,die_area_um2,5.07866e+06
-milbank_rx-2.1,excepted_endpoints,2134
+milbank_rx-2.1,excepted_endpoints,2130
 milbank_rx-2.1,exceptions,41
-milbank_rx-2.1,hold_slack_ns,0.156179
+milbank_rx-2.1,hold_slack_ns,0.171218
 milbank_rx-2.1,max_delays_ns,30
 milbank_rx-2.1,period_ns,12.698
-milbank_rx-2.1,power_mw,108.111
-milbank_rx-2.1,setup_slack_ns,0.292081
-milbank_rx-2.1,synth_cells,50492
-milbank_rx-2.1,timed_endpoints,47143
-milbank_rx-2.1,wire_length_um,3.72328e+06
+milbank_rx-2.1,power_mw,108.36
+milbank_rx-2.1,setup_slack_ns,1.59164
+milbank_rx-2.1,synth_cells,51220
+milbank_rx-2.1,timed_endpoints,47450
+milbank_rx-2.1,wire_length_um,3.67989e+06
 milbank_rx-eco,bench_block_cycles,15
 milbank_rx-eco,bench_loss_detect_cycles,35
 milbank_rx-eco,bench_loss_lock_cycles,219
