@@ -37,7 +37,10 @@ module tb_lane_cdr;
     );
   end
 
-  always #5 clk = ~clk;
+  // The clock stops low when clock_on falls, as clk_link does when its word clock is lost.
+  bit clock_on = 1'b1;
+
+  always #5 if (clock_on || clk) clk = ~clk;
 
   // phy model
   // Data phase and sampling phase are in UI, a later sample is larger. The PHY applies each code
@@ -68,6 +71,7 @@ module tb_lane_cdr;
   bit     vote_early [4] = '{default: 1'b0};
   int     errors = 0;
   int     words = 0;
+  event   word_sampled;
 
   function automatic real wrap(real x);
     real y;
@@ -130,6 +134,7 @@ module tb_lane_cdr;
       end
     end
     words++;
+    -> word_sampled;
   end
 
   // lock monitor, standing in for the aligner
@@ -149,7 +154,9 @@ module tb_lane_cdr;
   real worst [4];
   bit  track_check = 1'b0;
 
-  always @(posedge clk) begin
+  // The monitor runs after the PHY model in every word, so that it reads the word just sampled
+  // whatever order the simulator gives the two processes.
+  always @(word_sampled) begin
     real deviation;
     for (int n = 0; n < 4; n++) begin
       if (!rst_n) begin
@@ -616,30 +623,46 @@ module tb_lane_cdr;
              slowest_all, slowest_case);
   endtask
 
-  // (e) forced rate switches in the spread
-  // A switch resets the datapath: hold rises and every aligner unlocks in the same word, the rate
-  // changes at the mux select 0.32 us later, and hold falls at 0.76 us (the first four lines of the
-  // rate switch lock table, 19 clk_ref cycles). Frame lock must follow within 400 clk_ref cycles
-  // (16 us) of the write. After the bench's lock the aligner can wait up to a frame for its second
-  // marker, and deskew and frame lock take 0.48 us, so every lane must lock within 14.76 us less one
-  // frame of the release (10.0 us at the low rate, 11.7 us at full rate) and stay locked and
-  // error-free until the next write. At its lock lane 0's frequency word must lie within 0.05% of
-  // the transmitter, the offset that the proportional path holds at kp_acq.
-  // A switch that fails at a PHY delay of 2 to 4 words is a listed miss of the design (README, open
-  // items): it is reported and counted, and the bench fails only when such misses exceed 5% of the
-  // switches at those delays. Every failed switch at a delay of 0 or 1 fails the bench.
-  localparam real SWITCH_LIMIT_US = 16.0;
-  localparam real SWITCH_SELECT_US = 0.32;
-  localparam real SWITCH_HOLD_US = 0.76;
-  localparam real FRAME_LOCK_US = 0.48;
+  // (e) forced rate switches and (f) clock losses in the spread
+  // Frame lock must return within 400 clk_ref cycles at the largest lane skew that the deskew
+  // accepts (120 words). After the bench's lock the aligner waits up to a frame for its second
+  // marker, then the deskew starts (8 cycles at 16 words of skew, and the other 104 words at the
+  // word rate) and frame lock is seen 4 cycles later. Of a switch's 400 cycles the rate switch table
+  // spends 19 up to the release (the hold of 0.76 us below), which leaves 369 cycles (14.76 us) less
+  // 345 words: 402 words at the low rate and 817 at full rate. After a loss the release comes 38
+  // cycles after the declaration, which leaves 350 cycles (14.0 us) less 345 words: 363 words at the
+  // low rate and 757 at full rate.
+  localparam real REF_US = 0.04;
+  localparam int  LOCK_LIMIT = 400;
+  localparam int  SWITCH_RELEASE = 19;
+  localparam int  LOSS_RELEASE = 38;
+  localparam int  DESKEW_START = 8;
+  localparam int  FRAME_LOCK_SEEN = 4;
+  localparam int  SKEW_EXTRA = 104;
   localparam int  FRAME_WORDS = 241;
+  localparam real SWITCH_SELECT_US = 0.32;
   localparam real CAPTURE = 0.0005;
   localparam int  TRACE_STEP = 64;
-  localparam int  LISTED_DELAY = 2;
-  localparam real LISTED_SHARE = 0.05;
+  localparam int  RESTART_WORDS = 8;
+  localparam real FULL_RATE = 78.75e6;
+  localparam real LOW_RATE = 50.625e6;
+
+  function automatic int lock_bound(input int release_cycles, input real rate);
+    real us;
+    us = REF_US * real'(LOCK_LIMIT - release_cycles - DESKEW_START - FRAME_LOCK_SEEN);
+    return int'($floor(us * 1.0e-6 * rate)) - SKEW_EXTRA - FRAME_WORDS;
+  endfunction
+
+  function automatic real any_phase();
+    return real'($urandom_range(0, 65535)) / 65536.0 - 0.5;
+  endfunction
 
   function automatic string slope_name(input bit falling);
     return falling ? "falling" : "rising";
+  endfunction
+
+  function automatic bit spread_falling();
+    return (spread_phase - $floor(spread_phase)) >= 0.5;
   endfunction
 
   function automatic string lane_words(input int word [4], input int start);
@@ -651,245 +674,390 @@ module tb_lane_cdr;
     return text;
   endfunction
 
+  // datapath reset: the aligners unlock with it
+  task automatic reset_datapath();
+    hold = 1'b1;
+    locked = '0;
+    for (int n = 0; n < 4; n++) begin
+      good[n] = 0;
+      clean_from[n] = -1;
+      lock_word[n] = -1;
+    end
+  endtask
+
+  // lock at full rate in the spread, then an error-free run of 41 us and two frames
+  real noise_rms = 0.04;
+
+  task automatic locked_start(input int delay, output bit ok);
+    crystal = (real'($urandom_range(0, 200)) - 100.0) * 1.0e-6;
+    restart(FULL_RATE, real'($urandom_range(0, 9999)) / 10000.0, 1'b1, 0.0, delay);
+    noise_rms = real'($urandom_range(2000, 6000)) / 100000.0;
+    noise_scale = noise_rms * $sqrt(3.0);
+    for (int n = 0; n < 4; n++) begin
+      data_phase[n] = any_phase();
+    end
+    while (clean_words() < us_words(LOCKED_RUN_US) + 2 * FRAME_WORDS
+           && words < us_words(2.0 * LOCK_BOUND_US + LOCKED_RUN_US) + 2 * FRAME_WORDS) begin
+      @(posedge clk);
+    end
+    ok = clean_words() >= us_words(LOCKED_RUN_US) + 2 * FRAME_WORDS;
+  endtask
+
+  // watch from a release
+  // Records each lane's lock and its first loss of lock or error after it, up to the next event,
+  // which falls span words after the last lane's lock. A late lock is awaited up to the lock timer.
+  int  first_lock [4];
+  int  lost_word [4];
+  int  error_word [4];
+  real frequency_error;
+  int  latest;
+  bit  lock_late;
+  int  next_event;
+  int  trace_count;
+  int  trace_at [64];
+  int  trace_word [64];
+  int  trace_offset [64];
+
+  task automatic watch_lock(input int start, input int bound, input int span);
+    bit done;
+    for (int n = 0; n < 4; n++) begin
+      first_lock[n] = -1;
+      lost_word[n] = -1;
+      error_word[n] = -1;
+    end
+    frequency_error = 0.0;
+    latest = -1;
+    lock_late = 1'b0;
+    next_event = -1;
+    trace_count = 0;
+    done = 1'b0;
+    while (!done) begin
+      @(negedge clk);
+      if ((words - start) % TRACE_STEP == 0 && trace_count < 64) begin
+        trace_at[trace_count] = words - start;
+        trace_word[trace_count] = $signed(freq_word[15:0]);
+        trace_offset[trace_count] = int'(tx_offset / FREQ_UNIT);
+        trace_count++;
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (first_lock[n] < 0 && locked[n]) begin
+          first_lock[n] = lock_word[n];
+          if (n == 0) frequency_error = real'($signed(freq_word[15:0])) - tx_offset / FREQ_UNIT;
+        end else if (first_lock[n] >= 0 && lost_word[n] < 0 && !locked[n]) begin
+          lost_word[n] = words;
+        end
+        if (first_lock[n] >= 0 && error_word[n] < 0 && clean_from[n] != first_lock[n]) begin
+          error_word[n] = words;
+        end
+      end
+      if (next_event < 0 && first_lock[0] >= 0 && first_lock[1] >= 0 && first_lock[2] >= 0 && first_lock[3] >= 0) begin
+        latest = 0;
+        for (int n = 0; n < 4; n++) begin
+          if (first_lock[n] > latest) latest = first_lock[n];
+        end
+        next_event = latest + span;
+      end
+      if (next_event < 0 && words - start > bound) lock_late = 1'b1;
+      done = (next_event >= 0) ? words >= next_event : words - start >= us_words(LOCK_TIMER_US);
+    end
+  endtask
+
+  function automatic bit any_set(input int word [4]);
+    return word[0] >= 0 || word[1] >= 0 || word[2] >= 0 || word[3] >= 0;
+  endfunction
+
+  function automatic bit far_at_lock();
+    return frequency_error > CAPTURE / FREQ_UNIT || frequency_error < -CAPTURE / FREQ_UNIT;
+  endfunction
+
+  // a run goes on after a late lock or a far frequency, but not after a lane lost lock or made errors
+  function automatic bit link_locked();
+    return latest >= 0 && !any_set(lost_word) && !any_set(error_word);
+  endfunction
+
+  function automatic bit watch_ok();
+    return !lock_late && !any_set(lost_word) && !any_set(error_word) && !far_at_lock();
+  endfunction
+
+  function automatic string watch_text(input int start, input int bound);
+    return $sformatf("lanes locked at words%s after the release (bound %0d), lost lock at%s, first error at%s, lane 0 frequency error at lock %s",
+                     lane_words(first_lock, start), bound, lane_words(lost_word, start), lane_words(error_word, start),
+                     (first_lock[0] < 0) ? "none" : $sformatf("%.0f LSB", frequency_error));
+  endfunction
+
+  task automatic show_trace(input int start);
+    $display("  lane 0 freq_word %0d and transmitter %.0f LSB at word %0d", $signed(freq_word[15:0]),
+             tx_offset / FREQ_UNIT, words - start);
+    for (int k = 0; k < trace_count; k += 4) begin
+      string line;
+      line = "";
+      for (int j = k; j < k + 4 && j < trace_count; j++) begin
+        line = {line, $sformatf("  %5d: %6d %6d", trace_at[j], trace_word[j], trace_offset[j])};
+      end
+      $display("  trace (words from release: freq_word, transmitter)%s", line);
+    end
+  endtask
+
+  // tallies by section (0 switches, 1 losses), rate (0 low, 1 full) and PHY delay
+  int    tally_run [2][2][5];
+  int    tally_failed [2][2][5];
+  int    tally_late [2][2][5];
+  int    tally_never [2][2][5];
+  int    tally_lost [2][2][5];
+  int    tally_error [2][2][5];
+  int    tally_far [2][2][5];
+  int    tally_slowest [2][2][5];
+  int    tally_bound [2][2];
+  int    tally_start_failed [2];
+  string tally_slowest_case [2];
+  int    tally_slowest_all [2] = '{-100000, -100000};
+
+  task automatic tally(input int section, input int r, input int delay, input int start, input string label);
+    tally_run[section][r][delay]++;
+    if (latest >= 0 && latest - start > tally_slowest[section][r][delay]) begin
+      tally_slowest[section][r][delay] = latest - start;
+    end
+    if (latest >= 0 && latest - start - tally_bound[section][r] > tally_slowest_all[section]) begin
+      tally_slowest_all[section] = latest - start - tally_bound[section][r];
+      tally_slowest_case[section] = label;
+    end
+    if (!watch_ok()) begin
+      errors++;
+      tally_failed[section][r][delay]++;
+      if (lock_late) tally_late[section][r][delay]++;
+      if (latest < 0) tally_never[section][r][delay]++;
+      if (any_set(lost_word)) tally_lost[section][r][delay]++;
+      if (any_set(error_word)) tally_error[section][r][delay]++;
+      if (far_at_lock()) tally_far[section][r][delay]++;
+    end
+  endtask
+
+  task automatic report(input int section, input string name);
+    int run;
+    int failed;
+    run = 0;
+    failed = 0;
+    for (int r = 0; r < 2; r++) begin
+      for (int d = 0; d <= 4; d++) begin
+        $display("%s to %s, PHY delay %0d: %0d run, %0d in time, %0d failed (%0d late, %0d of them not within %.2f us, %0d lost lock, %0d made errors, %0d locked beyond %.0f LSB), slowest lock %0d words after the release (bound %0d)",
+                 name, rate_name((r == 1) ? FULL_RATE : LOW_RATE), d, tally_run[section][r][d],
+                 tally_run[section][r][d] - tally_failed[section][r][d], tally_failed[section][r][d],
+                 tally_late[section][r][d], tally_never[section][r][d], LOCK_TIMER_US, tally_lost[section][r][d],
+                 tally_error[section][r][d], tally_far[section][r][d], CAPTURE / FREQ_UNIT, tally_slowest[section][r][d],
+                 tally_bound[section][r]);
+        run += tally_run[section][r][d];
+        failed += tally_failed[section][r][d];
+      end
+    end
+    $display("%s: %0d of %0d failed, %0d runs failed before their first, latest lock %0d words past its bound (%s)", name,
+             failed, run, tally_start_failed[section], tally_slowest_all[section], tally_slowest_case[section]);
+  endtask
+
+  // (e) forced rate switches
+  // The write resets the datapath, the rate changes at the mux select 0.32 us later and hold falls
+  // 0.76 us after the write. Every lane must lock within the bound, lane 0's frequency word must then
+  // lie within 0.05% of the transmitter (the offset that the proportional path holds at kp_acq), and
+  // every lane must stay locked and error-free up to the next write.
+  localparam real SWITCH_HOLD_US = REF_US * SWITCH_RELEASE;
+
   task automatic rate_switches(input int count, input int switches);
     real   rate;
+    int    r;
     int    delay;
-    int    bound;
     int    start;
-    int    write_word;
-    int    next_write;
-    int    latest;
-    bit    late;
-    bit    done;
-    int    first_lock [4];
-    int    lost_word [4];
-    int    error_word [4];
-    real   frequency_error;
     real   written_offset;
     bit    written_falling;
     int    written_word;
     bit    ok;
     string label;
-    string verdict;
     int    traces;
-    int    trace_count;
-    int    trace_at [64];
-    int    trace_word [64];
-    int    trace_offset [64];
-    int    run;
-    int    failed;
-    int    failed_runs;
-    int    listed;
-    int    listed_runs;
-    int    late_count;
-    int    missing;
-    int    lost_count;
-    int    error_count;
-    int    far_count;
-    int    beyond_share;
-    int    count_by [2][5];
-    int    slowest_by [2][5];
-    real   worst_frequency;
-    string worst_frequency_case;
     traces = 0;
-    run = 0;
-    failed = 0;
-    failed_runs = 0;
-    listed = 0;
-    listed_runs = 0;
-    late_count = 0;
-    missing = 0;
-    lost_count = 0;
-    error_count = 0;
-    far_count = 0;
-    beyond_share = 0;
-    for (int r = 0; r < 2; r++) begin
-      for (int d = 0; d <= 4; d++) begin
-        count_by[r][d] = 0;
-        slowest_by[r][d] = 0;
-      end
-    end
-    worst_frequency = 0.0;
-    worst_frequency_case = "";
+    tally_bound[0][0] = lock_bound(SWITCH_RELEASE, LOW_RATE);
+    tally_bound[0][1] = lock_bound(SWITCH_RELEASE, FULL_RATE);
     for (int i = 0; i < count; i++) begin
-      case ($urandom_range(0, 11))
-        0: delay = 0;
-        1: delay = 1;
-        2: delay = 2;
-        3, 4, 5: delay = 3;
-        default: delay = 4;
-      endcase
-      crystal = (real'($urandom_range(0, 200)) - 100.0) * 1.0e-6;
-      restart(78.75e6, real'($urandom_range(0, 9999)) / 10000.0, 1'b1, 0.0, delay);
-      for (int n = 0; n < 4; n++) begin
-        data_phase[n] = real'($urandom_range(0, 999)) / 1000.0;
-      end
-
-      // lock, then run error-free for 41 us and two frames
-      while (clean_words() < us_words(LOCKED_RUN_US) + 2 * FRAME_WORDS
-             && words < us_words(2.0 * LOCK_BOUND_US + LOCKED_RUN_US) + 2 * FRAME_WORDS) begin
-        @(posedge clk);
-      end
-      if (clean_words() < us_words(LOCKED_RUN_US) + 2 * FRAME_WORDS) begin
+      delay = i % 5;
+      locked_start(delay, ok);
+      if (!ok) begin
         $display("FAIL rate switch run %0d, PHY delay %0d: no error-free run before the first switch, lanes error-free from%s us",
                  i, delay, clean_text(0));
         errors++;
-        failed_runs++;
-        ok = 1'b0;
-      end else begin
-        ok = 1'b1;
-        next_write = words + $urandom_range(0, 3 * FRAME_WORDS);
+        tally_start_failed[0]++;
       end
+      next_event = words + $urandom_range(0, 3 * FRAME_WORDS);
 
       for (int s = 0; s < switches && ok; s++) begin
-        rate = (s % 2 == 0) ? 50.625e6 : 78.75e6;
-
-        while (words < next_write) begin
+        r = s % 2;
+        rate = (r == 1) ? FULL_RATE : LOW_RATE;
+        while (words < next_event) begin
           @(posedge clk);
         end
 
-        // datapath reset, the rate changing while held
+        // datapath reset, the rate and every lane's data phase changing while held
         @(negedge clk);
-        write_word = words;
         written_offset = tx_offset;
-        written_falling = (spread_phase - $floor(spread_phase)) >= 0.5;
+        written_falling = spread_falling();
         written_word = $signed(freq_word[15:0]);
-        hold = 1'b1;
-        locked = '0;
-        for (int n = 0; n < 4; n++) begin
-          good[n] = 0;
-          clean_from[n] = -1;
-          lock_word[n] = -1;
-          first_lock[n] = -1;
-          lost_word[n] = -1;
-          error_word[n] = -1;
-        end
-        trace_count = 0;
+        reset_datapath();
         repeat (us_words(SWITCH_SELECT_US)) @(posedge clk);
         word_rate = rate;
         for (int n = 0; n < 4; n++) begin
-          data_phase[n] = real'($urandom_range(0, 999)) / 1000.0;
+          data_phase[n] = any_phase();
         end
         repeat (us_words(SWITCH_HOLD_US - SWITCH_SELECT_US)) @(posedge clk);
         @(negedge clk);
         hold = 1'b0;
         start = words;
-        bound = us_words(SWITCH_LIMIT_US - SWITCH_HOLD_US - FRAME_LOCK_US) - FRAME_WORDS;
-        label = $sformatf("rate switch %0d.%0d to %s, PHY delay %0d, written at %.3f%% %s with freq_word %0d, crystal %.0f ppm",
+
+        watch_lock(start, tally_bound[0][r], (s == switches - 1) ? 3 * FRAME_WORDS : $urandom_range(0, 3 * FRAME_WORDS));
+        label = $sformatf("rate switch %0d.%0d to %s, PHY delay %0d, written at %.3f%% %s with freq_word %0d, crystal %.0f ppm, noise %.3f UI",
                           i, s, rate_name(rate), delay, written_offset * 100.0, slope_name(written_falling),
-                          written_word, crystal * 1.0e6);
-
-        // lock, then locked and error-free up to the next write
-        next_write = -1;
-        late = 1'b0;
-        done = 1'b0;
-        frequency_error = 0.0;
-        while (!done) begin
-          @(negedge clk);
-          if ((words - start) % TRACE_STEP == 0 && trace_count < 64) begin
-            trace_at[trace_count] = words - start;
-            trace_word[trace_count] = $signed(freq_word[15:0]);
-            trace_offset[trace_count] = int'(tx_offset / FREQ_UNIT);
-            trace_count++;
-          end
-          for (int n = 0; n < 4; n++) begin
-            if (first_lock[n] < 0 && locked[n]) begin
-              first_lock[n] = lock_word[n];
-              if (n == 0) frequency_error = real'($signed(freq_word[15:0])) - tx_offset / FREQ_UNIT;
-            end else if (first_lock[n] >= 0 && lost_word[n] < 0 && !locked[n]) begin
-              lost_word[n] = words;
-            end
-            if (first_lock[n] >= 0 && error_word[n] < 0 && clean_from[n] != first_lock[n]) begin
-              error_word[n] = words;
-            end
-          end
-          if (next_write < 0 && first_lock[0] >= 0 && first_lock[1] >= 0 && first_lock[2] >= 0 && first_lock[3] >= 0) begin
-            latest = 0;
-            for (int n = 0; n < 4; n++) begin
-              if (first_lock[n] > latest) latest = first_lock[n];
-            end
-            next_write = latest + FRAME_WORDS + $urandom_range(0, 3 * FRAME_WORDS);
-          end
-          if (next_write < 0 && words - start > bound) late = 1'b1;
-          done = late ? next_write >= 0 || words - start >= us_words(LOCK_TIMER_US) : next_write >= 0 && words >= next_write;
-        end
-
-        // verdict
-        run++;
-        if (delay >= LISTED_DELAY) listed_runs++;
-        ok = !late && lost_word[0] < 0 && lost_word[1] < 0 && lost_word[2] < 0 && lost_word[3] < 0
-             && error_word[0] < 0 && error_word[1] < 0 && error_word[2] < 0 && error_word[3] < 0
-             && frequency_error <= CAPTURE / FREQ_UNIT && frequency_error >= -CAPTURE / FREQ_UNIT;
-        if (next_write >= 0) begin
-          if (latest - start > slowest_by[rate > 60.0e6][delay]) slowest_by[rate > 60.0e6][delay] = latest - start;
-          count_by[rate > 60.0e6][delay]++;
-          if (latest - start > us_words(46 * 0.04) + FRAME_WORDS) beyond_share++;
-          if (frequency_error > worst_frequency || -frequency_error > worst_frequency) begin
-            worst_frequency = (frequency_error < 0.0) ? -frequency_error : frequency_error;
-            worst_frequency_case = label;
-          end
-        end
-        if (!ok) begin
-          failed++;
-          if (delay >= LISTED_DELAY) begin
-            listed++;
-            verdict = "MISS (listed)";
-          end else begin
-            errors++;
-            verdict = "FAIL";
-          end
-          if (late) late_count++;
-          if (next_write < 0) missing++;
-          if (lost_word[0] >= 0 || lost_word[1] >= 0 || lost_word[2] >= 0 || lost_word[3] >= 0) lost_count++;
-          if (error_word[0] >= 0 || error_word[1] >= 0 || error_word[2] >= 0 || error_word[3] >= 0) error_count++;
-          if (frequency_error > CAPTURE / FREQ_UNIT || frequency_error < -CAPTURE / FREQ_UNIT) far_count++;
-          $display("%s %s: lanes locked at words%s after the release (bound %0d), lost lock at%s, first error at%s",
-                   verdict, label, lane_words(first_lock, start), bound, lane_words(lost_word, start), lane_words(error_word, start));
-          $display("  lane 0 frequency error at lock %s, freq_word %0d and transmitter %.0f LSB at word %0d",
-                   (first_lock[0] < 0) ? "none" : $sformatf("%.0f LSB", frequency_error), $signed(freq_word[15:0]),
-                   tx_offset / FREQ_UNIT, words - start);
+                          written_word, crystal * 1.0e6, noise_rms);
+        tally(0, r, delay, start, label);
+        ok = link_locked();
+        if (!watch_ok()) begin
+          $display("FAIL %s: %s", label, watch_text(start, tally_bound[0][r]));
           if (traces < 4) begin
             traces++;
-            for (int k = 0; k < trace_count; k += 4) begin
-              string line;
-              line = "";
-              for (int j = k; j < k + 4 && j < trace_count; j++) begin
-                line = {line, $sformatf("  %5d: %6d %6d", trace_at[j], trace_word[j], trace_offset[j])};
-              end
-              $display("  trace (words from release: freq_word, transmitter)%s", line);
-            end
+            show_trace(start);
           end
         end
       end
     end
     crystal = 0.0;
-    for (int r = 0; r < 2; r++) begin
-      for (int d = 0; d <= 4; d++) begin
-        $display("rate switches to %s, PHY delay %0d: %0d locked, slowest %0d words (%.2f us) after the release",
-                 rate_name((r == 1) ? 78.75e6 : 50.625e6), d, count_by[r][d], slowest_by[r][d],
-                 real'(slowest_by[r][d]) / ((r == 1) ? 78.75 : 50.625));
-      end
-    end
-    $display("rate switches: %0d of %0d switches failed (%0d locked late, %0d of them not within %.2f us, %0d lost lock, %0d made errors, %0d locked beyond %.0f LSB), %0d of %0d runs without their first switch",
-             failed, run, late_count, missing, LOCK_TIMER_US, lost_count, error_count, far_count, CAPTURE / FREQ_UNIT, failed_runs,
-             count);
-    $display("rate switches: %0d of %0d switches at PHY delay 0 and 1 failed, %0d of %0d at PHY delay 2 to 4 missed (listed, bound %.0f%%)",
-             failed - listed, run - listed_runs, listed, listed_runs, 100.0 * LISTED_SHARE);
-    if (real'(listed) > LISTED_SHARE * real'(listed_runs)) begin
-      $display("FAIL rate switches: %0d misses at PHY delay 2 to 4 exceed %.0f%% of %0d switches", listed,
-               100.0 * LISTED_SHARE, listed_runs);
+    report(0, "rate switches");
+  endtask
+
+  // (f) loss of the word clock in the spread
+  // The bench clock stops low, so the loop and the PHY model stand still while the transmitter
+  // sweeps on. The loss is declared 30 to 36 clk_ref cycles after the last clk_hs edge (27 to 36
+  // after the last clk_ls edge), and the lock table of a clk_hs loss releases the datapath 38 cycles
+  // later. The same cycles are taken for a loss of clk_ls. The other rate's clock returns with hold
+  // set 8 words before the release, and hold falls at the end of the table's release line, as if
+  // all six cycles of that line passed before the loop runs again.
+  real loss_offset;
+  bit  loss_falling;
+  int  loss_word;
+  real loss_declared;
+  real restart_offset;
+
+  task automatic lose_clock(input real rate, input real declared, output int start);
+    real stopped_us;
+    int  stopped_words;
+    logic [27:0] stopped_codes;
+    logic [63:0] stopped_freq;
+    @(negedge clk);
+    clock_on = 1'b0;
+    stopped_words = words;
+    stopped_codes = pi_code;
+    stopped_freq = freq_word;
+    loss_offset = tx_offset;
+    loss_falling = spread_falling();
+    loss_word = $signed(freq_word[15:0]);
+    loss_declared = declared;
+    reset_datapath();
+    stopped_us = REF_US * (declared + real'(LOSS_RELEASE)) - real'(RESTART_WORDS) / rate * 1.0e6;
+    #(stopped_us * 1000.0);
+    if (words != stopped_words || pi_code !== stopped_codes || freq_word !== stopped_freq) begin
+      $display("FAIL clock loss: the loop or the PHY model moved while the clock stood");
       errors++;
     end
-    $display("rate switches: %0d locks later than 46 clk_ref cycles and a frame, worst lane 0 frequency error at lock %.0f LSB (%s)",
-             beyond_share, worst_frequency, worst_frequency_case);
+    spread_phase += SPREAD_RATE * stopped_us * 1.0e-6;
+    word_rate = rate;
+    for (int n = 0; n < 4; n++) begin
+      data_phase[n] = any_phase();
+    end
+    clock_on = 1'b1;
+    repeat (RESTART_WORDS) @(posedge clk);
+    @(negedge clk);
+    restart_offset = tx_offset;
+    hold = 1'b0;
+    start = words;
   endtask
+
+  task automatic clock_losses(input int count);
+    real   rate;
+    real   declared;
+    int    delay;
+    int    start;
+    bit    ok;
+    string label;
+    int    traces;
+    traces = 0;
+    tally_bound[1][0] = lock_bound(LOSS_RELEASE, LOW_RATE);
+    tally_bound[1][1] = lock_bound(LOSS_RELEASE, FULL_RATE);
+    for (int i = 0; i < count; i++) begin
+      delay = $urandom_range(0, 4);
+      locked_start(delay, ok);
+      if (!ok) begin
+        $display("FAIL clock loss run %0d, PHY delay %0d: no error-free run before the loss, lanes error-free from%s us",
+                 i, delay, clean_text(0));
+        errors++;
+        tally_start_failed[1]++;
+      end
+      next_event = words + $urandom_range(0, 3 * FRAME_WORDS);
+
+      // clk_hs lost, then clk_ls
+      for (int r = 0; r < 2 && ok; r++) begin
+        rate = (r == 1) ? FULL_RATE : LOW_RATE;
+        declared = (r == 0) ? 30.0 + real'($urandom_range(0, 600)) / 100.0 : 27.0 + real'($urandom_range(0, 900)) / 100.0;
+        while (words < next_event) begin
+          @(posedge clk);
+        end
+        lose_clock(rate, declared, start);
+        watch_lock(start, tally_bound[1][r], (r == 0) ? $urandom_range(0, 3 * FRAME_WORDS) : 3 * FRAME_WORDS);
+        label = $sformatf("clock loss %0d.%0d, %s lost, to %s, PHY delay %0d, lost at %.3f%% %s with freq_word %0d, declared after %.2f cycles, released at %.3f%%, crystal %.0f ppm, noise %.3f UI",
+                          i, r, (r == 0) ? "clk_hs" : "clk_ls", rate_name(rate), delay, loss_offset * 100.0,
+                          slope_name(loss_falling), loss_word, loss_declared, restart_offset * 100.0, crystal * 1.0e6,
+                          noise_rms);
+        tally(1, r, delay, start, label);
+        ok = link_locked();
+        if (!watch_ok()) begin
+          $display("FAIL %s: %s", label, watch_text(start, tally_bound[1][r]));
+          if (traces < 4) begin
+            traces++;
+            show_trace(start);
+          end
+        end
+      end
+    end
+    crystal = 0.0;
+    report(1, "clock losses");
+  endtask
+
+  // run control
+  string sections = "all";
+  int    switch_runs = 500;
+  int    loss_runs = 1000;
+  int    seed;
+
+  function automatic bit section_on(input string name);
+    int first;
+    if (sections == "all") return 1'b1;
+    first = 0;
+    for (int k = 0; k <= sections.len(); k++) begin
+      if (k == sections.len() || sections[k] == ",") begin
+        if (sections.substr(first, k - 1) == name) return 1'b1;
+        first = k + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // time limit, and no end before the verdict
   bit finished = 1'b0;
 
+  // A run of 16 switches takes at most 0.8 ms of bench time and a loss run 0.3 ms, even when every
+  // lock is late.
   initial begin
-    #300ms;
-    $fatal(1, "FAIL lane_cdr: no end after 300 ms");
+    real limit_ms;
+    int  runs;
+    limit_ms = 200.0;
+    if ($value$plusargs("switch_runs=%d", runs)) limit_ms += 0.8 * real'(runs);
+    else limit_ms += 0.8 * real'(switch_runs);
+    if ($value$plusargs("loss_runs=%d", runs)) limit_ms += 0.3 * real'(runs);
+    else limit_ms += 0.3 * real'(loss_runs);
+    #(limit_ms * 1.0e6);
+    $fatal(1, "FAIL lane_cdr: no end after %.0f ms", limit_ms);
   end
 
   final begin
@@ -902,88 +1070,100 @@ module tb_lane_cdr;
     logic [6:0] codes_held [4];
     logic [15:0] freq_held;
 
-    // the table on the legacy PHY, then the checks that follow from its last state
-    table_cases(-1);
-
-    // hold freezes code and frequency
-    hold = 1'b1;
-    @(posedge clk);
-    #1;
-    for (int n = 0; n < 4; n++) begin
-      codes_held[n] = pi_code[7*n +: 7];
+    void'($value$plusargs("sections=%s", sections));
+    void'($value$plusargs("switch_runs=%d", switch_runs));
+    void'($value$plusargs("loss_runs=%d", loss_runs));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
     end
-    freq_held = freq_word[15:0];
-    repeat (100) @(posedge clk);
-    #1;
-    for (int n = 0; n < 4; n++) begin
-      if (pi_code[7*n +: 7] !== codes_held[n]) begin
-        $display("FAIL hold: lane %0d code moved", n);
+
+    if (section_on("table")) begin
+      // the table on the legacy PHY, then the checks that follow from its last state
+      table_cases(-1);
+
+      // hold freezes code and frequency
+      hold = 1'b1;
+      @(posedge clk);
+      #1;
+      for (int n = 0; n < 4; n++) begin
+        codes_held[n] = pi_code[7*n +: 7];
+      end
+      freq_held = freq_word[15:0];
+      repeat (100) @(posedge clk);
+      #1;
+      for (int n = 0; n < 4; n++) begin
+        if (pi_code[7*n +: 7] !== codes_held[n]) begin
+          $display("FAIL hold: lane %0d code moved", n);
+          errors++;
+        end
+      end
+      if (freq_word[15:0] !== freq_held) begin
+        $display("FAIL hold: frequency word moved");
         errors++;
       end
-    end
-    if (freq_word[15:0] !== freq_held) begin
-      $display("FAIL hold: frequency word moved");
-      errors++;
-    end
-    hold = 1'b0;
+      hold = 1'b0;
 
-    // a disabled lane stays still
-    enable[2] = 1'b0;
-    @(posedge clk);
-    #1;
-    codes_held[2] = pi_code[20:14];
-    repeat (50) @(posedge clk);
-    #1;
-    if (pi_code[20:14] !== codes_held[2]) begin
-      $display("FAIL enable: disabled lane moved");
-      errors++;
-    end
-    enable[2] = 1'b1;
+      // a disabled lane stays still
+      enable[2] = 1'b0;
+      @(posedge clk);
+      #1;
+      codes_held[2] = pi_code[20:14];
+      repeat (50) @(posedge clk);
+      #1;
+      if (pi_code[20:14] !== codes_held[2]) begin
+        $display("FAIL enable: disabled lane moved");
+        errors++;
+      end
+      enable[2] = 1'b1;
 
-    // integral bounds
-    force early = 4'hF;
-    force late = 4'h0;
-    repeat (600) @(posedge clk);
-    #1;
-    if ($signed(freq_word[15:0]) != 12287) begin
-      $display("FAIL bounds: frequency word %0d after early votes", $signed(freq_word[15:0]));
-      errors++;
-    end
-    force early = 4'h0;
-    force late = 4'hF;
-    repeat (1200) @(posedge clk);
-    #1;
-    if ($signed(freq_word[15:0]) != -1024) begin
-      $display("FAIL bounds: frequency word %0d after late votes", $signed(freq_word[15:0]));
-      errors++;
-    end
-    release early;
-    release late;
+      // integral bounds
+      force early = 4'hF;
+      force late = 4'h0;
+      repeat (600) @(posedge clk);
+      #1;
+      if ($signed(freq_word[15:0]) != 12287) begin
+        $display("FAIL bounds: frequency word %0d after early votes", $signed(freq_word[15:0]));
+        errors++;
+      end
+      force early = 4'h0;
+      force late = 4'hF;
+      repeat (1200) @(posedge clk);
+      #1;
+      if ($signed(freq_word[15:0]) != -1024) begin
+        $display("FAIL bounds: frequency word %0d after late votes", $signed(freq_word[15:0]));
+        errors++;
+      end
+      release early;
+      release late;
 
-    // reset clears both integrators
-    rst_n = 1'b0;
-    #1;
-    if (pi_code !== '0 || freq_word !== '0) begin
-      $display("FAIL reset: loop state not cleared");
-      errors++;
-    end
+      // reset clears both integrators
+      rst_n = 1'b0;
+      #1;
+      if (pi_code !== '0 || freq_word !== '0) begin
+        $display("FAIL reset: loop state not cleared");
+        errors++;
+      end
 
-    // the table at every PHY delay
-    for (int delay = 0; delay <= 4; delay++) begin
-      table_cases(delay);
+      // the table at every PHY delay
+      for (int delay = 0; delay <= 4; delay++) begin
+        table_cases(delay);
+      end
     end
 
-    steady_offsets();
-    spread_releases(600, 80);
-    wound_up_lane();
-    signal_losses(400);
-    rate_switches(500, 16);
+    if (section_on("steady")) steady_offsets();
+    if (section_on("spread")) spread_releases(600, 80);
+    if (section_on("windup")) wound_up_lane();
+    if (section_on("signal")) signal_losses(400);
+    if (section_on("switch")) rate_switches(switch_runs, 16);
+    if (section_on("loss")) clock_losses(loss_runs);
 
-    for (int slot = 0; slot <= 5; slot++) begin
-      $display("TABLE %s: lock from 0.5 UI %s, from 0.2%% %s, from the 0.5%% end of the spread %s, tracking %.3f UI full rate, %.3f UI low rate",
-               (slot == 5) ? "legacy PHY" : $sformatf("PHY delay %0d", slot), lock_text(table_lock_phase[slot]),
-               lock_text(table_lock_offset[slot]), lock_text(table_lock_spread[slot]), table_track_full[slot],
-               table_track_low[slot]);
+    if (section_on("table")) begin
+      for (int slot = 0; slot <= 5; slot++) begin
+        $display("TABLE %s: lock from 0.5 UI %s, from 0.2%% %s, from the 0.5%% end of the spread %s, tracking %.3f UI full rate, %.3f UI low rate",
+                 (slot == 5) ? "legacy PHY" : $sformatf("PHY delay %0d", slot), lock_text(table_lock_phase[slot]),
+                 lock_text(table_lock_offset[slot]), lock_text(table_lock_spread[slot]), table_track_full[slot],
+                 table_track_low[slot]);
+      end
     end
 
     finished = 1'b1;
