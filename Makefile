@@ -380,6 +380,15 @@ unit:
 	  else echo "unit $$name: FAIL"; tail -20 build/unit/$$name.log; exit 1; fi; \
 	done
 
+# the lane_cdr bench's forced rate switches and clock losses in the spread, each late lock a
+# failure (signoff/pending while any fails)
+.PHONY: cdr-rate-changes
+cdr-rate-changes:
+	@mkdir -p build/unit
+	@if sh tests/unit/lane_cdr/run.sh +sections=switch,loss > build/unit/lane_cdr_rate_changes.log 2>&1; \
+	then echo "cdr rate changes: pass"; \
+	else grep -E '^(rate switches|clock losses)' build/unit/lane_cdr_rate_changes.log; echo "cdr rate changes: FAIL"; exit 1; fi
+
 # continuous integration: function checks, flow through placement, equivalence, early
 # sign-off and floorplan targets, with a closing count of passed and failed steps
 ci:

@@ -75,6 +75,7 @@ step timing make range-timing
 step ports make range-ports
 step equivalence make equivalence EQ_STAGE=final
 step unit make unit
+step cdr_rate_changes make cdr-rate-changes
 step spares make spares
 step scan make scan-sim
 step xsim make xsim

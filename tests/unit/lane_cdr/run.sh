@@ -10,4 +10,6 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -D
   --Mdir "$build/obj" -o tb_lane_cdr \
   "$root/rtl/milbank_rx_pkg.sv" "$root/rtl/lane_cdr.sv" "$root/rtl/clock_gate.sv" "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" \
   "$here/tb_lane_cdr.sv" > "$build/build.log" 2>&1
+# forced rate switches and clock losses run under make cdr-rate-changes
+[ $# -gt 0 ] || set -- +sections=table,steady,spread,windup,signal
 run_bench "$build/run.log" "$build/obj/tb_lane_cdr" "$@"
