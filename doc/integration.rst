@@ -420,14 +420,15 @@ Open items
 * A link reset in traffic can cut one clk_link pulse short (`Link reset`_). A later release that
   changes the netlist can remove this by clearing each side's enable on an edge of its own clock,
   keeping the latch clear for a stopped clock.
-* A rate switch, retrain or fallback keeps lane 0's frequency, and its pull-in by the votes can
-  miss the 400 clk_ref-cycle lock limit in the spread with a PHY that applies its codes two or
-  more words after the port: in the unit bench 156 of 5,072 such switches locked late, 33 of them
-  only after the search that 1,536 running words without lock start. Lane 0 searches after
-  rst_link_n and after a loss of lock, so the link pulls in again after a loss of its signal.
-  With a PHY delay of 4 words at fallback the loop model still locks 4 of its 242 releases
-  after rst_link_n after the unit bench's 30 us and after the 41 us lock timer. A PHY that applies
-  its codes within one word of the port is inside every bound measured.
+* A fallback that a loss of a word clock starts can miss the 400 clk_ref-cycle lock limit in the
+  spread: the CDR loops stand with the lost clock for about 2.8 us, and the kept frequency can
+  then lie beyond what lane 0 captures with a PHY that applies its codes two or more words after
+  the port. In the unit bench (make cdr-rate-changes, commit 5b10012) 175 of 1,000 losses of
+  clk_hs and 71 of 941 of clk_ls locked late at the largest lane skew, while every one of 8,000
+  forced switches locked in time. Lane 0 searches after rst_link_n and after a loss of lock, so
+  the link pulls in again after a loss of its signal. With a PHY delay of 4 words at fallback the
+  loop model still locks 4 of its 242 releases after rst_link_n after the unit bench's 30 us and
+  after the 41 us lock timer.
 * Thin margins at ss on this layout: the shortest full-rate phase with a 0.5 ns edge 6.302 ns
   against 6.3 ns, and clk_link skew 0.563 ns against 0.6 ns.
 

@@ -234,7 +234,8 @@ run at the frequency that lane 0 sets and keep their integral in their phase pat
 carries the small residual between their lane and lane 0. Their frequency words are not used.
 
 The acquisition gains (kp_acq, ki_acq) apply while the lane's aligner is not locked and the
-tracking gains (kp_trk, ki_trk) once it is. The hold input freezes P, I and the vote registers
+tracking gains (kp_trk, ki_trk) once it is. For the first 96 running words after a hold the lane
+settles with kp_acq + 1 and ki_acq - 1 instead (`Gains`_), unless lane 0 is searching. The hold input freezes P, I and the vote registers
 while the link datapath is in reset, and a lane whose lane_enable bit is 0 stops its loop through
 its clock gate. lane_enable reaches clk_link through a two-stage synchronizer. While lane 0 is
 disabled the frequency word stands, and lanes 1 to 3 follow a moving transmitter only within their
@@ -245,8 +246,11 @@ a rate switch.
 Lane 0 searches from rst_link_n until its aligner locks. It searches again, from the integral
 that it holds, when its aligner loses lock while the datapath runs, and when the aligner has not
 locked within 1,536 running words, until the aligner locks. A retrain, fallback or rate switch
-resets the aligner while hold is set and starts no search, because the frequency that lane 0 kept
-was the transmitter's. The 1,536 words (19.5 us at full rate, 30.3 us at fallback) lie beyond a
+resets the aligner while hold is set and starts no search. Through a forced switch, a retrain or a
+fallback on CRC failures the loop stands only for the hold (0.76 us), in which the spread moves
+the transmitter at most 240 ppm from the frequency that lane 0 kept. After a loss of a word clock
+the loop stands with that clock for about 2.8 us, and the kept frequency can lie up to about
+900 ppm from the transmitter (`Rate switch`_). The 1,536 words (19.5 us at full rate, 30.3 us at fallback) lie beyond a
 switch's lock limit of 400 clk_ref cycles at both rates and ahead of the 41 us lock timer, so they
 end a pull-in by the votes that has failed, for example after a loss of the signal that meets a
 datapath reset, without reaching into a switch that locks in time. The sweep starts downward at
@@ -274,8 +278,9 @@ kp_trk     10     1 code a vote
 ki_trk     11     32 LSB (16 ppm) of frequency word a vote
 =========  =====  ==========================================
 
-These are the reset values of CDR_GAIN (0x0000BACB). The values and the search follow from the
-conditions below.
+These are the reset values of CDR_GAIN (0x0000BACB). After a hold the settling gains kp_acq + 1
+(4 codes a vote) and ki_acq - 1 (16 ppm a vote) apply for 96 running words. The values and the
+search follow from the conditions below.
 
 Loop delay. A vote changes the code two words later in the block (the port register and the loop
 register), the PHY applies a code up to four words after it leaves the block, and it samples a
@@ -321,16 +326,26 @@ at a fixed rate could not do both: slow enough to capture a spread that meets it
 reached the 0.5% end too late at fallback.
 
 Acquisition. After a switch or a retrain the frequency is kept, the phase error can be up to
-0.5 UI, which is 32 votes at kp_acq, and lane 0 pulls in by its votes alone. In the loop model
-(model/cdr_loop.py figures, worst of 64 seeds, a 0.2% offset kept) every lane's phase is in within
-41 words with N = 0 and 148 words with N = 4: at most 1.88 us at full rate and 2.92 us
-(74 clk_ref cycles) at fallback, as the lock tables of `Rate switch`_ allow. The 32 votes of the
-pull-in also move lane 0's frequency, by up to 1,024 ppm at ki_acq, and with N = 2 to 4 that kick
-can carry it beyond what the loop captures while the spread moves on. In the unit bench's rate
-switches in the spread (500 runs of 16 forced switches, PHY delay 0 to 4, hold for 0.76 us)
-every switch at N = 0 and 1 locks within 311 words, and 156 of 5,072 switches at N = 2 to 4 miss
-the lock limit, 33 of them locking only after the word count has started the search. These misses
-are an open item of release 2.1.
+0.5 UI, and lane 0 pulls in by its votes alone. At the acquisition gains that is 32 votes, which
+also move lane 0's frequency by up to 1,024 ppm, and with a PHY delay of 3 or 4 words that kick
+carried it beyond what the loop captures while the spread moves on. The settling gains halve the
+votes of the pull-in and quarter their effect on the frequency, to at most 256 ppm, and the
+doubled step holds twice the offset (about 0.1%) while the integral follows the spread at half
+the acquisition rate. After 96 words the acquisition gains take over. In the loop model
+(model/cdr_loop.py figures, worst of 64 seeds, a 0.2% offset kept) every lane's phase is in
+within 41 words with N = 0 and 148 words with N = 4 at the acquisition gains: at most 1.88 us at
+full rate and 2.92 us (74 clk_ref cycles) at fallback, as the lock tables of `Rate switch`_
+allow.
+
+The unit bench's rate changes (make cdr-rate-changes) fail on each late lock, with the bound of
+the largest lane skew. Of 8,000 forced switches in the spread (500 links of 16, PHY delay 0 to 4,
+0.02 to 0.06 UI rms of noise, up to 100 ppm of crystal error, a new data phase at each) none
+fails, the slowest locking 398 words after the release against 402 at fallback. A run of the whole
+bench, whose other sections draw first, fails 1 of 7,992 switches (errors after lock at full rate,
+PHY delay 4). Of 1,941 clock losses 246 lock late, 175 of 1,000 losses of clk_hs and 71 of 941 of
+clk_ls, most at PHY delay 2 to 4 and some only after the search that 1,536 words start, because
+the kept frequency lies beyond the loop's capture there. These misses are an open item of release
+2.1.
 
 =================================================  ===========  ===========
 Unit bench (tests/unit/lane_cdr), four lanes       PHY delay 0  PHY delay 4
@@ -696,8 +711,13 @@ total                                                    362
 limit                                                    400
 =======================================================  ================
 
-With the largest lane skew the total is 414 cycles, 14 over the limit, an open item of release
-2.1. A loss of clk_ls switches back to full rate and locks sooner.
+With the largest lane skew the total is 414 cycles, 14 over the limit, and the loop itself can
+take far longer than the 74 cycles: it stands with the lost clock from its last edge to the
+release, about 2.8 us, while the spread moves the transmitter up to about 900 ppm, beyond what
+the settling gains capture at a PHY delay of 2 to 4 words. In the unit bench 175 of 1,000 losses
+of clk_hs lock later than the table allows (`Clock and data recovery`_). Both are open items of
+release 2.1. A loss of clk_ls switches back to full rate, whose shorter frames leave more time,
+yet 71 of 941 such losses lock late in the bench.
 
 Software control
 ~~~~~~~~~~~~~~~~

@@ -38,8 +38,8 @@ Link reset).
 
 The table gives release run D on commit eb614ae (`SIGNOFF_FLAGS=--release make signoff` on a
 clean clone, [runs/release_2.1.rst](runs/release_2.1.rst)), the signed-off layout, whose RTL
-searches after every switch (F8). The two CDR rows and the F1 to F8 row give the unit benches on
-the head (commit 6a92779 onwards). Status gives release run F, the head's layout. "Slow end" is the slowest word clock edge at the
+searches after every switch (F8). The CDR rows and the F1 to F8 row give the unit benches on
+the head (the two rate-change rows at commit 5b10012). Status gives release run F, the head's layout. "Slow end" is the slowest word clock edge at the
 clk_hs or clk_ls pin for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at
 ff.
 
@@ -47,7 +47,8 @@ ff.
 |---|---|---|---|
 | The eight faults (F1 to F8) | a test that fails on the RTL before the mend and passes on 2.1's | top bench force_switch_loss, restart_glitch, short_link_reset; unit benches lane_cdr (PHY delays, signal loss, rate switches), ahb_regs, pixel_fifo; sign-off bench 20 of 20, unit benches 14 of 14 | met |
 | CDR pull-in, PHY delay 0 to 4 words, both rates (unit bench) | every lane error-free within 30 us of rst_link_n, and within two lock timer spans (81.92 us) of the signal's return after a loss | 60 of 60 steady offsets (0.05% to 0.5%) and 680 of 680 spread releases, the slowest error-free after 26.4 us; 400 of 400 losses of 13 to 39 us (PHY delay 3 or 4), the slowest error-free 52.1 us after the return; a wound-up data lane back within 17.4 us | met |
-| Lock after a forced rate switch in the spread (unit bench, 500 links of 16 switches) | every lane locked within 400 clk_ref cycles of the write, less the lock table's other entries | PHY delay 0 and 1: 1,552 of 1,552; PHY delay 2 to 4: 4,916 of 5,072; 153 locked late and 3 made errors after lock (listed miss, signoff/pending) | open |
+| Lock after a forced rate switch in the spread (`make cdr-rate-changes`, commit 5b10012, 500 links of 16 switches, PHY delay 0 to 4) | every lane locked within 400 clk_ref cycles of the write at the largest lane skew, less the lock table's other entries | 8,000 of 8,000, the slowest 398 words after the release against 402 at fallback; a run of the whole bench fails 1 of 7,992 (errors after lock, full rate, PHY delay 4) | open |
+| Lock after a loss of a word clock in the spread (`make cdr-rate-changes`, commit 5b10012, PHY delay 0 to 4) | every lane locked within 400 clk_ref cycles of the declaration at the largest lane skew, less the lock table's other entries | 1,695 of 1,941; clk_hs lost: 175 of 1,000 late; clk_ls lost: 71 of 941 late (signoff/pending) | open |
 | Reset assertions reaching running registers (`make reset-assertion`) | none outside a stated class | pass; the bad copy fails with 4 registers (release 2.0's RTL, audited before the mends, lists 27) | met |
 | Pins, pin order and outline against release 1.2 (sign-off frozen) | unchanged | 3 of 3 items; LEF equal in size, pins, shapes, layers, supply pins, obstructions; antenna figures differ on 384 of 405 pins; views read back 18 of 18 | met |
 | clk_link insertion at ss with the SDC's modelled driver | <= 3.5 ns, recorded | 3.205 ns full, 3.255 ns fallback (release 2.0: 3.271, 3.313) | recorded |
@@ -127,7 +128,9 @@ with the previous read's data, which passed every other run (design review, Muta
 
 Release 2.1 is release 2.0's flow and floorplan on the mended RTL. Lane 0's frequency search runs
 from rst_link_n and after a loss of lock until its aligner locks, and a switch, retrain or
-fallback keeps its frequency. The clock mux entry has five
+fallback keeps its frequency. For 96 running words after each hold every lane settles with a
+doubled phase step and a halved integral step, so the pull-in of a new data phase no longer
+throws lane 0's frequency off the spread. The clock mux entry has five
 levels (port buffer, and2_4 gate, nor2_8 combine, nand2_4 root), and the ECO round puts clk_hs's
 gate on the combine's faster input and gives clk_ls a clkbuf_2 port buffer so that rise and fall
 match (flow/trim_entry.tcl); three clkinv_8 hubs drive six channel and four north taps, the
@@ -159,16 +162,17 @@ and the mended behaviour do ([runs/bench_diff_1.2.txt](runs/bench_diff_1.2.txt),
 
 Open items:
 
-- Rate switches in the spread can miss their lock with a slow PHY. A switch, retrain or fallback
-  keeps lane 0's frequency and pulls in by the votes alone. In the lane_cdr unit bench's rate
-  switches (500 links, 16 forced switches each, hold for 0.76 us, a new data phase at each),
-  every switch at PHY delay 0 and 1 locks in time, but 156 of 5,072 at PHY delay 2 to 4 lock
-  after the 400 clk_ref-cycle limit less the lock table's other entries, 33 of them only after
-  the search that 1,536 running words without lock start. The bench reports these as a listed
-  miss and fails only beyond 5% of those switches. With the loop model's acquisition at PHY
-  delay 4 (74 clk_ref cycles) the computed lock after a loss of clk_hs at the largest lane skew
-  is 414 clk_ref cycles against 400. Both stand in signoff/pending. The netlist switch test, at
-  PHY delay 0, meets the limit.
+- A fallback that a loss of a word clock starts can miss its lock in the spread. The loop stands
+  with the lost clock from its last edge to the release, about 2.8 us, while the spread moves the
+  transmitter up to about 900 ppm from the frequency that lane 0 kept, beyond what the loop
+  captures at a PHY delay of 2 to 4 words. In `make cdr-rate-changes` (commit 5b10012), where each
+  late lock fails with the bound of the largest lane skew, 175 of 1,000 losses of clk_hs and 71
+  of 941 of clk_ls lock late, 4 of them at PHY delay 0. The settling gains mend the forced
+  switches (0 of 8,000 late, against 98 of 7,829 on the RTL before them), and a run of the whole
+  bench fails 1 of 7,992 switches with errors after lock at full rate and PHY delay 4. With the
+  loop model's acquisition at PHY delay 4 (74 clk_ref cycles) the computed lock after a loss of
+  clk_hs at the largest lane skew is also 414 clk_ref cycles against 400. These stand in
+  signoff/pending. The netlist switch and clock-loss tests, at PHY delay 0, meet the limit.
 - With lane 0's search from rst_link_n and after a loss of lock, the unit bench passes its 680
   spread releases, 60 steady offsets and 400 losses of the signal at PHY delays up to 4 (the
   slowest error-free 52.1 us after the signal returns), but the loop model
