@@ -8,10 +8,12 @@ specification. Release 2.1 (commit eb614ae) is the release for the chip, in plac
 (commit 6602f2e) or 1.2 (commit 3881ad6). Its release run D (runs/release_2.1.rst) gave
 SIGNOFF PASS with the release bars and passed every own check; the figures below are of its
 layout. Its lane 0 still searches after every rate switch, which can make a switch in the
-down-spread miss its lock (design review, F8). The repository's head mends that, and its layout,
-release run F (commit 1b0b0ba), passes the sign-off command with the release bars, but five of
-the project's own steps fail on it (runs/release_2.1.rst), so the tables and figures here stay
-run D's. Release 2.1 is a new layout of release 2.0's flow on RTL that mends seven faults
+down-spread miss its lock (design review, F8). The repository's head mends that and adds
+settling gains after each hold (specification, Clock and data recovery). Its layout, release run G
+(commit 6b84fef), passes the sign-off command with the release bars and 29 of the 30 own steps;
+the clk_link insertion with a 0.5 ns edge at the word clock pin is 3.544 ns at full rate and
+3.590 ns at fallback against 3.5 ns (runs/release_2.1.rst). The generated tables at the end of
+these notes and the reset widths come from run G, the other figures from run D. Release 2.1 is a new layout of release 2.0's flow on RTL that mends seven faults
 (specification, Release 2.1), with the outline, pins, pin order and supply points of release
 1.2, so it replaces release 2.0 or 1.2 in the chip without a change to the chip's floorplan. The
 block is closed for a stated range of word clock edges at each corner (`Word clock edges`_), and
@@ -314,7 +316,7 @@ synchronizer stage does (specification, Reset releases).
 Each reset port must be held low for its minimum assertion width below. The width at a corner is
 the most that any reset pin behind logic gates alone needs at the port, that is its own minimum
 pulse width plus the pulse's shrinkage along the reset buffers (latest assertion less earliest
-release), by STA of the routed layout (``make reset-width`` in run D of runs/release_2.1.rst).
+release), by STA of the routed layout (``make reset-width`` in run G of runs/release_2.1.rst).
 The requirement is the larger of the two corners, rounded up to the next whole nanosecond. A
 chip that holds each of the four resets low for at least 2 ns meets every one of them.
 
@@ -327,21 +329,21 @@ chip that holds each of the four resets low for at least 2 ns meets every one of
      - Width at ff (ns)
      - Minimum assertion, and the worst pin at ss
    * - rst_link_n
-     - 1.086
-     - 0.438
-     - 2 ns, ``u_ref_link_reset.stage[0]``
+     - 1.503
+     - 0.518
+     - 2 ns, ``u_clock_mux.enable_ls``
    * - rst_ref_n
-     - 0.968
-     - 0.324
-     - 1 ns, ``u_regs.u_ref_event_reset.stage[1]``
+     - 1.009
+     - 0.316
+     - 2 ns, ``u_regs.u_ref_event_reset.stage[1]``
    * - pix_rst_n
-     - 1.075
-     - 0.403
-     - 2 ns, ``u_pixel_fifo.u_rd_reset.stage[1]``
+     - 0.564
+     - 0.278
+     - 1 ns, ``u_pixel_fifo.u_wr_reset.stage[1]``
    * - ahb_hresetn
-     - 0.929
-     - 0.329
-     - 1 ns, ``u_regs.lock_timeout[1]``
+     - 1.046
+     - 0.343
+     - 2 ns, ``u_regs.cdr_gain[14]``
 
 One clk_link pulse may be cut short at a link reset in traffic. The assertion clears the
 selected side's enable asynchronously, and when it reaches the enable just before the word

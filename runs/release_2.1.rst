@@ -475,3 +475,63 @@ spares                                      780 cells and 65 ties in 65 clusters
 utilization                                 50.4%
 power (tt, workload), cell area             108.1 mW, 651,464 um2
 ==========================================  ==============================================
+
+Run G (commit 6b84fef)
+----------------------
+
+Forced rate switches in the spread locked late with a PHY delay of 3 or 4 words. After a switch
+every lane pulls in up to 0.5 UI of a new data phase by its votes, and at the acquisition gains
+those 32 votes also moved lane 0's integral by up to 1,024 ppm, which the loop did not pull back
+while the spread moved on. Commit bab3474 gives every lane settling gains for 96 running words
+after a hold (kp_acq + 1, ki_acq - 1), so the pull-in moves the frequency by at most 256 ppm and
+the doubled step holds twice the offset. The lane_cdr bench (commit 2cd3ed9) now fails on every
+late lock with the bound of the largest lane skew, and gained clock losses in the spread, which
+`make cdr-rate-changes` runs (commit 5b10012)::
+
+                                      RTL before bab3474        commit 5b10012
+    forced switches, late or errors   98 of 7,829               0 of 8,000
+    clk_hs lost, locked late          -                         175 of 1,000
+    clock losses, locked late         707 of 1,873              246 of 1,941
+
+The clock losses are not mended. The loop stands with the lost clock for about 2.8 us, so the
+frequency that lane 0 kept lies up to about 900 ppm from the transmitter, beyond what it captures
+at a PHY delay of 2 to 4 words (signoff/pending). The record row was written again from this
+layout (commit 6b84fef).
+
+Run G ran on a clean clone with an empty build folder; its final DEF equals the working build's
+(sha256). Sign-off (runs/release_2.1_runG_signoff.txt) ended ``SIGNOFF PASS milbank_rx-2.1: 31
+passed; not applicable: rebuilt, levels, faults`` with the release bars: electrical 28 of 28,
+slack 84 of 84, DRC 3 of 3, LVS 11 of 11, gatesim 24 of 24, mutants 2 of 2 and record 18 of 18.
+29 of the 30 own steps passed. The switch and clock-loss tests, the reset-width script, the
+power-up bad inputs and the integration tables, which failed in run F, passed on this layout;
+the timing-check rule allowed every check of the switch and clock-loss runs. The clk_link
+insertion with a 0.5 ns edge failed::
+
+    clk_link full ss, 0.5 ns edge: insertion 3.544 ns (limit 3.50), skew 0.526 ns (limit 0.60), 5175 sinks: FAIL
+    clk_link fallback ss, 0.5 ns edge: insertion 3.590 ns (limit 3.50), skew 0.526 ns (limit 0.60), 5175 sinks: FAIL
+    failed steps: insertion
+    29 passed, 1 failed
+
+The tree's taps were placed anew with the changed netlist. The leaf trees of channel_4 and
+north_0, which carry gated sinks, have latencies up to 0.97 and 1.00 ns (0.78 and 0.87 ns in run
+F), and the trunk balances every tap to the latest unslowed one, so its target rose from 3.220 to
+3.397 ns at the clock tree stage. No change of the tree was tried; the item stands in
+signoff/pending.
+
+==========================================  ==============================================
+Figure (run G)                              Value
+==========================================  ==============================================
+setup slack (sign-off)                      +1.592 ns
+hold slack (sign-off)                       +0.171 ns
+clk_link insertion at ss, modelled driver   3.390 ns full, 3.421 ns fallback
+clk_link insertion at ss, 0.5 ns edge       3.544 ns full, 3.590 ns fallback (limit 3.5)
+clk_link skew                               0.526 ns at ss, 0.253 ns at ff
+shortest full-rate phase, ss, 0.5 ns edge   6.304 ns
+rate switch                                 shortest phase 6.339 ns, lock at most 254 cycles
+clock loss (source and netlist runs)        declared within 35 cycles, lock at most 306
+reset widths (ss)                           rst_link_n 1.503, rst_ref_n 1.009, pix_rst_n 0.564, ahb_hresetn 1.046 ns
+power-up reset margin                       10.219 ns (arrival 9.781 ns at ss)
+spares                                      792 cells and 66 ties in 66 clusters (1.07%)
+utilization                                 50.3%
+power (tt, workload), cell area             108.4 mW, 645,037 um2
+==========================================  ==============================================

@@ -59,6 +59,7 @@ release run D of 2.1       eb614ae       views [40]      +1.296     0          +
 2.1 layout probe 10        1441f36       ECO final [43]  +0.225     0          +0.177     -         -      -      release_2.1.rst
 release run E of 2.1       dcc341f       views [44]      +0.304     0          +0.149     -         0      50.4%  release_2.1.rst
 release run F of 2.1       1b0b0ba       views [45]      +0.292     0          +0.156     -         0      50.4%  release_2.1.rst
+release run G of 2.1       6b84fef       views [46]      +1.592     0          +0.171     -         0      50.3%  release_2.1.rst
 =========================  ============  ==============  =========  =========  =========  ========  =====  =====  ====================
 
 [1] Timed again through a SPEF: the run's own reports had no wires and read +0.62 ns setup
@@ -213,3 +214,7 @@ the integration tables failed); WNS and hold are sign-off's.
 [45] SIGNOFF PASS with the release bars, 31 checks passed; 25 of 30 own steps passed (the
 switch and clock-loss tests' timing-check rule, reset width, power-up bad inputs and the
 integration tables failed); WNS and hold are sign-off's.
+
+[46] SIGNOFF PASS with the release bars, 31 checks passed; 29 of 30 own steps passed (the
+clk_link insertion with a 0.5 ns edge failed, 3.544 and 3.590 ns against 3.5); WNS and hold are
+sign-off's.

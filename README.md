@@ -10,7 +10,7 @@ sky130hd block (top `milbank_rx`) closed in two link-rate modes (full, 78.75 MHz
 
 ![routed layout](runs/layout.png)
 
-The routed layout of release 2.1 in release run F (commit 1b0b0ba, release 2.0's flow on the mended RTL, 2,851 x 1,782 um,
+The routed layout of release 2.1 in release run G (commit 6b84fef, release 2.0's flow on the mended RTL, 2,851 x 1,782 um,
 release 1.2's outline and pins): deskew SRAMs in the lower row above the lane band, the block
 buffer SRAMs in the upper row, the history SRAM at the east end of the lower row, the decoder
 between the rows and in the north band, and the PHY with the clock mux at the south-west corner.
@@ -27,19 +27,20 @@ running registers through logic ([doc/design_review.rst](doc/design_review.rst),
 faults). It keeps release 1.2's outline, pins and pin order. Release run D (commit eb614ae) signed
 off the layout of the first seven mends: `SIGNOFF PASS milbank_rx-2.1: 31 passed` with the release
 bars, and every own check passed. The head adds the mend of F8 (lane 0 no longer searches after a
-switch, retrain or fallback), and its layout, release run F (commit 1b0b0ba), gave `SIGNOFF PASS
-milbank_rx-2.1: 31 passed` with the release bars, but 5 of the 30 own steps failed (Status).
+switch, retrain or fallback) and settling gains after each hold, and its layout, release run G
+(commit 6b84fef), gave `SIGNOFF PASS milbank_rx-2.1: 31 passed` with the release bars and 29 of
+the 30 own steps; the clk_link insertion with a 0.5 ns edge failed (Status). It is not signed off.
 
 The chip must keep two rules that the block cannot check itself: at power-up the PHY holds the
 word clocks low for 20 ns after the resets are asserted, and each reset is held low for its
-minimum assertion width, 2 ns for rst_link_n and pix_rst_n and 1 ns for rst_ref_n and
-ahb_hresetn, so 2 ns serves all four ([doc/integration.rst](doc/integration.rst), Power-up and
+minimum assertion width, on run G's layout 2 ns for rst_link_n, rst_ref_n and ahb_hresetn and
+1 ns for pix_rst_n, so 2 ns serves all four ([doc/integration.rst](doc/integration.rst), Power-up and
 Link reset).
 
 The table gives release run D on commit eb614ae (`SIGNOFF_FLAGS=--release make signoff` on a
 clean clone, [runs/release_2.1.rst](runs/release_2.1.rst)), the signed-off layout, whose RTL
 searches after every switch (F8). The CDR rows and the F1 to F8 row give the unit benches on
-the head (the two rate-change rows at commit 5b10012). Status gives release run F, the head's layout. "Slow end" is the slowest word clock edge at the
+the head (the two rate-change rows at commit 5b10012). Status gives release run G, the head's layout. "Slow end" is the slowest word clock edge at the
 clk_hs or clk_ls pin for which the hand-off states the block closed: 0.5 ns at ss and 0.15 ns at
 ff.
 
@@ -81,42 +82,34 @@ ff.
 
 ## Status
 
-Release 2.1 at the head passes the sign-off command; five of the project's own steps fail.
-Release run F (commit 1b0b0ba, `SIGNOFF_FLAGS=--release make signoff` on a clean clone with an
-empty build folder) gave `SIGNOFF PASS milbank_rx-2.1: 31 passed; not applicable: rebuilt,
-levels, faults`: electrical 28 of 28, slack 84 of 84 (setup +0.292 ns, hold +0.156 ns), DRC 3 of
-3, LVS 11 of 11, crossings 19 of 19, gatesim 24 of 24, mutants 2 of 2 with the same seven
-survivors, record 18 of 18, IR drop and power (108.1 mW). Run E's 17 pins over the slew limit are
-gone: its ECO stage's limit rounds had run under constraints that hold the scan inputs by case
-analysis, and two nets ran round the history SRAM (commit c6b1cd3, runs/release_2.1.rst).
+Release 2.1 at the head passes the sign-off command; one of the project's own steps fails, so
+the head's layout is not signed off. Release run G (commit 6b84fef,
+`SIGNOFF_FLAGS=--release make signoff` on a clean clone with an empty build folder) gave
+`SIGNOFF PASS milbank_rx-2.1: 31 passed; not applicable: rebuilt, levels, faults`: electrical 28
+of 28, slack 84 of 84 (setup +1.592 ns, hold +0.171 ns), DRC 3 of 3, LVS 11 of 11, crossings 19
+of 19, gatesim 24 of 24, mutants 2 of 2 with the same seven survivors, record 18 of 18, IR drop
+and power (108.4 mW).
 
-Of the 30 own steps 25 passed, among them the range reports (insertion at most 3.428 ns with a
-0.5 ns edge, skew 0.490 ns at ss and 0.229 ns at ff, shortest full-rate phase 6.305 ns, setup
-+0.212 ns at ss with a 0.5 ns edge), range-ports (lane-input hold at least +0.817 ns, code setup
-at least +1.581 ns), equivalence (741 of 741), the unit benches, the power-up margin (8.401 ns),
-the revision test and the views with their comparison. Five failed:
+Of the 30 own steps 29 passed, among them the switch test (lock at most 254 clk_ref cycles,
+shortest phase 6.339 ns) and the clock-loss test (declared within 35 cycles, lock at most 306),
+with every timing check allowed by the timing-check rule, the reset widths (2 ns serves all four
+ports), the power-up checks with both bad inputs failing as required (margin 10.219 ns), the
+integration tables (now run G's), equivalence (741 of 741), the unit benches, range-ports and the
+views with their comparison. The step that failed:
 
-- switch and clockloss: every case passed (switch lock at most 254 clk_ref cycles, no phase
-  under 6.337 ns), but the timing-check rule refused four setup checks of the SDF runs at ss:
-  three on din0 of the history SRAM during the datapath resets of two switches and a clock loss
-  (31 to 43 ps short of 103 ps; in the two that were probed the SRAM had been deselected for
-  11 ns), and one at lane 1's CDR clock gate, 42 ps short, when rst_link_n is asserted in
-  traffic. The rule classes reset releases only, not assertions.
-- link_reset: the link reset case passed, but the reset-width script stopped on ahb_hresetn
-  (STA-2200, get_property of no object), so the reset widths of this layout are not measured.
-- power_up_bad: no power-up run of this layout has checks on the clock mux's sides, so its
-  second bad input cannot be formed; the first (raised hold) failed the rule as required.
-- tables: the integration tables refuse a switch report with a failed run, so
-  doc/integration_tables.rst and doc/spare_cells.rst are still run D's.
+- insertion: with a 0.5 ns edge at the word clock pin at ss the clk_link insertion is 3.544 ns
+  at full rate and 3.590 ns at fallback against 3.5 ns (3.390 and 3.421 ns with the modelled
+  driver, skew 0.526 ns). The taps were placed anew with the changed netlist, and two leaf trees
+  with gated sinks set the trunk's balance target 0.18 ns later than in run F.
 
-These stand in signoff/pending. Run D's figures, in the table above, remain those of the
-layout that passed every own check; the run records in [runs/release_2.1.rst](runs/release_2.1.rst)
-give runs A to F and the probes.
+This stands in signoff/pending with the two CDR rows. Run D's figures, in the table above,
+remain those of the layout that passed every own check; the run records in
+[runs/release_2.1.rst](runs/release_2.1.rst) give runs A to G and the probes.
 
 Each fault has a test that fails on the RTL before its mend and passes on the head's: the top
 bench's force_switch_loss, restart_glitch and short_link_reset, and the unit benches of lane_cdr
-(PHY delays 0 to 4, losses of the signal after lock, and forced rate switches in the spread, the
-last with a listed miss at PHY delay 2 to 4), ahb_regs (the two link-end synchronizers one cycle
+(PHY delays 0 to 4 and losses of the signal after lock; its forced rate switches and clock
+losses in the spread run under `make cdr-rate-changes`, which fails on the clock losses), ahb_regs (the two link-end synchronizers one cycle
 apart) and pixel_fifo (pix_rst_n at a drop edge with its path skewed). `make reset-assertion`
 audits the RTL for every other reset assertion that could reach a running register through
 logic, and fails on release 2.0's RTL and on its bad copy. The top bench's bus_pipeline run and
@@ -213,7 +206,7 @@ Open items:
   on unchanged sources (runs/release_2.0.rst); a sign-off run can therefore fail its mutants
   check for a reason outside the design.
 - The layouts keep thin margins at ss: the shortest full-rate phase with a 0.5 ns edge 6.302 ns
-  (run D) and 6.305 ns (runs E and F) against 6.3 ns, and clk_link skew 0.563 ns (run D) against 0.6 ns. The skew limit was met only once two
+  (run D), 6.305 ns (runs E and F) and 6.304 ns (run G) against 6.3 ns, and clk_link skew 0.563 ns (run D) against 0.6 ns. The skew limit was met only once two
   SRAM clock pins got their delay cells; without them the same tree gave 0.647 ns.
 - Sign-off's rtl check rests 148 of its 17,930 compare points (the Chien search's inverted roots
   and others) on 20,000 random cycles, not on a proof (its note in run D).
@@ -278,6 +271,7 @@ and signs it off alone with `make signoff`.
 | `make link-reset-test`, `make reset-width` | rst_link_n's assertion stepped across the gate latch's closing edge (SDF at ss and ff, full rate and fallback), and the minimum assertion width of each reset port from STA |
 | `make switch-test`, `make clockloss-test`, `make revision-test`, `make static-config` | the rate-switch, clock-loss and revision tests on the routed netlist (zero delay, SDF at ss and ff, every check judged by the timing-check rule), and the static-configuration runs |
 | `make scan-sim`, `make xsim`, `make spares`, `make utilization`, `make unit` | scan shift, four-state reset, spare cells, utilization, and every unit bench |
+| `make cdr-rate-changes` | the lane_cdr bench's forced rate switches and clock losses in the spread, each late lock a failure (fails on the clock losses, signoff/pending) |
 | `make equivalence`, `make equivalence EQ_STAGE=final` | equivalence of the placed or the routed netlist with the RTL |
 | `make views`, `make views-before`, `make views-compare` | release 2.1's hand-off views into `build/handoff` (GDS, netlists, LEF, SPEF for each extraction corner, SDC for each mode and corner, Liberty for each rate mode at ss and ff, the switch report, and their read-back against the sign-off run's slacks), release 1.2's into `build/handoff_1.2`, and what changed in each view but the GDS |
 | `make release-1.2` | releases 1.0, 1.1 and 1.2 rebuilt from commit 3881ad6 and held to their digests |
